@@ -1,0 +1,466 @@
+.. ============================================================================
+.. interface.rst : pins, registers and records of Brubru-PTR
+.. ============================================================================
+
+=============================
+Brubru-PTR interface
+=============================
+
+Brubru-PTR takes 4-bit I and Q samples from the RF chip, tracks up to
+``CHANNELS`` time-slotted pseudolites in parallel lanes, closes their carrier
+and code loops in one loop engine and streams one measurement record per
+epoch and lane. The host configures it over a serial register ring. This
+document states what is seen at the pins and in the registers, exactly
+enough to verify the chip from its pins. ``CHANNELS`` is 8 unless stated.
+
+1 Pins
+======
+
+The chip has 42 signal pins, listed in the following table. Directions are
+seen from the chip.
+
+================ ===== ======= ==================================================
+Pin              Dir   Edge    Function
+================ ===== ======= ==================================================
+``smp_clk``      in    west    sample clock forwarded by the RF chip, 40.92 MHz
+``smp_rst_n``    in    west    sample domain reset, active low
+``smp_i[3:0]``   in    west    in-phase sample, two's complement
+``smp_q[3:0]``   in    west    quadrature sample, two's complement
+``meas_clk``     out   east    forwarded output clock, ``core_clk`` / 8
+``meas_valid``   out   east    ``meas_data`` holds a record byte
+``meas_data``    out   east    record byte, 8 bits
+``ring_clk``     in    north   register ring clock from the host, 10 MHz
+``ring_rst_n``   in    north   ring domain reset, active low
+``ring_frame``   in    north   one-cycle pulse that latches the ring segment
+``ring_sdi``     in    north   ring serial data in
+``ring_sdo``     out   north   ring serial data out
+``irq``          out   north   interrupt, active high
+``rst_n``        in    north   core domain reset, active low
+``tp_in``        in    north   time pulse, asynchronous, rising edge active
+``core_clk``     in    south   core clock, 133 MHz
+``test_mode``    in    south   test mode, static
+``scan_en``      in    south   scan shift enable, static in each mode
+``scan_in[3:0]`` in    south   scan chain inputs
+``scan_out[3:0]`` out  south   scan chain outputs
+``bist_en``      in    south   start memory BIST, static
+``bist_done``    out   south   memory BIST finished
+``bist_fail``    out   south   memory BIST found a fault
+================ ===== ======= ==================================================
+
+In functional use ``test_mode``, ``scan_en`` and ``bist_en`` are low and
+``scan_in`` is ignored. ``scan_out`` is low outside test mode.
+
+2 Clocks and resets
+===================
+
+``core_clk``, ``smp_clk`` and ``ring_clk`` are mutually asynchronous. Each
+domain has its own reset pin. A reset is asserted asynchronously and released
+through a synchronizer in its own domain. Every crossing between two domains
+is cleared at both ends when either domain is reset, and the far end takes
+the reset through its own synchronizer for assertion as well as release, so
+a register of a running domain never changes on an asynchronous edge. A
+reset of one domain alone is legal at any time.
+
+The effect of each reset is given in the following table. The minimum length
+covers three cycles of every clock that must observe the reset plus the
+synchronizers, and the testbench applies resets of exactly that length.
+
+============== ========== ================================================ ==============================================
+Reset          Minimum    Clears                                           Seen by the other domains while held
+============== ========== ================================================ ==============================================
+``rst_n``      400 ns     every core register: lanes parked, loop engine,  ring: every command is answered at once with
+                          state-valid bits, registers at their reset       status 1 (core in reset); sample side: the
+                          values, counters, timebase, sequencer, record    FIFO write side is closed and samples are
+                          queue and measurement FIFO emptied, output idle  discarded; ``irq`` low
+                          (``meas_valid`` low), BIST results
+``smp_rst_n``  200 ns     sample capture, FIFO write pointer; the core     core: no sample strobes, FIFO read side held
+                          read side is cleared as well                     empty; lanes keep their state and wait
+``ring_rst_n`` 400 ns     ring segment, frame logic, pending command,      core: a register access in progress completes
+                          ``ring_sdo`` and ``irq`` low                     whole or is dropped whole, and no new access
+                                                                           starts until the ring side is released
+============== ========== ================================================ ==============================================
+
+After ``rst_n`` is released, the first ring command may follow at once and
+is answered with status 0 once the core has left reset (at most 4
+``ring_clk`` cycles after release), otherwise with status 1. The sample FIFO
+opens its write side only when both ``rst_n`` and ``smp_rst_n`` are released.
+Samples presented while it is closed are not counted anywhere.
+
+3 Sample input
+==============
+
+``smp_i`` and ``smp_q`` are sampled on the rising edge of ``smp_clk``. Every
+sample written into the FIFO is delivered once, in order, to the core as a
+sample strobe. At 133 MHz the strobes are 3 or 4 core cycles apart nominally
+and 2 to 5 cycles apart when a pointer synchronizer resolves late. A sample
+that finds the 8-entry FIFO full is discarded and counted in
+``SAMPLES_DROPPED``; this cannot happen while the core is running, because
+the core takes a sample in every cycle that the FIFO is not empty.
+
+``SAMPLE_COUNT`` counts strobes since the core left reset. The sample stamp
+of a record is bits 23:0 of the count of the last sample of its epoch, the
+first strobe after reset being sample 0.
+
+4 Register ring
+===============
+
+4.1 Frame format
+----------------
+
+The ring segment of one chip is a 48-bit shift register between ``ring_sdi``
+and ``ring_sdo``. On each rising edge of ``ring_clk`` with ``ring_frame`` low
+and no command in flight, the segment shifts by one bit toward the most
+significant end: bit 0 takes ``ring_sdi`` and ``ring_sdo`` shows bit 47. The
+host therefore sends the most significant bit first. Chips can be chained
+with ``ring_sdo`` to the next ``ring_sdi``.
+
+A rising edge of ``ring_clk`` with ``ring_frame`` high latches the segment as
+a command and does not shift. The command is carried to the core, executed
+there, and its response is loaded into the segment. The segment does not
+shift while the command is in flight. The response is in place at most
+``RESPONSE_CYCLES`` = 8 ``ring_clk`` cycles after the frame edge, so the host
+must wait 8 cycles before it shifts the next segment. Bits shifted in during
+that wait are lost.
+
+The command and response formats are given in the following table.
+
+=========== ======================= ===============================================
+Bits        Command                 Response
+=========== ======================= ===============================================
+47          1 write, 0 read         status bit 1
+46          0                       status bit 0
+45:44       0                       0
+43:32       word address            address of the command
+31:0        write data              read data (0 for a write or an error)
+=========== ======================= ===============================================
+
+The status codes are: 0 done, 1 core in reset (also during memory BIST),
+2 busy (schedule memory access while a bank swap is armed), 3 no register
+at the address. A write with status other than 0 changes nothing. The first
+response after ``ring_rst_n`` is released is all zeros.
+
+4.2 Register map
+----------------
+
+Registers are 32 bits wide. Unused bits read 0 and ignore writes. Reset
+values apply after ``rst_n``. The registers are listed in the following table.
+
+======== ========================= ==== ============ ====================================================
+Address  Name                      Type Reset        Contents
+======== ========================= ==== ============ ====================================================
+0x000    ``ID``                    RO   0xB2B2_0008  0xB2B2_0000 plus ``CHANNELS``
+0x001    ``LANE_RUN``              RW   0            bit n starts (0 to 1) or parks (1 to 0) lane n
+0x002    ``LANE_ACTIVE``           RO   0            bit n: lane n's clock runs (running or draining)
+0x003    ``EPOCH_LEN``             RW   40920        [15:0] samples per epoch; 0 acts as 1
+0x004    ``HOLD_THRESHOLD``        RW   1            [15:0] least unblanked count that updates the loops
+0x005    ``DETECT_THRESHOLD``      RW   0xFFF        [11:0] pulse detector threshold
+0x006    ``LOOP_CTRL``             RW   0            loop filter enables and gains, see 8.3
+0x007    ``SCHED_CTRL``            RW   0            [0] enable, [1] align to ``tp_in``, [2] swap armed
+                                                     (write 1 arms), [3] active bank (RO)
+0x008    ``SCHED_TIMING``          RW   0x0000_0001  [15:0] slot length in samples (0 acts as 1),
+                                                     [23:16] index of the last slot of the frame
+0x009    ``IRQ_STATUS``            W1C  0            [0] record dropped, [1] overrun, [2] time pulse,
+                                                     [3] bank swap done, [4] sample dropped
+0x00A    ``IRQ_ENABLE``            RW   0            same bits as ``IRQ_STATUS``
+0x00B    ``BIST_CTRL``             WO   0            [0] write 1 to start memory BIST
+0x00C    ``TIMEBASE``              RO   0            core cycles since the core left reset
+0x00D    ``TP_STAMP``              RO   0            ``TIMEBASE`` at the last ``tp_in`` rising edge
+0x010    ``DUMPS_ACCEPTED``        RC   0            dumps granted to the loop engine; a read also
+                                                     copies ``TIMEBASE`` into ``SNAPSHOT_TIME``
+0x011    ``OVERRUNS``              RC   0            epochs discarded because the dump still waited
+0x012    ``RECORDS_DROPPED``       RC   0            records not stored, see 9.2
+0x013    ``SAMPLES_DROPPED``       RC   0            samples discarded at a full sample FIFO
+0x014    ``SNAPSHOT_TIME``         RO   0            ``TIMEBASE`` in the cycle ``DUMPS_ACCEPTED`` was read
+0x015    ``SAMPLE_COUNT``          RO   0            sample strobes since the core left reset
+0x100+   ``CARRIER_FREQ`` n        RW   0            lane n at 0x100 + 16 n: carrier NCO word
+0x101+   ``CODE_FREQ`` n           RW   0            lane n at 0x101 + 16 n: code NCO word
+0x102+   ``CODE_INIT`` n           RW   0            lane n at 0x102 + 16 n: [9:0] G2 seed,
+                                                     [20:10] half-chip position, [25:21] pseudolite
+                                                     index, [26] near
+0x200+   schedule word s           RW   none         0x200 + s, s = 0 to 255: word s of the inactive bank
+======== ========================= ==== ============ ====================================================
+
+RC counters count up, wrap at 2^32, and are cleared by a write of any value.
+A lane's configuration registers are read only at its start, so they can
+be written while it runs for its next start. Lane registers of a lane number
+at or above ``CHANNELS`` do not exist (status 3).
+
+5 Lanes
+=======
+
+5.1 Start and park
+------------------
+
+Writing 1 to bit n of ``LANE_RUN`` while it is 0 starts lane n in the next
+core cycle. The start loads the carrier and code NCO words from
+``CARRIER_FREQ`` and ``CODE_FREQ``, sets both NCO phases to 0, loads the
+code generator (G1 all ones, G2 the seed) and the half-chip position from
+``CODE_INIT``, clears the accumulators and the epoch and unblanked counters,
+and clears the lane's state-valid bit in the loop engine. The first sample
+strobe after the start is sample 0 of the lane's first epoch.
+
+Writing 0 parks the lane: it integrates no further sample from the next
+core cycle on, and an unfinished epoch is discarded without a dump. A dump
+that waits for the engine is still served, its reload still lands, and its
+record is still written. The lane's clock stops only when none of these is
+pending (``LANE_ACTIVE`` then reads 0). Writing 1 again while
+``LANE_ACTIVE`` is still 1 starts the lane as above once the pending dump
+has been granted.
+
+5.2 NCOs and code generator
+---------------------------
+
+Both NCOs are 32-bit phase accumulators that advance by their word on every
+sample strobe that the lane takes, after the sample has been processed with
+the old phase. The carrier phase of sample k is therefore k times the
+carrier word, modulo 2^32, while the word is unchanged. A reload changes a
+word in the cycle in which it arrives, with no regard to strobes.
+
+A carry out of the code NCO is one half-chip tick. The half-chip position
+h counts ticks modulo 2046. The code generator is two 10-stage linear
+feedback shift registers, G1 with polynomial 1 + x^3 + x^10 and G2 with
+1 + x^2 + x^3 + x^6 + x^8 + x^9 + x^10 (in Fibonacci form, output of stage
+10, G1 starting at all ones and G2 at the seed), and the Gold chip is the
+exclusive OR of both outputs. A generator built as a 90/150 hybrid cellular
+automaton with the same sequences is equivalent at the pins.
+
+The generator output is the early chip. The prompt chip is the early chip
+one half-chip tick earlier, and the late chip two ticks earlier. Until the
+first and second tick after a start, prompt and late equal the early chip.
+The generator steps on each tick that makes h odd. A chip value of 0 counts
+as +1 and 1 as -1.
+
+5.3 Wipeoff and blanking
+------------------------
+
+The carrier phase bits 31:29 select one of eight values of (cos, sin):
+(2, 1), (1, 2), (-1, 2), (-2, 1), (-2, -1), (-1, -2), (1, -2), (2, -1) for
+index 0 to 7. The wiped sample is I = i cos + q sin and Q = q cos - i sin.
+
+A lane's slot window is bit p of the current schedule word, where p is the
+lane's pseudolite index. With the sequencer disabled every window is open.
+Whether a sample is integrated follows from the window, the detector flag of
+that sample and the lane's near bit, as in the following table.
+
+====== ====== ===== ===========
+Window Flag   Near  Sample
+====== ====== ===== ===========
+0      any    any   blanked
+1      0      any   integrated
+1      1      0     blanked
+1      1      1     integrated
+====== ====== ===== ===========
+
+Every sample taken by a running lane counts toward its epoch. An
+integrated sample adds +I and +Q, or -I and -Q for a chip of -1, to each of
+the six 24-bit accumulators (early, prompt and late, I and Q) with its own
+chip, and increments the unblanked count. A blanked sample changes neither.
+
+5.4 Epochs, dumps and overruns
+------------------------------
+
+An epoch ends at the sample that makes its sample count equal to
+``EPOCH_LEN``. In the cycle after that sample, the six accumulators, the
+unblanked count, the current NCO words, the carrier and code phases (bits
+31:8, after the last sample's advance), the half-chip position and the
+stamps move into the lane's dump registers, and a new epoch starts with
+cleared accumulators. The lane then requests the loop engine and the
+measurement writer.
+
+If the dump registers still wait for the engine's grant when the next epoch
+ends, the new epoch's results are discarded, ``OVERRUNS`` counts one, and
+the waiting dump is kept and marked with the overrun flag. If the engine has
+taken the dump but the writer has not, the old record is dropped and counted
+in ``RECORDS_DROPPED``, and the new dump is captured.
+
+6 Pulse detector
+================
+
+The power of a sample is i^2 + q^2 (0 to 128). The detector sums the power
+of the current sample and the 15 before it (0 to 2048), and raises the
+flag of the current sample when the sum exceeds ``DETECT_THRESHOLD``. After
+a reset the missing earlier samples count as 0.
+
+7 Schedule sequencer
+====================
+
+The sequencer counts sample strobes into slots of ``SCHED_TIMING`` [15:0]
+samples and slots into frames of last slot index + 1 slots. The schedule
+word of slot s is word s of the active bank, and bit p of it is the window
+of pseudolite p for every sample of slot s. Setting ``SCHED_CTRL`` [0]
+starts a frame at slot 0 with the next strobe. With ``SCHED_CTRL`` [1] set,
+a rising edge on ``tp_in`` restarts the frame at slot 0 with the first
+strobe after the synchronized edge.
+
+The host loads the inactive bank at 0x200 to 0x2FF and arms a swap by
+writing 1 to ``SCHED_CTRL`` [2]. At the next frame boundary the banks swap,
+``SCHED_CTRL`` [2] clears, [3] toggles and ``IRQ_STATUS`` [3] is set. With the
+sequencer disabled the swap takes effect at once. While a swap is armed,
+every schedule memory access is refused with status 2 and changes nothing,
+so the schedule handed over runs intact.
+
+8 Loop engine
+=============
+
+8.1 Pipeline and latency
+------------------------
+
+The engine accepts one dump per core cycle, granted round robin over the
+lanes that request. The reload latency, from the cycle in which the grant
+register loads to the cycle in which the lane's NCO words change, is exactly
+``RELOAD_LATENCY`` = 9 cycles. A dump waits at most ``CHANNELS`` - 1 cycles
+for its grant.
+
+8.2 Discriminators and normalization
+------------------------------------
+
+Let c be the unblanked count. An epoch with c below max(``HOLD_THRESHOLD``,
+1) holds: loop state and NCO words stay, no reload is sent, and the record
+carries the hold flag and the words of the dump. Otherwise:
+
+* Costas: Dc = QP if IP >= 0, else -QP.
+* Early minus late: Dk = (\|IE\| + \|QE\|) - (\|IL\| + \|QL\|).
+* p is the position of the leading one of c (0 to 15), and m is bits
+  p-1 to p-6 of c, zero-filled below bit 0, as a 6-bit index.
+* R = floor(2^23 / (64 + m)), an 18-bit unsigned reciprocal.
+* D18 = D shifted right arithmetically by max(p - 10, 0), saturated to
+  18 bits signed (-131072 to 131071).
+* The scaled discriminator is S = (D18 R) shifted right arithmetically by
+  7 + min(p, 10).
+
+S is D / c in units of 2^-10, close to the discriminator per unblanked
+sample, so the loop gain does not depend on blanking. The epoch length is
+constant and is taken into the gains.
+
+8.3 Loop filters
+----------------
+
+The loop state of a lane is two 32-bit words, the carrier integrator Wc and
+the code integrator Wk. ``LOOP_CTRL`` holds: [0] carrier loop enable,
+[1] code loop enable, [8:4] Kc1, [13:9] Kc2, [18:14] Kk1, [23:19] Kk2. With
+T(S, K) = (S 2^K) shifted right arithmetically by 16 and taken modulo
+2^32:
+
+* carrier: Wc' = Wc + T(Sc, Kc2) and Fc' = Wc' + T(Sc, Kc1)
+* code: Wk' = Wk + T(Sk, Kk2) and Fk' = Wk' + T(Sk, Kk1)
+
+A disabled loop leaves its integrator and sends Fc' = Wc (or Fk' = Wk).
+While the lane's state-valid bit is clear, Wc and Wk are taken from the NCO
+words of the dump, the record is marked seeded, and the bit is set when the
+state is written. Two dumps of one lane may follow each other by two cycles.
+The younger one then uses the state written by the older one. Sums are
+modulo 2^32.
+
+9 Measurement records
+=====================
+
+9.1 Record format
+-----------------
+
+A record is six 64-bit words, streamed word 0 first and each word most
+significant byte first (48 bytes). Its fields are given in the following
+table.
+
+====== ======== ==============================================================
+Word   Bits     Field
+====== ======== ==============================================================
+0      63:60    0xA, record header
+0      59:56    lane
+0      55       hold
+0      54       seeded
+0      53       overrun
+0      52:48    0
+0      47:32    unblanked count
+0      31:0     timebase at the epoch end (cycle the dump registers load)
+1      63:48    bits 15:0 of the timebase at the grant
+1      47:32    bits 15:0 of the timebase at the NCO load (when the reload
+                would land, for a hold)
+1      31:8     sample stamp
+1      7:0      0
+2      63:40    carrier phase, bits 31:8
+2      39:16    code phase, bits 31:8
+2      15:5     half-chip position
+2      4:0      0
+3      63:40    prompt I
+3      39:16    prompt Q
+3      15:0     early I, bits 23:8
+4      63:56    early I, bits 7:0
+4      55:32    early Q
+4      31:8     late I
+4      7:0      late Q, bits 23:16
+5      63:48    late Q, bits 15:0
+5      47:16    carrier NCO word loaded (dump's word for a hold)
+5      15:0     code NCO word loaded, bits 31:16
+====== ======== ==============================================================
+
+The low half of the loaded code word is not carried.
+
+9.2 Storage and drops
+---------------------
+
+Each lane holds one record until the writer takes it, and the writer takes
+one record every 3 cycles into the FIFO of 85 records. A record is dropped,
+and counted in ``RECORDS_DROPPED`` and ``IRQ_STATUS`` [0], when the FIFO is
+full at the time the writer would take it, or when the lane's next epoch
+ends before the writer took it. Records leave the FIFO in the order they
+were stored, which is the order in which their NCO loads completed.
+
+9.3 Output stream
+-----------------
+
+``meas_clk`` is ``core_clk`` divided by 8 with a duty cycle of one half.
+``meas_data`` and ``meas_valid`` change only at the falling edge of
+``meas_clk`` and are taken by the receiver at the rising edge. One byte is
+sent in each ``meas_clk`` cycle that ``meas_valid`` is high. A record's 48
+bytes are sent back to back, and the stream is idle (``meas_valid`` low) only
+when the FIFO is empty.
+
+10 Memory BIST
+==============
+
+A rising edge of ``bist_en`` or a write of 1 to ``BIST_CTRL`` [0] starts a
+March C- test of all six SRAMs, both ports of the two-port macros, at the
+core clock. While it runs, and until the next ``rst_n``, every other core
+unit is held in reset, ring commands are answered with status 1 and the
+output is idle. ``bist_done`` rises when the test ends, and ``bist_fail``
+is high from the first mismatch. Both hold until ``rst_n``. The test
+overwrites every SRAM.
+
+11 Interrupts
+=============
+
+``irq`` is high while any bit of ``IRQ_STATUS`` is set together with its bit
+in ``IRQ_ENABLE``. It follows the core registers within 4 ``ring_clk``
+cycles, since it is driven from the ring domain.
+
+12 Requests that meet
+=====================
+
+Where two requests can meet on one address or resource, the outcome is
+given in the following table.
+
+=============================================== =================================================
+Case                                            Outcome
+=============================================== =================================================
+Ring write to a lane register while it runs     stored; used at the lane's next start
+Ring write to ``LOOP_CTRL`` or thresholds while  the engine uses the new value from the next dump it
+dumps are in flight                             takes into stage 2; dumps already past it keep the
+                                                old value
+Schedule write while a swap is armed            refused, status 2, bank unchanged
+Swap at the frame boundary and a ring access    cannot meet, because accesses are refused while
+to schedule memory                              the swap is armed
+Two dumps of one lane in the engine             the younger uses the older's new state (forwarding)
+Eight lanes ending an epoch on one strobe       granted in round-robin order over 8 cycles; each
+                                                record is stored if the FIFO has room
+Next epoch ends while the dump waits            new epoch discarded, overrun counted (5.4)
+Next epoch ends while the record waits          old record dropped and counted (5.4)
+Park written while a dump waits or a reload is  the dump is served, the reload lands and the record
+in flight                                       is written; then the clock stops
+Output read and record write on one FIFO cycle  the read goes first; the write waits a cycle
+FIFO full                                       the record is dropped and counted
+FIFO empty                                      ``meas_valid`` low
+BIST started while lanes run                    every unit but BIST and the ring port in reset
+                                                until ``rst_n``; SRAM contents lost
+``DUMPS_ACCEPTED`` read in the cycle of a grant the read returns the count including that grant
+Counter clear written in the cycle of an event  the clear wins and the event is lost
+=============================================== =================================================
