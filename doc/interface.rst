@@ -19,33 +19,33 @@ enough to verify the chip from its pins. ``CHANNELS`` is 8 unless stated.
 The chip has 42 signal pins, listed in the following table. Directions are
 seen from the chip.
 
-================ ===== ======= ==================================================
-Pin              Dir   Edge    Function
-================ ===== ======= ==================================================
-``smp_clk``      in    west    sample clock forwarded by the RF chip, 40.92 MHz
-``smp_rst_n``    in    west    sample domain reset, active low
-``smp_i[3:0]``   in    west    in-phase sample, two's complement
-``smp_q[3:0]``   in    west    quadrature sample, two's complement
-``meas_clk``     out   east    forwarded output clock, ``core_clk`` / 8
-``meas_valid``   out   east    ``meas_data`` holds a record byte
-``meas_data``    out   east    record byte, 8 bits
-``ring_clk``     in    north   register ring clock from the host, 10 MHz
-``ring_rst_n``   in    north   ring domain reset, active low
-``ring_frame``   in    north   one-cycle pulse that latches the ring segment
-``ring_sdi``     in    north   ring serial data in
-``ring_sdo``     out   north   ring serial data out
-``irq``          out   north   interrupt, active high
-``rst_n``        in    north   core domain reset, active low
-``tp_in``        in    north   time pulse, asynchronous, rising edge active
-``core_clk``     in    south   core clock, 133 MHz
-``test_mode``    in    south   test mode, static
-``scan_en``      in    south   scan shift enable, static in each mode
-``scan_in[3:0]`` in    south   scan chain inputs
-``scan_out[3:0]`` out  south   scan chain outputs
-``bist_en``      in    south   start memory BIST, static
-``bist_done``    out   south   memory BIST finished
-``bist_fail``    out   south   memory BIST found a fault
-================ ===== ======= ==================================================
+=================== ===== ======= ==================================================
+Pin                 Dir   Edge    Function
+=================== ===== ======= ==================================================
+``smp_clk``         in    west    sample clock forwarded by the RF chip, 40.92 MHz
+``smp_rst_n``       in    west    sample domain reset, active low
+``smp_i[3:0]``      in    west    in-phase sample, two's complement
+``smp_q[3:0]``      in    west    quadrature sample, two's complement
+``meas_clk``        out   east    forwarded output clock, ``core_clk`` / 8
+``meas_valid``      out   east    ``meas_data`` holds a record byte
+``meas_data``       out   east    record byte, 8 bits
+``ring_clk``        in    north   register ring clock from the host, 10 MHz
+``ring_rst_n``      in    north   ring domain reset, active low
+``ring_frame``      in    north   one-cycle pulse that latches the ring segment
+``ring_sdi``        in    north   ring serial data in
+``ring_sdo``        out   north   ring serial data out
+``irq``             out   north   interrupt, active high
+``rst_n``           in    north   core domain reset, active low
+``tp_in``           in    north   time pulse, asynchronous, rising edge active
+``core_clk``        in    south   core clock, 133 MHz
+``test_mode``       in    south   test mode, static
+``scan_en``         in    south   scan shift enable, static in each mode
+``scan_in[3:0]``    in    south   scan chain inputs
+``scan_out[3:0]``   out   south   scan chain outputs
+``bist_en``         in    south   start memory BIST, static
+``bist_done``       out   south   memory BIST finished
+``bist_fail``       out   south   memory BIST found a fault
+=================== ===== ======= ==================================================
 
 In functional use ``test_mode``, ``scan_en`` and ``bist_en`` are low and
 ``scan_in`` is ignored. ``scan_out`` is low outside test mode.
@@ -439,28 +439,28 @@ cycles, since it is driven from the ring domain.
 Where two requests can meet on one address or resource, the outcome is
 given in the following table.
 
-=============================================== =================================================
-Case                                            Outcome
-=============================================== =================================================
-Ring write to a lane register while it runs     stored; used at the lane's next start
-Ring write to ``LOOP_CTRL`` or thresholds while  the engine uses the new value from the next dump it
-dumps are in flight                             takes into stage 2; dumps already past it keep the
-                                                old value
-Schedule write while a swap is armed            refused, status 2, bank unchanged
-Swap at the frame boundary and a ring access    cannot meet, because accesses are refused while
-to schedule memory                              the swap is armed
-Two dumps of one lane in the engine             the younger uses the older's new state (forwarding)
-Eight lanes ending an epoch on one strobe       granted in round-robin order over 8 cycles; each
-                                                record is stored if the FIFO has room
-Next epoch ends while the dump waits            new epoch discarded, overrun counted (5.4)
-Next epoch ends while the record waits          old record dropped and counted (5.4)
-Park written while a dump waits or a reload is  the dump is served, the reload lands and the record
-in flight                                       is written; then the clock stops
-Output read and record write on one FIFO cycle  the read goes first; the write waits a cycle
-FIFO full                                       the record is dropped and counted
-FIFO empty                                      ``meas_valid`` low
-BIST started while lanes run                    every unit but BIST and the ring port in reset
-                                                until ``rst_n``; SRAM contents lost
-``DUMPS_ACCEPTED`` read in the cycle of a grant the read returns the count including that grant
-Counter clear written in the cycle of an event  the clear wins and the event is lost
-=============================================== =================================================
+=================================================================== ===================================================
+Case                                                                Outcome
+=================================================================== ===================================================
+Ring write to a lane register while it runs                         stored; used at the lane's next start
+Ring write to ``LOOP_CTRL`` or thresholds while dumps are in flight the engine uses the new value from the next dump it
+                                                                    takes into stage 2; dumps already past it keep the
+                                                                    old value
+Schedule write while a swap is armed                                refused, status 2, bank unchanged
+Swap at the frame boundary and a ring access to schedule memory     cannot meet, because accesses are refused while
+                                                                    the swap is armed
+Two dumps of one lane in the engine                                 the younger uses the older's new state (forwarding)
+Eight lanes ending an epoch on one strobe                           granted in round-robin order over 8 cycles; each
+                                                                    record is stored if the FIFO has room
+Next epoch ends while the dump waits                                new epoch discarded, overrun counted (5.4)
+Next epoch ends while the record waits                              old record dropped and counted (5.4)
+Park written while a dump waits or a reload is in flight            the dump is served, the reload lands and the record
+                                                                    is written; then the clock stops
+Output read and record write on one FIFO cycle                      the read goes first; the write waits a cycle
+FIFO full                                                           the record is dropped and counted
+FIFO empty                                                          ``meas_valid`` low
+BIST started while lanes run                                        every unit but BIST and the ring port in reset
+                                                                    until ``rst_n``; SRAM contents lost
+``DUMPS_ACCEPTED`` read in the cycle of a grant                     the read returns the count including that grant
+Counter clear written in the cycle of an event                      the clear wins and the event is lost
+=================================================================== ===================================================

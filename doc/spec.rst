@@ -1,0 +1,299 @@
+.. ============================================================================
+.. spec.rst : Brubru-PTR specification and implementation plan
+.. ============================================================================
+
+========================
+Brubru-PTR specification
+========================
+
+1 Design
+========
+
+Brubru-PTR is the baseband chip of a positioning tag for underground mines
+and large plants. Pseudolites there send short pulses in assigned time
+slots, so that a near transmitter does not jam distant ones. The chip takes
+4-bit I and Q samples at 40.92 MS/s from a separate RF chip, tracks up to
+``CHANNELS`` pseudolites in parallel lanes, closes their carrier and code
+loops in one shared loop engine, and streams one measurement record per
+lane and epoch to the host. The host configures it over a daisy-chained
+serial register ring.
+
+The chip is one flat level, ``brubru``, built in IHP SG13G2 for 133 MHz at
+the slow corner (1.08 V, 125 C). It holds the pad ring and one instance of
+``brubru_core``, which contains about 32,000 standard cells and six SRAM
+macros. ``CHANNELS`` is a parameter of ``brubru_core`` with a default of 8,
+set once from the first full synthesis and never overridden.
+
+What is seen at the pins and in the registers is specified in
+``interface.rst``. The unit boundaries and internal buses are in
+``units.rst``.
+
+2 Data flow
+===========
+
+Samples are captured on ``smp_clk`` and cross into the core through an
+8-entry asynchronous FIFO. The pulse detector adds a flag to each sample,
+and the schedule sequencer adds the slot window word of the current slot.
+The sample broadcast registers the stream twice and delivers it with equal
+latency to every lane.
+
+Each lane wipes off its carrier, blanks the sample as its window and the
+detector flag require, and integrates it into early, prompt and late
+accumulators. At the end of each epoch the lane moves its results into dump
+registers and requests both the loop engine and the measurement writer.
+The dump arbiter grants one lane per cycle. The loop engine forms the
+discriminators, normalizes them by the unblanked count, runs the carrier and
+code loop filters and reloads the lane's NCO words 9 cycles after the grant.
+The measurement writer pairs each lane's record with the engine's
+completion, and stores it into the measurement FIFO, from which the output
+unit streams bytes on ``meas_data``.
+
+3 Clocks
+========
+
+The chip has three asynchronous input clocks and one forwarded output
+clock, as in the following table.
+
+============ ============================= ========== ==================================
+Clock        Source                        Period     Contents
+============ ============================= ========== ==================================
+``core_clk`` pad, south                    7.518 ns   all core logic
+``smp_clk``  pad, west, from the RF chip   24.437 ns  sample capture, FIFO write side
+``ring_clk`` pad, north, from the host     100 ns     ring segment, frame logic, ``irq``
+``meas_clk`` ``core_clk`` / 8, east pad    60.144 ns  none inside, forwarded with data
+``scan_clk`` ``core_clk`` pad, test mode   40 ns      every flop in shift and capture
+============ ============================= ========== ==================================
+
+The core clock runs 24.437 / 7.518 = 3.2505 cycles per sample. The FIFO's
+read side delivers a strobe 3 or 4 cycles after the previous one nominally,
+and 2 to 5 cycles after it when a pointer synchronizer resolves one cycle
+early or late. Every lane stage therefore accepts strobes 2 cycles apart.
+
+4 Resets
+========
+
+Each domain has its own active-low reset pin, asserted asynchronously and
+released through a two-stage synchronizer in its own domain. Where a domain
+must also react to another domain's reset, it synchronizes that reset in its
+own clock for assertion as well as release and clears its end of the
+crossing synchronously. No running domain therefore sees a register change
+on an asynchronous edge, and no port accepts a transfer while the logic
+behind it is in reset. What each reset clears, what the other domains see
+and the minimum lengths are given in ``interface.rst`` section 2.
+
+The minimum lengths follow from the slowest clock that must see the reset.
+``rst_n`` must be seen by the ring side, which needs three ``ring_clk``
+cycles (300 ns) for its synchronizer and response logic, plus the core's own
+synchronizer, so 400 ns is required. ``ring_rst_n`` is seen first by its
+own domain (three cycles, 300 ns) and by the core, so 400 ns. ``smp_rst_n``
+needs three ``smp_clk`` cycles (73 ns) and three core cycles, so 200 ns
+covers it with margin.
+
+In test mode each synchronized reset is taken straight from its pin by a
+mux behind the reset wrapper, so scan shift never resets a flop.
+
+5 Modes
+=======
+
+The chip has four timing modes, selected by static test pins through case
+analysis, as in the following table.
+
+=========== ============= =========== =========== ============================================
+Mode        ``test_mode`` ``scan_en`` ``bist_en`` Clocks
+=========== ============= =========== =========== ============================================
+``func``    0             0           0           ``core_clk``, ``smp_clk``, ``ring_clk``,
+                                                  ``meas_clk``
+``bist``    0             0           1           as ``func``; March C- at 133 MHz
+``shift``   1             1           0           ``scan_clk`` on every domain, four chains
+``capture`` 1             0           0           ``scan_clk`` on every domain, functional
+                                                  paths between all domains timed together
+=========== ============= =========== =========== ============================================
+
+In test mode the ``smp_clk`` and ``ring_clk`` domains are switched to the
+``core_clk`` pad by clock muxes behind a wrapper. Capture is timed as its own
+mode because a path from a sample-domain flop to a core flop has no hold
+check in ``func`` and is blocked by ``scan_en`` in ``shift``, while in
+capture both flops take the same edge through different tree branches.
+
+6 Lanes and loop engine
+=======================
+
+6.1 Lane pipeline
+-----------------
+
+A lane takes the broadcast sample in one register stage, forms the wiped
+sample and the blanking decision in the next, and adds into its
+accumulators in the third. The NCOs and the code generator advance on the
+strobe. Every stage is timed in one core cycle and no multicycle path is
+used.
+
+6.2 Loop engine pipeline
+------------------------
+
+The engine has a fixed pipeline, as in the following table. The stage
+number counts core cycles from the cycle in which the arbiter's grant
+register loads.
+
+====== ==================================================================
+Stage  Work
+====== ==================================================================
+0      arbiter grant, first mux level registered per half of the lanes
+1      second mux level at the engine input, loop-state read address
+2      loop-state data with forwarding, magnitude sums, leading one of c
+3      discriminators, reciprocal table (18-bit mantissa and shift)
+4, 5   two 18 x 18 normalizing multiplies side by side, two stages each
+6      carrier and code loop filters
+7      loop-state write, reload words registered
+8      reload bus register toward the lanes
+9      lane NCO words loaded, completion to the measurement writer
+====== ==================================================================
+
+The reload latency is therefore 9 cycles, within the limit of 11. A dump
+waits for its grant while other lanes are served, at most ``CHANNELS`` - 1
+cycles, and that wait is measured on its own. The latency is not counted
+from the epoch end, because one engine that takes one dump per cycle must
+queue up to ``CHANNELS`` - 1 dumps that end on one strobe.
+
+6.3 Throughput and the power virus
+----------------------------------
+
+With ``CHANNELS`` lanes and an epoch of E samples, the lanes offer
+``CHANNELS`` / (3.2505 E) dumps per cycle. For eight lanes a dump waits in
+every cycle only at E = 2 or less (1.23 dumps per cycle at E = 2), so the
+power virus uses an epoch of 2 samples and a hold threshold of 1, and its
+overruns are counted rather than treated as lost samples. The virus also
+runs every lane at maximum Doppler on full-scale random samples, toggles
+blanking at every sample through 1-sample slots, and keeps the output
+streaming.
+
+7 Memories
+==========
+
+Every SRAM is a kit macro behind a wrapper, with ``A_DLY`` and ``B_DLY``
+tied to 1 and its BIST port driven by ``mem_bist``. The macros are listed in
+the following table.
+
+==================================== =================================== =============== ===============================
+Instance                             Macro                               Size (um)       Use
+==================================== =================================== =============== ===============================
+``u_sched_bank0``, ``u_sched_bank1`` ``RM_IHPSG13_1P_256x32_c2_bm_bist`` 416.64 x 118.78 slot patterns, double-buffered
+``u_loop_state0``, ``u_loop_state1`` ``RM_IHPSG13_2P_256x32_c2_bm_bist`` 702.83 x 136.97 Wc and Wk, read A, write B
+``u_meas_bank0``, ``u_meas_bank1``   ``RM_IHPSG13_1P_256x64_c2_bm_bist`` 784.48 x 118.78 measurement FIFO, word pairs
+==================================== =================================== =============== ===============================
+
+The six macros cover 0.478 mm2.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The core is square. Its area is the standard-cell area of the first full
+synthesis with scan flops, plus the macro area, over the starting
+utilization of 52%. The pad ring takes 320 um on each side (a 180 um pad
+cell and 140 um for the bond pad and seal ring), so the die side is the
+core side plus 640 um plus the core ring and its clearance. The numbers of
+the frozen outline are in section 8.4.
+
+8.2 Placement
+-------------
+
+The macros and units are placed from the data flow:
+
+* The loop-state SRAMs sit side by side along the south core edge with
+  their pins facing north, flush with the edge and 40 um apart, and the
+  loop engine sits directly above them.
+* The lanes fill the center in two rows along a west-to-east broadcast
+  spine, with their dump and reload buses running south to the engine.
+* The sample capture, FIFO and detector sit at the middle of the west edge,
+  next to the sample pads.
+* Schedule bank 0 sits at the west end of the north edge and bank 1 on the
+  upper west edge, rotated, with pins toward the corner between them, where
+  the sequencer and register file sit. The ring port sits near the north
+  pads.
+* Measurement bank 1 sits at the east end of the north edge and bank 0 on
+  the east edge below it, rotated, with pins toward the corner between them,
+  where the writer and output unit sit near the east pads.
+* Macros keep at least 40 um toward the logic and between each other, and
+  the channels between macros are blocked softly against placement.
+
+8.3 Pads
+--------
+
+The 42 signal pads and 18 supply pads are assigned to the edges as in the
+following table.
+
+====== ===== ====================================================================
+Edge   Pads  Contents
+====== ===== ====================================================================
+West   14    sample bus and clock, ``smp_rst_n``, one core pair, one I/O pair
+East   14    measurement bytes, ``meas_valid``, ``meas_clk``, one core pair, one
+             I/O pair
+North  14    ring, ``irq``, ``rst_n``, ``tp_in``, two core pairs, one I/O pair
+South  18    ``core_clk``, test and scan pins, BIST pins, one core pair, one I/O
+             pair
+====== ===== ====================================================================
+
+8.4 Frozen outline
+------------------
+
+The outline is fixed at RTL freeze from the first full synthesis with scan
+flops. The figures are recorded in ``runs/`` with the run that made them.
+
+9 Clock tree
+============
+
+``core_clk`` enters at the middle of the south edge. Its trunk runs to the
+center of the lane array, where the root clock gates sit together: one per
+lane, one for the loop engine and one for the measurement path. The targets
+are an insertion delay of at most 3.5 ns from the pad and a skew of at most
+0.6 ns over every register and macro clock pin. The pad cell and the trunk
+of about 1 mm take about 1 ns, which leaves about 2.5 ns for the gates and
+the leaf levels. The cluster of gates and their buffers is the expected IR
+hot spot of the power virus.
+
+10 Power grid and IR drop
+=========================
+
+The grid is a core ring and mesh on TopMetal1 and TopMetal2 with Metal1
+followpins. Metal5 stripes cross the Metal4 supply pins of every SRAM, and
+more Metal5 straps are added only over hot spots that the IR maps show,
+because each strap takes signal tracks over the lanes. TopMetal2 lines keep
+5 um apart where one is wider than 5 um and they run side by side for over
+50 um. Signals route on Metal1 to Metal5.
+
+Static drop is linear in current, so a drop of 2% at 1.25 times the
+virus power is a drop of at most 1.6% of 1.2 V (19.2 mV) at the virus
+power, on each rail.
+
+11 Timing budgets
+=================
+
+The port budgets are given in the following table, against the clock at
+the pins.
+
+============================= ============ ====================================================
+Interface                     Budget       Remaining for the chip
+============================= ============ ====================================================
+``smp_i``, ``smp_q``          11 ns input  13.4 ns of the 24.437 ns sample period to the
+                                           capture flops
+``meas_data``, ``meas_valid`` 24 ns output 36.1 ns of the 60.144 ns output period, launched
+                                           at the falling edge of ``meas_clk`` (30.1 ns)
+``ring_sdi``, ``ring_frame``  45 ns input  55 ns of the 100 ns ring period
+``ring_sdo``, ``irq``         45 ns output 55 ns of the 100 ns ring period
+============================= ============ ====================================================
+
+Every crossing between asynchronous clocks is bounded to 7.5 ns by a
+maximum delay without clock latency, and has no hold check.
+
+12 Power targets
+================
+
+Idle cell power, with every lane parked and the sample and ring clocks
+running, must be at most 15% of the full tracking load. Every lane's root
+clock gate closes when it is parked and drained, the loop engine's and the
+measurement path's gates close when they are empty, and configuration
+registers are clock-gated by their write enables. What still runs at idle is
+the sample FIFO, the detector, the timebase, the ring port and the clock
+trunk.
