@@ -1,0 +1,26 @@
+# =============================================================================
+# mode_bist.sdc: memory BIST mode settings
+# =============================================================================
+
+# test_mode is tied low on the board outside production test.
+set_case_analysis 0 [get_ports test_mode]
+
+# scan_en is tied low on the board outside production test.
+set_case_analysis 0 [get_ports scan_en]
+
+# bist_en is held high for the March test of all six macros at speed.
+set_case_analysis 1 [get_ports bist_en]
+
+# scan_in reaches only scan data pins, which scan_en = 0 leaves unused, so it
+# gets a bound instead of a board clock.
+set_max_delay 7.5 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+
+# No hold requirement on scan_in outside shift.
+set_false_path -hold -from [get_ports {scan_in[*]}]
+
+# scan_out shows the functional value of a chain's last flop, which nothing
+# samples outside shift, so it gets a bound instead of a board clock.
+set_max_delay 7.5 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+
+# No hold requirement on scan_out outside shift.
+set_false_path -hold -to [get_ports {scan_out[*]}]

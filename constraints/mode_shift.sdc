@@ -1,0 +1,12 @@
+# =============================================================================
+# mode_shift.sdc: scan shift mode settings
+# =============================================================================
+
+# test_mode high puts every domain on scan_clk and every reset on its pad.
+set_case_analysis 1 [get_ports test_mode]
+
+# scan_en high selects the scan data pins and opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+# bist_en is held low during scan test.
+set_case_analysis 0 [get_ports bist_en]

@@ -1,0 +1,16 @@
+# =============================================================================
+# ports_test.sdc: tester interface in the shift and capture modes
+# =============================================================================
+
+# Board drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
+set_load 5.0 [all_outputs]
+set_load 10.0 [get_ports {meas_clk meas_valid meas_data[*]}]
+
+# Tester drive, a quarter of the scan period after the scan_clk edge
+set_input_delay -clock scan_clk -max 10.0 [get_ports {scan_in[*] smp_i[*] smp_q[*] ring_sdi ring_frame}]
+set_input_delay -clock scan_clk -min  0.0 [get_ports {scan_in[*] smp_i[*] smp_q[*] ring_sdi ring_frame}]
+
+# Tester strobe, a quarter of the scan period before the next scan_clk edge
+set_output_delay -clock scan_clk -max 10.0 [all_outputs]
+set_output_delay -clock scan_clk -min  0.0 [all_outputs]

@@ -1,0 +1,11 @@
+# =============================================================================
+# scan_cells.tcl: scan twin of each kit flip-flop
+# =============================================================================
+
+# Plain flop and its scan twin, pin for pin plus SCD and SCE
+set ::scan_twin {
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}

@@ -1,0 +1,297 @@
+# =============================================================================
+# scan_stitch.tcl: four scan chains stitched by placed location
+# =============================================================================
+
+source [file join [file dirname [info script]] scan_cells.tcl]
+
+set block  [ord::get_db_block]
+set db     [ord::get_db]
+set chains 4
+
+# =============================================================================
+# Netlist tracing
+# =============================================================================
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc cell_of {inst} {
+  [$inst getMaster] getName
+}
+
+proc is_scan_flop {inst} {
+  expr {[lsearch -exact [dict values $::scan_twin] [cell_of $inst]] >= 0}
+}
+
+proc is_pad {inst} {
+  string match sg13g2_IOPad* [cell_of $inst]
+}
+
+# Roots of a clock net: the pads, flops or gates that start it. Buffers,
+# inverters, clock gates and clock muxes are passed through.
+proc clock_roots {net} {
+  global clock_root_memo
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set key [$net getName]
+  if {[info exists clock_root_memo($key)]} {
+    return $clock_root_memo($key)
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    set roots [list "net:$key"]
+  } else {
+    set inst [$driver getInst]
+    switch -glob [cell_of $inst] {
+      sg13g2_IOPad* {
+        set roots [list "pad:[[[$inst findITerm pad] getNet] getName]"]
+      }
+      sg13g2_buf_* - sg13g2_inv_* {
+        set roots [clock_roots [[$inst findITerm A] getNet]]
+      }
+      sg13g2_*lgcp_* {
+        set roots [clock_roots [[$inst findITerm CLK] getNet]]
+      }
+      sg13g2_mux2_* {
+        set roots [lsort -unique [concat [clock_roots [[$inst findITerm A0] getNet]] \
+                                         [clock_roots [[$inst findITerm A1] getNet]]]]
+      }
+      default {
+        set roots [list "cell:[$inst getName]"]
+      }
+    }
+  }
+  set clock_root_memo($key) $roots
+  return $roots
+}
+
+# The instance behind a data net, through buffers
+proc data_source {net} {
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [cell_of $inst]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
+# The net on the core side of the pad of a port, made if synthesis left it open
+proc pad_core_net {block port pin} {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[is_pad $inst]} {
+      set core_pin [$inst findITerm $pin]
+      set net [$core_pin getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "${port}_core"]
+        $core_pin connect $net
+      }
+      return [list $core_pin $net]
+    }
+  }
+  error "scan: no pad on $port"
+}
+
+# =============================================================================
+# Flops, domains and synchronizer stages
+# =============================================================================
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst]} {
+    lappend flops $inst
+  }
+}
+if {[llength $flops] < $chains} {
+  error "scan: only [llength $flops] scan flops"
+}
+
+set domain_of [dict create]
+set members [dict create]
+foreach flop $flops {
+  set domain [join [clock_roots [[$flop findITerm CLK] getNet]] +]
+  dict set domain_of $flop $domain
+  dict lappend members $domain $flop
+}
+
+# First stages take data from another domain or a pad, or their clear
+# straight from a reset pad. Neither they nor the stage behind them ends a
+# chain or feeds a lockup latch, so that no synchronizer stage gains a reader.
+set first_stage [dict create]
+foreach flop $flops {
+  set source [data_source [[$flop findITerm D] getNet]]
+  set clear  [data_source [[$flop findITerm RESET_B] getNet]]
+  if {$source ne "" && [is_pad $source]} {
+    dict set first_stage $flop 1
+  } elseif {$source ne "" && [is_scan_flop $source] && [dict get $domain_of $source] ne [dict get $domain_of $flop]} {
+    dict set first_stage $flop 1
+  } elseif {$clear ne "" && [is_pad $clear]} {
+    dict set first_stage $flop 1
+  }
+}
+set no_tail $first_stage
+foreach flop $flops {
+  set source [data_source [[$flop findITerm D] getNet]]
+  if {$source ne "" && [dict exists $first_stage $source]} {
+    dict set no_tail $flop 1
+  }
+}
+
+# =============================================================================
+# Order by location
+# =============================================================================
+
+# The largest domain goes second, so that each change of domain in a chain
+# is one that the crossing bounds cover; the others follow by size.
+set sizes {}
+dict for {domain list} $members {
+  lappend sizes [list [llength $list] $domain]
+}
+set domains [lmap item [lsort -integer -decreasing -index 0 $sizes] {lindex $item 1}]
+if {[llength $domains] > 1} {
+  set domains [concat [lrange $domains 1 1] [lrange $domains 0 0] [lrange $domains 2 end]]
+}
+
+# Within a domain, rows of 20 um taken in alternate directions
+set band [expr {20 * [$block getDbUnitsPerMicron]}]
+set order {}
+foreach domain $domains {
+  set keyed {}
+  foreach flop [dict get $members $domain] {
+    set box [$flop getBBox]
+    set row [expr {[$box yMin] / $band}]
+    set x [expr {$row % 2 ? -[$box xMin] : [$box xMin]}]
+    lappend keyed [list $row $x $flop]
+  }
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend order [lindex $item 2]
+  }
+}
+
+# =============================================================================
+# Chains
+# =============================================================================
+
+# Lengths differ by one flop at most.
+set total [llength $order]
+set base  [expr {$total / $chains}]
+set extra [expr {$total % $chains}]
+set bounds {}
+set start 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set length [expr {$base + ($chain < $extra ? 1 : 0)}]
+  lappend bounds [list $start [expr {$start + $length}]]
+  incr start $length
+}
+
+# A chain's last flop and the flop before a change of domain must not be a
+# synchronizer stage: swap in the nearest earlier flop of that domain.
+foreach range $bounds {
+  lassign $range first end
+  set ends {}
+  for {set index $first} {$index < $end - 1} {incr index} {
+    if {[dict get $domain_of [lindex $order $index]] ne [dict get $domain_of [lindex $order $index+1]]} {
+      lappend ends $index
+    }
+  }
+  lappend ends [expr {$end - 1}]
+  foreach index $ends {
+    set flop [lindex $order $index]
+    if {![dict exists $no_tail $flop]} {
+      continue
+    }
+    set swapped 0
+    for {set other [expr {$index - 1}]} {$other >= $first} {incr other -1} {
+      set candidate [lindex $order $other]
+      if {$other ni $ends && ![dict exists $no_tail $candidate] &&
+          [dict get $domain_of $candidate] eq [dict get $domain_of $flop]} {
+        lset order $index $candidate
+        lset order $other $flop
+        set swapped 1
+        break
+      }
+    }
+    if {!$swapped} {
+      error "scan: no flop to end a chain in place of [$flop getName]"
+    }
+  }
+}
+
+# =============================================================================
+# Stitching
+# =============================================================================
+
+set lockup_cell [$db findMaster sg13g2_dllrq_1]
+set tie_cell    [$db findMaster sg13g2_tiehi]
+set report_file [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+set lockups 0
+
+for {set chain 0} {$chain < $chains} {incr chain} {
+  lassign [lindex $bounds $chain] first end
+  lassign [pad_core_net $block "scan_in\[$chain\]" p2c] in_pin previous
+  set previous_flop {}
+  set crossings {}
+  foreach flop [lrange $order $first [expr {$end - 1}]] {
+    # Lockup latch where the chain changes clock domain: transparent while
+    # the launching clock is low, it holds the shifted bit for half a cycle.
+    if {$previous_flop ne "" && [dict get $domain_of $previous_flop] ne [dict get $domain_of $flop]} {
+      set latch [odb::dbInst_create $block $lockup_cell "scan_lockup_${chain}_$lockups"]
+      set tie   [odb::dbInst_create $block $tie_cell "scan_lockup_tie_${chain}_$lockups"]
+      set tie_net [odb::dbNet_create $block "scan_lockup_tie_net_${chain}_$lockups"]
+      set latch_net [odb::dbNet_create $block "scan_lockup_q_${chain}_$lockups"]
+      [$tie findITerm L_HI] connect $tie_net
+      [$latch findITerm RESET_B] connect $tie_net
+      [$latch findITerm D] connect $previous
+      [$latch findITerm GATE_N] connect [[$previous_flop findITerm CLK] getNet]
+      [$latch findITerm Q] connect $latch_net
+      set box [$previous_flop getBBox]
+      foreach inst [list $latch $tie] {
+        $inst setLocation [$box xMin] [$box yMin]
+        $inst setPlacementStatus PLACED
+      }
+      set previous $latch_net
+      lappend crossings "[dict get $domain_of $previous_flop] -> [dict get $domain_of $flop]"
+      incr lockups
+    }
+    set scan_data [$flop findITerm SCD]
+    $scan_data disconnect
+    $scan_data connect $previous
+    set previous [[$flop findITerm Q] getNet]
+    set previous_flop $flop
+  }
+
+  # The chain's last flop drives the scan_out pad in place of its tie.
+  lassign [pad_core_net $block "scan_out\[$chain\]" c2p] out_pin old_net
+  $out_pin disconnect
+  $out_pin connect $previous
+  if {[llength [$old_net getITerms]] <= 1 && [llength [$old_net getBTerms]] == 0} {
+    set driver [driver_of $old_net]
+    if {$driver ne "NULL" && [string match sg13g2_tie* [cell_of [$driver getInst]]]} {
+      odb::dbInst_destroy [$driver getInst]
+    }
+    if {[llength [$old_net getITerms]] == 0} {
+      odb::dbNet_destroy $old_net
+    }
+  }
+
+  puts $report_file "chain $chain: [expr {$end - $first}] flops, first [[lindex $order $first] getName], last [[lindex $order $end-1] getName]"
+  foreach crossing $crossings {
+    puts $report_file "  lockup latch: $crossing"
+  }
+}
+close $report_file
+
+puts "scan: $total flops in $chains chains, $lockups lockup latches, domains: $domains"
