@@ -7,6 +7,18 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
 set_load 5.0 [all_outputs]
 set_load 10.0 [get_ports {meas_clk meas_valid meas_data[*]}]
 
+# Asynchronous inputs get a reference arrival so that their paths are timed;
+# the bound itself is the set_max_delay in async_inputs.sdc.
+set_input_delay -clock core_clk 0.0 [get_ports {rst_n smp_rst_n ring_rst_n tp_in}]
+
+# meas_clk carries the forwarded clock itself, so no board clock times its
+# pin. Its pad path is bounded instead; the phase against meas_data comes from
+# the generated clock's latency.
+set_max_delay 7.5 -ignore_clock_latency -to [get_ports meas_clk]
+
+# No hold requirement on the forwarded clock's own pin.
+set_false_path -hold -to [get_ports meas_clk]
+
 # =============================================================================
 # West: sample bus, against smp_clk at its pin
 # =============================================================================

@@ -7,6 +7,10 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
 set_load 5.0 [all_outputs]
 set_load 10.0 [get_ports {meas_clk meas_valid meas_data[*]}]
 
+# Asynchronous inputs get a reference arrival so that their paths are timed;
+# the bound itself is the set_max_delay in async_inputs.sdc.
+set_input_delay -clock scan_clk 0.0 [get_ports {rst_n smp_rst_n ring_rst_n tp_in}]
+
 # Tester drive, a quarter of the scan period after the scan_clk edge
 set_input_delay -clock scan_clk -max 10.0 [get_ports {scan_in[*] smp_i[*] smp_q[*] ring_sdi ring_frame}]
 set_input_delay -clock scan_clk -min  0.0 [get_ports {scan_in[*] smp_i[*] smp_q[*] ring_sdi ring_frame}]

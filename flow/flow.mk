@@ -34,7 +34,7 @@ STAMPS  := $(FLOW_DIR)/stamps
 SYNTH_INPUTS     := $(RTL_FILES) $(LAYOUT_SDC_PARTS) tools/synth.tcl tools/tools.mk
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/tracks.tcl flow/layers.tcl flow/pads.tcl \
                     flow/scan_cells.tcl flow/scan_replace.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl
-PLACE_INPUTS     := flow/scan_stitch.tcl flow/place.tcl
+PLACE_INPUTS     := flow/scan_trace.tcl flow/scan_stitch.tcl flow/place.tcl
 CTS_INPUTS       := flow/cts.tcl
 ROUTE_INPUTS     := flow/route.tcl flow/antenna.tcl
 
@@ -46,7 +46,7 @@ hash_of = { cat $(1); env | grep '^BRUBRU_' | sort; } | sha256sum | cut -c1-64
 stale   = [ "$$($(call hash_of,$(2)))" != "$$(cat $(1) 2>/dev/null)" ] || [ ! -f $(3) ]
 restamp = $(call hash_of,$(2)) > $(1)
 
-.PHONY: synth floorplan place cts route final ci-place FORCE
+.PHONY: synth floorplan place cts route final ci-place check-place check-floorplan-bad-input check-floorplan-only FORCE
 FORCE:
 
 $(STAMPS):
@@ -100,7 +100,14 @@ $(STAMPS)/final: $(STAMPS)/route FORCE
 # CI: through global placement, then the checks
 # =============================================================================
 
-CHECK_INPUTS := flow/check_floorplan.tcl flow/check_constraints.tcl $(LAYOUT_SDC_PARTS)
+CHECK_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(foreach cell,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist, \
+    $(SRAM_DIR)/lib/$(cell)_slow_1p08V_125C.lib)
+
+# $(call check-floorplan,DATABASE,STAGE,LOG)
+check-floorplan = CHECK_DB=$(1) CHECK_STAGE=$(2) CHECK_CONFIG=flow/config.mk CHECK_EDIT=$(CHECK_EDIT) \
+  $(call run-layout-script,flow/check_floorplan.tcl,$(3)) && grep -E '^(FAIL|CHECK)' $(3)
 
 $(STAMPS)/global_place: $(STAMPS)/floorplan FORCE
 	@if $(call stale,$@,$< $(PLACE_INPUTS),$(RESULTS)/3_3_place_gp.odb); then \
@@ -108,10 +115,26 @@ $(STAMPS)/global_place: $(STAMPS)/floorplan FORCE
 	  $(call restamp,$@,$< $(PLACE_INPUTS)); \
 	else echo "global placement: inputs unchanged"; fi
 
+# Through global placement: floorplan and scan targets, then every
+# constraint of the layout mode against the stitched netlist.
 ci-place: $(STAMPS)/global_place
-	@CHECK_DB=$(RESULTS)/3_3_place_gp.odb CHECK_REPORTS=$(REPORTS) \
-	  $(call run-layout-script,flow/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan.log)
-	@tail -3 $(FLOW_DIR)/check_floorplan.log
-	@CHECK_DB=$(RESULTS)/3_3_place_gp.odb CHECK_SDC="$(LAYOUT_SDC_PARTS)" \
-	  $(call run-layout-script,flow/check_constraints.tcl,$(FLOW_DIR)/check_constraints.log)
-	@tail -3 $(FLOW_DIR)/check_constraints.log
+	@$(call check-floorplan,$(RESULTS)/2_floorplan.odb,floorplan,$(FLOW_DIR)/check_floorplan.log)
+	@$(call check-floorplan,$(RESULTS)/3_3_place_gp.odb,global,$(FLOW_DIR)/check_global_place.log)
+	@CHECK_LIBS="$(CHECK_LIBS)" CHECK_DB=$(RESULTS)/3_3_place_gp.odb CHECK_SDC="$(LAYOUT_SDC_PARTS)" \
+	  $(call run-layout-script,flow/check_constraints.tcl,$(FLOW_DIR)/check_constraints.log) && \
+	  grep -E '^(FAIL|CHECK)' $(FLOW_DIR)/check_constraints.log
+
+# The placed design against the same targets, scan_en tree included
+check-place: $(STAMPS)/place
+	@$(call check-floorplan,$(RESULTS)/3_place.odb,placed,$(FLOW_DIR)/check_place.log)
+
+# The floorplan check must fail on a planned-wrong floorplan: here the first
+# loop-state macro is turned from MX to R0.
+check-floorplan-bad-input: $(STAMPS)/floorplan
+	@if $(MAKE) --no-print-directory -f flow/flow.mk check-floorplan-only \
+	    CHECK_EDIT=tests/cases/floorplan_loop_state_turned.tcl > /dev/null 2>&1; then \
+	  echo "check_floorplan passed a bad floorplan"; false; \
+	else grep -E '^FAIL' $(FLOW_DIR)/check_floorplan_bad.log; echo "check_floorplan failed on the bad input, as it must"; fi
+
+check-floorplan-only:
+	@$(call check-floorplan,$(RESULTS)/2_floorplan.odb,floorplan,$(FLOW_DIR)/check_floorplan_bad.log)
