@@ -85,3 +85,116 @@ index, the tag and bits 15:0 of the timebase at the grant. The engine sends
 ``reload_t`` from its stage 8 register, so the lanes load their NCO words
 in stage 9, and sends ``completion_t`` in the same cycle as the load. The
 writer stamps the load from the timebase in that cycle.
+
+3.1 Engine pipeline
+-------------------
+
+A granted dump passes the stages in the following table. Stage n works in
+the nth cycle after the grant cycle, which is stage 0, and loads its
+registers at the end of that cycle.
+
+===== ================ ==========================================================
+Stage Unit             Work
+===== ================ ==========================================================
+0     ``dump_arbiter`` round-robin choice, grant register, first mux level per
+                       half of the lanes
+1     ``dump_arbiter`` second mux level, engine input register
+2     ``loop_engine``  discriminators, leading one and mantissa of the unblanked
+                       count, hold decision, ``LOOP_CTRL`` and
+                       ``HOLD_THRESHOLD`` taken
+3     ``loop_engine``  reciprocal table, shift by max(p - 10, 0), saturation to
+                       18 bits
+4     ``loop_engine``  two 18 x 9 products per discriminator, loop-state read on
+                       port A
+5     ``loop_engine``  product sums, shift by 7 + min(p, 10), loop state selected
+6     ``loop_engine``  gain terms, new integrators
+7     ``loop_engine``  loop-state write on port B, state-valid bit, reload words
+8     ``loop_engine``  ``reload_t`` and ``completion_t`` register
+===== ================ ==========================================================
+
+The loop state is read in stage 4 because the read data of the two-port
+macro arrives 5.25 ns after the clock at the slow corner, which leaves time
+for one select before the stage 5 register and for no arithmetic. Dumps of
+one lane are at least two cycles apart, because the grant is registered and
+the lane drops its request only after it sees the grant. A dump two cycles
+behind an older dump of its lane takes the older dump's new integrators
+from the stage 6 register in its own stage 5. A dump three cycles behind
+takes them in its stage 4 and skips its read, since that read would meet
+the write of the same word, which the macro does not resolve. A dump four
+or more cycles behind reads the written word. A hold neither writes nor
+forwards state.
+
+The state-valid bit of a lane is cleared by the lane's start pulse and set
+by the write of its state. A lane starts only when none of its dumps is in
+the engine, because it waits for its last reload, and the engine checks
+this with an assertion. While the bit is clear, a dump that is not a hold
+is seeded from its own NCO words and its completion is marked seeded. A
+hold is never marked seeded. A hold sends ``reload_t`` with the hold bit set
+and the dump's words, so that the lane counts it without changing a word.
+
+3.2 Writer and FIFO
+-------------------
+
+A completion is held for its lane only while the lane shows the record with
+the completion's tag, and it is released when that record is taken or
+dropped. The writer takes the records whose completions are held in the
+order in which the completions arrived, asserting ``record_taken`` in the
+cycle of the take. The unblanked count and the accumulators of a record
+come from the lane's dump bus, which the lane keeps until its next epoch
+ends and therefore for as long as the record waits.
+
+The staging register takes the whole record. Its three word pairs are
+written in the next three cycles that carry no output read, and the next
+record is taken in the cycle of the third write, so the writer takes one
+record every three cycles unless reads hold it up. Pair k of the record in
+slot s (0 to 84, used in turn) is written at address 3s + k of both banks,
+which hold the words as in the following table.
+
+====== ================== ==================
+Pair   ``u_meas_bank0``   ``u_meas_bank1``
+====== ================== ==================
+0      word 0             word 1
+1      word 2             word 3
+2      word 4             word 5
+====== ================== ==================
+
+A record counts against the 85 slots from its take into the staging
+register to the read of its last word. While all 85 are counted, each
+record that the writer would take is taken from its lane and dropped, with
+a one-cycle pulse on ``record_lost`` for ``RECORDS_DROPPED`` and
+``IRQ_STATUS`` [0]. Such drops can follow one another in every cycle. The
+lanes' own ``record_dropped`` pulses are counted separately. The output
+reads one word at a time, even words from bank 0 and odd words from bank 1,
+and a read takes its cycle from a pair write.
+
+3.3 Output stream
+-----------------
+
+``meas_clk`` is bit 2 of a three-bit counter on the free-running core
+clock, so it runs while the measurement path's root gate is closed. The
+counter is cleared by the core reset, which holds ``meas_clk`` low.
+``meas_data`` and ``meas_valid`` are registers loaded in the cycle in which
+the counter reads 7, at whose end ``meas_clk`` falls. The next word is read
+in the cycle after the last byte of a word is loaded, so the bytes of a
+record, and of records that follow one another, leave without a gap.
+
+3.4 Busy outputs and clock gates
+--------------------------------
+
+Each unit drives a ``busy`` output for the enable of its root clock gate,
+as listed in the following table. The writer gates the held completion of
+each lane and its staging register with their own clock gates, and the
+output gates its word register, because the library has no flip-flop with
+an enable. These gates take ``scan_en`` on ``test_enable``.
+
+================ ==============================================================
+Unit             ``busy`` is high while
+================ ==============================================================
+``dump_arbiter`` a lane requests, a grant is out or the engine input is valid
+``loop_engine``  the engine input or a stage is valid, or a lane start pulse
+                 is high
+``meas_fifo``    a completion arrives or is held, the staging register is
+                 full or a record is counted in the FIFO
+``meas_output``  a word is available, requested, loading or being sent, or
+                 ``meas_valid`` is high
+================ ==============================================================
