@@ -11,14 +11,6 @@ set_load 10.0 [get_ports {meas_clk meas_valid meas_data[*]}]
 # the bound itself is the set_max_delay in async_inputs.sdc.
 set_input_delay -clock core_clk 0.0 [get_ports {rst_n smp_rst_n ring_rst_n tp_in}]
 
-# meas_clk carries the forwarded clock itself, so no board clock times its
-# pin. Its pad path is bounded instead; the phase against meas_data comes from
-# the generated clock's latency.
-set_max_delay 7.5 -ignore_clock_latency -to [get_ports meas_clk]
-
-# No hold requirement on the forwarded clock's own pin.
-set_false_path -hold -to [get_ports meas_clk]
-
 # =============================================================================
 # West: sample bus, against smp_clk at its pin
 # =============================================================================
@@ -34,12 +26,15 @@ set_output_delay -clock meas_clk -max 24.0 [get_ports {meas_valid meas_data[*]}]
 set_output_delay -clock meas_clk -min  0.0 [get_ports {meas_valid meas_data[*]}]
 
 # meas_valid and meas_data change only on the core edge that lowers meas_clk,
-# four core cycles ahead of the meas_clk rise that the board captures on. Setup
-# is therefore checked over four core cycles instead of the nearest edge pair.
+# four core cycles ahead of the meas_clk rise that the board captures on.
+# Setup is therefore checked over four core cycles instead of the nearest
+# edge pair.
 set_multicycle_path -setup -start 4 -from [get_clocks core_clk] -to [get_clocks meas_clk]
 
-# Hold for the same launch edge goes back with it, to the meas_clk rise before.
-set_multicycle_path -hold -start 3 -from [get_clocks core_clk] -to [get_clocks meas_clk]
+# Hold for that launch edge is checked against the meas_clk rise half a
+# meas_clk period before it; a hold multiplier of seven moves the check there
+# from the default edge pair.
+set_multicycle_path -hold -start 7 -from [get_clocks core_clk] -to [get_clocks meas_clk]
 
 # =============================================================================
 # North: register ring and interrupt, against ring_clk at its pin

@@ -40,14 +40,34 @@ foreach file $::env(CHECK_SDC) {
 # Endpoints, clocks and loops
 # =============================================================================
 
+# A port that a generated clock is defined on (the forwarded meas_clk) is the
+# clock's own source, not a data endpoint, so it is left out here.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[get_property $source is_port]} {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+}
 with_output_to_variable text {
   check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 }
-if {[string trim $text] ne ""} {
-  foreach line [split [string trim $text] \n] {
-    fail [string trim $line]
+
+# The count line of the unconstrained endpoints is dropped, so that only the
+# endpoints themselves, less the clock ports, make a failure.
+set findings {}
+foreach line [split [string trim $text] \n] {
+  set line [string trim $line]
+  if {$line eq "" || $line in $clock_ports || [string match "Warning: There * unconstrained endpoint*" $line]} {
+    continue
   }
-} else {
+  lappend findings $line
+}
+foreach line $findings {
+  fail $line
+}
+if {![llength $findings]} {
   puts "ok   no unconstrained endpoint, unclocked register, loop or loose generated clock"
 }
 

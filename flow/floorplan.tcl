@@ -29,6 +29,25 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The flow gives every tied pin a tie cell of its own (flops without a reset
+# have their clear tied high), so each further load of a tie net counts one
+# more tie cell.
+set tie_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match sg13g2_tie* [$master getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] eq "OUTPUT" && $net ne "NULL"} {
+      set extra [expr {[llength [$net getITerms]] - 2}]
+      set tie_area [expr {$tie_area + max(0, $extra) * double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+  }
+}
+set cell_area [expr {$cell_area + $tie_area}]
+
 # Core side: standard cells and macros fill 52% of a square core, rounded to
 # whole rows of 3.78 um. A frozen side (BRUBRU_CORE_SIDE) replaces the
 # derived one.
@@ -62,7 +81,7 @@ set die_side   [expr {int(ceil($core_side + 2 * $margin))}]
 set ::env(DIE_AREA)  "0 0 $die_side $die_side"
 set ::env(CORE_AREA) "$margin $margin [expr {$margin + $core_side}] [expr {$margin + $core_side}]"
 
-puts [format "floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
+puts [format "floorplan: cells %.0f um2 (tie cells %.0f um2 of it), macros %.0f um2" $cell_area $tie_area $macro_area]
 puts [format "floorplan: core side %.2f um (derived %.2f um at %.0f%%), die side %d um" \
   $core_side $derived_side [expr {100 * $utilization}] $die_side]
 puts [format "floorplan: utilization at this side %.2f%%" \

@@ -134,7 +134,9 @@ check-floorplan-bad-input: $(STAMPS)/floorplan
 	@if $(MAKE) --no-print-directory -f flow/flow.mk check-floorplan-only \
 	    CHECK_EDIT=tests/cases/floorplan_loop_state_turned.tcl > /dev/null 2>&1; then \
 	  echo "check_floorplan passed a bad floorplan"; false; \
-	else grep -E '^FAIL' $(FLOW_DIR)/check_floorplan_bad.log; echo "check_floorplan failed on the bad input, as it must"; fi
+	elif grep -q '^CHECK FAIL' $(FLOW_DIR)/check_floorplan_bad.log; then \
+	  grep -E '^FAIL' $(FLOW_DIR)/check_floorplan_bad.log; echo "check_floorplan failed on the bad input, as it must"; \
+	else echo "check_floorplan did not run to its verdict:"; tail -5 $(FLOW_DIR)/check_floorplan_bad.log; false; fi
 
 check-floorplan-only:
 	@$(call check-floorplan,$(RESULTS)/2_floorplan.odb,floorplan,$(FLOW_DIR)/check_floorplan_bad.log)

@@ -6,6 +6,8 @@
 # face the core edge instead of the loop engine.
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match *u_loop_state0* [$inst getName]] && [[$inst getMaster] getType] eq "BLOCK"} {
+    $inst setPlacementStatus PLACED
     $inst setOrient R0
+    $inst setPlacementStatus FIRM
   }
 }

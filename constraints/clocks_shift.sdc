@@ -1,5 +1,5 @@
 # =============================================================================
-# clocks_test.sdc: scan clock of the shift and capture modes
+# clocks_shift.sdc: scan clock of the shift mode
 # =============================================================================
 
 # Scan clock on the core clock pad; the test clock muxes put every domain on it

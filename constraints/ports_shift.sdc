@@ -1,5 +1,5 @@
 # =============================================================================
-# ports_test.sdc: tester interface in the shift and capture modes
+# ports_shift.sdc: tester interface in the shift mode
 # =============================================================================
 
 # Board drivers and loads
