@@ -12,6 +12,10 @@ set_case_analysis 0 [get_ports test_mode]
 set_input_delay -clock core_clk -max 0.0 [get_ports {scan_en bist_en}]
 set_input_delay -clock core_clk -min 0.0 [get_ports {scan_en bist_en}]
 
+# scan_en and bist_en change only between test phases, never near a clock
+# edge, so hold repair must not pad their trees.
+set_false_path -hold -from [get_ports {scan_en bist_en}]
+
 # scan_in is timed against core_clk, which shares its pad and tree with
 # scan_clk, so that the first flop of each chain gets hold repair.
 set_input_delay -clock core_clk -max 0.0 [get_ports {scan_in[*]}]

@@ -2,9 +2,10 @@
 # ports_func.sdc: board interfaces in the functional and BIST modes
 # =============================================================================
 
-# Board drivers and loads
+# Board drivers and loads: 2 pF on the 4 mA outputs to host and tester,
+# 10 pF on the measurement outputs
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
-set_load 5.0 [all_outputs]
+set_load 2.0 [all_outputs]
 set_load 10.0 [get_ports {meas_clk meas_valid meas_data[*]}]
 
 # Asynchronous inputs get a reference arrival so that their paths are timed;
