@@ -48,12 +48,47 @@ module loop_engine
     logic [31:0]                  code;
   } words_t;
 
-  function automatic logic [63:0][17:0] reciprocal_table();
-    for (int m = 0; m < 64; m++)
-      reciprocal_table[m] = 18'((1 << 23) / (64 + m));
+  // Radix-4 digit of the reciprocal, one-hot magnitude
+  typedef struct packed {
+    logic                         negative;
+    logic                         twice;
+    logic                         once;
+  } digit_t;
+
+  // The top digit of a reciprocal of at most 2^17 is 0, 1 or 2
+  typedef struct packed {
+    logic                         top_twice;
+    logic                         top_once;
+    digit_t [7:0]                 digits;
+  } reciprocal_t;
+
+  // R = 2^23 / (64 + m) stored as its digits, so that stage 4 starts with the
+  // partial products. R = 2^17 (m = 0) is stored as the top digit 2.
+  function automatic reciprocal_t [63:0] reciprocal_table();
+    for (int m = 0; m < 64; m++) begin
+      logic [18:0] r;
+      int digit;
+      r = 19'((1 << 23) / (64 + m));
+      reciprocal_table[m] = '0;
+      for (int j = 0; j < 8; j++) begin
+        digit = int'(r[2 * j]) + ((j > 0) ? int'(r[2 * j - 1]) : 0) - 2 * int'(r[2 * j + 1]);
+        reciprocal_table[m].digits[j].negative = digit < 0;
+        reciprocal_table[m].digits[j].once = (digit == 1) || (digit == -1);
+        reciprocal_table[m].digits[j].twice = (digit == 2) || (digit == -2);
+      end
+      digit = (m == 0) ? 2 : int'(r[16]) + int'(r[15]);
+      reciprocal_table[m].top_once = digit == 1;
+      reciprocal_table[m].top_twice = digit == 2;
+    end
   endfunction
 
-  localparam logic [63:0][17:0] RECIPROCAL = reciprocal_table();
+  localparam reciprocal_t [63:0] RECIPROCAL = reciprocal_table();
+
+  // Product of a discriminator and R in carry-save form, modulo 2^45
+  typedef struct packed {
+    logic [44:0]                  sum;
+    logic [44:4]                  carry;
+  } product_t;
 
   function automatic logic signed [17:0] saturate(logic signed [25:0] value);
     if (value > 26'sd131071)
@@ -62,6 +97,56 @@ module loop_engine
       return -18'sd131072;
     else
       return value[17:0];
+  endfunction
+
+  // Full adders on every column, the carries one column up
+  function automatic logic [1:0][44:0] compress(logic [44:0] a, logic [44:0] b, logic [44:0] c);
+    compress[0] = a ^ b ^ c;
+    compress[1] = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  // Nine radix-4 partial products reduced to a sum and a carry row. Each row
+  // has its sign bit inverted, and the constant that this leaves, -2^28
+  // (4^9 - 1) / 3, is merged into the top of row 0. The +1 of a negated row
+  // sits in the free low bits of the next row, and the top digit is never
+  // negative. In this order of reduction at most two rows meet below bit 4,
+  // so bits 3:0 of the carry row are always zero and are not kept.
+  function automatic product_t product_rows(logic signed [27:0] multiplicand, reciprocal_t reciprocal);
+    logic [28:0] once;
+    logic [28:0] twice;
+    logic [28:0] chosen;
+    digit_t digit;
+    logic [8:0][44:0] rows;
+    logic [1:0][44:0] level0;
+    logic [1:0][44:0] level1;
+    logic [1:0][44:0] level2;
+    logic [1:0][44:0] level3;
+    logic [1:0][44:0] level4;
+    logic [1:0][44:0] level5;
+    logic [1:0][44:0] level6;
+
+    once = 29'(multiplicand);
+    twice = {once[27:0], 1'b0};
+    for (int j = 0; j < 9; j++) begin
+      digit = (j < 8) ? reciprocal.digits[j] : {1'b0, reciprocal.top_twice, reciprocal.top_once};
+      chosen = ({29{digit.once}} & once) | ({29{digit.twice}} & twice);
+      chosen = chosen ^ {29{digit.negative}};
+      if (j == 0) begin
+        rows[j] = {14'b01010101010101, !chosen[28], chosen[28], chosen};
+      end else begin
+        rows[j] = 45'({!chosen[28], chosen[27:0]}) << (2 * j);
+        rows[j][2 * j - 2] = reciprocal.digits[j - 1].negative;
+      end
+    end
+
+    level0 = compress(rows[0], rows[1], rows[2]);
+    level1 = compress(rows[3], rows[4], rows[5]);
+    level2 = compress(rows[6], rows[7], rows[8]);
+    level3 = compress(level0[0], level0[1], level1[1]);
+    level4 = compress(level1[0], level2[0], level2[1]);
+    level5 = compress(level3[0], level3[1], level4[1]);
+    level6 = compress(level5[0], level5[1], level4[0]);
+    return '{sum: level6[0], carry: level6[1][44:4]};
   endfunction
 
   // Bits 47:16 of the step shifted left by the gain, which is (S 2^K) >> 16
@@ -176,15 +261,31 @@ module loop_engine
   assign normal = dump.count << ~lead;
   assign hold_now = (dump.count == '0) || (dump.count < hold_threshold);
 
+  // S = (D18 R) >> (7 + min(p, 10)) is formed as bits 44:17 of
+  // D18 2^(10 - min(p, 10)) R, so that no shift follows the product. A count
+  // of 2^11 or more shifts the discriminator right by p - 10 before the
+  // saturation, a smaller one shifts the saturated value left by 10 - p.
+  logic shift_right;
+  logic [2:0] right_shift;
+  logic [3:0] left_shift;
+
+  assign shift_right = lead > 4'd10;
+  assign right_shift = shift_right ? 3'(lead - 4'd10) : 3'd0;
+  assign left_shift = shift_right ? 4'd0 : 4'(4'd10 - lead);
+
   logic signed [24:0] s2_costas;
   logic signed [25:0] s2_early_late;
-  logic [3:0] s2_lead;
+  logic s2_shift_right;
+  logic [2:0] s2_right_shift;
+  logic [3:0] s2_left_shift;
   logic [5:0] s2_mantissa;
 
   always_ff @(posedge clk) begin
     s2_costas <= costas;
     s2_early_late <= early_late;
-    s2_lead <= lead;
+    s2_shift_right <= shift_right;
+    s2_right_shift <= right_shift;
+    s2_left_shift <= left_shift;
     s2_mantissa <= normal[14:9];
     s2_control.lane <= dump_lane;
     s2_control.tag <= dump.tag;
@@ -196,40 +297,34 @@ module loop_engine
   end
 
   // --------------------------------------------------------------------------
-  // Stage 3: reciprocal and 18-bit discriminators
+  // Stage 3: reciprocal digits, saturated and aligned discriminators
   // --------------------------------------------------------------------------
-  logic [2:0] pre_shift;
-  logic [3:0] post_shift;
+  logic signed [27:0] s3_costas;
+  logic signed [27:0] s3_early_late;
+  reciprocal_t s3_reciprocal;
 
-  assign pre_shift = (s2_lead > 4'd10) ? 3'(s2_lead - 4'd10) : 3'd0;
-  assign post_shift = (s2_lead > 4'd10) ? 4'd10 : s2_lead;
-
-  logic signed [17:0] s3_costas;
-  logic signed [17:0] s3_early_late;
-  logic [17:0] s3_reciprocal;
-  logic [3:0] s3_post_shift;
+  // The two shifts are formed side by side and one is chosen. Their amounts
+  // are kept apart, as one shared amount let synthesis chain the shifts.
+  function automatic logic signed [27:0] align(logic signed [25:0] value, logic to_right, logic [2:0] right,
+                                              logic [3:0] left);
+    if (to_right)
+      return 28'(saturate(value >>> right));
+    else
+      return 28'(saturate(value)) <<< left;
+  endfunction
 
   always_ff @(posedge clk) begin
-    s3_costas <= saturate(26'(s2_costas) >>> pre_shift);
-    s3_early_late <= saturate(s2_early_late >>> pre_shift);
+    s3_costas <= align(26'(s2_costas), s2_shift_right, s2_right_shift, s2_left_shift);
+    s3_early_late <= align(s2_early_late, s2_shift_right, s2_right_shift, s2_left_shift);
     s3_reciprocal <= RECIPROCAL[s2_mantissa];
-    s3_post_shift <= post_shift;
     s3_control <= s2_control;
     s3_config <= s2_config;
     s3_words <= s2_words;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 4: partial products, state read
+  // Stage 4: partial products in carry-save form, state read
   // --------------------------------------------------------------------------
-  // Each 18 x 18 product is split into two 18 x 9 products on the reciprocal's
-  // halves, summed in stage 5.
-  logic signed [9:0] reciprocal_high;
-  logic signed [9:0] reciprocal_low;
-
-  assign reciprocal_high = signed'({1'b0, s3_reciprocal[17:9]});
-  assign reciprocal_low = signed'({1'b0, s3_reciprocal[8:0]});
-
   // Older dump of the same lane writing its state in this cycle
   logic forward_late;
 
@@ -241,20 +336,14 @@ module loop_engine
   assign state_read_enable = s3_valid && !s3_control.hold && !forward_late;
   assign state_read_address = 8'(s3_control.lane);
 
-  logic signed [26:0] s4_costas_high;
-  logic signed [26:0] s4_costas_low;
-  logic signed [26:0] s4_early_late_high;
-  logic signed [26:0] s4_early_late_low;
-  logic [3:0] s4_post_shift;
+  product_t s4_costas;
+  product_t s4_early_late;
   logic s4_forwarded;
   logic s4_state_valid;
 
   always_ff @(posedge clk) begin
-    s4_costas_high <= s3_costas * reciprocal_high;
-    s4_costas_low <= s3_costas * reciprocal_low;
-    s4_early_late_high <= s3_early_late * reciprocal_high;
-    s4_early_late_low <= s3_early_late * reciprocal_low;
-    s4_post_shift <= s3_post_shift;
+    s4_costas <= product_rows(s3_costas, s3_reciprocal);
+    s4_early_late <= product_rows(s3_early_late, s3_reciprocal);
     s4_control <= s3_control;
     s4_config <= s3_config;
     s4_forwarded <= forward_late;
@@ -266,17 +355,15 @@ module loop_engine
   end
 
   // --------------------------------------------------------------------------
-  // Stage 5: products, scaled discriminators, state select
+  // Stage 5: low product carries, state select
   // --------------------------------------------------------------------------
-  logic signed [35:0] costas_product;
-  logic signed [35:0] early_late_product;
-  logic signed [35:0] costas_scaled;
-  logic signed [35:0] early_late_scaled;
+  // Bits 16:0 of the products are needed only for their carry into bit 17.
+  // The rest of the sum is formed in stage 6.
+  logic [17:0] costas_low;
+  logic [17:0] early_late_low;
 
-  assign costas_product = (36'(s4_costas_high) <<< 9) + 36'(s4_costas_low);
-  assign early_late_product = (36'(s4_early_late_high) <<< 9) + 36'(s4_early_late_low);
-  assign costas_scaled = (costas_product >>> 7) >>> s4_post_shift;
-  assign early_late_scaled = (early_late_product >>> 7) >>> s4_post_shift;
+  assign costas_low = 18'(s4_costas.sum[16:0]) + 18'({s4_costas.carry[16:4], 4'b0});
+  assign early_late_low = 18'(s4_early_late.sum[16:0]) + 18'({s4_early_late.carry[16:4], 4'b0});
 
   // Older dump of the same lane two cycles ahead, its state not yet written
   logic forward_early;
@@ -299,12 +386,16 @@ module loop_engine
       state_now = s4_words;
   end
 
-  logic signed [27:0] s5_costas;
-  logic signed [27:0] s5_early_late;
+  logic [1:0][27:0] s5_costas;
+  logic [1:0][27:0] s5_early_late;
+  logic s5_costas_carry;
+  logic s5_early_late_carry;
 
   always_ff @(posedge clk) begin
-    s5_costas <= costas_scaled[27:0];
-    s5_early_late <= early_late_scaled[27:0];
+    s5_costas <= {s4_costas.carry[44:17], s4_costas.sum[44:17]};
+    s5_early_late <= {s4_early_late.carry[44:17], s4_early_late.sum[44:17]};
+    s5_costas_carry <= costas_low[17];
+    s5_early_late_carry <= early_late_low[17];
     s5_state <= state_now;
     s5_seeded <= !s4_control.hold && !state_valid_now;
     s5_control <= s4_control;
@@ -312,8 +403,14 @@ module loop_engine
   end
 
   // --------------------------------------------------------------------------
-  // Stage 6: loop filters
+  // Stage 6: scaled discriminators, loop filters
   // --------------------------------------------------------------------------
+  logic signed [27:0] costas_scaled;
+  logic signed [27:0] early_late_scaled;
+
+  assign costas_scaled = s5_costas[0] + s5_costas[1] + 28'(s5_costas_carry);
+  assign early_late_scaled = s5_early_late[0] + s5_early_late[1] + 28'(s5_early_late_carry);
+
   logic carrier_update;
   logic code_update;
   logic [31:0] carrier_fast;
@@ -323,12 +420,12 @@ module loop_engine
 
   assign carrier_update = !s5_control.hold && s5_config.carrier_enable;
   assign code_update = !s5_control.hold && s5_config.code_enable;
-  assign carrier_fast = carrier_update ? gain_term(s5_costas, s5_config.carrier_k1) : '0;
-  assign carrier_slow = carrier_update ? gain_term(s5_costas, s5_config.carrier_k2) : '0;
-  assign code_fast = code_update ? gain_term(s5_early_late, s5_config.code_k1) : '0;
-  assign code_slow = code_update ? gain_term(s5_early_late, s5_config.code_k2) : '0;
+  assign carrier_fast = carrier_update ? gain_term(costas_scaled, s5_config.carrier_k1) : '0;
+  assign carrier_slow = carrier_update ? gain_term(costas_scaled, s5_config.carrier_k2) : '0;
+  assign code_fast = code_update ? gain_term(early_late_scaled, s5_config.code_k1) : '0;
+  assign code_slow = code_update ? gain_term(early_late_scaled, s5_config.code_k2) : '0;
 
-  // The fast term is added to the new integrator in stage 7
+  // The fast term is added to the new integrator in stages 7 and 8
   always_ff @(posedge clk) begin
     s6_integrator.carrier <= s5_state.carrier + carrier_slow;
     s6_integrator.code <= s5_state.code + code_slow;
@@ -339,7 +436,7 @@ module loop_engine
   end
 
   // --------------------------------------------------------------------------
-  // Stage 7: state write, reload words
+  // Stage 7: state write, low reload sums
   // --------------------------------------------------------------------------
   assign state_write_enable = s6_valid && !s6_control.hold;
   assign state_write_address = 8'(s6_control.lane);
@@ -359,18 +456,37 @@ module loop_engine
     end
   end
 
+  // The reload sums are split at bit 14 over stages 7 and 8, as stage 8 has
+  // no other work.
+  logic [14:0] carrier_low;
+  logic [14:0] code_low;
+
+  assign carrier_low = 15'(s6_integrator.carrier[13:0]) + 15'(s6_fast.carrier[13:0]);
+  assign code_low = 15'(s6_integrator.code[13:0]) + 15'(s6_fast.code[13:0]);
+
+  logic [17:0] s7_carrier_fast;
+  logic [17:0] s7_code_fast;
+  logic s7_carrier_carry;
+  logic s7_code_carry;
+
   always_ff @(posedge clk) begin
-    s7_reload.carrier <= s6_integrator.carrier + s6_fast.carrier;
-    s7_reload.code <= s6_integrator.code + s6_fast.code;
+    s7_reload.carrier <= {s6_integrator.carrier[31:14], carrier_low[13:0]};
+    s7_reload.code <= {s6_integrator.code[31:14], code_low[13:0]};
+    s7_carrier_fast <= s6_fast.carrier[31:14];
+    s7_code_fast <= s6_fast.code[31:14];
+    s7_carrier_carry <= carrier_low[14];
+    s7_code_carry <= code_low[14];
     s7_seeded <= s6_seeded;
     s7_control <= s6_control;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 8: reload and completion
+  // Stage 8: high reload sums, reload and completion
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    s8_reload <= s7_reload;
+    s8_reload.carrier <= {s7_reload.carrier[31:14] + s7_carrier_fast + 18'(s7_carrier_carry),
+                          s7_reload.carrier[13:0]};
+    s8_reload.code <= {s7_reload.code[31:14] + s7_code_fast + 18'(s7_code_carry), s7_reload.code[13:0]};
     s8_seeded <= s7_seeded;
     s8_control <= s7_control;
   end
