@@ -60,9 +60,9 @@ export POST_RESIZE_TCL       = $(FLOW_SCRIPTS)/place.tcl
 # Clock tree
 # =============================================================================
 
-# Liberty's fanout limit of 8 binds the tree too.
-export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+# Liberty's fanout limit of 8 binds the tree too. The tree builder spends
+# skew on timing unless a limit bounds it; the skew target is 0.6 ns.
+export CTS_ARGS               = -sink_clustering_size 8 -distance_between_buffers 100 -max_skew 0.4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts.tcl
 
