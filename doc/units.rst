@@ -100,17 +100,33 @@ Stage Unit             Work
                        half of the lanes
 1     ``dump_arbiter`` second mux level, engine input register
 2     ``loop_engine``  discriminators, leading one and mantissa of the unblanked
-                       count, hold decision, ``LOOP_CTRL`` and
+                       count, shift amounts, hold decision, ``LOOP_CTRL`` and
                        ``HOLD_THRESHOLD`` taken
-3     ``loop_engine``  reciprocal table, shift by max(p - 10, 0), saturation to
-                       18 bits
-4     ``loop_engine``  two 18 x 9 products per discriminator, loop-state read on
-                       port A
-5     ``loop_engine``  product sums, shift by 7 + min(p, 10), loop state selected
-6     ``loop_engine``  gain terms, new integrators
-7     ``loop_engine``  loop-state write on port B, state-valid bit, reload words
-8     ``loop_engine``  ``reload_t`` and ``completion_t`` register
+3     ``loop_engine``  reciprocal table as radix-4 digits, discriminators
+                       saturated to 18 bits and aligned
+4     ``loop_engine``  nine partial products per discriminator reduced to a sum
+                       and a carry row, loop-state read on port A
+5     ``loop_engine``  carry out of product bits 16:0, loop state selected
+6     ``loop_engine``  scaled discriminators (product bits 44:17), gain terms,
+                       new integrators
+7     ``loop_engine``  loop-state write on port B, state-valid bit, reload sums
+                       of bits 13:0
+8     ``loop_engine``  reload sums of bits 31:14, ``reload_t`` and
+                       ``completion_t`` register
 ===== ================ ==========================================================
+
+The shift by 7 + min(p, 10) is applied to the discriminator ahead of the
+multiply. For p above 10, stage 3 shifts the discriminator right by p - 10
+and saturates it. Otherwise it saturates the discriminator and shifts it
+left by 10 - p. Either way S is bits 44:17 of the 45-bit product of this
+28-bit aligned discriminator and R, so no shift follows the multiply. The
+table holds R as nine radix-4 digits, so stage 4 starts with the partial
+products.
+
+Stages 2 and 6 keep the only carry chains that span a whole word. Stage 3
+saturates the exact early-minus-late sum, so that sum is completed in stage
+2. The new integrators must be complete in stage 6 for forwarding, so the
+product sum, the gain shift and the integrator sum all stay in that stage.
 
 The loop state is read in stage 4 because the read data of the two-port
 macro arrives 5.25 ns after the clock at the slow corner, which leaves time
