@@ -1,0 +1,99 @@
+// ============================================================================
+// pulse_detector.sv : moving power sum of 16 samples against a threshold
+// ============================================================================
+
+module pulse_detector
+  import brubru_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+  input  logic [11:0]                   threshold,
+  input  logic                          sample_valid,
+  input  logic signed [SAMPLE_BITS-1:0] sample_i,
+  input  logic signed [SAMPLE_BITS-1:0] sample_q,
+  output logic                          detected_valid,
+  output logic signed [SAMPLE_BITS-1:0] detected_i,
+  output logic signed [SAMPLE_BITS-1:0] detected_q,
+  output logic                          detected_flag
+);
+
+  localparam int POWER_BITS = 8;
+  localparam int PRIOR_BITS = 11;
+  localparam int SUM_BITS   = 12;
+  localparam int HISTORY    = 15;
+
+  logic [POWER_BITS-1:0]               square_i;
+  logic [POWER_BITS-1:0]               square_q;
+  logic [POWER_BITS-1:0]               power;
+  logic                                power_valid;
+  logic [HISTORY-1:0][POWER_BITS-1:0]  history;
+  logic [PRIOR_BITS-1:0]               prior_sum;
+  logic [SUM_BITS-1:0]                 total;
+  logic                                history_clk;
+
+  // --------------------------------------------------------------------------
+  // Stage A: power
+  // --------------------------------------------------------------------------
+  // The power register loads in every cycle, because the sample input holds
+  // its value from one strobe to the next.
+  assign square_i = POWER_BITS'(sample_i * sample_i);
+  assign square_q = POWER_BITS'(sample_q * sample_q);
+
+  always_ff @(posedge clk) begin
+    power <= square_i + square_q;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      power_valid <= 1'b0;
+    end else begin
+      power_valid <= sample_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sample_valid) begin
+      detected_i <= sample_i;
+      detected_q <= sample_q;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage B: moving sum and flag
+  // --------------------------------------------------------------------------
+  // prior_sum holds the power of the 15 samples before the current one.
+  assign total = {1'b0, prior_sum} + SUM_BITS'(power);
+
+  // The history shifts once per sample, so it takes a clock gated by the
+  // sample in place of a hold multiplexer on each of its 131 bits.
+  clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (power_valid),
+    .test_enable (scan_en),
+    .gated_clk   (history_clk)
+  );
+
+  always_ff @(posedge history_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history   <= '0;
+      prior_sum <= '0;
+    end else begin
+      history   <= {history[HISTORY-2:0], power};
+      prior_sum <= PRIOR_BITS'(total - SUM_BITS'(history[HISTORY-1]));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      detected_valid <= 1'b0;
+    end else begin
+      detected_valid <= power_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    detected_flag <= total > threshold;
+  end
+
+endmodule
