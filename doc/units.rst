@@ -76,6 +76,87 @@ keeps its clock gate open while any is outstanding, while it runs and while
 a dump or record waits. Every dump carries a 3-bit tag that increments per
 captured dump, so the writer can pair a record with its own completion.
 
+2.1 Lane as built
+-----------------
+
+The port for ``config`` is named ``lane_config``, since ``config`` is a
+keyword of SystemVerilog, and the parameter ``INDEX`` gives the lane number
+that is compared with ``reload.lane``. Every lane register runs on the
+lane's root clock gate, whose enable is ``active``. Three gates below it
+clock the NCO phases, the code generator and the epoch count at a start or
+a taken sample, the NCO words at a start or a reload, and the dump and
+record registers at a capture, so none of these registers needs a hold
+multiplexer. A sample is taken when ``sample.valid``, the lane's running
+state and ``run`` are all high.
+
+The lane has two stages, given in the following table. Cycle 0 is the cycle
+in which the sample is on the ``sample`` bus, and each stage loads its
+registers at the end of its cycle.
+
+===== ====================================================================
+Cycle Work
+===== ====================================================================
+0     slot window bit and blanking, carrier wipeoff, the three chips;
+      NCO phases, code generator, half-chip position and epoch count
+      advance
+1     six accumulators and the unblanked count add the sample; at an
+      epoch end the dump and record registers load, with ``timebase`` and
+      ``sample_count`` of this cycle
+2     ``dump_request`` and ``record_request`` are high
+===== ====================================================================
+
+Each stage keeps its own state, so a strobe 2 cycles after the last one is
+taken without a stall. ``sample_count`` comes from ``sample_broadcast``. It
+is 0 until the first sample after reset reaches the lanes and then holds
+the number of the latest sample on the ``sample`` bus, so it still holds
+the last sample's number in cycle 1 when strobes are 2 or more cycles
+apart.
+
+2.2 Cases decided in the lane
+-----------------------------
+
+The lane handles the cases in the following table as stated.
+
+============================================ ==============================================
+Case                                         Lane behaviour
+============================================ ==============================================
+start requested while a dump waits or a      the start waits until the dump is granted and
+reload for the lane is outstanding           every outstanding reload has landed, because an
+                                             older reload would overwrite the start words and
+                                             set the state-valid bit that the start clears
+``EPOCH_LEN`` written below the sample count the epoch ends at the next sample, since an
+of the running epoch                         epoch ends when its count reaches or passes
+                                             ``EPOCH_LEN`` (0 acts as 1)
+grant of the waiting dump in the cycle the   the new epoch is captured, no overrun
+next epoch ends
+``record_taken`` in the cycle the next epoch the new record is captured, no drop
+ends
+overrun                                      ``record.overrun`` of the held record is set,
+                                             so it can change while ``record_request`` is
+                                             high; the writer reads it in the cycle of
+                                             ``record_taken`` and takes a record no earlier
+                                             than its dump's grant
+half-chip start position 2046 or 2047        the position counts on as (h + 1) modulo 2046,
+                                             to 1 or 2
+G2 seed                                      seed bit k loads stage k + 1, so bit 9 loads
+                                             stage 10, the output stage
+prompt and late before the first and second  both start at the first early chip (the
+tick                                         inverse of seed bit 9)
+dump and record tag                          one 3-bit count serves both; it advances at each
+                                             capture and is cleared by reset only
+============================================ ==============================================
+
+The generator is two Fibonacci registers. A 90/150 hybrid automaton with the
+same polynomials gives the same sequence only from a state that is a linear
+map of the Fibonacci seed (Cellular Automata Pseudorandom Sequence
+Generation, sections 1.1 and 1.2), and loading the specified seed would take
+that map in gates in every lane.
+
+The lane asserts four interface rules: strobes at least 2 cycles apart, a
+grant only while ``dump_request`` is high, a take only while
+``record_request`` is high, and a reload for its index only while a grant
+is outstanding.
+
 3 Engine buses
 ==============
 
