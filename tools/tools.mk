@@ -38,6 +38,48 @@ SYNTHESIZE = mkdir -p $(SYNTH_DIR)/reports && \
 run-layout-script = $(PINNED) $(LAYOUT_EXE) -exit -no_splash $(1) > $(2) 2>&1 || { tail -40 $(2); false; }
 
 # =============================================================================
+# Equivalence of a layout netlist with the RTL
+# =============================================================================
+
+# eqcheck refuses paths through a symbolic link and inputs in its working
+# folder, so it runs in the real build folder with the inputs one below.
+EQUIV_DIR  = $(realpath build)/flow/equiv
+EQUIV_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(foreach cell,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist, \
+    $(SRAM_DIR)/lib/$(cell)_slow_1p08V_125C.lib)
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# One shell command: the reference from RTL_FILES without scan_out, the
+# netlist of the database $(1) without scan_out and its pads, then the proof
+# with scan_en held low. Only exit 0 of eqcheck is a pass.
+EQUIVALENCE = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
+  $(PINNED) $(SYNTHESIS_EXE) ref --top $(DESIGN_TOP) --remove-port scan_out \
+    $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) -o $(EQUIV_DIR)/in/reference.v \
+    --findings $(EQUIV_DIR)/in/reference.found $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 && \
+  EQUIV_DB=$(1) EQUIV_NETLIST=$(EQUIV_DIR)/in/netlist.v \
+    $(PINNED) $(LAYOUT_EXE) -exit -no_splash tools/equiv_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 && \
+  printf '%s\n' \
+    "input_paths:" \
+    "  - ['in/reference.v', 'in/reference.v.boxes']" \
+    "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+    "verilog_design1_top: '$(DESIGN_TOP)'" \
+    "verilog_design2_top: '$(DESIGN_TOP)'" \
+    "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]" \
+    "mode: replace" \
+    "golden_x: dont_care" \
+    "coarse_cells: true" \
+    "control_rule: off" \
+    "clock: [core_clk, smp_clk, ring_clk]" \
+    "constants: {scan_en: 0}" \
+    "threads: $(FLOW_THREADS)" \
+    "budget_wall_s: 3600" > $(EQUIV_DIR)/job.yaml && \
+  cd $(EQUIV_DIR) && $(PINNED) $(EQUIVALENCE_EXE) --config job.yaml > equiv.log 2>&1; \
+  status=$$?; tail -3 $(EQUIV_DIR)/equiv.log; exit $$status
+
+# =============================================================================
 # Simulator
 # =============================================================================
 
