@@ -46,7 +46,7 @@ hash_of = { cat $(1); env | grep '^BRUBRU_' | sort; } | sha256sum | cut -c1-64
 stale   = [ "$$($(call hash_of,$(2)))" != "$$(cat $(1) 2>/dev/null)" ] || [ ! -f $(3) ]
 restamp = $(call hash_of,$(2)) > $(1)
 
-.PHONY: synth floorplan place cts route final ci-place check-place check-floorplan-bad-input check-floorplan-only FORCE
+.PHONY: synth floorplan place cts route final ci-place equiv check-place check-floorplan-bad-input check-floorplan-only FORCE
 FORCE:
 
 $(STAMPS):
@@ -123,6 +123,10 @@ ci-place: $(STAMPS)/global_place
 	@CHECK_LIBS="$(CHECK_LIBS)" CHECK_DB=$(RESULTS)/3_3_place_gp.odb CHECK_SDC="$(LAYOUT_SDC_PARTS)" \
 	  $(call run-layout-script,flow/check_constraints.tcl,$(FLOW_DIR)/check_constraints.log) && \
 	  grep -E '^(FAIL|CHECK)' $(FLOW_DIR)/check_constraints.log
+
+# The last netlist of ci-place against the RTL
+equiv: $(STAMPS)/global_place
+	@$(call EQUIVALENCE,$(CURDIR)/$(RESULTS)/3_3_place_gp.odb)
 
 # The placed design against the same targets, scan_en tree included
 check-place: $(STAMPS)/place
