@@ -46,7 +46,7 @@ hash_of = { cat $(1); env | grep '^BRUBRU_' | sort; } | sha256sum | cut -c1-64
 stale   = [ "$$($(call hash_of,$(2)))" != "$$(cat $(1) 2>/dev/null)" ] || [ ! -f $(3) ]
 restamp = $(call hash_of,$(2)) > $(1)
 
-.PHONY: synth floorplan place cts route final ci-place equiv check-place check-floorplan-bad-input check-floorplan-only FORCE
+.PHONY: synth floorplan place cts route final ci-place equiv picture check-place check-floorplan-bad-input check-floorplan-only FORCE
 FORCE:
 
 $(STAMPS):
@@ -144,3 +144,15 @@ check-floorplan-bad-input: $(STAMPS)/floorplan
 
 check-floorplan-only:
 	@$(call check-floorplan,$(RESULTS)/2_floorplan.odb,floorplan,$(FLOW_DIR)/check_floorplan_bad.log)
+
+# =============================================================================
+# Picture of the final layout, drawn by OpenROAD from a DEF
+# =============================================================================
+
+picture: $(STAMPS)/final
+	@DEF_DB=$(RESULTS)/6_final.odb DEF_OUT=$(FLOW_DIR)/brubru_final.def \
+	  $(call run-layout-script,flow/write_def.tcl,$(FLOW_DIR)/write_def.log)
+	@PICTURE_DEF=$(FLOW_DIR)/brubru_final.def PICTURE_PNG=$(FLOW_DIR)/brubru_final.png PICTURE_RESOLUTION=2.5 \
+	  QT_QPA_PLATFORM=offscreen $(PINNED) openroad -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/picture.log; false; }
+	@echo "picture: $(FLOW_DIR)/brubru_final.png"
