@@ -112,6 +112,7 @@ module brubru_core
     .smp_q          (smp_q),
     .clk            (core_clk),
     .core_reset_n   (unit_rst_n),
+    .scan_en        (scan_en),
     .sample_valid   (fifo_valid),
     .sample_i       (fifo_i),
     .sample_q       (fifo_q),
@@ -121,6 +122,7 @@ module brubru_core
   pulse_detector u_pulse_detector (
     .clk            (core_clk),
     .rst_n          (unit_rst_n),
+    .scan_en        (scan_en),
     .threshold      (detect_threshold),
     .sample_valid   (fifo_valid),
     .sample_i       (fifo_i),
@@ -134,6 +136,7 @@ module brubru_core
   sample_broadcast u_sample_broadcast (
     .clk          (core_clk),
     .rst_n        (unit_rst_n),
+    .scan_en      (scan_en),
     .enable       (|lane_active),
     .sample_valid (detected_valid),
     .sample_i     (detected_i),

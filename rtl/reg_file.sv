@@ -65,17 +65,23 @@ module reg_file
 
   localparam int EVENT_BITS = $clog2(CHANNELS + 2);
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     EXECUTE,
-    SCHEDULE,
+    WAIT,
+    RESPOND,
     COMMIT
   } state_t;
 
   state_t                 state;
   logic                   request_seen;
   logic                   ring_seen;
+  logic [1:0]             settle;
   logic                   start;
+  logic                   command_clk;
+  logic                   words_clk;
+  logic                   result_clk;
+  logic                   response_clk;
   logic                   write_q;
   logic [ADDR_BITS-1:0]   addr_q;
   logic [31:0]            data_q;
@@ -102,8 +108,6 @@ module reg_file
   // After a core reset the ring withdraws a request that the reset cut off.
   // The first cycles out of reset wait for that change to pass the
   // synchronizer, so a stale request never starts.
-  logic [1:0] settle;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle <= '0;
@@ -114,14 +118,26 @@ module reg_file
 
   assign start = (state == IDLE) & (settle == 2'd3) & ring_seen & (request_seen != command_ack);
 
+  clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      ((state != IDLE) | (request_seen != command_ack)),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  clock_gate u_words_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (words_clk)
+  );
+
   // The command words were stable for a ring cycle before the request
   // toggled, so they are taken once the toggle has been synchronized.
-  always_ff @(posedge command_clk) begin
-    if (start) begin
-      write_q <= command_write;
-      addr_q  <= command_addr;
-      data_q  <= command_data;
-    end
+  always_ff @(posedge words_clk) begin
+    write_q <= command_write;
+    addr_q  <= command_addr;
+    data_q  <= command_data;
   end
 
   // --------------------------------------------------------------------------
@@ -150,44 +166,21 @@ module reg_file
   assign do_read          = (state == EXECUTE) & ~write_q;
 
   // --------------------------------------------------------------------------
-  // Clock gates
-  // --------------------------------------------------------------------------
-
-  logic command_clk;
-  logic config_clk;
-  logic event_clk;
-  logic command_busy;
-  logic any_event;
-
-  assign command_busy = (state != IDLE) | (request_seen != command_ack);
-
-  clock_gate u_command_gate (
-    .clk         (clk),
-    .enable      (command_busy),
-    .test_enable (scan_en),
-    .gated_clk   (command_clk)
-  );
-
-  // The gate also opens during reset, so that a simulation starting with
-  // the reset already low still loads the non-zero reset values.
-  clock_gate u_config_gate (
-    .clk         (clk),
-    .enable      (do_write | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (config_clk)
-  );
-
-  clock_gate u_event_gate (
-    .clk         (clk),
-    .enable      (any_event | dump_granted | (state == EXECUTE)),
-    .test_enable (scan_en),
-    .gated_clk   (event_clk)
-  );
-
-  // --------------------------------------------------------------------------
   // Configuration registers
   // --------------------------------------------------------------------------
 
+  // Each register has its own clock gate, opened by its write, so it holds
+  // without a feedback mux and draws no clock power between writes. Gates of
+  // registers with a non-zero reset value also open during reset, so that a
+  // simulation starting with the reset already low still loads that value.
+  logic                   run_clk;
+  logic                   epoch_clk;
+  logic                   hold_clk;
+  logic                   detect_clk;
+  logic                   loop_clk;
+  logic                   control_clk;
+  logic                   timing_clk;
+  logic                   enable_clk;
   logic [CHANNELS-1:0]    run_q;
   logic [15:0]            epoch_q;
   logic [15:0]            hold_q;
@@ -198,27 +191,125 @@ module reg_file
   logic [23:0]            timing_q;
   logic [4:0]             irq_enable_q;
 
-  always_ff @(posedge config_clk or negedge rst_n) begin
+  clock_gate u_run_gate (
+    .clk         (clk),
+    .enable      (do_write & (addr_q == ADDR_LANE_RUN)),
+    .test_enable (scan_en),
+    .gated_clk   (run_clk)
+  );
+
+  clock_gate u_epoch_gate (
+    .clk         (clk),
+    .enable      ((do_write & (addr_q == ADDR_EPOCH_LEN)) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (epoch_clk)
+  );
+
+  clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      ((do_write & (addr_q == ADDR_HOLD_THRESHOLD)) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  clock_gate u_detect_gate (
+    .clk         (clk),
+    .enable      ((do_write & (addr_q == ADDR_DETECT_THRESHOLD)) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (detect_clk)
+  );
+
+  clock_gate u_loop_gate (
+    .clk         (clk),
+    .enable      (do_write & (addr_q == ADDR_LOOP_CTRL)),
+    .test_enable (scan_en),
+    .gated_clk   (loop_clk)
+  );
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (do_write & (addr_q == ADDR_SCHED_CTRL)),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  clock_gate u_timing_gate (
+    .clk         (clk),
+    .enable      ((do_write & (addr_q == ADDR_SCHED_TIMING)) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (timing_clk)
+  );
+
+  clock_gate u_enable_gate (
+    .clk         (clk),
+    .enable      (do_write & (addr_q == ADDR_IRQ_ENABLE)),
+    .test_enable (scan_en),
+    .gated_clk   (enable_clk)
+  );
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
-      run_q        <= '0;
-      epoch_q      <= 16'd40920;
-      hold_q       <= 16'd1;
-      detect_q     <= 12'hFFF;
-      loop_q       <= '0;
-      enable_q     <= 1'b0;
-      align_q      <= 1'b0;
-      timing_q     <= 24'h00_0001;
+      run_q <= '0;
+    end else begin
+      run_q <= data_q[CHANNELS-1:0];
+    end
+  end
+
+  always_ff @(posedge epoch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      epoch_q <= 16'd40920;
+    end else begin
+      epoch_q <= data_q[15:0];
+    end
+  end
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_q <= 16'd1;
+    end else begin
+      hold_q <= data_q[15:0];
+    end
+  end
+
+  always_ff @(posedge detect_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      detect_q <= 12'hFFF;
+    end else begin
+      detect_q <= data_q[11:0];
+    end
+  end
+
+  always_ff @(posedge loop_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_q <= '0;
+    end else begin
+      loop_q <= data_q[23:0];
+    end
+  end
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_q <= 1'b0;
+      align_q  <= 1'b0;
+    end else begin
+      enable_q <= data_q[0];
+      align_q  <= data_q[1];
+    end
+  end
+
+  always_ff @(posedge timing_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timing_q <= 24'h00_0001;
+    end else begin
+      timing_q <= data_q[23:0];
+    end
+  end
+
+  always_ff @(posedge enable_clk or negedge rst_n) begin
+    if (!rst_n) begin
       irq_enable_q <= '0;
-    end else if (do_write) begin
-      if ((addr_q == ADDR_LANE_RUN))         run_q        <= data_q[CHANNELS-1:0];
-      if ((addr_q == ADDR_EPOCH_LEN))        epoch_q      <= data_q[15:0];
-      if ((addr_q == ADDR_HOLD_THRESHOLD))   hold_q       <= data_q[15:0];
-      if ((addr_q == ADDR_DETECT_THRESHOLD)) detect_q     <= data_q[11:0];
-      if ((addr_q == ADDR_LOOP_CTRL))        loop_q       <= data_q[23:0];
-      if ((addr_q == ADDR_SCHED_CTRL))       enable_q     <= data_q[0];
-      if ((addr_q == ADDR_SCHED_CTRL))       align_q      <= data_q[1];
-      if ((addr_q == ADDR_SCHED_TIMING))     timing_q     <= data_q[23:0];
-      if ((addr_q == ADDR_IRQ_ENABLE))       irq_enable_q <= data_q[4:0];
+    end else begin
+      irq_enable_q <= data_q[4:0];
     end
   end
 
@@ -241,40 +332,91 @@ module reg_file
   // Lane registers
   // --------------------------------------------------------------------------
 
-  logic [31:0] carrier_q [CHANNELS];
-  logic [31:0] code_q    [CHANNELS];
-  logic [26:0] init_q    [CHANNELS];
+  logic [31:0] carrier_value [CHANNELS];
+  logic [31:0] code_value    [CHANNELS];
+  logic [26:0] init_value    [CHANNELS];
 
   for (genvar lane = 0; lane < CHANNELS; lane++) begin : g_lane
 
-    logic selected;
+    logic        selected;
+    logic        carrier_clk;
+    logic [31:0] carrier_q;
+    logic [31:0] code_q;
+    logic [26:0] init_q;
+    logic        code_clk;
+    logic        init_clk;
 
     assign selected = do_write & lane_space & (lane_index == 4'(lane));
 
-    always_ff @(posedge config_clk or negedge rst_n) begin
+    clock_gate u_carrier_gate (
+      .clk         (clk),
+      .enable      (selected & (lane_offset == 4'd0)),
+      .test_enable (scan_en),
+      .gated_clk   (carrier_clk)
+    );
+
+    clock_gate u_code_gate (
+      .clk         (clk),
+      .enable      (selected & (lane_offset == 4'd1)),
+      .test_enable (scan_en),
+      .gated_clk   (code_clk)
+    );
+
+    clock_gate u_init_gate (
+      .clk         (clk),
+      .enable      (selected & (lane_offset == 4'd2)),
+      .test_enable (scan_en),
+      .gated_clk   (init_clk)
+    );
+
+    always_ff @(posedge carrier_clk or negedge rst_n) begin
       if (!rst_n) begin
-        carrier_q[lane] <= '0;
-        code_q[lane]    <= '0;
-        init_q[lane]    <= '0;
-      end else if (selected) begin
-        if (lane_offset == 4'd0) carrier_q[lane] <= data_q;
-        if (lane_offset == 4'd1) code_q[lane]    <= data_q;
-        if (lane_offset == 4'd2) init_q[lane]    <= data_q[26:0];
+        carrier_q <= '0;
+      end else begin
+        carrier_q <= data_q;
       end
     end
 
-    assign lane_config[lane].carrier_freq = carrier_q[lane];
-    assign lane_config[lane].code_freq    = code_q[lane];
-    assign lane_config[lane].seed         = init_q[lane][9:0];
-    assign lane_config[lane].halfchip     = init_q[lane][20:10];
-    assign lane_config[lane].pseudolite   = init_q[lane][25:21];
-    assign lane_config[lane].near         = init_q[lane][26];
+    always_ff @(posedge code_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        code_q <= '0;
+      end else begin
+        code_q <= data_q;
+      end
+    end
+
+    always_ff @(posedge init_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        init_q <= '0;
+      end else begin
+        init_q <= data_q[26:0];
+      end
+    end
+
+    assign lane_config[lane].carrier_freq = carrier_q;
+    assign lane_config[lane].code_freq    = code_q;
+    assign lane_config[lane].seed         = init_q[9:0];
+    assign lane_config[lane].halfchip     = init_q[20:10];
+    assign lane_config[lane].pseudolite   = init_q[25:21];
+    assign lane_config[lane].near         = init_q[26];
+
+    assign carrier_value[lane] = carrier_q;
+    assign code_value[lane]    = code_q;
+    assign init_value[lane]    = init_q;
 
   end
 
   // --------------------------------------------------------------------------
   // Event counters
   // --------------------------------------------------------------------------
+
+  // Events and clears are registered first and applied a cycle later, so
+  // the 16-bit halves add from flops. The carry into the upper half is
+  // found from the low nibble alone, because an increment is at most
+  // CHANNELS + 1. The count read two cycles after the access therefore
+  // holds exactly the events up to the access cycle, and a clear discards
+  // the events of its own cycle.
+  localparam int COUNTERS = 4;
 
   function automatic logic [EVENT_BITS-1:0] count_ones(input logic [CHANNELS:0] bits);
     logic [EVENT_BITS-1:0] total;
@@ -285,82 +427,98 @@ module reg_file
     return total;
   endfunction
 
-  logic [31:0] dumps_q;
-  logic [31:0] overruns_q;
-  logic [31:0] records_q;
-  logic [31:0] samples_q;
-  logic [31:0] dumps_next;
-  logic [31:0] overruns_next;
-  logic [31:0] records_next;
-  logic [31:0] samples_next;
+  logic [EVENT_BITS-1:0] events_now [COUNTERS];
+  logic [EVENT_BITS-1:0] events_q   [COUNTERS];
+  logic [COUNTERS-1:0]   clear_now;
+  logic [COUNTERS-1:0]   clear_q;
+  logic [31:0]           count_value [COUNTERS];
+  logic                  events_clk;
+  logic                  any_count;
+
+  assign events_now[0] = EVENT_BITS'(dump_granted);
+  assign events_now[1] = count_ones({1'b0, lane_overrun});
+  assign events_now[2] = count_ones({writer_record_dropped, lane_record_dropped});
+  assign events_now[3] = EVENT_BITS'(sample_dropped);
+
+  assign clear_now[0] = do_write & (addr_q == ADDR_DUMPS_ACCEPTED);
+  assign clear_now[1] = do_write & (addr_q == ADDR_OVERRUNS);
+  assign clear_now[2] = do_write & (addr_q == ADDR_RECORDS_DROPPED);
+  assign clear_now[3] = do_write & (addr_q == ADDR_SAMPLES_DROPPED);
+
+  always_comb begin
+    any_count = |{clear_now, clear_q};
+    for (int k = 0; k < COUNTERS; k++) begin
+      any_count = any_count | (events_now[k] != '0) | (events_q[k] != '0);
+    end
+  end
+
+  clock_gate u_events_gate (
+    .clk         (clk),
+    .enable      (any_count),
+    .test_enable (scan_en),
+    .gated_clk   (events_clk)
+  );
+
+  always_ff @(posedge events_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      events_q <= '{default: '0};
+      clear_q  <= '0;
+    end else begin
+      events_q <= events_now;
+      clear_q  <= clear_now;
+    end
+  end
+
+  for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
+
+    logic        counter_clk;
+    logic [15:0] low;
+    logic [15:0] high;
+    logic [15:0] high_step;
+    logic        wrap;
+
+    // The upper step is formed beside the carry, not after it.
+    assign wrap      = (&low[15:4]) & (({1'b0, low[3:0]} + 5'(events_q[k])) > 5'd15);
+    assign high_step = high + 16'd1;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((events_q[k] != '0) | clear_q[k]),
+      .test_enable (scan_en),
+      .gated_clk   (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        low  <= '0;
+        high <= '0;
+      end else if (clear_q[k]) begin
+        low  <= '0;
+        high <= '0;
+      end else begin
+        low  <= low + 16'(events_q[k]);
+        high <= wrap ? high_step : high;
+      end
+    end
+
+    assign count_value[k] = {high, low};
+
+  end
+
   logic [31:0] snapshot_q;
+  logic        snapshot_clk;
 
-  logic [EVENT_BITS-1:0] overrun_events;
-  logic [EVENT_BITS-1:0] record_events;
-  logic                  dumps_clear;
-  logic                  overruns_clear;
-  logic                  records_clear;
-  logic                  samples_clear;
+  clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (do_read & (addr_q == ADDR_DUMPS_ACCEPTED)),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
 
-  assign overrun_events = count_ones({1'b0, lane_overrun});
-  assign record_events  = count_ones({writer_record_dropped, lane_record_dropped});
-
-  // A read returns the count including the events of its own cycle.
-  assign dumps_next    = dumps_q + 32'(dump_granted);
-  assign overruns_next = overruns_q + 32'(overrun_events);
-  assign records_next  = records_q + 32'(record_events);
-  assign samples_next  = samples_q + 32'(sample_dropped);
-
-  assign dumps_clear    = do_write & (addr_q == ADDR_DUMPS_ACCEPTED);
-  assign overruns_clear = do_write & (addr_q == ADDR_OVERRUNS);
-  assign records_clear  = do_write & (addr_q == ADDR_RECORDS_DROPPED);
-  assign samples_clear  = do_write & (addr_q == ADDR_SAMPLES_DROPPED);
-
-  // A clear written in the cycle of an event wins.
-  always_ff @(posedge event_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      dumps_q <= '0;
-    end else if (dumps_clear) begin
-      dumps_q <= '0;
-    end else if (dump_granted) begin
-      dumps_q <= dumps_next;
-    end
-  end
-
-  always_ff @(posedge event_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      overruns_q <= '0;
-    end else if (overruns_clear) begin
-      overruns_q <= '0;
-    end else if (|lane_overrun) begin
-      overruns_q <= overruns_next;
-    end
-  end
-
-  always_ff @(posedge event_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      records_q <= '0;
-    end else if (records_clear) begin
-      records_q <= '0;
-    end else if (writer_record_dropped | (|lane_record_dropped)) begin
-      records_q <= records_next;
-    end
-  end
-
-  always_ff @(posedge event_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      samples_q <= '0;
-    end else if (samples_clear) begin
-      samples_q <= '0;
-    end else if (sample_dropped) begin
-      samples_q <= samples_next;
-    end
-  end
-
-  always_ff @(posedge event_clk or negedge rst_n) begin
+  always_ff @(posedge snapshot_clk or negedge rst_n) begin
     if (!rst_n) begin
       snapshot_q <= '0;
-    end else if (do_read & (addr_q == ADDR_DUMPS_ACCEPTED)) begin
+    end else begin
       snapshot_q <= timebase;
     end
   end
@@ -372,6 +530,7 @@ module reg_file
   logic [4:0] irq_status_q;
   logic [4:0] irq_events;
   logic [4:0] irq_clear;
+  logic       status_clk;
 
   assign irq_events[IRQ_RECORD_DROPPED] = writer_record_dropped | (|lane_record_dropped);
   assign irq_events[IRQ_OVERRUN]        = |lane_overrun;
@@ -379,15 +538,20 @@ module reg_file
   assign irq_events[IRQ_SWAP_DONE]      = swap_done;
   assign irq_events[IRQ_SAMPLE_DROPPED] = sample_dropped;
 
-  assign any_event = |irq_events;
-
   assign irq_clear = (do_write & (addr_q == ADDR_IRQ_STATUS)) ? data_q[4:0] : 5'd0;
 
+  clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      ((|irq_events) | (|irq_clear)),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
   // An event in the cycle of its clear keeps the bit set.
-  always_ff @(posedge event_clk or negedge rst_n) begin
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_status_q <= '0;
-    end else if ((|irq_events) | (|irq_clear)) begin
+    end else begin
       irq_status_q <= (irq_status_q & ~irq_clear) | irq_events;
     end
   end
@@ -411,9 +575,9 @@ module reg_file
     for (int lane = 0; lane < CHANNELS; lane++) begin
       if (lane_index == 4'(lane)) begin
         case (lane_offset)
-          4'd0:    lane_data = carrier_q[lane];
-          4'd1:    lane_data = code_q[lane];
-          4'd2:    lane_data = 32'(init_q[lane]);
+          4'd0:    lane_data = carrier_value[lane];
+          4'd1:    lane_data = code_value[lane];
+          4'd2:    lane_data = 32'(init_value[lane]);
           default: lane_data = '0;
         endcase
       end
@@ -438,10 +602,10 @@ module reg_file
       ADDR_BIST_CTRL:        read_data = '0;
       ADDR_TIMEBASE:         read_data = timebase;
       ADDR_TP_STAMP:         read_data = tp_stamp;
-      ADDR_DUMPS_ACCEPTED:   read_data = dumps_next;
-      ADDR_OVERRUNS:         read_data = overruns_next;
-      ADDR_RECORDS_DROPPED:  read_data = records_next;
-      ADDR_SAMPLES_DROPPED:  read_data = samples_next;
+      ADDR_DUMPS_ACCEPTED:   read_data = count_value[0];
+      ADDR_OVERRUNS:         read_data = count_value[1];
+      ADDR_RECORDS_DROPPED:  read_data = count_value[2];
+      ADDR_SAMPLES_DROPPED:  read_data = count_value[3];
       ADDR_SNAPSHOT_TIME:    read_data = snapshot_q;
       ADDR_SAMPLE_COUNT:     read_data = sample_count;
       default: begin
@@ -470,24 +634,18 @@ module reg_file
     end else begin
       case (state)
         IDLE:     if (start) state <= EXECUTE;
-        EXECUTE:  state <= host_enable ? SCHEDULE : COMMIT;
-        SCHEDULE: state <= COMMIT;
+        EXECUTE:  state <= WAIT;
+        WAIT:     state <= RESPOND;
+        RESPOND:  state <= COMMIT;
         default:  state <= IDLE;
       endcase
     end
   end
 
-  // Pulses for the sequencer and the BIST land in the commit cycle, together
-  // with the acknowledge, so a write that starts the BIST is still answered.
-  always_ff @(posedge command_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      schedule_arm <= 1'b0;
-      bist_start   <= 1'b0;
-    end else begin
-      schedule_arm <= do_write & (addr_q == ADDR_SCHED_CTRL) & data_q[2];
-      bist_start   <= do_write & (addr_q == ADDR_BIST_CTRL) & data_q[0];
-    end
-  end
+  // The BIST start lands in the commit cycle, together with the acknowledge,
+  // so a write that starts the BIST is still answered.
+  assign schedule_arm = do_write & (addr_q == ADDR_SCHED_CTRL) & data_q[2];
+  assign bist_start   = (state == COMMIT) & write_q & (addr_q == ADDR_BIST_CTRL) & data_q[0];
 
   // --------------------------------------------------------------------------
   // Response and acknowledge
@@ -496,18 +654,40 @@ module reg_file
   // Neither has a reset, because the ring samples them. The response is
   // loaded one cycle before the acknowledge toggles, so a core reset that
   // cuts into the access stops the toggle rather than corrupting the data.
-  always_ff @(posedge command_clk) begin
-    if (state == EXECUTE) begin
-      if (!known) begin
-        response_status <= STATUS_BAD_ADDR;
-      end else if (schedule_refused) begin
-        response_status <= STATUS_BUSY;
-      end else begin
-        response_status <= STATUS_OK;
-      end
-      response_data <= (known & ~schedule_refused & ~write_q) ? read_data : '0;
-    end else if ((state == SCHEDULE) & ~write_q) begin
+  // Data is read two cycles after the access, when a counter holds the
+  // events up to the access cycle, whose timebase a DUMPS_ACCEPTED read
+  // copies into SNAPSHOT_TIME.
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (state == EXECUTE),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (state == RESPOND),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (!known) begin
+      response_status <= STATUS_BAD_ADDR;
+    end else if (schedule_refused) begin
+      response_status <= STATUS_BUSY;
+    end else begin
+      response_status <= STATUS_OK;
+    end
+  end
+
+  always_ff @(posedge response_clk) begin
+    if ((response_status != STATUS_OK) | write_q) begin
+      response_data <= '0;
+    end else if (schedule_space) begin
       response_data <= host_rdata;
+    end else begin
+      response_data <= read_data;
     end
   end
 

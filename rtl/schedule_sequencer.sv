@@ -50,7 +50,6 @@ module schedule_sequencer
   logic        enable_last;
   logic        restart;
   logic [15:0] remaining;
-  logic [15:0] slot_last_sample;
   logic        slot_end;
   logic        slot_change;
   logic [7:0]  fetch_slot;
@@ -119,15 +118,16 @@ module schedule_sequencer
   // Slot and frame counting
   // --------------------------------------------------------------------------
 
-  assign slot_last_sample = (slot_length == 16'd0) ? 16'd0 : slot_length - 16'd1;
-  assign slot_end         = (remaining == 16'd0);
-  assign slot_change      = (state == RUN) & strobe & slot_end;
+  // The count of samples left in the slot ends at 1, or at 0 for a slot
+  // length of 0, which acts as 1.
+  assign slot_end    = (remaining[15:1] == 15'd0);
+  assign slot_change = (state == RUN) & strobe & slot_end;
 
   always_ff @(posedge sequencer_clk or negedge rst_n) begin
     if (!rst_n) begin
       remaining <= '0;
     end else if ((state == SECOND) | slot_change) begin
-      remaining <= slot_last_sample;
+      remaining <= slot_length;
     end else if ((state == RUN) & strobe) begin
       remaining <= remaining - 16'd1;
     end

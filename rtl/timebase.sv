@@ -22,11 +22,31 @@ module timebase
   // Counters
   // --------------------------------------------------------------------------
 
+  // Each counter steps in two 16-bit halves. The carry into the upper half is
+  // registered a cycle ahead, which keeps a 32-bit carry chain out of one
+  // cycle. For the sample count this relies on strobes at least 2 cycles
+  // apart.
+  logic cycle_carry;
+  logic sample_carry;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cycle_count <= '0;
+      cycle_carry <= 1'b0;
     end else begin
-      cycle_count <= cycle_count + 1'b1;
+      cycle_count[15:0] <= cycle_count[15:0] + 16'd1;
+      cycle_carry       <= (cycle_count[15:0] == 16'hFFFE);
+      if (cycle_carry) begin
+        cycle_count[31:16] <= cycle_count[31:16] + 16'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_carry <= 1'b0;
+    end else begin
+      sample_carry <= (sample_count[15:0] == 16'hFFFF);
     end
   end
 
@@ -34,7 +54,10 @@ module timebase
     if (!rst_n) begin
       sample_count <= '0;
     end else if (sample_strobe) begin
-      sample_count <= sample_count + 1'b1;
+      sample_count[15:0] <= sample_count[15:0] + 16'd1;
+      if (sample_carry) begin
+        sample_count[31:16] <= sample_count[31:16] + 16'd1;
+      end
     end
   end
 
