@@ -94,8 +94,11 @@ sample written into the FIFO is delivered once, in order, to the core as a
 sample strobe. At 133 MHz the strobes are 3 or 4 core cycles apart nominally
 and 2 to 5 cycles apart when a pointer synchronizer resolves late. A sample
 that finds the 8-entry FIFO full is discarded and counted in
-``SAMPLES_DROPPED``; this cannot happen while the core is running, because
-the core takes a sample in every cycle that the FIFO is not empty.
+``SAMPLES_DROPPED``. This cannot happen while the core is running, because
+the core takes a sample whenever the FIFO is not empty. The core never takes
+samples in two cycles running. The write side opens two ``smp_clk`` edges
+after both resets are released. Samples already written when ``smp_rst_n``
+is asserted can still be delivered for up to 3 core cycles.
 
 ``SAMPLE_COUNT`` counts strobes since the core left reset. The sample stamp
 of a record is bits 23:0 of the count of the last sample of its epoch, the
@@ -205,7 +208,9 @@ that waits for the engine is still served, its reload still lands, and its
 record is still written. The lane's clock stops only when none of these is
 pending (``LANE_ACTIVE`` then reads 0). Writing 1 again while
 ``LANE_ACTIVE`` is still 1 starts the lane as above once the pending dump
-has been granted.
+has been granted and every outstanding reload has landed, so that no old
+reload overwrites the start words and no old state write sets the
+state-valid bit that the start cleared.
 
 5.2 NCOs and code generator
 ---------------------------
@@ -228,7 +233,8 @@ The generator output is the early chip. The prompt chip is the early chip
 one half-chip tick earlier, and the late chip two ticks earlier. Until the
 first and second tick after a start, prompt and late equal the early chip.
 The generator steps on each tick that makes h odd. A chip value of 0 counts
-as +1 and 1 as -1.
+as +1 and 1 as -1. Seed bit k loads stage k + 1 of G2, so bit 9 is the
+stage whose output is taken.
 
 5.3 Wipeoff and blanking
 ------------------------
@@ -259,8 +265,9 @@ chip, and increments the unblanked count. A blanked sample changes neither.
 5.4 Epochs, dumps and overruns
 ------------------------------
 
-An epoch ends at the sample that makes its sample count equal to
-``EPOCH_LEN``. In the cycle after that sample, the six accumulators, the
+An epoch ends at the sample that makes its sample count reach or pass
+``EPOCH_LEN``, so a length written shorter than the running count ends the
+epoch at its next sample. In the cycle after that sample, the six accumulators, the
 unblanked count, the current NCO words, the carrier and code phases (bits
 31:8, after the last sample's advance), the half-chip position and the
 stamps move into the lane's dump registers, and a new epoch starts with
@@ -271,7 +278,10 @@ If the dump registers still wait for the engine's grant when the next epoch
 ends, the new epoch's results are discarded, ``OVERRUNS`` counts one, and
 the waiting dump is kept and marked with the overrun flag. If the engine has
 taken the dump but the writer has not, the old record is dropped and counted
-in ``RECORDS_DROPPED``, and the new dump is captured.
+in ``RECORDS_DROPPED``, and the new dump is captured. A grant or a take in
+the cycle of the epoch end counts as in time, so the new epoch is captured
+with no overrun and no drop. The overrun flag is set on the held record when
+the discarded epoch ends.
 
 6 Pulse detector
 ================
@@ -279,7 +289,8 @@ in ``RECORDS_DROPPED``, and the new dump is captured.
 The power of a sample is i^2 + q^2 (0 to 128). The detector sums the power
 of the current sample and the 15 before it (0 to 2048), and raises the
 flag of the current sample when the sum exceeds ``DETECT_THRESHOLD``. After
-a reset the missing earlier samples count as 0.
+``rst_n`` the missing earlier samples count as 0. ``smp_rst_n`` alone leaves
+the history as it is.
 
 7 Schedule sequencer
 ====================
@@ -308,15 +319,20 @@ so the schedule handed over runs intact.
 The engine accepts one dump per core cycle, granted round robin over the
 lanes that request. The reload latency, from the cycle in which the grant
 register loads to the cycle in which the lane's NCO words change, is exactly
-``RELOAD_LATENCY`` = 9 cycles. A dump waits at most ``CHANNELS`` - 1 cycles
-for its grant.
+``RELOAD_LATENCY`` = 9 cycles. A lane's request is first seen by the
+arbiter in the cycle after its dump registers load, so the wait for the
+grant is the grant stamp minus the epoch-end stamp minus 1, and it is at
+most ``CHANNELS`` - 1 cycles.
 
 8.2 Discriminators and normalization
 ------------------------------------
 
 Let c be the unblanked count. An epoch with c below max(``HOLD_THRESHOLD``,
-1) holds: loop state and NCO words stay, no reload is sent, and the record
-carries the hold flag and the words of the dump. Otherwise:
+1) holds: loop state and NCO words stay, and the record carries the hold
+flag and the words of the dump. The reload message still reaches the lane
+with its hold bit set, so the lane counts it as landed, and no word
+changes. A held dump is never marked seeded, and the state-valid bit stays
+clear after it. Otherwise:
 
 * Costas: Dc = QP if IP >= 0, else -QP.
 * Early minus late: Dk = (\|IE\| + \|QE\|) - (\|IL\| + \|QL\|).
@@ -409,6 +425,7 @@ were stored, which is the order in which their NCO loads completed.
 -----------------
 
 ``meas_clk`` is ``core_clk`` divided by 8 with a duty cycle of one half.
+It is low while ``rst_n`` is asserted.
 ``meas_data`` and ``meas_valid`` change only at the falling edge of
 ``meas_clk`` and are taken by the receiver at the rising edge. One byte is
 sent in each ``meas_clk`` cycle that ``meas_valid`` is high. A record's 48
