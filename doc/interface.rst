@@ -11,7 +11,7 @@ Brubru-PTR takes 4-bit I and Q samples from the RF chip, tracks up to
 and code loops in one loop engine and streams one measurement record per
 epoch and lane. The host configures it over a serial register ring. This
 document states what is seen at the pins and in the registers, exactly
-enough to verify the chip from its pins. ``CHANNELS`` is 8 unless stated.
+enough to verify the chip from its pins. ``CHANNELS`` is 6, as set from the first synthesis.
 
 1 Pins
 ======
@@ -151,10 +151,9 @@ values apply after ``rst_n``. The registers are listed in the following table.
 ======== ========================= ==== ============ ====================================================
 Address  Name                      Type Reset        Contents
 ======== ========================= ==== ============ ====================================================
-0x000    ``ID``                    RO   0xB2B2_0008  0xB2B2_0000 plus ``CHANNELS``
+0x000    ``ID``                    RO   0xB2B2_0006  0xB2B2_0000 plus ``CHANNELS``
 0x001    ``LANE_RUN``              RW   0            bit n starts (0 to 1) or parks (1 to 0) lane n
 0x002    ``LANE_ACTIVE``           RO   0            bit n: lane n's clock runs (running or draining)
-0x003    ``EPOCH_LEN``             RW   40920        [15:0] samples per epoch; 0 acts as 1
 0x004    ``HOLD_THRESHOLD``        RW   1            [15:0] least unblanked count that updates the loops
 0x005    ``DETECT_THRESHOLD``      RW   0xFFF        [11:0] pulse detector threshold
 0x006    ``LOOP_CTRL``             RW   0            loop filter enables and gains, see 8.3
@@ -180,12 +179,15 @@ Address  Name                      Type Reset        Contents
 0x102+   ``CODE_INIT`` n           RW   0            lane n at 0x102 + 16 n: [9:0] G2 seed,
                                                      [20:10] half-chip position, [25:21] pseudolite
                                                      index, [26] near
+0x103+   ``EPOCH_LEN`` n           RW   40920        lane n at 0x103 + 16 n: [15:0] samples per epoch,
+                                                     0 acts as 1
 0x200+   schedule word s           RW   none         0x200 + s, s = 0 to 255: word s of the inactive bank
 ======== ========================= ==== ============ ====================================================
 
 RC counters count up, wrap at 2^32, and are cleared by a write of any value.
 A lane's configuration registers are read only at its start, so they can
-be written while it runs for its next start. Lane registers of a lane number
+be written while it runs for its next start. ``EPOCH_LEN`` is the exception:
+it is used as it stands at every sample. Lane registers of a lane number
 at or above ``CHANNELS`` do not exist (status 3).
 
 5 Lanes
@@ -265,8 +267,8 @@ chip, and increments the unblanked count. A blanked sample changes neither.
 5.4 Epochs, dumps and overruns
 ------------------------------
 
-An epoch ends at the sample that makes its sample count reach or pass
-``EPOCH_LEN``, so a length written shorter than the running count ends the
+An epoch ends at the sample that makes its sample count reach or pass the
+lane's ``EPOCH_LEN``, so a length written shorter than the running count ends the
 epoch at its next sample. In the cycle after that sample, the six accumulators, the
 unblanked count, the current NCO words, the carrier and code phases (bits
 31:8, after the last sample's advance), the half-chip position and the

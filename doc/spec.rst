@@ -21,8 +21,10 @@ serial register ring.
 The chip is one flat level, ``brubru``, built in IHP SG13G2 for 133 MHz at
 the slow corner (1.08 V, 125 C). It holds the pad ring and one instance of
 ``brubru_core``, which contains about 32,000 standard cells and six SRAM
-macros. ``CHANNELS`` is a parameter of ``brubru_core`` with a default of 8,
-set once from the first full synthesis and never overridden.
+macros. ``CHANNELS`` is a parameter of ``brubru_core``, set once from the first
+full synthesis and never overridden. The first synthesis gave 40,526 cells
+with eight lanes, 37,455 with seven and 34,075 with six, so ``CHANNELS`` is
+6, the count nearest to 32,000 cells.
 
 What is seen at the pins and in the registers is specified in
 ``interface.rst``. The unit boundaries and internal buses are in
@@ -158,13 +160,20 @@ queue up to ``CHANNELS`` - 1 dumps that end on one strobe.
 ----------------------------------
 
 With ``CHANNELS`` lanes and an epoch of E samples, the lanes offer
-``CHANNELS`` / (3.2505 E) dumps per cycle. For eight lanes a dump waits in
-every cycle only at E = 2 or less (1.23 dumps per cycle at E = 2), so the
-power virus uses an epoch of 2 samples and a hold threshold of 1, and its
-overruns are counted rather than treated as lost samples. The virus also
-runs every lane at maximum Doppler on full-scale random samples, toggles
-blanking at every sample through 1-sample slots, and keeps the output
-streaming.
+``CHANNELS`` / (3.2505 E) dumps per cycle. A lane's record survives only if
+the engine completes its dump before the lane's next epoch ends, which takes
+the wait for the grant plus 9 cycles plus the writer's take, about 20
+cycles. A short epoch that keeps the engine full therefore leaves no record
+to stream. The power virus splits the lanes: ``CHANNELS`` - 1 lanes run an
+epoch of 1 sample (1.54 dumps offered per cycle with six lanes, so a dump
+waits at the engine in every cycle) and one lane runs an epoch of 16 samples
+(52 cycles), whose records fill the FIFO, so the output streams without a
+gap. The hold threshold is 1, and the overruns of the short-epoch lanes are
+counted rather than treated as lost samples. The virus also runs every lane
+at maximum Doppler on full-scale random samples and toggles blanking at
+every sample through 1-sample slots. The schedule banks are read once per
+sample and the measurement banks once per three cycles, so the power
+configuration adds their remaining access power at the full rate.
 
 7 Memories
 ==========

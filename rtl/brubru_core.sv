@@ -5,7 +5,7 @@
 module brubru_core
   import brubru_pkg::*;
 #(
-  parameter int CHANNELS = 8
+  parameter int CHANNELS = 6
 ) (
   input  logic       core_clk,
   input  logic       rst_n,
@@ -204,7 +204,7 @@ module brubru_core
 
   lane_config_t                 lane_config [CHANNELS];
   logic [CHANNELS-1:0]          lane_run;
-  logic [COUNT_BITS-1:0]        epoch_len;
+  logic [COUNT_BITS-1:0]        epoch_len [CHANNELS];
   logic [TIME_BITS-1:0]         timebase;
   logic [CHANNELS-1:0]          dump_request;
   dump_t [CHANNELS-1:0]         dumps;
@@ -227,7 +227,7 @@ module brubru_core
       .sample         (sample),
       .lane_config    (lane_config[n]),
       .run            (lane_run[n]),
-      .epoch_len      (epoch_len),
+      .epoch_len      (epoch_len[n]),
       .timebase       (timebase),
       .sample_count   (sample_index),
       .dump_request   (dump_request[n]),
@@ -270,7 +270,7 @@ module brubru_core
 
   clock_gate u_engine_gate (
     .clk         (core_clk),
-    .enable      (arbiter_busy | engine_busy),
+    .enable      ((arbiter_busy | engine_busy) | ~unit_rst_n),
     .test_enable (scan_en),
     .gated_clk   (engine_clk)
   );
@@ -336,7 +336,7 @@ module brubru_core
 
   clock_gate u_meas_gate (
     .clk         (core_clk),
-    .enable      (fifo_busy | output_busy),
+    .enable      ((fifo_busy | output_busy) | ~unit_rst_n),
     .test_enable (scan_en),
     .gated_clk   (meas_path_clk)
   );

@@ -131,7 +131,6 @@ package brubru_pkg;
   localparam logic [11:0] ADDR_ID               = 12'h000;
   localparam logic [11:0] ADDR_LANE_RUN         = 12'h001;
   localparam logic [11:0] ADDR_LANE_ACTIVE      = 12'h002;
-  localparam logic [11:0] ADDR_EPOCH_LEN        = 12'h003;
   localparam logic [11:0] ADDR_HOLD_THRESHOLD   = 12'h004;
   localparam logic [11:0] ADDR_DETECT_THRESHOLD = 12'h005;
   localparam logic [11:0] ADDR_LOOP_CTRL        = 12'h006;

@@ -126,7 +126,7 @@ module lane
 
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (active),
+    .enable      ((active) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (lane_clk)
   );
@@ -156,14 +156,14 @@ module lane
 
   clock_gate u_advance_gate (
     .clk         (lane_clk),
-    .enable      (advancing),
+    .enable      ((advancing) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (advance_clk)
   );
 
   clock_gate u_word_gate (
     .clk         (lane_clk),
-    .enable      (loading),
+    .enable      ((loading) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (word_clk)
   );
@@ -289,7 +289,7 @@ module lane
   // clock gated by it in place of a hold multiplexer on every bit.
   clock_gate u_capture_gate (
     .clk         (lane_clk),
-    .enable      (capture),
+    .enable      ((capture) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );

@@ -110,7 +110,7 @@ module meas_fifo
 
     clock_gate u_held_gate (
       .clk         (clk),
-      .enable      (arrival[n]),
+      .enable      ((arrival[n]) | ~rst_n),
       .test_enable (test_enable),
       .gated_clk   (held_clk)
     );
@@ -237,7 +237,7 @@ module meas_fifo
 
   clock_gate u_staged_gate (
     .clk         (clk),
-    .enable      (take && !full),
+    .enable      ((take && !full) | ~rst_n),
     .test_enable (test_enable),
     .gated_clk   (staged_clk)
   );

@@ -60,7 +60,7 @@ module meas_output (
 
   clock_gate u_word_gate (
     .clk         (clk),
-    .enable      (loading),
+    .enable      ((loading) | ~rst_n),
     .test_enable (test_enable),
     .gated_clk   (word_clk)
   );
@@ -96,5 +96,12 @@ module meas_output (
   end
 
   assign busy = word_available | word_request | loading | word_full | meas_valid;
+
+  // The outputs are timed to meas_clk with a multicycle of four core cycles,
+  // which holds only while they change at the edge that lowers meas_clk.
+  launch_only: assert property (
+    @(posedge free_clk) disable iff (!rst_n)
+    !$past(launch) |-> ($stable(meas_valid) && $stable(meas_data))
+  );
 
 endmodule

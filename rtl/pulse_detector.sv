@@ -69,7 +69,7 @@ module pulse_detector
   // sample in place of a hold multiplexer on each of its 131 bits.
   clock_gate u_history_gate (
     .clk         (clk),
-    .enable      (power_valid),
+    .enable      ((power_valid) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (history_clk)
   );

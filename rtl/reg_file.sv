@@ -27,7 +27,7 @@ module reg_file
   output lane_config_t             lane_config [CHANNELS],
   output logic [CHANNELS-1:0]      lane_run,
   input  logic [CHANNELS-1:0]      lane_active,
-  output logic [COUNT_BITS-1:0]    epoch_len,
+  output logic [COUNT_BITS-1:0]    epoch_len [CHANNELS],
 
   // loop engine and detector
   output logic [COUNT_BITS-1:0]    hold_threshold,
@@ -120,14 +120,14 @@ module reg_file
 
   clock_gate u_command_gate (
     .clk         (clk),
-    .enable      ((state != IDLE) | (request_seen != command_ack)),
+    .enable      (((state != IDLE) | (request_seen != command_ack)) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (command_clk)
   );
 
   clock_gate u_words_gate (
     .clk         (clk),
-    .enable      (start),
+    .enable      ((start) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (words_clk)
   );
@@ -159,7 +159,7 @@ module reg_file
   assign schedule_space = (addr_q[11:8] == ADDR_SCHEDULE_BASE[11:8]);
   assign lane_index     = addr_q[7:4];
   assign lane_offset    = addr_q[3:0];
-  assign lane_exists    = lane_space & ({1'b0, lane_index} < 5'(CHANNELS)) & (lane_offset < 4'd3);
+  assign lane_exists    = lane_space & ({1'b0, lane_index} < 5'(CHANNELS)) & (lane_offset < 4'd4);
 
   assign schedule_refused = schedule_space & schedule_armed;
   assign do_write         = (state == EXECUTE) & write_q;
@@ -170,11 +170,10 @@ module reg_file
   // --------------------------------------------------------------------------
 
   // Each register has its own clock gate, opened by its write, so it holds
-  // without a feedback mux and draws no clock power between writes. Gates of
-  // registers with a non-zero reset value also open during reset, so that a
-  // simulation starting with the reset already low still loads that value.
+  // without a feedback mux and draws no clock power between writes. Every
+  // gate also opens during reset, so that a simulation that starts with the
+  // reset already low still loads the reset values.
   logic                   run_clk;
-  logic                   epoch_clk;
   logic                   hold_clk;
   logic                   detect_clk;
   logic                   loop_clk;
@@ -182,10 +181,9 @@ module reg_file
   logic                   timing_clk;
   logic                   enable_clk;
   logic [CHANNELS-1:0]    run_q;
-  logic [15:0]            epoch_q;
   logic [15:0]            hold_q;
   logic [11:0]            detect_q;
-  logic [23:0]            loop_q;
+  logic [21:0]            loop_q;
   logic                   enable_q;
   logic                   align_q;
   logic [23:0]            timing_q;
@@ -193,16 +191,9 @@ module reg_file
 
   clock_gate u_run_gate (
     .clk         (clk),
-    .enable      (do_write & (addr_q == ADDR_LANE_RUN)),
+    .enable      ((do_write & (addr_q == ADDR_LANE_RUN)) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (run_clk)
-  );
-
-  clock_gate u_epoch_gate (
-    .clk         (clk),
-    .enable      ((do_write & (addr_q == ADDR_EPOCH_LEN)) | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (epoch_clk)
   );
 
   clock_gate u_hold_gate (
@@ -221,14 +212,14 @@ module reg_file
 
   clock_gate u_loop_gate (
     .clk         (clk),
-    .enable      (do_write & (addr_q == ADDR_LOOP_CTRL)),
+    .enable      ((do_write & (addr_q == ADDR_LOOP_CTRL)) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (loop_clk)
   );
 
   clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (do_write & (addr_q == ADDR_SCHED_CTRL)),
+    .enable      ((do_write & (addr_q == ADDR_SCHED_CTRL)) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
@@ -242,7 +233,7 @@ module reg_file
 
   clock_gate u_enable_gate (
     .clk         (clk),
-    .enable      (do_write & (addr_q == ADDR_IRQ_ENABLE)),
+    .enable      ((do_write & (addr_q == ADDR_IRQ_ENABLE)) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (enable_clk)
   );
@@ -252,14 +243,6 @@ module reg_file
       run_q <= '0;
     end else begin
       run_q <= data_q[CHANNELS-1:0];
-    end
-  end
-
-  always_ff @(posedge epoch_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      epoch_q <= 16'd40920;
-    end else begin
-      epoch_q <= data_q[15:0];
     end
   end
 
@@ -283,7 +266,7 @@ module reg_file
     if (!rst_n) begin
       loop_q <= '0;
     end else begin
-      loop_q <= data_q[23:0];
+      loop_q <= {data_q[23:4], data_q[1:0]};
     end
   end
 
@@ -314,15 +297,14 @@ module reg_file
   end
 
   assign lane_run                    = run_q;
-  assign epoch_len                   = epoch_q;
   assign hold_threshold              = hold_q;
   assign detect_threshold            = detect_q;
   assign loop_config.carrier_enable  = loop_q[0];
   assign loop_config.code_enable     = loop_q[1];
-  assign loop_config.carrier_k1      = loop_q[8:4];
-  assign loop_config.carrier_k2      = loop_q[13:9];
-  assign loop_config.code_k1         = loop_q[18:14];
-  assign loop_config.code_k2         = loop_q[23:19];
+  assign loop_config.carrier_k1      = loop_q[6:2];
+  assign loop_config.carrier_k2      = loop_q[11:7];
+  assign loop_config.code_k1         = loop_q[16:12];
+  assign loop_config.code_k2         = loop_q[21:17];
   assign schedule_enable             = enable_q;
   assign schedule_align              = align_q;
   assign slot_length                 = timing_q[15:0];
@@ -335,6 +317,7 @@ module reg_file
   logic [31:0] carrier_value [CHANNELS];
   logic [31:0] code_value    [CHANNELS];
   logic [26:0] init_value    [CHANNELS];
+  logic [15:0] epoch_value   [CHANNELS];
 
   for (genvar lane = 0; lane < CHANNELS; lane++) begin : g_lane
 
@@ -345,28 +328,37 @@ module reg_file
     logic [26:0] init_q;
     logic        code_clk;
     logic        init_clk;
+    logic        epoch_clk;
+    logic [15:0] epoch_q;
 
     assign selected = do_write & lane_space & (lane_index == 4'(lane));
 
     clock_gate u_carrier_gate (
       .clk         (clk),
-      .enable      (selected & (lane_offset == 4'd0)),
+      .enable      ((selected & (lane_offset == 4'd0)) | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (carrier_clk)
     );
 
     clock_gate u_code_gate (
       .clk         (clk),
-      .enable      (selected & (lane_offset == 4'd1)),
+      .enable      ((selected & (lane_offset == 4'd1)) | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (code_clk)
     );
 
     clock_gate u_init_gate (
       .clk         (clk),
-      .enable      (selected & (lane_offset == 4'd2)),
+      .enable      ((selected & (lane_offset == 4'd2)) | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (init_clk)
+    );
+
+    clock_gate u_epoch_gate (
+      .clk         (clk),
+      .enable      ((selected & (lane_offset == 4'd3)) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (epoch_clk)
     );
 
     always_ff @(posedge carrier_clk or negedge rst_n) begin
@@ -393,6 +385,14 @@ module reg_file
       end
     end
 
+    always_ff @(posedge epoch_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        epoch_q <= 16'd40920;
+      end else begin
+        epoch_q <= data_q[15:0];
+      end
+    end
+
     assign lane_config[lane].carrier_freq = carrier_q;
     assign lane_config[lane].code_freq    = code_q;
     assign lane_config[lane].seed         = init_q[9:0];
@@ -403,6 +403,8 @@ module reg_file
     assign carrier_value[lane] = carrier_q;
     assign code_value[lane]    = code_q;
     assign init_value[lane]    = init_q;
+    assign epoch_value[lane]   = epoch_q;
+    assign epoch_len[lane]     = epoch_q;
 
   end
 
@@ -454,7 +456,7 @@ module reg_file
 
   clock_gate u_events_gate (
     .clk         (clk),
-    .enable      (any_count),
+    .enable      ((any_count) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (events_clk)
   );
@@ -483,7 +485,7 @@ module reg_file
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      ((events_q[k] != '0) | clear_q[k]),
+      .enable      (((events_q[k] != '0) | clear_q[k]) | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (counter_clk)
     );
@@ -510,7 +512,7 @@ module reg_file
 
   clock_gate u_snapshot_gate (
     .clk         (clk),
-    .enable      (do_read & (addr_q == ADDR_DUMPS_ACCEPTED)),
+    .enable      ((do_read & (addr_q == ADDR_DUMPS_ACCEPTED)) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (snapshot_clk)
   );
@@ -542,7 +544,7 @@ module reg_file
 
   clock_gate u_status_gate (
     .clk         (clk),
-    .enable      ((|irq_events) | (|irq_clear)),
+    .enable      (((|irq_events) | (|irq_clear)) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (status_clk)
   );
@@ -578,6 +580,7 @@ module reg_file
           4'd0:    lane_data = carrier_value[lane];
           4'd1:    lane_data = code_value[lane];
           4'd2:    lane_data = 32'(init_value[lane]);
+          4'd3:    lane_data = 32'(epoch_value[lane]);
           default: lane_data = '0;
         endcase
       end
@@ -591,10 +594,9 @@ module reg_file
       ADDR_ID:               read_data = CHIP_ID + 32'(CHANNELS);
       ADDR_LANE_RUN:         read_data = 32'(run_q);
       ADDR_LANE_ACTIVE:      read_data = 32'(lane_active);
-      ADDR_EPOCH_LEN:        read_data = 32'(epoch_q);
       ADDR_HOLD_THRESHOLD:   read_data = 32'(hold_q);
       ADDR_DETECT_THRESHOLD: read_data = 32'(detect_q);
-      ADDR_LOOP_CTRL:        read_data = 32'(loop_q);
+      ADDR_LOOP_CTRL:        read_data = {8'd0, loop_q[21:2], 2'd0, loop_q[1:0]};
       ADDR_SCHED_CTRL:       read_data = {28'd0, schedule_bank, schedule_armed, align_q, enable_q};
       ADDR_SCHED_TIMING:     read_data = 32'(timing_q);
       ADDR_IRQ_STATUS:       read_data = 32'(irq_status_q);
@@ -659,14 +661,14 @@ module reg_file
   // copies into SNAPSHOT_TIME.
   clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (state == EXECUTE),
+    .enable      ((state == EXECUTE) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
   );
 
   clock_gate u_response_gate (
     .clk         (clk),
-    .enable      (state == RESPOND),
+    .enable      ((state == RESPOND) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (response_clk)
   );

@@ -65,7 +65,7 @@ module sample_broadcast
 
   clock_gate u_spine_gate (
     .clk         (clk),
-    .enable      (spine_load),
+    .enable      ((spine_load) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (spine_clk)
   );

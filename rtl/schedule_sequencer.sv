@@ -81,7 +81,7 @@ module schedule_sequencer
 
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (sequencer_busy),
+    .enable      ((sequencer_busy) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (sequencer_clk)
   );
