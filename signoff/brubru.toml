@@ -113,3 +113,16 @@ reason = "the scan chains are stitched after the first global placement"
 
 [power]
 workload = "test=workload"
+
+
+# =============================================================================
+# Views: the kit's cells, pads and bond pads
+# =============================================================================
+
+# The pad ring's I/O cells and bond pads are part of the layout, so their
+# views stand beside the standard cells' in every check that reads it.
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
