@@ -126,3 +126,77 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
        "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
        "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
        "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
+# =============================================================================
+# Structure: lockup latches between chains' clock domains
+# =============================================================================
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "a lockup latch holds scan data for half a cycle where a chain passes from one clock domain's flops to another's"
+
+# =============================================================================
+# Clock-domain crossings
+# =============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["tp_in"]
+to     = ["u_core.u_timebase.u_tp_sync.stage1"]
+reason = "the time pulse is an outside pin with no clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_smp_fifo.write_gray", "u_core.u_smp_fifo.read_gray", "u_core.u_smp_fifo.drop_toggle",
+          "u_core.u_ring_port.command_request", "u_core.u_reg_file.command_ack", "u_core.u_reg_file.irq_level",
+          "u_core.u_mem_bist.bist_hold"]
+reason = "Gray pointers of the sample FIFO, the drop toggle, the ring request and acknowledge toggles, and the interrupt and BIST levels, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "smp_rst_n", "ring_rst_n"]
+modes  = ["func", "bist"]
+reason = "each reset pin is asserted asynchronously and released through a synchronizer in its own domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core.u_core_reset.u_sync.stage2", "u_core.u_smp_reset.u_sync.stage2", "u_core.u_ring_reset.u_sync.stage2",
+          "u_core.u_reg_file.core_ready"]
+modes  = ["func", "bist"]
+reason = "a domain that reacts to another's reset takes it through its own synchronizer for assertion and release"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_smp_fifo.g_entry[*].stored"]
+to     = ["u_core.u_smp_fifo.sample_i", "u_core.u_smp_fifo.sample_q"]
+reason = "FIFO words are read only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_ring_port.command_write", "u_core.u_ring_port.command_addr", "u_core.u_ring_port.command_data"]
+reason = "the command words are held while the request toggles and are taken once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_reg_file.response_data", "u_core.u_reg_file.response_status"]
+to     = ["u_core.u_ring_port.segment"]
+reason = "the response is held while the acknowledge toggles and is loaded once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "smp_rst_n", "ring_rst_n"]
+modes  = ["capture", "shift"]
+reason = "in test mode every reset comes straight from its pin through the bypass mux, and the tester holds it steady around each capture"
+
+# =============================================================================
+# Pad pins toward the board
+# =============================================================================
+
+[[timing.macro_pin]]
+name   = ["g_meas_data[*].u_pad/pad", "u_pad_meas_valid/pad", "u_pad_meas_clk/pad"]
+reason = "the 10 pF board load of the measurement bus lies beyond the output pads' Liberty limit of 2.6 pF but within their tables"
+
+[[timing.macro_pin]]
+name   = ["g_scan_out[*].u_pad/pad", "u_pad_bist_done/pad", "u_pad_bist_fail/pad", "u_pad_ring_sdo/pad", "u_pad_irq/pad"]
+reason = "a 2 pF board trace gives the 4 mA pads an edge slower than their 1.2 ns Liberty limit, within their tables; the ring, test and BIST pins run at 25 MHz or slower"
