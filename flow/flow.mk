@@ -156,3 +156,5 @@ picture: $(STAMPS)/final
 	  QT_QPA_PLATFORM=offscreen $(PINNED) openroad -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/picture.log; false; }
 	@echo "picture: $(FLOW_DIR)/brubru_final.png"
+
+include flow/checks.mk
