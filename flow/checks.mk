@@ -49,3 +49,6 @@ clock-report-bad-input: $(STAMPS)/final
 	elif grep -q '^FAIL skew' $(FLOW_DIR)/clock_report_bad.log && grep -q '^CLOCK FAIL' $(FLOW_DIR)/clock_report_bad.log; then \
 	  grep -E '^FAIL' $(FLOW_DIR)/clock_report_bad.log; echo "clock_report failed on the bad input, as it must"; \
 	else echo "clock_report did not run to its verdict:"; tail -5 $(FLOW_DIR)/clock_report_bad.log; false; fi
+
+# The stamp of the tree stage follows the gate placement hook too.
+CTS_INPUTS += flow/clock_gates.tcl

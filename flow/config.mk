@@ -62,8 +62,12 @@ export POST_RESIZE_TCL       = $(FLOW_SCRIPTS)/place.tcl
 
 # Liberty's fanout limit of 8 binds the tree too. The tree builder spends
 # skew on timing unless a limit bounds it; the skew target is 0.6 ns.
-export CTS_ARGS               = -sink_clustering_size 8 -distance_between_buffers 100 -max_skew 0.4
+# No buffer distance is given, because the tree builder's own spacing on
+# these metals reaches the lane-array center in two stages, where a 100 um
+# limit stacked 16 inverters on the trunk.
+export CTS_ARGS               = -sink_clustering_size 8 -max_skew 0.4
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/clock_gates.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts.tcl
 
 # Hold into the SRAMs needs margin at the fast corner.
