@@ -65,6 +65,7 @@ dict for {domain list} $members {
   lappend sizes [list [llength $list] $domain]
 }
 set domains [lmap item [lsort -integer -decreasing -index 0 $sizes] {lindex $item 1}]
+set largest_domain [lindex $domains 0]
 if {[llength $domains] > 1} {
   set domains [concat [lrange $domains 1 1] [lrange $domains 0 0] [lrange $domains 2 end]]
 }
@@ -151,7 +152,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   foreach flop [lrange $order $first [expr {$end - 1}]] {
     # Lockup latch where the chain changes clock domain: transparent while
     # the launching clock is low, it holds the shifted bit for half a cycle.
-    if {$previous_flop ne "" && [dict get $domain_of $previous_flop] ne [dict get $domain_of $flop]} {
+    # A chain that starts outside the core domain gets one at its head too,
+    # opened by its first flop's clock, because in test mode that clock
+    # passes the core tree and a clock mux and reaches the flop up to 3 ns
+    # after the tester's scan_in edge.
+    set domain_change [expr {$previous_flop ne "" && [dict get $domain_of $previous_flop] ne [dict get $domain_of $flop]}]
+    set late_head [expr {$previous_flop eq "" && [dict get $domain_of $flop] ne $largest_domain}]
+    if {$domain_change || $late_head} {
+      set gate_flop $previous_flop
+      if {$late_head} {
+        set gate_flop $flop
+      }
       set latch [odb::dbInst_create $block $lockup_cell "scan_lockup_${chain}_$lockups"]
       set tie   [odb::dbInst_create $block $tie_cell "scan_lockup_tie_${chain}_$lockups"]
       set tie_net [odb::dbNet_create $block "scan_lockup_tie_net_${chain}_$lockups"]
@@ -159,15 +170,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       [$tie findITerm L_HI] connect $tie_net
       [$latch findITerm RESET_B] connect $tie_net
       [$latch findITerm D] connect $previous
-      [$latch findITerm GATE_N] connect [[$previous_flop findITerm CLK] getNet]
+      [$latch findITerm GATE_N] connect [[$gate_flop findITerm CLK] getNet]
       [$latch findITerm Q] connect $latch_net
-      set box [$previous_flop getBBox]
+      set box [$gate_flop getBBox]
       foreach inst [list $latch $tie] {
         $inst setLocation [$box xMin] [$box yMin]
         $inst setPlacementStatus PLACED
       }
       set previous $latch_net
-      lappend crossings "[dict get $domain_of $previous_flop] -> [dict get $domain_of $flop]"
+      if {$late_head} {
+        lappend crossings "scan_in\[$chain\] -> [dict get $domain_of $flop]"
+      } else {
+        lappend crossings "[dict get $domain_of $previous_flop] -> [dict get $domain_of $flop]"
+      }
       incr lockups
     }
     set scan_data [$flop findITerm SCD]
