@@ -141,6 +141,8 @@ foreach range $bounds {
 
 set lockup_cell [$db findMaster sg13g2_dllrq_1]
 set tie_cell    [$db findMaster sg13g2_tiehi]
+set and_cell    [$db findMaster sg13g2_and2_1]
+set test_mode_net [lindex [pad_core_net $block test_mode p2c] 1]
 set report_file [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 set lockups 0
 
@@ -192,10 +194,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous_flop $flop
   }
 
-  # The chain's last flop drives the scan_out pad in place of its tie.
+  # The chain's last flop drives the scan_out pad through an AND with
+  # test_mode, in place of its tie, so that the pad stays low and quiet in
+  # function as the pin list states.
   lassign [pad_core_net $block "scan_out\[$chain\]" c2p] out_pin old_net
+  set gate [odb::dbInst_create $block $and_cell "scan_out_gate_$chain"]
+  set gate_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $test_mode_net
+  [$gate findITerm X] connect $gate_net
+  set box [$previous_flop getBBox]
+  $gate setLocation [$box xMin] [$box yMin]
+  $gate setPlacementStatus PLACED
   $out_pin disconnect
-  $out_pin connect $previous
+  $out_pin connect $gate_net
   if {[llength [$old_net getITerms]] <= 1 && [llength [$old_net getBTerms]] == 0} {
     set driver [driver_of $old_net]
     if {$driver ne "NULL" && [string match sg13g2_tie* [cell_of [$driver getInst]]]} {
