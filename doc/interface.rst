@@ -137,6 +137,11 @@ Bits        Command                 Response
 31:0        write data              read data (0 for a write or an error)
 =========== ======================= ===============================================
 
+After ``ring_rst_n`` is released the segment's shift enable passes the
+two-stage synchronizer of the ring domain, so the segment shifts from the
+third rising edge of ``ring_clk`` after the release. Bits sent on the first
+two edges are lost.
+
 The status codes are: 0 done, 1 core in reset (also during memory BIST),
 2 busy (schedule memory access while a bank swap is armed), 3 no register
 at the address. A write with status other than 0 changes nothing. The first

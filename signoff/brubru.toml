@@ -200,3 +200,12 @@ reason = "the 10 pF board load of the measurement bus lies beyond the output pad
 [[timing.macro_pin]]
 name   = ["g_scan_out[*].u_pad/pad", "u_pad_bist_done/pad", "u_pad_bist_fail/pad", "u_pad_ring_sdo/pad", "u_pad_irq/pad"]
 reason = "a 2 pF board trace gives the 4 mA pads an edge slower than their 1.2 ns Liberty limit, within their tables; the ring, test and BIST pins run at 25 MHz or slower"
+
+# =============================================================================
+# Decks
+# =============================================================================
+
+# Over 10,000 cells the extra rules run on one core for over an hour; a
+# release leaves them out as well.
+[decks]
+extra_rules = false
