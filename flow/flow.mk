@@ -158,3 +158,4 @@ picture: $(STAMPS)/final
 	@echo "picture: $(FLOW_DIR)/brubru_final.png"
 
 include flow/checks.mk
+include checks/checks_sim.mk
