@@ -469,6 +469,7 @@ module brubru_core
   timebase u_timebase (
     .clk           (core_clk),
     .rst_n         (unit_rst_n),
+    .scan_en       (scan_en),
     .tp_in         (tp_in),
     .sample_strobe (detected_valid),
     .cycle_count   (timebase),
@@ -493,6 +494,7 @@ module brubru_core
   mem_bist u_mem_bist (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .bist_en       (bist_en),
     .start         (bist_start),
     .bist_hold     (bist_hold),

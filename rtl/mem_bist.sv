@@ -5,6 +5,7 @@
 module mem_bist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        bist_en,
   input  logic        start,
   output logic        bist_hold,
@@ -40,6 +41,11 @@ module mem_bist (
   logic       element_last;
   logic       step_last;
   logic [1:0] finish;
+  logic       test_clk;
+  logic       check_a;
+  logic       check_b;
+  logic       expect_value;
+  logic [7:0] mismatch;
 
   // --------------------------------------------------------------------------
   // Start
@@ -76,6 +82,15 @@ module mem_bist (
   // March C- sequence
   // --------------------------------------------------------------------------
 
+  // The sequence, compare and result registers take a clock only while a
+  // test runs or its last reads settle, so BIST draws no clock power in use.
+  clock_gate u_test_gate (
+    .clk         (clk),
+    .enable      (launch | running | check_a | check_b | (|finish) | (|mismatch) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (test_clk)
+  );
+
   // Elements 0 to 5: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0,
   // up r0. Pass 0 runs it through port A of every macro, pass 1 through
   // port B of the two-port macros.
@@ -86,7 +101,7 @@ module mem_bist (
   assign element_last = address_last & (~paired | phase);
   assign step_last    = element_last & (element == 3'd5) & pass;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       pass    <= 1'b0;
@@ -125,12 +140,7 @@ module mem_bist (
   // Compare
   // --------------------------------------------------------------------------
 
-  logic       check_a;
-  logic       check_b;
-  logic       expect_value;
-  logic [7:0] mismatch;
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin
       check_a      <= 1'b0;
       check_b      <= 1'b0;
@@ -144,7 +154,7 @@ module mem_bist (
 
   // One flop per read port, so the wide compare sits next to its macro and
   // only one bit crosses the die.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin
       mismatch <= '0;
     end else begin
@@ -163,7 +173,7 @@ module mem_bist (
   // Results
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin
       finish    <= '0;
       bist_done <= 1'b0;

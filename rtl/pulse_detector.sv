@@ -31,16 +31,23 @@ module pulse_detector
   logic [PRIOR_BITS-1:0]               prior_sum;
   logic [SUM_BITS-1:0]                 total;
   logic                                history_clk;
+  logic                                sample_clk;
 
   // --------------------------------------------------------------------------
   // Stage A: power
   // --------------------------------------------------------------------------
-  // The power register loads in every cycle, because the sample input holds
-  // its value from one strobe to the next.
+  // The sample registers take a clock only with a sample.
   assign square_i = POWER_BITS'(sample_i * sample_i);
   assign square_q = POWER_BITS'(sample_q * sample_q);
 
-  always_ff @(posedge clk) begin
+  clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (sample_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
     power <= square_i + square_q;
   end
 
@@ -52,11 +59,9 @@ module pulse_detector
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sample_valid) begin
-      detected_i <= sample_i;
-      detected_q <= sample_q;
-    end
+  always_ff @(posedge sample_clk) begin
+    detected_i <= sample_i;
+    detected_q <= sample_q;
   end
 
   // --------------------------------------------------------------------------
@@ -92,7 +97,7 @@ module pulse_detector
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge history_clk) begin
     detected_flag <= total > threshold;
   end
 

@@ -31,6 +31,8 @@ module sample_broadcast
   logic                          spine_load;
   logic                          spine_clk;
   logic                          numbered;
+  logic                          capture_clk;
+  logic                          count_clk;
 
   // --------------------------------------------------------------------------
   // Stage 1
@@ -43,7 +45,16 @@ module sample_broadcast
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The capture and the count take a clock only with a sample, once in about
+  // three cycles.
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (sample_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     captured_i      <= sample_i;
     captured_q      <= sample_q;
     captured_flag   <= sample_flag;
@@ -90,11 +101,18 @@ module sample_broadcast
   // --------------------------------------------------------------------------
   // The first sample after reset keeps number 0 and every later one adds 1.
   // The count runs while the lanes are parked to keep the numbering.
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (captured_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_count <= '0;
       numbered     <= 1'b0;
-    end else if (captured_valid) begin
+    end else begin
       sample_count <= sample_count + 24'(numbered);
       numbered     <= 1'b1;
     end

@@ -7,6 +7,7 @@ module timebase
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 tp_in,
   input  logic                 sample_strobe,
   output logic [TIME_BITS-1:0] cycle_count,
@@ -26,19 +27,43 @@ module timebase
   // registered a cycle ahead, which keeps a 32-bit carry chain out of one
   // cycle. For the sample count this relies on strobes at least 2 cycles
   // apart.
+  // The upper half, the sample count and the stamp take gated clocks, so that
+  // only the low half of the cycle count is clocked in every cycle at idle.
   logic cycle_carry;
   logic sample_carry;
+  logic upper_clk;
+  logic sample_clk;
+  logic stamp_clk;
+
+  clock_gate u_upper_gate (
+    .clk         (clk),
+    .enable      (cycle_carry | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (upper_clk)
+  );
+
+  clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (sample_strobe | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cycle_count <= '0;
-      cycle_carry <= 1'b0;
+      cycle_count[15:0] <= '0;
+      cycle_carry       <= 1'b0;
     end else begin
       cycle_count[15:0] <= cycle_count[15:0] + 16'd1;
       cycle_carry       <= (cycle_count[15:0] == 16'hFFFE);
-      if (cycle_carry) begin
-        cycle_count[31:16] <= cycle_count[31:16] + 16'd1;
-      end
+    end
+  end
+
+  always_ff @(posedge upper_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_count[31:16] <= '0;
+    end else begin
+      cycle_count[31:16] <= cycle_count[31:16] + 16'd1;
     end
   end
 
@@ -50,10 +75,10 @@ module timebase
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_count <= '0;
-    end else if (sample_strobe) begin
+    end else begin
       sample_count[15:0] <= sample_count[15:0] + 16'd1;
       if (sample_carry) begin
         sample_count[31:16] <= sample_count[31:16] + 16'd1;
@@ -82,10 +107,17 @@ module timebase
 
   assign time_pulse = tp_seen & ~tp_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_stamp_gate (
+    .clk         (clk),
+    .enable      (time_pulse | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stamp_clk)
+  );
+
+  always_ff @(posedge stamp_clk or negedge rst_n) begin
     if (!rst_n) begin
       tp_stamp <= '0;
-    end else if (time_pulse) begin
+    end else begin
       tp_stamp <= cycle_count;
     end
   end
