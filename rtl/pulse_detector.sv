@@ -27,7 +27,8 @@ module pulse_detector
   logic [POWER_BITS-1:0]               square_q;
   logic [POWER_BITS-1:0]               power;
   logic                                power_valid;
-  logic [HISTORY-1:0][POWER_BITS-1:0]  history;
+  logic [POWER_BITS-1:0]               history [HISTORY];
+  logic [3:0]                          oldest;
   logic [PRIOR_BITS-1:0]               prior_sum;
   logic [SUM_BITS-1:0]                 total;
   logic                                history_clk;
@@ -70,8 +71,9 @@ module pulse_detector
   // prior_sum holds the power of the 15 samples before the current one.
   assign total = {1'b0, prior_sum} + SUM_BITS'(power);
 
-  // The history shifts once per sample, so it takes a clock gated by the
-  // sample in place of a hold multiplexer on each of its 131 bits.
+  // The history is a ring of 15 entries. Each sample overwrites the oldest
+  // entry in place, so an entry takes a clock once in 15 samples instead of
+  // shifting with every sample.
   clock_gate u_history_gate (
     .clk         (clk),
     .enable      ((power_valid) | ~rst_n),
@@ -81,11 +83,30 @@ module pulse_detector
 
   always_ff @(posedge history_clk or negedge rst_n) begin
     if (!rst_n) begin
-      history   <= '0;
+      oldest    <= '0;
       prior_sum <= '0;
     end else begin
-      history   <= {history[HISTORY-2:0], power};
-      prior_sum <= PRIOR_BITS'(total - SUM_BITS'(history[HISTORY-1]));
+      oldest    <= (oldest == 4'(HISTORY - 1)) ? 4'd0 : oldest + 4'd1;
+      prior_sum <= PRIOR_BITS'(total - SUM_BITS'(history[oldest]));
+    end
+  end
+
+  for (genvar k = 0; k < HISTORY; k++) begin : g_history
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      ((power_valid & (oldest == 4'(k))) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        history[k] <= '0;
+      end else begin
+        history[k] <= power;
+      end
     end
   end
 
