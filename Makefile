@@ -34,3 +34,36 @@ early: ci-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/brubru_placed.def --out $(SIGNOFF_OUT)/early
 
 ci: mutants ci-place check-floorplan-bad-input equiv early
+
+# =============================================================================
+# Full sign-off from a clean checkout
+# =============================================================================
+
+signoff: final gds
+	-signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/brubru
+	$(MAKE) -k clock-report power-ratio scan-sim xreset-sim tm2-spacing signal-layers
+
+signal-layers: final
+	python3 checks/signal_layers.py $(RESULTS)/6_final.def
+	! python3 checks/signal_layers.py tests/cases/signal_on_topmetal1.def > /dev/null
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+
+VIEW_DIR     := build/views
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+# Each timing view is written in a session of its own, so that the fast view
+# never takes the slow corner's delays.
+views: final gds
+	mkdir -p $(VIEW_DIR)
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) VIEW_DB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef \
+	    VIEW_SDC="constraints/clocks_func.sdc constraints/async_inputs.sdc constraints/crossings.sdc constraints/mode_func.sdc" \
+	    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	    $(call run-layout-script,flow/views.tcl,$(VIEW_DIR)/views_$$corner.log) || exit 1; \
+	done
+	cp build/flow/brubru.gds $(VIEW_DIR)/brubru.gds
+	cp $(RESULTS)/6_final.spef $(VIEW_DIR)/brubru.spef
+	ls -l $(VIEW_DIR)

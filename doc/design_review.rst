@@ -17,9 +17,10 @@ testbench's ``+test=`` names.
 ==== ======================================================== ======== ====================================================== ==========================================
 No.  Failing case                                             Severity Fix or reason                                          Covered by
 ==== ======================================================== ======== ====================================================== ==========================================
-R1   A one-code-period epoch offers 1.2 dumps per 1,000       high     Epoch length is a register in samples from 1, the      ``workload`` (fails without a reload in
-     cycles, and a 2-sample epoch with fine blanking holds             hold threshold a register down to 1; the virus uses    its window; prints
-     every loop, so the virus draws too little power                   epoch 2 and threshold 1 and counts overruns            ``loop_dumps_per_kcycle``)
+R1   A one-code-period epoch offers 1.2 dumps per 1,000       high     Epoch length is a per-lane register in samples from    ``workload`` (fails without a reload in
+     cycles, and a 2-sample epoch with fine blanking holds             1, the hold threshold a register down to 1; the virus  its window; prints
+     every loop, so the virus draws too little power                   runs five lanes at epoch 1, one at 16 so the output    ``loop_dumps_per_kcycle``)
+                                                                       streams, and threshold 1, and counts overruns
 R2   Latency and dump rate cannot be seen at the pins         high     Records carry timebase stamps at the epoch end, the    ``workload``, ``track``; a fault patch
                                                                        grant and the NCO load; counters are readable          with a late load stamp fails the bench
 R3   Loop state starts random, so a started lane              high     Per-lane state-valid bit, cleared by reset and start;  ``track`` (first reload after a start);
