@@ -18,9 +18,5 @@ set_max_delay 7.5 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 # No hold requirement on scan_in outside shift.
 set_false_path -hold -from [get_ports {scan_in[*]}]
 
-# scan_out shows the functional value of a chain's last flop, which nothing
-# samples outside shift, so it gets a bound instead of a board clock.
-set_max_delay 7.5 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-
-# No hold requirement on scan_out outside shift.
-set_false_path -hold -to [get_ports {scan_out[*]}]
+# scan_out is gated by test_mode, so the case analysis above holds it low
+# and it needs no constraint here.

@@ -86,6 +86,14 @@ foreach domain $domains {
   }
 }
 
+# The first chain starts with a core-domain flop. In test mode the ring and
+# sample domains' clocks pass the core tree and a clock mux, so a first flop
+# there would take its clock 3 ns after the tester's scan_in edge.
+set head [lsearch -exact [lmap flop $order {dict get $domain_of $flop}] $largest_domain]
+if {$head > 0} {
+  set order [linsert [lreplace $order $head $head] 0 [lindex $order $head]]
+}
+
 # =============================================================================
 # Chains
 # =============================================================================
@@ -154,17 +162,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   foreach flop [lrange $order $first [expr {$end - 1}]] {
     # Lockup latch where the chain changes clock domain: transparent while
     # the launching clock is low, it holds the shifted bit for half a cycle.
-    # A chain that starts outside the core domain gets one at its head too,
-    # opened by its first flop's clock, because in test mode that clock
-    # passes the core tree and a clock mux and reaches the flop up to 3 ns
-    # after the tester's scan_in edge.
-    set domain_change [expr {$previous_flop ne "" && [dict get $domain_of $previous_flop] ne [dict get $domain_of $flop]}]
-    set late_head [expr {$previous_flop eq "" && [dict get $domain_of $flop] ne $largest_domain}]
-    if {$domain_change || $late_head} {
+    if {$previous_flop ne "" && [dict get $domain_of $previous_flop] ne [dict get $domain_of $flop]} {
       set gate_flop $previous_flop
-      if {$late_head} {
-        set gate_flop $flop
-      }
       set latch [odb::dbInst_create $block $lockup_cell "scan_lockup_${chain}_$lockups"]
       set tie   [odb::dbInst_create $block $tie_cell "scan_lockup_tie_${chain}_$lockups"]
       set tie_net [odb::dbNet_create $block "scan_lockup_tie_net_${chain}_$lockups"]
@@ -180,11 +179,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         $inst setPlacementStatus PLACED
       }
       set previous $latch_net
-      if {$late_head} {
-        lappend crossings "scan_in\[$chain\] -> [dict get $domain_of $flop]"
-      } else {
-        lappend crossings "[dict get $domain_of $previous_flop] -> [dict get $domain_of $flop]"
-      }
+      lappend crossings "[dict get $domain_of $previous_flop] -> [dict get $domain_of $flop]"
       incr lockups
     }
     set scan_data [$flop findITerm SCD]

@@ -209,3 +209,9 @@ reason = "a 2 pF board trace gives the 4 mA pads an edge slower than their 1.2 n
 # release leaves them out as well.
 [decks]
 extra_rules = false
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_in*", "smp_i*", "smp_q*", "ring_sdi", "ring_frame"]
+modes  = ["capture"]
+reason = "in capture the tester sets these inputs during shift and holds them steady around the capture edge"
