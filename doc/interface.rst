@@ -142,6 +142,10 @@ two-stage synchronizer of the ring domain, so the segment shifts from the
 third rising edge of ``ring_clk`` after the release. Bits sent on the first
 two edges are lost.
 
+The ring serves functional operation only. In test mode its domain runs on
+``core_clk``, so a response can miss the 8-cycle window, and its status is
+then not defined.
+
 The status codes are: 0 done, 1 core in reset (also during memory BIST),
 2 busy (schedule memory access while a bank swap is armed), 3 no register
 at the address. A write with status other than 0 changes nothing. The first
@@ -315,7 +319,9 @@ writing 1 to ``SCHED_CTRL`` [2]. At the next frame boundary the banks swap,
 ``SCHED_CTRL`` [2] clears, [3] toggles and ``IRQ_STATUS`` [3] is set. With the
 sequencer disabled the swap takes effect at once. While a swap is armed,
 every schedule memory access is refused with status 2 and changes nothing,
-so the schedule handed over runs intact.
+so the schedule handed over runs intact. The word of a slot is fetched one slot
+ahead, so a swap armed after the last slot of a frame has begun takes effect
+at the boundary after the next one.
 
 8 Loop engine
 =============
