@@ -111,8 +111,17 @@ reason = "the scan chains are stitched after the first global placement"
 # Power: the workload run is the power virus
 # =============================================================================
 
+# The window is the virus itself, after the configuration over the ring.
+# The schedule banks are read once per sample and the measurement banks
+# written once in three cycles, so each gets the power of a write in every
+# cycle on top, from its Liberty at the typical corner: 33.45 pJ and
+# 63.44 pJ per write at 133.0 MHz.
 [power]
 workload = "test=workload"
+from_ns  = "virus_start_ns"
+to_ns    = "virus_end_ns"
+macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist = 4.45
+macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 8.44
 
 
 # =============================================================================
