@@ -295,3 +295,125 @@ Unit             ``busy`` is high while
 ``meas_output``  a word is available, requested, loading or being sent, or
                  ``meas_valid`` is high
 ================ ==============================================================
+
+4 Control units as built
+========================
+
+4.1 Clocks and resets in the core
+---------------------------------
+
+The lanes are instances ``gen_lane[n].u_lane`` of a generate loop. Every
+SRAM wrapper is clocked by the ungated ``core_clk``, so the BIST reaches
+the macros while the root gates of the engine and the measurement path are
+closed. The core builds the clocks and resets in the following table.
+
+=================== ================================ ====================================================
+Net                 Source                           Use
+=================== ================================ ====================================================
+``sample_clk``      ``u_smp_clock_mux``              ``smp_clk``, or ``core_clk`` in test mode
+``register_clk``    ``u_ring_clock_mux``             ``ring_clk``, or ``core_clk`` in test mode
+``core_rst_n``      ``u_core_reset``                 ``mem_bist``, and the unit reset below
+``unit_rst_n``      ``core_rst_n`` and the BIST hold every core unit but ``mem_bist`` and the ring port
+``sample_rst_n``    ``u_smp_reset``                  sample side of ``smp_fifo``
+``register_rst_n``  ``u_ring_reset``                 ``ring_port``, and the ring state seen by ``reg_file``
+=================== ================================ ====================================================
+
+In test mode each reset wrapper passes its pin through a mux cell, and the
+BIST hold is masked, because its flop is on a chain.
+
+4.2 Ring command crossing
+-------------------------
+
+The ring port and the register file exchange the signals in the following
+table. Apart from ``core_ready``, none of them has an asynchronous reset, so
+that no reset of one domain changes a register that the other domain
+samples.
+
+====================== ======== =========================================================
+Signal                 From     Meaning
+====================== ======== =========================================================
+``command_request``    ring     toggles one ring cycle after the command words load
+``command_write``,     ring     held from the accepted frame until the next one
+``command_addr``,
+``command_data``
+``command_ack``        core     toggles one cycle after the response loads
+``response_status``,   core     held from the access until the next one
+``response_data``
+``core_ready``         core     the register file is out of reset (core reset or BIST
+                                hold)
+``irq_level``          core     registered OR of the enabled interrupt status bits
+====================== ======== =========================================================
+
+Each end synchronizes the other's state with a two-stage synchronizer that
+no reset clears. The end whose partner is in reset brings the handshake to
+idle, so that request and acknowledge are equal when both run again:
+
+* While the core is not ready, the ring sets the request to the
+  acknowledge from the first edge that sees it, and answers frames with
+  status 1 at the frame edge.
+* While the ring is in reset, an idle core sets the acknowledge to the
+  request and starts no command. A command that has started completes.
+* From its second edge in reset, the ring clears its request. The core has
+  seen the ring reset by then, so it follows the change without acting.
+* For 3 cycles after its reset ends, the core starts no command, so that
+  a request withdrawn by the ring has passed the synchronizer.
+
+The ring keeps the value that will answer the command apart from the
+request, since the request can be withdrawn while the command is in
+flight. When the core stops being ready during a command, the ring waits
+one more edge for the acknowledge before it answers status 1, because the
+acknowledge of a write that starts the BIST can arrive one edge after the
+core is seen in reset. The segment holds for exactly 8 edges after a frame
+edge, whether the response came sooner or not, and a command with no
+answer by the eighth edge is answered with status 1.
+
+4.3 Register file
+-----------------
+
+A command passes the cycles in the following table, counted from the cycle
+in which the synchronized request starts it.
+
+===== =========== ================================================================
+Cycle State       Work
+===== =========== ================================================================
+0     IDLE        command words taken from the ring
+1     EXECUTE     register written, counter cleared, schedule access issued,
+                  ``SNAPSHOT_TIME`` loaded, status decided
+2     WAIT        counter events of cycle 1 applied
+3     RESPOND     read data loaded, from the registers or the inactive bank
+4     COMMIT      acknowledge toggles, BIST start pulse
+===== =========== ================================================================
+
+Counter events and clears are registered and applied one cycle later, so
+a read in cycle 3 holds exactly the events up to cycle 1, the cycle whose
+timebase ``SNAPSHOT_TIME`` takes, and a clear discards the events of its
+own cycle. Each counter steps in two 16-bit halves, with the carry taken
+from the low nibble because an increment is at most ``CHANNELS`` + 1.
+Every register group has its own clock gate opened by its write or event,
+so no register holds through a multiplexer.
+
+4.4 Schedule sequencer
+----------------------
+
+The word of the next slot waits in the output latch of one bank, and a
+slot change loads it into ``window`` and reads the word after it, so
+1-sample slots run with strobes 2 cycles apart. No other read reaches that
+bank before the word is taken: the host reaches only the inactive bank and
+is refused while a swap is armed. A frame start (enable rising, or a
+``tp_in`` edge with align set) reads words 0 and 1 in two cycles, and
+applies to the first strobe 2 or more cycles after the start. While a swap
+is armed, the word of slot 0 is fetched from the bank that becomes active,
+and the swap happens at the slot change that takes it. An arming that comes
+after that fetch fetches again from the new bank, and if the frame boundary
+comes before that read, the swap waits one frame.
+
+4.5 Memory BIST and timebase
+----------------------------
+
+The BIST runs March C- on all six macros in parallel through port A, 2,560
+cycles, then through port B of the two-port macros, 2,560 cycles more, with
+all six sharing one address, one write bit and one background. Each read
+port has a mismatch flop next to its compare, and ``bist_fail`` collects
+them a cycle later. A start while the hold is set is ignored until
+``rst_n``. The timebase delivers the counter register itself, so the value
+that the lanes, arbiter and writer see is the count of the current cycle.
