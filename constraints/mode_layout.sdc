@@ -17,9 +17,11 @@ set_input_delay -clock core_clk -min 0.0 [get_ports {scan_en bist_en}]
 set_false_path -hold -from [get_ports {scan_en bist_en}]
 
 # scan_in is timed against core_clk, which shares its pad and tree with
-# scan_clk, so that the first flop of each chain gets hold repair.
+# scan_clk, so that the first flop of each chain gets hold repair. The early
+# arrival of -0.2 ns keeps hold margin at the fast corner, where the shift
+# mode's gates in test mode reach the first flops by other branches.
 set_input_delay -clock core_clk -max 0.0 [get_ports {scan_in[*]}]
-set_input_delay -clock core_clk -min 0.0 [get_ports {scan_in[*]}]
+set_input_delay -clock core_clk -min -0.2 [get_ports {scan_in[*]}]
 
 # scan_out shows the functional value of a chain's last flop, which nothing
 # samples outside shift, so it gets a bound instead of a board clock.

@@ -221,6 +221,6 @@ extra_rules = false
 
 [[crossing]]
 scheme = "other"
-from   = ["scan_in*", "smp_i*", "smp_q*", "ring_sdi", "ring_frame"]
+from   = ["smp_i*", "smp_q*", "ring_sdi", "ring_frame"]
 modes  = ["capture"]
 reason = "in capture the tester sets these inputs during shift and holds them steady around the capture edge"
