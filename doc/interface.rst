@@ -146,6 +146,10 @@ The ring serves functional operation only. In test mode its domain runs on
 ``core_clk``, so a response can miss the 8-cycle window, and its status is
 then not defined.
 
+A command that the core has not answered by the eighth edge is answered with
+status 1. A write to a read-only register completes with status 0 and
+changes nothing, and ``BIST_CTRL`` reads 0.
+
 The status codes are: 0 done, 1 core in reset (also during memory BIST),
 2 busy (schedule memory access while a bank swap is armed), 3 no register
 at the address. A write with status other than 0 changes nothing. The first
@@ -194,6 +198,9 @@ Address  Name                      Type Reset        Contents
 ======== ========================= ==== ============ ====================================================
 
 RC counters count up, wrap at 2^32, and are cleared by a write of any value.
+A counter and ``SNAPSHOT_TIME`` refer to the cycle in which the access
+executes. An interrupt event in the cycle of its own W1C clear leaves the
+bit set.
 A lane's configuration registers are read only at its start, so they can
 be written while it runs for its next start. ``EPOCH_LEN`` is the exception:
 it is used as it stands at every sample. Lane registers of a lane number
@@ -312,7 +319,8 @@ word of slot s is word s of the active bank, and bit p of it is the window
 of pseudolite p for every sample of slot s. Setting ``SCHED_CTRL`` [0]
 starts a frame at slot 0 with the next strobe. With ``SCHED_CTRL`` [1] set,
 a rising edge on ``tp_in`` restarts the frame at slot 0 with the first
-strobe after the synchronized edge.
+strobe at least 2 cycles after the synchronized edge. ``tp_in`` high when
+``rst_n`` is released counts as a rising edge.
 
 The host loads the inactive bank at 0x200 to 0x2FF and arms a swap by
 writing 1 to ``SCHED_CTRL`` [2]. At the next frame boundary the banks swap,
@@ -450,7 +458,10 @@ when the FIFO is empty.
 
 A rising edge of ``bist_en`` or a write of 1 to ``BIST_CTRL`` [0] starts a
 March C- test of all six SRAMs, both ports of the two-port macros, at the
-core clock. While it runs, and until the next ``rst_n``, every other core
+core clock: pass 0 runs through port A of all six macros, pass 1 through
+port B of the two two-port macros, about 5,120 cycles in all. The test runs
+once per ``rst_n``, and a second start is ignored. While it runs, and until
+the next ``rst_n``, every other core
 unit is held in reset, ring commands are answered with status 1 and the
 output is idle. ``bist_done`` rises when the test ends, and ``bist_fail``
 is high from the first mismatch. Both hold until ``rst_n``. The test
