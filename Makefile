@@ -9,6 +9,8 @@ include flow/flow.mk
 
 SIGNOFF_CONFIG := signoff/brubru.toml
 SIGNOFF_OUT    := build/signoff
+SIGNOFF_JOBS   ?=
+SIGNOFF        := signoff run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
 .PHONY: help ci bench mutants early signoff signoff-scripts views
 
@@ -22,16 +24,16 @@ help:
 # =============================================================================
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mutants
+	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mutants
 
 # The early check reads the placed design as DEF, with the scan ports stitched.
 early: ci-place
 	@DEF_DB=$(RESULTS)/3_3_place_gp.odb DEF_OUT=$(FLOW_DIR)/brubru_placed.def \
 	  $(call run-layout-script,flow/write_def.tcl,$(FLOW_DIR)/write_placed_def.log)
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/brubru_placed.def --out $(SIGNOFF_OUT)/early
+	$(SIGNOFF) --early $(FLOW_DIR)/brubru_placed.def --out $(SIGNOFF_OUT)/early
 
 ci: mutants ci-place check-floorplan-bad-input equiv early
 
@@ -40,7 +42,7 @@ ci: mutants ci-place check-floorplan-bad-input equiv early
 # =============================================================================
 
 signoff: final gds
-	-signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/brubru
+	-$(SIGNOFF) --out $(SIGNOFF_OUT)/brubru
 	$(MAKE) -k clock-report power-ratio scan-sim xreset-sim tm2-spacing signal-layers
 
 signal-layers: final

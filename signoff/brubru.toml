@@ -9,7 +9,7 @@ patience = 3
 [files]
 synth = "build/flow/synth/brubru.v"
 def   = "build/flow/orfs/results/ihp-sg13g2/brubru/base/6_final.def"
-gds   = "build/flow/orfs/results/ihp-sg13g2/brubru/base/6_final.gds"
+gds   = "build/flow/brubru.gds"
 
 # =============================================================================
 # Corners: the pad cells' views beside the kit's cells
