@@ -247,8 +247,27 @@ South  18    ``core_clk``, test and scan pins, BIST pins, one core pair, one I/O
 8.4 Frozen outline
 ------------------
 
-The outline is fixed at RTL freeze from the first full synthesis with scan
-flops. The figures are recorded in ``runs/`` with the run that made them.
+The outline is fixed at RTL freeze from the full synthesis with scan flops,
+as in the following table (floorplan of run R07, ``runs/runs.rst``).
+
+============================== ==================
+Figure                         Value
+============================== ==================
+Standard cells, scan flops     888,639 um2
+Macros                         477,871 um2
+Core area (side squared)       2,629,651 um2
+Core side                      1621.62 um
+Die side                       2348 um
+Die area                       5,513,104 um2
+Utilization at the floorplan   51.97%
+============================== ==================
+
+The cell area counts each flop at its scan flop's size and includes the
+tie cells (58,591 um2), because layout gives every tied pin its own tie
+cell. The die side is the core side plus twice 362.88 um (320 um of pad
+ring, 30 um of core ring and at least 10 um of clearance, rounded to the
+site and row grid), rounded up to a whole micron. The flow holds the side
+fixed through ``BRUBRU_CORE_SIDE``.
 
 9 Clock tree
 ============

@@ -33,8 +33,8 @@ export DONT_BUFFER_PORTS = 1
 # Floorplan
 # =============================================================================
 
-# Empty until RTL freeze: the core side is then derived from the netlist.
-export BRUBRU_CORE_SIDE ?=
+# Frozen at RTL freeze from the netlist's 52% side (doc/spec.rst 8.4).
+export BRUBRU_CORE_SIDE ?= 1621.62
 
 export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/floorplan.tcl
 export MAKE_TRACKS         = $(FLOW_SCRIPTS)/tracks.tcl
