@@ -426,6 +426,8 @@ if {$stage ne "floorplan"} {
           lappend next [list flop $inst]
         } elseif {[string match sg13g2_dllrq* [cell_of $inst]] && $pin eq "D"} {
           lappend next [list latch $inst]
+        } elseif {[string match scan_out_gate_* [$inst getName]] && $pin eq "A"} {
+          lappend next [list gate $inst]
         } elseif {[is_pad $inst] && $pin eq "c2p"} {
           set port [[lindex [[[$inst findITerm pad] getNet] getBTerms] 0] getName]
           if {[string match scan_out* $port]} {
@@ -458,6 +460,9 @@ if {$stage ne "floorplan"} {
         latch {
           set latched 1
           set net [[$item findITerm Q] getNet]
+        }
+        gate {
+          set net [[$item findITerm X] getNet]
         }
         out {
           if {$item ne "scan_out\[$chain\]"} {
