@@ -41,9 +41,13 @@ ci: mutants ci-place check-floorplan-bad-input equiv early
 # Full sign-off from a clean checkout
 # =============================================================================
 
+# The clock report reads the sign-off's own extraction, maximum RC at the
+# slow corner and minimum RC at the fast one.
 signoff: final gds
 	-$(SIGNOFF) --out $(SIGNOFF_OUT)/brubru
-	$(MAKE) -k clock-report power-ratio scan-sim xreset-sim tm2-spacing signal-layers
+	$(MAKE) -k clock-report power-ratio scan-sim xreset-sim tm2-spacing signal-layers \
+	  CLOCK_SPEF_SLOW=$(SIGNOFF_OUT)/brubru/parasitics/slow_1p08V_125C.spef \
+	  CLOCK_SPEF_FAST=$(SIGNOFF_OUT)/brubru/parasitics/fast_1p32V_m40C.spef
 
 signal-layers: final
 	python3 checks/signal_layers.py $(RESULTS)/6_final.def

@@ -11,7 +11,9 @@ CLOCK_LIBS_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 CLOCK_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $(foreach cell,$(CLOCK_SRAMS),$(SRAM_DIR)/lib/$(cell)_fast_1p32V_m55C.lib)
-CLOCK_SPEF ?= $(RESULTS)/6_final.spef
+CLOCK_SPEF      ?= $(RESULTS)/6_final.spef
+CLOCK_SPEF_SLOW ?= $(CLOCK_SPEF)
+CLOCK_SPEF_FAST ?= $(CLOCK_SPEF)
 
 # =============================================================================
 # Clock tree: insertion, skew and hold buffers at both corners
@@ -29,8 +31,8 @@ clock-summary = for log in $(1); do \
 # The routed layout with the flow's parasitics
 clock-report: $(STAMPS)/final
 	@status=0; \
-	$(call clock-report,slow,$(RESULTS)/6_final.odb,$(CLOCK_SPEF),$(FLOW_DIR)/clock_report_slow.log,) || status=1; \
-	$(call clock-report,fast,$(RESULTS)/6_final.odb,$(CLOCK_SPEF),$(FLOW_DIR)/clock_report_fast.log,) || status=1; \
+	$(call clock-report,slow,$(RESULTS)/6_final.odb,$(CLOCK_SPEF_SLOW),$(FLOW_DIR)/clock_report_slow.log,) || status=1; \
+	$(call clock-report,fast,$(RESULTS)/6_final.odb,$(CLOCK_SPEF_FAST),$(FLOW_DIR)/clock_report_fast.log,) || status=1; \
 	$(call clock-summary,$(FLOW_DIR)/clock_report_slow.log $(FLOW_DIR)/clock_report_fast.log); \
 	exit $$status
 
