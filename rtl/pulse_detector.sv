@@ -29,6 +29,7 @@ module pulse_detector
   logic                                power_valid;
   logic [POWER_BITS-1:0]               history [HISTORY];
   logic [3:0]                          oldest;
+  logic [POWER_BITS-1:0]               oldest_power;
   logic [PRIOR_BITS-1:0]               prior_sum;
   logic [SUM_BITS-1:0]                 total;
   logic                                history_clk;
@@ -81,13 +82,24 @@ module pulse_detector
     .gated_clk   (history_clk)
   );
 
+  // The pointer never reaches 15, and the select gives 0 there, so that
+  // every synthesis reads the same value.
+  always_comb begin
+    oldest_power = '0;
+    for (int k = 0; k < HISTORY; k++) begin
+      if (oldest == 4'(k)) begin
+        oldest_power = history[k];
+      end
+    end
+  end
+
   always_ff @(posedge history_clk or negedge rst_n) begin
     if (!rst_n) begin
       oldest    <= '0;
       prior_sum <= '0;
     end else begin
       oldest    <= (oldest == 4'(HISTORY - 1)) ? 4'd0 : oldest + 4'd1;
-      prior_sum <= PRIOR_BITS'(total - SUM_BITS'(history[oldest]));
+      prior_sum <= PRIOR_BITS'(total - SUM_BITS'(oldest_power));
     end
   end
 
