@@ -159,3 +159,5 @@ picture: $(STAMPS)/final
 
 include flow/checks.mk
 include checks/checks_sim.mk
+
+include flow/gds.mk
