@@ -73,3 +73,16 @@ views: final gds
 	cp build/flow/brubru.gds $(VIEW_DIR)/brubru.gds
 	cp $(RESULTS)/6_final.spef $(VIEW_DIR)/brubru.spef
 	ls -l $(VIEW_DIR)
+
+# =============================================================================
+# TopMetal2 spacing on the merged GDS, and on inputs that must fail
+# =============================================================================
+
+tm2-spacing: gds
+	$(PYTHON_EXE) checks/tm2_spacing.py build/flow/brubru.gds brubru
+
+tm2-spacing-bad-input:
+	mkdir -p build/checks/tm2
+	$(PYTHON_EXE) tests/cases/tm2_close_lines.py build/checks/tm2/close.gds build/checks/tm2/no_tm2.gds
+	! $(PYTHON_EXE) checks/tm2_spacing.py build/checks/tm2/close.gds
+	! $(PYTHON_EXE) checks/tm2_spacing.py build/checks/tm2/no_tm2.gds
