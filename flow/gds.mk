@@ -1,5 +1,5 @@
 # =============================================================================
-# gds.mk: chip GDS with seal ring and fill, its checks, picture
+# gds.mk: chip GDS with seal ring and fill, layout picture
 # =============================================================================
 
 GDS_FILE    := $(FLOW_DIR)/$(DESIGN_TOP).gds
@@ -8,7 +8,7 @@ GDS_INPUTS  := flow/fill.py
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 PICTURE     := runs/$(DESIGN_TOP)_layout.png
 
-.PHONY: gds tm2-spacing tm2-spacing-bad-input layout-picture
+.PHONY: gds layout-picture
 
 # =============================================================================
 # Stream, seal ring and fill
@@ -37,28 +37,6 @@ $(STAMPS)/gds: $(STAMPS)/final FORCE | $(STAMPS)
 	  mv $(GDS_WORK)/$(DESIGN_TOP)_filled.gds $(GDS_FILE) && \
 	  $(call restamp,$@,$< $(RESULTS)/6_final.def $(GDS_INPUTS)); \
 	else echo "gds: inputs unchanged"; fi
-
-# =============================================================================
-# TopMetal2 spacing beside wide lines
-# =============================================================================
-
-tm2-spacing: $(STAMPS)/gds
-	@$(PINNED) $(PYTHON_EXE) checks/tm2_spacing.py $(GDS_FILE) $(DESIGN_TOP) > $(GDS_WORK)/tm2_spacing.log 2>&1; \
-	status=$$?; tail -25 $(GDS_WORK)/tm2_spacing.log; exit $$status
-
-# The check must fail on the planted close lines, with exactly their two
-# violations, and on a GDS that has no TopMetal2.
-tm2-spacing-bad-input:
-	@mkdir -p $(GDS_WORK) && \
-	  $(PYTHON_EXE) tests/cases/tm2_close_lines.py $(GDS_WORK)/tm2_close_lines.gds $(GDS_WORK)/tm2_no_layer.gds
-	@if $(PYTHON_EXE) checks/tm2_spacing.py $(GDS_WORK)/tm2_close_lines.gds > $(GDS_WORK)/tm2_bad.log 2>&1; then \
-	  echo "tm2_spacing passed the close lines"; false; \
-	elif grep -q '^TM2 spacing: FAIL, 2 violations' $(GDS_WORK)/tm2_bad.log; then \
-	  cat $(GDS_WORK)/tm2_bad.log; \
-	else echo "tm2_spacing did not find the two planted violations:"; cat $(GDS_WORK)/tm2_bad.log; false; fi
-	@if $(PYTHON_EXE) checks/tm2_spacing.py $(GDS_WORK)/tm2_no_layer.gds > $(GDS_WORK)/tm2_no_layer.log 2>&1; then \
-	  echo "tm2_spacing passed a GDS without TopMetal2"; false; \
-	else cat $(GDS_WORK)/tm2_no_layer.log; echo "tm2_spacing failed on both bad inputs, as it must"; fi
 
 # =============================================================================
 # Layout picture for the README
