@@ -126,7 +126,7 @@ module reg_file
   );
 
   clock_gate u_words_gate (
-    .clk         (clk),
+    .clk         (command_clk),
     .enable      ((start) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (words_clk)
@@ -170,7 +170,9 @@ module reg_file
   // --------------------------------------------------------------------------
 
   // Each register has its own clock gate, opened by its write, so it holds
-  // without a feedback mux and draws no clock power between writes. Every
+  // without a feedback mux and draws no clock power between writes. The
+  // gates hang on the command clock, so that none of them is clocked while
+  // no ring command runs. Every
   // gate also opens during reset, so that a simulation that starts with the
   // reset already low still loads the reset values.
   logic                   run_clk;
@@ -190,49 +192,49 @@ module reg_file
   logic [4:0]             irq_enable_q;
 
   clock_gate u_run_gate (
-    .clk         (clk),
+    .clk         (command_clk),
     .enable      ((do_write & (addr_q == ADDR_LANE_RUN)) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (run_clk)
   );
 
   clock_gate u_hold_gate (
-    .clk         (clk),
+    .clk         (command_clk),
     .enable      ((do_write & (addr_q == ADDR_HOLD_THRESHOLD)) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );
 
   clock_gate u_detect_gate (
-    .clk         (clk),
+    .clk         (command_clk),
     .enable      ((do_write & (addr_q == ADDR_DETECT_THRESHOLD)) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (detect_clk)
   );
 
   clock_gate u_loop_gate (
-    .clk         (clk),
+    .clk         (command_clk),
     .enable      ((do_write & (addr_q == ADDR_LOOP_CTRL)) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (loop_clk)
   );
 
   clock_gate u_control_gate (
-    .clk         (clk),
+    .clk         (command_clk),
     .enable      ((do_write & (addr_q == ADDR_SCHED_CTRL)) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
 
   clock_gate u_timing_gate (
-    .clk         (clk),
+    .clk         (command_clk),
     .enable      ((do_write & (addr_q == ADDR_SCHED_TIMING)) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (timing_clk)
   );
 
   clock_gate u_enable_gate (
-    .clk         (clk),
+    .clk         (command_clk),
     .enable      ((do_write & (addr_q == ADDR_IRQ_ENABLE)) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (enable_clk)
@@ -334,28 +336,28 @@ module reg_file
     assign selected = do_write & lane_space & (lane_index == 4'(lane));
 
     clock_gate u_carrier_gate (
-      .clk         (clk),
+      .clk         (command_clk),
       .enable      ((selected & (lane_offset == 4'd0)) | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (carrier_clk)
     );
 
     clock_gate u_code_gate (
-      .clk         (clk),
+      .clk         (command_clk),
       .enable      ((selected & (lane_offset == 4'd1)) | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (code_clk)
     );
 
     clock_gate u_init_gate (
-      .clk         (clk),
+      .clk         (command_clk),
       .enable      ((selected & (lane_offset == 4'd2)) | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (init_clk)
     );
 
     clock_gate u_epoch_gate (
-      .clk         (clk),
+      .clk         (command_clk),
       .enable      ((selected & (lane_offset == 4'd3)) | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (epoch_clk)
@@ -511,7 +513,7 @@ module reg_file
   logic        snapshot_clk;
 
   clock_gate u_snapshot_gate (
-    .clk         (clk),
+    .clk         (command_clk),
     .enable      ((do_read & (addr_q == ADDR_DUMPS_ACCEPTED)) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (snapshot_clk)
