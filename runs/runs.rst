@@ -25,4 +25,5 @@ R04 tree without buffer distance, root gates grouped     final     +0.434       
 R05 unit regions, three tries                            final     -1.50 to +0.01 not read not read  561 to 5,787 edges not read placement_regions.rst
 R06 first full sign-off                                  sign-off  +0.223         not read -2.323    0                  0        r06_signoff_first.rst
 R07 gated always-on registers, scan_out gated, crossings sign-off  +0.310         not read -0.684    0                  0        r07_signoff_second.rst
+R08 outline frozen, GDS with fill, register gates        sign-off  +0.211         0        +0.055    0                  0        r08_signoff_final.rst
 === ==================================================== ========= ============== ======== ========= ================== ======== =======================

@@ -1,0 +1,21 @@
+name,figure,value
+brubru,bench_dump_wait_cycles,4
+brubru,bench_loop_dumps_per_kcycle,1000
+brubru,bench_reload_latency_cycles,9
+brubru,bench_samples_lost,0
+brubru,bench_virus_end_ns,243973
+brubru,bench_virus_start_ns,221173
+brubru,cell_area_um2,908334
+brubru,core_area_um2,2.62936e+06
+brubru,die_area_um2,5.5131e+06
+brubru,excepted_endpoints,7826
+brubru,exceptions,42
+brubru,hold_slack_ns,0.055093
+brubru,max_delays_ns,7.5
+brubru,multicycles,11
+brubru,period_ns,7.518
+brubru,power_mw,81.0116
+brubru,setup_slack_ns,0.210687
+brubru,synth_cells,35773
+brubru,timed_endpoints,80911
+brubru,wire_length_um,2.74349e+06

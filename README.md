@@ -10,35 +10,54 @@ register ring. It is one flat chip in IHP SG13G2 at 133 MHz (slow corner,
 
 <img src="runs/brubru_layout.png" width="360" alt="Routed chip">
 
-**Status: not signed off.** The figures below come from commit `STATUS_COMMIT`
-and the runs named in the table; `runs/runs.rst` has the run table and
-records. RTL freeze is declared in section "RTL freeze" below.
+**Status: not signed off.** The last full sign-off (run R08 in
+`runs/runs.rst`, on commit `08e33e3`) ends SIGNOFF OPEN: 28 checks pass and
+one is open, a tool row in `signoff/pending` (below). RTL freeze is declared
+at that commit, with `CHANNELS` = 6, 35,773 synthesized cells and the outline
+below.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
+All figures are from run R08 and the project's own scripts on the same
+layout (`runs/r08_signoff_final.rst`, `runs/r09_power_and_ir.rst`).
+
+| Target | Limit | Measured | Check |
 |---|---|---|---|
-| Clock | 133 MHz (7.518 ns) at slow with 5% OCV, 225 ps setup uncertainty | see sign-off excerpt | `runs/signoff_full2.txt` |
+| Setup, every mode, slow corner, 5% OCV, 225 ps | 133 MHz (7.518 ns) | +0.211 ns worst (func, bist, capture), +0.554 ns shift | sign-off `slack` |
+| Hold, every mode, slow and fast | 50 ps uncertainty | +0.055 ns fast, +0.122 ns slow | sign-off `slack` |
 | Loop dumps per 1,000 cycles | 1000 | 1000 | bench `+test=workload` |
 | Dump to NCO reload | at most 11 cycles | 9 | bench `+test=workload` |
+| Dump wait for the grant | at most 5 cycles | 4 | bench `+test=workload` |
 | Samples lost | 0 | 0 | bench `+test=workload` |
-| Idle cell power / tracking | at most 15% | 14.7% (2.887 / 19.642 mW) | `make power-ratio` on the routed netlist |
-| Insertion delay from the pad | at most 3.5 ns | 2.86 ns slow, 1.21 ns fast | `make clock-report` |
-| Skew, every register and macro clock pin | at most 0.6 ns | 0.33 ns slow, 0.13 ns fast | `make clock-report` |
-| Hold buffers | under 8% of cell area | 0.63% | `make clock-report` |
-| Static IR drop at virus power | at most 1.6% per rail | see sign-off excerpt | `runs/signoff_full2.txt` |
-| Starting utilization | 52% | 51.97% (core 1621.62 um, die 2348 um) | floorplan log |
-| Scan shift, four chains | every bit through | 4 chains of 2,223 to 2,224 flops, 0 errors | `make scan-sim` |
-| Control outputs after reset | no X | none | `make xreset-sim` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | see `runs/` | `make tm2-spacing` |
+| Static IR drop at virus power (81.0 mW) | 1.6% per rail | 0.449% VDD, 0.375% VSS | sign-off `ir` |
+| Idle cell power / full tracking | at most 15% | 13.9% (2.590 / 18.639 mW) | `make power-ratio` |
+| Insertion delay from the pad | at most 3.5 ns | 2.13 ns slow, 0.90 ns fast | `make clock-report` |
+| Skew over every register and macro clock pin | at most 0.6 ns | 0.41 ns slow, 0.17 ns fast | `make clock-report` |
+| Hold buffers | under 8% of cell area | 0.71% | `make clock-report` |
+| Starting utilization | 52% | 51.97% at the floorplan; core 1621.62 um, die 2348 um | floorplan log |
+| DRC, LVS, antennas, density | clean | 0 markers, LVS clean | sign-off `drc`, `lvs`, `antenna` |
+| Scan shift, four chains at 25 MHz | every bit through | 2,224 to 2,225 flops a chain, 0 wrong | `make scan-sim` |
+| Control outputs after reset, four-state | no X | none | `make xreset-sim` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide, over 50 um | no violation | `make tm2-spacing` |
+| Signal routing layers | Metal1 to Metal5 | 0 of 44,619 nets above Metal5 | `make signal-layers` |
 
 ## Closed and open
 
-What passes and what is still open stands in `signoff/pending` (one row per
-miss, with its figure) and in `runs/runs.rst`. The sign-off command judges
-everything it measures; the project's own scripts under `checks/` measure
-the rest (clock tree, hold buffers, idle power ratio, scan shift, reset
-with unknown state, TopMetal2 spacing, routed signal layers).
+Closed: every check of the sign-off command but one, and every target of
+the specification that the project's own scripts measure. Mutants are caught
+at 28 of 30 and 19 of 20 in control logic; coverage passes.
+
+Open, in `signoff/pending`: `brubru:routing:top_layer`, a fault of the
+command. It counts the 42 chip ports, whose pins sit on the bond pads'
+TopMetal2 by construction, as signal nets above Metal5. The smallest own
+check stands in: `checks/signal_layers.py` finds no routed signal wire above
+Metal5.
+
+Known weaknesses: the lanes are placed by the placer, not in the plan's two
+rows, because unit regions cost timing and routing (`runs/placement_regions.rst`);
+IR drop needed no hot-spot strap, so the maps before and after that step are
+one map (`runs/ir_vdd.png`, `runs/ir_vss.png`); the kit's extra DRC rules are
+not run, as at a release of this size.
 
 ## Use
 
