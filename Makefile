@@ -84,5 +84,7 @@ tm2-spacing: gds
 tm2-spacing-bad-input:
 	mkdir -p build/checks/tm2
 	$(PYTHON_EXE) tests/cases/tm2_close_lines.py build/checks/tm2/close.gds build/checks/tm2/no_tm2.gds
-	! $(PYTHON_EXE) checks/tm2_spacing.py build/checks/tm2/close.gds
-	! $(PYTHON_EXE) checks/tm2_spacing.py build/checks/tm2/no_tm2.gds
+	! $(PYTHON_EXE) checks/tm2_spacing.py build/checks/tm2/close.gds > build/checks/tm2/close.log
+	grep -q 'TM2 spacing: FAIL, 2 violations' build/checks/tm2/close.log
+	! $(PYTHON_EXE) checks/tm2_spacing.py build/checks/tm2/no_tm2.gds > build/checks/tm2/no_tm2.log
+	grep -q 'TM2 spacing: FAIL, no TopMetal2 layer' build/checks/tm2/no_tm2.log
