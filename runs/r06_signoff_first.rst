@@ -22,8 +22,9 @@ failures and their causes:
   Liberty limits.
 * ``drc``: only the density rules, since the GDS had no fill.
 * ``routing``: the 42 chip ports sit on the bond pads' TopMetal2, which the
-  check counts as signal routing above Metal5 (listed as a tool row in
-  ``signoff/pending``).
+  check counts as signal routing above Metal5 (listed then in
+  ``signoff/pending``; the limit key that counted them was later taken out,
+  see ``r08_signoff_final.rst``).
 
 Lines from the report::
 

@@ -11,10 +11,13 @@ frozen, GDS with seal ring and fill), in the four modes at the slow, typical
 and fast corners, and wrote ``runs/signoff.csv``. It ended SIGNOFF OPEN:
 28 checks passed and one is open on the pending list.
 
-The open item is ``routing:top_layer``. The check counts the 42 chip ports,
-whose pins lie on the bond pads' TopMetal2, as signal nets above Metal5. No
-routed signal wire lies above Metal5 (``checks/signal_layers.py``, 0 of
-44,619 nets), so the row in ``signoff/pending`` is a tool row. The full
+The open item was ``routing:top_layer``. The limit's ``top_layer`` key also
+counted the 42 chip ports, whose pins lie on the bond pads' TopMetal2 by
+construction, so it misstated the specification's rule for a padded chip;
+the command applied the key as written. The key has since been taken out of
+the limits. The rule itself, signals on Metal1 to Metal5, held on this
+layout: ``checks/signal_layers.py`` found 0 of 44,619 routed signal nets
+above Metal5. The full
 report lines are in ``signoff_final.txt``; a few of them::
 
     PASS  slack        75 of 75 items passed, 314 s

@@ -11,10 +11,11 @@ register ring. It is one flat chip in IHP SG13G2 at 133 MHz (slow corner,
 <img src="runs/brubru_layout.png" width="360" alt="Routed chip">
 
 **Status: not signed off.** The last full sign-off (run R08 in
-`runs/runs.rst`, on commit `08e33e3`) ends SIGNOFF OPEN: 28 checks pass and
-one is open, a tool row in `signoff/pending` (below). RTL freeze is declared
-at that commit, with `CHANNELS` = 6, 35,773 synthesized cells and the outline
-below.
+`runs/runs.rst`, on commit `08e33e3`) ended SIGNOFF OPEN: 28 checks passed
+and one was open, `routing:top_layer`, under a limit key that has since been
+taken out of the limits (below). The full sign-off under the present limits
+has not yet been run. RTL freeze is declared at commit `08e33e3`, with
+`CHANNELS` = 6, 35,773 synthesized cells and the outline below.
 
 ## Targets and results
 
@@ -47,11 +48,13 @@ Closed: every check of the sign-off command but one, and every target of
 the specification that the project's own scripts measure. Mutants are caught
 at 28 of 30 and 19 of 20 in control logic; coverage passes.
 
-Open, in `signoff/pending`: `brubru:routing:top_layer`, a fault of the
-command. It counts the 42 chip ports, whose pins sit on the bond pads'
-TopMetal2 by construction, as signal nets above Metal5. The smallest own
-check stands in: `checks/signal_layers.py` finds no routed signal wire above
-Metal5.
+Open: a full sign-off under the present limits. In R08 the limit key
+`[routing] top_layer` counted the 42 chip ports, whose pins sit on the bond
+pads' TopMetal2 by construction, as signal nets above Metal5; the key
+misstated the specification's rule for a padded chip and is no longer among
+the limits. The rule, signals on Metal1 to Metal5, is held on the routed
+signal nets by `checks/signal_layers.py`, which is part of `make signoff`
+and fails on any signal wire above Metal5. `signoff/pending` is empty.
 
 Known weaknesses: the lanes are placed by the placer, not in the plan's two
 rows, because unit regions cost timing and routing (`runs/placement_regions.rst`);
