@@ -86,3 +86,17 @@ EQUIVALENCE = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
 # $(SIMULATE) -f FILES.f --top TB --seed N: compiles and runs in four states,
 # exits 1 on $$error or a failed assertion.
 SIMULATE := $(SIMULATOR_EXE) sim
+
+# =============================================================================
+# Tools on PATH
+# =============================================================================
+
+# Every command that the checks call, ahead of any of them
+REQUIRED_TOOLS := $(SYNTHESIS_EXE) $(LAYOUT_EXE) $(EQUIVALENCE_EXE) $(SIMULATOR_EXE) signoff openroad verilator
+
+.PHONY: tools-present
+tools-present:
+	@for tool in $(REQUIRED_TOOLS); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "tools present: $(REQUIRED_TOOLS)"
