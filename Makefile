@@ -35,7 +35,7 @@ early: ci-place
 	  $(call run-layout-script,flow/write_def.tcl,$(FLOW_DIR)/write_placed_def.log)
 	$(SIGNOFF) --early $(FLOW_DIR)/brubru_placed.def --out $(SIGNOFF_OUT)/early
 
-ci: mutants ci-place check-floorplan-bad-input equiv early
+ci: tools-present mutants ci-place check-floorplan-bad-input equiv early
 
 # =============================================================================
 # Full sign-off from a clean checkout
