@@ -20,11 +20,13 @@ serial register ring.
 
 The chip is one flat level, ``brubru``, built in IHP SG13G2 for 133 MHz at
 the slow corner (1.08 V, 125 C). It holds the pad ring and one instance of
-``brubru_core``, which contains about 32,000 standard cells and six SRAM
-macros. ``CHANNELS`` is a parameter of ``brubru_core``, set once from the first
-full synthesis and never overridden. The first synthesis gave 40,526 cells
-with eight lanes, 37,455 with seven and 34,075 with six, so ``CHANNELS`` is
-6, the count nearest to 32,000 cells.
+``brubru_core``, which contains six SRAM macros and 35,773 standard cells
+in the final synthesized netlist (run R08). ``CHANNELS`` is a parameter of
+``brubru_core``, set once from the first full synthesis and never
+overridden. The first synthesis (run R01) gave 40,526 cells with eight
+lanes, 37,455 with seven and 34,075 with six, so ``CHANNELS`` is 6, the
+count nearest to the size of about 32,000 cells that the plan gave before
+any synthesis.
 
 What is seen at the pins and in the registers is specified in
 ``interface.rst``. The unit boundaries and internal buses are in

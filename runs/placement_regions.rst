@@ -17,7 +17,9 @@ switching is not where the floorplan plan puts it.
 2. Fix tried
 ============
 
-``flow/regions.tcl`` is a ``PRE_GLOBAL_PLACE_TCL`` hook. Synthesis is flat,
+``flow/regions.tcl`` was a ``PRE_GLOBAL_PLACE_TCL`` hook, removed from the
+flow folder once the regions were not adopted. It stands at commit
+``670e10a``. Synthesis is flat,
 so only registers and clock gates keep their module's path (about 8,900 of
 44,000 cells). The script gives each unit its named registers, then walks
 back through the unnamed logic of their fan-in cones. A cell reached from
@@ -109,11 +111,12 @@ gates sit together at (1173 to 1239, 1198 to 1349) um, the mean of the lane
 registers is at about (1180, 1210) um, and the engine's registers are
 centred at (1179, 815) um but spread over most of the core.
 
-To repeat a run, the hook is given on the command line, for example
-``PRE_GLOBAL_PLACE_TCL=$PWD/flow/regions.tcl BRUBRU_REGION_UNITS="engine
-lane0 lane1 lane2 lane3 lane4 lane5"``. Note that the flow's place stamp
-does not hash ``flow/regions.tcl``, so a change to that file alone does not
-rerun placement.
+To repeat a run, the script is taken from commit ``670e10a``
+(``git show 670e10a:flow/regions.tcl``) into a folder outside the flow and
+given on the command line, for example
+``PRE_GLOBAL_PLACE_TCL=$PWD/regions.tcl BRUBRU_REGION_UNITS="engine lane0
+lane1 lane2 lane3 lane4 lane5"``. Note that the flow's place stamp does not
+hash that script, so a change to it alone does not rerun placement.
 
 5. Unchecked
 ============

@@ -23,8 +23,9 @@ Each lane costs about 3,200 cells with its share of the arbiter and the
 writer, against 2,700 planned, and the loop engine, arbiter and writer came
 to 15,100 cells against 7,600 planned. The library has no full adder and no
 enabled flop, so adders and held registers cost more than the plan assumed.
-Six lanes come nearest the planned 32,000 cells, so ``CHANNELS`` was set to
-6. Six lanes offer 1.85 dumps per cycle at an epoch of one sample, which is
+Six lanes come nearest the 32,000 cells that the plan gave before any
+synthesis, so ``CHANNELS`` was set to 6, and the planned size became 34,075
+cells (the final netlist of run R08 has 35,773). Six lanes offer 1.85 dumps per cycle at an epoch of one sample, which is
 enough for the power virus to keep the engine full (spec 6.3).
 
 The worst paths ran through the engine's 18 x 9 partial products

@@ -6,7 +6,8 @@ separate RF chip, tracks six time-slotted pulsed pseudolites in parallel
 lanes, closes their carrier and code loops in one shared loop engine, and
 streams measurement records to the host, which configures it over a serial
 register ring. It is one flat chip in IHP SG13G2 at 133 MHz (slow corner,
-1.08 V, 125 C): about 36,000 cells, six SRAM macros and 60 pads.
+1.08 V, 125 C): 35,773 synthesized cells (34,075 at the first synthesis),
+six SRAM macros and 60 pads.
 
 <img src="runs/brubru_layout.png" width="360" alt="Routed chip">
 
