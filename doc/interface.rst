@@ -465,7 +465,11 @@ the next ``rst_n``, every other core
 unit is held in reset, ring commands are answered with status 1 and the
 output is idle. ``bist_done`` rises when the test ends, and ``bist_fail``
 is high from the first mismatch. Both hold until ``rst_n``. The test
-overwrites every SRAM.
+overwrites every SRAM. No register or pin says which macro failed.
+
+The edge of ``bist_en`` is taken behind its synchronizer, which ``rst_n``
+clears, so a pin still high when ``rst_n`` is released starts the test
+again. ``bist_en`` must therefore be low whenever ``rst_n`` is released.
 
 11 Interrupts
 =============
