@@ -12,7 +12,7 @@ SIGNOFF_OUT    := build/signoff
 SIGNOFF_JOBS   ?=
 SIGNOFF        := signoff run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
-.PHONY: help ci bench mutants early signoff signoff-scripts views
+.PHONY: help ci bench mutants early signoff signoff-scripts views ir-maps
 
 help:
 	@echo "make ci        checks run on every landing (bench, mutants, flow to global placement, equivalence, early sign-off)"
@@ -45,9 +45,16 @@ ci: tools-present mutants ci-place check-floorplan-bad-input equiv early
 # slow corner and minimum RC at the fast one.
 signoff: final gds
 	-$(SIGNOFF) --out $(SIGNOFF_OUT)/brubru
-	$(MAKE) -k clock-report power-ratio scan-sim xreset-sim tm2-spacing signal-layers \
+	$(MAKE) -k clock-report power-ratio scan-sim xreset-sim tm2-spacing signal-layers ir-maps \
 	  CLOCK_SPEF_SLOW=$(SIGNOFF_OUT)/brubru/parasitics/slow_1p08V_125C.spef \
 	  CLOCK_SPEF_FAST=$(SIGNOFF_OUT)/brubru/parasitics/fast_1p32V_m40C.spef
+
+# Virus IR drop maps of both rails from the sign-off's pin voltages
+IR_MAP_DIR := build/checks/ir
+ir-maps:
+	mkdir -p $(IR_MAP_DIR)
+	python3 checks/ir_map.py $(SIGNOFF_OUT)/brubru/ir/VDD.voltage.csv 1.2 0 2348 $(IR_MAP_DIR)/ir_vdd.png
+	python3 checks/ir_map.py $(SIGNOFF_OUT)/brubru/ir/VSS.voltage.csv 1.2 1 2348 $(IR_MAP_DIR)/ir_vss.png
 
 signal-layers: final
 	python3 checks/signal_layers.py $(RESULTS)/6_final.def
@@ -57,22 +64,38 @@ signal-layers: final
 # Hand-off views
 # =============================================================================
 
-VIEW_DIR     := build/views
-VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_DIR        := build/views
+VIEW_CORNERS    := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES      := func bist shift capture
+VIEW_EXTRACTION := $(VIEW_DIR)/extraction
+VIEW_TIMING_SDC := constraints/clocks_func.sdc constraints/async_inputs.sdc constraints/crossings.sdc constraints/mode_func.sdc
+VIEW_FILES      := brubru.gds brubru.lef brubru.v \
+  $(foreach corner,$(VIEW_CORNERS),brubru_$(corner).lib brubru_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),brubru_$(mode).sdc)
 
+# The parasitics are the sign-off command's own extraction of the final
+# layout, one SPEF a corner, so that the views carry what was signed off.
 # Each timing view is written in a session of its own, so that the fast view
 # never takes the slow corner's delays.
 views: final gds
-	mkdir -p $(VIEW_DIR)
+	rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_DIR)
+	$(SIGNOFF) --only parasitics --out $(VIEW_EXTRACTION) > $(VIEW_DIR)/extraction.log 2>&1 || true
+	@grep -q '^PASS  parasitics' $(VIEW_DIR)/extraction.log || { tail -20 $(VIEW_DIR)/extraction.log; echo "views: the extraction did not pass"; false; }
 	for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) VIEW_DB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef \
-	    VIEW_SDC="constraints/clocks_func.sdc constraints/async_inputs.sdc constraints/crossings.sdc constraints/mode_func.sdc" \
-	    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	  cp $(VIEW_EXTRACTION)/parasitics/$$corner.spef $(VIEW_DIR)/brubru_$$corner.spef || exit 1; \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) VIEW_DB=$(RESULTS)/6_final.odb VIEW_SPEF=$(VIEW_DIR)/brubru_$$corner.spef \
+	    VIEW_SDC="$(VIEW_TIMING_SDC)" PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
 	    $(call run-layout-script,flow/views.tcl,$(VIEW_DIR)/views_$$corner.log) || exit 1; \
 	done
+	for mode in $(VIEW_MODES); do \
+	  python3 flow/mode_sdc.py $(SIGNOFF_CONFIG) $$mode $(VIEW_DIR)/brubru_$$mode.sdc || exit 1; \
+	done
 	cp build/flow/brubru.gds $(VIEW_DIR)/brubru.gds
-	cp $(RESULTS)/6_final.spef $(VIEW_DIR)/brubru.spef
-	ls -l $(VIEW_DIR)
+	@cd $(VIEW_DIR) && for file in $(VIEW_FILES); do \
+	  test -s $$file || { echo "views: $$file was not written"; exit 1; }; \
+	done
+	cd $(VIEW_DIR) && sha256sum $(VIEW_FILES) > SHA256SUMS && \
+	  stat -c '%s %n' $(VIEW_FILES) > SIZES && paste -d ' ' SIZES SHA256SUMS | awk '{print $$1, $$3, $$2}'
 
 # =============================================================================
 # TopMetal2 spacing on the merged GDS, and on inputs that must fail

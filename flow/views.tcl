@@ -39,5 +39,4 @@ write_timing_model -library_name brubru_$corner $out/brubru_$corner.lib
 if {$corner eq "typ_1p20V_25C"} {
   write_abstract_lef -bloat_occupied_layers $out/brubru.lef
   write_verilog $out/brubru.v
-  write_sdc $out/brubru.sdc
 }
