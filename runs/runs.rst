@@ -28,6 +28,8 @@ R05 unit regions, three tries                            final     -1.50 to +0.0
 R06 first full sign-off                                  sign-off  +0.223         not read -2.323    0                  0        934,489         53.7% r06_signoff_first.rst
 R07 gated always-on registers, scan_out gated, crossings sign-off  +0.310         not read -0.684    0                  0        910,455         52.8% r07_signoff_second.rst
 R08 outline frozen, GDS with fill, register gates        sign-off  +0.211         0        +0.055    0                  0        908,334         52.7% r08_signoff_final.rst
+R09 idle power and virus IR, R08 layout                  power     as R08         -        as R08    -                  -        908,334         52.7% r09_power_and_ir.rst
+R10 clean checkout, present limits, release              sign-off  +0.211         0        +0.055    0                  0        908,334         52.7% r10_signoff_clean.rst
 === ==================================================== ========= ============== ======== ========= ================== ======== =============== ===== =======================
 
 The areas of R06 to R08 are the sign-off reports' own figures. R03 and R04
