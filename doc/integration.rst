@@ -1,0 +1,638 @@
+.. ============================================================================
+.. integration.rst : package and board datasheet of Brubru-PTR
+.. ============================================================================
+
+======================
+Brubru-PTR integration
+======================
+
+1 Design
+========
+
+Brubru-PTR is the baseband chip of a positioning tag for underground mines
+and large plants. It takes 4-bit I and Q samples at 40.92 MS/s from a
+separate RF chip, tracks six time-slotted pulsed pseudolites in parallel
+lanes, closes their carrier and code loops in one shared loop engine, and
+streams measurement records to the host, which configures it over a serial
+register ring.
+
+The chip is one flat level, ``brubru``, in IHP SG13G2 for 133 MHz at the
+slow corner (1.08 V, 125 C). A ring of 60 pads surrounds one instance of
+``brubru_core``, which holds 35,773 synthesized cells (run R08) and six SRAM
+macros. The die is a square of 2348 um a side (``doc/spec.rst`` section
+8.4). The pin functions, registers and records are specified in
+``doc/interface.rst``.
+
+2 Pads
+======
+
+2.1 Ring and coordinates
+------------------------
+
+The ring holds 42 signal pads and 18 supply pads. Each pad is an I/O cell of
+80 x 180 um with a 70 x 70 um bond pad (``bondpad_70x70``) on TopMetal2
+outboard of it, and every signal port is a pin on its bond pad. The four
+corners hold ``sg13g2_Corner`` cells, and pad fillers close the ring between
+the pads (``flow/pads.tcl``).
+
+Coordinates are the centres of the bond pads in um, in the layout frame with
+its origin at the south-west corner of the die, seen from above. Every bond
+pad centre lies 105 um from its die edge, and the centre of its I/O cell
+lies 230 um from the edge on the same axis. The pitch is 119 um on the
+north, east and west edges and 94 um on the south edge, which carries 18
+pads. Pads are numbered in the order in which they are placed, from west to
+east on the north and south edges and from south to north on the east and
+west edges.
+
+The order and cells are those of ``flow/pads.tcl`` and ``rtl/brubru.sv``.
+The positions were read from the COMPONENTS section of the routed DEF of run
+R10, the clean-checkout sign-off of commit ``0396061``
+(``build/flow/orfs/results/ihp-sg13g2/brubru/base/6_final.def``), with the
+cell sizes of the kit's ``sg13g2_io.lef`` and ``bondpad_70x70.lef``. Each
+signal pad was checked against the position of its port pin in the same
+DEF. Drive is the rated current of the output pad cell.
+
+2.2 North edge
+--------------
+
+The north edge carries the register ring, the interrupt, the core reset and
+the time pulse, as in the following table.
+
+=== ============== ====================== ====== ===== ====== ======
+No. Pin or rail    Cell                   Dir    Drive x (um) y (um)
+=== ============== ====================== ====== ===== ====== ======
+1   IOVDD          ``sg13g2_IOPadIOVdd``  supply none   399.0 2243.0
+2   ``ring_clk``   ``sg13g2_IOPadIn``     in     none   518.0 2243.0
+3   ``ring_rst_n`` ``sg13g2_IOPadIn``     in     none   637.0 2243.0
+4   VDD            ``sg13g2_IOPadVdd``    supply none   756.0 2243.0
+5   VSS            ``sg13g2_IOPadVss``    supply none   875.0 2243.0
+6   ``ring_frame`` ``sg13g2_IOPadIn``     in     none   994.0 2243.0
+7   ``ring_sdi``   ``sg13g2_IOPadIn``     in     none  1113.0 2243.0
+8   ``ring_sdo``   ``sg13g2_IOPadOut4mA`` out    4 mA  1232.0 2243.0
+9   ``irq``        ``sg13g2_IOPadOut4mA`` out    4 mA  1351.0 2243.0
+10  VDD            ``sg13g2_IOPadVdd``    supply none  1470.0 2243.0
+11  VSS            ``sg13g2_IOPadVss``    supply none  1589.0 2243.0
+12  ``rst_n``      ``sg13g2_IOPadIn``     in     none  1708.0 2243.0
+13  ``tp_in``      ``sg13g2_IOPadIn``     in     none  1827.0 2243.0
+14  IOVSS          ``sg13g2_IOPadIOVss``  supply none  1946.0 2243.0
+=== ============== ====================== ====== ===== ====== ======
+
+2.3 East edge
+-------------
+
+The east edge carries the measurement output, as in the following table.
+
+=== ================ ======================= ====== ===== ====== ======
+No. Pin or rail      Cell                    Dir    Drive x (um) y (um)
+=== ================ ======================= ====== ===== ====== ======
+1   IOVSS            ``sg13g2_IOPadIOVss``   supply none  2243.0  399.0
+2   ``meas_data[0]`` ``sg13g2_IOPadOut30mA`` out    30 mA 2243.0  518.0
+3   ``meas_data[1]`` ``sg13g2_IOPadOut30mA`` out    30 mA 2243.0  637.0
+4   ``meas_data[2]`` ``sg13g2_IOPadOut30mA`` out    30 mA 2243.0  756.0
+5   ``meas_data[3]`` ``sg13g2_IOPadOut30mA`` out    30 mA 2243.0  875.0
+6   ``meas_data[4]`` ``sg13g2_IOPadOut30mA`` out    30 mA 2243.0  994.0
+7   VSS              ``sg13g2_IOPadVss``     supply none  2243.0 1113.0
+8   VDD              ``sg13g2_IOPadVdd``     supply none  2243.0 1232.0
+9   ``meas_data[5]`` ``sg13g2_IOPadOut30mA`` out    30 mA 2243.0 1351.0
+10  ``meas_data[6]`` ``sg13g2_IOPadOut30mA`` out    30 mA 2243.0 1470.0
+11  ``meas_data[7]`` ``sg13g2_IOPadOut30mA`` out    30 mA 2243.0 1589.0
+12  ``meas_valid``   ``sg13g2_IOPadOut30mA`` out    30 mA 2243.0 1708.0
+13  ``meas_clk``     ``sg13g2_IOPadOut30mA`` out    30 mA 2243.0 1827.0
+14  IOVDD            ``sg13g2_IOPadIOVdd``   supply none  2243.0 1946.0
+=== ================ ======================= ====== ===== ====== ======
+
+2.4 South edge
+--------------
+
+The south edge carries the core clock and the test and BIST pins, as in the
+following table.
+
+=== =============== ====================== ====== ===== ====== ======
+No. Pin or rail     Cell                   Dir    Drive x (um) y (um)
+=== =============== ====================== ====== ===== ====== ======
+1   IOVDD           ``sg13g2_IOPadIOVdd``  supply none   374.0  105.0
+2   ``test_mode``   ``sg13g2_IOPadIn``     in     none   468.0  105.0
+3   ``scan_en``     ``sg13g2_IOPadIn``     in     none   562.0  105.0
+4   ``scan_in[3]``  ``sg13g2_IOPadIn``     in     none   656.0  105.0
+5   ``scan_in[2]``  ``sg13g2_IOPadIn``     in     none   750.0  105.0
+6   ``scan_in[1]``  ``sg13g2_IOPadIn``     in     none   844.0  105.0
+7   ``scan_in[0]``  ``sg13g2_IOPadIn``     in     none   938.0  105.0
+8   VDD             ``sg13g2_IOPadVdd``    supply none  1032.0  105.0
+9   ``core_clk``    ``sg13g2_IOPadIn``     in     none  1126.0  105.0
+10  VSS             ``sg13g2_IOPadVss``    supply none  1220.0  105.0
+11  ``scan_out[3]`` ``sg13g2_IOPadOut4mA`` out    4 mA  1314.0  105.0
+12  ``scan_out[2]`` ``sg13g2_IOPadOut4mA`` out    4 mA  1408.0  105.0
+13  ``scan_out[1]`` ``sg13g2_IOPadOut4mA`` out    4 mA  1502.0  105.0
+14  ``scan_out[0]`` ``sg13g2_IOPadOut4mA`` out    4 mA  1596.0  105.0
+15  ``bist_en``     ``sg13g2_IOPadIn``     in     none  1690.0  105.0
+16  ``bist_done``   ``sg13g2_IOPadOut4mA`` out    4 mA  1784.0  105.0
+17  ``bist_fail``   ``sg13g2_IOPadOut4mA`` out    4 mA  1878.0  105.0
+18  IOVSS           ``sg13g2_IOPadIOVss``  supply none  1972.0  105.0
+=== =============== ====================== ====== ===== ====== ======
+
+2.5 West edge
+-------------
+
+The west edge carries the sample bus from the RF chip, as in the following
+table.
+
+=== ============= ===================== ====== ===== ====== ======
+No. Pin or rail   Cell                  Dir    Drive x (um) y (um)
+=== ============= ===================== ====== ===== ====== ======
+1   IOVSS         ``sg13g2_IOPadIOVss`` supply none   105.0  399.0
+2   ``smp_q[0]``  ``sg13g2_IOPadIn``    in     none   105.0  518.0
+3   ``smp_q[1]``  ``sg13g2_IOPadIn``    in     none   105.0  637.0
+4   ``smp_q[2]``  ``sg13g2_IOPadIn``    in     none   105.0  756.0
+5   ``smp_q[3]``  ``sg13g2_IOPadIn``    in     none   105.0  875.0
+6   ``smp_i[0]``  ``sg13g2_IOPadIn``    in     none   105.0  994.0
+7   VSS           ``sg13g2_IOPadVss``   supply none   105.0 1113.0
+8   VDD           ``sg13g2_IOPadVdd``   supply none   105.0 1232.0
+9   ``smp_i[1]``  ``sg13g2_IOPadIn``    in     none   105.0 1351.0
+10  ``smp_i[2]``  ``sg13g2_IOPadIn``    in     none   105.0 1470.0
+11  ``smp_i[3]``  ``sg13g2_IOPadIn``    in     none   105.0 1589.0
+12  ``smp_rst_n`` ``sg13g2_IOPadIn``    in     none   105.0 1708.0
+13  ``smp_clk``   ``sg13g2_IOPadIn``    in     none   105.0 1827.0
+14  IOVDD         ``sg13g2_IOPadIOVdd`` supply none   105.0 1946.0
+=== ============= ===================== ====== ===== ====== ======
+
+2.6 Supply pads
+---------------
+
+The supply pads are counted by rail in the following table. The core rails
+are 1.2 V nominal, and the pad Liberty corners of ``signoff/brubru.toml``
+take the I/O supply at 3.0 V, 3.3 V and 3.6 V. The signal pads work from
+the I/O rails.
+
+===== ====== ===================== ===== ==================================================
+Rail  Supply Cell                  Count Pads
+===== ====== ===================== ===== ==================================================
+VDD   core   ``sg13g2_IOPadVdd``   5     one on the east, south and west, two on the north
+VSS   core   ``sg13g2_IOPadVss``   5     one on the east, south and west, two on the north
+IOVDD pad    ``sg13g2_IOPadIOVdd`` 4     one on each edge
+IOVSS pad    ``sg13g2_IOPadIOVss`` 4     one on each edge
+===== ====== ===================== ===== ==================================================
+
+Every supply pad must be bonded, because the IR analysis of section 7 feeds
+each core rail at all five of its pads.
+
+3 Clocks
+========
+
+3.1 Input clocks
+----------------
+
+The chip takes three input clocks and forwards one, as in the following
+table. Periods are those of ``design.json`` and ``constraints/clocks_*.sdc``,
+and pads are given by edge and number as in section 2.
+
+============ ============ ================ ========= ========= =====================================
+Clock        Pad          Source           Period    Frequency Drives
+============ ============ ================ ========= ========= =====================================
+``core_clk`` south 9      board oscillator 7.518 ns  133.0 MHz all core logic
+``smp_clk``  west 13      RF chip          24.437 ns 40.92 MHz sample capture, FIFO write side
+``ring_clk`` north 2      host             100 ns    10 MHz    ring segment, frame logic, ``irq``
+``meas_clk`` east 13, out ``core_clk`` / 8 60.144 ns 16.63 MHz nothing inside, forwarded with data
+============ ============ ================ ========= ========= =====================================
+
+``core_clk``, ``smp_clk`` and ``ring_clk`` are mutually asynchronous, so the
+board needs no phase relation between them. Each is constrained with the
+default waveform (a duty cycle of one half) and with a clock uncertainty of
+225 ps for setup and 50 ps for hold (``constraints/clocks_func.sdc``). The
+specification gives no jitter or
+duty-cycle tolerance for the input clocks.
+
+3.2 Forwarded meas_clk
+----------------------
+
+``meas_clk`` is bit 2 of a three-bit counter on the free-running core clock,
+driven straight to its pad, so it is ``core_clk`` divided by 8 with a duty
+cycle of one half. It is low while ``rst_n`` is asserted. It has no
+specified phase to ``core_clk`` at the pins, because the core clock tree
+and two pads lie between them.
+
+``meas_data`` and ``meas_valid`` change only at the core edge that lowers
+``meas_clk``. The receiver must take them at the rising edge of
+``meas_clk``, half a period (30.072 ns) later, and must take a byte in every
+cycle in which ``meas_valid`` is high. The constraints define ``meas_clk``
+as a clock generated at its own pad, so the output budget of section 5.2 is
+referred to ``meas_clk`` as the board sees it. A multicycle of four core
+cycles times each byte from the falling edge that launches it to the next
+rising edge. A record is 48 bytes sent back to back, and the stream is idle
+only while the measurement FIFO is empty (``doc/interface.rst`` section 9).
+
+3.3 Test-mode clocking
+----------------------
+
+With ``test_mode`` high, clock muxes put the ``smp_clk`` and ``ring_clk``
+domains on the ``core_clk`` pad, and the tester drives ``scan_clk`` into
+that pad in shift and capture alike, as in the following table
+(``constraints/clocks_shift.sdc``, ``constraints/clocks_capture.sdc``).
+
+=========== ============ ========= ========= ==========================================
+Mode        Pad          Period    Frequency Use
+=========== ============ ========= ========= ==========================================
+``shift``   ``core_clk`` 40 ns     25 MHz    scan shift of every flop in four chains
+``capture`` ``core_clk`` 7.518 ns  133.0 MHz capture pulse, timed at speed
+=========== ============ ========= ========= ==========================================
+
+The ``smp_clk`` and ``ring_clk`` pins are not used in test mode and are held
+low in the scan shift simulation.
+
+4 Resets
+========
+
+4.1 Reset pins
+--------------
+
+Each domain has its own active-low reset pin. A reset is asserted
+asynchronously and released through a two-stage synchronizer in its own
+domain, so the clocks must run while it is held and when it is released.
+The minimum lengths cover three cycles of every clock that must see the
+reset plus the synchronizers (``doc/interface.rst`` section 2), as in the
+following table.
+
+============== ======= ======================================================================
+Reset          Minimum Clears
+============== ======= ======================================================================
+``rst_n``      400 ns  every core register, with the lanes parked, the registers at their
+                       reset values, the counters, timebase and sequencer cleared, the record
+                       queue and measurement FIFO emptied, the output idle (``meas_valid``
+                       and ``meas_clk`` low) and the BIST results cleared
+``smp_rst_n``  200 ns  sample capture and the FIFO write pointer, and the core read side of
+                       the FIFO
+``ring_rst_n`` 400 ns  ring segment, frame logic and pending command, with ``ring_sdo`` and
+                       ``irq`` low
+============== ======= ======================================================================
+
+A reset of one domain alone is legal at any time, and the other domains see
+it through their own synchronizers. While ``rst_n`` is held, ring commands
+are answered with status 1 and samples are discarded.
+
+4.2 Power-up sequence
+---------------------
+
+The registers start unknown, so no output is defined before the first
+reset. With both supplies up, a board should take these steps:
+
+1. Start ``core_clk``, ``smp_clk`` and ``ring_clk``.
+2. Hold ``rst_n``, ``smp_rst_n`` and ``ring_rst_n`` low together for at
+   least 400 ns with all three clocks running.
+3. Release all three together, as the testbench does, or release
+   ``smp_rst_n`` and ``ring_rst_n`` first and ``rst_n`` last.
+4. Keep ``test_mode``, ``scan_en`` and ``bist_en`` low through the reset.
+
+Any other release order also works, because each domain takes the others'
+resets through its own synchronizers. The four-state reset simulation of the
+routed netlist (R08) found no control output unknown from the release of the
+minimum-length resets on.
+
+4.3 First access
+----------------
+
+After the release, the first access follows these rules
+(``doc/interface.rst`` sections 2 to 4):
+
+* The ring segment shifts from the third rising edge of ``ring_clk`` after
+  ``ring_rst_n`` is released, and bits sent on the first two edges are lost.
+* The first response after ``ring_rst_n`` is released is all zeros.
+* A command sent at once after ``rst_n`` is released is answered with
+  status 0 once the core has left reset, at most 4 ``ring_clk`` cycles after
+  the release, and otherwise with status 1, so the host repeats a command
+  answered with status 1.
+* The response is in place at most 8 ``ring_clk`` cycles after the frame
+  edge, so the host must wait 8 cycles before it shifts the next segment.
+* The sample FIFO opens its write side two ``smp_clk`` edges after both
+  ``rst_n`` and ``smp_rst_n`` are released. Samples sent before that are
+  discarded and not counted.
+
+A read of ``ID`` at address 0x000 is a suitable first access. Once the core
+has left reset it returns 0xB2B2_0006 with status 0.
+
+5 Timing at the pins
+====================
+
+5.1 Board drivers and loads
+---------------------------
+
+The timing of every mode assumes the board drivers and loads of the
+following table (``signoff/brubru.toml`` ``[[timing.port]]``,
+``constraints/ports_*.sdc``).
+
+================================================ =============================
+Pins                                             Board
+================================================ =============================
+every input                                      driven by ``sg13g2_buf_8``
+``meas_clk``, ``meas_valid``, ``meas_data[7:0]`` 10 pF load
+every other output                               2 pF load
+================================================ =============================
+
+5.2 Functional budgets
+----------------------
+
+The port budgets of the functional and BIST modes are given in the
+following table. An input budget is the delay after the reference edge at
+the pin within which the board presents new data, and an output budget is
+the time before the reference edge that the board and receiver take for
+their own delay and setup. The minimum of 0 ns means that new data must not
+reach an input, and will not leave an output, before the reference edge.
+The figures are those of ``constraints/ports_func.sdc`` and
+``signoff/brubru.limits.toml``.
+
+============ ==================================== ===== ============================== ======= =======
+Interface    Pins                                 Dir   Reference                      Max     Min
+============ ==================================== ===== ============================== ======= =======
+sample bus   ``smp_i[3:0]``, ``smp_q[3:0]``       in    ``smp_clk`` rise at its pin    11.0 ns 0.0 ns
+measurement  ``meas_data[7:0]``, ``meas_valid``   out   ``meas_clk`` rise at its pin   24.0 ns 0.0 ns
+ring         ``ring_sdi``, ``ring_frame``         in    ``ring_clk`` rise at its pin   45.0 ns 0.0 ns
+ring         ``ring_sdo``, ``irq``                out   ``ring_clk`` rise at its pin   45.0 ns 0.0 ns
+asynchronous ``rst_n``, ``smp_rst_n``,            in    none, bounded from the pin to  7.5 ns  none
+             ``ring_rst_n``, ``tp_in``                  the first flop
+BIST status  ``bist_done``, ``bist_fail``         out   none, bounded from the last    7.5 ns  none
+                                                        flop to the pin
+static       ``test_mode``, ``scan_en``,          in    held by case analysis          none    none
+             ``bist_en``
+============ ==================================== ===== ============================== ======= =======
+
+The chip is left 13.4 ns of the sample period for the sample inputs, 36.1 ns
+of the ``meas_clk`` period for the measurement outputs, and 55 ns of the ring
+period at the ring pins (``doc/spec.rst`` section 11). Every budget was met
+in all four modes in R08 (sign-off ``slack``, 75 of 75 items), where the
+worst slack over all paths was +0.211 ns for setup at the slow corner and
++0.055 ns for hold at the fast corner. The worst slack of each port path is
+not given in the run records.
+
+On a ring of several chips, ``ring_sdo`` of one chip feeds ``ring_sdi`` of
+the next, whose input budget takes it up to 45 ns after the ``ring_clk``
+rise. The slow-corner timing view of ``make views`` (``brubru_slow_1p08V_125C.lib``,
+run R10) gives ``ring_sdo`` 4.38 ns after the ``ring_clk`` rise at no load
+and 7.05 ns at 4 pF, so about 5.7 ns at the 2 pF assumed, which leaves the
+board most of the 45 ns.
+
+5.3 Test budgets
+----------------
+
+The tester budgets of the test modes are given in the following table
+(``signoff/brubru.toml``, ``constraints/ports_shift.sdc``,
+``constraints/ports_capture.sdc``).
+
+=========== ==================== ====================================================
+Mode        Pins                 Budget
+=========== ==================== ====================================================
+``shift``   ``scan_in[3:0]``     driven within 10 ns after the ``scan_clk`` rise
+``shift``   every output         strobed in the last 10 ns before the next rise
+``capture`` every input          held steady around the capture edge, bounded 7.5 ns
+``capture`` every output         strobed after the capture pulse, bounded 7.5 ns
+=========== ==================== ====================================================
+
+5.4 Loads beyond the pad limits
+-------------------------------
+
+Two groups of output pads drive a board load beyond a limit of their
+Liberty view. Both were accepted in ``signoff/brubru.toml``
+(``[[timing.macro_pin]]``) for the reasons in the following table, and are
+timed with those loads.
+
+======================= ==================================== ===== ================== ==========================================
+Cell                    Pins                                 Load  Liberty limit      Reason accepted
+======================= ==================================== ===== ================== ==========================================
+``sg13g2_IOPadOut30mA`` ``meas_data[7:0]``, ``meas_valid``,  10 pF 2.6 pF capacitance the load lies within the pad's delay
+                        ``meas_clk``                                                  tables
+``sg13g2_IOPadOut4mA``  ``scan_out[3:0]``, ``bist_done``,    2 pF  1.2 ns transition  the edge lies within the pad's tables, and
+                        ``bist_fail``, ``ring_sdo``, ``irq``                          these pins run at 25 MHz or slower
+======================= ==================================== ===== ================== ==========================================
+
+6 Test modes
+============
+
+6.1 Mode pins
+-------------
+
+The static pins select four timing modes, as in the following table
+(``doc/spec.rst`` section 5). ``scan_en`` and ``bist_en`` change only
+between test phases, away from any clock edge.
+
+=========== ============= =========== =========== =============================================
+Mode        ``test_mode`` ``scan_en`` ``bist_en`` Use
+=========== ============= =========== =========== =============================================
+``func``    0             0           0           functional operation
+``bist``    0             0           1           March C- memory test at 133 MHz
+``shift``   1             1           0           scan shift, four chains
+``capture`` 1             0           0           one capture cycle on functional paths
+=========== ============= =========== =========== =============================================
+
+In test mode each synchronized reset is taken straight from its pin, so the
+tester holds ``rst_n``, ``smp_rst_n`` and ``ring_rst_n`` high during shift.
+``scan_out`` is held low outside test mode.
+
+6.2 Scan chains
+---------------
+
+The scan flops, 8,897 in run R10, are stitched into four chains by placed
+location. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and a lockup
+latch sits wherever a chain passes from one clock domain to another. The
+chains are listed in the following table, from the scan chain report of run
+R10. Run R08 gave the same range of 2,224 to 2,225 flops a chain.
+
+===== ================ ================= ===== ==============
+Chain Input            Output            Flops Lockup latches
+===== ================ ================= ===== ==============
+0     ``scan_in[0]``   ``scan_out[0]``   2,225 2
+1     ``scan_in[1]``   ``scan_out[1]``   2,224 0
+2     ``scan_in[2]``   ``scan_out[2]``   2,224 0
+3     ``scan_in[3]``   ``scan_out[3]``   2,224 1
+===== ================ ================= ===== ==============
+
+6.3 Shift and capture
+---------------------
+
+In shift, ``test_mode`` and ``scan_en`` are high, and ``scan_clk`` runs at
+25 MHz on the ``core_clk`` pad. Each rising edge moves every chain by one
+flop, so a bit set on ``scan_in[n]`` appears on ``scan_out[n]`` after as
+many edges as the chain has flops. In capture, ``scan_en`` is low and one
+``scan_clk`` pulse takes the functional data into every flop. The capture
+paths between all domains are timed together at 7.518 ns, because in
+capture the flops of every domain take the same edge through different
+branches of the tree.
+
+6.4 Memory BIST
+---------------
+
+The BIST runs a March C- test of all six SRAMs at the core clock, both ports
+of the two-port macros included (``doc/interface.rst`` section 10). Pass 0
+runs through port A of all six macros and pass 1 through port B of the two
+two-port macros, about 5,120 cycles in all (about 38.5 us at 7.518 ns). The
+sequence is:
+
+1. With the chip out of reset as in section 4.2 and ``core_clk`` running,
+   raise ``bist_en`` and keep it high, or write 1 to ``BIST_CTRL`` [0].
+2. Wait for ``bist_done`` to rise.
+3. Read ``bist_fail``, which is high from the first mismatch on.
+4. Lower ``bist_en``, then assert ``rst_n`` for at least 400 ns before
+   functional use.
+
+``bist_en`` must be low whenever ``rst_n`` is released. The reset clears the
+synchronizer behind the pin, so a pin that is already high counts as a
+rising edge after the release and starts the test again
+(``rtl/mem_bist.sv``).
+
+The test runs once per ``rst_n``, and a second start is ignored. While it
+runs, and until the next ``rst_n``, every other core unit is held in reset,
+ring commands are answered with status 1 and the output is idle. The test
+overwrites every SRAM. ``bist_done`` and ``bist_fail`` hold until ``rst_n``.
+
+The BIST reports a fault only on ``bist_fail``. It does not say which macro
+failed, and no register gives the result.
+
+7 Power and IR drop
+===================
+
+7.1 Power
+---------
+
+The power figures are given in the following table. Cell power counts the
+standard cells and the SRAMs, and leaves out the pads.
+
+=============================== ========= ================================================ ================= ====
+Figure                          Value     Workload                                         Corner            Run
+=============================== ========= ================================================ ================= ====
+Idle cell power                 2.590 mW  ``+test=idle``, every lane parked, the sample    typical, 1.20 V,  R09
+                                          and ring clocks running                          25 C
+Full-tracking cell power        18.639 mW ``+test=track``, every lane tracking with the    typical, 1.20 V,  R09
+                                          schedule running                                 25 C
+Idle over tracking              13.9%     limit 15%                                        typical           R09
+Idle over tracking, pads in     21.9%     the target is on cell power                      typical           R09
+Virus power                     81.0 mW   virus window of ``+test=workload`` (22.8 us),    typical, 1.20 V,  R08
+                                          plus a write in every cycle for the four         25 C
+                                          single-port SRAMs
+=============================== ========= ================================================ ================= ====
+
+The idle and tracking figures come from the netlist simulations of
+``make power-ratio`` with the extracted parasitics. The virus figure is the
+sign-off power check on the routed netlist, which takes the typical corner
+because ``[power]`` in ``signoff/brubru.toml`` names none. Of the
+81.0 mW, the pads draw 6.54 mW and the SRAMs 29.14 mW, the estimate of
+section 10 included (R10 report, ``pad_power_mw`` and ``macro_power_mw``). The virus window
+runs from 221,173 ns to 243,973 ns of the workload run (R08,
+``runs/signoff.csv``).
+
+7.2 Static IR drop
+------------------
+
+The worst static drop on each core rail at the virus power is given in the
+following table (R08 and R09, ``runs/ir_vdd.png`` and ``runs/ir_vss.png``),
+with each rail fed at its five supply pads. The limit is 1.6% of 1.2 V (19.2 mV)
+per rail at the virus power (``signoff/brubru.limits.toml``).
+
+==== ================ ==================== ============================ ================
+Rail Worst at 81.0 mW At 101.3 mW (1.25 x) Place of the worst drop (um) Margin at 1.25 x
+==== ================ ==================== ============================ ================
+VDD  5.39 mV (0.449%) 6.74 mV (0.561%)     (1281.6, 1357.0)             17.3 mV
+VSS  4.50 mV (0.375%) 5.63 mV (0.469%)     (1550.4, 1459.1)             18.4 mV
+==== ================ ==================== ============================ ================
+
+In a static analysis the drop scales linearly with current, so the figures
+at 1.25 times the virus power are the measured drops multiplied by 1.25. The
+margin is taken there against 2% of 1.2 V (24.0 mV), which is the same rule
+as 1.6% at the virus power. Both rails drop most over the lane array, where
+the root clock gates sit.
+
+The specification allows Metal5 straps over hot spots that the IR maps show
+(``doc/spec.rst`` section 10). No hot-spot strap was needed, because the worst drop was far inside the limit,
+so the maps before and after that step are one map. No grid change was
+made, so no timing was lost to one.
+
+8 Hand-off views
+================
+
+``make views`` writes the hand-off views into ``build/views``, as in the
+following table. The routed layout and the GDS come first, from ``make
+signoff`` on a clean checkout or from ``make final gds``, which builds them
+without the sign-off, and ``make views`` follows. File sizes and checksums
+of a release are kept in its record in ``runs/``.
+
+======= =========================== ========================================================
+View    File                        Contents
+======= =========================== ========================================================
+GDS     ``brubru.gds``              the chip with seal ring and fill, top cell ``brubru``,
+                                    the file that the sign-off judged
+LEF     ``brubru.lef``              abstract of the die outline and its pins
+Liberty ``brubru_<corner>.lib``     timing model at ``slow_1p08V_125C``, ``typ_1p20V_25C``
+                                    and ``fast_1p32V_m40C``, each written in a session of
+                                    its own with that corner's parasitics
+Verilog ``brubru.v``                final netlist with pad cells and stitched scan chains
+SPEF    ``brubru_<corner>.spef``    the sign-off command's extraction of the final layout
+                                    at each of the three corners
+SDC     ``brubru_<mode>.sdc``       constraints of ``func``, ``bist``, ``shift`` and
+                                    ``capture``, each the mode's constraint files of
+                                    ``signoff/brubru.toml`` in order
+Lists   ``SIZES``, ``SHA256SUMS``   size and SHA-256 checksum of every view
+======= =========================== ========================================================
+
+The target stops with an error when a view is missing or empty.
+The timing models are written from the functional mode's clocks and
+exceptions without a board driver (``flow/views.tcl``), so the integrator
+adds the drivers and loads of the board.
+
+9 Netlist simulations
+=====================
+
+The routed netlist (``6_final.v``, scan chains stitched) is simulated in zero
+delay with the kit's cell, pad and SRAM models, as in the following table. The
+runs check connections and logic, and the timing rests on the static
+analysis of section 5.
+
+=================== ======================================================== ==============================================
+Target              Run                                                      Result
+=================== ======================================================== ==============================================
+``make scan-sim``   four chains shifted together at 25 MHz (40 ns) with      R08: chains of 2,224 to 2,225 flops, 26,691
+                    zeros, alternating, random and ones blocks of each       bits compared, none wrong
+                    chain's length, and every bit checked at ``scan_out``
+                    exactly the chain's length later
+``make xreset-sim`` control outputs watched from unknown registers through   R08: no control output unknown
+                    the minimum-length resets
+``make bist-sim``   the memory BIST started from the pins on the kit's       no run record yet
+                    behavioural SRAM models, with ``bist_done`` and
+                    ``bist_fail`` read at the pins
+=================== ======================================================== ==============================================
+
+10 Not run and estimated
+========================
+
+The checks that were not run, and the figures that rest on estimates, are
+listed in the following table.
+
+================================ ================================================================
+Item                             State
+================================ ================================================================
+Kit's extra DRC rules            not run, because at over 10,000 cells they run on one core for
+                                 over an hour (``[decks] extra_rules = false`` in
+                                 ``signoff/brubru.toml``, R08)
+Bond pad to I/O cell markers     765 DRC markers where a bond pad meets its I/O cell inside the
+                                 kit's pads are not counted by the sign-off command (R08)
+SRAM timing                      rests on the kit's Liberty views of the macros. The kit's only
+                                 fast view of them is at -55 C, beside the cells' -40 C
+                                 (``flow/views.tcl``)
+SRAM behaviour                   the netlist simulations use the kit's behavioural models, and
+                                 the two-port one is the kit's ideal behavioural core
+                                 (``checks/checks_sim.mk``)
+SRAM power                       rests on the kit's Liberty tables at the typical corner and is
+                                 an estimate (``checks/README.rst``)
+SRAM power added to the virus    an estimate of a write in every cycle from Liberty write
+                                 energies (33.45 pJ and 63.44 pJ at 133.0 MHz), 4.45 mW on each
+                                 ``RM_IHPSG13_1P_256x32_c2_bm_bist`` and 8.44 mW on each
+                                 ``RM_IHPSG13_1P_256x64_c2_bm_bist``, 25.78 mW of the 81.0 mW
+                                 (``[power] macro_mw`` in ``signoff/brubru.toml``)
+IR drop                          static only, on VDD and VSS. Dynamic drop, current density and
+                                 the I/O rails were not analysed, and the pads' own current is
+                                 left out
+Power ratio activity             one seed of each run, and the tracking window includes
+                                 blanking, so the ratio errs high (``checks/README.rst``)
+Netlist simulations              zero delay, so they show the chains' connections and lockup
+                                 latches but not their hold timing, which the static analysis
+                                 covers
+Reset simulation                 the three resets together at their minimum lengths, not each
+                                 reset alone (``checks/README.rst``)
+Memory BIST on the netlist       no run recorded in R08 or R09
+Scan capture patterns            none in the repository, and no fault coverage figure. Capture
+                                 paths are timed, but only the shift path was simulated
+================================ ================================================================
