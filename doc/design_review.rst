@@ -37,9 +37,11 @@ R7   Parking with a dump waiting or a reload in flight        high     The lane'
                                                                        outstanding
 R8   Scan shift resets the chains through the reset           medium   In test mode each synchronized reset comes straight    scan shift simulation of the routed
      synchronizers                                                     from its pin through a mux behind the wrapper          netlist
-R9   BIST started during operation corrupts every memory      medium   While BIST runs every unit but BIST and the ring port  ``bist``
-     user                                                              is held in reset until ``rst_n``; ring answers
-                                                                       status 1
+R9   BIST started during operation corrupts every memory      medium   While BIST runs every unit but BIST and the ring port  ``bist``, and ``bist_stuck`` with one
+     user                                                              is held in reset until ``rst_n``; ring answers         stuck read bit in each macro (testbench
+                                                                       status 1                                               built with ``BRUBRU_FAULTS``). The
+                                                                                                                              ``bist-sim`` check runs ``bist`` and the
+                                                                                                                              six stuck cases on the routed netlist
 R10  Latency counted from the epoch end reaches 17 cycles     high     Latency counted from the grant (9 cycles, limit 11);   ``workload`` (``reload_latency_cycles``,
                                                                        the wait for the grant is bounded and printed          ``dump_wait_cycles``)
 R11  A 2.2 mm die leaves no room for the south macro row      medium   Die follows from the core plus 640 um and the ring;    floorplan check in CI; placed layout

@@ -41,6 +41,27 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # =============================================================================
+# Faulty memories: one stuck read bit a run, each macro once
+# =============================================================================
+
+# The stuck bits are forced inside the kit macros, which the design bench may
+# not reach, so these runs are a bench of their own built with BRUBRU_FAULTS.
+# They count for mutants and coverage, but not at a release.
+[[extra_bench]]
+top       = "brubru_tb"
+files     = ["model/brubru_model.sv", "tb/brubru_stimulus.sv", "tb/brubru_scoreboard.sv", "tb/brubru_tb.sv"]
+defines   = ["BRUBRU_FAULTS"]
+timescale = "1ns/1ps"
+plusargs  = [
+  "+test=bist_stuck +stuck_macro=sched_bank0 +stuck_bit=16 +stuck_value=0",
+  "+test=bist_stuck +stuck_macro=sched_bank1 +stuck_bit=16 +stuck_value=1",
+  "+test=bist_stuck +stuck_macro=loop_state0 +stuck_port=a +stuck_bit=16 +stuck_value=0",
+  "+test=bist_stuck +stuck_macro=loop_state1 +stuck_port=b +stuck_bit=16 +stuck_value=1",
+  "+test=bist_stuck +stuck_macro=meas_bank0 +stuck_bit=32 +stuck_value=0",
+  "+test=bist_stuck +stuck_macro=meas_bank1 +stuck_bit=32 +stuck_value=1"
+]
+
+# =============================================================================
 # Modes
 # =============================================================================
 
