@@ -45,7 +45,7 @@ ci: tools-present mutants ci-place check-floorplan-bad-input equiv early
 # slow corner and minimum RC at the fast one.
 signoff: final gds
 	-$(SIGNOFF) --out $(SIGNOFF_OUT)/brubru
-	$(MAKE) -k clock-report power-ratio scan-sim xreset-sim tm2-spacing signal-layers ir-maps \
+	$(MAKE) -k clock-report power-ratio scan-sim xreset-sim bist-sim tm2-spacing signal-layers ir-maps \
 	  CLOCK_SPEF_SLOW=$(SIGNOFF_OUT)/brubru/parasitics/slow_1p08V_125C.spef \
 	  CLOCK_SPEF_FAST=$(SIGNOFF_OUT)/brubru/parasitics/fast_1p32V_m40C.spef
 

@@ -22,9 +22,10 @@ CELL_MODELS := \
   $(foreach cell,$(SRAM_MODELS),$(KIT_VIEWS)/sg13g2_sram/verilog/$(cell).v)
 
 .PHONY: checks-sim scan-sim scan-sim-bad-input xreset-sim xreset-sim-bad-input \
-        power-ratio power-ratio-bad-input power-groups
+        power-ratio power-ratio-bad-input power-groups bist-sim bist-sim-bad-input
 
-checks-sim: scan-sim scan-sim-bad-input xreset-sim xreset-sim-bad-input power-ratio power-ratio-bad-input
+checks-sim: scan-sim scan-sim-bad-input xreset-sim xreset-sim-bad-input bist-sim bist-sim-bad-input \
+  power-ratio power-ratio-bad-input
 
 # =============================================================================
 # Common steps
@@ -90,6 +91,50 @@ xreset-sim-bad-input:
 	@tclsh tests/cases/xreset_reset_lost.tcl $(CHECK_NETLIST) $(CHECKS_DIR)/xreset_bad/brubru_reset_lost.v
 	@$(call netlist-sim,$(CHECKS_DIR)/xreset_bad,$(CHECKS_DIR)/xreset_bad/brubru_reset_lost.v,xreset_tb,checks/xreset_tb.sv,); \
 	  $(call sim-must-fail,$(CHECKS_DIR)/xreset_bad/sim.log,XRESET,meas_valid is [xz],a netlist whose meas_valid flop has no reset)
+
+# =============================================================================
+# Memory BIST through the kit's SRAM models, fault-free and with stuck bits
+# =============================================================================
+
+BIST_DIR   := $(CHECKS_DIR)/bist
+BIST_STUCK := +stuck_macro=sched_bank0 +stuck_bit=16 +stuck_value=0
+
+# The stuck-bit cases are those of the faulty-memory bench in the sign-off
+# configuration, one for each macro, with commas for spaces.
+BIST_CASES = $(shell python3 -c 'import tomllib; [print(args.replace(" ", ",")) for bench in tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["extra_bench"] for args in bench["plusargs"]]')
+
+# The testbench holds its stuck-bit modules only with BRUBRU_FAULTS
+# defined, which a file ahead of its sources does.
+bist-defines = mkdir -p $(BIST_DIR) && printf '%s\n' '`define BRUBRU_FAULTS' > $(BIST_DIR)/defines.sv
+
+# $(call bist-run,NAME,ARGUMENTS): one testbench run in BIST_DIR/NAME
+bist-run = $(call netlist-sim,$(BIST_DIR)/$(1),$(CHECK_NETLIST),brubru_tb,$(BIST_DIR)/defines.sv $(BENCH_SOURCES),$(2))
+
+# Zero delay and no timing checks, as in every netlist check here, so the
+# SRAM models read without their access time.
+bist-sim:
+	@$(call need-netlist,BIST)
+	@test -n "$(BIST_CASES)" || { echo "BIST FAIL: no stuck-bit cases in $(SIGNOFF_CONFIG)"; false; }
+	@$(bist-defines)
+	@failed=; \
+	  $(call bist-run,clean,+test=bist); \
+	  grep -E '^\[.*\] memory test' $(BIST_DIR)/clean/sim.log; \
+	  $(call sim-verdict,$(BIST_DIR)/clean/sim.log,BENCH) || failed="$$failed clean"; \
+	  cases=0; for case in $(BIST_CASES); do \
+	    cases=$$((cases + 1)); \
+	    $(call bist-run,stuck$$cases,$$(echo $$case | tr ',' ' ')); \
+	    grep -E '^\[.*\] (stuck bit:|memory test with)' $(BIST_DIR)/stuck$$cases/sim.log; \
+	    $(call sim-verdict,$(BIST_DIR)/stuck$$cases/sim.log,BENCH) || failed="$$failed stuck$$cases"; \
+	  done; \
+	  if [ -z "$$failed" ]; then echo "BIST PASS: the fault-free run and $$cases stuck-bit runs pass on $(CHECK_NETLIST)"; \
+	  else echo "BIST FAIL:$$failed (logs in $(BIST_DIR))"; false; fi
+
+# The fault-free run with the stuck bit applied must fail.
+bist-sim-bad-input:
+	@$(call need-netlist,BIST)
+	@$(bist-defines)
+	@$(call bist-run,bad,+test=bist $(BIST_STUCK)); \
+	  $(call sim-must-fail,$(BIST_DIR)/bad/sim.log,BENCH,ERROR bist_fail high after the memory test,a memory with a stuck read bit)
 
 # =============================================================================
 # Power from the testbench's runs at the typical corner
