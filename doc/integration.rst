@@ -18,7 +18,7 @@ register ring.
 
 The chip is one flat level, ``brubru``, in IHP SG13G2 for 133 MHz at the
 slow corner (1.08 V, 125 C). A ring of 60 pads surrounds one instance of
-``brubru_core``, which holds 35,773 synthesized cells (run R08) and six SRAM
+``brubru_core``, which holds 35,773 synthesized cells (run R10) and six SRAM
 macros. The die is a square of 2348 um a side (``doc/spec.rst`` section
 8.4). The pin functions, registers and records are specified in
 ``doc/interface.rst``.
@@ -283,7 +283,7 @@ reset. With both supplies up, a board should take these steps:
 
 Any other release order also works, because each domain takes the others'
 resets through its own synchronizers. The four-state reset simulation of the
-routed netlist (R08) found no control output unknown from the release of the
+routed netlist (R10) found no control output unknown from the release of the
 minimum-length resets on.
 
 4.3 First access
@@ -356,7 +356,7 @@ static       ``test_mode``, ``scan_en``,          in    held by case analysis   
 The chip is left 13.4 ns of the sample period for the sample inputs, 36.1 ns
 of the ``meas_clk`` period for the measurement outputs, and 55 ns of the ring
 period at the ring pins (``doc/spec.rst`` section 11). Every budget was met
-in all four modes in R08 (sign-off ``slack``, 75 of 75 items), where the
+in all four modes in R10 (sign-off ``slack``, 75 of 75 items), where the
 worst slack over all paths was +0.211 ns for setup at the slow corner and
 +0.055 ns for hold at the fast corner. The worst slack of each port path is
 not given in the run records.
@@ -495,13 +495,13 @@ standard cells and the SRAMs, and leaves out the pads.
 =============================== ========= ================================================ ================= ====
 Figure                          Value     Workload                                         Corner            Run
 =============================== ========= ================================================ ================= ====
-Idle cell power                 2.590 mW  ``+test=idle``, every lane parked, the sample    typical, 1.20 V,  R09
+Idle cell power                 2.590 mW  ``+test=idle``, every lane parked, the sample    typical, 1.20 V,  R10
                                           and ring clocks running                          25 C
-Full-tracking cell power        18.639 mW ``+test=track``, every lane tracking with the    typical, 1.20 V,  R09
+Full-tracking cell power        18.639 mW ``+test=track``, every lane tracking with the    typical, 1.20 V,  R10
                                           schedule running                                 25 C
-Idle over tracking              13.9%     limit 15%                                        typical           R09
-Idle over tracking, pads in     21.9%     the target is on cell power                      typical           R09
-Virus power                     81.0 mW   virus window of ``+test=workload`` (22.8 us),    typical, 1.20 V,  R08
+Idle over tracking              13.9%     limit 15%                                        typical           R10
+Idle over tracking, pads in     21.9%     the target is on cell power                      typical           R10
+Virus power                     81.0 mW   virus window of ``+test=workload`` (22.8 us),    typical, 1.20 V,  R10
                                           plus a write in every cycle for the four         25 C
                                           single-port SRAMs
 =============================== ========= ================================================ ================= ====
@@ -512,29 +512,29 @@ sign-off power check on the routed netlist, which takes the typical corner
 because ``[power]`` in ``signoff/brubru.toml`` names none. Of the
 81.0 mW, the pads draw 6.54 mW and the SRAMs 29.14 mW, the estimate of
 section 10 included (R10 report, ``pad_power_mw`` and ``macro_power_mw``). The virus window
-runs from 221,173 ns to 243,973 ns of the workload run (R08,
+runs from 221,173 ns to 243,973 ns of the workload run (R10,
 ``runs/signoff.csv``).
 
 7.2 Static IR drop
 ------------------
 
 The worst static drop on each core rail at the virus power is given in the
-following table (R08 and R09, ``runs/ir_vdd.png`` and ``runs/ir_vss.png``),
+following table (R10, ``runs/ir_vdd.png`` and ``runs/ir_vss.png``),
 with each rail fed at its five supply pads. The limit is 1.6% of 1.2 V (19.2 mV)
 per rail at the virus power (``signoff/brubru.limits.toml``).
 
-==== ================ ==================== ============================ ================
-Rail Worst at 81.0 mW At 101.3 mW (1.25 x) Place of the worst drop (um) Margin at 1.25 x
-==== ================ ==================== ============================ ================
-VDD  5.39 mV (0.449%) 6.74 mV (0.561%)     (1281.6, 1357.0)             17.3 mV
-VSS  4.50 mV (0.375%) 5.63 mV (0.469%)     (1550.4, 1459.1)             18.4 mV
-==== ================ ==================== ============================ ================
+==== ================ ==================== ============================ ====================
+Rail Worst at 81.0 mW At 101.3 mW (1.25 x) Place of the worst drop (um) Margin to 19.2 mV
+                                                                        at 1.25 x
+==== ================ ==================== ============================ ====================
+VDD  5.39 mV (0.449%) 6.74 mV (0.561%)     (1281.6, 1357.0)             12.46 mV (1.04 pts)
+VSS  4.50 mV (0.375%) 5.63 mV (0.469%)     (1550.4, 1459.1)             13.57 mV (1.13 pts)
+==== ================ ==================== ============================ ====================
 
 In a static analysis the drop scales linearly with current, so the figures
-at 1.25 times the virus power are the measured drops multiplied by 1.25. The
-margin is taken there against 2% of 1.2 V (24.0 mV), which is the same rule
-as 1.6% at the virus power. Both rails drop most over the lane array, where
-the root clock gates sit.
+at 1.25 times the virus power are the measured drops multiplied by 1.25,
+and the margin is what remains of the limit of 19.2 mV there. Both rails
+drop most over the lane array, where the root clock gates sit.
 
 The specification allows Metal5 straps over hot spots that the IR maps show
 (``doc/spec.rst`` section 10). No hot-spot strap was needed, because the worst drop was far inside the limit,
@@ -584,15 +584,17 @@ analysis of section 5.
 =================== ======================================================== ==============================================
 Target              Run                                                      Result
 =================== ======================================================== ==============================================
-``make scan-sim``   four chains shifted together at 25 MHz (40 ns) with      R08: chains of 2,224 to 2,225 flops, 26,691
-                    zeros, alternating, random and ones blocks of each       bits compared, none wrong
+``make scan-sim``   four chains shifted together at 25 MHz (40 ns) with      R10: chains of 2,225, 2,224, 2,224 and 2,224
+                    zeros, alternating, random and ones blocks of each       flops, 26,691 bits compared, none wrong
                     chain's length, and every bit checked at ``scan_out``
                     exactly the chain's length later
-``make xreset-sim`` control outputs watched from unknown registers through   R08: no control output unknown
+``make xreset-sim`` control outputs watched from unknown registers through   R10: no control output unknown
                     the minimum-length resets
-``make bist-sim``   the memory BIST started from the pins on the kit's       no run record yet
-                    behavioural SRAM models, with ``bist_done`` and
-                    ``bist_fail`` read at the pins
+``make bist-sim``   the testbench's ``bist`` run (the test started by        R10 netlist: the fault-free run passes with
+                    ``bist_en`` and by ``BIST_CTRL``), then ``bist_stuck``   ``bist_done`` seen for both starts. In each
+                    with one read bit stuck in each of the six macros in     stuck-bit run ``bist_done`` rises 5,125
+                    turn (port B on ``u_loop_state1``), on the kit's         cycles after ``bist_en``, and ``bist_fail``
+                    behavioural SRAM models                                  in pass 0 for port A, in pass 1 for port B
 =================== ======================================================== ==============================================
 
 10 Not run and estimated
@@ -606,9 +608,9 @@ Item                             State
 ================================ ================================================================
 Kit's extra DRC rules            not run, because at over 10,000 cells they run on one core for
                                  over an hour (``[decks] extra_rules = false`` in
-                                 ``signoff/brubru.toml``, R08)
+                                 ``signoff/brubru.toml``, R10)
 Bond pad to I/O cell markers     765 DRC markers where a bond pad meets its I/O cell inside the
-                                 kit's pads are not counted by the sign-off command (R08)
+                                 kit's pads are not counted by the sign-off command (R10)
 SRAM timing                      rests on the kit's Liberty views of the macros. The kit's only
                                  fast view of them is at -55 C, beside the cells' -40 C
                                  (``flow/views.tcl``)
@@ -632,7 +634,8 @@ Netlist simulations              zero delay, so they show the chains' connection
                                  covers
 Reset simulation                 the three resets together at their minimum lengths, not each
                                  reset alone (``checks/README.rst``)
-Memory BIST on the netlist       no run recorded in R08 or R09
+BIST stuck-bit coverage          one stuck bit a macro (bit 16 of the 32-bit words, bit 32 of the
+                                 64-bit words), not every bit of every macro
 Scan capture patterns            none in the repository, and no fault coverage figure. Capture
                                  paths are timed, but only the shift path was simulated
 ================================ ================================================================

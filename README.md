@@ -22,36 +22,39 @@ they were.
 
 ## Targets and results
 
-All figures are from run R10 (commit `0396061`) and the project's own
-scripts on the same layout (`runs/r10_signoff_clean.rst`). R10 repeats
-every figure of R08 (`runs/r08_signoff_final.rst`, `runs/r09_power_and_ir.rst`).
+Each figure names the run that measured it. R10 repeats every figure of
+R08 on the same layout (`runs/r10_signoff_clean.rst`), and the netlist BIST
+simulation was run on the R10 netlist.
 
-| Target | Limit | Measured | Check |
+| Target | Limit | Measured | Run and check |
 |---|---|---|---|
-| Setup, every mode, slow corner, 5% OCV, 225 ps | 133 MHz (7.518 ns) | +0.211 ns worst (func, bist, capture), +0.554 ns shift | sign-off `slack` |
-| Hold, every mode, slow and fast | 50 ps uncertainty | +0.055 ns fast, +0.122 ns slow | sign-off `slack` |
-| Loop dumps per 1,000 cycles | 1000 | 1000 | bench `+test=workload` |
-| Dump to NCO reload | at most 11 cycles | 9 | bench `+test=workload` |
-| Dump wait for the grant | at most 5 cycles | 4 | bench `+test=workload` |
-| Samples lost | 0 | 0 | bench `+test=workload` |
-| Static IR drop at virus power (81.0 mW) | 1.6% per rail | 0.449% VDD, 0.375% VSS | sign-off `ir` |
-| Idle cell power / full tracking | at most 15% | 13.9% (2.590 / 18.639 mW) | `make power-ratio` |
-| Insertion delay from the pad | at most 3.5 ns | 2.13 ns slow, 0.90 ns fast | `make clock-report` |
-| Skew over every register and macro clock pin | at most 0.6 ns | 0.41 ns slow, 0.17 ns fast | `make clock-report` |
-| Hold buffers | under 8% of cell area | 0.71% | `make clock-report` |
-| Starting utilization | 52% | 51.97% at the floorplan; core 1621.62 um, die 2348 um | floorplan log |
-| DRC, LVS, antennas, density | clean | 0 markers, LVS clean | sign-off `drc`, `lvs`, `antenna` |
-| Scan shift, four chains at 25 MHz | every bit through | 2,224 to 2,225 flops a chain, 0 wrong | `make scan-sim` |
-| Control outputs after reset, four-state | no X | none | `make xreset-sim` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide, over 50 um | no violation | `make tm2-spacing` |
-| Signal routing layers | Metal1 to Metal5 | 0 of 44,997 routed signal nets above Metal5 | `make signal-layers` |
+| Setup, every mode, slow corner, 5% OCV, 225 ps | 133 MHz (7.518 ns) | +0.211 ns worst (func, bist, capture), +0.554 ns shift | R10, sign-off `slack` |
+| Hold, every mode, slow and fast | 50 ps uncertainty | +0.055 ns fast, +0.122 ns slow | R10, sign-off `slack` |
+| Loop dumps per 1,000 cycles | 1000 | 1000 | R10, bench `+test=workload` |
+| Dump to NCO reload | at most 11 cycles | 9 | R10, bench `+test=workload` |
+| Dump wait for the grant | at most 5 cycles | 4 | R10, bench `+test=workload` |
+| Samples lost | 0 | 0 | R10, bench `+test=workload` |
+| Static IR drop at virus power (81.0 mW) | 1.6% per rail | 0.449% VDD, 0.375% VSS (0.561% and 0.469% at 1.25 times the power) | R10, sign-off `ir`, `make ir-maps` |
+| Idle cell power / full tracking | at most 15% | 13.9% (2.590 / 18.639 mW, typical corner) | R10, `make power-ratio` |
+| Insertion delay from the pad | at most 3.5 ns | 2.13 ns slow, 0.90 ns fast | R10, `make clock-report` |
+| Skew over every register and macro clock pin | at most 0.6 ns | 0.41 ns slow, 0.17 ns fast | R10, `make clock-report` |
+| Hold buffers | under 8% of cell area | 0.71% | R10, `make clock-report` |
+| Starting utilization | 52% | 51.97% at the floorplan; core 1621.62 um, die 2348 um | R08, floorplan log |
+| Die area | at most 5,513,104 um2 | 5,513,104 um2 | R10, sign-off `goals` |
+| DRC, LVS, antennas, density | clean | 0 markers, LVS clean | R10, sign-off `drc`, `lvs`, `antenna` |
+| Scan shift, four chains at 25 MHz | every bit through | 2,225, 2,224, 2,224, 2,224 flops, 0 wrong | R10, `make scan-sim` |
+| Memory BIST on the routed netlist | every macro tested | fault-free run passes; a stuck bit in each of the six macros raises `bist_fail` | R10 netlist, `make bist-sim` |
+| Control outputs after reset, four-state | no X | none | R10, `make xreset-sim` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide, over 50 um | no violation | R10, `make tm2-spacing` |
+| Signal routing layers | Metal1 to Metal5 | 0 of 44,997 routed signal nets above Metal5 | R10, `make signal-layers` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 and 19 of 20 (28 of 30 with the stuck-bit bench) | R10, sign-off `mutants` |
 
 ## Closed and open
 
 Closed: every check of the sign-off command, at `--release` too, and every
 target of the specification that the project's own scripts measure.
-Coverage passes, and mutants are caught at 27 of 30 over all modules and
-19 of 20 in control logic (R10, as R08). `signoff/pending` is empty.
+Coverage passes (98.8% of lines, 97.9% of branches). `signoff/pending` is
+empty.
 
 The limit key `[routing] top_layer`, which in R08 counted the 42 bond-pad
 ports on TopMetal2 as signal nets, is no longer among the limits. The
@@ -59,14 +62,31 @@ specification's rule, signals on Metal1 to Metal5, is held on the routed
 signal nets by `checks/signal_layers.py`, which is part of `make signoff`
 and fails on any signal wire above Metal5.
 
-Open: the four surviving mutants, which are being answered with better
-tests (`runs/r10_signoff_clean.rst`).
+Open: nothing is open in the sign-off. Three mutants survive, each because
+no behaviour that the specification gives shows it at the pins:
+
+- `spine_valid` in the sample broadcast without its reset reloads from a
+  reset register on every core edge, and differs only while every lane is
+  in reset or parked.
+- The first stage of the `irq` synchronizer without its reset brings `irq`
+  back on the third ring edge after a ring reset instead of the fourth,
+  which the interface allows ("within 4 `ring_clk` cycles").
+- The ring port's `accept` condition inverted for `command_data` loads the
+  command one ring edge late, still before the core reads it, so only the
+  crossing's timing rule is broken, which a zero-delay simulation cannot
+  show.
+
+The BIST compare-bit mutant is caught by the stuck-bit bench, which is an
+extra bench and so does not count at a release; a compare mutant on another
+bit or macro is caught only by a stuck fault on exactly that bit.
 
 Known weaknesses: the lanes are placed by the placer, not in the plan's two
 rows, because unit regions cost timing and routing (`runs/placement_regions.rst`);
 IR drop needed no hot-spot strap, so the maps before and after that step are
-one map (`runs/ir_vdd.png`, `runs/ir_vss.png`); the kit's extra DRC rules are
-not run, as at a release of this size.
+one map (`runs/ir_vdd.png`, `runs/ir_vss.png`), and no grid change was made;
+the kit's extra DRC rules are not run, as at a release of this size; the
+BIST gives no failing macro, only `bist_fail`; no capture patterns or fault
+coverage figure exist, only the shift path is simulated.
 
 ## Use
 
@@ -78,7 +98,9 @@ SG13G2 PDK, and the `signoff` command, which is the project's sign-off.
 |---|---|
 | `make ci` | the test command: testbench, coverage and mutants, the flow through global placement with its checks, equivalence of that netlist with the RTL, and the early sign-off |
 | `make signoff` | the chip from a clean checkout to GDS, the full sign-off and the project's own scripts |
-| `make views` | hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC |
+| `make views` | hand-off views into `build/views`: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, with sizes and checksums |
+| `make bist-sim` | the testbench's BIST runs on the routed netlist, fault-free and with a stuck read bit in each macro |
+| `make checks-sim` | every netlist check and its bad input |
 
 `build/` holds every result and is never committed.
 
@@ -90,5 +112,6 @@ SG13G2 PDK, and the `signoff` command, which is the project's sign-off.
 | `doc/interface.rst` | pins, register ring, register map, records and the outcome where requests meet |
 | `doc/units.rst` | unit boundaries and internal buses |
 | `doc/design_review.rst` | review findings and the test or run that covers each |
+| `doc/integration.rst` | datasheet for package and board: pads, clocks, resets, pin timing, test modes, power and views |
 | `runs/` | run table, run records and report excerpts |
 | `tools/README.rst` | tool versions and which tool runs each step |
