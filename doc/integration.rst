@@ -18,7 +18,7 @@ register ring.
 
 The chip is one flat level, ``brubru``, in IHP SG13G2 for 133 MHz at the
 slow corner (1.08 V, 125 C). A ring of 60 pads surrounds one instance of
-``brubru_core``, which holds 35,773 synthesized cells (run R10) and six SRAM
+``brubru_core``, which holds 35,773 synthesized cells (run R11) and six SRAM
 macros. The die is a square of 2348 um a side (``doc/spec.rst`` section
 8.4). The pin functions, registers and records are specified in
 ``doc/interface.rst``.
@@ -48,7 +48,8 @@ The order and cells are those of ``flow/pads.tcl`` and ``rtl/brubru.sv``.
 The positions were read from the COMPONENTS section of the routed DEF of run
 R10, the clean-checkout sign-off of commit ``0396061``
 (``build/flow/orfs/results/ihp-sg13g2/brubru/base/6_final.def``), with the
-cell sizes of the kit's ``sg13g2_io.lef`` and ``bondpad_70x70.lef``. Each
+cell sizes of the kit's ``sg13g2_io.lef`` and ``bondpad_70x70.lef``. The
+DEF of the release run R11 is the same but for its date. Each
 signal pad was checked against the position of its port pin in the same
 DEF. Drive is the rated current of the output pad cell.
 
@@ -283,7 +284,7 @@ reset. With both supplies up, a board should take these steps:
 
 Any other release order also works, because each domain takes the others'
 resets through its own synchronizers. The four-state reset simulation of the
-routed netlist (R10) found no control output unknown from the release of the
+routed netlist (R11) found no control output unknown from the release of the
 minimum-length resets on.
 
 4.3 First access
@@ -356,7 +357,7 @@ static       ``test_mode``, ``scan_en``,          in    held by case analysis   
 The chip is left 13.4 ns of the sample period for the sample inputs, 36.1 ns
 of the ``meas_clk`` period for the measurement outputs, and 55 ns of the ring
 period at the ring pins (``doc/spec.rst`` section 11). Every budget was met
-in all four modes in R10 (sign-off ``slack``, 75 of 75 items), where the
+in all four modes in R11 (sign-off ``slack``, 75 of 75 items), where the
 worst slack over all paths was +0.211 ns for setup at the slow corner and
 +0.055 ns for hold at the fast corner. The worst slack of each port path is
 not given in the run records.
@@ -364,7 +365,7 @@ not given in the run records.
 On a ring of several chips, ``ring_sdo`` of one chip feeds ``ring_sdi`` of
 the next, whose input budget takes it up to 45 ns after the ``ring_clk``
 rise. The slow-corner timing view of ``make views`` (``brubru_slow_1p08V_125C.lib``,
-run R10) gives ``ring_sdo`` 4.38 ns after the ``ring_clk`` rise at no load
+run R11) gives ``ring_sdo`` 4.38 ns after the ``ring_clk`` rise at no load
 and 7.05 ns at 4 pF, so about 5.7 ns at the 2 pF assumed, which leaves the
 board most of the 45 ns.
 
@@ -427,11 +428,11 @@ tester holds ``rst_n``, ``smp_rst_n`` and ``ring_rst_n`` high during shift.
 6.2 Scan chains
 ---------------
 
-The scan flops, 8,897 in run R10, are stitched into four chains by placed
+The scan flops, 8,897 in run R11, are stitched into four chains by placed
 location. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and a lockup
 latch sits wherever a chain passes from one clock domain to another. The
 chains are listed in the following table, from the scan chain report of run
-R10. Run R08 gave the same range of 2,224 to 2,225 flops a chain.
+R11. Run R08 gave the same range of 2,224 to 2,225 flops a chain.
 
 ===== ================ ================= ===== ==============
 Chain Input            Output            Flops Lockup latches
@@ -495,13 +496,13 @@ standard cells and the SRAMs, and leaves out the pads.
 =============================== ========= ================================================ ================= ====
 Figure                          Value     Workload                                         Corner            Run
 =============================== ========= ================================================ ================= ====
-Idle cell power                 2.590 mW  ``+test=idle``, every lane parked, the sample    typical, 1.20 V,  R10
+Idle cell power                 2.590 mW  ``+test=idle``, every lane parked, the sample    typical, 1.20 V,  R11
                                           and ring clocks running                          25 C
-Full-tracking cell power        18.639 mW ``+test=track``, every lane tracking with the    typical, 1.20 V,  R10
+Full-tracking cell power        18.639 mW ``+test=track``, every lane tracking with the    typical, 1.20 V,  R11
                                           schedule running                                 25 C
-Idle over tracking              13.9%     limit 15%                                        typical           R10
-Idle over tracking, pads in     21.9%     the target is on cell power                      typical           R10
-Virus power                     81.0 mW   virus window of ``+test=workload`` (22.8 us),    typical, 1.20 V,  R10
+Idle over tracking              13.9%     limit 15%                                        typical           R11
+Idle over tracking, pads in     21.9%     the target is on cell power                      typical           R11
+Virus power                     81.0 mW   virus window of ``+test=workload`` (22.8 us),    typical, 1.20 V,  R11
                                           plus a write in every cycle for the four         25 C
                                           single-port SRAMs
 =============================== ========= ================================================ ================= ====
@@ -511,15 +512,15 @@ The idle and tracking figures come from the netlist simulations of
 sign-off power check on the routed netlist, which takes the typical corner
 because ``[power]`` in ``signoff/brubru.toml`` names none. Of the
 81.0 mW, the pads draw 6.54 mW and the SRAMs 29.14 mW, the estimate of
-section 10 included (R10 report, ``pad_power_mw`` and ``macro_power_mw``). The virus window
-runs from 221,173 ns to 243,973 ns of the workload run (R10,
+section 10 included (R11 report, ``pad_power_mw`` and ``macro_power_mw``). The virus window
+runs from 221,173 ns to 243,973 ns of the workload run (R11,
 ``runs/signoff.csv``).
 
 7.2 Static IR drop
 ------------------
 
 The worst static drop on each core rail at the virus power is given in the
-following table (R10, ``runs/ir_vdd.png`` and ``runs/ir_vss.png``),
+following table (R11, ``runs/ir_vdd.png`` and ``runs/ir_vss.png``),
 with each rail fed at its five supply pads. The limit is 1.6% of 1.2 V (19.2 mV)
 per rail at the virus power (``signoff/brubru.limits.toml``).
 
@@ -584,13 +585,13 @@ analysis of section 5.
 =================== ======================================================== ==============================================
 Target              Run                                                      Result
 =================== ======================================================== ==============================================
-``make scan-sim``   four chains shifted together at 25 MHz (40 ns) with      R10: chains of 2,225, 2,224, 2,224 and 2,224
+``make scan-sim``   four chains shifted together at 25 MHz (40 ns) with      R11: chains of 2,225, 2,224, 2,224 and 2,224
                     zeros, alternating, random and ones blocks of each       flops, 26,691 bits compared, none wrong
                     chain's length, and every bit checked at ``scan_out``
                     exactly the chain's length later
-``make xreset-sim`` control outputs watched from unknown registers through   R10: no control output unknown
+``make xreset-sim`` control outputs watched from unknown registers through   R11: no control output unknown
                     the minimum-length resets
-``make bist-sim``   the testbench's ``bist`` run (the test started by        R10 netlist: the fault-free run passes with
+``make bist-sim``   the testbench's ``bist`` run (the test started by        R11 netlist: the fault-free run passes with
                     ``bist_en`` and by ``BIST_CTRL``), then ``bist_stuck``   ``bist_done`` seen for both starts. In each
                     with one read bit stuck in each of the six macros in     stuck-bit run ``bist_done`` rises 5,125
                     turn (port B on ``u_loop_state1``), on the kit's         cycles after ``bist_en``, and ``bist_fail``
@@ -608,9 +609,9 @@ Item                             State
 ================================ ================================================================
 Kit's extra DRC rules            not run, because at over 10,000 cells they run on one core for
                                  over an hour (``[decks] extra_rules = false`` in
-                                 ``signoff/brubru.toml``, R10)
+                                 ``signoff/brubru.toml``, R11)
 Bond pad to I/O cell markers     765 DRC markers where a bond pad meets its I/O cell inside the
-                                 kit's pads are not counted by the sign-off command (R10)
+                                 kit's pads are not counted by the sign-off command (R11)
 SRAM timing                      rests on the kit's Liberty views of the macros. The kit's only
                                  fast view of them is at -55 C, beside the cells' -40 C
                                  (``flow/views.tcl``)

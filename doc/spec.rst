@@ -269,7 +269,9 @@ tie cells (58,591 um2), because layout gives every tied pin its own tie
 cell. The die side is the core side plus twice 362.88 um (320 um of pad
 ring, 30 um of core ring and at least 10 um of clearance, rounded to the
 site and row grid), rounded up to a whole micron. The flow holds the side
-fixed through ``BRUBRU_CORE_SIDE``.
+fixed through ``BRUBRU_CORE_SIDE``. With the frozen netlist of the release
+(888,229 um2 of cells, run R11) the same side gives 51.95% at the
+floorplan.
 
 9 Clock tree
 ============

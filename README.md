@@ -11,43 +11,43 @@ six SRAM macros and 60 pads.
 
 <img src="runs/brubru_layout.png" width="360" alt="Routed chip">
 
-**Status: signed off.** `make signoff` from a clean checkout of commit
-`0396061`, with an empty `build/`, ended SIGNOFF PASS (29 checks), every
-project script passed, and `signoff run --release` on the same build passed
-too (30 checks, run R10 in `runs/runs.rst`, `runs/r10_signoff_clean.rst`).
-The design and flow are those of commit `08e33e3`, where RTL freeze is
-declared, with `CHANNELS` = 6, 35,773 synthesized cells and the outline
-below. Later commits leave the RTL, the constraints and the layout flow as
-they were.
+**Release 1.0 is commit `b7a1b3a`. Status: signed off.** A fresh clone of
+that commit, with an empty `build/`, ran `make signoff` to SIGNOFF PASS
+(30 checks, the locked limits compared) with every project script passing,
+then `signoff run --release` on the same build, which also passed 30
+checks, and `make views` (run R11 in `runs/runs.rst`,
+`runs/r11_release.rst`, with the view list and checksums). The design and
+flow are those of commit `08e33e3`, where RTL freeze is declared, with
+`CHANNELS` = 6, 35,773 synthesized cells and the outline below. Later
+commits leave the RTL, the constraints and the layout flow as they were.
 
 ## Targets and results
 
-Each figure names the run that measured it. R10 repeats every figure of
-R08 on the same layout (`runs/r10_signoff_clean.rst`), and the netlist BIST
-simulation was run on the R10 netlist.
+Each figure names the run that measured it: R11 is the release run, which
+repeats every layout figure of R10 and R08 on the same layout.
 
 | Target | Limit | Measured | Run and check |
 |---|---|---|---|
-| Setup, every mode, slow corner, 5% OCV, 225 ps | 133 MHz (7.518 ns) | +0.211 ns worst (func, bist, capture), +0.554 ns shift | R10, sign-off `slack` |
-| Hold, every mode, slow and fast | 50 ps uncertainty | +0.055 ns fast, +0.122 ns slow | R10, sign-off `slack` |
-| Loop dumps per 1,000 cycles | 1000 | 1000 | R10, bench `+test=workload` |
-| Dump to NCO reload | at most 11 cycles | 9 | R10, bench `+test=workload` |
-| Dump wait for the grant | at most 5 cycles | 4 | R10, bench `+test=workload` |
-| Samples lost | 0 | 0 | R10, bench `+test=workload` |
-| Static IR drop at virus power (81.0 mW) | 1.6% per rail | 0.449% VDD, 0.375% VSS (0.561% and 0.469% at 1.25 times the power) | R10, sign-off `ir`, `make ir-maps` |
-| Idle cell power / full tracking | at most 15% | 13.9% (2.590 / 18.639 mW, typical corner) | R10, `make power-ratio` |
-| Insertion delay from the pad | at most 3.5 ns | 2.13 ns slow, 0.90 ns fast | R10, `make clock-report` |
-| Skew over every register and macro clock pin | at most 0.6 ns | 0.41 ns slow, 0.17 ns fast | R10, `make clock-report` |
-| Hold buffers | under 8% of cell area | 0.71% | R10, `make clock-report` |
-| Starting utilization | 52% | 51.97% at the floorplan; core 1621.62 um, die 2348 um | R08, floorplan log |
-| Die area | at most 5,513,104 um2 | 5,513,104 um2 | R10, sign-off `goals` |
-| DRC, LVS, antennas, density | clean | 0 markers, LVS clean | R10, sign-off `drc`, `lvs`, `antenna` |
-| Scan shift, four chains at 25 MHz | every bit through | 2,225, 2,224, 2,224, 2,224 flops, 0 wrong | R10, `make scan-sim` |
-| Memory BIST on the routed netlist | every macro tested | fault-free run passes; a stuck bit in each of the six macros raises `bist_fail` | R10 netlist, `make bist-sim` |
-| Control outputs after reset, four-state | no X | none | R10, `make xreset-sim` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide, over 50 um | no violation | R10, `make tm2-spacing` |
-| Signal routing layers | Metal1 to Metal5 | 0 of 44,997 routed signal nets above Metal5 | R10, `make signal-layers` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 and 19 of 20 (28 of 30 with the stuck-bit bench) | R10, sign-off `mutants` |
+| Setup, every mode, slow corner, 5% OCV, 225 ps | 133 MHz (7.518 ns) | +0.211 ns worst (func, bist, capture), +0.554 ns shift | R11, sign-off `slack` |
+| Hold, every mode, slow and fast | 50 ps uncertainty | +0.055 ns fast, +0.122 ns slow | R11, sign-off `slack` |
+| Loop dumps per 1,000 cycles | 1000 | 1000 | R11, bench `+test=workload` |
+| Dump to NCO reload | at most 11 cycles | 9 | R11, bench `+test=workload` |
+| Dump wait for the grant | at most 5 cycles | 4 | R11, bench `+test=workload` |
+| Samples lost | 0 | 0 | R11, bench `+test=workload` |
+| Static IR drop at virus power (81.0 mW) | 1.6% per rail | 0.449% VDD, 0.375% VSS (0.561% and 0.469% at 1.25 times the power) | R11, sign-off `ir`, `make ir-maps` |
+| Idle cell power / full tracking | at most 15% | 13.9% (2.590 / 18.639 mW, typical corner) | R11, `make power-ratio` |
+| Insertion delay from the pad | at most 3.5 ns | 2.13 ns slow, 0.90 ns fast | R11, `make clock-report` |
+| Skew over every register and macro clock pin | at most 0.6 ns | 0.41 ns slow, 0.17 ns fast | R11, `make clock-report` |
+| Hold buffers | under 8% of cell area | 0.71% | R11, `make clock-report` |
+| Starting utilization | 52% | 51.95% at the floorplan (51.97% at the freeze, R07); core 1621.62 um, die 2348 um | R11, floorplan log |
+| Die area | at most 5,513,104 um2 | 5,513,104 um2 | R11, sign-off `goals` |
+| DRC, LVS, antennas, density | clean | 0 markers, LVS clean | R11, sign-off `drc`, `lvs`, `antenna` |
+| Scan shift, four chains at 25 MHz | every bit through | 2,225, 2,224, 2,224, 2,224 flops, 0 wrong | R11, `make scan-sim` |
+| Memory BIST on the routed netlist | every macro tested | fault-free run passes; a stuck bit in each of the six macros raises `bist_fail` | R11, `make bist-sim` |
+| Control outputs after reset, four-state | no X | none | R11, `make xreset-sim` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide, over 50 um | no violation | R11, `make tm2-spacing` |
+| Signal routing layers | Metal1 to Metal5 | 0 of 44,997 routed signal nets above Metal5 | R11, `make signal-layers` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 and 19 of 20 at `--release`; 28 of 30 with the stuck-bit bench | R11, sign-off `mutants` |
 
 ## Closed and open
 
