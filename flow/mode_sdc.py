@@ -8,9 +8,21 @@ import tomllib
 from pathlib import Path
 
 config_path, mode_name, out_path = sys.argv[1:4]
-config = tomllib.loads(Path(config_path).read_text())
 
-modes = {mode["name"]: mode["sdc"] for mode in config.get("mode", [])}
+
+# Modes may stand in the configuration or in a file that it includes.
+def read_modes(path):
+    config = tomllib.loads(Path(path).read_text())
+    includes = config.get("include", [])
+    if isinstance(includes, str):
+        includes = [includes]
+    found = {mode["name"]: mode["sdc"] for mode in config.get("mode", [])}
+    for include in includes:
+        found.update(read_modes(include))
+    return found
+
+
+modes = read_modes(config_path)
 if mode_name not in modes:
     sys.exit(f"mode_sdc: no mode {mode_name} in {config_path}")
 
