@@ -12,11 +12,14 @@ SIGNOFF_OUT    := build/signoff
 SIGNOFF_JOBS   ?=
 SIGNOFF        := signoff run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
+include eco/eco.mk
+
 .PHONY: help ci bench mutants early signoff signoff-scripts views ir-maps
 
 help:
 	@echo "make ci        checks run on every landing (bench, mutants, flow to global placement, equivalence, early sign-off)"
-	@echo "make signoff   every level from a clean checkout to GDS, the sign-off command and the project's own scripts"
+	@echo "make signoff   release 1.0 and its ECO (release 1.1) from a clean checkout to GDS, both sign-offs and the project's own scripts"
+	@echo "make eco       release 1.1: the patched RTL synthesized and patched into release 1.0's routed layout"
 	@echo "make views     hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC"
 
 # =============================================================================
@@ -35,19 +38,35 @@ early: ci-place
 	  $(call run-layout-script,flow/write_def.tcl,$(FLOW_DIR)/write_placed_def.log)
 	$(SIGNOFF) --early $(FLOW_DIR)/brubru_placed.def --out $(SIGNOFF_OUT)/early
 
-ci: tools-present mutants ci-place check-floorplan-bad-input equiv early
+ci: tools-present mutants ci-place check-floorplan-bad-input equiv early eco-bench
 
 # =============================================================================
 # Full sign-off from a clean checkout
 # =============================================================================
 
-# The clock report reads the sign-off's own extraction, maximum RC at the
-# slow corner and minimum RC at the fast one.
-signoff: final gds
-	-$(SIGNOFF) --out $(SIGNOFF_OUT)/brubru
-	$(MAKE) -k clock-report power-ratio scan-sim xreset-sim bist-sim tm2-spacing signal-layers ir-maps \
+# $(call signoff-verdict,OUT,LOG): passes only on the verdict SIGNOFF PASS
+signoff-verdict = tail -n 1 $(2); grep -q '^SIGNOFF PASS' <(tail -n 1 $(2)) || \
+  { echo "$(1): the verdict is not SIGNOFF PASS"; false; }
+
+# Release 1.0 and then its ECO, release 1.1. Each sign-off runs to its end
+# and the scripts run after it whatever its verdict, but the target fails
+# unless both verdicts are SIGNOFF PASS and every script passes. The clock
+# report reads the sign-off's own extraction, maximum RC at the slow corner
+# and minimum RC at the fast one.
+signoff: final gds eco
+	@mkdir -p $(SIGNOFF_OUT)
+	@failed=; \
+	$(SIGNOFF) --out $(SIGNOFF_OUT)/brubru 2>&1 | tee $(SIGNOFF_OUT)/brubru.log; \
+	$(call signoff-verdict,release 1.0,$(SIGNOFF_OUT)/brubru.log) || failed="$$failed release-1.0-signoff"; \
+	$(MAKE) --no-print-directory -k clock-report power-ratio scan-sim xreset-sim bist-sim tm2-spacing signal-layers ir-maps \
 	  CLOCK_SPEF_SLOW=$(SIGNOFF_OUT)/brubru/parasitics/slow_1p08V_125C.spef \
-	  CLOCK_SPEF_FAST=$(SIGNOFF_OUT)/brubru/parasitics/fast_1p32V_m40C.spef
+	  CLOCK_SPEF_FAST=$(SIGNOFF_OUT)/brubru/parasitics/fast_1p32V_m40C.spef || failed="$$failed release-1.0-scripts"; \
+	$(ECO_SIGNOFF) --out $(SIGNOFF_OUT)/eco 2>&1 | tee $(SIGNOFF_OUT)/eco.log; \
+	$(call signoff-verdict,release 1.1,$(SIGNOFF_OUT)/eco.log) || failed="$$failed release-1.1-signoff"; \
+	$(MAKE) --no-print-directory -k eco-clock-report eco-checks eco-tm2-spacing eco-signal-layers eco-ir-maps \
+	  || failed="$$failed release-1.1-scripts"; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; false; \
+	else echo "make signoff: both releases SIGNOFF PASS and every script passes"; fi
 
 # Virus IR drop maps of both rails from the sign-off's pin voltages
 IR_MAP_DIR := build/checks/ir

@@ -143,7 +143,8 @@ bist-sim-bad-input:
 POWER_DIR     := $(CHECKS_DIR)/power
 POWER_LIMIT   := 15
 POWER_RUNS    := idle track workload
-BENCH_SOURCES  = $(shell jq -r '.bench.files[]' design.json)
+DESIGN_FILE   ?= design.json
+BENCH_SOURCES  = $(shell jq -r '.bench.files[]' $(DESIGN_FILE))
 
 # The functional mode's constraints give the clocks and the board's loads.
 POWER_SETTINGS = \

@@ -150,8 +150,8 @@ A command that the core has not answered by the eighth edge is answered with
 status 1. A write to a read-only register completes with status 0 and
 changes nothing, and ``BIST_CTRL`` reads 0.
 
-The status codes are: 0 done, 1 core in reset (also during memory BIST),
-2 busy (schedule memory access while a bank swap is armed), 3 no register
+The status codes are: 0 done, 1 core in reset (also during memory BIST,
+except a read of ``BIST_RESULT``, see 10.1), 2 busy (schedule memory access while a bank swap is armed), 3 no register
 at the address. A write with status other than 0 changes nothing. The first
 response after ``ring_rst_n`` is released is all zeros.
 
@@ -180,6 +180,8 @@ Address  Name                      Type Reset        Contents
 0x00B    ``BIST_CTRL``             WO   0            [0] write 1 to start memory BIST
 0x00C    ``TIMEBASE``              RO   0            core cycles since the core left reset
 0x00D    ``TP_STAMP``              RO   0            ``TIMEBASE`` at the last ``tp_in`` rising edge
+0x00E    ``BIST_RESULT``           RO   0            memory test result by read port, see 10.1
+                                                     (release 1.1 on; status 3 in release 1.0)
 0x010    ``DUMPS_ACCEPTED``        RC   0            dumps granted to the loop engine; a read also
                                                      copies ``TIMEBASE`` into ``SNAPSHOT_TIME``
 0x011    ``OVERRUNS``              RC   0            epochs discarded because the dump still waited
@@ -465,11 +467,54 @@ the next ``rst_n``, every other core
 unit is held in reset, ring commands are answered with status 1 and the
 output is idle. ``bist_done`` rises when the test ends, and ``bist_fail``
 is high from the first mismatch. Both hold until ``rst_n``. The test
-overwrites every SRAM. No register or pin says which macro failed.
+overwrites every SRAM. From release 1.1 the register ``BIST_RESULT`` also
+says which read port failed (10.1).
 
 The edge of ``bist_en`` is taken behind its synchronizer, which ``rst_n``
 clears, so a pin still high when ``rst_n`` is released starts the test
 again. ``bist_en`` must therefore be low whenever ``rst_n`` is released.
+
+10.1 Result register
+--------------------
+
+From release 1.1 ``BIST_RESULT`` (0x00E, read-only) gives the result of the
+test for each of the eight read ports that it checks. Its bits are given in
+the following table.
+
+======= ========== =============================================================
+Bit     Name       Meaning
+======= ========== =============================================================
+0       ``PORT0``  mismatch read on ``u_sched_bank0`` port A
+1       ``PORT1``  mismatch read on ``u_sched_bank1`` port A
+2       ``PORT2``  mismatch read on ``u_loop_state0`` port A
+3       ``PORT3``  mismatch read on ``u_loop_state1`` port A
+4       ``PORT4``  mismatch read on ``u_meas_bank0`` port A
+5       ``PORT5``  mismatch read on ``u_meas_bank1`` port A
+6       ``PORT6``  mismatch read on ``u_loop_state0`` port B
+7       ``PORT7``  mismatch read on ``u_loop_state1`` port B
+8       ``FAIL``   OR of bits 7:0, the value of ``bist_fail``
+9       ``DONE``   the test has ended, the value of ``bist_done``
+10      ``ACTIVE`` a test has started since ``rst_n``
+31:11   none       0
+======= ========== =============================================================
+
+A port bit is set by the first mismatch read on its port and, as
+``bist_fail``, is cleared only by ``rst_n``. A core that has run no test
+since ``rst_n`` answers a read of ``BIST_RESULT`` with status 0 and the value
+0. Once a test starts, the core is held in reset, and the ring port answers
+reads of ``BIST_RESULT`` itself, with status 0, from its own copy of the
+result. It does so from at most 3 ``ring_clk`` cycles after the start until
+``rst_n``, and every other access in that time is answered with status 1,
+as is a write to ``BIST_RESULT``.
+
+While the test runs, ``BIST_RESULT`` reads 0x0000_0400 (``ACTIVE`` alone).
+``DONE``, ``FAIL`` and the port bits appear together. A frame edge 4 or more
+``ring_clk`` cycles after ``bist_done`` rises reads ``DONE``, and the port
+bits and ``FAIL`` are final in the first read that shows ``DONE``. A fault
+found on the last read of the test therefore never reads as a pass with
+``DONE`` set. After ``ring_rst_n`` the ring's copy is taken again within
+3 ``ring_clk`` cycles of the release. In test mode the register is not
+defined, as the rest of the ring.
 
 11 Interrupts
 =============
@@ -506,6 +551,8 @@ FIFO full                                                           the record i
 FIFO empty                                                          ``meas_valid`` low
 BIST started while lanes run                                        every unit but BIST and the ring port in reset
                                                                     until ``rst_n``; SRAM contents lost
+``BIST_RESULT`` read as the test ends                               ``DONE``, ``FAIL`` and the port bits appear in the
+                                                                    same read; port bits are final once ``DONE`` reads 1
 ``DUMPS_ACCEPTED`` read in the cycle of a grant                     the read returns the count including that grant
 Counter clear written in the cycle of an event                      the clear wins and the event is lost
 =================================================================== ===================================================
