@@ -468,7 +468,13 @@ sequence is:
    raise ``bist_en`` and keep it high, or write 1 to ``BIST_CTRL`` [0].
 2. Wait for ``bist_done`` to rise.
 3. Read ``bist_fail``, which is high from the first mismatch on.
-4. Lower ``bist_en``, then assert ``rst_n`` for at least 400 ns before
+4. From release 1.1, read ``BIST_RESULT`` (0x00E) over the ring at least
+   4 ``ring_clk`` cycles after ``bist_done`` rose. It answers with status 0
+   and gives ``DONE``, ``FAIL`` and one flag for each read port
+   (``doc/interface.rst`` section 10.1). A fault-free die reads
+   0x0000_0600. A failing die reads ``FAIL`` and the flags of the ports
+   that failed, which bins it by macro and port.
+5. Lower ``bist_en``, then assert ``rst_n`` for at least 400 ns before
    functional use.
 
 ``bist_en`` must be low whenever ``rst_n`` is released. The reset clears the
@@ -478,11 +484,15 @@ rising edge after the release and starts the test again
 
 The test runs once per ``rst_n``, and a second start is ignored. While it
 runs, and until the next ``rst_n``, every other core unit is held in reset,
-ring commands are answered with status 1 and the output is idle. The test
-overwrites every SRAM. ``bist_done`` and ``bist_fail`` hold until ``rst_n``.
+ring commands other than a read of ``BIST_RESULT`` are answered with status
+1 and the output is idle. The test overwrites every SRAM. ``bist_done``,
+``bist_fail`` and ``BIST_RESULT`` hold until ``rst_n``, and the port flags
+are final in the first read that shows ``DONE``. A read during the test
+returns 0x0000_0400 (``ACTIVE``).
 
-The BIST reports a fault only on ``bist_fail``. It does not say which macro
-failed, and no register gives the result.
+In release 1.0 the BIST reports a fault only on ``bist_fail``, and a read of
+0x00E answers status 3. A tester that serves both releases can tell them
+apart by that status.
 
 7 Power and IR drop
 ===================

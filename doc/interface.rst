@@ -464,8 +464,8 @@ core clock: pass 0 runs through port A of all six macros, pass 1 through
 port B of the two two-port macros, about 5,120 cycles in all. The test runs
 once per ``rst_n``, and a second start is ignored. While it runs, and until
 the next ``rst_n``, every other core
-unit is held in reset, ring commands are answered with status 1 and the
-output is idle. ``bist_done`` rises when the test ends, and ``bist_fail``
+unit is held in reset, ring commands are answered with status 1 (except a
+read of ``BIST_RESULT`` from release 1.1, see 10.1) and the output is idle. ``bist_done`` rises when the test ends, and ``bist_fail``
 is high from the first mismatch. Both hold until ``rst_n``. The test
 overwrites every SRAM. From release 1.1 the register ``BIST_RESULT`` also
 says which read port failed (10.1).
@@ -503,9 +503,10 @@ A port bit is set by the first mismatch read on its port and, as
 since ``rst_n`` answers a read of ``BIST_RESULT`` with status 0 and the value
 0. Once a test starts, the core is held in reset, and the ring port answers
 reads of ``BIST_RESULT`` itself, with status 0, from its own copy of the
-result. It does so from at most 3 ``ring_clk`` cycles after the start until
-``rst_n``, and every other access in that time is answered with status 1,
-as is a write to ``BIST_RESULT``.
+result. It does so from the third rising edge of ``ring_clk`` after the
+``bist_en`` edge, or after the response of the ``BIST_CTRL`` write that
+started the test, until ``rst_n``. Every other access in that time is
+answered with status 1, as is a write to ``BIST_RESULT``.
 
 While the test runs, ``BIST_RESULT`` reads 0x0000_0400 (``ACTIVE`` alone).
 ``DONE``, ``FAIL`` and the port bits appear together. A frame edge 4 or more

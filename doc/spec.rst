@@ -329,3 +329,25 @@ measurement path's gates close when they are empty, and configuration
 registers are clock-gated by their write enables. What still runs at idle is
 the sample FIFO, the detector, the timebase, the ring port and the clock
 trunk.
+
+13 Release 1.1
+==============
+
+Release 1.1 adds the ``BIST_RESULT`` register (``interface.rst`` 10.1), so
+that production test can tell which of the eight read ports failed the
+memory BIST. It is built as an ECO on the routed layout of release 1.0, which
+keeps its placement, clock tree, pins and wiring. The change is a patch in
+``eco/`` to a copy of the RTL, model and testbench. The patched RTL is
+synthesized with the script of release 1.0, and the fan-in cones of the 22
+new and 54 changed registers are copied into the release 1.0 database. The
+cells that then drive nothing are removed, and the new cells are placed in
+free sites next to the logic that they connect. Only the nets whose pins
+changed are routed again.
+
+The change adds one crossing from the core to the ring domain. The BIST
+done level passes a two-stage synchronizer, and the fail bits are taken as
+one word while the synchronized done is high, because they are final once
+done is set. The bound of 7.5 ns on every core-to-ring path covers the new
+paths, so no exception is added. The 22 new flops are plain flops that
+join no scan chain, so the four chains keep their lengths.
+

@@ -342,6 +342,10 @@ Signal                 From     Meaning
 ``core_ready``         core     the register file is out of reset (core reset or BIST
                                 hold)
 ``irq_level``          core     registered OR of the enabled interrupt status bits
+``bist_hold``          core     the BIST holds the core in reset (release 1.1 on)
+``bist_done``          core     the BIST has ended (release 1.1 on)
+``bist_fail``,         core     final once ``bist_done`` is high, held until ``rst_n``
+``bist_port_fail``              (release 1.1 on)
 ====================== ======== =========================================================
 
 Each end synchronizes the other's state with a two-stage synchronizer that
@@ -366,6 +370,18 @@ acknowledge of a write that starts the BIST can arrive one edge after the
 core is seen in reset. The segment holds for exactly 8 edges after a frame
 edge, whether the response came sooner or not, and a command with no
 answer by the eighth edge is answered with status 1.
+
+From release 1.1 the ring also keeps a copy of the BIST result, because
+the hold keeps the register file in reset from the start of a test until
+``rst_n``. ``bist_hold`` and ``bist_done`` pass their own two-stage
+synchronizers, which the ring reset clears. While the synchronized done is
+high, the ring copies ``bist_fail`` and the eight port flags as one word,
+and a register beside it follows the synchronized done, so the done bit
+and the copy change on the same edge. While the synchronized hold is high
+and the core is not seen ready, a read of ``BIST_RESULT`` is answered at
+the frame edge from that copy with status 0, as a refusal is. The register
+file decodes ``BIST_RESULT`` and returns 0, since a running core has seen
+no test since ``rst_n``.
 
 4.3 Register file
 -----------------
@@ -414,6 +430,9 @@ The BIST runs March C- on all six macros in parallel through port A, 2,560
 cycles, then through port B of the two-port macros, 2,560 cycles more, with
 all six sharing one address, one write bit and one background. Each read
 port has a mismatch flop next to its compare, and ``bist_fail`` collects
-them a cycle later. A start while the hold is set is ignored until
+them a cycle later. From release 1.1 a sticky fail flag beside each
+mismatch flop, on the same gated test clock, collects that port alone. The
+last read of pass 1 sets its flag on the edge that raises ``bist_done``,
+never later. A start while the hold is set is ignored until
 ``rst_n``. The timebase delivers the counter register itself, so the value
 that the lanes, arbiter and writer see is the count of the current cycle.
