@@ -20,7 +20,7 @@ help:
 	@echo "make ci        checks run on every landing (bench, mutants, flow to global placement, equivalence, early sign-off)"
 	@echo "make signoff   release 1.0 and its ECO (release 1.1) from a clean checkout to GDS, both sign-offs and the project's own scripts"
 	@echo "make eco       release 1.1: the patched RTL synthesized and patched into release 1.0's routed layout"
-	@echo "make views     hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC"
+	@echo "make views     hand-off views of release 1.1: GDS, LEF, Liberty, netlist, SPEF, SDC (make views-1.0 for release 1.0)"
 
 # =============================================================================
 # Checks on every landing
@@ -83,38 +83,49 @@ signal-layers: final
 # Hand-off views
 # =============================================================================
 
-VIEW_DIR        := build/views
+# Release 1.1, the ECO, by default; make views-1.0 gives release 1.0's.
+VIEW_DIR        ?= build/views
+VIEW_RESULTS    ?= $(ECO_RESULTS)
+VIEW_GDS        ?= $(ECO_GDS)
+VIEW_CONFIG     ?= $(ECO_CONFIG)
+VIEW_LAYOUT     ?= eco
 VIEW_CORNERS    := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES      := func bist shift capture
-VIEW_EXTRACTION := $(VIEW_DIR)/extraction
+VIEW_EXTRACTION  = $(VIEW_DIR)/extraction
 VIEW_TIMING_SDC := constraints/clocks_func.sdc constraints/async_inputs.sdc constraints/crossings.sdc constraints/mode_func.sdc
 VIEW_FILES      := brubru.gds brubru.lef brubru.v \
   $(foreach corner,$(VIEW_CORNERS),brubru_$(corner).lib brubru_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),brubru_$(mode).sdc)
 
+.PHONY: views-1.0
+
 # The parasitics are the sign-off command's own extraction of the final
 # layout, one SPEF a corner, so that the views carry what was signed off.
 # Each timing view is written in a session of its own, so that the fast view
 # never takes the slow corner's delays.
-views: final gds
+views: $(VIEW_LAYOUT)
 	rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_DIR)
-	$(SIGNOFF) --only parasitics --out $(VIEW_EXTRACTION) > $(VIEW_DIR)/extraction.log 2>&1 || true
+	signoff run $(VIEW_CONFIG) --only parasitics --out $(VIEW_EXTRACTION) > $(VIEW_DIR)/extraction.log 2>&1 || true
 	@grep -q '^PASS  parasitics' $(VIEW_DIR)/extraction.log || { tail -20 $(VIEW_DIR)/extraction.log; echo "views: the extraction did not pass"; false; }
 	for corner in $(VIEW_CORNERS); do \
 	  cp $(VIEW_EXTRACTION)/parasitics/$$corner.spef $(VIEW_DIR)/brubru_$$corner.spef || exit 1; \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) VIEW_DB=$(RESULTS)/6_final.odb VIEW_SPEF=$(VIEW_DIR)/brubru_$$corner.spef \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) VIEW_DB=$(VIEW_RESULTS)/6_final.odb VIEW_SPEF=$(VIEW_DIR)/brubru_$$corner.spef \
 	    VIEW_SDC="$(VIEW_TIMING_SDC)" PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
 	    $(call run-layout-script,flow/views.tcl,$(VIEW_DIR)/views_$$corner.log) || exit 1; \
 	done
 	for mode in $(VIEW_MODES); do \
-	  python3 flow/mode_sdc.py $(SIGNOFF_CONFIG) $$mode $(VIEW_DIR)/brubru_$$mode.sdc || exit 1; \
+	  python3 flow/mode_sdc.py $(VIEW_CONFIG) $$mode $(VIEW_DIR)/brubru_$$mode.sdc || exit 1; \
 	done
-	cp build/flow/brubru.gds $(VIEW_DIR)/brubru.gds
+	cp $(VIEW_GDS) $(VIEW_DIR)/brubru.gds
 	@cd $(VIEW_DIR) && for file in $(VIEW_FILES); do \
 	  test -s $$file || { echo "views: $$file was not written"; exit 1; }; \
 	done
 	cd $(VIEW_DIR) && sha256sum $(VIEW_FILES) > SHA256SUMS && \
 	  stat -c '%s %n' $(VIEW_FILES) > SIZES && paste -d ' ' SIZES SHA256SUMS | awk '{print $$1, $$3, $$2}'
+
+views-1.0:
+	$(MAKE) --no-print-directory views VIEW_DIR=build/views-1.0 VIEW_RESULTS=$(RESULTS) VIEW_GDS=$(GDS_FILE) \
+	  VIEW_CONFIG=$(SIGNOFF_CONFIG) VIEW_LAYOUT="final gds"
 
 # =============================================================================
 # TopMetal2 spacing on the merged GDS, and on inputs that must fail

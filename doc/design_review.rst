@@ -12,7 +12,8 @@ Brubru-PTR design review
 The plan was reviewed against the requirements by working concrete cases
 through it. Each finding that held is listed below with its failing case,
 its severity, the fix and the test or run that covers it. Runs are the
-testbench's ``+test=`` names.
+testbench's ``+test=`` names. R19 to R25 come from the review of the
+release 1.1 change, the BIST result as an ECO on the release 1.0 layout.
 
 ==== ======================================================== ======== ====================================================== ==========================================
 No.  Failing case                                             Severity Fix or reason                                          Covered by
@@ -62,4 +63,30 @@ R16  A one-sided asynchronous reset changes handshake         high     Each doma
 R17  Scan capture is timed in no mode                         medium   A ``capture`` mode with ``scan_clk`` on every domain   sign-off timing in mode ``capture``
 R18  Schedule writes after an armed swap mix two schedules    medium   Schedule accesses are refused with status 2 while a    ``ring``
                                                                        swap is armed; the pending bit is readable
+R19  Production test cannot tell which macro or port failed   medium   Release 1.1, an ECO on the release 1.0 layout: eight   ``bist`` reads ``BIST_RESULT`` during and
+     the BIST, since release 1.0 gives only ``bist_fail``,             sticky port flags beside the compare flops, read in    after the test and after ``rst_n``;
+     so a failing die can be neither binned nor located                ``BIST_RESULT`` (0x00E)                                ``bist_stuck`` faults each of the eight
+                                                                                                                              ports once and expects that flag alone;
+                                                                                                                              ``bist-sim`` on the ECO's routed netlist
+R20  During the BIST the register file and the core end of    high     The ring port answers ``BIST_RESULT`` itself while it  ``bist`` (status 0 for ``BIST_RESULT``,
+     the ring crossing are held in reset and the ring                  sees the synchronized hold and not the core, from a    status 1 for every other access during
+     refuses every frame, so the core cannot answer a read             ring-domain copy; the crossing is listed               the test); crossings check of the ECO
+     of the result                                                                                                            sign-off
+R21  A fault on the last read of pass 1 sets its flag on the  high     Done alone is synchronized; the flags are copied as    ``bist_stuck`` with the fault on the last
+     edge that raises done, so flags synchronized one by one           one word while the synchronized done is high, and the  read and the read framed 2 to 5
+     could read done with the flag still clear and a failing           done bit rises with the copy; the interface states     ``ring_clk`` cycles after ``bist_done``;
+     die would bin as good                                             that the flags are final in the first read with done   crossings check (qualified scheme)
+R22  The sign-off configuration fixes the design file, the    medium   Corners, macros, modes, ports, scan ports, crossings   ECO sign-off and release 1.0 sign-off,
+     netlist, DEF, GDS, stuck-bit bench and power, and                 and decks move to ``brubru_common.toml``, which both   each SIGNOFF PASS; ``bist-sim`` reads the
+     included files cannot override one another, so an ECO             configurations include; each keeps its design file,    stuck-bit cases of the configuration that
+     cannot reuse it                                                   paths, stuck-bit bench and power settings              it serves
+R23  The layout tool's database cannot be read by the         low      The ``[frozen]`` start is release 1.0's final DEF,     frozen check of the ECO sign-off
+     sign-off's tools                                                  and the ECO gives its own final DEF
+R24  Release 1.0's fillers leave the new cells no free site,  medium   Every filler is removed before the patch and placed    frozen check of the ECO sign-off (no
+     and removed start cells fail the frozen placement                 again after routing; the frozen table lists only the   start cell moved; removed cells equal to
+                                                                       swept cone cells by name, and the new flops and clock  the listed sweep); ``make eco`` stops
+                                                                       leaves                                                 when a run sweeps other cells
+R25  ``make signoff`` ignored the sign-off command's status,  medium   The target runs both sign-offs and every script, then  ``make signoff`` on a deliberately bad
+     so a failed sign-off returned 0 when the scripts passed           fails unless both verdicts are SIGNOFF PASS and every  build ends non-zero
+                                                                       script passed
 ==== ======================================================== ======== ====================================================== ==========================================

@@ -468,8 +468,9 @@ sequence is:
    raise ``bist_en`` and keep it high, or write 1 to ``BIST_CTRL`` [0].
 2. Wait for ``bist_done`` to rise.
 3. Read ``bist_fail``, which is high from the first mismatch on.
-4. From release 1.1, read ``BIST_RESULT`` (0x00E) over the ring at least
-   4 ``ring_clk`` cycles after ``bist_done`` rose. It answers with status 0
+4. From release 1.1, read ``BIST_RESULT`` (0x00E) over the ring with its
+   frame on the fourth or a later ``ring_clk`` edge after ``bist_done``
+   rose. It answers with status 0
    and gives ``DONE``, ``FAIL`` and one flag for each read port
    (``doc/interface.rst`` section 10.1). A fault-free die reads
    0x0000_0600. A failing die reads ``FAIL`` and the flags of the ports

@@ -509,13 +509,14 @@ started the test, until ``rst_n``. Every other access in that time is
 answered with status 1, as is a write to ``BIST_RESULT``.
 
 While the test runs, ``BIST_RESULT`` reads 0x0000_0400 (``ACTIVE`` alone).
-``DONE``, ``FAIL`` and the port bits appear together. A frame edge 4 or more
-``ring_clk`` cycles after ``bist_done`` rises reads ``DONE``, and the port
-bits and ``FAIL`` are final in the first read that shows ``DONE``. A fault
-found on the last read of the test therefore never reads as a pass with
-``DONE`` set. After ``ring_rst_n`` the ring's copy is taken again within
-3 ``ring_clk`` cycles of the release. In test mode the register is not
-defined, as the rest of the ring.
+``DONE``, ``FAIL`` and the port bits appear together. A frame on the fourth
+or a later rising edge of ``ring_clk`` after ``bist_done`` rises reads
+``DONE``, and the port bits and ``FAIL`` are final in the first read that
+shows ``DONE``. A fault found on the last read of the test therefore never
+reads as a pass with ``DONE`` set. After ``ring_rst_n`` the ring's copy is
+taken again within 3 ``ring_clk`` cycles of the release, before the first
+frame can arrive. In test mode the register is not defined, as the rest of
+the ring.
 
 11 Interrupts
 =============

@@ -8,6 +8,7 @@ ECO_STAMPS   := $(ECO_DIR)/stamps
 ECO_PATCH    := eco/bist_diagnosis.patch
 ECO_DESIGN   := eco/design.json
 ECO_CONFIG   := signoff/brubru_eco.toml
+ECO_FROZEN   := signoff/brubru_eco_frozen.toml
 ECO_RESULTS  := $(FLOW_DIR)/orfs/results/ihp-sg13g2/$(DESIGN_TOP)/eco
 ECO_REPORTS  := $(FLOW_DIR)/orfs/reports/ihp-sg13g2/$(DESIGN_TOP)/eco
 ECO_LOGS     := $(FLOW_DIR)/orfs/logs/ihp-sg13g2/$(DESIGN_TOP)/eco
@@ -48,14 +49,17 @@ eco-bench: eco-source
 # Synthesis of the patched RTL, with release 1.0's script and constraints
 # =============================================================================
 
+# Each stage hashes the content of what it reads, so that a change of the
+# testbench alone reruns no layout step.
 eco-synth: $(ECO_STAMPS)/synth
 $(ECO_STAMPS)/synth: SYNTH_DIR := $(ECO_DIR)/synth
 $(ECO_STAMPS)/synth: SYNTH_NETLIST := $(ECO_NETLIST)
 $(ECO_STAMPS)/synth: RTL_FILES = $(shell jq -r '.files[]' $(ECO_DESIGN))
 $(ECO_STAMPS)/synth: $(ECO_STAMPS)/source $(STAMPS)/synth FORCE
-	@if $(call stale,$@,$(ECO_STAMPS)/source $(STAMPS)/synth tools/synth.tcl,$(ECO_NETLIST)); then \
+	@inputs="$$(jq -r '.files[]' $(ECO_DESIGN)) $(STAMPS)/synth tools/synth.tcl"; \
+	if $(call stale,$@,$$inputs,$(ECO_NETLIST)); then \
 	  rm -f $@ && $(SYNTHESIZE) && \
-	  $(call restamp,$@,$(ECO_STAMPS)/source $(STAMPS)/synth tools/synth.tcl) && \
+	  $(call restamp,$@,$$inputs) && \
 	  echo "eco-synth: $$(grep -c '^ *sg13g2_' $(ECO_NETLIST)) cells in $(ECO_NETLIST)"; \
 	else echo "eco-synth: inputs unchanged"; fi
 
@@ -69,7 +73,7 @@ derive-patch = python3 eco/derive_patch.py --new $(1) --old $(2) \
 
 eco-patch: $(ECO_STAMPS)/patch
 $(ECO_STAMPS)/patch: $(ECO_STAMPS)/synth $(STAMPS)/final FORCE
-	@inputs="$(ECO_STAMPS)/synth $(STAMPS)/final eco/registers.txt eco/derive_patch.py"; \
+	@inputs="$(ECO_NETLIST) $(STAMPS)/final eco/registers.txt eco/derive_patch.py"; \
 	if $(call stale,$@,$$inputs,$(ECO_LAYOUT)); then \
 	  rm -f $@ && $(call derive-patch,$(ECO_NETLIST),$(RESULTS)/6_final.v,eco/registers.txt,$(ECO_LAYOUT)) && \
 	  $(call restamp,$@,$$inputs); \
@@ -94,7 +98,7 @@ eco-patch-bad-input: $(STAMPS)/final
 # unchanged base flow rebuilds it.
 eco-layout: $(ECO_STAMPS)/layout
 $(ECO_STAMPS)/layout: $(ECO_STAMPS)/patch $(STAMPS)/final FORCE
-	@inputs="$(ECO_STAMPS)/patch $(ECO_LAYOUT) $(STAMPS)/final eco/eco.tcl"; \
+	@inputs="$(ECO_LAYOUT) $(STAMPS)/final eco/eco.tcl eco/frozen_table.py $(ECO_FROZEN)"; \
 	if $(call stale,$@,$$inputs,$(ECO_RESULTS)/6_final.def); then \
 	  rm -f $@ && rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
 	  cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb && \
@@ -102,6 +106,10 @@ $(ECO_STAMPS)/layout: $(ECO_STAMPS)/patch $(STAMPS)/final FORCE
 	  { $(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/eco/eco.tcl ECO_PATCH=$(CURDIR)/$(ECO_LAYOUT) RUN_LOG_NAME_STEM=6_eco run \
 	      > $(ECO_DIR)/eco.log 2>&1 || { tail -30 $(ECO_DIR)/eco.log; false; }; } && \
 	  grep -E '^ECO' $(ECO_DIR)/eco.log && \
+	  python3 eco/frozen_table.py $(ECO_RESULTS)/eco_removed_cells.txt $(ECO_DIR)/brubru_eco_frozen.toml && \
+	  { cmp -s $(ECO_DIR)/brubru_eco_frozen.toml $(ECO_FROZEN) || \
+	    { diff $(ECO_FROZEN) $(ECO_DIR)/brubru_eco_frozen.toml | head -20; \
+	      echo "eco-layout: the run removed other cells than $(ECO_FROZEN) lists; see $(ECO_DIR)/brubru_eco_frozen.toml"; false; }; } && \
 	  cp $(ECO_RESULTS)/6_0_start.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
 	  cp $(ECO_RESULTS)/6_0_start.sdc $(ECO_RESULTS)/6_final.sdc && \
 	  { $(ECO_ORFS) do-6_report > $(ECO_DIR)/report.log 2>&1 || { tail -30 $(ECO_DIR)/report.log; false; }; } && \

@@ -131,6 +131,7 @@ global_connect
 
 set removed_cells 0
 set removed_nets  0
+set removed_start {}
 set pending $released
 while {[llength $pending] > 0} {
   set net [$block findNet [lindex $pending 0]]
@@ -147,6 +148,10 @@ while {[llength $pending] > 0} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+      if {[dict exists $start_status [$inst getName]]} {
+        lappend removed_start [$inst getName]
+        dict unset start_status [$inst getName]
+      }
       odb::dbInst_destroy $inst
       incr removed_cells
     }
@@ -173,7 +178,10 @@ while {[llength $pending] > 0} {
         dict set touched [$input getName] $input
       }
     }
-    dict unset start_status [$driver getName]
+    if {[dict exists $start_status [$driver getName]]} {
+      lappend removed_start [$driver getName]
+      dict unset start_status [$driver getName]
+    }
     odb::dbInst_destroy $driver
     incr removed_cells
   }
@@ -182,6 +190,11 @@ while {[llength $pending] > 0} {
   incr removed_nets
 }
 puts "ECO sweep: $removed_cells cells and $removed_nets nets removed"
+
+# The start cells that the sweep removed, for the sign-off's frozen table
+set removed_file [open $::env(RESULTS_DIR)/eco_removed_cells.txt w]
+puts $removed_file [join [lsort $removed_start] "\n"]
+close $removed_file
 
 # =============================================================================
 # Placement: new cells next to the logic they connect
@@ -200,9 +213,26 @@ proc pin_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+set eco_beside_names {}
+foreach pair $eco_beside {
+  lappend eco_beside_names [lindex $pair 0]
+}
+
+# A new flop that shares a clock leaf with a register of release 1.0 starts
+# on that register, so that the leaf's wire stays short.
 set placed [dict create]
+foreach pair $eco_beside {
+  lassign $pair name neighbour
+  set inst [$block findInst $name]
+  set box [[$block findInst $neighbour] getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  dict set placed $name 1
+}
 for {set round 0} {$round < 6} {incr round} {
   foreach inst $new_cells {
+    if {[dict exists $placed [$inst getName]] && [lsearch -exact $eco_beside_names [$inst getName]] >= 0} {
+      continue
+    }
     set sum_x 0
     set sum_y 0
     set count 0

@@ -2,7 +2,7 @@
 # brubru_eco.toml: sign-off configuration of release 1.1, the BIST ECO
 # =============================================================================
 
-include  = ["signoff/brubru.limits.toml", "signoff/brubru_common.toml"]
+include  = ["signoff/brubru.limits.toml", "signoff/brubru_common.toml", "signoff/brubru_eco_frozen.toml"]
 name     = "brubru-eco"
 design   = "eco/design.json"
 patience = 3
@@ -13,21 +13,12 @@ def   = "build/flow/orfs/results/ihp-sg13g2/brubru/eco/6_final.def"
 gds   = "build/eco/brubru.gds"
 
 # =============================================================================
-# Frozen: release 1.0's final layout is the start
+# Faulty memories: each read port once, and a fault on the last read
 # =============================================================================
 
-# Fillers are taken out so that the patch's cells find free sites, and are
-# placed again after routing.
-[frozen]
-start  = "build/flow/orfs/results/ihp-sg13g2/brubru/base/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*"]
-reason = "the fillers of release 1.0 leave the patch no free site, so they are removed and placed again around the new cells"
-
-# =============================================================================
-# Faulty memories: each read port once
-# =============================================================================
-
+# The last four runs fault port B of loop_state1 from the last read of the
+# test on, so that its flag rises with bist_done, and frame a BIST_RESULT
+# read on the 2nd to 5th ring_clk edge after bist_done rises.
 [[extra_bench]]
 top       = "brubru_tb"
 files     = ["build/eco/src/model/brubru_model.sv", "build/eco/src/tb/brubru_stimulus.sv",
@@ -42,7 +33,11 @@ plusargs  = [
   "+test=bist_stuck +stuck_macro=meas_bank0 +stuck_bit=32 +stuck_value=0",
   "+test=bist_stuck +stuck_macro=meas_bank1 +stuck_bit=32 +stuck_value=1",
   "+test=bist_stuck +stuck_macro=loop_state0 +stuck_port=b +stuck_bit=16 +stuck_value=1",
-  "+test=bist_stuck +stuck_macro=loop_state1 +stuck_port=b +stuck_bit=16 +stuck_value=0"
+  "+test=bist_stuck +stuck_macro=loop_state1 +stuck_port=b +stuck_bit=16 +stuck_value=0",
+  "+test=bist_stuck +stuck_macro=loop_state1 +stuck_port=b +stuck_bit=16 +stuck_value=1 +stuck_from_cycle=5123 +result_offset=2",
+  "+test=bist_stuck +stuck_macro=loop_state1 +stuck_port=b +stuck_bit=16 +stuck_value=1 +stuck_from_cycle=5123 +result_offset=3",
+  "+test=bist_stuck +stuck_macro=loop_state1 +stuck_port=b +stuck_bit=16 +stuck_value=1 +stuck_from_cycle=5123 +result_offset=4",
+  "+test=bist_stuck +stuck_macro=loop_state1 +stuck_port=b +stuck_bit=16 +stuck_value=1 +stuck_from_cycle=5123 +result_offset=5"
 ]
 
 # =============================================================================
