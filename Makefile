@@ -63,7 +63,7 @@ signoff: final gds eco
 	  CLOCK_SPEF_FAST=$(SIGNOFF_OUT)/brubru/parasitics/fast_1p32V_m40C.spef || failed="$$failed release-1.0-scripts"; \
 	$(ECO_SIGNOFF) --out $(SIGNOFF_OUT)/eco 2>&1 | tee $(SIGNOFF_OUT)/eco.log; \
 	$(call signoff-verdict,release 1.1,$(SIGNOFF_OUT)/eco.log) || failed="$$failed release-1.1-signoff"; \
-	$(MAKE) --no-print-directory -k eco-clock-report eco-checks eco-tm2-spacing eco-signal-layers eco-ir-maps \
+	$(MAKE) --no-print-directory -k eco-clock-report eco-checks eco-tm2-spacing eco-signal-layers eco-ir-maps eco-patch-bad-input \
 	  || failed="$$failed release-1.1-scripts"; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; false; \
 	else echo "make signoff: both releases SIGNOFF PASS and every script passes"; fi

@@ -70,3 +70,23 @@ scheme = "qualified"
 from   = ["u_core.u_mem_bist.bist_fail", "u_core.u_mem_bist.port_fail[*]"]
 to     = ["u_core.u_ring_port.result_fail[*]"]
 reason = "the fail bits are final no later than bist_done and hold until rst_n, and the ring copies them only while its synchronized done is high"
+
+# =============================================================================
+# Goals of the ECO
+# =============================================================================
+
+# No cell of release 1.0 moves. The cells added are those that the patch's
+# synthesis gives (302 cone cells, 22 flops and 2 clock leaves) and the
+# repair buffers that the patched nets need (33 for fanout, 52 for hold),
+# 411 in all; runs/r12_eco.rst derives them.
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 411
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
