@@ -276,13 +276,16 @@ def main():
         # A new flop goes on the clock leaf of a register that feeds it, so
         # that it is placed and clocked beside that register; failing that,
         # on a clock leaf of its own, so that no unrelated leaf is slowed.
+        # Its reset takes the net of a feeding register too where that has
+        # room, so that the reset wire stays local.
         roomy = [name for name in candidates if old_loads[old.pins[name][pin]] < arguments.max_fanout]
+        _, feeding = fan_in_cone(new, {new.pins[register]["D"]}, stop)
+        feeders = {new.driver[feed][0] for feed in feeding if feed in new.driver}
         if pin == "CLK":
-            _, feeding = fan_in_cone(new, {new.pins[register]["D"]}, stop)
-            feeders = {new.driver[feed][0] for feed in feeding if feed in new.driver}
             roomy = [name for name in roomy if name in feeders]
         if roomy:
-            chosen = min(roomy, key=lambda name: (-prefix(name), old_loads[old.pins[name][pin]], name))
+            chosen = min(roomy, key=lambda name: (name not in feeders, -prefix(name),
+                                                  old_loads[old.pins[name][pin]], name))
             old_net = old.pins[chosen][pin]
             old_loads[old_net] += 1
             anchor_of.append((register, pin, old_net, chosen))

@@ -172,11 +172,9 @@ eco-checks: $(ECO_STAMPS)/layout
 	$(MAKE) --no-print-directory -k scan-sim xreset-sim bist-sim power-ratio $(ECO_CHECK_SETTINGS)
 
 # =============================================================================
-# Picture of the ECO layout
+# Picture of the cells that the ECO added and removed
 # =============================================================================
 
 eco-picture: $(ECO_STAMPS)/layout
-	@PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_PNG=$(ECO_DIR)/brubru_eco.png PICTURE_RESOLUTION=2.5 \
-	  QT_QPA_PLATFORM=offscreen $(PINNED) openroad -exit -no_splash flow/picture.tcl > $(ECO_DIR)/picture.log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/picture.log; false; }
-	@echo "picture: $(ECO_DIR)/brubru_eco.png"
+	python3 eco/patch_map.py $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def $(ECO_DIR)/patch_map.png \
+	  $(foreach cell,$(CLOCK_SRAMS),$(SRAM_DIR)/lef/$(cell).lef)

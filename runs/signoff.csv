@@ -25,17 +25,17 @@ brubru-eco,bench_reload_latency_cycles,9
 brubru-eco,bench_samples_lost,0
 brubru-eco,bench_virus_end_ns,243973
 brubru-eco,bench_virus_start_ns,221173
-brubru-eco,cell_area_um2,911487
+brubru-eco,cell_area_um2,911056
 brubru-eco,core_area_um2,2.62936e+06
 brubru-eco,die_area_um2,5.5131e+06
-brubru-eco,excepted_endpoints,7958
+brubru-eco,excepted_endpoints,7962
 brubru-eco,exceptions,42
-brubru-eco,hold_slack_ns,0.053942
+brubru-eco,hold_slack_ns,0.053373
 brubru-eco,max_delays_ns,7.5
 brubru-eco,multicycles,11
 brubru-eco,period_ns,7.518
-brubru-eco,power_mw,81.0485
-brubru-eco,setup_slack_ns,0.213901
+brubru-eco,power_mw,81.046
+brubru-eco,setup_slack_ns,0.211879
 brubru-eco,synth_cells,35664
-brubru-eco,timed_endpoints,81087
-brubru-eco,wire_length_um,2.78115e+06
+brubru-eco,timed_endpoints,81089
+brubru-eco,wire_length_um,2.77609e+06

@@ -75,17 +75,17 @@ reason = "the fail bits are final no later than bist_done and hold until rst_n, 
 # Goals of the ECO
 # =============================================================================
 
-# No cell of release 1.0 moves. The cells added are those that the patch's
-# synthesis gives (302 cone cells, 22 flops and 2 clock leaves) and the
-# repair buffers that the patched nets need (33 for fanout, 52 for hold),
-# 411 in all; runs/r12_eco.rst derives them.
+# No cell of release 1.0 moves or changes size. The cells added are those
+# that the patch's synthesis gives (302 cone cells, 22 flops and 2 clock
+# leaves) and the repair buffers that the patched nets need (12 for fanout
+# and slew, 53 for hold), 391 in all; runs/r12_eco.rst derives them.
 [[goal]]
 figure = "cells_moved"
 max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 411
+max    = 391
 
 [[goal]]
 figure = "cells_resized"
