@@ -23,6 +23,25 @@ macros. The die is a square of 2348 um a side (``doc/spec.rst`` section
 8.4). The pin functions, registers and records are specified in
 ``doc/interface.rst``.
 
+Release 1.1 adds the ``BIST_RESULT`` register as an ECO on the layout of
+release 1.0, which keeps the die, pads, pins, placement and clock tree. Its
+pins, pad positions, supplies, clocks, resets and test modes are those of
+release 1.0. The figures of this datasheet are those of release 1.0 (R11)
+unless the following table gives release 1.1's (R12).
+
+=============================== ================= ================= ===========================
+Figure                          Release 1.0 (R11) Release 1.1 (R12) Source
+=============================== ================= ================= ===========================
+Cells added by the ECO          none              391 (0 moved)     sign-off ``frozen``, ``goals``
+Flops                           8,897, all on     8,919; the 22 new sign-off ``size``
+                                scan chains       ones on no chain
+Worst setup slack, slow         +0.211 ns         +0.212 ns         sign-off ``slack``
+Worst hold slack, fast / slow   +0.055 / 0.122 ns +0.053 / 0.114 ns sign-off ``slack``
+Idle / tracking cell power      2.590 / 18.639 mW 2.604 / 18.660 mW ``make power-ratio``
+Virus power                     81.01 mW          81.05 mW          sign-off ``power``
+Static IR drop, VDD / VSS       0.449% / 0.375%   0.449% / 0.375%   sign-off ``ir``
+=============================== ================= ================= ===========================
+
 2 Pads
 ======
 
@@ -576,7 +595,7 @@ SPEF    ``brubru_<corner>.spef``    the sign-off command's extraction of the fin
                                     at each of the three corners
 SDC     ``brubru_<mode>.sdc``       constraints of ``func``, ``bist``, ``shift`` and
                                     ``capture``, each the mode's constraint files of
-                                    ``signoff/brubru.toml`` in order
+                                    ``signoff/brubru_common.toml`` in order
 Lists   ``SIZES``, ``SHA256SUMS``   size and SHA-256 checksum of every view
 ======= =========================== ========================================================
 
@@ -607,6 +626,11 @@ Target              Run                                                      Res
                     with one read bit stuck in each of the six macros in     stuck-bit run ``bist_done`` rises 5,125
                     turn (port B on ``u_loop_state1``), on the kit's         cycles after ``bist_en``, and ``bist_fail``
                     behavioural SRAM models                                  in pass 0 for port A, in pass 1 for port B
+``make eco-checks`` the release 1.1 testbench on the ECO's netlist: the      R12 netlist: every run passes, each stuck
+                    ``bist`` run reads ``BIST_RESULT``, and 12               port's flag alone is set, and a fault on the
+                    ``bist_stuck`` runs fault each of the eight read ports   last read shows in the first read with
+                    once and port B of ``u_loop_state1`` from the last read  ``DONE``; scan, reset and power checks as
+                                                                             for release 1.0
 =================== ======================================================== ==============================================
 
 10 Not run and estimated
@@ -646,8 +670,12 @@ Netlist simulations              zero delay, so they show the chains' connection
                                  covers
 Reset simulation                 the three resets together at their minimum lengths, not each
                                  reset alone (``checks/README.rst``)
-BIST stuck-bit coverage          one stuck bit a macro (bit 16 of the 32-bit words, bit 32 of the
-                                 64-bit words), not every bit of every macro
+BIST stuck-bit coverage          one stuck bit a read port (bit 16 of the 32-bit words, bit 32 of
+                                 the 64-bit words), not every bit of every macro; release 1.1
+                                 faults each of the eight read ports once, and port B of
+                                 ``u_loop_state1`` from the test's last read on
+Release 1.1 flops                the 22 flops of the ECO are on no scan chain, so shift and capture
+                                 do not reach them
 Scan capture patterns            none in the repository, and no fault coverage figure. Capture
                                  paths are timed, but only the shift path was simulated
 ================================ ================================================================

@@ -31,6 +31,7 @@ R08 outline frozen, GDS with fill, register gates        sign-off  +0.211       
 R09 idle power and virus IR, R08 layout                  power     as R08         -        as R08    -                  -        908,334         52.7% r09_power_and_ir.rst
 R10 clean checkout, present limits, release              sign-off  +0.211         0        +0.055    0                  0        908,334         52.7% r10_signoff_clean.rst
 R11 release 1.0, commit b7a1b3a                          sign-off  +0.211         0        +0.055    0                  0        908,334         52.7% r11_release.rst
+R12 release 1.1, BIST result ECO on R11, commit 785774b  sign-off  +0.212         0        +0.053    0                  0        911,056         52.8% r12_eco.rst
 === ==================================================== ========= ============== ======== ========= ================== ======== =============== ===== =======================
 
 The areas of R06 to R08 are the sign-off reports' own figures. R03 and R04
