@@ -151,9 +151,10 @@ status 1. A write to a read-only register completes with status 0 and
 changes nothing, and ``BIST_CTRL`` reads 0.
 
 The status codes are: 0 done, 1 core in reset (also during memory BIST,
-except a read of ``BIST_RESULT``, see 10.1), 2 busy (schedule memory access while a bank swap is armed), 3 no register
-at the address. A write with status other than 0 changes nothing. The first
-response after ``ring_rst_n`` is released is all zeros.
+except a read of ``BIST_RESULT``, see 10.1), 2 busy (schedule memory access
+while a bank swap is armed), 3 no register at the address. A write with
+status other than 0 changes nothing. The first response after
+``ring_rst_n`` is released is all zeros.
 
 4.2 Register map
 ----------------
