@@ -13,14 +13,18 @@ SIGNOFF_JOBS   ?=
 SIGNOFF        := signoff run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
 include eco/eco.mk
+include flow/compact/compact.mk
 
 .PHONY: help ci bench mutants early signoff signoff-scripts views ir-maps
 
 help:
-	@echo "make ci        checks run on every landing (bench, mutants, flow to global placement, equivalence, early sign-off)"
-	@echo "make signoff   release 1.0 and its ECO (release 1.1) from a clean checkout to GDS, both sign-offs and the project's own scripts"
+	@echo "make ci        checks run on every landing (bench, mutants, flow to global placement, equivalence, early sign-off,"
+	@echo "               for the 2,348 um die and the compact die)"
+	@echo "make signoff   releases 1.0, 1.1 (its ECO) and 1.2 (the compact die) from a clean checkout to GDS, three sign-offs and the project's own scripts"
+	@echo "make compact   release 1.2: the patched RTL synthesized and laid out in the compact die"
 	@echo "make eco       release 1.1: the patched RTL synthesized and patched into release 1.0's routed layout"
-	@echo "make views     hand-off views of release 1.1: GDS, LEF, Liberty, netlist, SPEF, SDC (make views-1.0 for release 1.0)"
+	@echo "make views     hand-off views of release 1.1: GDS, LEF, Liberty, netlist, SPEF, SDC (make views-1.0 for release 1.0,"
+	@echo "               make compact-views for release 1.2)"
 
 # =============================================================================
 # Checks on every landing
@@ -38,7 +42,7 @@ early: ci-place
 	  $(call run-layout-script,flow/write_def.tcl,$(FLOW_DIR)/write_placed_def.log)
 	$(SIGNOFF) --early $(FLOW_DIR)/brubru_placed.def --out $(SIGNOFF_OUT)/early
 
-ci: tools-present mutants ci-place check-floorplan-bad-input equiv early eco-bench
+ci: tools-present mutants ci-place check-floorplan-bad-input check-floorplan-wrong-target equiv early eco-bench compact-ci
 
 # =============================================================================
 # Full sign-off from a clean checkout
@@ -48,12 +52,13 @@ ci: tools-present mutants ci-place check-floorplan-bad-input equiv early eco-ben
 signoff-verdict = tail -n 1 $(2); grep -q '^SIGNOFF PASS' <(tail -n 1 $(2)) || \
   { echo "$(1): the verdict is not SIGNOFF PASS"; false; }
 
-# Release 1.0 and then its ECO, release 1.1. Each sign-off runs to its end
-# and the scripts run after it whatever its verdict, but the target fails
-# unless both verdicts are SIGNOFF PASS and every script passes. The clock
-# report reads the sign-off's own extraction, maximum RC at the slow corner
-# and minimum RC at the fast one.
-signoff: final gds eco
+# Release 1.0, its ECO (release 1.1) and the compact die (release 1.2), one
+# after the other. Each sign-off runs to its end and the scripts run after it
+# whatever its verdict, but the target fails unless all three verdicts are
+# SIGNOFF PASS and every script passes. The clock report reads the sign-off's
+# own extraction, maximum RC at the slow corner and minimum RC at the fast
+# one.
+signoff: final gds eco compact
 	@mkdir -p $(SIGNOFF_OUT)
 	@failed=; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/brubru 2>&1 | tee $(SIGNOFF_OUT)/brubru.log; \
@@ -65,8 +70,11 @@ signoff: final gds eco
 	$(call signoff-verdict,release 1.1,$(SIGNOFF_OUT)/eco.log) || failed="$$failed release-1.1-signoff"; \
 	$(MAKE) --no-print-directory -k eco-clock-report eco-checks eco-tm2-spacing eco-signal-layers eco-ir-maps eco-patch-bad-input \
 	  || failed="$$failed release-1.1-scripts"; \
+	$(COMPACT_SIGNOFF) --out $(COMPACT_OUT) 2>&1 | tee $(SIGNOFF_OUT)/compact.log; \
+	$(call signoff-verdict,release 1.2,$(SIGNOFF_OUT)/compact.log) || failed="$$failed release-1.2-signoff"; \
+	$(MAKE) --no-print-directory compact-scripts || failed="$$failed release-1.2-scripts"; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; false; \
-	else echo "make signoff: both releases SIGNOFF PASS and every script passes"; fi
+	else echo "make signoff: all three dies SIGNOFF PASS and every script passes"; fi
 
 # Virus IR drop maps of both rails from the sign-off's pin voltages
 IR_MAP_DIR := build/checks/ir
@@ -132,7 +140,7 @@ views-1.0:
 # =============================================================================
 
 tm2-spacing: gds
-	$(PYTHON_EXE) checks/tm2_spacing.py build/flow/brubru.gds brubru
+	$(PYTHON_EXE) checks/tm2_spacing.py $(GDS_FILE) $(DESIGN_TOP)
 
 tm2-spacing-bad-input:
 	mkdir -p build/checks/tm2

@@ -3,11 +3,28 @@
 # =============================================================================
 
 # CHECK_DB is the database, CHECK_STAGE floorplan, global (after global
-# placement) or placed, CHECK_CONFIG the flow settings; CHECK_EDIT, if
-# given, is sourced on the database first.
+# placement) or placed, CHECK_CONFIG the flow settings (a list of files, a
+# later one overriding an earlier one), CHECK_TARGET the floorplan target of
+# the die; CHECK_EDIT, if given, is sourced on the database first.
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir scan_cells.tcl]
 source [file join $flow_dir scan_trace.tcl]
+
+if {![info exists ::env(CHECK_TARGET)] || ![file readable $::env(CHECK_TARGET)]} {
+  puts "FAIL no floorplan target (CHECK_TARGET)"
+  puts "CHECK FAIL: 1"
+  exit 1
+}
+source $::env(CHECK_TARGET)
+foreach key {utilization tolerance keepout spacing hard_blockages soft_blockages macros facing
+             min_layers max_layer chains chain_spread} {
+  if {![info exists target($key)]} {
+    puts "FAIL floorplan target $::env(CHECK_TARGET) sets no $key"
+    puts "CHECK FAIL: 1"
+    exit 1
+  }
+}
+puts "info floorplan target $::env(CHECK_TARGET)"
 
 read_db $::env(CHECK_DB)
 set stage $::env(CHECK_STAGE)
@@ -46,7 +63,8 @@ proc overlaps {a b} {
 
 lassign [box_um $core] core_x0 core_y0 core_x1 core_y1
 set row_height 3.78
-set keepout    40.0
+set keepout    $target(keepout)
+set spacing    $target(spacing)
 
 # =============================================================================
 # Core size and utilization
@@ -70,8 +88,9 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $used / $core_width / $core_height}]
 if {$stage eq "floorplan"} {
-  if {abs($utilization - 52.0) > 1.0} {
-    fail [format "utilization at floorplan %.2f%%, target 52%% within 1 point" $utilization]
+  if {abs($utilization - $target(utilization)) > $target(tolerance)} {
+    fail [format "utilization at floorplan %.2f%%, target %.0f%% within %.0f point" \
+      $utilization $target(utilization) $target(tolerance)]
   } else {
     pass [format "utilization at floorplan %.2f%%" $utilization]
   }
@@ -83,15 +102,9 @@ if {$stage eq "floorplan"} {
 # Macros
 # =============================================================================
 
-# unit, cell, orientation, side of the signal pins, core edges it is flush with
-set plan {
-  u_loop_state0 RM_IHPSG13_2P_256x32_c2_bm_bist MX   north {south}
-  u_loop_state1 RM_IHPSG13_2P_256x32_c2_bm_bist MX   north {south}
-  u_sched_bank0 RM_IHPSG13_1P_256x32_c2_bm_bist R0   south {north west}
-  u_sched_bank1 RM_IHPSG13_1P_256x32_c2_bm_bist R90  east  {west}
-  u_meas_bank1  RM_IHPSG13_1P_256x64_c2_bm_bist R0   south {north east}
-  u_meas_bank0  RM_IHPSG13_1P_256x64_c2_bm_bist R270 west  {east}
-}
+# unit, cell, orientation, side of the signal pins, core edges it is flush
+# with, from the target
+set plan $target(macros)
 
 set macro_boxes {}
 foreach {unit cell orient side edges} $plan {
@@ -153,7 +166,7 @@ foreach {unit cell orient side edges} $plan {
   pass "$unit: [$inst getName] $orient, pins $side, flush [join $edges { and }]"
 }
 
-# Macros keep 40 um from each other
+# Macros keep their spacing from each other
 set units [dict keys $macro_boxes]
 foreach a $units {
   foreach b $units {
@@ -161,16 +174,33 @@ foreach a $units {
       continue
     }
     lassign [dict get $macro_boxes $a] ax0 ay0 ax1 ay1
-    set grown [list [expr {$ax0 - $keepout + 0.01}] [expr {$ay0 - $keepout + 0.01}] \
-                    [expr {$ax1 + $keepout - 0.01}] [expr {$ay1 + $keepout - 0.01}]]
+    set grown [list [expr {$ax0 - $spacing + 0.01}] [expr {$ay0 - $spacing + 0.01}] \
+                    [expr {$ax1 + $spacing - 0.01}] [expr {$ay1 + $spacing - 0.01}]]
     if {[overlaps $grown [dict get $macro_boxes $b]]} {
-      fail "$a and $b closer than $keepout um"
+      fail "$a and $b closer than $spacing um"
     }
   }
 }
 
+# Facing pin rows keep their channel: the gap between the two boxes along
+# the axis on which they face each other
+foreach {a b least} $target(facing) {
+  if {![dict exists $macro_boxes $a] || ![dict exists $macro_boxes $b]} {
+    fail "facing pair $a and $b: a macro is missing"
+    continue
+  }
+  lassign [dict get $macro_boxes $a] ax0 ay0 ax1 ay1
+  lassign [dict get $macro_boxes $b] bx0 by0 bx1 by1
+  set gap [expr {max($by0 - $ay1, $ay0 - $by1, $bx0 - $ax1, $ax0 - $bx1)}]
+  if {$gap < $least - 0.01} {
+    fail [format "channel between %s and %s is %.2f um, planned at least %.2f um" $a $b $gap $least]
+  } else {
+    pass [format "channel between %s and %s %.2f um" $a $b $gap]
+  }
+}
+
 # Keep-outs: hard blockages around every macro, soft ones in the channels.
-# Once placed, no cell lies within 40 um of a macro outside a soft channel.
+# Once placed, no cell lies within the keep-out of a macro outside a soft channel.
 set hard {}
 set soft {}
 foreach blockage [$block getBlockages] {
@@ -181,8 +211,8 @@ foreach blockage [$block getBlockages] {
     lappend hard $box
   }
 }
-if {[llength $soft] < 3 || [llength $hard] < 6} {
-  fail "[llength $hard] hard and [llength $soft] soft blockages, expected at least 6 and 3"
+if {[llength $soft] < $target(soft_blockages) || [llength $hard] < $target(hard_blockages)} {
+  fail "[llength $hard] hard and [llength $soft] soft blockages, expected at least $target(hard_blockages) and $target(soft_blockages)"
 } else {
   pass "[llength $hard] keep-out and [llength $soft] channel blockages"
 }
@@ -345,9 +375,17 @@ foreach net {VDD VSS} {
 # Routing layers
 # =============================================================================
 
-set settings [read [open $::env(CHECK_CONFIG)]]
-foreach {variable expected} {MIN_ROUTING_LAYER {Metal1 Metal2} MAX_ROUTING_LAYER Metal5} {
-  if {![regexp -line "^export $variable\\s*=\\s*(\\S+)" $settings -> value] || $value ni $expected} {
+set settings ""
+foreach file $::env(CHECK_CONFIG) {
+  append settings [read [open $file]] "\n"
+}
+foreach {variable expected} [list MIN_ROUTING_LAYER $target(min_layers) MAX_ROUTING_LAYER $target(max_layer)] {
+  # The last setting of the variable counts, as make reads the files.
+  unset -nocomplain value
+  foreach {match found} [regexp -all -inline -line "^export $variable\\s*=\\s*(\\S+)" $settings] {
+    set value $found
+  }
+  if {![info exists value] || $value ni $expected} {
     fail "$variable is [expr {[info exists value] ? $value : {unset}}], expected [join $expected { or }]"
   } else {
     pass "$variable $value"
@@ -355,7 +393,7 @@ foreach {variable expected} {MIN_ROUTING_LAYER {Metal1 Metal2} MAX_ROUTING_LAYER
 }
 set tech [[ord::get_db] getTech]
 set top [$block getMaxRoutingLayer]
-if {$top > 0 && [[$tech findRoutingLayer $top] getName] ne "Metal5"} {
+if {$top > 0 && [[$tech findRoutingLayer $top] getName] ne $target(max_layer)} {
   fail "signal routing reaches [[$tech findRoutingLayer $top] getName]"
 }
 
@@ -410,7 +448,7 @@ proc tree_loads {net} {
 if {$stage ne "floorplan"} {
   set lengths {}
   set seen [dict create]
-  for {set chain 0} {$chain < 4} {incr chain} {
+  for {set chain 0} {$chain < $target(chains)} {incr chain} {
     lassign [pad_core_net $block "scan_in\[$chain\]" p2c] in_pin net
     set length 0
     set tail {}
@@ -487,10 +525,10 @@ if {$stage ne "floorplan"} {
   set shortest [tcl::mathfunc::min {*}$lengths]
   if {[dict size $seen] != $scan_flops} {
     fail "chains hold [dict size $seen] of $scan_flops scan flops"
-  } elseif {$longest - $shortest > 1} {
-    fail "chain lengths $lengths differ by more than one flop"
+  } elseif {$longest - $shortest > $target(chain_spread)} {
+    fail "chain lengths $lengths differ by more than $target(chain_spread) flop"
   } else {
-    pass "4 chains of [join $lengths {, }] flops"
+    pass "$target(chains) chains of [join $lengths {, }] flops"
   }
 }
 

@@ -7,6 +7,9 @@ FLOW_DIR     ?= build/flow
 RTL_FILES    ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 FLOW_CPUS    ?= 0-7
 FLOW_THREADS ?= 8
+FLOW_CONFIG  ?= flow/config.mk
+FLOOR_TARGET ?= flow/floorplan_target.tcl
+WRONG_TARGET ?= flow/compact/floorplan_target.tcl
 PINNED       := taskset -c $(FLOW_CPUS)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 
@@ -22,7 +25,7 @@ LAYOUT_SDC_PARTS := \
   constraints/mode_layout.sdc
 
 ORFS = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR)/orfs
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(CURDIR)/$(FLOW_DIR)/orfs
 RESULTS := $(FLOW_DIR)/orfs/results/ihp-sg13g2/$(DESIGN_TOP)/base
 REPORTS := $(FLOW_DIR)/orfs/reports/ihp-sg13g2/$(DESIGN_TOP)/base
 STAMPS  := $(FLOW_DIR)/stamps
@@ -32,7 +35,7 @@ STAMPS  := $(FLOW_DIR)/stamps
 # =============================================================================
 
 SYNTH_INPUTS     := $(RTL_FILES) $(LAYOUT_SDC_PARTS) tools/synth.tcl tools/tools.mk
-FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/tracks.tcl flow/layers.tcl flow/pads.tcl \
+FLOORPLAN_INPUTS ?= flow/config.mk flow/floorplan.tcl flow/tracks.tcl flow/layers.tcl flow/pads.tcl \
                     flow/scan_cells.tcl flow/scan_replace.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl
 PLACE_INPUTS     := flow/scan_trace.tcl flow/scan_stitch.tcl flow/place.tcl
 CTS_INPUTS       := flow/cts.tcl
@@ -46,7 +49,8 @@ hash_of = { cat $(1); env | grep '^BRUBRU_' | sort; } | sha256sum | cut -c1-64
 stale   = [ "$$($(call hash_of,$(2)))" != "$$(cat $(1) 2>/dev/null)" ] || [ ! -f $(3) ]
 restamp = $(call hash_of,$(2)) > $(1)
 
-.PHONY: synth floorplan place cts route final ci-place equiv picture check-place check-floorplan-bad-input check-floorplan-only FORCE
+.PHONY: synth floorplan place cts global-route route final ci-place equiv picture check-place check-floorplan-bad-input \
+  check-floorplan-only check-floorplan-wrong-target FORCE
 FORCE:
 
 $(STAMPS):
@@ -90,6 +94,14 @@ $(STAMPS)/route: $(STAMPS)/cts FORCE
 	  rm -f $@ && $(ORFS) do-route && $(call restamp,$@,$< $(ROUTE_INPUTS)); \
 	else echo "route: inputs unchanged"; fi
 
+# Global routing alone on the built tree, to judge a floorplan before the
+# detailed router runs; the route stage does it again.
+global-route: $(STAMPS)/global_route
+$(STAMPS)/global_route: $(STAMPS)/cts FORCE
+	@if $(call stale,$@,$< $(ROUTE_INPUTS),$(RESULTS)/5_1_grt.odb); then \
+	  rm -f $@ && $(ORFS) do-5_1_grt && $(call restamp,$@,$< $(ROUTE_INPUTS)); \
+	else echo "global route: inputs unchanged"; fi
+
 final: $(STAMPS)/final
 $(STAMPS)/final: $(STAMPS)/route FORCE
 	@if $(call stale,$@,$<,$(RESULTS)/6_final.odb); then \
@@ -105,8 +117,12 @@ CHECK_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach cell,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist, \
     $(SRAM_DIR)/lib/$(cell)_slow_1p08V_125C.lib)
 
+# The flow settings that the floorplan check reads, a later file overriding
+# an earlier one, and the floorplan target of the die
+CHECK_CONFIG ?= $(FLOW_CONFIG)
+
 # $(call check-floorplan,DATABASE,STAGE,LOG)
-check-floorplan = CHECK_DB=$(1) CHECK_STAGE=$(2) CHECK_CONFIG=flow/config.mk CHECK_EDIT=$(CHECK_EDIT) \
+check-floorplan = CHECK_DB=$(1) CHECK_STAGE=$(2) CHECK_CONFIG="$(CHECK_CONFIG)" CHECK_TARGET=$(FLOOR_TARGET) CHECK_EDIT=$(CHECK_EDIT) \
   $(call run-layout-script,flow/check_floorplan.tcl,$(3)) && grep -E '^(FAIL|CHECK)' $(3)
 
 $(STAMPS)/global_place: $(STAMPS)/floorplan FORCE
@@ -144,6 +160,15 @@ check-floorplan-bad-input: $(STAMPS)/floorplan
 
 check-floorplan-only:
 	@$(call check-floorplan,$(RESULTS)/2_floorplan.odb,floorplan,$(FLOW_DIR)/check_floorplan_bad.log)
+
+# The floorplan check must also fail on this die's floorplan held to the
+# other die's target (WRONG_TARGET): the utilization differs by 18 points.
+check-floorplan-wrong-target: $(STAMPS)/floorplan
+	@if $(MAKE) --no-print-directory -f flow/flow.mk check-floorplan-only FLOOR_TARGET=$(WRONG_TARGET) > /dev/null 2>&1; then \
+	  echo "check_floorplan passed this floorplan against $(WRONG_TARGET)"; false; \
+	elif grep -q '^FAIL utilization at floorplan' $(FLOW_DIR)/check_floorplan_bad.log; then \
+	  grep -E '^FAIL' $(FLOW_DIR)/check_floorplan_bad.log; echo "check_floorplan failed against $(WRONG_TARGET), as it must"; \
+	else echo "check_floorplan did not run to its verdict:"; tail -5 $(FLOW_DIR)/check_floorplan_bad.log; false; fi
 
 # =============================================================================
 # Picture of the final layout, drawn by OpenROAD from a DEF

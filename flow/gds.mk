@@ -3,10 +3,10 @@
 # =============================================================================
 
 GDS_FILE    := $(FLOW_DIR)/$(DESIGN_TOP).gds
-GDS_WORK    := build/gds
+GDS_WORK    ?= build/gds
 GDS_INPUTS  := flow/fill.py
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-PICTURE     := runs/$(DESIGN_TOP)_layout.png
+PICTURE     ?= runs/$(DESIGN_TOP)_layout.png
 
 .PHONY: gds layout-picture
 

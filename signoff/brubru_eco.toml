@@ -2,7 +2,8 @@
 # brubru_eco.toml: sign-off configuration of release 1.1, the BIST ECO
 # =============================================================================
 
-include  = ["signoff/brubru.limits.toml", "signoff/brubru_common.toml", "signoff/brubru_eco_frozen.toml"]
+include  = ["signoff/brubru.limits.toml", "signoff/brubru_common.toml", "signoff/brubru_bist_result.toml",
+            "signoff/brubru_eco_frozen.toml"]
 name     = "brubru-eco"
 design   = "eco/design.json"
 patience = 3
@@ -54,22 +55,6 @@ from_ns  = "virus_start_ns"
 to_ns    = "virus_end_ns"
 macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist = 4.45
 macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 8.44
-
-# =============================================================================
-# Crossings of the BIST result into the ring domain
-# =============================================================================
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_core.u_mem_bist.bist_done"]
-to     = ["u_core.u_ring_port.u_done_sync.stage1"]
-reason = "the BIST done level into a two-stage synchronizer of the ring domain; the hold level takes the listed bist_hold entry"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_core.u_mem_bist.bist_fail", "u_core.u_mem_bist.port_fail[*]"]
-to     = ["u_core.u_ring_port.result_fail[*]"]
-reason = "the fail bits are final no later than bist_done and hold until rst_n, and the ring copies them only while its synchronized done is high"
 
 # =============================================================================
 # Goals of the ECO
