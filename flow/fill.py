@@ -15,6 +15,17 @@ if len(sys.argv) != 3:
 source, target = sys.argv[1:]
 threads = int(os.environ.get("FILL_THREADS", "4"))
 
+# The compact die (BRUBRU_FILL=dense) holds its cells closer together and
+# gives a larger share of its area to the pad ring, so the standard fill
+# leaves its global GatPoly and Metal2 densities and the Metal2 coverage of
+# the lane windows just under their minimums. Its profile fills closer to the
+# rules, as the constants below say.
+profile = os.environ.get("BRUBRU_FILL", "standard")
+if profile not in ("standard", "dense"):
+    sys.exit(f"fill: unknown profile BRUBRU_FILL={profile}")
+dense = profile == "dense"
+print(f"fill: profile {profile}")
+
 # =============================================================================
 # Layers and rules
 # =============================================================================
@@ -42,6 +53,11 @@ CELL_MARGIN = 1.2
 METAL_MARGIN = 0.45
 FILL_SPACE = 0.45
 
+# Dense profile: the rules' own 0.42 um.
+if dense:
+    METAL_MARGIN = 0.42
+    FILL_SPACE = 0.42
+
 # Passes of (width, height, pitch x, pitch y, offset x, offset y) in um,
 # largest first, for a horizontal layer. Open areas get 69% from the first
 # pass, below the 75% limit. The strips after it follow the wires, offset by
@@ -59,6 +75,16 @@ METAL_PASSES = [
     (1.0, 1.0, 1.45, 1.45, 0.72, 0.72),
 ]
 
+# Dense profile: four more passes of 1 um squares at other offsets find the
+# gaps between the lanes' wires that the grids above miss.
+if dense:
+    METAL_PASSES += [
+        (1.0, 1.0, 1.42, 1.42, 0.24, 0.36),
+        (1.0, 1.0, 1.42, 1.42, 0.48, 0.96),
+        (1.0, 1.0, 1.42, 1.42, 0.96, 0.24),
+        (1.0, 1.0, 1.42, 1.42, 1.20, 0.84),
+    ]
+
 # Metal2 is only 28% inside the pads and thin in the core, so its open areas
 # take 84% to reach the 35% global minimum.
 FIRST_PASS = {"Metal2": (5.0, 5.0, 5.45, 5.45, 0.0, 0.0)}
@@ -69,6 +95,11 @@ FIRST_PASS = {"Metal2": (5.0, 5.0, 5.45, 5.45, 0.0, 0.0)}
 UNIT_PITCH = (5.9, 5.4)
 UNIT_ACTIV = (0.2, 0.0, 4.6, 4.6)
 UNIT_POLY = [(0.0, 0.45, 4.8, 1.85), (0.0, 2.75, 4.8, 4.15)]
+
+# Dense profile: bars of 1.575 um 0.85 um apart (the rules ask for 0.8), 12.5%
+# more GatPoly in each unit.
+if dense:
+    UNIT_POLY = [(0.0, 0.30, 4.8, 1.875), (0.0, 2.725, 4.8, 4.30)]
 UNIT_SIZE = (4.8, 4.6)
 UNIT_SPACE = 1.0
 

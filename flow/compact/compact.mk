@@ -18,14 +18,14 @@ COMPACT_FLOORPLAN_INPUTS := flow/config.mk flow/compact/config.mk flow/compact/f
   flow/scan_cells.tcl flow/scan_replace.tcl flow/rows.tcl flow/pdn.tcl
 
 # $(call compact-make,TARGETS): flow/flow.mk's targets and the checks on the
-# compact die
+# compact die, whose GDS takes the dense fill profile of flow/fill.py
 compact-make = $(MAKE) --no-print-directory -f Makefile \
   FLOW_DIR=$(COMPACT_DIR) FLOW_CONFIG=flow/compact/config.mk \
   FLOOR_TARGET=flow/compact/floorplan_target.tcl WRONG_TARGET=flow/floorplan_target.tcl CHECK_CONFIG="flow/config.mk flow/compact/config.mk" \
   FLOORPLAN_INPUTS="$(COMPACT_FLOORPLAN_INPUTS)" RTL_FILES="$(COMPACT_RTL)" \
   GDS_WORK=$(COMPACT_DIR)/gds PICTURE=runs/$(DESIGN_TOP)_compact_layout.png \
   EQUIV_DIR=$(realpath $(dir $(COMPACT_DIR)))/$(notdir $(COMPACT_DIR))/equiv CHECKS_DIR=$(COMPACT_DIR)/checks \
-  SIGNOFF_CONFIG=$(COMPACT_CONFIG) SIGNOFF_OUT=$(COMPACT_DIR)/signoff DESIGN_FILE=$(ECO_DESIGN) $(1)
+  SIGNOFF_CONFIG=$(COMPACT_CONFIG) SIGNOFF_OUT=$(COMPACT_DIR)/signoff DESIGN_FILE=$(ECO_DESIGN) BRUBRU_FILL=dense $(1)
 
 .PHONY: compact compact-trial compact-trial-stages compact-ci compact-checks compact-ir-maps compact-picture \
   compact-views compact-scripts
