@@ -14,6 +14,7 @@ through it. Each finding that held is listed below with its failing case,
 its severity, the fix and the test or run that covers it. Runs are the
 testbench's ``+test=`` names. R19 to R25 come from the review of the
 release 1.1 change, the BIST result as an ECO on the release 1.0 layout.
+R26 to R28 come from the plan of release 1.2, the compact die.
 
 ==== ======================================================== ======== ====================================================== ==========================================
 No.  Failing case                                             Severity Fix or reason                                          Covered by
@@ -89,4 +90,18 @@ R24  Release 1.0's fillers leave the new cells no free site,  medium   Every fil
 R25  ``make signoff`` ignored the sign-off command's status,  medium   The target runs both sign-offs and every script, then  ``make signoff`` on a deliberately bad
      so a failed sign-off returned 0 when the scripts passed           fails unless both verdicts are SIGNOFF PASS and every  build ends non-zero
                                                                        script passed
+R26  The tag is cost-sensitive, and the 2,348 um die that     medium   Release 1.2: release 1.1's function synthesized and    sign-off of ``signoff/brubru_compact.toml``
+     the 52% starting utilization fixed is 18% larger                  laid out again in a 2,125 um die at 70% utilization    with the goal ``die_area_um2`` at most
+     than the smallest outline that the pad ring allows                (``doc/spec.rst`` 8.5), its own flow variant and       4,515,625; ``make signoff`` on all three
+     at a routable density                                             build folder; the loop-state pair as a facing stack,   dies; base and ECO final DEFs equal to
+                                                                       chosen from three trials at global route               R12's (run R13)
+R27  With release 1.0's 40 um keep-outs the macros and their  high     Keep-outs of 20 um toward the logic, 40 um soft gaps   floorplan check against the compact
+     halos block about 0.70 mm2 of the 1.956 mm2 core, so              where macros meet at a corner; the cells then fill     die's target (``check-place``: no cell
+     the cells would fill 71% to 73% of the rest, above                65.2% of the free core, and the placement density is   within 20 um of a macro); trial and final
+     the placement density of 0.60                                     0.72                                                   global route without overflow (R13)
+R28  The floorplan check holds utilization to 52% within a    medium   Each die has a floorplan target that the check reads   ``ci-place`` and ``check-place`` on both
+     point and the release 1.0 plan, so it would fail the              (``flow/floorplan_target.tcl``,                        dies in ``make ci``;
+     compact die or be edited until it passes it                       ``flow/compact/floorplan_target.tcl``): utilization,   ``check-floorplan-wrong-target`` fails
+                                                                       keep-out, spacing, macro plan, facing channels,        each die held to the other's target
+                                                                       layers and chains
 ==== ======================================================== ======== ====================================================== ==========================================

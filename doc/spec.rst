@@ -273,6 +273,90 @@ fixed through ``BRUBRU_CORE_SIDE``. With the frozen netlist of the release
 (888,229 um2 of cells, run R11) the same side gives 51.95% at the
 floorplan.
 
+8.5 Compact die
+---------------
+
+Release 1.2 is a derivative in the smallest square outline that the pad
+ring allows at a routable density. It departs from the 52% starting
+utilization of section 8.1 by design: its target is a square core at 70%
+utilization (cells and macros over the core, counted as in section 8.4) and
+a die area of at most 4,515,625 um2. Releases 1.0 and 1.1 keep the outline
+of section 8.4. The compact die holds release 1.1's function and is
+implemented again from the synthesis of release 1.1's patched RTL
+(``flow/compact/``).
+
+The outline is derived from the floorplan's own count of release 1.1's
+netlist (run R13), as in the following table.
+
+=================================== ===================
+Figure                              Value
+=================================== ===================
+Standard cells, scan flops          889,502 um2 (tie cells 58,591 um2)
+Macros                              477,871 um2
+Cells and macros                    1,367,373 um2
+Core at 70%                         1,953,390 um2, side 1397.64 um
+Core side, whole rows of 3.78 um    370 rows, 1398.60 um
+Core area                           1,956,082 um2
+Utilization at this side            69.90%
+Die side                            1398.60 + 2 x 362.88 = 2124.36, so 2125 um
+Die area                            4,515,625 um2, 18.1% below 5,513,104 um2
+=================================== ===================
+
+The margin of 362.88 um per edge is that of section 8.4. The pad ring sets
+the floor: the south edge holds 18 pads of 80 um (1,440 um) between corners
+that take 320 um each, so no die under 2,080 um holds it. At 2,125 um every
+pad keeps its edge and order, spread evenly by the pad script: the bond pad
+pitch is 104 um on the north, east and west edges and 82 um on the south
+edge, where 2 um of pad filler separates neighbours. The pad positions are
+in ``integration.rst`` section 2.7.
+
+The macros and their keep-outs block more of the smaller core. With
+release 1.0's 40 um keep-outs, the cells would fill 71% to 73% of the rest,
+above a placement density that routes. Each keep-out is therefore what pin
+access needs toward the logic, 20 um, and macros that meet at a corner keep
+40 um between them as a soft channel for buffers. The cells then fill 65.2%
+of the core outside macros and blockages, and the placement density is 0.72.
+
+The loop-state row of section 8.2 (1,445.66 um) no longer fits the core. A
+row, a rotated pair and an L of one macro on either side fail on geometry,
+so the two loop-state macros form a facing stack: ``u_loop_state0`` flush
+with the south and east core edges with its pins north, ``u_loop_state1``
+160 um above it, flush east, with its pins south. The loop engine takes the
+channel between the two pin rows and the ground beside its open west end,
+so both macros' pins face it. The channel leaves 120 um for cells between
+the two 20 um keep-outs. The stack top lies 21.4 um below
+``u_meas_bank0``, whose facing edges carry no pins. ``core_clk`` enters at
+x = 1018 um, 40 um west of the stack, and its trunk runs north beside it.
+
+Three arrangements were judged at placement and global route (run R13,
+``runs/r13_compact.rst``), as in the following table.
+
+================================ ============= ======== ========= ========= ================
+Arrangement                      Wire length   Overflow Setup,    Setup,    Loop-state nets,
+                                 (global       (gcell   placed    global    mean length
+                                 route)        edges)                       (bank 0 / 1)
+================================ ============= ======== ========= ========= ================
+South-west, 160 um open channel  3,432,412 um  9        +0.36 ns  +0.27 ns  63.2 / 63.0 um
+South-west, 100 um soft channel  3,427,718 um  22       -0.22 ns  +0.25 ns  68.9 / 60.5 um
+South-east, 160 um open channel  3,480,285 um  0        +0.23 ns  +0.26 ns  58.7 / 54.4 um
+================================ ============= ======== ========= ========= ================
+
+The south-east stack is chosen: it alone routes globally without overflow,
+its timing equals the others' within 10 ps at global route, and its
+loop-state nets are the shortest and about equal for the two macros, for
+1.4% more wire in all than the south-west stack. The south-west stack's
+overflow lies on Metal2 just west of the core edge at its north-west
+corner, on nets from the dump arbiter and the engine's reload buses, which
+pass there beside the sample capture.
+
+The other groups keep their corners: the sample capture at the middle of
+the west edge, the schedule banks with the sequencer and register file in
+the north-west corner, the measurement banks with the writer and output in
+the north-east corner, the lanes along the west-to-east spine, and the root
+clock gates at the center of the lanes. The two north macros leave 197.5 um
+between them for the ring port and the north pad routes. The grid keeps the
+structure of section 10, laid over the smaller core.
+
 9 Clock tree
 ============
 
@@ -351,3 +435,16 @@ done is set. The bound of 7.5 ns on every core-to-ring path covers the new
 paths, so no exception is added. The 22 new flops are plain flops that
 join no scan chain, so the four chains keep their lengths.
 
+
+14 Release 1.2
+==============
+
+Release 1.2 is the compact die of section 8.5: release 1.1's RTL, model and
+testbench, synthesized with the script of release 1.0 and laid out again
+from synthesis in a 2,125 um die. Its flow is that of release 1.0 with its
+own outline, macro arrangement, placement density and fill profile, and it
+builds in its own folder, so releases 1.0 and 1.1 build as before. Unlike
+release 1.1, every flop is on the four scan chains, the 22 flops of the
+``BIST_RESULT`` change included, and the chains are balanced again. The
+grid, the clock tree from the south pad to the root gates and the signal
+layers (Metal1 to Metal5) follow sections 9 and 10 over the smaller core.

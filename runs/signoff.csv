@@ -19,6 +19,26 @@ brubru,setup_slack_ns,0.210687
 brubru,synth_cells,35773
 brubru,timed_endpoints,80911
 brubru,wire_length_um,2.74349e+06
+brubru-compact,bench_dump_wait_cycles,4
+brubru-compact,bench_loop_dumps_per_kcycle,1000
+brubru-compact,bench_reload_latency_cycles,9
+brubru-compact,bench_samples_lost,0
+brubru-compact,bench_virus_end_ns,243973
+brubru-compact,bench_virus_start_ns,221173
+brubru-compact,cell_area_um2,912525
+brubru-compact,core_area_um2,1.95558e+06
+brubru-compact,die_area_um2,4.51562e+06
+brubru-compact,excepted_endpoints,7982
+brubru-compact,exceptions,42
+brubru-compact,hold_slack_ns,0.054603
+brubru-compact,max_delays_ns,7.5
+brubru-compact,multicycles,11
+brubru-compact,period_ns,7.518
+brubru-compact,power_mw,82.0435
+brubru-compact,setup_slack_ns,0.246414
+brubru-compact,synth_cells,35664
+brubru-compact,timed_endpoints,81187
+brubru-compact,wire_length_um,2.60429e+06
 brubru-eco,bench_dump_wait_cycles,4
 brubru-eco,bench_loop_dumps_per_kcycle,1000
 brubru-eco,bench_reload_latency_cycles,9
