@@ -15,7 +15,7 @@ SIGNOFF        := signoff run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOF
 include eco/eco.mk
 include flow/compact/compact.mk
 
-.PHONY: help ci bench mutants early signoff signoff-scripts views ir-maps
+.PHONY: help ci bench mutants early signoff signoff-scripts views ir-maps fill-rules fill-rules-bad-input
 
 help:
 	@echo "make ci        checks run on every landing (bench, mutants, flow to global placement, equivalence, early sign-off,"
@@ -42,7 +42,8 @@ early: ci-place
 	  $(call run-layout-script,flow/write_def.tcl,$(FLOW_DIR)/write_placed_def.log)
 	$(SIGNOFF) --early $(FLOW_DIR)/brubru_placed.def --out $(SIGNOFF_OUT)/early
 
-ci: tools-present mutants ci-place check-floorplan-bad-input check-floorplan-wrong-target equiv early eco-bench compact-ci
+ci: tools-present mutants ci-place check-floorplan-bad-input check-floorplan-wrong-target equiv early eco-bench compact-ci \
+  fill-rules-bad-input
 
 # =============================================================================
 # Full sign-off from a clean checkout
@@ -63,12 +64,13 @@ signoff: final gds eco compact
 	@failed=; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/brubru 2>&1 | tee $(SIGNOFF_OUT)/brubru.log; \
 	$(call signoff-verdict,release 1.0,$(SIGNOFF_OUT)/brubru.log) || failed="$$failed release-1.0-signoff"; \
-	$(MAKE) --no-print-directory -k clock-report power-ratio scan-sim xreset-sim bist-sim tm2-spacing signal-layers ir-maps \
+	$(MAKE) --no-print-directory -k clock-report power-ratio scan-sim xreset-sim bist-sim tm2-spacing fill-rules signal-layers ir-maps \
 	  CLOCK_SPEF_SLOW=$(SIGNOFF_OUT)/brubru/parasitics/slow_1p08V_125C.spef \
 	  CLOCK_SPEF_FAST=$(SIGNOFF_OUT)/brubru/parasitics/fast_1p32V_m40C.spef || failed="$$failed release-1.0-scripts"; \
 	$(ECO_SIGNOFF) --out $(SIGNOFF_OUT)/eco 2>&1 | tee $(SIGNOFF_OUT)/eco.log; \
 	$(call signoff-verdict,release 1.1,$(SIGNOFF_OUT)/eco.log) || failed="$$failed release-1.1-signoff"; \
-	$(MAKE) --no-print-directory -k eco-clock-report eco-checks eco-tm2-spacing eco-signal-layers eco-ir-maps eco-patch-bad-input \
+	$(MAKE) --no-print-directory -k eco-clock-report eco-checks eco-tm2-spacing eco-fill-rules eco-signal-layers eco-ir-maps \
+	  eco-patch-bad-input \
 	  || failed="$$failed release-1.1-scripts"; \
 	$(COMPACT_SIGNOFF) --out $(COMPACT_OUT) 2>&1 | tee $(SIGNOFF_OUT)/compact.log; \
 	$(call signoff-verdict,release 1.2,$(SIGNOFF_OUT)/compact.log) || failed="$$failed release-1.2-signoff"; \
@@ -141,6 +143,21 @@ views-1.0:
 
 tm2-spacing: gds
 	$(PYTHON_EXE) checks/tm2_spacing.py $(GDS_FILE) $(DESIGN_TOP)
+
+# =============================================================================
+# Filler width and spacing on the merged GDS, and on an input that must fail
+# =============================================================================
+
+fill-rules: gds
+	$(PYTHON_EXE) checks/fill_rules.py $(GDS_FILE) $(DESIGN_TOP)
+
+fill-rules-bad-input:
+	mkdir -p build/checks/fill
+	$(PYTHON_EXE) tests/cases/fill_close_shapes.py build/checks/fill/close.gds
+	! $(PYTHON_EXE) checks/fill_rules.py build/checks/fill/close.gds > build/checks/fill/close.log
+	grep -q '^FAIL GFil.b' build/checks/fill/close.log && grep -q '^FAIL M2Fil.b' build/checks/fill/close.log
+	grep -q 'FILL RULES FAIL: 2 of 14 rules' build/checks/fill/close.log
+	@echo "fill_rules failed on the bad input, as it must"
 
 tm2-spacing-bad-input:
 	mkdir -p build/checks/tm2

@@ -23,7 +23,7 @@ ECO_LEFS      = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g
   $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(foreach cell,$(CLOCK_SRAMS),$(SRAM_DIR)/lef/$(cell).lef)
 
 .PHONY: eco-source eco-synth eco-patch eco-layout eco-gds eco eco-patch-bad-input eco-bench \
-  eco-checks eco-clock-report eco-signal-layers eco-tm2-spacing eco-ir-maps eco-picture
+  eco-checks eco-clock-report eco-signal-layers eco-tm2-spacing eco-fill-rules eco-ir-maps eco-picture
 
 # =============================================================================
 # Patched copy of the sources
@@ -155,6 +155,9 @@ eco-signal-layers: $(ECO_STAMPS)/layout
 
 eco-tm2-spacing: $(ECO_STAMPS)/gds
 	$(PYTHON_EXE) checks/tm2_spacing.py $(ECO_GDS) $(DESIGN_TOP)
+
+eco-fill-rules: $(ECO_STAMPS)/gds
+	$(PYTHON_EXE) checks/fill_rules.py $(ECO_GDS) $(DESIGN_TOP)
 
 eco-ir-maps:
 	mkdir -p $(ECO_CHECKS)/ir

@@ -65,7 +65,8 @@ compact-ci: eco-source
 # The clock report reads the sign-off's own extraction, maximum RC at the
 # slow corner and minimum RC at the fast one.
 compact-scripts: compact
-	@$(call compact-make,-k check-place clock-report scan-sim xreset-sim bist-sim power-ratio tm2-spacing signal-layers \
+	@$(call compact-make,-k check-place clock-report scan-sim xreset-sim bist-sim power-ratio tm2-spacing fill-rules \
+	  signal-layers \
 	  CLOCK_SPEF_SLOW=$(COMPACT_OUT)/parasitics/slow_1p08V_125C.spef \
 	  CLOCK_SPEF_FAST=$(COMPACT_OUT)/parasitics/fast_1p32V_m40C.spef) && $(MAKE) --no-print-directory compact-ir-maps
 
