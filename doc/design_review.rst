@@ -97,8 +97,9 @@ R26  The tag is cost-sensitive, and the 2,348 um die that     medium   Release 1
                                                                        chosen from three trials at global route               R12's (run R13)
 R27  With release 1.0's 40 um keep-outs the macros and their  high     Keep-outs of 20 um toward the logic, 40 um soft gaps   floorplan check against the compact
      halos block about 0.70 mm2 of the 1.956 mm2 core, so              where macros meet at a corner; the cells then fill     die's target (``check-place``: no cell
-     the cells would fill 71% to 73% of the rest, above                65.2% of the free core, and the placement density is   within 20 um of a macro); trial and final
-     the placement density of 0.60                                     0.72                                                   global route without overflow (R13)
+     the cells would fill 71% to 73% of the rest, above                65.2% of the free core, and the placement density is   within 20 um of a macro); trial d of R13
+     the placement density of 0.60                                     0.72                                                   (40 um keep-outs: 71.0% fill); final
+                                                                                                                              global route without overflow (R13)
 R28  The floorplan check holds utilization to 52% within a    medium   Each die has a floorplan target that the check reads   ``ci-place`` and ``check-place`` on both
      point and the release 1.0 plan, so it would fail the              (``flow/floorplan_target.tcl``,                        dies in ``make ci``;
      compact die or be edited until it passes it                       ``flow/compact/floorplan_target.tcl``): utilization,   ``check-floorplan-wrong-target`` fails

@@ -24,23 +24,27 @@ macros. The die is a square of 2348 um a side (``doc/spec.rst`` section
 ``doc/interface.rst``.
 
 Release 1.1 adds the ``BIST_RESULT`` register as an ECO on the layout of
-release 1.0, which keeps the die, pads, pins, placement and clock tree. Its
-pins, pad positions, supplies, clocks, resets and test modes are those of
-release 1.0. The figures of this datasheet are those of release 1.0 (R11)
-unless the following table gives release 1.1's (R12).
+release 1.0, which keeps the die, pads, pins, placement and clock tree.
+Release 1.2 is the compact die: release 1.1's function laid out again in a
+2125 um die (section 2.7, ``doc/spec.rst`` section 8.5). The pins, supplies,
+clocks, resets and test modes of both are those of release 1.0, and release
+1.2's pad positions are those of section 2.7. The figures of this datasheet
+are those of release 1.0 (R11) unless the following table gives release
+1.1's (R12) or 1.2's (R13).
 
-=============================== ================= ================= ===========================
-Figure                          Release 1.0 (R11) Release 1.1 (R12) Source
-=============================== ================= ================= ===========================
-Cells added by the ECO          none              391 (0 moved)     sign-off ``frozen``, ``goals``
-Flops                           8,897, all on     8,919; the 22 new sign-off ``size``
-                                scan chains       ones on no chain
-Worst setup slack, slow         +0.211 ns         +0.212 ns         sign-off ``slack``
-Worst hold slack, fast / slow   +0.055 / 0.122 ns +0.053 / 0.114 ns sign-off ``slack``
-Idle / tracking cell power      2.590 / 18.639 mW 2.604 / 18.660 mW ``make power-ratio``
-Virus power                     81.01 mW          81.05 mW          sign-off ``power``
-Static IR drop, VDD / VSS       0.449% / 0.375%   0.449% / 0.375%   sign-off ``ir``
-=============================== ================= ================= ===========================
+=============================== ================= ================= ================= ===========================
+Figure                          Release 1.0 (R11) Release 1.1 (R12) Release 1.2 (R13) Source
+=============================== ================= ================= ================= ===========================
+Die                             2348 um square    2348 um square    2125 um square    sign-off ``goals``
+Cells added by the ECO          none              391 (0 moved)     not an ECO        sign-off ``frozen``, ``goals``
+Flops                           8,897, all on     8,919; the 22 new 8,919, all on     sign-off ``size``
+                                scan chains       ones on no chain  scan chains
+Worst setup slack, slow         +0.211 ns         +0.212 ns         +0.246 ns         sign-off ``slack``
+Worst hold slack, fast / slow   +0.055 / 0.122 ns +0.053 / 0.114 ns +0.055 / 0.187 ns sign-off ``slack``
+Idle / tracking cell power      2.590 / 18.639 mW 2.604 / 18.660 mW 2.427 / 19.031 mW ``make power-ratio``
+Virus power                     81.01 mW          81.05 mW          82.04 mW          sign-off ``power``
+Static IR drop, VDD / VSS       0.449% / 0.375%   0.449% / 0.375%   0.498% / 0.372%   sign-off ``ir``
+=============================== ================= ================= ================= ===========================
 
 2 Pads
 ======
@@ -672,11 +676,13 @@ made, so no timing was lost to one.
 8 Hand-off views
 ================
 
-``make views`` writes the hand-off views into ``build/views``, as in the
-following table. The routed layout and the GDS come first, from ``make
-signoff`` on a clean checkout or from ``make final gds``, which builds them
-without the sign-off, and ``make views`` follows. File sizes and checksums
-of a release are kept in its record in ``runs/``.
+``make views`` writes the hand-off views of release 1.1 into
+``build/views``, as in the following table; ``make views-1.0`` writes
+release 1.0's into ``build/views-1.0`` and ``make compact-views`` release
+1.2's into ``build/views-compact``. The routed layout and the GDS come
+first, from ``make signoff`` on a clean checkout or from ``make eco`` or
+``make compact``, which build them without the sign-off. File sizes and
+checksums of a release are kept in its record in ``runs/``.
 
 ======= =========================== ========================================================
 View    File                        Contents

@@ -311,22 +311,29 @@ edge, where 2 um of pad filler separates neighbours. The pad positions are
 in ``integration.rst`` section 2.7.
 
 The macros and their keep-outs block more of the smaller core. With
-release 1.0's 40 um keep-outs, the cells would fill 71% to 73% of the rest,
-above a placement density that routes. Each keep-out is therefore what pin
-access needs toward the logic, 20 um, and macros that meet at a corner keep
-40 um between them as a soft channel for buffers. The cells then fill 65.2%
-of the core outside macros and blockages, and the placement density is 0.72.
+release 1.0's 40 um keep-outs, the cells would fill 71.0% of the rest (trial
+d of run R13), above release 1.0's placement density of 0.60. Each keep-out
+is therefore what pin access needs toward the logic, 20 um, and macros that
+meet at a corner keep 40 um between them as a soft channel for buffers. The
+cells then fill 65.2% of the core outside macros and blockages, and the
+placement density is 0.72.
 
-The loop-state row of section 8.2 (1,445.66 um) no longer fits the core. A
-row, a rotated pair and an L of one macro on either side fail on geometry,
-so the two loop-state macros form a facing stack: ``u_loop_state0`` flush
-with the south and east core edges with its pins north, ``u_loop_state1``
-160 um above it, flush east, with its pins south. The loop engine takes the
-channel between the two pin rows and the ground beside its open west end,
-so both macros' pins face it. The channel leaves 120 um for cells between
-the two 20 um keep-outs. The stack top lies 21.4 um below
-``u_meas_bank0``, whose facing edges carry no pins. ``core_clk`` enters at
-x = 1018 um, 40 um west of the stack, and its trunk runs north beside it.
+The loop-state row of section 8.2 no longer fits the core: two macros of
+702.83 um with a 20 um gap need 1,425.66 um of the 1,398.60 um side. Turned
+upright, either macro stands 702.83 um tall: on the east edge it meets
+``u_meas_bank0``, which starts 475 um above the core's south edge; on the
+west edge it takes the middle that the sample capture needs beside its
+pads; in the center it splits the lanes and stands on the ``core_clk``
+trunk. So the two loop-state macros form a facing stack: ``u_loop_state0``
+flush with the south and east core edges with its pins north, and
+``u_loop_state1`` 160 um above it, flush east, with its pins south. The
+channel leaves 120 um for cells between the two 20 um keep-outs, and opens
+west toward the lanes. In run R13 the placer put 26% of the loop engine's
+cell area in the channel and 60% beside its open west end, below the
+stack's top (``checks/loop_engine_place.tcl`` on the placed database). The
+stack top lies 21.4 um below ``u_meas_bank0``, whose facing edges carry no
+pins. ``core_clk`` enters at x = 1018 um, 40 um west of the stack, and its
+trunk runs north beside it.
 
 Three arrangements were judged at placement and global route (run R13,
 ``runs/r13_compact.rst``), as in the following table.
