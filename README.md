@@ -40,7 +40,8 @@ builds the three dies, signs each off and runs every project script on each
 layout: all three ended SIGNOFF PASS, and every script passed.
 `signoff run signoff/brubru_compact.toml --release` then passed on the same
 build, and `make compact-views` wrote the compact die's views (run R13,
-`runs/r13_compact.rst`).
+`runs/r13_compact.rst`). Commits after `7ae601e` add records, documents and
+report scripts only; no input of a build or check changed.
 
 ## Targets and results
 
