@@ -317,7 +317,8 @@ the patched RTL, and ``--early`` on its placed DEF), the floorplan check of
 the 2,348 um die against the compact target, which must fail, and the bad
 input of the filler check. ``.ci/run`` passed in a fresh clone of
 ``7ae601e`` with an empty HOME in 10 minutes 50 seconds, beside this run's
-sign-offs.
+sign-offs, and in a fresh clone of ``085abc7`` (records and documents
+added) in 7 minutes 2 seconds alone.
 
 10 Open and weak
 ================

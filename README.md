@@ -82,8 +82,9 @@ project's own scripts measure, on each layout. Coverage passes (98.8% of
 lines, 98.0% of branches). `signoff/pending` is empty, and the locked
 testbench, model and patch are unchanged. CI (`make ci`) now also takes the
 compact die through global placement with its floorplan check, proves its
-placed netlist equal to the patched RTL and runs `--early` on it; it passed
-in a fresh clone with an empty HOME in 11 minutes.
+placed netlist equal to the patched RTL and runs `--early` on it. `.ci/run`
+passed in a fresh clone with an empty HOME: at `7ae601e` in 11 minutes
+beside the R13 sign-offs, and at `085abc7` in 7 minutes alone.
 
 Where the compact die is worse than release 1.1 (`runs/r13_compact.rst`
 section 6):
