@@ -119,7 +119,7 @@ $(ECO_STAMPS)/layout: $(ECO_STAMPS)/patch $(STAMPS)/final FORCE
 # Stream, seal ring and fill, as for release 1.0
 eco-gds: $(ECO_STAMPS)/gds
 $(ECO_STAMPS)/gds: $(ECO_STAMPS)/layout FORCE
-	@if $(call stale,$@,$< $(ECO_RESULTS)/6_final.def $(GDS_INPUTS),$(ECO_GDS)); then \
+	@if $(call stream_stale,$@,$< $(ECO_RESULTS)/6_final.def $(GDS_INPUTS),$(ECO_GDS)); then \
 	  rm -f $@ && mkdir -p $(ECO_GDS_WORK) && \
 	  { $(ECO_ORFS) do-gds > $(ECO_GDS_WORK)/stream.log 2>&1 || { tail -20 $(ECO_GDS_WORK)/stream.log; false; }; } && \
 	  set -- $$(awk '/^UNITS/ { unit = $$4 } /^DIEAREA/ { print ($$7 - $$3) / unit, ($$8 - $$4) / unit, $$3 / unit, $$4 / unit; exit }' \
@@ -131,7 +131,7 @@ $(ECO_STAMPS)/gds: $(ECO_STAMPS)/layout FORCE
 	  { FILL_THREADS=$(FLOW_THREADS) $(PINNED) $(PYTHON_EXE) flow/fill.py $(ECO_GDS_WORK)/$(DESIGN_TOP)_sealed.gds \
 	      $(ECO_GDS_WORK)/$(DESIGN_TOP)_filled.gds > $(ECO_GDS_WORK)/fill.log 2>&1 || { tail -20 $(ECO_GDS_WORK)/fill.log; false; }; } && \
 	  mv $(ECO_GDS_WORK)/$(DESIGN_TOP)_filled.gds $(ECO_GDS) && \
-	  $(call restamp,$@,$< $(ECO_RESULTS)/6_final.def $(GDS_INPUTS)) && echo "eco-gds: $(ECO_GDS)"; \
+	  $(call stream_restamp,$@,$< $(ECO_RESULTS)/6_final.def $(GDS_INPUTS)) && echo "eco-gds: $(ECO_GDS)"; \
 	else echo "eco-gds: inputs unchanged"; fi
 
 eco: eco-gds

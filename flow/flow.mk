@@ -44,10 +44,15 @@ ROUTE_INPUTS     := flow/route.tcl flow/antenna.tcl
 # A stage runs when the hash of its inputs, the previous stage's stamp and
 # the BRUBRU_ settings of the environment included, differs from its own
 # stamp, or when its result is missing. The stamp goes before the run and
-# comes back only when the run succeeds.
-hash_of = { cat $(1); env | grep '^BRUBRU_' | sort; } | sha256sum | cut -c1-64
+# comes back only when the run succeeds. The fill profile acts on the
+# stream stage alone, so only its stamp holds BRUBRU_FILL.
+hash_of = { cat $(1); env | grep '^BRUBRU_' | grep -v '^BRUBRU_FILL=' | sort; } | sha256sum | cut -c1-64
 stale   = [ "$$($(call hash_of,$(2)))" != "$$(cat $(1) 2>/dev/null)" ] || [ ! -f $(3) ]
 restamp = $(call hash_of,$(2)) > $(1)
+
+stream_hash_of = { cat $(1); env | grep '^BRUBRU_' | sort; } | sha256sum | cut -c1-64
+stream_stale   = [ "$$($(call stream_hash_of,$(2)))" != "$$(cat $(1) 2>/dev/null)" ] || [ ! -f $(3) ]
+stream_restamp = $(call stream_hash_of,$(2)) > $(1)
 
 .PHONY: synth floorplan place cts global-route route final ci-place equiv picture check-place check-floorplan-bad-input \
   check-floorplan-only check-floorplan-wrong-target FORCE

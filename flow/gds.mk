@@ -21,7 +21,7 @@ PICTURE     ?= runs/$(DESIGN_TOP)_layout.png
 # the hash, so an unchanged layout is not streamed again.
 gds: $(STAMPS)/gds
 $(STAMPS)/gds: $(STAMPS)/final FORCE | $(STAMPS)
-	@if $(call stale,$@,$< $(RESULTS)/6_final.def $(GDS_INPUTS),$(GDS_FILE)); then \
+	@if $(call stream_stale,$@,$< $(RESULTS)/6_final.def $(GDS_INPUTS),$(GDS_FILE)); then \
 	  rm -f $@ && mkdir -p $(GDS_WORK) && \
 	  { $(ORFS) do-gds > $(GDS_WORK)/stream.log 2>&1 || { tail -20 $(GDS_WORK)/stream.log; false; }; } && \
 	  set -- $$(awk '/^UNITS/ { unit = $$4 } /^DIEAREA/ { print ($$7 - $$3) / unit, ($$8 - $$4) / unit, $$3 / unit, $$4 / unit; exit }' \
@@ -35,7 +35,7 @@ $(STAMPS)/gds: $(STAMPS)/final FORCE | $(STAMPS)
 	      $(GDS_WORK)/$(DESIGN_TOP)_filled.gds > $(GDS_WORK)/fill.log 2>&1 || { tail -20 $(GDS_WORK)/fill.log; false; }; } && \
 	  cat $(GDS_WORK)/fill.log && \
 	  mv $(GDS_WORK)/$(DESIGN_TOP)_filled.gds $(GDS_FILE) && \
-	  $(call restamp,$@,$< $(RESULTS)/6_final.def $(GDS_INPUTS)); \
+	  $(call stream_restamp,$@,$< $(RESULTS)/6_final.def $(GDS_INPUTS)); \
 	else echo "gds: inputs unchanged"; fi
 
 # =============================================================================
