@@ -25,20 +25,20 @@ brubru-compact,bench_reload_latency_cycles,9
 brubru-compact,bench_samples_lost,0
 brubru-compact,bench_virus_end_ns,243973
 brubru-compact,bench_virus_start_ns,221173
-brubru-compact,cell_area_um2,912525
-brubru-compact,core_area_um2,1.95558e+06
-brubru-compact,die_area_um2,4.51562e+06
-brubru-compact,excepted_endpoints,7982
+brubru-compact,cell_area_um2,954534
+brubru-compact,core_area_um2,2.02004e+06
+brubru-compact,die_area_um2,4.6139e+06
+brubru-compact,excepted_endpoints,7990
 brubru-compact,exceptions,42
-brubru-compact,hold_slack_ns,0.054603
+brubru-compact,hold_slack_ns,0.015137
 brubru-compact,max_delays_ns,7.5
 brubru-compact,multicycles,11
 brubru-compact,period_ns,7.518
-brubru-compact,power_mw,82.0435
-brubru-compact,setup_slack_ns,0.246414
-brubru-compact,synth_cells,35664
-brubru-compact,timed_endpoints,81187
-brubru-compact,wire_length_um,2.60429e+06
+brubru-compact,power_mw,82.4918
+brubru-compact,setup_slack_ns,0.141315
+brubru-compact,synth_cells,37959
+brubru-compact,timed_endpoints,82229
+brubru-compact,wire_length_um,2.74497e+06
 brubru-eco,bench_dump_wait_cycles,4
 brubru-eco,bench_loop_dumps_per_kcycle,1000
 brubru-eco,bench_reload_latency_cycles,9

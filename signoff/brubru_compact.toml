@@ -2,10 +2,11 @@
 # brubru_compact.toml: sign-off configuration of the compact die, release 1.2
 # =============================================================================
 
-# Release 1.1's function, synthesized and laid out again in the 2,125 um die.
+# Release 1.1's function with the memory bypass of release 1.3, synthesized and
+# laid out in the 2,148 um die.
 include  = ["signoff/brubru.limits.toml", "signoff/brubru_common.toml", "signoff/brubru_bist_result.toml"]
 name     = "brubru-compact"
-design   = "eco/design.json"
+design   = "flow/compact/design.json"
 patience = 3
 
 [files]
@@ -22,8 +23,8 @@ gds   = "build/compact/brubru.gds"
 # a BIST_RESULT read on the 2nd to 5th ring_clk edge after bist_done rises.
 [[extra_bench]]
 top       = "brubru_tb"
-files     = ["build/eco/src/model/brubru_model.sv", "build/eco/src/tb/brubru_stimulus.sv",
-             "build/eco/src/tb/brubru_scoreboard.sv", "build/eco/src/tb/brubru_tb.sv"]
+files     = ["build/compact/src/model/brubru_model.sv", "build/compact/src/tb/brubru_stimulus.sv",
+             "build/compact/src/tb/brubru_scoreboard.sv", "build/compact/src/tb/brubru_tb.sv"]
 defines   = ["BRUBRU_FAULTS"]
 timescale = "1ns/1ps"
 plusargs  = [
@@ -61,7 +62,7 @@ macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 8.44
 # =============================================================================
 
 # The smallest square outline that the pad ring allows at 70% utilization of
-# the core (doc/spec.rst 8.5): a die side of 2,125 um.
+# the core (doc/spec.rst 8.5): a die side of 2,148 um with the memory bypass.
 [[goal]]
 figure = "die_area_um2"
-max    = 4515625
+max    = 4613904

@@ -8,11 +8,14 @@
 # that releases 1.0 and 1.1 build exactly as before.
 COMPACT_DIR     ?= build/compact
 COMPACT_CONFIG  := signoff/brubru_compact.toml
-COMPACT_RTL      = $(shell jq -r '.files[]' $(ECO_DESIGN))
+COMPACT_SOURCE  := build/compact/src
+COMPACT_PATCH   := flow/compact/memory_bypass.patch
+COMPACT_DESIGN  := flow/compact/design.json
+COMPACT_RTL      = $(shell jq -r '.files[]' $(COMPACT_DESIGN))
 COMPACT_RESULTS := $(COMPACT_DIR)/orfs/results/ihp-sg13g2/$(DESIGN_TOP)/base
 COMPACT_SIGNOFF := signoff run $(COMPACT_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 COMPACT_OUT     := $(SIGNOFF_OUT)/compact
-COMPACT_DIE     := 2125
+COMPACT_DIE     := 2148
 COMPACT_FLOORPLAN_INPUTS := flow/config.mk flow/compact/config.mk flow/compact/floorplan.tcl \
   flow/compact/arrangement.tcl flow/compact/macros.tcl flow/tracks.tcl flow/layers.tcl flow/pads.tcl \
   flow/scan_cells.tcl flow/scan_replace.tcl flow/rows.tcl flow/pdn.tcl
@@ -25,16 +28,32 @@ compact-make = $(MAKE) --no-print-directory -f Makefile \
   FLOORPLAN_INPUTS="$(COMPACT_FLOORPLAN_INPUTS)" RTL_FILES="$(COMPACT_RTL)" \
   GDS_WORK=$(COMPACT_DIR)/gds PICTURE=runs/$(DESIGN_TOP)_compact_layout.png \
   EQUIV_DIR=$(realpath $(dir $(COMPACT_DIR)))/$(notdir $(COMPACT_DIR))/equiv CHECKS_DIR=$(COMPACT_DIR)/checks \
-  SIGNOFF_CONFIG=$(COMPACT_CONFIG) SIGNOFF_OUT=$(COMPACT_DIR)/signoff DESIGN_FILE=$(ECO_DESIGN) BRUBRU_FILL=dense $(1)
+  SIGNOFF_CONFIG=$(COMPACT_CONFIG) SIGNOFF_OUT=$(COMPACT_DIR)/signoff DESIGN_FILE=$(COMPACT_DESIGN) BRUBRU_FILL=dense $(1)
 
-.PHONY: compact compact-trial compact-trial-stages compact-ci compact-checks compact-ir-maps compact-picture \
+.PHONY: compact-source compact compact-trial compact-trial-stages compact-ci compact-checks compact-ir-maps compact-picture \
   compact-views compact-scripts
+
+# =============================================================================
+# Sources: release 1.1's copy with the memory bypass of the compact die
+# =============================================================================
+
+# The bypass is the compact die's alone, so releases 1.0 and 1.1 keep their
+# sources. The copy is made again when the patch or release 1.1's copy
+# changes in content.
+compact-source: eco-source
+	@mkdir -p $(dir $(COMPACT_SOURCE))
+	@inputs="$(COMPACT_PATCH) $$(find $(ECO_SOURCE) -type f | sort)"; \
+	if $(call stale,build/compact/source.stamp,$$inputs,$(COMPACT_SOURCE)/rtl/sram_bypass.sv); then \
+	  rm -f build/compact/source.stamp && rm -rf $(COMPACT_SOURCE) && cp -r $(ECO_SOURCE) $(COMPACT_SOURCE) && \
+	  patch -p1 -s -d $(COMPACT_SOURCE) < $(COMPACT_PATCH) && \
+	  $(call restamp,build/compact/source.stamp,$$inputs) && echo "compact-source: $(COMPACT_PATCH) applied in $(COMPACT_SOURCE)"; \
+	else echo "compact-source: inputs unchanged"; fi
 
 # =============================================================================
 # Layout
 # =============================================================================
 
-compact: eco-source
+compact: compact-source
 	@$(call compact-make,final gds)
 
 # A trial of an arrangement: the flow to global routing in a folder of its
@@ -42,7 +61,7 @@ compact: eco-source
 # (flow/compact/arrangement.tcl).
 TRIAL ?= trial
 compact-trial:
-	@test -f $(ECO_SOURCE)/rtl/brubru.sv || { echo "compact-trial: make eco-source first"; false; }
+	@test -f $(COMPACT_SOURCE)/rtl/sram_bypass.sv || { echo "compact-trial: make compact-source first"; false; }
 	@$(MAKE) --no-print-directory -f Makefile COMPACT_DIR=build/trials/$(TRIAL) \
 	  FLOW_CPUS=$(TRIAL_CPUS) NUM_CORES=4 compact-trial-stages
 
@@ -55,7 +74,7 @@ compact-trial-stages:
 # with the patched RTL, and the early sign-off on the placed DEF
 # =============================================================================
 
-compact-ci: eco-source
+compact-ci: compact-source
 	@$(call compact-make,ci-place check-floorplan-bad-input check-floorplan-wrong-target equiv early)
 
 # =============================================================================
