@@ -10,6 +10,7 @@ DFT_CPUS      ?= 0-7
 DFT_THREADS   ?= 8
 DFT_SEED      ?= 1
 DFT_COVERAGE  ?= 95.0
+CARGO         ?= cargo
 
 # Pattern generator from crates.io, pinned, built outside the checkout
 GENERATOR_VERSION := 0.0.5
@@ -36,10 +37,10 @@ DFT_RUN = taskset -c $(DFT_CPUS) $(DFT_EXE) atpg --netlist $(1) $(foreach lib,$(
 .PHONY: dft-tool dft-generator dft-atpg dft-coverage dft-ci dft-ci-netlist
 
 dft-tool:
-	@cargo build --quiet --release --locked --manifest-path dft/Cargo.toml --target-dir $(DFT_BUILD)
+	@$(CARGO) build --quiet --release --locked --manifest-path dft/Cargo.toml --target-dir $(DFT_BUILD)
 
 dft-generator:
-	@test -x $(GENERATOR) || cargo install --quiet quaigh --version $(GENERATOR_VERSION) --locked --root $(GENERATOR_ROOT)
+	@test -x $(GENERATOR) || $(CARGO) install --quiet quaigh --version $(GENERATOR_VERSION) --locked --root $(GENERATOR_ROOT)
 	@$(GENERATOR) --version | grep -qx 'quaigh $(GENERATOR_VERSION)' || { echo "dft-generator: not quaigh $(GENERATOR_VERSION)"; false; }
 
 # =============================================================================

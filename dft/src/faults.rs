@@ -39,12 +39,6 @@ impl Class {
     }
 }
 
-pub struct FaultList {
-    pub representative: Vec<u32>,
-    pub class: Vec<Class>,
-    pub pattern: Vec<i64>,
-}
-
 pub fn fault_site(fault: u32) -> usize {
     (fault / 2) as usize
 }
@@ -111,8 +105,6 @@ pub fn collapse(model: &Model) -> Vec<u32> {
             }
         }
     }
-    let port_nets: std::collections::HashSet<u32> = model.outputs.iter().map(|(_, n)| *n).collect();
-    let _ = port_nets;
     for (index, site) in model.sites.iter().enumerate() {
         if !site.output {
             continue;

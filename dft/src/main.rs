@@ -207,8 +207,6 @@ fn run() -> Result<(), String> {
     let seen_capture_held = faults::observable(model, &capture_held, &memory_points);
     let seen_shift_held = faults::observable(model, &shift_held, &shift_points);
     let seen_capture_clean = faults::observable(model, &capture_held, &clean_points);
-    let reach = |values: &'static str| values;
-    let _ = reach;
 
     let mut class: Vec<Class> = vec![Class::Undetected; fault_count];
     let mut shiftable = vec![false; fault_count];
@@ -244,6 +242,10 @@ fn run() -> Result<(), String> {
     writeln!(summary, "before_generation tied {} unused {} reset {} memory {} targets {}",
         count_of(&class, Class::Tied), count_of(&class, Class::Unused), count_of(&class, Class::Reset),
         count_of(&class, Class::Memory), count_of(&class, Class::Undetected)).unwrap();
+    let all_of = |wanted: Class| run.representative.iter().filter(|&&r| class[r as usize] == wanted).count();
+    writeln!(summary, "before_generation_uncollapsed tied {} unused {} reset {} memory {} targets {} of {}",
+        all_of(Class::Tied), all_of(Class::Unused), all_of(Class::Reset), all_of(Class::Memory), all_of(Class::Undetected),
+        fault_count).unwrap();
 
     // Chains
     let mut chain_list = Vec::new();

@@ -4,7 +4,7 @@
 
 use crate::liberty::{self, Direction, Expr, Library};
 use crate::verilog::Module;
-use std::collections::HashMap;
+use std::collections::{BTreeMap, HashMap};
 
 pub const OUTPUT_SLOT: u8 = 255;
 
@@ -29,6 +29,7 @@ pub enum CellKind {
     PadOut,
     PadSupply,
     Memory,
+    Physical,
 }
 
 #[derive(Clone, Debug)]
@@ -85,7 +86,6 @@ pub struct Model {
     pub role: Vec<InputRole>,
     pub node_cell: Vec<u32>,
     pub cells: Vec<CellInstance>,
-    pub net_names: Vec<String>,
     pub net_node: Vec<u32>,
     pub net_loads: Vec<Vec<(u32, String)>>,
     pub pins: Vec<(String, u32)>,
@@ -95,7 +95,6 @@ pub struct Model {
     pub unknowns: Vec<u32>,
     pub memory_inputs: Vec<u32>,
     pub sites: Vec<Site>,
-    pub clock_pin: String,
 }
 
 pub const NO_NODE: u32 = u32::MAX;
@@ -199,9 +198,14 @@ fn kind_of(cell: &str, library: &Library) -> Result<CellKind, String> {
         CellKind::PadSupply
     } else if cell.starts_with("RM_IHPSG13") {
         CellKind::Memory
+    } else if cell.starts_with("bondpad_") || cell.starts_with("sg13g2_Filler") || cell.starts_with("sg13g2_Corner") {
+        CellKind::Physical
     } else {
         let definition = library.get(cell).ok_or(format!("cell {cell} is in no Liberty file"))?;
         let outputs = definition.pins.iter().filter(|p| p.direction == Direction::Output).count();
+        if !definition.sequential && outputs == 0 {
+            return Ok(CellKind::Physical);
+        }
         if definition.sequential || outputs != 1 {
             return Err(format!("cell {cell} has no model here (sequential or {outputs} outputs)"));
         }
@@ -245,10 +249,10 @@ pub fn build(module: &Module, library: &Library, settings: &Settings) -> Result<
 
     // Cells and their pin nets
     let mut cells = Vec::new();
-    let mut connections: Vec<HashMap<String, Vec<u32>>> = Vec::new();
+    let mut connections: Vec<BTreeMap<String, Vec<u32>>> = Vec::new();
     for instance in &module.instances {
         let kind = kind_of(&instance.cell, library)?;
-        let mut pins = HashMap::new();
+        let mut pins = BTreeMap::new();
         for (pin, nets) in &instance.pins {
             let ids: Vec<u32> = nets.iter().map(|n| net_of(n, &mut net_index, &mut net_names)).collect();
             pins.insert(pin.clone(), ids);
@@ -272,6 +276,9 @@ pub fn build(module: &Module, library: &Library, settings: &Settings) -> Result<
         Ok(definition.pin(pin).ok_or(format!("{} has no pin {pin}", cell.cell))?.direction)
     };
     for (index, cell) in cells.iter().enumerate() {
+        if cell.kind == CellKind::Physical {
+            continue;
+        }
         for (pin, nets) in &connections[index] {
             let direction = direction_of(cell, pin)?;
             for &net in nets {
@@ -439,7 +446,7 @@ pub fn build(module: &Module, library: &Library, settings: &Settings) -> Result<
                     }
                 }
             }
-            CellKind::PadOut | CellKind::PadSupply => {}
+            CellKind::PadOut | CellKind::PadSupply | CellKind::Physical => {}
             CellKind::Memory => {
                 let definition = &library[&cell.cell];
                 for (pin, nets) in &connections[index] {
@@ -774,7 +781,6 @@ pub fn build(module: &Module, library: &Library, settings: &Settings) -> Result<
         role,
         node_cell: builder.node_cell,
         cells,
-        net_names,
         net_node,
         net_loads,
         pins,
@@ -784,7 +790,6 @@ pub fn build(module: &Module, library: &Library, settings: &Settings) -> Result<
         unknowns,
         memory_inputs,
         sites,
-        clock_pin: settings.clock.clone(),
     })
 }
 

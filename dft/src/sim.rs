@@ -113,15 +113,6 @@ impl Value {
     }
 }
 
-pub fn any(mask: &[u64; LANES]) -> bool {
-    mask.iter().any(|&w| w != 0)
-}
-
-// Inputs are given, output override comes after
-pub struct Override<'a> {
-    pub slots: &'a [(u8, [u64; LANES], u8)],
-}
-
 #[inline]
 pub fn run(code: &[Instr], inputs: &[Value]) -> Value {
     let mut stack: [Value; 16] = [Value::UNKNOWN; 16];

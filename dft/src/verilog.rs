@@ -4,7 +4,6 @@
 
 #[derive(Clone, Debug)]
 pub struct Port {
-    pub name: String,
     pub output: bool,
     pub bits: Vec<String>,
 }
@@ -214,7 +213,7 @@ pub fn read(path: &str) -> Result<Module, String> {
                         None => vec![name.clone()],
                     };
                     if keyword != "wire" {
-                        module.ports.push(Port { name, output: keyword == "output", bits });
+                        module.ports.push(Port { output: keyword == "output", bits });
                     }
                     if reader.is(',') {
                         reader.expect(',')?;
