@@ -14,14 +14,19 @@ SIGNOFF        := signoff run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOF
 
 include eco/eco.mk
 include flow/compact/compact.mk
+include dft/dft.mk
+include dft/checks.mk
+include checks/drc_extra.mk
 
 .PHONY: help ci bench mutants early signoff signoff-scripts views ir-maps fill-rules fill-rules-bad-input
 
 help:
 	@echo "make ci        checks run on every landing (bench, mutants, flow to global placement, equivalence, early sign-off,"
 	@echo "               for the 2,348 um die and the compact die)"
-	@echo "make signoff   releases 1.0, 1.1 (its ECO) and 1.2 (the compact die) from a clean checkout to GDS, three sign-offs and the project's own scripts"
-	@echo "make compact   release 1.2: the patched RTL synthesized and laid out in the compact die"
+	@echo "make signoff   releases 1.0, 1.1 (its ECO) and 1.3 (the compact die) from a clean checkout to GDS, three sign-offs, the project's own"
+	@echo "               scripts and the compact die's stuck-at patterns with their checks"
+	@echo "make compact   release 1.3: the patched RTL with the memory bypass synthesized and laid out in the compact die"
+	@echo "make dft-atpg  stuck-at patterns and coverage of the routed compact die (make dft-checks: STIL and simulator checks)"
 	@echo "make eco       release 1.1: the patched RTL synthesized and patched into release 1.0's routed layout"
 	@echo "make views     hand-off views of release 1.1: GDS, LEF, Liberty, netlist, SPEF, SDC (make views-1.0 for release 1.0,"
 	@echo "               make compact-views for release 1.2)"
@@ -43,7 +48,7 @@ early: ci-place
 	$(SIGNOFF) --early $(FLOW_DIR)/brubru_placed.def --out $(SIGNOFF_OUT)/early
 
 ci: tools-present mutants ci-place check-floorplan-bad-input check-floorplan-wrong-target equiv early eco-bench compact-ci \
-  fill-rules-bad-input
+  fill-rules-bad-input dft-ci-checks
 
 # =============================================================================
 # Full sign-off from a clean checkout
@@ -53,10 +58,11 @@ ci: tools-present mutants ci-place check-floorplan-bad-input check-floorplan-wro
 signoff-verdict = tail -n 1 $(2); grep -q '^SIGNOFF PASS' <(tail -n 1 $(2)) || \
   { echo "$(1): the verdict is not SIGNOFF PASS"; false; }
 
-# Release 1.0, its ECO (release 1.1) and the compact die (release 1.2), one
-# after the other. Each sign-off runs to its end and the scripts run after it
-# whatever its verdict, but the target fails unless all three verdicts are
-# SIGNOFF PASS and every script passes. The clock report reads the sign-off's
+# Release 1.0, its ECO (release 1.1) and the compact die (release 1.3, with
+# its stuck-at patterns), one after the other. Each sign-off runs to its end
+# and the scripts run after it whatever its verdict, but the target fails
+# unless all three verdicts are SIGNOFF PASS, every script passes and the
+# patterns reach their coverage and pass their checks. The clock report reads the sign-off's
 # own extraction, maximum RC at the slow corner and minimum RC at the fast
 # one.
 signoff: final gds eco compact
@@ -73,10 +79,11 @@ signoff: final gds eco compact
 	  eco-patch-bad-input \
 	  || failed="$$failed release-1.1-scripts"; \
 	$(COMPACT_SIGNOFF) --out $(COMPACT_OUT) 2>&1 | tee $(SIGNOFF_OUT)/compact.log; \
-	$(call signoff-verdict,release 1.2,$(SIGNOFF_OUT)/compact.log) || failed="$$failed release-1.2-signoff"; \
-	$(MAKE) --no-print-directory compact-scripts || failed="$$failed release-1.2-scripts"; \
+	$(call signoff-verdict,compact die,$(SIGNOFF_OUT)/compact.log) || failed="$$failed compact-signoff"; \
+	$(MAKE) --no-print-directory compact-scripts || failed="$$failed compact-scripts"; \
+	$(MAKE) --no-print-directory dft-atpg dft-checks || failed="$$failed compact-patterns"; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; false; \
-	else echo "make signoff: all three dies SIGNOFF PASS and every script passes"; fi
+	else echo "make signoff: all three dies SIGNOFF PASS, every script and the pattern checks pass"; fi
 
 # Virus IR drop maps of both rails from the sign-off's pin voltages
 IR_MAP_DIR := build/checks/ir

@@ -34,7 +34,7 @@ DFT_RUN = taskset -c $(DFT_CPUS) $(DFT_EXE) atpg --netlist $(1) $(foreach lib,$(
   $(DFT_PROTOCOL) --seed $(DFT_SEED) --threads $(DFT_THREADS) --generator $(GENERATOR) --out $(2) $(3) \
   > $(2).log 2>&1 || { tail -20 $(2).log; false; }
 
-.PHONY: dft-tool dft-generator dft-atpg dft-coverage dft-ci dft-ci-netlist
+.PHONY: dft-tool dft-generator dft-atpg dft-coverage dft-ci dft-ci-netlist dft-ci-checks
 
 dft-tool:
 	@$(CARGO) build --quiet --release --locked --manifest-path dft/Cargo.toml --target-dir $(DFT_BUILD)
@@ -75,6 +75,7 @@ DFT_CI_OUT     := build/compact/dft_ci
 DFT_CI_NETLIST := build/compact/dft_ci_netlist.v
 
 dft-ci-netlist:
+	@test -f $(COMPACT_RESULTS)/3_3_place_gp.odb || { echo "dft-ci-netlist: no placed compact die (make compact-ci)"; false; }
 	@NETLIST_DB=$(COMPACT_RESULTS)/3_3_place_gp.odb NETLIST_OUT=$(DFT_CI_NETLIST) \
 	  $(call run-layout-script,flow/write_netlist.tcl,build/compact/dft_ci_netlist.log)
 
@@ -83,3 +84,7 @@ dft-ci: dft-tool dft-generator dft-ci-netlist
 	@$(call DFT_RUN,$(DFT_CI_NETLIST),$(DFT_CI_OUT),--random-blocks 2 --chain-sample 2048 --partitions 1 --jobs 1 \
 	  --generator-sample 100 --pattern-cap 24 --sample 50)
 	@grep -E "^(chains|chain test|compaction)" $(DFT_CI_OUT).log
+
+# STIL, two serial patterns and the broken pattern files on the CI build
+dft-ci-checks: dft-ci
+	@$(MAKE) --no-print-directory dft-checks-ci DFT_OUT=$(DFT_CI_OUT) CHECK_NETLIST=$(DFT_CI_NETLIST)
