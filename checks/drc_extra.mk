@@ -1,0 +1,97 @@
+# =============================================================================
+# drc_extra.mk: kit DRC with its extra rules on the compact die
+# =============================================================================
+
+# The extra rules run for about an hour or more on the compact die, so
+# these targets stay out of make signoff and make ci.
+DRC_EXTRA_DIR    ?= $(COMPACT_DIR)/drc_extra
+DRC_EXTRA_CPUS   ?= 10-13
+DRC_EXTRA_JOBS   ?= 4
+DRC_EXTRA_PINNED := taskset -c $(DRC_EXTRA_CPUS)
+DRC_EXTRA_REPORT := $(DRC_EXTRA_DIR)/run/$(DESIGN_TOP)_$(DESIGN_TOP)_full.lyrdb
+DRC_SIGNOFF_BACK := $(COMPACT_OUT)/drc/back.lyrdb
+DRC_REFERENCE    := $(DRC_EXTRA_DIR)/reference
+DRC_CASES        ?=
+KIT_DRC          := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+KIT_DRC_OPTIONS  := --mp=$(DRC_EXTRA_JOBS) --density_thr=$(DRC_EXTRA_JOBS)
+
+.PHONY: drc-extra drc-reference drc-classes-bad-input drc-reference-bad-input
+
+# $(call kit-drc,GDS,TOP,RUN_DIR): the kit's deck with its extra rules on
+# by default. The runner exits 1 on any violation, so its status is not the
+# verdict; a table that crashed or a missing merged report is.
+kit-drc = rm -rf $(3) && mkdir -p $(3) && \
+  $(DRC_EXTRA_PINNED) /usr/bin/time -v -o $(3).time $(PYTHON_EXE) $(KIT_DRC) --path=$(1) --topcell=$(2) \
+    $(KIT_DRC_OPTIONS) --run_dir=$(3) > $(3).log 2>&1; \
+  if grep -qE 'generated an exception|Error parsing|Traceback' $(3).log || ! test -s $(3)/$(basename $(notdir $(1)))_$(2)_full.lyrdb; then \
+    tail -n 20 $(3).log; echo "kit DRC on $(1) did not complete"; false; fi
+
+# =============================================================================
+# Extra-rule run on the compact die
+# =============================================================================
+
+drc-extra:
+	@test -f $(COMPACT_DIR)/$(DESIGN_TOP).gds || { echo "drc-extra: $(COMPACT_DIR)/$(DESIGN_TOP).gds is missing (make compact)"; false; }
+	@mkdir -p $(DRC_EXTRA_DIR)
+	$(call kit-drc,$(COMPACT_DIR)/$(DESIGN_TOP).gds,$(DESIGN_TOP),$(DRC_EXTRA_DIR)/run)
+	grep -E 'Elapsed|Maximum resident' $(DRC_EXTRA_DIR)/run.time
+	$(PYTHON_EXE) checks/drc_classes.py $(COMPACT_DIR)/$(DESIGN_TOP).gds $(DRC_EXTRA_REPORT) \
+	  --places $(DRC_EXTRA_DIR)/extra.places --reference $(wildcard $(DRC_REFERENCE)/*.places)
+
+# =============================================================================
+# Reference layouts of kit cells and pairs
+# =============================================================================
+
+# Every case of drc_reference.py, or those of DRC_CASES, is run as the chip
+# was, then the chip's reports are classified against the places that the
+# cases give.
+drc-reference:
+	@test -s $(DRC_EXTRA_REPORT) || { echo "drc-reference: $(DRC_EXTRA_REPORT) is missing (make drc-extra)"; false; }
+	@test -s $(DRC_SIGNOFF_BACK) || { echo "drc-reference: $(DRC_SIGNOFF_BACK) is missing (make signoff)"; false; }
+	rm -rf $(DRC_REFERENCE)
+	$(PYTHON_EXE) checks/drc_reference.py $(DRC_REFERENCE) $(DRC_CASES)
+	ls $(DRC_REFERENCE)/*.gds > /dev/null
+	for gds in $(DRC_REFERENCE)/*.gds; do \
+	  name=$$(basename $$gds .gds); \
+	  $(call kit-drc,$(DRC_REFERENCE)/$${name}.gds,$${name},$(DRC_REFERENCE)/$${name}) || exit 1; \
+	  $(PYTHON_EXE) checks/drc_classes.py $(DRC_REFERENCE)/$$name.gds $(DRC_REFERENCE)/$$name/$${name}_$${name}_full.lyrdb \
+	    --places $(DRC_REFERENCE)/$$name.places > $(DRC_REFERENCE)/$$name.classes || { cat $(DRC_REFERENCE)/$$name.classes; exit 1; }; \
+	done
+	$(PYTHON_EXE) checks/drc_classes.py $(COMPACT_DIR)/$(DESIGN_TOP).gds $(DRC_EXTRA_REPORT) \
+	  --reference $(DRC_REFERENCE)/*.places
+	$(PYTHON_EXE) checks/drc_classes.py $(COMPACT_DIR)/$(DESIGN_TOP).gds $(DRC_SIGNOFF_BACK) \
+	  --reference $(DRC_REFERENCE)/*.places
+
+# =============================================================================
+# Bad inputs
+# =============================================================================
+
+# A truncated report, the sign-off's report read against a layout without
+# its top cell, and against a stand-in top cell of the same name that holds
+# one bond pad at the origin, so that no marker touches anything
+drc-classes-bad-input:
+	mkdir -p $(DRC_EXTRA_DIR)/bad
+	head -c 4000 $(DRC_SIGNOFF_BACK) > $(DRC_EXTRA_DIR)/bad/truncated.lyrdb
+	! $(PYTHON_EXE) checks/drc_classes.py $(COMPACT_DIR)/$(DESIGN_TOP).gds $(DRC_EXTRA_DIR)/bad/truncated.lyrdb \
+	  > $(DRC_EXTRA_DIR)/bad/truncated.log 2>&1
+	grep 'DRC CLASSES FAIL: cannot read' $(DRC_EXTRA_DIR)/bad/truncated.log
+	$(PYTHON_EXE) checks/drc_reference.py $(DRC_EXTRA_DIR)/bad bondpad
+	! $(PYTHON_EXE) checks/drc_classes.py $(DRC_EXTRA_DIR)/bad/bondpad.gds $(DRC_SIGNOFF_BACK) \
+	  > $(DRC_EXTRA_DIR)/bad/other_layout.log 2>&1
+	grep 'DRC CLASSES FAIL: 765 markers not assigned' $(DRC_EXTRA_DIR)/bad/other_layout.log
+	$(PYTHON_EXE) checks/drc_reference.py $(DRC_EXTRA_DIR)/bad --name $(DESIGN_TOP) --place bondpad:bondpad_70x70@0,0
+	! $(PYTHON_EXE) checks/drc_classes.py $(DRC_EXTRA_DIR)/bad/$(DESIGN_TOP).gds $(DRC_SIGNOFF_BACK) \
+	  > $(DRC_EXTRA_DIR)/bad/stand_in.log 2>&1
+	grep 'DRC CLASSES FAIL: 765 markers not assigned' $(DRC_EXTRA_DIR)/bad/stand_in.log
+	@echo "drc_classes failed on all three bad inputs, as it must"
+
+# A bond pad 10 um below its pad cell, and a cell the kit does not have
+drc-reference-bad-input:
+	mkdir -p $(DRC_EXTRA_DIR)/bad
+	! $(PYTHON_EXE) checks/drc_reference.py $(DRC_EXTRA_DIR)/bad --name apart \
+	  --place io:sg13g2_IOPadIn@0,0 --place bondpad:bondpad_70x70@5,-80 > $(DRC_EXTRA_DIR)/bad/apart.log 2>&1
+	grep 'DRC REFERENCE FAIL: apart: .* abuts none of' $(DRC_EXTRA_DIR)/bad/apart.log
+	! $(PYTHON_EXE) checks/drc_reference.py $(DRC_EXTRA_DIR)/bad --name missing \
+	  --place io:sg13g2_IOPadIn@0,0 --place io:sg13g2_IOPadNone@0,180 > $(DRC_EXTRA_DIR)/bad/missing.log 2>&1
+	grep 'DRC REFERENCE FAIL: no cell sg13g2_IOPadNone' $(DRC_EXTRA_DIR)/bad/missing.log
+	@echo "drc_reference failed on both bad inputs, as it must"

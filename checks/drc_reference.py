@@ -1,0 +1,127 @@
+#!/usr/bin/env python3
+# =============================================================================
+# drc_reference.py: reference layouts of kit cells and abutted pairs
+# =============================================================================
+
+# Usage: drc_reference.py OUTDIR [CASE...]
+#        drc_reference.py OUTDIR --name NAME --place LIBRARY:CELL@X,Y[,ANGLE[,mx]]...
+#
+# Each case is one kit cell, or a few kit cells abutted as the chip places
+# them, read from the kit's GDS by name and written alone to OUTDIR/CASE.gds
+# with the top cell CASE. Positions are in um, the first cell at the origin,
+# and mx mirrors a cell about the x axis before it is turned (MX in DEF).
+# The bond pad is the flow platform's bondpad_70x70, the cell that the
+# chip's stream merges; the kit itself draws bond pads only as a PCell.
+#
+# Exits 1 on an unknown case or library, a cell its library lacks, or a cell
+# that abuts none of the others.
+
+import argparse
+import os
+import sys
+
+import klayout.db as db
+
+KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "gds")
+LIBRARIES = {
+    "io":      os.path.join(KIT, "sg13g2_io", "gds", "sg13g2_io.gds"),
+    "stdcell": os.path.join(KIT, "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds"),
+    "sram":    os.path.join(KIT, "sg13g2_sram", "gds"),
+    "bondpad": os.path.join(PLATFORM, "bondpad_70x70.gds"),
+}
+
+# Pad cells and their bond pads
+# The bond pad lies 5 um in from the pad cell's west edge and below its
+# outer edge, as pads.tcl places it on every side. In the compact die every
+# pad cell has a 2 um filler on its west side and one of 2 or 20 um on its
+# east side.
+PADS = ["In", "Out4mA", "Out30mA", "Vdd", "Vss", "IOVdd", "IOVss"]
+CASES = {"bondpad": ["bondpad:bondpad_70x70@0,0"]}
+for pad in PADS:
+    CASES[f"pad_{pad.lower()}"] = [f"io:sg13g2_IOPad{pad}@0,0"]
+    CASES[f"pad_{pad.lower()}_bondpad"] = [f"io:sg13g2_IOPad{pad}@0,0", "bondpad:bondpad_70x70@5,-70"]
+CASES["pad_in_bondpad_fillers"] = ["io:sg13g2_Filler400@-2,0", "io:sg13g2_IOPadIn@0,0",
+                                   "io:sg13g2_Filler4000@80,0", "bondpad:bondpad_70x70@5,-70"]
+
+# SRAM macros, and the loop-state macro as the facing stack turns it
+for macro in ["1P_256x32", "1P_256x64", "2P_256x32"]:
+    CASES[f"sram_{macro.lower()}"] = [f"sram:RM_IHPSG13_{macro}_c2_bm_bist@0,0"]
+CASES["sram_2p_256x32_mx"] = ["sram:RM_IHPSG13_2P_256x32_c2_bm_bist@0,0,0,mx"]
+CASES["sram_2p_256x32_stack"] = ["sram:RM_IHPSG13_2P_256x32_c2_bm_bist@0,0,0,mx",
+                                 "sram:RM_IHPSG13_2P_256x32_c2_bm_bist@0,160"]
+
+# The facing stack keeps its two macros 160 um apart, as the chip does, so
+# its cells do not abut.
+APART = {"sram_2p_256x32_stack"}
+
+
+def library_file(library, cell):
+    path = LIBRARIES.get(library)
+    if path is None:
+        sys.exit(f"DRC REFERENCE FAIL: no library {library} (known: {', '.join(LIBRARIES)})")
+    if os.path.isdir(path):
+        path = os.path.join(path, f"{cell}.gds")
+    if not os.path.isfile(path):
+        sys.exit(f"DRC REFERENCE FAIL: {path} is missing")
+    return path
+
+
+def build(name, places, out_dir, apart=False):
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell(name)
+    boxes = []
+    for entry in places:
+        spec, position = entry.split("@")
+        library, cell_name = spec.split(":")
+        fields = position.split(",")
+        mirror = fields[-1] == "mx"
+        numbers = [float(value) for value in fields[:len(fields) - mirror]]
+        x, y, angle = (numbers + [0.0])[:3]
+
+        source = db.Layout()
+        source.read(library_file(library, cell_name))
+        source_cell = source.cell(cell_name)
+        if source_cell is None:
+            sys.exit(f"DRC REFERENCE FAIL: no cell {cell_name} in {library_file(library, cell_name)}")
+        cell = layout.cell(cell_name) or layout.create_cell(cell_name)
+        if cell.is_empty():
+            cell.copy_tree(source_cell)
+
+        trans = db.DCplxTrans(1.0, angle, mirror, x, y)
+        top.insert(db.DCellInstArray(cell.cell_index(), trans))
+        boxes.append((cell_name, cell.dbbox().transformed(trans)))
+
+    # Abutment: every cell touches another
+    for index, (cell_name, box) in enumerate([] if apart else boxes):
+        others = boxes[:index] + boxes[index + 1:]
+        if others and not any(box.touches(other) or box.overlaps(other) for _, other in others):
+            sys.exit(f"DRC REFERENCE FAIL: {name}: {cell_name} at {box} abuts none of "
+                     f"{', '.join(f'{other_name} at {other}' for other_name, other in others)}")
+
+    path = os.path.join(out_dir, f"{name}.gds")
+    layout.write(path)
+    print(f"{name}: {', '.join(f'{cell} {box}' for cell, box in boxes)} -> {path}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("out_dir")
+    parser.add_argument("cases", nargs="*")
+    parser.add_argument("--name")
+    parser.add_argument("--place", action="append", default=[])
+    args = parser.parse_args()
+    os.makedirs(args.out_dir, exist_ok=True)
+
+    if args.place:
+        build(args.name or "custom", args.place, args.out_dir)
+        return
+    for name in args.cases or CASES:
+        if name not in CASES:
+            sys.exit(f"DRC REFERENCE FAIL: no case {name}")
+        build(name, CASES[name], args.out_dir, name in APART)
+
+
+if __name__ == "__main__":
+    main()
