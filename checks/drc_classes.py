@@ -138,6 +138,9 @@ def main():
         names = sorted(name for name in {name for _, name in found}
                        if all((place, name) in found for place in places[(rule, where)]))
         shown = ", ".join(names) if names else "-"
+        # A row whose places lie in different references, each place in one
+        if not names and found and all(any(place == held for held, _ in found) for place in places[(rule, where)]):
+            shown = " + ".join(sorted({name for held, name in found if held in places[(rule, where)]}))
         print(f"{rule:<22} {count:>7} {len(places[(rule, where)]):>6}  {where:<48} {shown}")
     print(f"{sum(counts.values())} markers in {len(counts)} rows from {len(args.lyrdb)} reports")
 

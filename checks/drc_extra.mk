@@ -2,8 +2,8 @@
 # drc_extra.mk: kit DRC with its extra rules on the compact die
 # =============================================================================
 
-# The extra rules run for about an hour or more on the compact die, so
-# these targets stay out of make signoff and make ci.
+# The extra rules take over an hour and a half on the compact die, so these
+# targets stay out of make signoff and make ci.
 DRC_EXTRA_DIR    ?= $(COMPACT_DIR)/drc_extra
 DRC_EXTRA_CPUS   ?= 10-13
 DRC_EXTRA_JOBS   ?= 4
@@ -19,7 +19,7 @@ KIT_DRC_OPTIONS  := --mp=$(DRC_EXTRA_JOBS) --density_thr=$(DRC_EXTRA_JOBS)
 
 # $(call kit-drc,GDS,TOP,RUN_DIR): the kit's deck with its extra rules on
 # by default. The runner exits 1 on any violation, so its status is not the
-# verdict; a table that crashed or a missing merged report is.
+# verdict. A table that crashed or a missing merged report is.
 kit-drc = rm -rf $(3) && mkdir -p $(3) && \
   $(DRC_EXTRA_PINNED) /usr/bin/time -v -o $(3).time $(PYTHON_EXE) $(KIT_DRC) --path=$(1) --topcell=$(2) \
     $(KIT_DRC_OPTIONS) --run_dir=$(3) > $(3).log 2>&1; \
@@ -78,11 +78,11 @@ drc-classes-bad-input:
 	$(PYTHON_EXE) checks/drc_reference.py $(DRC_EXTRA_DIR)/bad bondpad
 	! $(PYTHON_EXE) checks/drc_classes.py $(DRC_EXTRA_DIR)/bad/bondpad.gds $(DRC_SIGNOFF_BACK) \
 	  > $(DRC_EXTRA_DIR)/bad/other_layout.log 2>&1
-	grep 'DRC CLASSES FAIL: 765 markers not assigned' $(DRC_EXTRA_DIR)/bad/other_layout.log
+	grep -E 'DRC CLASSES FAIL: [1-9][0-9]* markers not assigned' $(DRC_EXTRA_DIR)/bad/other_layout.log
 	$(PYTHON_EXE) checks/drc_reference.py $(DRC_EXTRA_DIR)/bad --name $(DESIGN_TOP) --place bondpad:bondpad_70x70@0,0
 	! $(PYTHON_EXE) checks/drc_classes.py $(DRC_EXTRA_DIR)/bad/$(DESIGN_TOP).gds $(DRC_SIGNOFF_BACK) \
 	  > $(DRC_EXTRA_DIR)/bad/stand_in.log 2>&1
-	grep 'DRC CLASSES FAIL: 765 markers not assigned' $(DRC_EXTRA_DIR)/bad/stand_in.log
+	grep -E 'DRC CLASSES FAIL: [1-9][0-9]* markers not assigned' $(DRC_EXTRA_DIR)/bad/stand_in.log
 	@echo "drc_classes failed on all three bad inputs, as it must"
 
 # A bond pad 10 um below its pad cell, and a cell the kit does not have

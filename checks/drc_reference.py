@@ -43,6 +43,14 @@ for pad in PADS:
     CASES[f"pad_{pad.lower()}_bondpad"] = [f"io:sg13g2_IOPad{pad}@0,0", "bondpad:bondpad_70x70@5,-70"]
 CASES["pad_in_bondpad_fillers"] = ["io:sg13g2_Filler400@-2,0", "io:sg13g2_IOPadIn@0,0",
                                    "io:sg13g2_Filler4000@80,0", "bondpad:bondpad_70x70@5,-70"]
+# Release 1.3's die spreads the pads further: 2 and 1 um fillers between
+# pad cells 3 um apart on the south edge, 20 and 5 um fillers elsewhere.
+CASES["pad_in_bondpad_fillers_south"] = ["io:sg13g2_Filler400@-3,0", "io:sg13g2_Filler200@-1,0",
+                                         "io:sg13g2_IOPadIn@0,0", "io:sg13g2_Filler400@80,0",
+                                         "io:sg13g2_Filler200@82,0", "bondpad:bondpad_70x70@5,-70"]
+CASES["pad_in_bondpad_fillers_side"] = ["io:sg13g2_Filler4000@-25,0", "io:sg13g2_Filler1000@-5,0",
+                                        "io:sg13g2_IOPadIn@0,0", "io:sg13g2_Filler4000@80,0",
+                                        "io:sg13g2_Filler1000@100,0", "bondpad:bondpad_70x70@5,-70"]
 
 # SRAM macros, and the loop-state macro as the facing stack turns it
 for macro in ["1P_256x32", "1P_256x64", "2P_256x32"]:
