@@ -48,7 +48,7 @@ early: ci-place
 	$(SIGNOFF) --early $(FLOW_DIR)/brubru_placed.def --out $(SIGNOFF_OUT)/early
 
 ci: tools-present mutants ci-place check-floorplan-bad-input check-floorplan-wrong-target equiv early eco-bench compact-ci \
-  fill-rules-bad-input dft-ci-checks
+  fill-rules-bad-input dft-ci-checks bypass-sim bypass-sim-bad-input
 
 # =============================================================================
 # Full sign-off from a clean checkout

@@ -34,7 +34,7 @@ DFT_RUN = taskset -c $(DFT_CPUS) $(DFT_EXE) atpg --netlist $(1) $(foreach lib,$(
   $(DFT_PROTOCOL) --seed $(DFT_SEED) --threads $(DFT_THREADS) --generator $(GENERATOR) --out $(2) $(3) \
   > $(2).log 2>&1 || { tail -20 $(2).log; false; }
 
-.PHONY: dft-tool dft-generator dft-atpg dft-coverage dft-ci dft-ci-netlist dft-ci-checks
+.PHONY: dft-tool dft-generator dft-atpg dft-coverage dft-ci dft-ci-netlist dft-ci-checks bypass-sim bypass-sim-bad-input
 
 dft-tool:
 	@$(CARGO) build --quiet --release --locked --manifest-path dft/Cargo.toml --target-dir $(DFT_BUILD)
@@ -88,3 +88,25 @@ dft-ci: dft-tool dft-generator dft-ci-netlist
 # STIL, two serial patterns and the broken pattern files on the CI build
 dft-ci-checks: dft-ci
 	@$(MAKE) --no-print-directory dft-checks-ci DFT_OUT=$(DFT_CI_OUT) CHECK_NETLIST=$(DFT_CI_NETLIST)
+
+# =============================================================================
+# Memory bypass in test mode, on the RTL
+# =============================================================================
+
+# The design bench never sets test_mode, so this run checks each port's read
+# data against its bypass register there; a copy whose bypass drives the
+# inverted register must fail it.
+BYPASS_SIM_DIR := build/compact/bypass_sim
+
+bypass-sim: compact-source
+	@$(call netlist-sim,$(BYPASS_SIM_DIR),$(COMPACT_RTL),bypass_tb,tests/bypass_tb.sv,); \
+	  $(call sim-verdict,$(BYPASS_SIM_DIR)/sim.log,BYPASS)
+
+bypass-sim-bad-input: compact-source
+	@rm -rf $(BYPASS_SIM_DIR)_bad && mkdir -p $(BYPASS_SIM_DIR)_bad
+	@sed 's/assign rdata = test_mode ? bypass : macro_rdata;/assign rdata = test_mode ? ~bypass : macro_rdata;/' \
+	  $(COMPACT_SOURCE)/rtl/sram_bypass.sv > $(BYPASS_SIM_DIR)_bad/sram_bypass.sv
+	@! cmp -s $(COMPACT_SOURCE)/rtl/sram_bypass.sv $(BYPASS_SIM_DIR)_bad/sram_bypass.sv || \
+	  { echo "bypass-sim-bad-input: the read data mux was not found"; false; }
+	@$(call netlist-sim,$(BYPASS_SIM_DIR)_bad,$(filter-out %/sram_bypass.sv,$(COMPACT_RTL)) $(BYPASS_SIM_DIR)_bad/sram_bypass.sv,bypass_tb,tests/bypass_tb.sv,); \
+	  $(call sim-must-fail,$(BYPASS_SIM_DIR)_bad/sim.log,BYPASS,^BYPASS FAIL: .* read data,an inverted bypass register)
