@@ -14,7 +14,8 @@ through it. Each finding that held is listed below with its failing case,
 its severity, the fix and the test or run that covers it. Runs are the
 testbench's ``+test=`` names. R19 to R25 come from the review of the
 release 1.1 change, the BIST result as an ECO on the release 1.0 layout.
-R26 to R28 come from the plan of release 1.2, the compact die.
+R26 to R28 come from the plan of release 1.2, the compact die, and R29 to
+R35 from the plan of release 1.3, its stuck-at patterns.
 
 ==== ======================================================== ======== ====================================================== ==========================================
 No.  Failing case                                             Severity Fix or reason                                          Covered by
@@ -105,4 +106,31 @@ R28  The floorplan check holds utilization to 52% within a    medium   Each die 
      compact die or be edited until it passes it                       ``flow/compact/floorplan_target.tcl``): utilization,   ``check-floorplan-wrong-target`` fails
                                                                        keep-out, spacing, macro plan, facing channels,        each die held to the other's target
                                                                        layers and chains
+R29  Release 1.2 has scan chains but no capture patterns: a   high     Stuck-at patterns made from the compact die's routed   ``dft-atpg`` in ``make signoff`` (run
+     defect in the logic goes unscreened and no fault                  netlist (``dft/``), in STIL, with coverage by class    R14); ``dft-ci`` and ``dft-checks-ci`` in
+     coverage can be given at hand-off                                 and by unit; ``make signoff`` fails below 95% test     ``make ci``
+                                                                       coverage
+R30  The generator is two-valued, has no black box and lists  high     The project owns the fault list (every pin of every    ``coverage.rpt`` of ``dft-atpg``;
+     faults on its own primitive nodes, so its own counts              logic cell, collapsed by equivalence) and classes      ``dft-parallel`` checks every pattern's
+     would misstate coverage (case T1)                                 every fault by its own three-valued fault simulation   responses on the netlist (R14)
+                                                                       with SRAM outputs unknown; the generator only proposes
+                                                                       patterns
+R31  Patterns or expected values could disagree with the      high     Chain test and first patterns through the pins; every  ``dft-serial``, ``dft-parallel``,
+     netlist, and a fault counted as detected might not fail           pattern by parallel load; 1,000 sampled detected       ``dft-inject``, ``dft-bad-patterns`` (R14)
+     on silicon (case T2)                                              faults forced at their pins must fail their named
+                                                                       pattern; two broken pattern files must fail
+R32  The generator clones the whole network for every SAT     medium   Measured on the whole netlist first (11.9 GB after 29  generator table of R14
+     target and keeps a fault-by-pattern table; on the whole           min, stopped unfinished at 40 min), then run on 16
+     netlist it may need tens of GB (case T3)                          cone partitions as single-threaded processes
+R33  SRAM outputs unknown in capture and logic that only      high     Compact-only patch: a bypass register per SRAM port    coverage before and after the patch (R14);
+     feeds the SRAMs leave 6.0% of the faults blocked, which           drives the read data in test mode and captures the XOR compact sign-off and scripts at every
+     with the held resets caps test coverage at 92.6% (case            of the port's inputs; the compact die is implemented   release 1.2 target (R14)
+     T4)                                                               and signed off again
+R34  The kit's extra DRC rules were never run, and 765        medium   One run with the extra rules on the compact die's GDS, ``drc-extra``, ``drc-reference`` (R14)
+     markers where a bond pad meets its I/O cell were never            outside ``make signoff``; each marker class assigned
+     classified (case T5)                                              to the design, a kit cell or a kit pair and shown on a
+                                                                       reference layout
+R35  ``BRUBRU_FILL`` was in the stamp of every compact stage, low      Only the stream stages hash ``BRUBRU_FILL``            with ``BRUBRU_FILL=standard`` every stage
+     so a change of the fill profile reran the compact die                                                                    to ``final`` reports its inputs unchanged
+     from synthesis                                                                                                           (R14)
 ==== ======================================================== ======== ====================================================== ==========================================

@@ -26,25 +26,28 @@ macros. The die is a square of 2348 um a side (``doc/spec.rst`` section
 Release 1.1 adds the ``BIST_RESULT`` register as an ECO on the layout of
 release 1.0, which keeps the die, pads, pins, placement and clock tree.
 Release 1.2 is the compact die: release 1.1's function laid out again in a
-2125 um die (section 2.7, ``doc/spec.rst`` section 8.5). The pins, supplies,
-clocks, resets and test modes of both are those of release 1.0, and release
-1.2's pad positions are those of section 2.7. The figures of this datasheet
+2125 um die. Release 1.3 is the compact die with a test-mode bypass of the
+SRAMs and stuck-at scan patterns, in a 2148 um die (section 2.7,
+``doc/spec.rst`` sections 8.5 and 15). The pins, supplies, clocks, resets
+and test modes of all of them are those of release 1.0, and the compact
+die's pad positions are those of section 2.7. The figures of this datasheet
 are those of release 1.0 (R11) unless the following table gives release
-1.1's (R12) or 1.2's (R13).
+1.1's (R12), 1.2's (R13) or 1.3's (R14).
 
-=============================== ================= ================= ================= ===========================
-Figure                          Release 1.0 (R11) Release 1.1 (R12) Release 1.2 (R13) Source
-=============================== ================= ================= ================= ===========================
-Die                             2348 um square    2348 um square    2125 um square    sign-off ``goals``
-Cells added by the ECO          none              391 (0 moved)     not an ECO        sign-off ``frozen``, ``goals``
-Flops                           8,897, all on     8,919; the 22 new 8,919, all on     sign-off ``size``
-                                scan chains       ones on no chain  scan chains
-Worst setup slack, slow         +0.211 ns         +0.212 ns         +0.246 ns         sign-off ``slack``
-Worst hold slack, fast / slow   +0.055 / 0.122 ns +0.053 / 0.114 ns +0.055 / 0.187 ns sign-off ``slack``
-Idle / tracking cell power      2.590 / 18.639 mW 2.604 / 18.660 mW 2.427 / 19.031 mW ``make power-ratio``
-Virus power                     81.01 mW          81.05 mW          82.04 mW          sign-off ``power``
-Static IR drop, VDD / VSS       0.449% / 0.375%   0.449% / 0.375%   0.498% / 0.372%   sign-off ``ir``
-=============================== ================= ================= ================= ===========================
+=============================== ================= ================= ================= ================= ========================
+Figure                          Release 1.0 (R11) Release 1.1 (R12) Release 1.2 (R13) Release 1.3 (R14) Source
+=============================== ================= ================= ================= ================= ========================
+Die                             2348 um square    2348 um square    2125 um square    2148 um square    sign-off ``goals``
+Cells added by the ECO          none              391 (0 moved)     not an ECO        not an ECO        sign-off ``frozen``
+Flops                           8,897, all on     8,919; the 22 new 8,919, all on     9,239, all on     sign-off ``size``
+                                scan chains       ones on no chain  scan chains       scan chains
+Worst setup slack, slow         +0.211 ns         +0.212 ns         +0.246 ns         +0.141 ns         sign-off ``slack``
+Worst hold slack, fast / slow   +0.055 / 0.122 ns +0.053 / 0.114 ns +0.055 / 0.187 ns +0.015 / 0.071 ns sign-off ``slack``
+Idle / tracking cell power      2.590 / 18.639 mW 2.604 / 18.660 mW 2.427 / 19.031 mW 2.782 / 19.336 mW ``make power-ratio``
+Virus power                     81.01 mW          81.05 mW          82.04 mW          82.49 mW          sign-off ``power``
+Static IR drop, VDD / VSS       0.449% / 0.375%   0.449% / 0.375%   0.498% / 0.372%   0.513% / 0.364%   sign-off ``ir``
+Stuck-at test coverage          none              none              none              96.28%            ``make dft-atpg``
+=============================== ================= ================= ================= ================= ========================
 
 2 Pads
 ======
@@ -199,32 +202,34 @@ IOVSS pad    ``sg13g2_IOPadIOVss`` 4     one on each edge
 Every supply pad must be bonded, because the IR analysis of section 7 feeds
 each core rail at all five of its pads.
 
-2.7 Compact die (release 1.2)
+2.7 Compact die (release 1.3)
 -----------------------------
 
-The compact die is a square of 2125 um a side (4,515,625 um2), against
-2348 um for releases 1.0 and 1.1 (``doc/spec.rst`` section 8.5). Its ring
-holds the same 60 pads, with the same cells, on the same edges and in the
-same order, so sections 2.2 to 2.6 hold for it but for the positions. Every
-bond pad centre again lies 105 um from its die edge and the centre of its
-I/O cell 230 um. The pitch is 104 um on the north, east and west edges and
-82 um on the south edge, where neighbouring pad cells stand 2 um apart.
+The compact die is a square of 2148 um a side (4,613,904 um2), against
+2348 um for releases 1.0 and 1.1 (``doc/spec.rst`` sections 8.5 and 15.1).
+Release 1.2 had the same ring in a 2125 um die (run R13); the memory bypass
+of release 1.3 added 2,295 cells and so 23 um of die side. The ring holds
+the same 60 pads, with the same cells, on the same edges and in the same
+order, so sections 2.2 to 2.6 hold for it but for the positions. Every bond
+pad centre again lies 105 um from its die edge and the centre of its I/O
+cell 230 um. The pitch is 105 um on the north, east and west edges and
+83 um on the south edge, where neighbouring pad cells stand 3 um apart.
 
 For the package and the board, the compact die differs as follows:
 
 * The cavity and the bond pad frame follow the smaller die; the bond pad
-  pitch on the south edge is 82 um (94 um on the 2348 um die), the closest
+  pitch on the south edge is 83 um (94 um on the 2348 um die), the closest
   on the chip, and sets the bond wire and capillary rules there.
 * Pin functions, supplies, drive, clocks, resets, test modes, pin timing
   and the register ring are those of release 1.1, so the board netlist is
   unchanged. Every supply pad must still be bonded.
-* ``BIST_RESULT`` is present, as in release 1.1, and the 22 flops that hold
-  it are on the scan chains, so the chains are 22 flops longer in all than
-  in release 1.1 (section 6.2 gives release 1.0's chains; the compact die's
-  are 2,230, 2,230, 2,230 and 2,229 flops).
+* ``BIST_RESULT`` is present, as in release 1.1, and every flop is on the
+  scan chains, the 22 that hold ``BIST_RESULT`` and the 320 bypass
+  registers of the SRAM ports included: the chains have 2,310, 2,310, 2,310
+  and 2,309 flops (section 6.5).
 
 The positions in the following table were generated from the routed DEF of
-the compact die (run R13) by ``doc/pad_table.py``, which reads the bond pad
+the compact die (run R14) by ``doc/pad_table.py``, which reads the bond pad
 cells and the nets that join each pad cell to its port. The same script
 gives the tables of sections 2.2 to 2.5 from release 1.0's DEF.
 
@@ -234,67 +239,68 @@ gives the tables of sections 2.2 to 2.5 from release 1.0's DEF.
 ====== === ================ ======= =======
 Edge   No. Pin or rail      x (um)  y (um)
 ====== === ================ ======= =======
-North  1   IOVDD              384.0  2020.0
-North  2   ``ring_clk``       488.0  2020.0
-North  3   ``ring_rst_n``     592.0  2020.0
-North  4   VDD                696.0  2020.0
-North  5   VSS                800.0  2020.0
-North  6   ``ring_frame``     904.0  2020.0
-North  7   ``ring_sdi``      1008.0  2020.0
-North  8   ``ring_sdo``      1112.0  2020.0
-North  9   ``irq``           1216.0  2020.0
-North  10  VDD               1320.0  2020.0
-North  11  VSS               1424.0  2020.0
-North  12  ``rst_n``         1528.0  2020.0
-North  13  ``tp_in``         1632.0  2020.0
-North  14  IOVSS             1736.0  2020.0
-East   1   IOVSS             2020.0   384.0
-East   2   ``meas_data[0]``  2020.0   488.0
-East   3   ``meas_data[1]``  2020.0   592.0
-East   4   ``meas_data[2]``  2020.0   696.0
-East   5   ``meas_data[3]``  2020.0   800.0
-East   6   ``meas_data[4]``  2020.0   904.0
-East   7   VSS               2020.0  1008.0
-East   8   VDD               2020.0  1112.0
-East   9   ``meas_data[5]``  2020.0  1216.0
-East   10  ``meas_data[6]``  2020.0  1320.0
-East   11  ``meas_data[7]``  2020.0  1424.0
-East   12  ``meas_valid``    2020.0  1528.0
-East   13  ``meas_clk``      2020.0  1632.0
-East   14  IOVDD             2020.0  1736.0
-South  1   IOVDD              362.0   105.0
-South  2   ``test_mode``      444.0   105.0
-South  3   ``scan_en``        526.0   105.0
-South  4   ``scan_in[3]``     608.0   105.0
-South  5   ``scan_in[2]``     690.0   105.0
-South  6   ``scan_in[1]``     772.0   105.0
-South  7   ``scan_in[0]``     854.0   105.0
-South  8   VDD                936.0   105.0
-South  9   ``core_clk``      1018.0   105.0
-South  10  VSS               1100.0   105.0
-South  11  ``scan_out[3]``   1182.0   105.0
-South  12  ``scan_out[2]``   1264.0   105.0
-South  13  ``scan_out[1]``   1346.0   105.0
-South  14  ``scan_out[0]``   1428.0   105.0
-South  15  ``bist_en``       1510.0   105.0
-South  16  ``bist_done``     1592.0   105.0
-South  17  ``bist_fail``     1674.0   105.0
-South  18  IOVSS             1756.0   105.0
-West   1   IOVSS              105.0   384.0
-West   2   ``smp_q[0]``       105.0   488.0
-West   3   ``smp_q[1]``       105.0   592.0
-West   4   ``smp_q[2]``       105.0   696.0
-West   5   ``smp_q[3]``       105.0   800.0
-West   6   ``smp_i[0]``       105.0   904.0
-West   7   VSS                105.0  1008.0
-West   8   VDD                105.0  1112.0
-West   9   ``smp_i[1]``       105.0  1216.0
-West   10  ``smp_i[2]``       105.0  1320.0
-West   11  ``smp_i[3]``       105.0  1424.0
-West   12  ``smp_rst_n``      105.0  1528.0
-West   13  ``smp_clk``        105.0  1632.0
-West   14  IOVDD              105.0  1736.0
+North  1   IOVDD              385.0  2043.0
+North  2   ``ring_clk``       490.0  2043.0
+North  3   ``ring_rst_n``     595.0  2043.0
+North  4   VDD                700.0  2043.0
+North  5   VSS                805.0  2043.0
+North  6   ``ring_frame``     910.0  2043.0
+North  7   ``ring_sdi``      1015.0  2043.0
+North  8   ``ring_sdo``      1120.0  2043.0
+North  9   ``irq``           1225.0  2043.0
+North  10  VDD               1330.0  2043.0
+North  11  VSS               1435.0  2043.0
+North  12  ``rst_n``         1540.0  2043.0
+North  13  ``tp_in``         1645.0  2043.0
+North  14  IOVSS             1750.0  2043.0
+East   1   IOVSS             2043.0   385.0
+East   2   ``meas_data[0]``  2043.0   490.0
+East   3   ``meas_data[1]``  2043.0   595.0
+East   4   ``meas_data[2]``  2043.0   700.0
+East   5   ``meas_data[3]``  2043.0   805.0
+East   6   ``meas_data[4]``  2043.0   910.0
+East   7   VSS               2043.0  1015.0
+East   8   VDD               2043.0  1120.0
+East   9   ``meas_data[5]``  2043.0  1225.0
+East   10  ``meas_data[6]``  2043.0  1330.0
+East   11  ``meas_data[7]``  2043.0  1435.0
+East   12  ``meas_valid``    2043.0  1540.0
+East   13  ``meas_clk``      2043.0  1645.0
+East   14  IOVDD             2043.0  1750.0
+South  1   IOVDD              363.0   105.0
+South  2   ``test_mode``      446.0   105.0
+South  3   ``scan_en``        529.0   105.0
+South  4   ``scan_in[3]``     612.0   105.0
+South  5   ``scan_in[2]``     695.0   105.0
+South  6   ``scan_in[1]``     778.0   105.0
+South  7   ``scan_in[0]``     861.0   105.0
+South  8   VDD                944.0   105.0
+South  9   ``core_clk``      1027.0   105.0
+South  10  VSS               1110.0   105.0
+South  11  ``scan_out[3]``   1193.0   105.0
+South  12  ``scan_out[2]``   1276.0   105.0
+South  13  ``scan_out[1]``   1359.0   105.0
+South  14  ``scan_out[0]``   1442.0   105.0
+South  15  ``bist_en``       1525.0   105.0
+South  16  ``bist_done``     1608.0   105.0
+South  17  ``bist_fail``     1691.0   105.0
+South  18  IOVSS             1774.0   105.0
+West   1   IOVSS              105.0   385.0
+West   2   ``smp_q[0]``       105.0   490.0
+West   3   ``smp_q[1]``       105.0   595.0
+West   4   ``smp_q[2]``       105.0   700.0
+West   5   ``smp_q[3]``       105.0   805.0
+West   6   ``smp_i[0]``       105.0   910.0
+West   7   VSS                105.0  1015.0
+West   8   VDD                105.0  1120.0
+West   9   ``smp_i[1]``       105.0  1225.0
+West   10  ``smp_i[2]``       105.0  1330.0
+West   11  ``smp_i[3]``       105.0  1435.0
+West   12  ``smp_rst_n``      105.0  1540.0
+West   13  ``smp_clk``        105.0  1645.0
+West   14  IOVDD              105.0  1750.0
 ====== === ================ ======= =======
+
 
 3 Clocks
 ========
@@ -615,6 +621,77 @@ In release 1.0 the BIST reports a fault only on ``bist_fail``, and a read of
 0x00E answers status 3. A tester that serves both releases can tell them
 apart by that status.
 
+6.5 Stuck-at patterns (release 1.3)
+-----------------------------------
+
+Release 1.3 ships stuck-at scan patterns for the compact die, made from its
+routed netlist (``doc/spec.rst`` section 15). In test mode each SRAM port's
+read data comes from a bypass register on the chains, so no response
+depends on the memory contents. The chains of the compact die are listed in
+the following table, as traced through the routed netlist by the pattern
+flow. Chains 0 and 3 hold lockup latches; no link inverts.
+
+===== ================ ================= =====
+Chain Input            Output            Flops
+===== ================ ================= =====
+0     ``scan_in[0]``   ``scan_out[0]``   2,310
+1     ``scan_in[1]``   ``scan_out[1]``   2,310
+2     ``scan_in[2]``   ``scan_out[2]``   2,310
+3     ``scan_in[3]``   ``scan_out[3]``   2,309
+===== ================ ================= =====
+
+Every tester cycle is 40 ns (25 MHz), with the timing of the following
+table. The drive and strobe keep a quarter period from the ``core_clk``
+edges, as the shift mode's constraints assume.
+
+==================================== ======== ==========================================
+Pins                                 Event    Time in the cycle
+==================================== ======== ==========================================
+all inputs but ``core_clk``          drive    0 ns
+all outputs                          strobe   20 ns
+``core_clk``                         pulse    rises at 30 ns, falls at 35 ns
+==================================== ======== ==========================================
+
+The tester holds ``test_mode`` 1, ``bist_en``, ``smp_clk`` and ``ring_clk``
+0 and the three resets 1 throughout. The program runs as follows:
+
+1. Chain test: 4,628 shift cycles with ``scan_en`` 1, the sequence 0011 on
+   each ``scan_in``, the ``scan_out`` pins compared once the chains are
+   flushed.
+2. For each pattern, 2,310 shift cycles with ``scan_en`` 1 load it, the
+   short chain taking one pad bit first, while the previous response is
+   compared at the ``scan_out`` pins; the free inputs stay 0 in shift.
+3. One capture cycle with ``scan_en`` 0: the free inputs (``ring_frame``,
+   ``ring_sdi``, ``tp_in``, ``scan_in``, ``smp_i``, ``smp_q``) are forced,
+   every output is strobed before the pulse, and one ``core_clk`` pulse
+   captures.
+4. After the last pattern, one more unload.
+
+Each pattern takes 2,311 cycles (92.44 us). The 2,381 patterns of run R14
+and the chain test take 5,509,429 cycles, 220.4 ms at 25 MHz. Their
+stuck-at test coverage is 96.28% and fault coverage 92.95%, by the
+project's own fault simulation. ``make dft-atpg`` and ``make dft-checks``
+write the files of the following table, whose paths are relative to
+``build/compact``.
+
+=================================== ========================================= ========== ==================
+File                                Contents                                  Bytes      SHA-256 (R14)
+=================================== ========================================= ========== ==================
+``dft_checks/stil/brubru.stil``     STIL program: signals, timing, scan       45,683,035 ``3d948ecc0eb9bd14``
+                                    structures, load_unload and capture
+                                    procedures, chain test and patterns
+``dft/patterns.txt``                the same patterns with the chain order,   44,944,331 ``04e9c61aa472fc58``
+                                    loads, forced inputs and fault-free
+                                    responses
+``dft/coverage.rpt``                coverage by class and by unit             3,991      ``e1ce0b9c22ad1db7``
+``dft/faults.txt``                  every fault with its class and detecting  23,353,859 ``f965f3b3cfcd1f51``
+                                    pattern
+=================================== ========================================= ========== ==================
+
+The checksums are the first 16 digits of the SHA-256 of run R14; the full
+ones are in ``runs/r14_signoff.txt``. The files are rebuilt by ``make
+dft-atpg dft-checks`` and are not committed.
+
 7 Power and IR drop
 ===================
 
@@ -745,11 +822,12 @@ listed in the following table.
 ================================ ================================================================
 Item                             State
 ================================ ================================================================
-Kit's extra DRC rules            not run, because at over 10,000 cells they run on one core for
-                                 over an hour (``[decks] extra_rules = false`` in
-                                 ``signoff/brubru.toml``, R11)
-Bond pad to I/O cell markers     765 DRC markers where a bond pad meets its I/O cell inside the
-                                 kit's pads are not counted by the sign-off command (R11)
+Kit's extra DRC rules            not run by the sign-off, because at over 10,000 cells they run
+                                 on one core for over an hour (``[decks] extra_rules =
+                                 false``). Run once on the compact die with ``make drc-extra``;
+                                 every marker class, the 765 bond pad markers included, lies in
+                                 one kit cell or where two kit cells abut (R14,
+                                 ``runs/r14_drc_extra.rst``)
 SRAM timing                      rests on the kit's Liberty views of the macros. The kit's only
                                  fast view of them is at -55 C, beside the cells' -40 C
                                  (``flow/views.tcl``)
@@ -779,6 +857,7 @@ BIST stuck-bit coverage          one stuck bit a read port (bit 16 of the 32-bit
                                  ``u_loop_state1`` from the test's last read on
 Release 1.1 flops                the 22 flops of the ECO are on no scan chain, so shift and capture
                                  do not reach them
-Scan capture patterns            none in the repository, and no fault coverage figure. Capture
-                                 paths are timed, but only the shift path was simulated
+Scan capture patterns            only for the compact die (release 1.3): stuck-at patterns, no
+                                 transition patterns. Coverage is the project's own fault
+                                 simulation; no fault is proved redundant (R14)
 ================================ ================================================================

@@ -455,3 +455,149 @@ release 1.1, every flop is on the four scan chains, the 22 flops of the
 ``BIST_RESULT`` change included, and the chains are balanced again. The
 grid, the clock tree from the south pad to the root gates and the signal
 layers (Metal1 to Metal5) follow sections 9 and 10 over the smaller core.
+
+
+15 Release 1.3
+==============
+
+Release 1.3 adds stuck-at scan patterns to the compact die, which is the
+part that goes to production. Releases 1.0 and 1.1 are unchanged.
+
+15.1 Memory bypass
+------------------
+
+The six SRAMs are the only sources that the scan chains cannot set. In
+capture their read data is unknown, and every bit that depends on it is
+masked, while logic that only feeds their inputs is never observed. On
+release 1.2's netlist this left 6.0% of the stuck-at faults behind the
+memories and 0.7% behind the held resets (run R14), so test coverage could
+not exceed 92.6%. Each SRAM port of the compact die therefore has a bypass
+register (``rtl/sram_bypass.sv``, patch ``flow/compact/memory_bypass.patch``
+on top of release 1.1's sources). In test mode the register drives the
+port's read data in place of the macro, and it captures the XOR of every
+input of the port, functional and BIST, folded onto its data bits. It is
+clocked through a clock gate enabled by ``test_mode`` and tested by
+``scan_en``, so it is on the scan chains and draws no clock power in
+operation. The eight ports add 320 flops, 8 clock gates and 2,295 cells in
+all.
+
+The larger netlist gives a larger outline by the rule of section 8.5, as in
+the following table. The macro arrangement, keep-outs and placement density
+are those of section 8.5.
+
+=================================== ===================
+Figure                              Value
+=================================== ===================
+Standard cells, scan flops          932,977 um2 (tie cells 60,913 um2)
+Macros                              477,871 um2
+Core side at 70%, whole rows        1421.28 um, utilization 69.84%
+Die side                            2,148 um
+Die area                            4,613,904 um2, 16.3% below 5,513,104 um2
+=================================== ===================
+
+15.2 Test protocol
+------------------
+
+Every tester cycle is 40 ns. All inputs but ``core_clk`` change at 0 ns,
+outputs are strobed at 20 ns and ``core_clk`` rises at 30 ns and falls at
+35 ns, which keeps the drive and strobe a quarter period from the clock
+edges as the shift mode's constraints assume. The pins hold the values in
+the following table throughout.
+
+=============================================== ======= ====================================
+Pin                                             Value   Note
+=============================================== ======= ====================================
+``test_mode``                                   1       every domain on ``core_clk`` through
+                                                        the test clock muxes
+``bist_en``                                     0
+``smp_clk``, ``ring_clk``                       0
+``rst_n``, ``ring_rst_n``, ``smp_rst_n``        1       in test mode they reach their flops
+                                                        straight from the pads
+``scan_en``                                     1 / 0   shift / capture
+``core_clk``                                    pulse   scan clock
+=============================================== ======= ====================================
+
+A chain test comes first: 4,628 shift cycles of the sequence 0011 on each
+scan input, offset by one bit per chain, with the scan outputs compared
+once the chains are flushed. Each pattern is then shifted in through the
+four chains (2,310, 2,310, 2,310 and 2,309 flops, the short chain padded by
+one bit) while the previous response is shifted out, followed by one
+capture cycle with ``scan_en`` 0, in which the free inputs are forced, the
+outputs are strobed before the pulse and one ``core_clk`` pulse captures.
+Shift is timed by the sign-off's ``shift`` mode and capture by its
+``capture`` mode. The chain order is read from the routed netlist, which
+the flow stitched by location.
+
+15.3 Fault model
+----------------
+
+Faults are single stuck-at 0 and 1 on every pin of every logic cell of the
+routed netlist, the clock tree, hold buffers, clock gates, clock muxes,
+lockup latches and the logic beside the pads included. Tap, filler, decap
+and pad cells carry none. The list is collapsed by equivalence: an input
+stuck at a value that fixes the cell's output, and the two ends of a net
+with one load.
+
+Each fault is simulated on the project's own test model of one test cycle
+(``dft/``), built from the routed netlist and the cell functions of the
+kit's Liberty. A scan flop captures ``SCE ? SCD : D`` on a rising clock
+edge and otherwise keeps its value, a flop behind a closed clock gate
+included, and is cleared by its reset. The clock network is evaluated
+before and after the edge, so a fault in it shows as a missing edge. SRAM
+outputs are unknown, and the simulation is three-valued, so a bit that
+depends on them is masked. A fault counts as detected only where a known
+response differs from the fault-free one.
+
+Faults fall into the classes of the following table. Test coverage is the
+detected faults over all faults less the untestable ones, and fault
+coverage is the detected faults over all.
+
+=============== ===================================================================
+Class           Meaning
+=============== ===================================================================
+DT-CHAIN        detected by the chain test, in a shift simulation from an unknown
+                power-up state, or from both an all-0 and an all-1 state
+DT-ATPG         detected by a capture pattern
+UT-TIED         untestable: the pin is held at the stuck value by a tie cell or a
+                test-mode pin, or no path from it to an observed point stays open
+UT-UNUSED       untestable: an output pin that drives nothing
+UT-REDUNDANT    untestable by proof (none are claimed)
+BL-MEMORY       blocked: seen only at SRAM inputs or through unknown SRAM data
+BL-RESET        blocked: set off or seen only with a reset asserted
+ND              not detected
+=============== ===================================================================
+
+A capture detection assumes that the fault leaves load and unload intact.
+Faults on the scan path are classed by the chain test first, and in run
+R14 only 7 faults that reach the chains were left to the capture patterns.
+
+15.4 Patterns and coverage
+--------------------------
+
+Patterns are made in three steps: 4,096 random patterns with fault
+dropping, then the generator (the crate quaigh 0.0.5) on the fan-in cones of
+the observed points that the remaining faults reach, split into 16
+partitions run as single-threaded processes, then reverse-order
+compaction. The generator only proposes patterns; every figure comes from
+the project's fault simulation. The coverage of run R14 is given by class
+in the following table.
+
+=============== ========== ========
+Class           Faults     Share
+=============== ========== ========
+DT-ATPG         229,916    67.53%
+DT-CHAIN        86,549     25.42%
+UT-TIED         11,769     3.46%
+BL-MEMORY       5,141      1.51%
+BL-RESET        2,470      0.73%
+ND              4,611      1.35%
+All             340,456
+=============== ========== ========
+
+Test coverage is 96.28% (target 95%) and fault coverage 92.95%, with 2,381
+patterns. By unit, test coverage is at least 93% in the lanes, loop engine,
+dump arbiter, measurement FIFO and output, register file and ring port, and
+99.9% in the clock network. It is lowest in the SRAM wrappers (64% to 79%)
+and the memory BIST (77%), whose strobe and BIST path logic ends at the
+macros, and in the two root clock gates of the loop engine and measurement
+writer (58% to 96%). The full table is ``coverage.rpt`` of the run.

@@ -43,6 +43,10 @@ Wrappers around kit cells are ``clock_gate`` (``sg13g2_slgcp_1``),
 ``clock_mux`` (test clock select), ``sync_cell`` (two-stage synchronizer) and
 ``reset_sync``. Every SRAM wrapper ties ``A_DLY`` and ``B_DLY`` to 1 and
 passes the BIST port of the macro to ``mem_bist``.
+In the compact die of release 1.3 every SRAM wrapper also holds one
+``sram_bypass`` for each port, which in test mode drives the port's read
+data from a scan register that captures the XOR of the port's inputs
+(``doc/spec.rst`` section 15.1).
 
 2 Lane buses
 ============

@@ -15,13 +15,33 @@ both corners (hold), from the flow's own report unless the run is a
 sign-off run. Overflow is global-route overflow, DRC the router's markers.
 Cell area is the standard-cell area of the layout, fill and pads
 excluded, and utilization is cells and macros over the core area
-(2,629,360 um2; 1,955,578 um2 for the compact die of R13 and its trials),
-as the sign-off reports them. The trials T13a compact die trial: stack south-west, 160 um          global    +0.27          0        not read  9                  -        911,010         71.1% r13_compact.rst
+(2,629,360 um2; 1,955,578 um2 for the compact die of R13 and its trials,
+2,020,037 um2 for that of R14), as the sign-off reports them.
+
+==== ==================================================== ========= ============== ======== ========= ================== ======== =============== ===== =======================
+Run  Change                                               Stage     WNS (ns)       TNS      Hold (ns) Overflow           DRC      Cell area (um2) Util. Record
+==== ==================================================== ========= ============== ======== ========= ================== ======== =============== ===== =======================
+R01  first synthesis, 6 to 8 lanes                        synthesis -1.23          -78.8    not run   not run            -        no layout       -     r01_first_synthesis.rst
+R02  engine multiplies re-split                           synthesis -0.64          not read not run   not run            -        no layout       -     r01_first_synthesis.rst
+R03  first full flow, six lanes                           final     +0.270         0        +0.072    0                  0        934,489         53.7% r04_clock_tree.rst
+R04  tree without buffer distance, root gates grouped     final     +0.434         0        +0.061    0                  0        903,720         52.5% r04_clock_tree.rst
+R05  unit regions, three tries                            final     -1.50 to +0.01 not read not read  561 to 5,787 edges not read not recorded    -     placement_regions.rst
+R06  first full sign-off                                  sign-off  +0.223         not read -2.323    0                  0        934,489         53.7% r06_signoff_first.rst
+R07  gated always-on registers, scan_out gated, crossings sign-off  +0.310         not read -0.684    0                  0        910,455         52.8% r07_signoff_second.rst
+R08  outline frozen, GDS with fill, register gates        sign-off  +0.211         0        +0.055    0                  0        908,334         52.7% r08_signoff_final.rst
+R09  idle power and virus IR, R08 layout                  power     as R08         -        as R08    -                  -        908,334         52.7% r09_power_and_ir.rst
+R10  clean checkout, present limits, release              sign-off  +0.211         0        +0.055    0                  0        908,334         52.7% r10_signoff_clean.rst
+R11  release 1.0, commit b7a1b3a                          sign-off  +0.211         0        +0.055    0                  0        908,334         52.7% r11_release.rst
+R12  release 1.1, BIST result ECO on R11, commit 785774b  sign-off  +0.212         0        +0.053    0                  0        911,056         52.8% r12_eco.rst
+T13a compact die trial: stack south-west, 160 um          global    +0.27          0        not read  9                  -        911,010         71.1% r13_compact.rst
 T13b compact die trial: stack south-west, soft channel    global    +0.25          0        not read  22                 -        910,666         71.0% r13_compact.rst
 T13c compact die trial: stack south-east, 160 um          global    +0.26          0        not read  0                  -        912,509         71.1% r13_compact.rst
 T13d compact die trial: as T13a, 40 um keep-outs          global    +0.45          0        not read  1                  -        905,792         70.8% r13_compact.rst
 T13e compact die, first sign-off (density failed)         sign-off  +0.246         0        +0.055    0                  0        912,525         71.1% r13_compact.rst
-R13  release 1.2, compact die, commit 7ae601e               sign-off  +0.246         0        +0.055    0                  0        912,525         71.1% r13_compact.rst
+R13  release 1.2, compact die, commit 7ae601e             sign-off  +0.246         0        +0.055    0                  0        912,525         71.1% r13_compact.rst
+T14a stuck-at patterns on R13 netlist: 91.71%             patterns  as R13         as R13   as R13    as R13             as R13   912,525         71.1% r14_patterns.rst
+T14b compact die with memory bypass, work build           sign-off  +0.141         0        +0.015    0                  0        954,534         70.9% r14_patterns.rst
+R14  release 1.3, bypass and patterns, 5cd5b9d     sign-off  +0.141         0        +0.015    0                  0        954,534         70.9% r14_patterns.rst
 ==== ==================================================== ========= ============== ======== ========= ================== ======== =============== ===== =======================
 
 The areas of R06 to R08 are the sign-off reports' own figures. R03 and R04
