@@ -94,9 +94,11 @@ patch are unchanged. The kit's extra DRC rules ran once on the compact die
 one kit cell or where two kit cells abut, as a reference layout of those
 cells alone shows, the 765 bond-pad markers included. CI (`make ci`) now
 also runs the pattern flow on the CI build's placed compact netlist, the
-STIL, two serial patterns and the bad pattern files; `.ci/run`, which now
-installs Debian's cargo, passed in a fresh clone of `4066887` with an empty
-HOME in 12 minutes, beside the R14 sign-offs.
+STIL, two serial patterns and the bad pattern files, and the memory
+bypass run on the RTL in test mode with its bad input. `.ci/run`, which
+now installs Debian's cargo, passed in a fresh clone with an empty HOME: at
+`4066887` in 12 minutes beside the R14 sign-offs, and at `680ef86` in 9
+minutes.
 
 Where release 1.3 is worse than release 1.2 (`runs/r14_patterns.rst`
 section 3):
