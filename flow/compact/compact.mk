@@ -6,11 +6,10 @@
 # The stages of flow/flow.mk run again in a make of their own, with the
 # patched sources, the compact die's settings and its own build folder, so
 # that releases 1.0 and 1.1 build exactly as before.
+include flow/compact/sources.mk
+
 COMPACT_DIR     ?= build/compact
 COMPACT_CONFIG  := signoff/brubru_compact.toml
-COMPACT_SOURCE  := build/compact/src
-COMPACT_PATCH   := flow/compact/memory_bypass.patch
-COMPACT_DESIGN  := flow/compact/design.json
 COMPACT_RTL      = $(shell jq -r '.files[]' $(COMPACT_DESIGN))
 COMPACT_RESULTS := $(COMPACT_DIR)/orfs/results/ihp-sg13g2/$(DESIGN_TOP)/base
 COMPACT_SIGNOFF := signoff run $(COMPACT_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
@@ -30,24 +29,8 @@ compact-make = $(MAKE) --no-print-directory -f Makefile \
   EQUIV_DIR=$(realpath $(dir $(COMPACT_DIR)))/$(notdir $(COMPACT_DIR))/equiv CHECKS_DIR=$(COMPACT_DIR)/checks \
   SIGNOFF_CONFIG=$(COMPACT_CONFIG) SIGNOFF_OUT=$(COMPACT_DIR)/signoff DESIGN_FILE=$(COMPACT_DESIGN) BRUBRU_FILL=dense $(1)
 
-.PHONY: compact-source compact compact-trial compact-trial-stages compact-ci compact-checks compact-ir-maps compact-picture \
+.PHONY: compact compact-trial compact-trial-stages compact-ci compact-checks compact-ir-maps compact-picture \
   compact-views compact-scripts
-
-# =============================================================================
-# Sources: release 1.1's copy with the memory bypass of the compact die
-# =============================================================================
-
-# The bypass is the compact die's alone, so releases 1.0 and 1.1 keep their
-# sources. The copy is made again when the patch or release 1.1's copy
-# changes in content.
-compact-source: eco-source
-	@mkdir -p $(dir $(COMPACT_SOURCE))
-	@inputs="$(COMPACT_PATCH) $$(find $(ECO_SOURCE) -type f | sort)"; \
-	if $(call stale,build/compact/source.stamp,$$inputs,$(COMPACT_SOURCE)/rtl/sram_bypass.sv); then \
-	  rm -f build/compact/source.stamp && rm -rf $(COMPACT_SOURCE) && cp -r $(ECO_SOURCE) $(COMPACT_SOURCE) && \
-	  patch -p1 -s -d $(COMPACT_SOURCE) < $(COMPACT_PATCH) && \
-	  $(call restamp,build/compact/source.stamp,$$inputs) && echo "compact-source: $(COMPACT_PATCH) applied in $(COMPACT_SOURCE)"; \
-	else echo "compact-source: inputs unchanged"; fi
 
 # =============================================================================
 # Layout
