@@ -7,6 +7,7 @@
 # patched sources, the compact die's settings and its own build folder, so
 # that releases 1.0 and 1.1 build exactly as before.
 include flow/compact/sources.mk
+include flow/compact/a1.mk
 
 COMPACT_DIR     ?= build/compact
 COMPACT_CONFIG  := signoff/brubru_compact.toml
