@@ -64,6 +64,13 @@ if {[llength $clock_gates] > 0} {
   set_dont_touch $clock_gates
 }
 
+# Instantiated tie cells survive too, also one whose output is left open:
+# a metal-only change may move a net onto it later.
+set tie_cells [get_cells -hierarchical -quiet -filter "ref_name == sg13g2_tiehi || ref_name == sg13g2_tielo"]
+if {[llength $tie_cells] > 0} {
+  set_dont_touch $tie_cells
+}
+
 synthesize -effort medium
 
 # =============================================================================
