@@ -1,12 +1,12 @@
 # =============================================================================
-# brubru_compact.toml: sign-off configuration of the compact die, release 1.2
+# brubru_compact.toml: sign-off configuration of revision A0 of the compact die, release 1.4
 # =============================================================================
 
 # Release 1.1's function with the memory bypass of release 1.3, synthesized and
 # laid out in the 2,148 um die.
 include  = ["signoff/brubru.limits.toml", "signoff/brubru_common.toml", "signoff/brubru_bist_result.toml"]
 name     = "brubru-compact"
-design   = "flow/compact/design.json"
+design   = "flow/compact/design_a0.json"
 patience = 3
 
 [files]
