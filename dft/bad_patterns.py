@@ -13,14 +13,23 @@
 #   exchange-chains  chains 0 and 1 given each other's scan pins
 #   short-load       the first load line one bit short
 #   unknown-line     a line of an unknown kind after the header
+#   other-netlist    the netlist checksum of NETLIST with one more line
+#   no-checksum      the netlist checksum line removed
+#   other-sample     PATTERNS is a fault sample, whose first 10 faults are
+#                    copied with the checksum of other-netlist
 #   tied-fault       OUT is a fault sample instead: one tie cell's output
 #                    stuck at its own value, which no pattern can detect
 #
 # Exits 1 when the input has no place for the planted fault.
 
 import argparse
+import hashlib
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from scan_patterns import netlist_sha256  # noqa: E402
 
 SPECIAL = re.compile(r"([.\[\]()*+?{}|^$\\])")
 
@@ -88,6 +97,43 @@ def unknown_line(lines):
     return literal("unknown line 'frobnicate'")
 
 
+def other_checksum(netlist):
+    digest = hashlib.sha256(open(netlist, "rb").read())
+    digest.update(b"// another netlist\n")
+    return digest.hexdigest()
+
+
+def mismatch(source, netlist):
+    return literal(f"{source} was made on the netlist with SHA-256 {other_checksum(netlist)}, but {netlist} "
+                   f"has SHA-256 {netlist_sha256(netlist)}")
+
+
+def other_netlist(lines, netlist, out):
+    index = find(lines, "netlist_sha256")
+    lines[index] = f"netlist_sha256 {other_checksum(netlist)}\n"
+    return mismatch(out, netlist)
+
+
+def no_checksum(lines):
+    del lines[find(lines, "netlist_sha256")]
+    return literal("the header has no netlist_sha256 line")
+
+
+def other_sample(sample, netlist, out):
+    lines, faults = [], 0
+    with open(sample) as stream:
+        for line in stream:
+            fields = line.split()
+            if fields and fields[0] == "netlist_sha256":
+                line = f"netlist_sha256 {other_checksum(netlist)}\n"
+            elif fields and not fields[0].startswith("#"):
+                faults += 1
+                if faults > 10:
+                    break
+            lines.append(line)
+    return lines, mismatch(out, netlist)
+
+
 def tied_fault(netlist):
     with open(netlist) as stream:
         match = re.search(r"^\s*sg13g2_tiehi\s+(\\\S+|\w+)", stream.read(), re.M)
@@ -95,6 +141,7 @@ def tied_fault(netlist):
         raise SystemExit(f"{netlist} has no tie-high cell")
     instance = match.group(1).lstrip("\\")
     text = ["# id instance pin direction stuck class pattern branch_of_good_stem\n",
+            f"netlist_sha256 {netlist_sha256(netlist)}\n",
             f"999999999 {instance} L_HI out 1 DT-ATPG 0 0\n"]
     return text, f"^FAULT 999999999 {literal(instance)}/L_HI .*: NOT DETECTED by pattern 0"
 
@@ -102,22 +149,29 @@ def tied_fault(netlist):
 def main(arguments):
     parser = argparse.ArgumentParser(prog="bad_patterns.py")
     parser.add_argument("case", choices=("flip-unload", "exchange-chains", "short-load", "unknown-line",
-                                         "tied-fault"))
+                                         "other-netlist", "no-checksum", "other-sample", "tied-fault"))
     parser.add_argument("patterns_file")
     parser.add_argument("out")
     parser.add_argument("--patterns", type=int, default=2)
     parser.add_argument("--netlist")
     options = parser.parse_args(arguments)
 
+    if options.case in ("other-netlist", "other-sample", "tied-fault") and not options.netlist:
+        parser.error(f"{options.case} needs --netlist")
     if options.case == "tied-fault":
-        if not options.netlist:
-            parser.error("tied-fault needs --netlist")
         lines, reason = tied_fault(options.netlist)
+    elif options.case == "other-sample":
+        lines, reason = other_sample(options.patterns_file, options.netlist, options.out)
     else:
         lines = first_patterns(options.patterns_file, options.patterns)
-        planter = {"flip-unload": flip_unload, "exchange-chains": exchange_chains, "short-load": short_load,
-                   "unknown-line": unknown_line}[options.case]
-        reason = planter(lines)
+        if options.case == "other-netlist":
+            reason = other_netlist(lines, options.netlist, options.out)
+        elif options.case == "no-checksum":
+            reason = no_checksum(lines)
+        else:
+            planter = {"flip-unload": flip_unload, "exchange-chains": exchange_chains, "short-load": short_load,
+                       "unknown-line": unknown_line}[options.case]
+            reason = planter(lines)
     with open(options.out, "w") as out:
         out.writelines(lines)
     print(reason)

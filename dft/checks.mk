@@ -3,7 +3,7 @@
 # =============================================================================
 
 DFT_OUT             ?= build/compact/dft
-DFT_CHECK_DIR       := build/compact/dft_checks
+DFT_CHECK_DIR       ?= build/compact/dft_checks
 DFT_CHECK_PATTERNS   = $(DFT_OUT)/patterns.txt
 DFT_CHECK_SAMPLE     = $(DFT_OUT)/sample.txt
 DFT_CHECK_SERIAL    ?= 2
@@ -17,10 +17,11 @@ DFT_CHECK_TARGETS   := dft-stil dft-serial dft-parallel dft-force-probe dft-inje
 
 .PHONY: $(DFT_CHECK_TARGETS)
 
-# The patterns belong to the compact die, whose routed netlist these checks
-# read unless CHECK_NETLIST is given on the command line. Every run holds a
-# lock on its core, so that no more runs than DFT_CHECK_CPUS go at once.
-$(DFT_CHECK_TARGETS): CHECK_NETLIST = $(COMPACT_RESULTS)/6_final.v
+# The checks read the netlist of the patterns, DFT_NETLIST, unless
+# CHECK_NETLIST is given on the command line, and each compares its SHA-256
+# with the one that the patterns file names. Every run holds a lock on its
+# core, so that no more runs than DFT_CHECK_CPUS go at once.
+$(DFT_CHECK_TARGETS): CHECK_NETLIST = $(DFT_NETLIST)
 $(DFT_CHECK_TARGETS): CHECK_TIMEOUT = $(DFT_CHECK_TIMEOUT)
 $(DFT_CHECK_TARGETS): CHECK_PINNED = flock $(DFT_CHECK_DIR)/cpu$$core.lock taskset -c $$core
 
@@ -34,8 +35,11 @@ dft-generate = rm -rf $(3) && mkdir -p $(DFT_CHECK_DIR) && \
   python3 dft/testbench.py $(1) $(2) $(CHECK_NETLIST) $(3) --models $(CELL_MODELS) $(4)
 
 # $(call dft-run,DIR,CHECK,DATA): one run of the pattern testbench, on the
-# core in the shell variable core
-dft-run = $(call netlist-sim,$(1),$(CHECK_NETLIST),scan_patterns_tb,$(DFT_CHECK_BENCH),+incdir+$(1) +check=$(2) +data=$(3))
+# core in the shell variable core. The netlist must still be the one whose
+# checksum the data were written for, since a layout run can replace it.
+dft-run = if sha256sum --check --quiet $(3)/netlist.sha256; then \
+    $(call netlist-sim,$(1),$(CHECK_NETLIST),scan_patterns_tb,$(DFT_CHECK_BENCH),+incdir+$(1) +check=$(2) +data=$(3)); \
+  else echo "$$(echo $(2) | tr a-z A-Z) FAIL: the netlist changed after the testbench data in $(3) were written"; status=1; fi
 
 # $(call dft-must-fail,LOG,WORD,REASON_FILE,CASE): a bad input must end in
 # a FAIL verdict whose log matches the planted reason
@@ -49,9 +53,13 @@ dft-must-fail = \
 # STIL program
 # =============================================================================
 
+# The revision is in the file name and the header, so that a tester program
+# of one revision cannot be taken for the other's.
 dft-stil:
+	@$(call need-netlist,STIL)
 	@mkdir -p $(DFT_CHECK_DIR)/stil
-	@python3 dft/stil.py $(DFT_CHECK_PATTERNS) $(DFT_CHECK_DIR)/stil/$(DESIGN_TOP).stil
+	@python3 dft/stil.py $(DFT_CHECK_PATTERNS) $(DFT_CHECK_DIR)/stil/$(DESIGN_TOP)_$(DFT_REVISION).stil \
+	  --netlist $(CHECK_NETLIST) --revision $(DFT_REVISION)
 
 # =============================================================================
 # Chain test and first patterns through the pins
@@ -125,15 +133,41 @@ dft-inject: dft-force-probe
 DFT_CHECK_BAD := $(DFT_CHECK_DIR)/bad
 
 # The broken patterns files keep only the first two patterns and the tied
-# fault runs pattern 0 alone, so that the runs stay short.
+# fault runs pattern 0 alone, so that the runs stay short. A file that
+# names another netlist's checksum, or none, must stop every check that
+# reads it before any simulation.
 dft-bad-patterns:
 	@$(call need-netlist,BAD PATTERNS)
 	@rm -rf $(DFT_CHECK_BAD) && mkdir -p $(DFT_CHECK_BAD)
 	@for case in short-load unknown-line; do \
 	  python3 dft/bad_patterns.py $$case $(DFT_CHECK_PATTERNS) $(DFT_CHECK_BAD)/$$case.txt > $(DFT_CHECK_BAD)/$$case.reason || exit 1; \
-	  python3 dft/stil.py $(DFT_CHECK_BAD)/$$case.txt $(DFT_CHECK_BAD)/$$case.stil > $(DFT_CHECK_BAD)/$$case.log; status=$$?; \
+	  python3 dft/stil.py $(DFT_CHECK_BAD)/$$case.txt $(DFT_CHECK_BAD)/$$case.stil --netlist $(CHECK_NETLIST) \
+	    --revision $(DFT_REVISION) > $(DFT_CHECK_BAD)/$$case.log; status=$$?; \
 	  $(call dft-must-fail,$(DFT_CHECK_BAD)/$$case.log,STIL,$(DFT_CHECK_BAD)/$$case.reason,a patterns file with $$case) || exit 1; \
 	done
+	@for case in other-netlist no-checksum; do \
+	  bad=$(DFT_CHECK_BAD)/$$case; \
+	  python3 dft/bad_patterns.py $$case $(DFT_CHECK_PATTERNS) $$bad.txt --netlist $(CHECK_NETLIST) > $$bad.reason || exit 1; \
+	  python3 dft/stil.py $$bad.txt $$bad.stil --netlist $(CHECK_NETLIST) --revision $(DFT_REVISION) > $$bad-stil.log; status=$$?; \
+	  $(call dft-must-fail,$$bad-stil.log,STIL,$$bad.reason,a patterns file with $$case) || exit 1; \
+	  $(call dft-generate,serial,$$bad.txt,$$bad-serial,) > $$bad-serial.log; status=$$?; \
+	  $(call dft-must-fail,$$bad-serial.log,SERIAL,$$bad.reason,a patterns file with $$case) || exit 1; \
+	  $(call dft-generate,parallel,$$bad.txt,$$bad-parallel,) > $$bad-parallel.log; status=$$?; \
+	  $(call dft-must-fail,$$bad-parallel.log,PARALLEL,$$bad.reason,a patterns file with $$case) || exit 1; \
+	  $(call dft-generate,inject,$$bad.txt,$$bad-inject,--sample $(DFT_CHECK_SAMPLE) --liberty $(DFT_CHECK_LIBERTY) \
+	    --groups 1 --minimum 1) > $$bad-inject.log; status=$$?; \
+	  $(call dft-must-fail,$$bad-inject.log,INJECT,$$bad.reason,a patterns file with $$case) || exit 1; \
+	done
+	@bad=$(DFT_CHECK_BAD)/other-sample; \
+	  python3 dft/bad_patterns.py other-sample $(DFT_CHECK_SAMPLE) $$bad.txt --netlist $(CHECK_NETLIST) > $$bad.reason || exit 1; \
+	  $(call dft-generate,inject,$(DFT_CHECK_PATTERNS),$$bad-inject,--sample $$bad.txt --liberty $(DFT_CHECK_LIBERTY) \
+	    --groups 1 --minimum 1) > $$bad-inject.log; status=$$?; \
+	  $(call dft-must-fail,$$bad-inject.log,INJECT,$$bad.reason,a fault sample of another netlist)
+	@bad=$(DFT_CHECK_BAD)/changed-netlist; mkdir -p $$bad && cp $(CHECK_NETLIST) $$bad/netlist.v && \
+	  python3 dft/testbench.py serial $(DFT_CHECK_PATTERNS) $$bad/netlist.v $$bad --models $(CELL_MODELS) > $$bad.log && \
+	  echo '// changed' >> $$bad/netlist.v && echo "FAIL: the netlist changed after the testbench data in $$bad were written" > $$bad.reason || exit 1; \
+	  core=$(DFT_CHECK_CPU); $(call dft-run,$$bad,serial,$$bad) > $$bad.log; \
+	  $(call dft-must-fail,$$bad.log,SERIAL,$$bad.reason,a netlist changed after the testbench data were written)
 	@python3 dft/bad_patterns.py flip-unload $(DFT_CHECK_PATTERNS) $(DFT_CHECK_BAD)/flip-unload.txt > $(DFT_CHECK_BAD)/flip-unload.reason
 	@$(call dft-generate,parallel,$(DFT_CHECK_BAD)/flip-unload.txt,$(DFT_CHECK_BAD)/flip-unload,)
 	@core=$(DFT_CHECK_CPU); $(call dft-run,$(DFT_CHECK_BAD)/flip-unload,parallel,$(DFT_CHECK_BAD)/flip-unload); \

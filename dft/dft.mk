@@ -2,15 +2,24 @@
 # dft.mk: stuck-at patterns and coverage of the compact die
 # =============================================================================
 
+DFT_REVISION  ?= A0
 DFT_OUT       ?= build/compact/dft
 DFT_NETLIST   ?= $(COMPACT_RESULTS)/6_final.v
-DFT_BUILD     := build/dft-target
+DFT_BUILD     ?= build/dft-target
 DFT_EXE       := $(DFT_BUILD)/release/dft
 DFT_CPUS      ?= 0-7
 DFT_THREADS   ?= 8
+DFT_JOBS      ?= 8
 DFT_SEED      ?= 1
 DFT_COVERAGE  ?= 95.0
+DFT_OPTIONS   ?= --random-blocks 16 --partitions 16 --jobs $(DFT_JOBS) --sample 1000
 CARGO         ?= cargo
+
+# Revision A1, a metal-only change of A0, in folders of its own
+DFT_A1_NETLIST   ?= $(COMPACT_DIR)/orfs/results/ihp-sg13g2/$(DESIGN_TOP)/a1/6_final.v
+DFT_A1_OUT       ?= build/compact/dft_a1
+DFT_A1_CHECK_DIR ?= build/compact/dft_checks_a1
+DFT_A1            = DFT_REVISION=A1 DFT_NETLIST=$(DFT_A1_NETLIST) DFT_OUT=$(DFT_A1_OUT) DFT_CHECK_DIR=$(DFT_A1_CHECK_DIR)
 
 # Pattern generator from crates.io, pinned, built outside the checkout
 GENERATOR_VERSION := 0.0.5
@@ -30,11 +39,12 @@ DFT_PROTOCOL := --clock core_clk --scan-enable scan_en \
   --reset rst_n --reset ring_rst_n --reset smp_rst_n \
   $(foreach k,0 1 2 3,--chain 'scan_in[$(k)]:scan_out[$(k)]')
 
-DFT_RUN = taskset -c $(DFT_CPUS) $(DFT_EXE) atpg --netlist $(1) $(foreach lib,$(DFT_LIBS),--liberty $(lib)) \
-  $(DFT_PROTOCOL) --seed $(DFT_SEED) --threads $(DFT_THREADS) --generator $(GENERATOR) --out $(2) $(3) \
+DFT_RUN = taskset -c $(DFT_CPUS) $(DFT_EXE) atpg --netlist $(1) --revision $(DFT_REVISION) \
+  $(foreach lib,$(DFT_LIBS),--liberty $(lib)) $(DFT_PROTOCOL) --seed $(DFT_SEED) --threads $(DFT_THREADS) --generator $(GENERATOR) --out $(2) $(3) \
   > $(2).log 2>&1 || { tail -20 $(2).log; false; }
 
-.PHONY: dft-tool dft-generator dft-atpg dft-coverage dft-ci dft-ci-netlist dft-ci-checks bypass-sim bypass-sim-bad-input
+.PHONY: dft-tool dft-generator dft-atpg dft-atpg-a1 dft-checks-a1 dft-coverage dft-ci dft-ci-netlist dft-ci-checks \
+  bypass-sim bypass-sim-bad-input
 
 dft-tool:
 	@$(CARGO) build --quiet --release --locked --manifest-path dft/Cargo.toml --target-dir $(DFT_BUILD)
@@ -51,10 +61,16 @@ dft-generator:
 # cones that they leave, reverse-order compaction. The run takes about ten
 # minutes on eight cores and repeats exactly at a fixed thread count.
 dft-atpg: dft-tool dft-generator
-	@test -f $(DFT_NETLIST) || { echo "dft-atpg: $(DFT_NETLIST) is missing (make compact)"; false; }
+	@test -f $(DFT_NETLIST) || { echo "dft-atpg: $(DFT_NETLIST) is missing (make compact for A0, make a1 for A1)"; false; }
 	@rm -rf $(DFT_OUT) && mkdir -p $(DFT_OUT)
-	@$(call DFT_RUN,$(DFT_NETLIST),$(DFT_OUT),--random-blocks 16 --partitions 16 --jobs 8 --sample 1000)
+	@$(call DFT_RUN,$(DFT_NETLIST),$(DFT_OUT),$(DFT_OPTIONS))
 	@$(MAKE) --no-print-directory dft-coverage
+
+dft-atpg-a1:
+	@$(MAKE) --no-print-directory dft-atpg $(DFT_A1)
+
+dft-checks-a1:
+	@$(MAKE) --no-print-directory dft-checks $(DFT_A1)
 
 # Fails below the coverage target or on a summary without the figure
 dft-coverage:
@@ -71,13 +87,15 @@ dft-coverage:
 
 # The placed netlist of the CI flow, with one cone partition, a fixed seed,
 # a sample of the chain faults and a pattern cap, so that it takes minutes.
-DFT_CI_OUT     := build/compact/dft_ci
-DFT_CI_NETLIST := build/compact/dft_ci_netlist.v
+DFT_CI_OUT       ?= build/compact/dft_ci
+DFT_CI_CHECK_DIR ?= build/compact/dft_ci_checks
+DFT_CI_NETLIST   ?= build/compact/dft_ci_netlist.v
+DFT_CI_PLACED    ?= $(COMPACT_RESULTS)/3_3_place_gp.odb
 
 dft-ci-netlist:
-	@test -f $(COMPACT_RESULTS)/3_3_place_gp.odb || { echo "dft-ci-netlist: no placed compact die (make compact-ci)"; false; }
-	@NETLIST_DB=$(COMPACT_RESULTS)/3_3_place_gp.odb NETLIST_OUT=$(DFT_CI_NETLIST) \
-	  $(call run-layout-script,flow/write_netlist.tcl,build/compact/dft_ci_netlist.log)
+	@test -f $(DFT_CI_PLACED) || { echo "dft-ci-netlist: no placed compact die (make compact-ci)"; false; }
+	@NETLIST_DB=$(DFT_CI_PLACED) NETLIST_OUT=$(DFT_CI_NETLIST) \
+	  $(call run-layout-script,flow/write_netlist.tcl,$(DFT_CI_NETLIST:.v=.log))
 
 dft-ci: dft-tool dft-generator dft-ci-netlist
 	@rm -rf $(DFT_CI_OUT) && mkdir -p $(DFT_CI_OUT)
@@ -87,7 +105,7 @@ dft-ci: dft-tool dft-generator dft-ci-netlist
 
 # STIL, two serial patterns and the broken pattern files on the CI build
 dft-ci-checks: dft-ci
-	@$(MAKE) --no-print-directory dft-checks-ci DFT_OUT=$(DFT_CI_OUT) CHECK_NETLIST=$(DFT_CI_NETLIST)
+	@$(MAKE) --no-print-directory dft-checks-ci DFT_OUT=$(DFT_CI_OUT) DFT_NETLIST=$(DFT_CI_NETLIST) DFT_CHECK_DIR=$(DFT_CI_CHECK_DIR)
 
 # =============================================================================
 # Memory bypass in test mode, on the RTL

@@ -6,14 +6,44 @@
 # line, on anything they do not expect, so that no caller works on a partly
 # read file.
 
+import hashlib
 import re
 
 NAME = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*(\[[0-9]+\])?$")
-HEADER_KEYS = ("design", "clock", "scan_enable", "inputs", "outputs")
+DIGEST = re.compile(r"[0-9a-f]{64}$")
+REVISION = re.compile(r"[A-Za-z0-9]+$")
+HEADER_KEYS = ("design", "revision", "netlist_sha256", "clock", "scan_enable", "inputs", "outputs")
 
 
 class FormatError(Exception):
     pass
+
+
+# =============================================================================
+# Netlist checksum
+# =============================================================================
+
+def netlist_sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def check_netlist(source, checksum, netlist):
+    """Raises FormatError unless SOURCE was made on NETLIST, byte for byte."""
+    actual = netlist_sha256(netlist)
+    if checksum != actual:
+        raise FormatError(f"{source} was made on the netlist with SHA-256 {checksum}, but {netlist} has "
+                          f"SHA-256 {actual}, so it belongs to another netlist")
+    return actual
+
+
+def _digest(text, where):
+    if not DIGEST.match(text):
+        raise FormatError(f"{where}: netlist_sha256 {text!r} is not 64 lower-case hex digits")
+    return text
 
 
 class Chain:
@@ -43,6 +73,8 @@ class ScanPatterns:
     def __init__(self, path):
         self.path = path
         self.design = None
+        self.revision = None
+        self.netlist_sha256 = None
         self.clock = None
         self.scan_enable = None
         self.fixed = []
@@ -143,6 +175,13 @@ def read_patterns(path):
                     raise FormatError(f"{where}: {key} out of place or repeated")
                 expect(1)
                 setattr(scan, key, arguments[0] if key == "design" else _pin(arguments[0], where))
+            elif key in ("revision", "netlist_sha256"):
+                if stage != "header" or getattr(scan, key) is not None:
+                    raise FormatError(f"{where}: {key} out of place or repeated")
+                expect(1)
+                if key == "revision" and not REVISION.match(arguments[0]):
+                    raise FormatError(f"{where}: revision {arguments[0]!r} is not letters and digits")
+                setattr(scan, key, arguments[0] if key == "revision" else _digest(arguments[0], where))
             elif key == "fixed":
                 if stage != "header":
                     raise FormatError(f"{where}: fixed after the header")
@@ -280,7 +319,8 @@ def _close_header(scan, where):
         return
     for key in HEADER_KEYS:
         if getattr(scan, key) is None:
-            raise FormatError(f"{where}: the header has no {key} line")
+            raise FormatError(f"{where}: the header has no {key} line" +
+                              (", so the netlist of the patterns is unknown" if key == "netlist_sha256" else ""))
     names = [scan.clock, scan.scan_enable] + [name for name, _ in scan.fixed] + scan.inputs
     repeated = sorted({name for name in names if names.count(name) > 1})
     if repeated:
@@ -345,14 +385,26 @@ class Fault:
         return f"{self.id} {self.instance}/{self.pin} ({self.direction}) stuck-at-{self.stuck}"
 
 
+class Sample(list):
+    netlist_sha256 = None
+
+
 def read_sample(path, pattern_count):
-    faults = []
+    faults = Sample()
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
             where = f"{path}:{number}"
             fields = line.split()
             if not fields or fields[0].startswith("#"):
                 continue
+            if fields[0] == "netlist_sha256":
+                if len(fields) != 2 or faults or faults.netlist_sha256 is not None:
+                    raise FormatError(f"{where}: netlist_sha256 out of place, repeated or malformed")
+                faults.netlist_sha256 = _digest(fields[1], where)
+                continue
+            if faults.netlist_sha256 is None:
+                raise FormatError(f"{where}: a fault before the netlist_sha256 line, so the netlist of the "
+                                  "sample is unknown")
             if len(fields) != 8:
                 raise FormatError(f"{where}: {len(fields)} fields, a fault line has 8")
             fault_id = _integer(fields[0], where, "fault id")
@@ -375,6 +427,8 @@ def read_sample(path, pattern_count):
                 raise FormatError(f"{where}: class {fault_class!r} is not a detected class")
             faults.append(Fault((fault_id, fields[1], fields[2], direction, int(stuck), fault_class, pattern,
                                  int(branch))))
+    if faults.netlist_sha256 is None:
+        raise FormatError(f"{path}: no netlist_sha256 line, so the netlist of the sample is unknown")
     ids = [fault.id for fault in faults]
     if len(set(ids)) != len(ids):
         raise FormatError(f"{path}: a fault id appears twice")

@@ -3,20 +3,23 @@
 # stil.py: STIL test program from the ATPG patterns
 # =============================================================================
 
-# Usage: stil.py PATTERNS.txt OUT.stil
+# Usage: stil.py PATTERNS.txt OUT.stil --netlist NETLIST --revision REVISION
 #
 # Writes one IEEE 1450 file: the chain test as a pattern block of its own,
 # then every scan pattern through the load_unload and capture procedures.
 # Scan data are pin values in shift order, so that the first character is
 # applied in the first shift cycle and the chain inversions are already
-# taken into account. Prints the pattern count and the test time at the
-# tester's 25 MHz. Exits 1 on a malformed or inconsistent patterns file.
+# taken into account. The header names the die's revision and the SHA-256
+# of its netlist. Prints the pattern count and the test time at the
+# tester's 25 MHz. Exits 1 on a malformed or inconsistent patterns file, or
+# on one made for another revision or on a netlist of another SHA-256.
 
+import argparse
 import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from scan_patterns import FormatError, read_patterns  # noqa: E402
+from scan_patterns import FormatError, check_netlist, read_patterns  # noqa: E402
 
 PERIOD_NS = 40
 STROBE_NS = 20
@@ -53,8 +56,9 @@ def write_stil(scan, out):
     line("STIL 1.0;")
     line()
     line("Header {")
-    line(f'    Title "{scan.design} stuck-at scan test";')
+    line(f'    Title "{scan.design} revision {scan.revision} stuck-at scan test";')
     line(f'    Source "{os.path.basename(scan.path)}";')
+    line(f"    Ann {{* Revision {scan.revision}, netlist SHA-256 {scan.netlist_sha256} *}}")
     line("    Ann {* Written by dft/stil.py from the ATPG patterns file. Scan data are pin values in")
     line("           shift order, chain inversions applied; chains shorter than the longest are padded")
     line("           with 0 at scan-in ahead of their data. *}")
@@ -199,12 +203,18 @@ def write_stil(scan, out):
 
 
 def main(arguments):
-    if len(arguments) != 2:
-        print("usage: stil.py PATTERNS.txt OUT.stil", file=sys.stderr)
-        return 1
-    source, target = arguments
+    parser = argparse.ArgumentParser(prog="stil.py")
+    parser.add_argument("patterns_file")
+    parser.add_argument("target")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--revision", required=True)
+    options = parser.parse_args(arguments)
+    source, target = options.patterns_file, options.target
     try:
         scan = read_patterns(source)
+        if scan.revision != options.revision:
+            raise FormatError(f"{source} holds the patterns of revision {scan.revision}, not {options.revision}")
+        check_netlist(source, scan.netlist_sha256, options.netlist)
     except (FormatError, OSError) as error:
         print(f"STIL FAIL: {error}")
         return 1
@@ -216,6 +226,7 @@ def main(arguments):
     cycles = scan.test_cycles()
     per_pattern_us = (scan.longest + 1) * PERIOD_NS / 1000.0
     print(f"STIL written: {target}")
+    print(f"revision        {scan.revision}, netlist SHA-256 {scan.netlist_sha256}")
     print(f"patterns        {len(scan.patterns)}")
     print(f"chains          {len(scan.chains)}, longest {scan.longest} flops, {scan.flop_count()} flops in all")
     print(f"chain test      {scan.chain_test_cycles} cycles, {scan.chain_test_cycles * PERIOD_NS / 1000.0:.2f} us")

@@ -7,6 +7,7 @@ mod faults;
 mod faultsim;
 mod liberty;
 mod model;
+mod sha256;
 mod sim;
 mod verilog;
 
@@ -20,6 +21,7 @@ use std::time::Instant;
 
 struct Options {
     netlist: String,
+    revision: String,
     liberty: Vec<String>,
     clock: String,
     scan_enable: String,
@@ -42,10 +44,11 @@ struct Options {
 fn parse_options() -> Result<Options, String> {
     let args: Vec<String> = std::env::args().skip(1).collect();
     if args.first().map(|s| s.as_str()) != Some("atpg") {
-        return Err("usage: dft atpg --netlist FILE --liberty FILE... --out DIR [options]".into());
+        return Err("usage: dft atpg --netlist FILE --revision NAME --liberty FILE... --out DIR [options]".into());
     }
     let mut options = Options {
         netlist: String::new(),
+        revision: String::new(),
         liberty: Vec::new(),
         clock: "core_clk".into(),
         scan_enable: "scan_en".into(),
@@ -71,6 +74,7 @@ fn parse_options() -> Result<Options, String> {
         let number = || value.parse::<usize>().map_err(|_| format!("{key}: {value} is not a number"));
         match key {
             "--netlist" => options.netlist = value.clone(),
+            "--revision" => options.revision = value.clone(),
             "--liberty" => options.liberty.push(value.clone()),
             "--clock" => options.clock = value.clone(),
             "--scan-enable" => options.scan_enable = value.clone(),
@@ -98,8 +102,12 @@ fn parse_options() -> Result<Options, String> {
         }
         index += 2;
     }
-    if options.netlist.is_empty() || options.liberty.is_empty() || options.out.is_empty() || options.chains.is_empty() {
-        return Err("--netlist, --liberty, --chain and --out are required".into());
+    if options.netlist.is_empty() || options.revision.is_empty() || options.liberty.is_empty() || options.out.is_empty()
+        || options.chains.is_empty() {
+        return Err("--netlist, --revision, --liberty, --chain and --out are required".into());
+    }
+    if !options.revision.chars().all(|c| c.is_ascii_alphanumeric()) {
+        return Err(format!("--revision {}: letters and digits only", options.revision));
     }
     Ok(options)
 }
@@ -136,7 +144,12 @@ fn run() -> Result<(), String> {
     for path in &options.liberty {
         liberty::read(path, &mut library)?;
     }
-    let module = verilog::read(&options.netlist)?;
+    // The digest is taken from the very bytes that are parsed
+    let bytes = std::fs::read(&options.netlist).map_err(|e| format!("{}: {e}", options.netlist))?;
+    let checksum = sha256::hex_digest(&bytes);
+    let text = String::from_utf8(bytes).map_err(|_| format!("{}: not UTF-8 text", options.netlist))?;
+    let module = verilog::parse(&options.netlist, &text)?;
+    log(&format!("netlist: {} (SHA-256 {checksum}), revision {}", options.netlist, options.revision));
     let model = model::build(&module, &library, &model::Settings { clock: options.clock.clone() })?;
     let logic_cells = model.cells.iter().filter(|c| is_logic(c.kind)).count();
     log(&format!(
@@ -237,6 +250,8 @@ fn run() -> Result<(), String> {
     ));
     let mut summary = String::new();
     writeln!(summary, "netlist {}", options.netlist).unwrap();
+    writeln!(summary, "netlist_sha256 {checksum}").unwrap();
+    writeln!(summary, "revision {}", options.revision).unwrap();
     writeln!(summary, "cells {} logic {} flops {}", model.cells.len(), logic_cells, model.flops.len()).unwrap();
     writeln!(summary, "faults {} collapsed {}", fault_count, classes.len()).unwrap();
     writeln!(summary, "before_generation tied {} unused {} reset {} memory {} targets {}",
@@ -457,7 +472,7 @@ fn run() -> Result<(), String> {
     let faults_after_chain_only = classes.iter().filter(|&&f| shiftable[f as usize] && class[f as usize] == Class::Atpg).count();
     writeln!(summary, "atpg_detected_reaching_chains {faults_after_chain_only}").unwrap();
 
-    write_reports(&options, model, &run, &classes, &full_class, &full_pattern, &final_patterns, &chain_list,
+    write_reports(&options, &checksum, model, &run, &classes, &full_class, &full_pattern, &final_patterns, &chain_list,
         &chain_expected, &test, &free_names, &setup, &mut summary, &generator_report)?;
     writeln!(summary, "wall_seconds {:.0}", started.elapsed().as_secs_f64()).unwrap();
     std::fs::write(format!("{}/summary.txt", options.out), &summary).map_err(|e| e.to_string())?;
@@ -693,7 +708,7 @@ fn write_bench(model: &Model, constants: &[Value], points: &[u32], path: &str) -
 // =============================================================================
 
 #[allow(clippy::too_many_arguments)]
-fn write_reports(options: &Options, model: &Model, run: &Run, classes: &[u32], class: &[Class], pattern_of: &[i64],
+fn write_reports(options: &Options, checksum: &str, model: &Model, run: &Run, classes: &[u32], class: &[Class], pattern_of: &[i64],
                  patterns: &[Pattern], chain_list: &[chains::Chain], chain_expected: &[Vec<u8>],
                  test: &faultsim::ChainTest, free_names: &[String], setup: &Setup, summary: &mut String,
                  generator_report: &str) -> Result<(), String> {
@@ -705,6 +720,7 @@ fn write_reports(options: &Options, model: &Model, run: &Run, classes: &[u32], c
     // By class, on the full list and on the collapsed one
     let mut report = String::new();
     writeln!(report, "# Generated by dft/ (dft atpg) from {}", options.netlist).unwrap();
+    writeln!(report, "# revision {}, netlist SHA-256 {checksum}", options.revision).unwrap();
     writeln!(report, "stuck-at faults on every pin of every logic cell: {all}; collapsed by equivalence: {}", classes.len()).unwrap();
     writeln!(report).unwrap();
     writeln!(report, "{:<14} {:>9} {:>8} {:>10} {:>8}", "class", "faults", "%", "collapsed", "%").unwrap();
@@ -758,6 +774,7 @@ fn write_reports(options: &Options, model: &Model, run: &Run, classes: &[u32], c
     // Every fault
     let mut text = String::new();
     writeln!(text, "# Generated by dft/ (dft atpg) from {}", options.netlist).unwrap();
+    writeln!(text, "# revision {}, netlist SHA-256 {checksum}", options.revision).unwrap();
     writeln!(text, "# id instance pin direction stuck class representative pattern unit").unwrap();
     for f in 0..all {
         let site = &model.sites[fault_site(f as u32)];
@@ -784,6 +801,7 @@ fn write_reports(options: &Options, model: &Model, run: &Run, classes: &[u32], c
     sample.sort();
     let mut text = String::new();
     writeln!(text, "# Generated by dft/ (dft atpg): detected faults drawn at random with seed {}", options.seed).unwrap();
+    writeln!(text, "netlist_sha256 {checksum}").unwrap();
     writeln!(text, "# id instance pin direction stuck class pattern branch_of_good_stem").unwrap();
     for &f in &sample {
         let site = &model.sites[fault_site(f as u32)];
@@ -799,6 +817,8 @@ fn write_reports(options: &Options, model: &Model, run: &Run, classes: &[u32], c
     let mut text = String::new();
     writeln!(text, "# Generated by dft/ (dft atpg) from {}", options.netlist).unwrap();
     writeln!(text, "design {}", "brubru").unwrap();
+    writeln!(text, "revision {}", options.revision).unwrap();
+    writeln!(text, "netlist_sha256 {checksum}").unwrap();
     writeln!(text, "clock {}", options.clock).unwrap();
     writeln!(text, "scan_enable {}", options.scan_enable).unwrap();
     for (name, value) in &options.fixed {

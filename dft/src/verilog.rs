@@ -174,9 +174,8 @@ impl Reader {
     }
 }
 
-pub fn read(path: &str) -> Result<Module, String> {
-    let text = std::fs::read_to_string(path).map_err(|error| format!("{path}: {error}"))?;
-    let mut reader = Reader { tokens: tokenize(&text).map_err(|e| format!("{path}: {e}"))?, position: 0 };
+pub fn parse(path: &str, text: &str) -> Result<Module, String> {
+    let mut reader = Reader { tokens: tokenize(text).map_err(|e| format!("{path}: {e}"))?, position: 0 };
     let mut module = Module::default();
     let mut widths = std::collections::HashMap::new();
     if reader.word()? != "module" {
