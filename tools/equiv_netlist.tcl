@@ -24,11 +24,16 @@ foreach bterm [$block getBTerms] {
 # eqcheck pairs the pad cells as boxes and carries no constant through them,
 # so the scan enable of every scan flop is taken from the scan_en port itself,
 # where the job holds it low. The clock gates keep their wiring, as in the
-# reference.
+# reference. Spare flops are held against change in layout, so the hold is
+# lifted on this copy first.
 set scan_enable [[$block findBTerm scan_en] getNet]
 foreach inst [$block getInsts] {
   set enable [$inst findITerm SCE]
   if {$enable ne "NULL" && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
+    if {[$enable getNet] ne "NULL"} {
+      [$enable getNet] setDoNotTouch 0
+    }
     $enable disconnect
     $enable connect $scan_enable
   }
