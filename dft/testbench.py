@@ -111,10 +111,11 @@ class Netlist:
         return bits
 
     def load_counts(self, models):
+        # Antenna diodes have no output and are no load of the test model
         counts = {}
         for cell, connections in self.instances.values():
             model = models.get(cell)
-            if model is None:
+            if model is None or not model.outputs():
                 continue
             for pin, nets in connections.items():
                 if model.ports.get(pin, ("",))[0] == "input":

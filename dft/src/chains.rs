@@ -17,7 +17,13 @@ pub struct Chain {
 
 // Walks back from scan_out through single live inputs, given the shift-mode constants
 pub fn trace(model: &Model, values: &[Value], scan_in: &str, scan_out: &str) -> Result<Chain, String> {
-    let flop_of_q: std::collections::HashMap<u32, usize> = model.flops.iter().enumerate().map(|(i, f)| (f.q, i)).collect();
+    let mut flop_of_q: std::collections::HashMap<u32, (usize, u8)> = std::collections::HashMap::new();
+    for (index, flop) in model.flops.iter().enumerate() {
+        flop_of_q.insert(flop.q, (index, 0));
+        if flop.q_n != crate::model::NO_NODE {
+            flop_of_q.insert(flop.q_n, (index, 1));
+        }
+    }
     let start = model.outputs.iter().find(|(n, _)| n == scan_out).ok_or(format!("no output {scan_out}"))?.1;
     let target = model.pin_node(scan_in).ok_or(format!("no input {scan_in}"))?;
     let mut node = start;
@@ -34,8 +40,8 @@ pub fn trace(model: &Model, values: &[Value], scan_in: &str, scan_out: &str) -> 
             segments.push(parity);
             break;
         }
-        if let Some(&flop) = flop_of_q.get(&node) {
-            segments.push(parity);
+        if let Some(&(flop, inverted)) = flop_of_q.get(&node) {
+            segments.push(parity ^ inverted);
             parity = 0;
             flops_back.push(flop);
             node = model.fanins(model.flops[flop].capture)[4];

@@ -221,15 +221,25 @@ fn run() -> Result<(), String> {
     let seen_shift_held = faults::observable(model, &shift_held, &shift_points);
     let seen_capture_clean = faults::observable(model, &capture_held, &clean_points);
 
+    // An open output is unused on its own, whatever the class of its
+    // representative, which is an input of the same cell
+    let unused: Vec<bool> = model
+        .sites
+        .iter()
+        .map(|s| {
+            s.injections.is_empty()
+                || (s.output && s.net.map_or(true, |n| model.net_loads[n as usize].is_empty()
+                    && !model.outputs.iter().any(|(_, o)| *o == model.net_node[n as usize])))
+        })
+        .collect();
     let mut class: Vec<Class> = vec![Class::Undetected; fault_count];
     let mut shiftable = vec![false; fault_count];
     let mut capturable = vec![false; fault_count];
     for &fault in &classes {
         let site = fault_site(fault);
         let value = fault_value(fault);
-        let s = &model.sites[site];
         let test = |values: &[Value], seen: &[bool]| faults::testable(model, site, value, &faults::Reach { values, seen });
-        class[fault as usize] = if s.injections.is_empty() || (s.output && s.net.map_or(true, |n| model.net_loads[n as usize].is_empty() && !model.outputs.iter().any(|(_, o)| *o == model.net_node[n as usize]))) {
+        class[fault as usize] = if unused[site] {
             Class::Unused
         } else if !test(&capture_free, &seen_capture_free) && !test(&shift_free, &seen_shift_free) {
             Class::Tied
@@ -257,7 +267,8 @@ fn run() -> Result<(), String> {
     writeln!(summary, "before_generation tied {} unused {} reset {} memory {} targets {}",
         count_of(&class, Class::Tied), count_of(&class, Class::Unused), count_of(&class, Class::Reset),
         count_of(&class, Class::Memory), count_of(&class, Class::Undetected)).unwrap();
-    let all_of = |wanted: Class| run.representative.iter().filter(|&&r| class[r as usize] == wanted).count();
+    let class_of = |class: &Vec<Class>, f: usize| if unused[fault_site(f as u32)] { Class::Unused } else { class[run.representative[f] as usize] };
+    let all_of = |wanted: Class| (0..fault_count).filter(|&f| class_of(&class, f) == wanted).count();
     writeln!(summary, "before_generation_uncollapsed tied {} unused {} reset {} memory {} targets {} of {}",
         all_of(Class::Tied), all_of(Class::Unused), all_of(Class::Reset), all_of(Class::Memory), all_of(Class::Undetected),
         fault_count).unwrap();
@@ -466,7 +477,7 @@ fn run() -> Result<(), String> {
     let mut full_pattern = vec![-1i64; fault_count];
     for f in 0..fault_count {
         let r = run.representative[f] as usize;
-        full_class[f] = class[r];
+        full_class[f] = class_of(&class, f);
         full_pattern[f] = pattern_of[r];
     }
     let faults_after_chain_only = classes.iter().filter(|&&f| shiftable[f as usize] && class[f as usize] == Class::Atpg).count();

@@ -56,6 +56,7 @@ pub struct Flop {
     pub cell: u32,
     pub state: u32,
     pub q: u32,
+    pub q_n: u32,
     pub capture: u32,
 }
 
@@ -184,7 +185,7 @@ fn variables_of(expr: &Expr, out: &mut Vec<String>) {
 }
 
 fn kind_of(cell: &str, library: &Library) -> Result<CellKind, String> {
-    Ok(if cell.starts_with("sg13g2_sdfrbpq") {
+    Ok(if cell.starts_with("sg13g2_sdfrbpq") || cell.starts_with("sg13g2_sdfrbp_") {
         CellKind::Flop
     } else if cell.starts_with("sg13g2_dllrq") {
         CellKind::Latch
@@ -403,6 +404,7 @@ pub fn build(module: &Module, library: &Library, settings: &Settings) -> Result<
         node_cell: Vec::new(),
     };
     let buffer = builder.program("buffer", || vec![Instr::Load(0)]);
+    let inverter = builder.program("inverter", || vec![Instr::Load(0), Instr::Not]);
     let mut net_node = vec![NO_NODE; net_count];
     let mut late_node = vec![NO_NODE; net_count];
     let mut pins = Vec::new();
@@ -549,7 +551,17 @@ pub fn build(module: &Module, library: &Library, settings: &Settings) -> Result<
                 if let Some(out) = net("Q") {
                     net_node[out as usize] = q;
                 }
-                flops.push(Flop { cell: id, state, q, capture });
+                // Spare flops have a Q_N as well, mostly open
+                let has_q_n = library[&cell.cell].pin("Q_N").is_some();
+                let q_n = match net("Q_N") {
+                    Some(out) if has_q_n => {
+                        let node = builder.node(inverter, vec![Pending::Node(state)], id);
+                        net_node[out as usize] = node;
+                        node
+                    }
+                    _ => NO_NODE,
+                };
+                flops.push(Flop { cell: id, state, q, q_n, capture });
                 for (pin, slots) in [("CLK", vec![0u8, 1]), ("RESET_B", vec![2]), ("SCE", vec![3]), ("SCD", vec![4]), ("D", vec![5])] {
                     sites.push(Site {
                         cell: id,
@@ -566,6 +578,15 @@ pub fn build(module: &Module, library: &Library, settings: &Settings) -> Result<
                     net: net("Q"),
                     injections: if net("Q").is_some() { vec![(q, OUTPUT_SLOT)] } else { vec![] },
                 });
+                if has_q_n {
+                    sites.push(Site {
+                        cell: id,
+                        pin: "Q_N".into(),
+                        output: true,
+                        net: net("Q_N"),
+                        injections: if q_n != NO_NODE { vec![(q_n, OUTPUT_SLOT)] } else { vec![] },
+                    });
+                }
             }
             CellKind::Latch => {
                 // Transparent while GATE_N is low: RB ? (GN ? held : D) : 0
