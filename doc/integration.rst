@@ -692,6 +692,15 @@ The checksums are the first 16 digits of the SHA-256 of run R14; the full
 ones are in ``runs/r14_signoff.txt``. The files are rebuilt by ``make
 dft-atpg dft-checks`` and are not committed.
 
+From revision A0 on, the STIL file carries the revision in its name and
+title, ``dft_checks/stil/brubru_A0.stil`` for A0 and
+``dft_checks_a1/stil/brubru_A1.stil`` for A1 (``make dft-atpg-a1
+dft-checks-a1``, with the other files in ``dft_a1``), so a program of one
+revision cannot be taken for the other's. Its header, ``patterns.txt`` and
+``coverage.rpt`` also name the SHA-256 of the revision's routed netlist
+(``6_final.v``) that the patterns were made on, and the pattern checks fail
+on any other netlist.
+
 7 Power and IR drop
 ===================
 

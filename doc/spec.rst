@@ -601,3 +601,14 @@ dump arbiter, measurement FIFO and output, register file and ring port, and
 and the memory BIST (77%), whose strobe and BIST path logic ends at the
 macros, and in the two root clock gates of the loop engine and measurement
 writer (58% to 96%). The full table is ``coverage.rpt`` of the run.
+
+Each pattern set is tied to the netlist that it was made on by the SHA-256
+of the netlist file, which the pattern flow takes from the bytes that it
+reads. ``patterns.txt``, the fault sample, ``coverage.rpt``, the fault list
+and the run's summary name it together with the die's revision (A0 or A1),
+and the STIL program names both in its header and the revision in its file
+name. Every check that reads a pattern file computes the SHA-256 of the
+netlist that it reads or simulates and fails, before any simulation, on a
+file whose checksum differs or is missing. Any change to the netlist file
+changes the checksum, a comment included, so patterns are made again for
+every netlist that the flow writes.
