@@ -45,6 +45,18 @@ foreach inst [$block getInsts] {
 }
 set cell_area [expr {$cell_area + $tie_area}]
 
+# The spare groups are placed after the grid, one in each tile of the grid,
+# and count as cells.
+source [file join [file dirname [info script]] spare_groups.tcl]
+set spare_area 0.0
+foreach cells $group_rows {
+  foreach cell $cells {
+    set spare_area [expr {$spare_area + [master_area [$db findMaster sg13g2_$cell]]}]
+  }
+}
+set spare_area [expr {$spare_area * $grid_columns * $grid_rows}]
+set cell_area  [expr {$cell_area + $spare_area}]
+
 # Core side: cells and macros fill 70% of a square core, rounded to whole
 # rows of 3.78 um.
 set utilization 0.70
@@ -83,7 +95,8 @@ set die_side   [expr {int(ceil($core_side + 2 * $margin))}]
 set ::env(DIE_AREA)  "0 0 $die_side $die_side"
 set ::env(CORE_AREA) "$margin $margin [expr {$margin + $core_side}] [expr {$margin + $core_side}]"
 
-puts [format "floorplan: cells %.0f um2 (tie cells %.0f um2 of it), macros %.0f um2" $cell_area $tie_area $macro_area]
+puts [format "floorplan: cells %.0f um2 (tie cells %.0f um2, spare groups %.0f um2 of it), macros %.0f um2" \
+  $cell_area $tie_area $spare_area $macro_area]
 puts [format "floorplan: core side %.2f um at %.0f%%, die side %d um, die area %d um2" \
   $core_side [expr {100 * $utilization}] $die_side [expr {$die_side * $die_side}]]
 puts [format "floorplan: utilization at this side %.2f%%" \
