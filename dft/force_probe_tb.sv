@@ -6,17 +6,19 @@
 
 module force_probe_tb;
 
-  // One net, shared by two gates and two scan flops
+  // One net, shared by two gates and three scan flops, one of them a spare
   logic drive = 0;
   logic other = 1;
   logic clock = 0;
   wire  shared = drive;
-  wire  nand_out, inverter_out, first_q, second_q;
+  wire  nand_out, inverter_out, first_q, second_q, spare_q, spare_q_n;
 
   sg13g2_nand2_1   u_nand     (.A(shared), .B(other), .Y(nand_out));
   sg13g2_inv_1     u_inverter (.A(shared), .Y(inverter_out));
   sg13g2_sdfrbpq_1 u_first    (.Q(first_q), .CLK(clock), .D(shared), .RESET_B(1'b1), .SCD(1'b0), .SCE(1'b0));
   sg13g2_sdfrbpq_1 u_second   (.Q(second_q), .CLK(clock), .D(shared), .RESET_B(1'b1), .SCD(1'b0), .SCE(1'b0));
+  sg13g2_sdfrbp_1  u_spare    (.Q(spare_q), .Q_N(spare_q_n), .CLK(clock), .D(shared), .RESET_B(1'b1), .SCD(1'b0),
+                               .SCE(1'b0));
 
   int failures = 0;
 
@@ -69,10 +71,20 @@ module force_probe_tb;
     pulse();
     expect_value("u_first.Q with D stuck-at-1", first_q, 1'b1);
     expect_value("u_second.Q", second_q, 1'b0);
+    expect_value("u_spare.Q", spare_q, 1'b0);
     expect_value("the shared net", shared, 1'b0);
     release u_first.delayed_D;
     pulse();
     expect_value("u_first.Q after the release", first_q, 1'b0);
+
+    force u_spare.delayed_D = 1'b1;
+    pulse();
+    expect_value("u_spare.Q with D stuck-at-1", spare_q, 1'b1);
+    expect_value("u_spare.Q_N with D stuck-at-1", spare_q_n, 1'b0);
+    expect_value("u_first.Q", first_q, 1'b0);
+    release u_spare.delayed_D;
+    pulse();
+    expect_value("u_spare.Q after the release", spare_q, 1'b0);
 
     if (failures == 0)
       $display("PROBE PASS: a force on a delayed pin or on the output as a function stays inside its cell");
