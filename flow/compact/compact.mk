@@ -7,6 +7,7 @@
 # patched sources, the compact die's settings and its own build folder, so
 # that releases 1.0 and 1.1 build exactly as before.
 include flow/compact/sources.mk
+include flow/compact/spares.mk
 include flow/compact/a1.mk
 
 COMPACT_DIR     ?= build/compact
@@ -18,7 +19,8 @@ COMPACT_OUT     := $(SIGNOFF_OUT)/compact
 COMPACT_DIE     := 2148
 COMPACT_FLOORPLAN_INPUTS := flow/config.mk flow/compact/config.mk flow/compact/floorplan.tcl \
   flow/compact/arrangement.tcl flow/compact/macros.tcl flow/tracks.tcl flow/layers.tcl flow/pads.tcl \
-  flow/scan_cells.tcl flow/scan_replace.tcl flow/rows.tcl flow/pdn.tcl
+  flow/scan_cells.tcl flow/scan_replace.tcl flow/rows.tcl flow/pdn.tcl \
+  flow/compact/revision_ties.tcl flow/compact/spares.tcl flow/compact/spare_groups.tcl flow/scan_trace.tcl
 
 # $(call compact-make,TARGETS): flow/flow.mk's targets and the checks on the
 # compact die, whose GDS takes the dense fill profile of flow/fill.py
