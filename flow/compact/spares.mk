@@ -2,9 +2,61 @@
 # spares.mk: spare cell groups, their distance check and list
 # =============================================================================
 
+SPARE_DIR     = $(COMPACT_DIR)/spares
+SPARE_RESULTS = $(COMPACT_DIR)/orfs/results/ihp-sg13g2/$(DESIGN_TOP)/base
+SPARE_LEFS    = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+  $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+  $(foreach cell,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist, \
+    $(SRAM_DIR)/lef/$(cell).lef)
+
 # The compact die's place and tree stages run the spare hooks too, so their
 # stamps follow them.
 ifeq ($(FLOW_CONFIG),flow/compact/config.mk)
 PLACE_INPUTS += flow/compact/spare_clocks.tcl
 CTS_INPUTS   += flow/compact/cts.tcl
 endif
+
+.PHONY: spare-distance spare-distance-bad-input
+
+# $(call spare-def,DATABASE,DEF): a database of the compact die as DEF
+spare-def = mkdir -p $(SPARE_DIR) && DEF_DB=$(1) DEF_OUT=$(2) \
+  $(call run-layout-script,flow/write_def.tcl,$(2:.def=.log))
+
+# =============================================================================
+# Distance from every standard-cell site to a group, placed and routed
+# =============================================================================
+
+spare-distance:
+	@$(call spare-def,$(SPARE_RESULTS)/3_place.odb,$(SPARE_DIR)/placed.def)
+	@status=0; \
+	for def in $(SPARE_DIR)/placed.def $(SPARE_RESULTS)/6_final.def; do \
+	  echo "$$def:"; python3 checks/spare_distance.py $$def $(SPARE_LEFS) | sed 's/^/  /'; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	done; exit $$status
+
+# The check must fail on the placed DEF without the group nearest the
+# south-west core corner, at a site that group would reach, and on a DEF
+# without spares, with a section it does not know, cut short, or missing.
+spare-distance-bad-input:
+	@$(call spare-def,$(SPARE_RESULTS)/3_place.odb,$(SPARE_DIR)/placed.def)
+	@mkdir -p $(SPARE_DIR)/bad
+	@set -- $$(python3 tests/cases/spare_defs.py $(SPARE_DIR)/placed.def $(SPARE_DIR)/bad $(SPARE_LEFS)) && \
+	[ $$# -eq 3 ] || { echo "spare_defs.py wrote no cases"; exit 1; }; \
+	group=$$1 group_x=$$2 group_y=$$3; \
+	status=0; \
+	for item in "corner:^FAIL largest distance" "no_spares:^CHECK FAIL no spare group" \
+	    "unknown_section:^CHECK FAIL line [0-9]+: unparsed section" "cut_short:^CHECK FAIL COMPONENTS has no END" \
+	    "missing:^CHECK FAIL cannot read"; do \
+	  case=$${item%%:*} pattern=$${item#*:}; \
+	  if python3 checks/spare_distance.py $(SPARE_DIR)/bad/$$case.def $(SPARE_LEFS) > $(SPARE_DIR)/bad/$$case.log; then \
+	    echo "spare_distance passed the $$case case"; status=1; \
+	  elif ! grep -Eq "$$pattern" $(SPARE_DIR)/bad/$$case.log; then \
+	    echo "spare_distance failed the $$case case for another reason:"; cat $(SPARE_DIR)/bad/$$case.log; status=1; \
+	  else echo "$$case: $$(grep -E "$$pattern" $(SPARE_DIR)/bad/$$case.log)"; fi; \
+	done; \
+	if ! awk -v x=$$group_x -v y=$$group_y '/^FAIL largest distance/ { \
+	      found = 1; gsub(/[(),]/, " "); exit !(($$7 - x) ^ 2 + ($$8 - y) ^ 2 <= 160 ^ 2) } END { if (!found) exit 1 }' \
+	    $(SPARE_DIR)/bad/corner.log; then \
+	  echo "the farthest site of the corner case is not one that $$group would reach"; status=1; \
+	else echo "corner: the farthest site lies within 160 um of the removed $$group at ($$group_x, $$group_y) um"; fi; \
+	[ $$status -eq 0 ] && echo "spare_distance failed on every bad input, as it must"; exit $$status
