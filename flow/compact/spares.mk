@@ -4,6 +4,7 @@
 
 SPARE_DIR     = $(COMPACT_DIR)/spares
 SPARE_RESULTS = $(COMPACT_DIR)/orfs/results/ihp-sg13g2/$(DESIGN_TOP)/base
+SPARE_LIST    = $(COMPACT_DIR)/spares.csv
 SPARE_LEFS    = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
   $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
   $(foreach cell,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist, \
@@ -16,7 +17,7 @@ PLACE_INPUTS += flow/compact/spare_clocks.tcl
 CTS_INPUTS   += flow/compact/cts.tcl
 endif
 
-.PHONY: spare-distance spare-distance-bad-input
+.PHONY: spare-distance spare-distance-bad-input spare-list spare-list-bad-input
 
 # $(call spare-def,DATABASE,DEF): a database of the compact die as DEF
 spare-def = mkdir -p $(SPARE_DIR) && DEF_DB=$(1) DEF_OUT=$(2) \
@@ -60,3 +61,24 @@ spare-distance-bad-input:
 	  echo "the farthest site of the corner case is not one that $$group would reach"; status=1; \
 	else echo "corner: the farthest site lies within 160 um of the removed $$group at ($$group_x, $$group_y) um"; fi; \
 	[ $$status -eq 0 ] && echo "spare_distance failed on every bad input, as it must"; exit $$status
+
+# =============================================================================
+# Spare list from the final DEF, against the list at insertion
+# =============================================================================
+
+spare-list:
+	@$(call spare-def,$(SPARE_RESULTS)/2_floorplan.odb,$(SPARE_DIR)/floorplan.def)
+	@python3 checks/spare_list.py $(SPARE_DIR)/floorplan.def $(SPARE_DIR)/inserted.csv
+	@python3 checks/spare_list.py $(SPARE_RESULTS)/6_final.def $(SPARE_LIST) --against $(SPARE_DIR)/floorplan.def
+
+# The comparison must fail on a final DEF with one spare cell moved a site.
+spare-list-bad-input:
+	@$(call spare-def,$(SPARE_RESULTS)/2_floorplan.odb,$(SPARE_DIR)/floorplan.def)
+	@mkdir -p $(SPARE_DIR)/bad
+	@python3 tests/cases/spare_moved.py $(SPARE_RESULTS)/6_final.def $(SPARE_DIR)/bad/moved.def
+	@if python3 checks/spare_list.py $(SPARE_DIR)/bad/moved.def $(SPARE_DIR)/bad/moved.csv \
+	    --against $(SPARE_DIR)/floorplan.def > $(SPARE_DIR)/bad/moved.log; then \
+	  echo "spare_list passed a moved spare"; false; \
+	elif grep -q '^FAIL spare_g00_inv_1_0 x_um' $(SPARE_DIR)/bad/moved.log; then \
+	  grep '^FAIL' $(SPARE_DIR)/bad/moved.log; echo "spare_list failed on the moved spare, as it must"; \
+	else echo "spare_list failed for another reason:"; cat $(SPARE_DIR)/bad/moved.log; false; fi
