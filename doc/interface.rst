@@ -176,13 +176,17 @@ Address  Name                      Type Reset        Contents
 0x008    ``SCHED_TIMING``          RW   0x0000_0001  [15:0] slot length in samples (0 acts as 1),
                                                      [23:16] index of the last slot of the frame
 0x009    ``IRQ_STATUS``            W1C  0            [0] record dropped, [1] overrun, [2] time pulse,
-                                                     [3] bank swap done, [4] sample dropped
+                                                     [3] bank swap done, [4] sample dropped,
+                                                     [5] memory test done (revision A1 on, see 11)
 0x00A    ``IRQ_ENABLE``            RW   0            same bits as ``IRQ_STATUS``
 0x00B    ``BIST_CTRL``             WO   0            [0] write 1 to start memory BIST
 0x00C    ``TIMEBASE``              RO   0            core cycles since the core left reset
 0x00D    ``TP_STAMP``              RO   0            ``TIMEBASE`` at the last ``tp_in`` rising edge
 0x00E    ``BIST_RESULT``           RO   0            memory test result by read port, see 10.1
                                                      (release 1.1 on; status 3 in release 1.0)
+0x00F    ``REVISION``              RO   0x0000_00A0  [7:4] base layers (0xA), [3:0] metal number: 0xA0
+                                                     in revision A0, 0xA1 in A1 (compact die of
+                                                     release 1.4 on; status 3 before)
 0x010    ``DUMPS_ACCEPTED``        RC   0            dumps granted to the loop engine; a read also
                                                      copies ``TIMEBASE`` into ``SNAPSHOT_TIME``
 0x011    ``OVERRUNS``              RC   0            epochs discarded because the dump still waited
@@ -525,6 +529,21 @@ the ring.
 ``irq`` is high while any bit of ``IRQ_STATUS`` is set together with its bit
 in ``IRQ_ENABLE``. It follows the core registers within 4 ``ring_clk``
 cycles, since it is driven from the ring domain.
+
+From revision A1 of the compact die, bit 5 of ``IRQ_STATUS`` is set in the
+cycle that ``bist_done`` rises. The BIST hold keeps the register file in
+reset from the start of a test until ``rst_n``, so bit 5 of both registers
+and the flop behind ``irq`` are reset by ``rst_n`` alone. An ``IRQ_ENABLE``
+bit 5 written before the test starts therefore survives the test, ``irq``
+rises within 4 ``ring_clk`` cycles of the end of the test and stays high
+until ``rst_n``, and ``rst_n`` clears bit 5 of both registers. During the
+hold both registers answer with status 1, as every register but
+``BIST_RESULT`` does, so bit 5 of ``IRQ_STATUS`` is seen as ``irq`` and
+never as a 1 in a read, and a write of 1 to it has no effect. A
+``ring_rst_n`` pulse in the hold takes ``irq`` low while it is held, as in
+section 4, and ``irq`` returns when the ring side is released. In revision
+A0 and earlier, bit 5 of both registers reads 0 and ``IRQ_ENABLE`` keeps
+only bits 4:0.
 
 12 Requests that meet
 =====================
