@@ -62,7 +62,8 @@ macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 8.44
 # =============================================================================
 
 # The smallest square outline that the pad ring allows at 70% utilization of
-# the core (doc/spec.rst 8.5): a die side of 2,148 um with the memory bypass.
+# the core (doc/spec.rst 8.5), with the memory bypass, REVISION and the spare
+# groups counted as cells: a die side of 2,155 um.
 [[goal]]
 figure = "die_area_um2"
-max    = 4613904
+max    = 4644025

@@ -16,7 +16,7 @@ COMPACT_RTL      = $(shell jq -r '.files[]' $(COMPACT_DESIGN))
 COMPACT_RESULTS := $(COMPACT_DIR)/orfs/results/ihp-sg13g2/$(DESIGN_TOP)/base
 COMPACT_SIGNOFF := signoff run $(COMPACT_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 COMPACT_OUT     := $(SIGNOFF_OUT)/compact
-COMPACT_DIE     := 2148
+COMPACT_DIE     := 2155
 COMPACT_FLOORPLAN_INPUTS := flow/config.mk flow/compact/config.mk flow/compact/floorplan.tcl \
   flow/compact/arrangement.tcl flow/compact/macros.tcl flow/tracks.tcl flow/layers.tcl flow/pads.tcl \
   flow/scan_cells.tcl flow/scan_replace.tcl flow/rows.tcl flow/pdn.tcl \
