@@ -1,11 +1,12 @@
 # =============================================================================
-# brubru_compact.toml: sign-off configuration of revision A0 of the compact die, release 1.4
+# brubru_compact.toml: sign-off of the compact die, revision A0
 # =============================================================================
 
-# Release 1.1's function with the memory bypass of release 1.3, synthesized and
-# laid out in the 2,148 um die.
+# Release 1.1's function with the memory bypass of release 1.3 and the
+# REVISION register, synthesized and laid out with spare cell groups in the
+# 2,155 um die: the base layers of release 1.4.
 include  = ["signoff/brubru.limits.toml", "signoff/brubru_common.toml", "signoff/brubru_bist_result.toml"]
-name     = "brubru-compact"
+name     = "brubru-compact-a0"
 design   = "flow/compact/design_a0.json"
 patience = 3
 
