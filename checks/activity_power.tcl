@@ -33,17 +33,48 @@ foreach sdc $::env(POWER_SDC) {
 }
 read_spef $::env(POWER_SPEF)
 
-# Drivers without extracted wires would be taken with no wire load.
+# Drivers without extracted wires would be taken with no wire load. An
+# output left open (a spare cell's, or the unused tie of a revision bit)
+# drives no load and has nothing to extract, so it is counted apart.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set parasitics [sta::redirect_string_end]
-puts $parasitics
 set unextracted 0
+set open_outputs 0
+set listed 0
 foreach line [split $parasitics \n] {
   if {[regexp {^Found ([0-9]+) (partially )?unannotated drivers} $line -> count]} {
-    incr unextracted $count
+    incr listed $count
+    puts $line
+    continue
+  }
+  set name [string trim $line]
+  if {$name eq ""} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    puts "POWER FAIL: unannotated driver $name is not a pin of the netlist"
+    exit 1
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  set loads 0
+  if {$net ne ""} {
+    set loads [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] +
+                     [llength [get_ports -quiet -of_objects $net]]}]
+  }
+  if {$loads == 0} {
+    incr open_outputs
+  } else {
+    puts "unextracted driver: $name"
+    incr unextracted
   }
 }
+if {$open_outputs + $unextracted != $listed} {
+  puts "POWER FAIL: $listed unannotated drivers reported, [expr {$open_outputs + $unextracted}] listed"
+  exit 1
+}
+puts "Unannotated drivers: $unextracted with loads, $open_outputs open outputs"
 
 # =============================================================================
 # Activity
