@@ -14,6 +14,7 @@ A1_RESULTS   = $(FLOW_DIR)/orfs/results/ihp-sg13g2/$(DESIGN_TOP)/a1
 A1_REPORTS   = $(FLOW_DIR)/orfs/reports/ihp-sg13g2/$(DESIGN_TOP)/a1
 A1_GDS       = $(FLOW_DIR)/$(DESIGN_TOP)_a1.gds
 A1_ORFS      = $(ORFS) FLOW_VARIANT=a1
+A1_CI_RESULTS = $(FLOW_DIR)/orfs/results/ihp-sg13g2/$(DESIGN_TOP)/a1_ci
 
 .PHONY: a1 a1-layout a1-stages a1-ci a1-ci-eco a1-ci-equiv a1-scripts a1-ir-maps
 
@@ -69,15 +70,15 @@ a1: compact a1-synth
 # The change is mapped onto the spares of CI's placed A0 database and the
 # result is proved equal to A1's RTL.
 a1-ci-eco: $(STAMPS)/global_place
-	@rm -rf $(A1_RESULTS) $(A1_DIR) && mkdir -p $(A1_RESULTS) $(A1_DIR)
-	@cp $(RESULTS)/3_3_place_gp.odb $(A1_RESULTS)/6_0_start.odb
-	@cp $(LAYOUT_SDC) $(A1_RESULTS)/6_0_start.sdc
-	@$(A1_ORFS) RUN_SCRIPT=$(CURDIR)/flow/compact/metal_eco.tcl ECO_CHANGE=$(CURDIR)/$(A1_CHANGE) ECO_STAGE=place \
-	  RUN_LOG_NAME_STEM=6_eco run > $(A1_DIR)/eco.log 2>&1 || { grep '^ECO' $(A1_DIR)/eco.log; tail -30 $(A1_DIR)/eco.log; false; }
-	@grep -E '^ECO' $(A1_DIR)/eco.log
+	@rm -rf $(A1_CI_RESULTS) $(A1_DIR)_ci && mkdir -p $(A1_CI_RESULTS) $(A1_DIR)_ci
+	@cp $(RESULTS)/3_3_place_gp.odb $(A1_CI_RESULTS)/6_0_start.odb
+	@cp $(LAYOUT_SDC) $(A1_CI_RESULTS)/6_0_start.sdc
+	@$(ORFS) FLOW_VARIANT=a1_ci RUN_SCRIPT=$(CURDIR)/flow/compact/metal_eco.tcl ECO_CHANGE=$(CURDIR)/$(A1_CHANGE) ECO_STAGE=place \
+	  RUN_LOG_NAME_STEM=6_eco run > $(A1_DIR)_ci/eco.log 2>&1 || { grep '^ECO' $(A1_DIR)_ci/eco.log; tail -30 $(A1_DIR)_ci/eco.log; false; }
+	@grep -E '^ECO' $(A1_DIR)_ci/eco.log
 
 a1-ci-equiv:
-	@$(call EQUIVALENCE,$(CURDIR)/$(A1_RESULTS)/6_1_eco.odb)
+	@$(call EQUIVALENCE,$(CURDIR)/$(A1_CI_RESULTS)/6_1_eco.odb)
 
 a1-ci: compact-source a1-source
 	@$(call compact-make,a1-ci-eco)

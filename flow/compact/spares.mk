@@ -5,6 +5,7 @@
 SPARE_DIR     = $(COMPACT_DIR)/spares
 SPARE_RESULTS = $(COMPACT_DIR)/orfs/results/ihp-sg13g2/$(DESIGN_TOP)/base
 SPARE_LIST    = $(COMPACT_DIR)/spares.csv
+SPARE_PLACED ?= 3_place.odb
 SPARE_LEFS    = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
   $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
   $(foreach cell,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist, \
@@ -17,7 +18,7 @@ PLACE_INPUTS += flow/compact/spare_clocks.tcl
 CTS_INPUTS   += flow/compact/cts.tcl
 endif
 
-.PHONY: spare-distance spare-distance-bad-input spare-list spare-list-bad-input
+.PHONY: spare-distance spare-distance-bad-input spare-list spare-list-bad-input spare-ci
 
 # $(call spare-def,DATABASE,DEF): a database of the compact die as DEF
 spare-def = mkdir -p $(SPARE_DIR) && DEF_DB=$(1) DEF_OUT=$(2) \
@@ -39,7 +40,7 @@ spare-distance:
 # south-west core corner, at a site that group would reach, and on a DEF
 # without spares, with a section it does not know, cut short, or missing.
 spare-distance-bad-input:
-	@$(call spare-def,$(SPARE_RESULTS)/3_place.odb,$(SPARE_DIR)/placed.def)
+	@$(call spare-def,$(SPARE_RESULTS)/$(SPARE_PLACED),$(SPARE_DIR)/placed.def)
 	@mkdir -p $(SPARE_DIR)/bad
 	@set -- $$(python3 tests/cases/spare_defs.py $(SPARE_DIR)/placed.def $(SPARE_DIR)/bad $(SPARE_LEFS)) && \
 	[ $$# -eq 3 ] || { echo "spare_defs.py wrote no cases"; exit 1; }; \
@@ -82,3 +83,12 @@ spare-list-bad-input:
 	elif grep -q '^FAIL spare_g00_inv_1_0 x_um' $(SPARE_DIR)/bad/moved.log; then \
 	  grep '^FAIL' $(SPARE_DIR)/bad/moved.log; echo "spare_list failed on the moved spare, as it must"; \
 	else echo "spare_list failed for another reason:"; cat $(SPARE_DIR)/bad/moved.log; false; fi
+
+# =============================================================================
+# Checks on every landing: the placed database that CI builds
+# =============================================================================
+
+spare-ci:
+	@$(call spare-def,$(SPARE_RESULTS)/3_3_place_gp.odb,$(SPARE_DIR)/global.def)
+	@python3 checks/spare_distance.py $(SPARE_DIR)/global.def $(SPARE_LEFS)
+	@$(MAKE) --no-print-directory spare-distance-bad-input SPARE_PLACED=3_3_place_gp.odb
