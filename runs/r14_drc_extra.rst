@@ -15,16 +15,17 @@ its extra rules, which the sign-off leaves out (``extra_rules = false`` in
 ``signoff/brubru_common.toml``). The runner takes the extra rules by default
 and, with ``--mp=4``, runs the main deck's 37 tables, the density deck and
 the extra rules' deck (``sg13g2_maximal.drc``) as 39 KLayout jobs, four at a
-time, in deep mode with the recommended rules on. The command was::
+time, in deep mode with the recommended rules on. The run is ``make
+drc-extra``, which gives the runner, from the checkout's root::
 
-  taskset -c 10-13 /usr/bin/time -v -o /var/cache/brubru-drc-extra/compact/time.txt \
-    $PYTHON_EXE $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py \
-    --path=/work/main/build/compact/brubru.gds --topcell=brubru --mp=4 --density_thr=4 \
-    --run_dir=/var/cache/brubru-drc-extra/compact
+  $PYTHON_EXE $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py \
+    --path=build/compact/brubru.gds --topcell=brubru --mp=4 --density_thr=4 \
+    --run_dir=build/compact/drc_extra/run
 
-``make drc-extra`` (``checks/drc_extra.mk``) runs the same command into
-``build/compact/drc_extra``. The run's figures are given in the following
-table, from ``/usr/bin/time -v`` and the jobs' logs.
+under ``taskset -c 10-13`` and ``/usr/bin/time -v`` (``checks/drc_extra.mk``).
+This run was made with the same command into a run folder outside the
+checkout. Its figures are given in the following table, from
+``/usr/bin/time -v`` and the jobs' logs.
 
 ============================== ==========================================
 Figure                         Value
