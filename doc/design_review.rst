@@ -14,8 +14,10 @@ through it. Each finding that held is listed below with its failing case,
 its severity, the fix and the test or run that covers it. Runs are the
 testbench's ``+test=`` names. R19 to R25 come from the review of the
 release 1.1 change, the BIST result as an ECO on the release 1.0 layout.
-R26 to R28 come from the plan of release 1.2, the compact die, and R29 to
-R35 from the plan of release 1.3, its stuck-at patterns.
+R26 to R28 come from the plan of release 1.2, the compact die, R29 to R35
+from the plan of release 1.3, its stuck-at patterns, and R36 to R43 from
+the plan of release 1.4, the spare-cell base layers (revision A0) and the
+first metal-only change (revision A1), cases M1 to M5 among them.
 
 ==== ======================================================== ======== ====================================================== ==========================================
 No.  Failing case                                             Severity Fix or reason                                          Covered by
@@ -133,4 +135,29 @@ R34  The kit's extra DRC rules were never run, and 765        medium   One run w
 R35  ``BRUBRU_FILL`` was in the stamp of every compact stage, low      Only the stream stages hash ``BRUBRU_FILL``            with ``BRUBRU_FILL=standard`` every stage
      so a change of the fill profile reran the compact die                                                                    to ``final`` reports its inputs unchanged
      from synthesis                                                                                                           (R14)
+R36  The compact die has no spare cells, so any fix after     high     Revision A0: 49 spare groups of 25 kit cells on a 7 by A0 sign-off, ``spare-distance``, ``spare-
+     tapeout needs new base layers                                     7 grid (1.87% of the cell area), every site within 160 list`` (R15); A1 sign-off with its
+                                                                       um of a group, a ``REVISION`` register from tie pairs; ``frozen`` table (R15)
+                                                                       revision A1 made in metal only on them
+R37  The memory-test-done interrupt can never be seen: the    high     Bit 5 of both registers and the register file's        ``irq-bench`` on A1's RTL, ``irq-bench-
+     BIST hold keeps the register file, its enable and the             ``irq`` flop take the core reset alone; ``irq`` stays  netlist`` on A1's routed netlist (R15)
+     ``irq`` flop in reset until ``rst_n`` (case M1)                   high from the end of the test until ``rst_n``
+R38  ``REVISION`` and bit 5 fail the locked testbench (bad-   high     A0's and A1's patches edit copies of the model and     sign-off ``bench``, ``gatesim`` and
+     address list, ``IRQ_ENABLE`` read-back mask) (case M2)            testbench; the locked originals are unchanged          ``mutants`` of A0 and A1 (R15)
+R39  A spare flop with its clock tied is a clock domain of    high     Spare flops take the gated clock of a root gate closed A0 sign-off ``constrained`` and timing,
+     its own, breaks the chains and fails the constraint               in the idle run, data low, on the chains like any flop ``scan-sim`` with every flop, ``power-
+     check; on a running leaf it costs idle power (case M3)                                                                   ratio`` on A0 (R15)
+R40  The nearest clock leaf to a spare is often behind a gate medium   A new flop takes the leaf of the register that it      A1 sign-off timing at both corners,
+     closed at the end of a test, and one more sink can break          extends (``IRQ_STATUS``, ``IRQ_ENABLE``); the leaf's   ``clock-report`` on A1, the leaf lines of
+     the leaf's slew or its sinks' hold (case M4)                      slew and its sinks' hold are checked before routing    the change's log (R15)
+R41  A project layer comparison would repeat the sign-off's   medium   A1's configuration has a ``[frozen]`` table from A0's  A1 sign-off ``frozen`` and its goals (R15)
+     ``frozen`` check and skip layers that the kit's map               final DEF with base layers kept and zero cells added,
+     lacks (case M5)                                                   removed, moved or resized; no project comparison
+R42  Release 1.3's bypass added 0.355 mW of idle power (14.4% medium   The power report by instance puts it in the ungated    ``power-ratio`` on A0 and A1 (R15)
+     of tracking against a 15% limit) before any spare                 clock tree; each bypass gate takes the gated clock of
+     leakage                                                           its port's unit in A0
+R43  With two revisions, a pattern set could be applied to    medium   Every pattern set and STIL file names the SHA-256 of   ``dft-checks``, ``dft-checks-a1``, ``dft-
+     the other revision's netlist                                      its netlist and the revision; every check compares     bad-patterns`` (R15)
+                                                                       them
+
 ==== ======================================================== ======== ====================================================== ==========================================
