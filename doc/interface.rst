@@ -530,8 +530,8 @@ the ring.
 in ``IRQ_ENABLE``. It follows the core registers within 4 ``ring_clk``
 cycles, since it is driven from the ring domain.
 
-From revision A1 of the compact die, bit 5 of ``IRQ_STATUS`` is set in the
-cycle that ``bist_done`` rises. The BIST hold keeps the register file in
+From revision A1 of the compact die, bit 5 of ``IRQ_STATUS`` is set at the
+first ``core_clk`` edge at which ``bist_done`` is high. The BIST hold keeps the register file in
 reset from the start of a test until ``rst_n``, so bit 5 of both registers
 and the flop behind ``irq`` are reset by ``rst_n`` alone. An ``IRQ_ENABLE``
 bit 5 written before the test starts therefore survives the test, ``irq``
