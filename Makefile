@@ -23,11 +23,12 @@ include tests/memory_test_irq.mk
 
 help:
 	@echo "make ci        checks run on every landing (bench, mutants, flow to global placement, equivalence, early sign-off,"
-	@echo "               for the 2,348 um die and the compact die)"
-	@echo "make signoff   releases 1.0, 1.1 (its ECO) and 1.3 (the compact die) from a clean checkout to GDS, three sign-offs, the project's own"
-	@echo "               scripts and the compact die's stuck-at patterns with their checks"
-	@echo "make compact   release 1.3: the patched RTL with the memory bypass synthesized and laid out in the compact die"
-	@echo "make dft-atpg  stuck-at patterns and coverage of the routed compact die (make dft-checks: STIL and simulator checks)"
+	@echo "               for the 2,348 um die and the compact die; spare distance, A1's change on the spares and its bench)"
+	@echo "make signoff   releases 1.0, 1.1 (its ECO) and 1.4 (revisions A0 and A1 of the compact die) from a clean checkout to"
+	@echo "               GDS, four sign-offs, the project's own scripts and both revisions' stuck-at patterns with their checks"
+	@echo "make compact   revision A0: the patched RTL with the memory bypass and REVISION, laid out with spare cells"
+	@echo "make a1        revision A1: the memory-test-done change made in metal only on A0's spares"
+	@echo "make dft-atpg  stuck-at patterns and coverage of A0 (dft-atpg-a1 for A1; dft-checks: STIL and simulator checks)"
 	@echo "make eco       release 1.1: the patched RTL synthesized and patched into release 1.0's routed layout"
 	@echo "make views     hand-off views of release 1.1: GDS, LEF, Liberty, netlist, SPEF, SDC (make views-1.0 for release 1.0,"
 	@echo "               make compact-views for release 1.2)"
@@ -49,7 +50,7 @@ early: ci-place
 	$(SIGNOFF) --early $(FLOW_DIR)/brubru_placed.def --out $(SIGNOFF_OUT)/early
 
 ci: tools-present mutants ci-place check-floorplan-bad-input check-floorplan-wrong-target equiv early eco-bench compact-ci \
-  fill-rules-bad-input dft-ci-checks bypass-sim bypass-sim-bad-input
+  fill-rules-bad-input dft-ci-checks bypass-sim bypass-sim-bad-input spare-ci a1-ci irq-bench irq-bench-bad-input
 
 # =============================================================================
 # Full sign-off from a clean checkout
@@ -59,14 +60,14 @@ ci: tools-present mutants ci-place check-floorplan-bad-input check-floorplan-wro
 signoff-verdict = tail -n 1 $(2); grep -q '^SIGNOFF PASS' <(tail -n 1 $(2)) || \
   { echo "$(1): the verdict is not SIGNOFF PASS"; false; }
 
-# Release 1.0, its ECO (release 1.1) and the compact die (release 1.3, with
-# its stuck-at patterns), one after the other. Each sign-off runs to its end
-# and the scripts run after it whatever its verdict, but the target fails
-# unless all three verdicts are SIGNOFF PASS, every script passes and the
-# patterns reach their coverage and pass their checks. The clock report reads the sign-off's
-# own extraction, maximum RC at the slow corner and minimum RC at the fast
-# one.
-signoff: final gds eco compact
+# Release 1.0, its ECO (release 1.1), and revisions A0 and A1 of the compact
+# die (release 1.4, with their stuck-at patterns), one after the other. Each
+# sign-off runs to its end and the scripts run after it whatever its
+# verdict, but the target fails unless all four verdicts are SIGNOFF PASS,
+# every script passes and the patterns of both revisions reach their
+# coverage and pass their checks. The clock report reads the sign-off's own
+# extraction, maximum RC at the slow corner and minimum RC at the fast one.
+signoff: final gds eco compact a1
 	@mkdir -p $(SIGNOFF_OUT)
 	@failed=; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/brubru 2>&1 | tee $(SIGNOFF_OUT)/brubru.log; \
@@ -80,11 +81,15 @@ signoff: final gds eco compact
 	  eco-patch-bad-input \
 	  || failed="$$failed release-1.1-scripts"; \
 	$(COMPACT_SIGNOFF) --out $(COMPACT_OUT) 2>&1 | tee $(SIGNOFF_OUT)/compact.log; \
-	$(call signoff-verdict,compact die,$(SIGNOFF_OUT)/compact.log) || failed="$$failed compact-signoff"; \
-	$(MAKE) --no-print-directory compact-scripts || failed="$$failed compact-scripts"; \
-	$(MAKE) --no-print-directory dft-atpg dft-checks || failed="$$failed compact-patterns"; \
+	$(call signoff-verdict,revision A0,$(SIGNOFF_OUT)/compact.log) || failed="$$failed A0-signoff"; \
+	$(MAKE) --no-print-directory -k compact-scripts spare-distance spare-list || failed="$$failed A0-scripts"; \
+	$(MAKE) --no-print-directory dft-atpg dft-checks || failed="$$failed A0-patterns"; \
+	$(A1_SIGNOFF) --out $(A1_OUT) 2>&1 | tee $(SIGNOFF_OUT)/compact_a1.log; \
+	$(call signoff-verdict,revision A1,$(SIGNOFF_OUT)/compact_a1.log) || failed="$$failed A1-signoff"; \
+	$(MAKE) --no-print-directory -k a1-scripts irq-bench-netlist || failed="$$failed A1-scripts"; \
+	$(MAKE) --no-print-directory dft-atpg-a1 dft-checks-a1 || failed="$$failed A1-patterns"; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; false; \
-	else echo "make signoff: all three dies SIGNOFF PASS, every script and the pattern checks pass"; fi
+	else echo "make signoff: all four dies SIGNOFF PASS, every script and the pattern checks pass"; fi
 
 # Virus IR drop maps of both rails from the sign-off's pin voltages
 IR_MAP_DIR := build/checks/ir

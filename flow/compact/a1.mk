@@ -3,7 +3,6 @@
 # =============================================================================
 
 A1_CONFIG   := signoff/brubru_compact_a1.toml
-A1_DESIGN   := flow/compact/design_a1.json
 A1_RTL       = $(shell jq -r '.files[]' $(A1_DESIGN))
 A1_OUT      := $(SIGNOFF_OUT)/compact_a1
 A1_SIGNOFF  := signoff run $(A1_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
