@@ -116,9 +116,10 @@ VIEW_CORNERS    := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES      := func bist shift capture
 VIEW_EXTRACTION  = $(VIEW_DIR)/extraction
 VIEW_TIMING_SDC := constraints/clocks_func.sdc constraints/async_inputs.sdc constraints/crossings.sdc constraints/mode_func.sdc
-VIEW_FILES      := brubru.gds brubru.lef brubru.v \
+VIEW_EXTRA      ?=
+VIEW_FILES       = brubru.gds brubru.lef brubru.v \
   $(foreach corner,$(VIEW_CORNERS),brubru_$(corner).lib brubru_$(corner).spef) \
-  $(foreach mode,$(VIEW_MODES),brubru_$(mode).sdc)
+  $(foreach mode,$(VIEW_MODES),brubru_$(mode).sdc) $(notdir $(VIEW_EXTRA))
 
 .PHONY: views-1.0
 
@@ -140,6 +141,7 @@ views: $(VIEW_LAYOUT)
 	  python3 flow/mode_sdc.py $(VIEW_CONFIG) $$mode $(VIEW_DIR)/brubru_$$mode.sdc || exit 1; \
 	done
 	cp $(VIEW_GDS) $(VIEW_DIR)/brubru.gds
+	$(if $(VIEW_EXTRA),cp $(VIEW_EXTRA) $(VIEW_DIR)/)
 	@cd $(VIEW_DIR) && for file in $(VIEW_FILES); do \
 	  test -s $$file || { echo "views: $$file was not written"; exit 1; }; \
 	done

@@ -15,7 +15,7 @@ A1_GDS       = $(FLOW_DIR)/$(DESIGN_TOP)_a1.gds
 A1_ORFS      = $(ORFS) FLOW_VARIANT=a1
 A1_CI_RESULTS = $(FLOW_DIR)/orfs/results/ihp-sg13g2/$(DESIGN_TOP)/a1_ci
 
-.PHONY: a1 a1-layout a1-stages a1-ci a1-ci-eco a1-ci-equiv a1-scripts a1-ir-maps
+.PHONY: a1 a1-layout a1-stages a1-ci a1-ci-eco a1-ci-equiv a1-scripts a1-ir-maps a1-views
 
 # =============================================================================
 # Layout: the change on A0's routed database, then the final report
@@ -100,3 +100,12 @@ a1-ir-maps:
 	mkdir -p $(COMPACT_DIR)/checks_a1/ir
 	python3 checks/ir_map.py $(A1_OUT)/ir/VDD.voltage.csv 1.2 0 $(COMPACT_DIE) $(COMPACT_DIR)/checks_a1/ir/ir_vdd.png
 	python3 checks/ir_map.py $(A1_OUT)/ir/VSS.voltage.csv 1.2 1 $(COMPACT_DIE) $(COMPACT_DIR)/checks_a1/ir/ir_vss.png
+
+# =============================================================================
+# Hand-off views of A1
+# =============================================================================
+
+a1-views: a1
+	@$(MAKE) --no-print-directory views VIEW_DIR=build/views-a1 \
+	  VIEW_RESULTS=$(COMPACT_DIR)/orfs/results/ihp-sg13g2/$(DESIGN_TOP)/a1 VIEW_GDS=$(COMPACT_DIR)/$(DESIGN_TOP)_a1.gds \
+	  VIEW_CONFIG=$(A1_CONFIG) VIEW_LAYOUT=a1

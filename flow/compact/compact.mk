@@ -85,6 +85,7 @@ compact-picture: compact
 	@$(call compact-make,layout-picture)
 
 # Hand-off views of the compact die
-compact-views: compact
+compact-views: compact spare-list
 	@$(MAKE) --no-print-directory views VIEW_DIR=build/views-compact VIEW_RESULTS=$(COMPACT_RESULTS) \
-	  VIEW_GDS=$(COMPACT_DIR)/$(DESIGN_TOP).gds VIEW_CONFIG=$(COMPACT_CONFIG) VIEW_LAYOUT=compact
+	  VIEW_GDS=$(COMPACT_DIR)/$(DESIGN_TOP).gds VIEW_CONFIG=$(COMPACT_CONFIG) VIEW_LAYOUT=compact \
+	  VIEW_EXTRA=$(COMPACT_DIR)/spares.csv
