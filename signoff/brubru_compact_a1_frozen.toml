@@ -4,12 +4,13 @@
 
 # A1 is made in metal only: every cell of A0 keeps its master, place and
 # orientation, the fill cells included, and only wires and vias may change.
+# The base layers are held by base_layers; the grid's top layers, which no
+# signal uses, are held as well.
 [frozen]
 start  = "build/compact/orfs/results/ihp-sg13g2/brubru/base/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
-          "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = """a metal-only revision: the change takes spare cells of A0, which keep their places, and moves only wires and vias"""
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = """a metal-only revision: the change takes spare cells of A0, which keep their places, and moves only wires and vias on Metal1 to Metal5"""
 
 [[goal]]
 figure = "cells_added"

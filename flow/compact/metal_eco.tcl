@@ -346,18 +346,25 @@ foreach move $change_moves {
   reconnect $iterm $net
 }
 
-# A net that takes another driver: the old driver's pin is left open
+# A net that takes another driver: the two drivers trade nets, so the old
+# one keeps an open net as the new one had
 foreach change $change_drivers {
   lassign $change source inst_name pin
   set net [dict get $nets $source]
   set old [net_driver $net]
+  set new [find_iterm $inst_name $pin]
+  set spare_net [$new getNet]
   $net setDoNotTouch 0
+  [find_inst $inst_name] setDoNotTouch 0
   if {$old ne "NULL"} {
     [$old getInst] setDoNotTouch 0
     $old disconnect
   }
-  [find_inst $inst_name] setDoNotTouch 0
-  reconnect [find_iterm $inst_name $pin] $net
+  reconnect $new $net
+  if {$old ne "NULL" && $spare_net ne "NULL"} {
+    $old connect $spare_net
+    touch $spare_net
+  }
 }
 
 foreach inst [dict values $gate_inst] {
