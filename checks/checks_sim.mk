@@ -194,3 +194,11 @@ power-groups: power-run-workload
 	  echo "The workload run failed its testbench checks on the netlist (see $(POWER_DIR)/workload/sim.log)."
 	@sed -n '/^Power by group/,/^design/p' $(POWER_DIR)/workload/power.log | grep . || \
 	  { echo "POWER FAIL: no group table in $(POWER_DIR)/workload/power.log"; false; }
+
+# Clock tree power of the idle run by what each tree buffer reaches, for
+# the bypass gates' share
+clock-tree-power: power-run-idle
+	@$(POWER_SETTINGS) POWER_VCD=$(POWER_DIR)/idle/activity.vcd \
+	  $(CHECK_PINNED) openroad -exit -no_splash -threads 2 checks/clock_tree_power.tcl \
+	  > $(POWER_DIR)/idle/clock_tree.log 2>&1 || { tail -n 20 $(POWER_DIR)/idle/clock_tree.log; false; }
+	@grep -E '^(CLOCK TREE|BYPASS)' $(POWER_DIR)/idle/clock_tree.log
