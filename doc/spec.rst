@@ -612,3 +612,139 @@ netlist that it reads or simulates and fails, before any simulation, on a
 file whose checksum differs or is missing. Any change to the netlist file
 changes the checksum, a comment included, so patterns are made again for
 every netlist that the flow writes.
+
+
+16 Release 1.4
+==============
+
+Release 1.4 gives the compact die base layers built for metal-only changes
+(revision A0) and makes the first such change on them (revision A1). The
+letter counts base-layer tapeouts and the digit metal-only ones. A1 is the
+part that ships. Releases 1.0 and 1.1 are unchanged.
+
+16.1 Revision A0
+----------------
+
+A0 is release 1.3's compact die with spare cells and a ``REVISION``
+register (``interface.rst`` 4.2), implemented again from synthesis. Its
+RTL is a patch on top of the memory bypass (``flow/compact/revision_a0.patch``).
+The outline follows the rule of section 8.5 with the spare groups counted
+as cells, which gives 378 rows and a die side of 2,155 um (4,644,025 um2).
+
+The idle power of release 1.3 rose by 0.355 mW over release 1.2. Its power
+report by group and instance puts the rise in the ungated clock tree
+(1.261 mW against 0.920 mW, 132 toggling tree buffers against 85), because
+the eight bypass clock gates hung on ``core_clk`` near the macros, while
+the observe logic and the bypass registers draw under 0.001 mW. In A0 each
+bypass gate takes the gated clock of the unit that uses its port
+(``engine_clk`` for the loop-state macros, ``meas_path_clk`` for the
+measurement banks and the sequencer's clock for the schedule banks), which
+is closed in the idle run and open in shift.
+
+16.2 Spare cells
+----------------
+
+A spare group holds 25 kit cells in four abutted rows (23.52 x 15.12 um,
+353.8 um2), as listed in the following table.
+
+====================== ===== ==================================================================
+Cell                   Count Inputs and outputs
+====================== ===== ==================================================================
+``sg13g2_inv_1``       3     inputs to the group's tie-low, output open
+``sg13g2_nand2_1``     3     inputs to the group's tie-low, output open
+``sg13g2_nor2_1``      3     inputs to the group's tie-low, output open
+``sg13g2_a21oi_1``     2     inputs to the group's tie-low, output open
+``sg13g2_o21ai_1``     2     inputs to the group's tie-low, output open
+``sg13g2_mux2_1``      2     inputs to the group's tie-low, output open
+``sg13g2_xor2_1``      1     inputs to the group's tie-low, output open
+``sg13g2_xnor2_1``     1     inputs to the group's tie-low, output open
+``sg13g2_buf_4``       2     input to the group's tie-low, output open
+``sg13g2_sdfrbp_1``    2     D low, RESET_B high, clock from a closed root gate, on a scan chain
+``sg13g2_antennanp``   2     open
+``sg13g2_tielo``       1     drives the group's low net
+``sg13g2_tiehi``       1     drives the group's high net
+====================== ===== ==================================================================
+
+The groups lie on a grid of 7 by 7 tiles over the core, one group in each
+tile as near its centre as the macros and keep-outs allow, 49 in all
+(``flow/compact/spare_groups.tcl``, ``flow/compact/spares.tcl``). They are
+placed and fixed after the power grid and before global placement. Spares
+and their tie nets are held against sizing, buffering, removal and moves in
+every later stage, and the list of spares from the final DEF must equal the
+list at insertion (``make spare-list``). The project's distance check
+(``make spare-distance``) takes the Euclidean distance from the centre of
+every standard-cell site outside the macros and hard keep-outs to the
+centre of the nearest group, and fails above 160 um.
+
+Each spare flop takes the gated clock of the root gate (a lane's, the loop
+engine's or the measurement path's) whose registers lie nearest its group,
+so the clock tree balances it in that branch and the idle run clocks none
+of them. It sits on a scan chain like any flop, so a metal change can
+connect its data and move its clock pin without restitching. The four
+chains hold 9,337 flops, the 98 spare flops included.
+
+The four bits of the metal number in ``REVISION`` each come from a pair of
+abutted tie cells (``u_core.u_reg_file.g_metal[n].u_option``), the bit's net
+routed from one cell and the other cell's output open. The pairs are held
+like the spares and placed next to the read-data logic that they feed.
+
+16.3 Metal-only change
+----------------------
+
+A change is written first as RTL, on a copy on top of the base layers'
+patch, and then as gates of the spare cells' kinds
+(``flow/compact/a1_change.tcl``): the nets of A0 that it reads, the new
+gates, the start pins that move to a new net and the nets that take
+another driver. ``flow/compact/metal_eco.tcl`` maps each gate onto the free
+spare of its cell in the group nearest its pins, rewires the pins, and
+routes again only the nets whose pins changed. Cells, fillers and the base
+layers stay as A0 left them, and no sizing or buffering runs. A new flop
+takes the clock leaf of the register that it extends, found by the clock
+gates above it, and the script fails before detailed routing if that leaf's
+slew exceeds 150 ps or any sink on it misses hold. An antenna violation
+stops the run, to be mended by a spare diode or a layer jump.
+
+The proof that the change is metal-only is the sign-off's ``frozen`` check
+of A1 against A0's final DEF, which keeps ports, pins, pin order, outline,
+placement and base layers and lets only the metal and via layers change,
+with goals of zero cells added, removed, moved and resized. The mapped
+netlist is proved equal to the synthesized RTL of the change by the
+sign-off's ``equiv``.
+
+16.4 Revision A1
+----------------
+
+A1 adds bit 5 of ``IRQ_STATUS`` and ``IRQ_ENABLE``, memory test done
+(``interface.rst`` 11), and sets the metal number of ``REVISION`` to 1. The
+register file is held in reset by the BIST hold from the start of a test
+until ``rst_n``, so bit 5 of both registers and the ``irq`` flop of the
+register file take the core reset alone. The status bit is clocked by the
+``IRQ_STATUS`` gate, whose enable holds it open during the hold, and its
+next state is itself or ``bist_done``. The enable bit is clocked by the
+``IRQ_ENABLE`` gate and loads only while the unit reset is inactive, because
+the hold opens that gate in every cycle.
+
+The change takes the 26 spare cells of the following table, in groups 24,
+29, 35, 36, 37 and 43 around the register file (run R15), moves three pins
+of A0's cells and gives one net another driver.
+
+=============================== ===== ===================================================
+Function                        Cells Spares
+=============================== ===== ===================================================
+``IRQ_STATUS`` bit 5            3     ``sdfrbp_1`` on the ``IRQ_STATUS`` leaf, ``nor2_1``,
+                                      ``inv_1`` (itself or ``bist_done``)
+``IRQ_ENABLE`` bit 5            2     ``sdfrbp_1`` on the ``IRQ_ENABLE`` leaf, ``mux2_1``
+                                      (load only outside the unit reset)
+``irq`` term                    2     ``a21oi_1``, ``inv_1`` ORed into the ``irq`` flop's
+                                      data
+Read data bit 5                 19    the address, write and status decode of 0x009 and
+                                      0x00A in ``nor2_1`` (9), ``nand2_1`` (5), ``xor2_1``,
+                                      a ``mux2_1`` between the two bits, ``inv_1`` (2),
+                                      ORed into ``response_data[5]``'s data
+=============================== ===== ===================================================
+
+The three moved pins are the reset of the ``irq`` flop (to the core reset)
+and the data pins of the ``irq`` flop and of ``response_data[5]``. The net
+of ``REVISION`` bit 0 moves from its tie-low to its tie-high, and the
+tie-low keeps the tie-high's former open net. The two new flops keep their
+places on the scan chains.
