@@ -92,9 +92,14 @@ A1_SCRIPT_VARS = RESULTS=$(COMPACT_DIR)/orfs/results/ihp-sg13g2/$(DESIGN_TOP)/a1
   CLOCK_SPEF_SLOW=$(A1_OUT)/parasitics/slow_1p08V_125C.spef \
   CLOCK_SPEF_FAST=$(A1_OUT)/parasitics/fast_1p32V_m40C.spef
 
+# The GDS checks read A1's own GDS directly, since the stream target of the
+# flow is A0's.
 a1-scripts: a1
-	@$(call compact-make,-k clock-report scan-sim xreset-sim bist-sim power-ratio tm2-spacing fill-rules signal-layers \
-	  $(A1_SCRIPT_VARS) DESIGN_FILE=$(A1_DESIGN)) && $(MAKE) --no-print-directory a1-ir-maps
+	@$(call compact-make,-k clock-report scan-sim xreset-sim bist-sim power-ratio signal-layers \
+	  $(A1_SCRIPT_VARS) DESIGN_FILE=$(A1_DESIGN)) && \
+	  $(PYTHON_EXE) checks/tm2_spacing.py $(COMPACT_DIR)/$(DESIGN_TOP)_a1.gds $(DESIGN_TOP) && \
+	  $(PYTHON_EXE) checks/fill_rules.py $(COMPACT_DIR)/$(DESIGN_TOP)_a1.gds $(DESIGN_TOP) && \
+	  $(MAKE) --no-print-directory a1-ir-maps
 
 a1-ir-maps:
 	mkdir -p $(COMPACT_DIR)/checks_a1/ir
