@@ -97,6 +97,7 @@ A1_SCRIPT_VARS = RESULTS=$(COMPACT_DIR)/orfs/results/ihp-sg13g2/$(DESIGN_TOP)/a1
 a1-scripts: a1
 	@$(call compact-make,-k clock-report scan-sim xreset-sim bist-sim power-ratio signal-layers \
 	  $(A1_SCRIPT_VARS) DESIGN_FILE=$(A1_DESIGN)) && \
+	  cp $(COMPACT_DIR)/clock_report_slow.log $(COMPACT_DIR)/clock_report_fast.log $(COMPACT_DIR)/checks_a1/ && \
 	  $(PYTHON_EXE) checks/tm2_spacing.py $(COMPACT_DIR)/$(DESIGN_TOP)_a1.gds $(DESIGN_TOP) && \
 	  $(PYTHON_EXE) checks/fill_rules.py $(COMPACT_DIR)/$(DESIGN_TOP)_a1.gds $(DESIGN_TOP) && \
 	  $(MAKE) --no-print-directory a1-ir-maps

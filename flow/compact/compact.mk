@@ -73,7 +73,9 @@ compact-scripts: compact
 	@$(call compact-make,-k check-place clock-report scan-sim xreset-sim bist-sim power-ratio tm2-spacing fill-rules \
 	  signal-layers \
 	  CLOCK_SPEF_SLOW=$(COMPACT_OUT)/parasitics/slow_1p08V_125C.spef \
-	  CLOCK_SPEF_FAST=$(COMPACT_OUT)/parasitics/fast_1p32V_m40C.spef) && $(MAKE) --no-print-directory compact-ir-maps
+	  CLOCK_SPEF_FAST=$(COMPACT_OUT)/parasitics/fast_1p32V_m40C.spef) && \
+	  cp $(COMPACT_DIR)/clock_report_slow.log $(COMPACT_DIR)/clock_report_fast.log $(COMPACT_DIR)/checks/ && \
+	  $(MAKE) --no-print-directory compact-ir-maps
 
 # Virus IR drop maps of both rails from the sign-off's pin voltages
 compact-ir-maps:
