@@ -19,26 +19,46 @@ brubru,setup_slack_ns,0.210687
 brubru,synth_cells,35773
 brubru,timed_endpoints,80911
 brubru,wire_length_um,2.74349e+06
-brubru-compact,bench_dump_wait_cycles,4
-brubru-compact,bench_loop_dumps_per_kcycle,1000
-brubru-compact,bench_reload_latency_cycles,9
-brubru-compact,bench_samples_lost,0
-brubru-compact,bench_virus_end_ns,243973
-brubru-compact,bench_virus_start_ns,221173
-brubru-compact,cell_area_um2,954534
-brubru-compact,core_area_um2,2.02004e+06
-brubru-compact,die_area_um2,4.6139e+06
-brubru-compact,excepted_endpoints,7990
-brubru-compact,exceptions,42
-brubru-compact,hold_slack_ns,0.015137
-brubru-compact,max_delays_ns,7.5
-brubru-compact,multicycles,11
-brubru-compact,period_ns,7.518
-brubru-compact,power_mw,82.4918
-brubru-compact,setup_slack_ns,0.141315
-brubru-compact,synth_cells,37959
-brubru-compact,timed_endpoints,82229
-brubru-compact,wire_length_um,2.74497e+06
+brubru-compact-a0,bench_dump_wait_cycles,4
+brubru-compact-a0,bench_loop_dumps_per_kcycle,1000
+brubru-compact-a0,bench_reload_latency_cycles,9
+brubru-compact-a0,bench_samples_lost,0
+brubru-compact-a0,bench_virus_end_ns,243973
+brubru-compact-a0,bench_virus_start_ns,221173
+brubru-compact-a0,cell_area_um2,971588
+brubru-compact-a0,core_area_um2,2.04107e+06
+brubru-compact-a0,die_area_um2,4.64402e+06
+brubru-compact-a0,excepted_endpoints,7976
+brubru-compact-a0,exceptions,42
+brubru-compact-a0,hold_slack_ns,0.069946
+brubru-compact-a0,max_delays_ns,7.5
+brubru-compact-a0,multicycles,11
+brubru-compact-a0,period_ns,7.518
+brubru-compact-a0,power_mw,83.669
+brubru-compact-a0,setup_slack_ns,0.124178
+brubru-compact-a0,synth_cells,37955
+brubru-compact-a0,timed_endpoints,82618
+brubru-compact-a0,wire_length_um,2.77691e+06
+brubru-compact-a1,bench_dump_wait_cycles,4
+brubru-compact-a1,bench_loop_dumps_per_kcycle,1000
+brubru-compact-a1,bench_reload_latency_cycles,9
+brubru-compact-a1,bench_samples_lost,0
+brubru-compact-a1,bench_virus_end_ns,243973
+brubru-compact-a1,bench_virus_start_ns,221173
+brubru-compact-a1,cell_area_um2,971588
+brubru-compact-a1,core_area_um2,2.04107e+06
+brubru-compact-a1,die_area_um2,4.64402e+06
+brubru-compact-a1,excepted_endpoints,7988
+brubru-compact-a1,exceptions,42
+brubru-compact-a1,hold_slack_ns,0.069947
+brubru-compact-a1,max_delays_ns,7.5
+brubru-compact-a1,multicycles,11
+brubru-compact-a1,period_ns,7.518
+brubru-compact-a1,power_mw,83.6649
+brubru-compact-a1,setup_slack_ns,0.124133
+brubru-compact-a1,synth_cells,38044
+brubru-compact-a1,timed_endpoints,82634
+brubru-compact-a1,wire_length_um,2.78418e+06
 brubru-eco,bench_dump_wait_cycles,4
 brubru-eco,bench_loop_dumps_per_kcycle,1000
 brubru-eco,bench_reload_latency_cycles,9
