@@ -10,7 +10,8 @@
 # check's log must match:
 #
 #   flip-unload      one known unload bit of pattern 0, chain 1 inverted
-#   exchange-chains  chains 0 and 1 given each other's scan pins
+#   exchange-chains  the first two chains of equal length given each
+#                    other's scan pins
 #   short-load       the first load line one bit short
 #   unknown-line     a line of an unknown kind after the header
 #   other-netlist    the netlist checksum of NETLIST with one more line
@@ -75,10 +76,13 @@ def flip_unload(lines):
 
 
 def exchange_chains(lines):
-    first, second = find(lines, "chain", "0"), find(lines, "chain", "1")
+    chains = [index for index, line in enumerate(lines) if line.split()[:1] == ["chain"]]
+    pairs = [(first, second) for first in chains for second in chains
+             if first < second and lines[first].split()[4] == lines[second].split()[4]]
+    if not pairs:
+        raise SystemExit("no two chains of equal length")
+    first, second = pairs[0]
     one, two = lines[first].split(), lines[second].split()
-    if one[4] != two[4]:
-        raise SystemExit("chains 0 and 1 differ in length")
     lines[first] = " ".join(one[:2] + two[2:4] + one[4:]) + "\n"
     lines[second] = " ".join(two[:2] + one[2:4] + two[4:]) + "\n"
     pins = "|".join(literal(pin) for pin in (one[3], two[3]))

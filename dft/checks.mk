@@ -176,7 +176,7 @@ dft-bad-patterns:
 	  > $(DFT_CHECK_BAD)/exchange-chains.reason
 	@$(call dft-generate,serial,$(DFT_CHECK_BAD)/exchange-chains.txt,$(DFT_CHECK_BAD)/exchange-chains,--patterns all)
 	@core=$(DFT_CHECK_CPU); $(call dft-run,$(DFT_CHECK_BAD)/exchange-chains,serial,$(DFT_CHECK_BAD)/exchange-chains); \
-	  $(call dft-must-fail,$(DFT_CHECK_BAD)/exchange-chains/sim.log,SERIAL,$(DFT_CHECK_BAD)/exchange-chains.reason,chains 0 and 1 exchanged)
+	  $(call dft-must-fail,$(DFT_CHECK_BAD)/exchange-chains/sim.log,SERIAL,$(DFT_CHECK_BAD)/exchange-chains.reason,two chains exchanged)
 	@python3 dft/bad_patterns.py tied-fault $(DFT_CHECK_PATTERNS) $(DFT_CHECK_BAD)/tied-fault.txt --netlist $(CHECK_NETLIST) \
 	  > $(DFT_CHECK_BAD)/tied-fault.reason
 	@$(call dft-generate,inject,$(DFT_CHECK_PATTERNS),$(DFT_CHECK_BAD)/tied-fault,--sample $(DFT_CHECK_BAD)/tied-fault.txt \
