@@ -280,6 +280,19 @@ pub fn chain_order(model: &Model, seen: &[bool], constants: &[Value], faults: &[
             }
         }
     }
+
+    // Constant fanins are evaluated too. Where two of them both hold a node
+    // (GATE and SCE of a clock gate at 1 in shift), neither is seen, and the
+    // node would read unknown and stop the clock.
+    let mut held: Vec<u32> = (0..n as u32).filter(|&node| relevant[node as usize]).collect();
+    while let Some(node) = held.pop() {
+        for &f in model.fanins(node) {
+            if !relevant[f as usize] && constants[f as usize].bit(0) != 2 {
+                relevant[f as usize] = true;
+                held.push(f);
+            }
+        }
+    }
     model.order.iter().copied().filter(|&node| relevant[node as usize]).collect()
 }
 
