@@ -214,7 +214,12 @@ fn kind_of(cell: &str, library: &Library) -> Result<CellKind, String> {
     })
 }
 
+const SPARE_UNIT: &str = "spare cells";
+
 fn unit_of_name(name: &str) -> Option<String> {
+    if name.starts_with("spare_g") {
+        return Some(SPARE_UNIT.into());
+    }
     let parts: Vec<&str> = name.split('.').collect();
     if parts.len() >= 3 && parts[0] == "u_core" {
         Some(parts[1].to_string())
@@ -728,7 +733,9 @@ pub fn build(module: &Module, library: &Library, settings: &Settings) -> Result<
     }
     order.sort_by_key(|&n| level[n as usize]);
 
-    // Units: a cell without a hierarchical name takes that of its nearest named load, else driver
+    // Units: a cell without a hierarchical name takes that of its nearest
+    // named load, else driver. Spare flops share the scan enable tree and
+    // the chain's hold buffers with the units, so a spare load names no cell.
     let mut unit: Vec<String> = cells.iter().map(|c| c.unit.clone()).collect();
     for cell in cells.iter_mut() {
         if cell.clock && cell.kind == CellKind::Comb {
@@ -752,7 +759,8 @@ pub fn build(module: &Module, library: &Library, settings: &Settings) -> Result<
                 if pass == 0 {
                     for out in output_nets(index as u32) {
                         for (load, _) in &net_loads[out as usize] {
-                            if !unit[*load as usize].is_empty() && unit[*load as usize] != "clock network" {
+                            let name = &unit[*load as usize];
+                            if !name.is_empty() && name != "clock network" && name != SPARE_UNIT {
                                 found = Some(unit[*load as usize].clone());
                                 break;
                             }
