@@ -16,7 +16,8 @@ sign-off run. Overflow is global-route overflow, DRC the router's markers.
 Cell area is the standard-cell area of the layout, fill and pads
 excluded, and utilization is cells and macros over the core area
 (2,629,360 um2; 1,955,578 um2 for the compact die of R13 and its trials,
-2,020,037 um2 for that of R14), as the sign-off reports them.
+2,020,037 um2 for that of R14, 2,041,069 um2 for revisions A0 and A1 of
+R15), as the sign-off reports them.
 
 ==== ==================================================== ========= ============== ======== ========= ================== ======== =============== ===== =======================
 Run  Change                                               Stage     WNS (ns)       TNS      Hold (ns) Overflow           DRC      Cell area (um2) Util. Record
@@ -41,7 +42,11 @@ T13e compact die, first sign-off (density failed)         sign-off  +0.246      
 R13  release 1.2, compact die, commit 7ae601e             sign-off  +0.246         0        +0.055    0                  0        912,525         71.1% r13_compact.rst
 T14a stuck-at patterns on R13 netlist: 91.71%             patterns  as R13         as R13   as R13    as R13             as R13   912,525         71.1% r14_patterns.rst
 T14b compact die with memory bypass, work build           sign-off  +0.141         0        +0.015    0                  0        954,534         70.9% r14_patterns.rst
-R14  release 1.3, bypass and patterns, 5cd5b9d     sign-off  +0.141         0        +0.015    0                  0        954,534         70.9% r14_patterns.rst
+R14  release 1.3, bypass and patterns, 5cd5b9d            sign-off  +0.141         0        +0.015    0                  0        954,534         70.9% r14_patterns.rst
+T15a spare groups in release 1.3's 2,148 um die           sign-off  -0.034         -0.05    +0.058    0                  0        not read        -     r15_revisions.rst
+T15b spare groups, outline with spares, 2,155 um          sign-off  +0.124         0        +0.070    0                  0        971,588         71.0% r15_revisions.rst
+R15a release 1.4, revision A0, e7e05e1                    sign-off  +0.124         0        +0.070    0                  0        971,588         71.0% r15_revisions.rst
+R15b release 1.4, revision A1 (metal only), e7e05e1       sign-off  +0.124         0        +0.070    rerouted only      0        971,588         71.0% r15_revisions.rst
 ==== ==================================================== ========= ============== ======== ========= ================== ======== =============== ===== =======================
 
 The areas of R06 to R08 are the sign-off reports' own figures. R03 and R04
