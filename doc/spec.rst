@@ -748,3 +748,8 @@ and the data pins of the ``irq`` flop and of ``response_data[5]``. The net
 of ``REVISION`` bit 0 moves from its tie-low to its tie-high, and the
 tie-low keeps the tie-high's former open net. The two new flops keep their
 places on the scan chains.
+
+Each revision has stuck-at patterns of its own, made on its own routed
+netlist and named by its revision and the netlist's SHA-256 (section 15.4).
+Run R15 gave A0 a test coverage of 96.54% with 2,468 patterns (230.9 ms at
+25 MHz) and A1 96.58% with 2,587 patterns (242.0 ms).
