@@ -32,22 +32,23 @@ SRAMs and stuck-at scan patterns, in a 2148 um die (section 2.7,
 and test modes of all of them are those of release 1.0, and the compact
 die's pad positions are those of section 2.7. The figures of this datasheet
 are those of release 1.0 (R11) unless the following table gives release
-1.1's (R12), 1.2's (R13) or 1.3's (R14).
+1.1's (R12), 1.2's (R13), 1.3's (R14) or 1.4's (R15, revision A1, whose
+figures equal A0's but where the table says otherwise).
 
-=============================== ================= ================= ================= ================= ========================
-Figure                          Release 1.0 (R11) Release 1.1 (R12) Release 1.2 (R13) Release 1.3 (R14) Source
-=============================== ================= ================= ================= ================= ========================
-Die                             2348 um square    2348 um square    2125 um square    2148 um square    sign-off ``goals``
-Cells added by the ECO          none              391 (0 moved)     not an ECO        not an ECO        sign-off ``frozen``
-Flops                           8,897, all on     8,919; the 22 new 8,919, all on     9,239, all on     sign-off ``size``
-                                scan chains       ones on no chain  scan chains       scan chains
-Worst setup slack, slow         +0.211 ns         +0.212 ns         +0.246 ns         +0.141 ns         sign-off ``slack``
-Worst hold slack, fast / slow   +0.055 / 0.122 ns +0.053 / 0.114 ns +0.055 / 0.187 ns +0.015 / 0.071 ns sign-off ``slack``
-Idle / tracking cell power      2.590 / 18.639 mW 2.604 / 18.660 mW 2.427 / 19.031 mW 2.782 / 19.336 mW ``make power-ratio``
-Virus power                     81.01 mW          81.05 mW          82.04 mW          82.49 mW          sign-off ``power``
-Static IR drop, VDD / VSS       0.449% / 0.375%   0.449% / 0.375%   0.498% / 0.372%   0.513% / 0.364%   sign-off ``ir``
-Stuck-at test coverage          none              none              none              96.28%            ``make dft-atpg``
-=============================== ================= ================= ================= ================= ========================
+=============================== ================= ================= ================= ================= ================= ========================
+Figure                          Release 1.0 (R11) Release 1.1 (R12) Release 1.2 (R13) Release 1.3 (R14) Release 1.4 (R15) Source
+=============================== ================= ================= ================= ================= ================= ========================
+Die                             2348 um square    2348 um square    2125 um square    2148 um square    2155 um square    sign-off ``goals``
+Cells added by the ECO          none              391 (0 moved)     not an ECO        not an ECO        A1: 0 (26 spares) sign-off ``frozen``
+Flops                           8,897, all on     8,919; the 22 new 8,919, all on     9,239, all on     9,337 (98 spare)  sign-off ``size``
+                                scan chains       ones on no chain  scan chains       scan chains       all on chains
+Worst setup slack, slow         +0.211 ns         +0.212 ns         +0.246 ns         +0.141 ns         +0.124 ns         sign-off ``slack``
+Worst hold slack, fast / slow   +0.055 / 0.122 ns +0.053 / 0.114 ns +0.055 / 0.187 ns +0.015 / 0.071 ns +0.070 / 0.262 ns sign-off ``slack``
+Idle / tracking cell power      2.590 / 18.639 mW 2.604 / 18.660 mW 2.427 / 19.031 mW 2.782 / 19.336 mW 2.512 / 19.772 mW ``make power-ratio``
+Virus power                     81.01 mW          81.05 mW          82.04 mW          82.49 mW          83.66 mW          sign-off ``power``
+Static IR drop, VDD / VSS       0.449% / 0.375%   0.449% / 0.375%   0.498% / 0.372%   0.513% / 0.364%   0.474% / 0.355%   sign-off ``ir``
+Stuck-at test coverage          none              none              none              96.28%            96.54% / 96.58%   ``make dft-atpg``
+=============================== ================= ================= ================= ================= ================= ========================
 
 2 Pads
 ======
@@ -701,6 +702,33 @@ revision cannot be taken for the other's. Its header, ``patterns.txt`` and
 (``6_final.v``) that the patterns were made on, and the pattern checks fail
 on any other netlist.
 
+6.6 Revisions A0 and A1 (release 1.4)
+-------------------------------------
+
+Release 1.4 builds the compact die as revision A0, whose base layers hold 49
+spare cell groups for metal-only changes, and revision A1, which differs
+from A0 in metal and vias only (``doc/spec.rst`` section 16). A1 is the part
+that ships. Both have the pins, pads, chains and test protocol of the
+compact die. A host tells them apart by ``REVISION`` (0x00F), which reads
+0x0000_00A0 in A0 and 0x0000_00A1 in A1 and answers status 3 on earlier
+dies, and A1 alone keeps bit 5 of ``IRQ_ENABLE`` (memory test done,
+``interface.rst`` 11). A tester reads ``REVISION`` over the ring in
+functional mode before the scan program, and loads the program of that
+revision. The programs cannot be exchanged: each names its revision in its
+file name and title and the SHA-256 of its routed netlist (first 16 digits
+here), as in the following table (run R15, paths relative to
+``build/compact``, test time at 25 MHz).
+
+======== ======================================= ========== =========== ==================
+Revision STIL program                            Patterns   Test time   Netlist SHA-256
+======== ======================================= ========== =========== ==================
+A0       ``dft_checks/stil/brubru_A0.stil``      2,468      230.9 ms    ``3fdee6625f70dc41``
+A1       ``dft_checks_a1/stil/brubru_A1.stil``   2,587      242.0 ms    ``13e0fde64e33c568``
+======== ======================================= ========== =========== ==================
+
+The spare cells of A0 are listed with their places among the hand-off views
+(section 8), so that a later metal change can be planned on them.
+
 7 Power and IR drop
 ===================
 
@@ -764,8 +792,9 @@ made, so no timing was lost to one.
 
 ``make views`` writes the hand-off views of release 1.1 into
 ``build/views``, as in the following table; ``make views-1.0`` writes
-release 1.0's into ``build/views-1.0`` and ``make compact-views`` release
-1.2's into ``build/views-compact``. The routed layout and the GDS come
+release 1.0's into ``build/views-1.0``, ``make compact-views`` those of the
+compact die's revision A0 into ``build/views-compact`` and ``make a1-views``
+revision A1's into ``build/views-a1``. The routed layout and the GDS come
 first, from ``make signoff`` on a clean checkout or from ``make eco`` or
 ``make compact``, which build them without the sign-off. File sizes and
 checksums of a release are kept in its record in ``runs/``.
@@ -785,6 +814,9 @@ SPEF    ``brubru_<corner>.spef``    the sign-off command's extraction of the fin
 SDC     ``brubru_<mode>.sdc``       constraints of ``func``, ``bist``, ``shift`` and
                                     ``capture``, each the mode's constraint files of
                                     ``signoff/brubru_common.toml`` in order
+Spares  ``spares.csv``              A0 only: every spare cell and revision tie with its
+                                    group, cell, place in um, orientation and, for a
+                                    flop, its clock net
 Lists   ``SIZES``, ``SHA256SUMS``   size and SHA-256 checksum of every view
 ======= =========================== ========================================================
 
