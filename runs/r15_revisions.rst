@@ -295,7 +295,8 @@ The routed netlists on which the patterns were made are A0's
 8 Not run, weak and open
 ========================
 
-Not run: the kit's DRC deck with its extra rules on A0 or A1 (it ran on
+Not run: the sign-off's ``--release`` run on A1 after R15 (for want of
+time); the kit's DRC deck with its extra rules on A0 or A1 (it ran on
 release 1.3's layout in R14, and A0's cells and pairs are kit cells of the
 same kinds, but no run on these GDS files was made); a comparison of A1's
 GDS with A0's beyond the sign-off's ``frozen`` check of the database; any

@@ -135,6 +135,10 @@ bench's references into the wrappers do not exist); `smp_fifo`'s
 and the ring port's `accept` inverted for `command_data`, as in release 1.1
 (`runs/r12_eco.rst`).
 
+Not run for this release: `signoff run signoff/brubru_compact_a1.toml
+--release` (the release bars on A1) was not made after R15, for want of
+time, and the kit's extra DRC rules ran on release 1.3's layout only.
+
 Known weaknesses:
 
 - The distance check's margin is 0.9 um: the farthest site, 159.1 um from a
