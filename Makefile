@@ -17,6 +17,7 @@ include flow/compact/compact.mk
 include dft/dft.mk
 include dft/checks.mk
 include checks/drc_extra.mk
+include checks/area.mk
 include tests/memory_test_irq.mk
 
 .PHONY: help ci bench mutants early signoff signoff-scripts views ir-maps fill-rules fill-rules-bad-input
