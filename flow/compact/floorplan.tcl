@@ -14,8 +14,18 @@ proc master_area {master} {
   expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
 }
 
+# Switches of revision B0 (flow/b0/b0.mk), off unless set: ties counted in
+# clusters of BRUBRU_TIE_FANOUT loads, the layout's growth from the count as
+# BRUBRU_LAYOUT_GROWTH, a share of the cells, and BRUBRU_UTILIZATION.
+proc b0_setting {name default} {
+  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+set tie_fanout    [b0_setting BRUBRU_TIE_FANOUT 0]
+set layout_growth [b0_setting BRUBRU_LAYOUT_GROWTH 0.0]
+
 # Cell area as placed, counted as for release 1.0: every flop at its scan
-# twin's size, and one tie cell for each further load of a tie net.
+# twin's size, and one tie cell for each further load of a tie net (for B0,
+# one for each further cluster of loads).
 set cell_area  0.0
 set macro_area 0.0
 set tie_area   0.0
@@ -37,13 +47,23 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {[$iterm getIoType] eq "OUTPUT" && $net ne "NULL"} {
-        set extra [expr {max(0, [llength [$net getITerms]] - 2)}]
+        set loads [expr {[llength [$net getITerms]] - 1}]
+        if {$tie_fanout > 0} {
+          set extra [expr {max(0, ($loads + $tie_fanout - 1) / $tie_fanout - 1)}]
+        } else {
+          set extra [expr {max(0, $loads - 1)}]
+        }
         set tie_area [expr {$tie_area + $extra * [master_area $master]}]
       }
     }
   }
 }
 set cell_area [expr {$cell_area + $tie_area}]
+
+# What the layout adds to the count (clock tree, repair and hold cells), as
+# measured on a trial of the same settings; 0 for the released dies
+set growth_area [expr {$layout_growth * $cell_area}]
+set cell_area   [expr {$cell_area + $growth_area}]
 
 # The spare groups are placed after the grid, one in each tile of the grid,
 # and count as cells.
@@ -59,7 +79,7 @@ set cell_area  [expr {$cell_area + $spare_area}]
 
 # Core side: cells and macros fill 70% of a square core, rounded to whole
 # rows of 3.78 um.
-set utilization 0.70
+set utilization [b0_setting BRUBRU_UTILIZATION 0.70]
 set row_height  3.78
 set core_side [expr {round(sqrt(($cell_area + $macro_area) / $utilization) / $row_height) * $row_height}]
 
@@ -97,6 +117,10 @@ set ::env(CORE_AREA) "$margin $margin [expr {$margin + $core_side}] [expr {$marg
 
 puts [format "floorplan: cells %.0f um2 (tie cells %.0f um2, spare groups %.0f um2 of it), macros %.0f um2" \
   $cell_area $tie_area $spare_area $macro_area]
+if {$tie_fanout > 0 || $layout_growth > 0} {
+  puts [format "floorplan: ties in clusters of %d loads, layout growth %.1f%% (%.0f um2 of the cells)" \
+    $tie_fanout [expr {100 * $layout_growth}] $growth_area]
+}
 puts [format "floorplan: core side %.2f um at %.0f%%, die side %d um, die area %d um2" \
   $core_side [expr {100 * $utilization}] $die_side [expr {$die_side * $die_side}]]
 puts [format "floorplan: utilization at this side %.2f%%" \

@@ -6,6 +6,8 @@ SPARE_DIR     = $(COMPACT_DIR)/spares
 SPARE_RESULTS = $(COMPACT_DIR)/orfs/results/ihp-sg13g2/$(DESIGN_TOP)/base
 SPARE_LIST    = $(COMPACT_DIR)/spares.csv
 SPARE_PLACED ?= 3_place.odb
+SPARE_LIMIT  ?=
+SPARE_CHECK   = python3 checks/spare_distance.py $(if $(SPARE_LIMIT),--limit $(SPARE_LIMIT))
 SPARE_LEFS    = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
   $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
   $(foreach cell,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist, \
@@ -32,7 +34,7 @@ spare-distance:
 	@$(call spare-def,$(SPARE_RESULTS)/3_place.odb,$(SPARE_DIR)/placed.def)
 	@status=0; \
 	for def in $(SPARE_DIR)/placed.def $(SPARE_RESULTS)/6_final.def; do \
-	  echo "$$def:"; python3 checks/spare_distance.py $$def $(SPARE_LEFS) | sed 's/^/  /'; \
+	  echo "$$def:"; $(SPARE_CHECK) $$def $(SPARE_LEFS) | sed 's/^/  /'; \
 	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	done; exit $$status
 
@@ -90,5 +92,5 @@ spare-list-bad-input:
 
 spare-ci:
 	@$(call spare-def,$(SPARE_RESULTS)/3_3_place_gp.odb,$(SPARE_DIR)/global.def)
-	@python3 checks/spare_distance.py $(SPARE_DIR)/global.def $(SPARE_LEFS)
+	@$(SPARE_CHECK) $(SPARE_DIR)/global.def $(SPARE_LEFS)
 	@$(MAKE) --no-print-directory spare-distance-bad-input SPARE_PLACED=3_3_place_gp.odb

@@ -179,12 +179,64 @@ foreach cells $group_rows {
 }
 set group_height [llength $group_rows]
 
-set scan_enable [lindex [pad_core_net $block scan_en p2c] 1]
+set ::scan_enable [lindex [pad_core_net $block scan_en p2c] 1]
+set ::group_rows $group_rows
 set tile_width  [expr {([$core xMax] - [$core xMin]) / double($grid_columns)}]
 set tile_height [expr {([$core yMax] - [$core yMin]) / double($grid_rows)}]
 set group 0
-set held {}
-set tie_nets {}
+set centres {}
+set ::held {}
+set ::tie_nets {}
+
+# One group with its lower-left corner at X0 Y0 (database units)
+proc make_group {x0 y0 prefix} {
+  set block [ord::get_db_block]
+  set db    [ord::get_db]
+  set low_net  [odb::dbNet_create $block ${prefix}_low]
+  set high_net [odb::dbNet_create $block ${prefix}_high]
+  lappend ::tie_nets $low_net $high_net
+  set count [dict create]
+  set y $y0
+  foreach cells $::group_rows {
+    set x $x0
+    foreach cell $cells {
+      set index [expr {[dict exists $count $cell] ? [dict get $count $cell] : 0}]
+      dict set count $cell [expr {$index + 1}]
+      set master [$db findMaster sg13g2_$cell]
+      set inst [odb::dbInst_create $block $master ${prefix}_${cell}_$index]
+      place_fixed $inst $x $y
+      incr x [$master getWidth]
+
+      # Ties drive the group's nets. A flop has its data low, its reset
+      # high and SCD on its own Q until the stitching. Logic inputs go low
+      # and outputs stay open; diodes stay open.
+      switch -glob $cell {
+        tielo { [$inst findITerm L_LO] connect $low_net }
+        tiehi { [$inst findITerm L_HI] connect $high_net }
+        antennanp {}
+        sdfrbp_* {
+          set q_net [odb::dbNet_create $block ${prefix}_${cell}_${index}_q]
+          [$inst findITerm D] connect $low_net
+          [$inst findITerm RESET_B] connect $high_net
+          [$inst findITerm SCE] connect $::scan_enable
+          [$inst findITerm Q] connect $q_net
+          [$inst findITerm SCD] connect $q_net
+        }
+        default {
+          foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+              $iterm connect $low_net
+            }
+          }
+        }
+      }
+      if {![string match sdfrbp_* $cell]} {
+        lappend ::held $inst
+      }
+    }
+    set y [expr {$y + $::row_height}]
+  }
+}
 
 for {set tile_row 0} {$tile_row < $grid_rows} {incr tile_row} {
   for {set tile_column 0} {$tile_column < $grid_columns} {incr tile_column} {
@@ -198,53 +250,108 @@ for {set tile_row 0} {$tile_row < $grid_rows} {incr tile_row} {
     }
     lassign $spot x0 y0
     set prefix [format "spare_g%02d" $group]
-
-    set low_net  [odb::dbNet_create $block ${prefix}_low]
-    set high_net [odb::dbNet_create $block ${prefix}_high]
-    lappend tie_nets $low_net $high_net
-    set count [dict create]
-    set y $y0
-    foreach cells $group_rows {
-      set x $x0
-      foreach cell $cells {
-        set index [expr {[dict exists $count $cell] ? [dict get $count $cell] : 0}]
-        dict set count $cell [expr {$index + 1}]
-        set master [$db findMaster sg13g2_$cell]
-        set inst [odb::dbInst_create $block $master ${prefix}_${cell}_$index]
-        place_fixed $inst $x $y
-        incr x [$master getWidth]
-
-        # Ties drive the group's nets. A flop has its data low, its reset
-        # high and SCD on its own Q until the stitching. Logic inputs go low
-        # and outputs stay open; diodes stay open.
-        switch -glob $cell {
-          tielo { [$inst findITerm L_LO] connect $low_net }
-          tiehi { [$inst findITerm L_HI] connect $high_net }
-          antennanp {}
-          sdfrbp_* {
-            set q_net [odb::dbNet_create $block ${prefix}_${cell}_${index}_q]
-            [$inst findITerm D] connect $low_net
-            [$inst findITerm RESET_B] connect $high_net
-            [$inst findITerm SCE] connect $scan_enable
-            [$inst findITerm Q] connect $q_net
-            [$inst findITerm SCD] connect $q_net
-          }
-          default {
-            foreach iterm [$inst getITerms] {
-              if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-                $iterm connect $low_net
-              }
-            }
-          }
-        }
-        if {![string match sdfrbp_* $cell]} {
-          lappend held $inst
-        }
-      }
-      set y [expr {$y + $::row_height}]
-    }
+    make_group $x0 $y0 $prefix
+    lappend centres [list [expr {$x0 + $group_width / 2.0}] [expr {$y0 + $group_height * $::row_height / 2.0}]]
     puts [format "spares: %s at (%.2f, %.2f) um in tile %d,%d" $prefix \
       [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] $tile_column $tile_row]
+    incr group
+  }
+}
+
+# Revision B0 (BRUBRU_SPARE_REACH, in um; off unless set): while a sampled
+# standard-cell site lies farther than the reach from every group's centre,
+# a further group goes to the free spot nearest that site, within the reach,
+# a soft channel included. Sites are sampled every 2.4 um along every other
+# row, outside macros and hard blockages, as the distance check counts them.
+if {[info exists ::env(BRUBRU_SPARE_REACH)] && $::env(BRUBRU_SPARE_REACH) ne ""} {
+  set reach [expr {$::env(BRUBRU_SPARE_REACH) * $dbu}]
+  set solid {}
+  set soft {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft]} {
+      lappend solid [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lappend soft [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      set box [$inst getBBox]
+      set halo [$inst getHalo]
+      if {$halo ne "NULL"} {
+        lappend solid [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+          [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+      } else {
+        lappend solid [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set samples {}
+  set step [expr {5 * $::site_width}]
+  set row_ys [lsort -integer [dict keys $::row_segments]]
+  foreach y [lrange $row_ys 0 end] {
+    if {[lsearch -exact -integer -sorted $row_ys $y] % 2} {
+      continue
+    }
+    set cy [expr {$y + $::row_height / 2.0}]
+    foreach segment [dict get $::row_segments $y] {
+      lassign $segment xmin xmax
+      for {set x [expr {$xmin + $::site_width / 2.0}]} {$x < $xmax} {set x [expr {$x + $step}]} {
+        set inside 0
+        foreach box $solid {
+          lassign $box bx0 by0 bx1 by1
+          if {$x > $bx0 && $x < $bx1 && $cy > $by0 && $cy < $by1} {
+            set inside 1
+            break
+          }
+        }
+        if {!$inside} {
+          lappend samples $x $cy
+        }
+      }
+    }
+  }
+  while {1} {
+    set worst 0.0
+    foreach {x y} $samples {
+      set near 1e18
+      foreach centre $centres {
+        set d [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+        if {$d < $near} {
+          set near $d
+        }
+      }
+      if {$near > $worst} {
+        set worst $near
+        set far [list $x $y]
+      }
+    }
+    puts [format "spares: farthest sampled site %.1f um from a group, at (%.2f, %.2f) um" [expr {$worst / $dbu}] \
+      [expr {[lindex $far 0] / $dbu}] [expr {[lindex $far 1] / $dbu}]]
+    if {$worst <= $reach} {
+      break
+    }
+    lassign $far fx fy
+    set span $reach
+    set placed_obstacles $::obstacles
+    set ::obstacles [lmap box $::obstacles {expr {$box in $soft ? [continue] : $box}}]
+    set spot [find_spot $group_width $group_height \
+      [list [expr {$fx - $span}] [expr {$fy - $span}] [expr {$fx + $span}] [expr {$fy + $span}]] $far]
+    set added [lrange $::obstacles end end]
+    set ::obstacles $placed_obstacles
+    if {$spot ne {}} {
+      lappend ::obstacles {*}$added
+    }
+    if {$spot eq {}} {
+      error "spares: no room for a group within [expr {$span / $dbu}] um of the farthest site"
+    }
+    lassign $spot x0 y0
+    set prefix [format "spare_g%02d" $group]
+    make_group $x0 $y0 $prefix
+    lappend centres [list [expr {$x0 + $group_width / 2.0}] [expr {$y0 + $group_height * $::row_height / 2.0}]]
+    puts [format "spares: %s at (%.2f, %.2f) um, for the farthest site" $prefix \
+      [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]
     incr group
   }
 }
@@ -254,10 +361,10 @@ if {$group == 0} {
 
 # The flops are held only after the clock tree stage (cts.tcl), since the
 # scan_en tree, the stitching, the tree and hold repair still connect them.
-foreach inst $held {
+foreach inst $::held {
   $inst setDoNotTouch 1
 }
-foreach net $tie_nets {
+foreach net $::tie_nets {
   $net setDoNotTouch 1
 }
 global_connect
