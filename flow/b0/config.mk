@@ -1,0 +1,27 @@
+# =============================================================================
+# config.mk: layout flow settings of revision B0 of the compact die
+# =============================================================================
+
+# The compact die's settings hold unless set again below: corners,
+# libraries, pads, grid, scan, spares, clock tree, repair and routing. The
+# outline, tie and spare-grid switches come from flow/b0/b0.mk.
+include $(dir $(DESIGN_CONFIG))../compact/config.mk
+
+B0_SCRIPTS := $(PROJECT_DIR)/flow/b0
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+# One tie cell for each cluster of loads, then setup repair as before
+export POST_RESIZE_TCL = $(B0_SCRIPTS)/place.tcl
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+# A0's tree drove its clusters of eight register clock pins with 1,422 leaf
+# cells of 26,300 um2, most of them eight- and sixteen-fold inverters and
+# buffers. B0's leaves are four-fold inverters, ample for eight clock pins
+# and their wires.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.4 -sink_clustering_buffer sg13g2_inv_4
