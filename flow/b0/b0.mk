@@ -27,7 +27,7 @@ B0_SETTINGS := BRUBRU_UTILIZATION=0.77 BRUBRU_TIE_FANOUT=8 BRUBRU_LAYOUT_GROWTH=
   BRUBRU_ARRANGEMENT="loop_channel 130" BRUBRU_SPARE_GRID="7 8" BRUBRU_SPARE_REACH=150
 B0_DIE      := 2100
 
-B0_FLOORPLAN_INPUTS := $(COMPACT_FLOORPLAN_INPUTS) flow/b0/config.mk flow/b0/floorplan_target.tcl
+B0_FLOORPLAN_INPUTS := $(COMPACT_FLOORPLAN_INPUTS) flow/b0/config.mk flow/b0/floorplan_target.tcl flow/b0/pads.tcl
 
 # $(call b0-make,TARGETS): flow/flow.mk's targets and the checks on B0
 b0-make = $(B0_SETTINGS) $(MAKE) --no-print-directory -f Makefile \
@@ -82,6 +82,11 @@ b0-trial: b0-source
 
 b0-trial-stages:
 	@$(call b0-make,global-route)
+
+# Any target of flow/flow.mk on B0 or a trial of it, as B0_TARGETS
+B0_TARGETS ?= ci-place
+b0-do:
+	@$(call b0-make,$(B0_TARGETS))
 
 # =============================================================================
 # Checks on every landing: through placement, the floorplan check against

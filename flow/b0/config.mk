@@ -25,3 +25,10 @@ export POST_RESIZE_TCL = $(B0_SCRIPTS)/place.tcl
 # buffers. B0's leaves are four-fold inverters, ample for eight clock pins
 # and their wires.
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.4 -sink_clustering_buffer sg13g2_inv_4
+
+# =============================================================================
+# Pads
+# =============================================================================
+
+# The release pad ring, the south edge spread so that no supply pad abuts
+export FOOTPRINT_TCL = $(B0_SCRIPTS)/pads.tcl
