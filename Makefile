@@ -14,6 +14,7 @@ SIGNOFF        := signoff run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOF
 
 include eco/eco.mk
 include flow/compact/compact.mk
+include flow/b0/ties.mk
 include flow/b0/b0.mk
 include dft/dft.mk
 include dft/checks.mk

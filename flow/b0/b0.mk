@@ -18,12 +18,13 @@ B0_RESULTS  := $(B0_DIR)/orfs/results/ihp-sg13g2/$(DESIGN_TOP)/base
 B0_OUT      := $(SIGNOFF_OUT)/b0
 B0_SIGNOFF  := signoff run $(B0_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 B0_STAMPS   := build/b0/stamps
+B0_CPUS     ?= 8-11
 
 # B0's outline rule (doc/spec.rst 17.3): the utilization of the count at
 # the floorplan, one tie cell for each cluster of loads, the growth of the
 # layout from the count, the loop engine's channel between the loop-state
 # pair, the grid of spare groups and their reach.
-B0_SETTINGS := BRUBRU_UTILIZATION=0.77 BRUBRU_TIE_FANOUT=8 BRUBRU_LAYOUT_GROWTH=0.08 \
+B0_SETTINGS := BRUBRU_UTILIZATION=0.77 BRUBRU_TIE_FANOUT=$(TIE_FANOUT) BRUBRU_LAYOUT_GROWTH=0.08 \
   BRUBRU_ARRANGEMENT="loop_channel 130" BRUBRU_SPARE_GRID="7 8" BRUBRU_SPARE_REACH=150
 B0_DIE      := 2100
 
@@ -31,7 +32,7 @@ B0_FLOORPLAN_INPUTS := $(COMPACT_FLOORPLAN_INPUTS) flow/b0/config.mk flow/b0/flo
 
 # $(call b0-make,TARGETS): flow/flow.mk's targets and the checks on B0
 b0-make = $(B0_SETTINGS) $(MAKE) --no-print-directory -f Makefile \
-  FLOW_DIR=$(B0_DIR) FLOW_CONFIG=flow/b0/config.mk \
+  FLOW_DIR=$(B0_DIR) FLOW_CPUS=$(B0_CPUS) FLOW_THREADS=4 FLOW_CONFIG=flow/b0/config.mk \
   FLOOR_TARGET=flow/b0/floorplan_target.tcl WRONG_TARGET=flow/compact/floorplan_target.tcl \
   CHECK_CONFIG="flow/config.mk flow/compact/config.mk flow/b0/config.mk" \
   FLOORPLAN_INPUTS="$(B0_FLOORPLAN_INPUTS)" RTL_FILES="$(B0_RTL)" \
@@ -78,7 +79,7 @@ TRIAL          ?= b0_trial
 TRIAL_SETTINGS ?=
 b0-trial: b0-source
 	@$(MAKE) --no-print-directory -f Makefile B0_DIR=build/trials/$(TRIAL) \
-	  B0_SETTINGS='$(B0_SETTINGS) $(TRIAL_SETTINGS)' FLOW_CPUS=$(TRIAL_CPUS) NUM_CORES=4 b0-trial-stages
+	  B0_SETTINGS='$(B0_SETTINGS) $(TRIAL_SETTINGS)' B0_CPUS=$(TRIAL_CPUS) b0-trial-stages
 
 b0-trial-stages:
 	@$(call b0-make,global-route)
@@ -97,7 +98,8 @@ b0-do:
 
 b0-ci: b0-source
 	@$(call b0-make,ci-place check-floorplan-bad-input check-floorplan-wrong-target place b0-ci-placed early)
-	@$(MAKE) --no-print-directory tie-clusters-bad-input b0-benches
+	@$(MAKE) --no-print-directory tie-clusters-bad-input TIE_DEF=$(B0_DIR)/spares/placed.def
+	@$(MAKE) --no-print-directory b0-benches
 
 # Run inside b0-make, where RESULTS is B0's
 b0-ci-placed:

@@ -9,12 +9,19 @@ include $(dir $(DESIGN_CONFIG))../compact/config.mk
 
 B0_SCRIPTS := $(PROJECT_DIR)/flow/b0
 
+# B0 runs on four threads, beside the released dies in make signoff; its
+# results repeat at this count.
+export NUM_CORES = 4
+
 # =============================================================================
 # Placement
 # =============================================================================
 
-# One tie cell for each cluster of loads, then setup repair as before
-export POST_RESIZE_TCL = $(B0_SCRIPTS)/place.tcl
+# One tie cell for each cluster of loads, then setup repair as before; the
+# clusters are checked again after detailed placement, whose moves of the
+# loads can stretch them.
+export POST_RESIZE_TCL       = $(B0_SCRIPTS)/place.tcl
+export POST_DETAIL_PLACE_TCL = $(B0_SCRIPTS)/tie_clusters.tcl
 
 # =============================================================================
 # Clock tree

@@ -49,7 +49,15 @@ foreach inst [$block getInsts] {
       if {[$iterm getIoType] eq "OUTPUT" && $net ne "NULL"} {
         set loads [expr {[llength [$net getITerms]] - 1}]
         if {$tie_fanout > 0} {
-          set extra [expr {max(0, ($loads + $tie_fanout - 1) / $tie_fanout - 1)}]
+          # A macro's input keeps a tie of its own beside the pin.
+          set macro_loads 0
+          foreach load [$net getITerms] {
+            if {[[[$load getInst] getMaster] getType] eq "BLOCK"} {
+              incr macro_loads
+            }
+          }
+          set cell_loads [expr {$loads - $macro_loads}]
+          set extra [expr {max(0, $macro_loads + ($cell_loads + $tie_fanout - 1) / $tie_fanout - 1)}]
         } else {
           set extra [expr {max(0, $loads - 1)}]
         }
