@@ -403,17 +403,20 @@ proc place_tie {tie spot} {
   $tie setLocation [expr {$x - $ox}] [expr {$y - $oy}]
 }
 
-# A new tie of POLARITY with its own net, under the first free name
+# A new tie of POLARITY with its own net, under the first free name. The
+# net's name differs from the cell's, since a netlist may not give a wire
+# and an instance one name.
 proc new_tie {polarity} {
   set block [ord::get_db_block]
   while {[$block findInst tie_cluster_${polarity}_$::tie_index] ne "NULL" ||
-         [$block findNet tie_cluster_${polarity}_$::tie_index] ne "NULL"} {
+         [$block findNet tie_cluster_${polarity}_$::tie_index] ne "NULL" ||
+         [$block findNet tie_cluster_${polarity}_${::tie_index}_net] ne "NULL"} {
     incr ::tie_index
   }
   set name tie_cluster_${polarity}_$::tie_index
   set cell [dict get $::tie_cells $polarity]
   set tie  [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-  set net  [odb::dbNet_create $block $name]
+  set net  [odb::dbNet_create $block ${name}_net]
   [$tie findITerm [dict get $::tie_outputs $cell]] connect $net
   incr ::tie_index
   incr ::tie_created
