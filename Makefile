@@ -27,10 +27,12 @@ include tests/memory_test_irq.mk
 help:
 	@echo "make ci        checks run on every landing (bench, mutants, flow to global placement, equivalence, early sign-off,"
 	@echo "               for the 2,348 um die and the compact die; spare distance, A1's change on the spares and its bench)"
-	@echo "make signoff   releases 1.0, 1.1 (its ECO) and 1.4 (revisions A0 and A1 of the compact die) from a clean checkout to"
-	@echo "               GDS, four sign-offs, the project's own scripts and both revisions' stuck-at patterns with their checks"
+	@echo "make signoff   releases 1.0, 1.1 (its ECO), 1.4 (revisions A0 and A1 of the compact die) and 1.5 (revision B0) from a"
+	@echo "               clean checkout to GDS, five sign-offs, the project's own scripts and the stuck-at patterns of A0, A1"
+	@echo "               and B0 with their checks; the four released final DEFs must stay as released"
 	@echo "make compact   revision A0: the patched RTL with the memory bypass and REVISION, laid out with spare cells"
 	@echo "make a1        revision A1: the memory-test-done change made in metal only on A0's spares"
+	@echo "make b0        revision B0: A1's function synthesized and laid out again in a 2,098 um die, REVISION 0xB0"
 	@echo "make dft-atpg  stuck-at patterns and coverage of A0 (dft-atpg-a1 for A1; dft-checks: STIL and simulator checks)"
 	@echo "make eco       release 1.1: the patched RTL synthesized and patched into release 1.0's routed layout"
 	@echo "make views     hand-off views of release 1.1: GDS, LEF, Liberty, netlist, SPEF, SDC (make views-1.0 for release 1.0,"
@@ -53,7 +55,8 @@ early: ci-place
 	$(SIGNOFF) --early $(FLOW_DIR)/brubru_placed.def --out $(SIGNOFF_OUT)/early
 
 ci: tools-present mutants ci-place check-floorplan-bad-input check-floorplan-wrong-target equiv early eco-bench compact-ci \
-  fill-rules-bad-input dft-ci-checks bypass-sim bypass-sim-bad-input spare-ci a1-ci irq-bench irq-bench-bad-input
+  fill-rules-bad-input dft-ci-checks bypass-sim bypass-sim-bad-input spare-ci a1-ci irq-bench irq-bench-bad-input \
+  b0-ci
 
 # =============================================================================
 # Full sign-off from a clean checkout
@@ -63,36 +66,93 @@ ci: tools-present mutants ci-place check-floorplan-bad-input check-floorplan-wro
 signoff-verdict = tail -n 1 $(2); grep -q '^SIGNOFF PASS' <(tail -n 1 $(2)) || \
   { echo "$(1): the verdict is not SIGNOFF PASS"; false; }
 
-# Release 1.0, its ECO (release 1.1), and revisions A0 and A1 of the compact
-# die (release 1.4, with their stuck-at patterns), one after the other. Each
-# sign-off runs to its end and the scripts run after it whatever its
-# verdict, but the target fails unless all four verdicts are SIGNOFF PASS,
-# every script passes and the patterns of both revisions reach their
+# Release 1.0, its ECO (release 1.1), revisions A0 and A1 of the compact die
+# (release 1.4) and revision B0 (release 1.5), with the stuck-at patterns of
+# A0, A1 and B0. Four lanes run side by side, each on cores of its own:
+#   sign-offs  (SIGNOFF_CPUS, 8 jobs): release 1.0 built, then release 1.1,
+#              then the five sign-offs one after the other;
+#   builds     (BUILD_CPUS): A0 and A1 on eight threads, then B0 on four;
+#   scripts    (SCRIPT_CPUS): each die's own scripts once its sign-off ends;
+#   patterns   (PATTERN_CPUS): A0's, A1's and B0's patterns and their checks
+#              once the builds are done.
+# Each sign-off and each lane runs to its end whatever another's verdict,
+# but the target fails unless all five verdicts are SIGNOFF PASS, the four
+# released final DEFs equal release 1.4's (signoff/released_defs.sha256),
+# every script passes and the patterns of the three revisions reach their
 # coverage and pass their checks. The clock report reads the sign-off's own
 # extraction, maximum RC at the slow corner and minimum RC at the fast one.
-signoff: final gds eco compact a1
-	@mkdir -p $(SIGNOFF_OUT)
-	@failed=; \
-	$(SIGNOFF) --out $(SIGNOFF_OUT)/brubru 2>&1 | tee $(SIGNOFF_OUT)/brubru.log; \
-	$(call signoff-verdict,release 1.0,$(SIGNOFF_OUT)/brubru.log) || failed="$$failed release-1.0-signoff"; \
-	$(MAKE) --no-print-directory -k clock-report power-ratio scan-sim xreset-sim bist-sim tm2-spacing fill-rules signal-layers ir-maps \
-	  CLOCK_SPEF_SLOW=$(SIGNOFF_OUT)/brubru/parasitics/slow_1p08V_125C.spef \
-	  CLOCK_SPEF_FAST=$(SIGNOFF_OUT)/brubru/parasitics/fast_1p32V_m40C.spef || failed="$$failed release-1.0-scripts"; \
-	$(ECO_SIGNOFF) --out $(SIGNOFF_OUT)/eco 2>&1 | tee $(SIGNOFF_OUT)/eco.log; \
-	$(call signoff-verdict,release 1.1,$(SIGNOFF_OUT)/eco.log) || failed="$$failed release-1.1-signoff"; \
-	$(MAKE) --no-print-directory -k eco-clock-report eco-checks eco-tm2-spacing eco-fill-rules eco-signal-layers eco-ir-maps \
-	  eco-patch-bad-input \
-	  || failed="$$failed release-1.1-scripts"; \
-	$(COMPACT_SIGNOFF) --out $(COMPACT_OUT) 2>&1 | tee $(SIGNOFF_OUT)/compact.log; \
-	$(call signoff-verdict,revision A0,$(SIGNOFF_OUT)/compact.log) || failed="$$failed A0-signoff"; \
-	$(MAKE) --no-print-directory -k compact-scripts spare-distance spare-list || failed="$$failed A0-scripts"; \
-	$(MAKE) --no-print-directory dft-atpg dft-checks || failed="$$failed A0-patterns"; \
-	$(A1_SIGNOFF) --out $(A1_OUT) 2>&1 | tee $(SIGNOFF_OUT)/compact_a1.log; \
-	$(call signoff-verdict,revision A1,$(SIGNOFF_OUT)/compact_a1.log) || failed="$$failed A1-signoff"; \
-	$(MAKE) --no-print-directory -k a1-scripts irq-bench-netlist || failed="$$failed A1-scripts"; \
-	$(MAKE) --no-print-directory dft-atpg-a1 dft-checks-a1 || failed="$$failed A1-patterns"; \
-	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; false; \
-	else echo "make signoff: all four dies SIGNOFF PASS, every script and the pattern checks pass"; fi
+SIGNOFF_CPUS ?= 0-7
+BUILD_CPUS   ?= 7-14
+B0_BUILD_CPUS ?= 11-14
+SCRIPT_CPUS  ?= 12-14
+PATTERN_CPUS ?= 8-11
+SIGNOFF_PARTS = $(SIGNOFF_OUT)/parts
+
+# $(call signoff-part,NAME,COMMAND): COMMAND logged to parts/NAME.log, and
+# parts/NAME.ok written if it passed
+signoff-part = { $(2); } > $(SIGNOFF_PARTS)/$(1).log 2>&1 && touch $(SIGNOFF_PARTS)/$(1).ok; \
+  echo "make signoff: $(1) $$(test -f $(SIGNOFF_PARTS)/$(1).ok && echo passed || echo FAILED) at $$(date -u +%H:%M:%S)"
+
+# $(call signoff-wait,NAME): until parts/NAME.done exists
+signoff-wait = while [ ! -f $(SIGNOFF_PARTS)/$(1).done ]; do sleep 20; done
+
+# $(call signoff-die,NAME,LABEL,SIGNOFF COMMAND,OUT): one sign-off on the
+# sign-off cores, its verdict in parts/NAME.ok, then parts/NAME.done
+signoff-die = taskset -c $(SIGNOFF_CPUS) $(3) -j 8 --out $(4) > $(SIGNOFF_OUT)/$(1).log 2>&1; \
+  tail -n 1 $(SIGNOFF_OUT)/$(1).log; \
+  grep -q '^SIGNOFF PASS' <(tail -n 1 $(SIGNOFF_OUT)/$(1).log) && touch $(SIGNOFF_PARTS)/$(1).ok || \
+    echo "$(2): the verdict is not SIGNOFF PASS"; \
+  touch $(SIGNOFF_PARTS)/$(1).done
+
+SCRIPTS_10 = $(MAKE) --no-print-directory -k clock-report power-ratio scan-sim xreset-sim bist-sim tm2-spacing fill-rules \
+  signal-layers ir-maps FLOW_CPUS=$(SCRIPT_CPUS) \
+  CLOCK_SPEF_SLOW=$(SIGNOFF_OUT)/brubru/parasitics/slow_1p08V_125C.spef \
+  CLOCK_SPEF_FAST=$(SIGNOFF_OUT)/brubru/parasitics/fast_1p32V_m40C.spef
+SCRIPTS_11 = $(MAKE) --no-print-directory -k eco-clock-report eco-checks eco-tm2-spacing eco-fill-rules eco-signal-layers \
+  eco-ir-maps eco-patch-bad-input FLOW_CPUS=$(SCRIPT_CPUS)
+SCRIPTS_A0 = $(MAKE) --no-print-directory -k compact-scripts spare-distance spare-list area-report-a0 area-report-bad-input \
+  FLOW_CPUS=$(SCRIPT_CPUS)
+SCRIPTS_A1 = $(MAKE) --no-print-directory -k a1-scripts irq-bench-netlist FLOW_CPUS=$(SCRIPT_CPUS)
+SCRIPTS_B0 = $(MAKE) --no-print-directory -k b0-scripts B0_CPUS=$(SCRIPT_CPUS)
+PATTERN_VARS = DFT_CPUS=$(PATTERN_CPUS) DFT_JOBS=4 DFT_CHECK_CPUS="8 9 10 11"
+
+signoff:
+	@rm -rf $(SIGNOFF_PARTS) && mkdir -p $(SIGNOFF_PARTS)
+	@echo "make signoff: started at $$(date -u +%H:%M:%S)"
+	@$(MAKE) --no-print-directory eco-source compact-source a1-source b0-source
+	@( $(call signoff-part,builds,$(MAKE) --no-print-directory compact a1 FLOW_CPUS=$(BUILD_CPUS) && \
+	     $(MAKE) --no-print-directory b0 B0_CPUS=$(B0_BUILD_CPUS)); touch $(SIGNOFF_PARTS)/builds.done ) & \
+	( for die in release-1.0 release-1.1 A0 A1 B0; do \
+	    $(call signoff-wait,$$die); \
+	    case $$die in \
+	      release-1.0) $(call signoff-part,scripts-$$die,$(SCRIPTS_10)) ;; \
+	      release-1.1) $(call signoff-part,scripts-$$die,$(SCRIPTS_11)) ;; \
+	      A0) $(call signoff-part,scripts-$$die,$(SCRIPTS_A0)) ;; \
+	      A1) $(call signoff-part,scripts-$$die,$(SCRIPTS_A1)) ;; \
+	      B0) $(call signoff-part,scripts-$$die,$(SCRIPTS_B0)) ;; \
+	    esac; \
+	  done ) & \
+	( $(call signoff-wait,builds); \
+	  $(call signoff-part,patterns-A0,$(MAKE) --no-print-directory dft-atpg dft-checks $(PATTERN_VARS)); \
+	  $(call signoff-part,patterns-A1,$(MAKE) --no-print-directory dft-atpg-a1 dft-checks-a1 $(PATTERN_VARS)); \
+	  $(call signoff-part,patterns-B0,$(MAKE) --no-print-directory dft-atpg-b0 dft-checks-b0 $(PATTERN_VARS)) ) & \
+	$(call signoff-part,release-builds,$(MAKE) --no-print-directory final gds eco FLOW_CPUS=$(SIGNOFF_CPUS)); \
+	$(call signoff-die,release-1.0,release 1.0,signoff run $(SIGNOFF_CONFIG),$(SIGNOFF_OUT)/brubru); \
+	$(call signoff-die,release-1.1,release 1.1,signoff run $(ECO_CONFIG),$(SIGNOFF_OUT)/eco); \
+	$(call signoff-wait,builds); \
+	$(call signoff-part,released-defs,sha256sum -c signoff/released_defs.sha256); \
+	$(call signoff-die,A0,revision A0,signoff run $(COMPACT_CONFIG),$(COMPACT_OUT)); \
+	$(call signoff-die,A1,revision A1,signoff run $(A1_CONFIG),$(A1_OUT)); \
+	$(call signoff-die,B0,revision B0,signoff run $(B0_CONFIG),$(B0_OUT)); \
+	wait; \
+	failed=; \
+	for part in release-builds builds released-defs release-1.0 release-1.1 A0 A1 B0 \
+	    scripts-release-1.0 scripts-release-1.1 scripts-A0 scripts-A1 scripts-B0 patterns-A0 patterns-A1 patterns-B0; do \
+	  test -f $(SIGNOFF_PARTS)/$$part.ok || failed="$$failed $$part"; \
+	done; \
+	echo "make signoff: ended at $$(date -u +%H:%M:%S)"; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed (logs in $(SIGNOFF_PARTS))"; false; \
+	else echo "make signoff: all five dies SIGNOFF PASS, the released DEFs unchanged, every script and the pattern checks pass"; fi
 
 # Virus IR drop maps of both rails from the sign-off's pin voltages
 IR_MAP_DIR := build/checks/ir
