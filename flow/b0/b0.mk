@@ -23,10 +23,10 @@ B0_CPUS     ?= 8-11
 # B0's outline rule (doc/spec.rst 17.3): the utilization of the count at
 # the floorplan, one tie cell for each cluster of loads, the growth of the
 # layout from the count, the loop engine's channel between the loop-state
-# pair, the grid of spare groups and their reach.
+# pair, and the reach of the spare groups on the grid of A0.
 B0_SETTINGS := BRUBRU_UTILIZATION=0.77 BRUBRU_TIE_FANOUT=$(TIE_FANOUT) BRUBRU_LAYOUT_GROWTH=0.08 \
-  BRUBRU_ARRANGEMENT="loop_channel 130" BRUBRU_SPARE_GRID="7 8" BRUBRU_SPARE_REACH=150
-B0_DIE      := 2100
+  BRUBRU_ARRANGEMENT="loop_channel 130" BRUBRU_SPARE_REACH=150
+B0_DIE      := 2098
 
 B0_FLOORPLAN_INPUTS := $(COMPACT_FLOORPLAN_INPUTS) flow/b0/config.mk flow/b0/floorplan_target.tcl flow/b0/pads.tcl
 

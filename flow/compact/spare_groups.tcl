@@ -15,8 +15,3 @@ set group_rows {
 # for it, as near the tile's centre as the macros and blockages allow
 set grid_columns 7
 set grid_rows    7
-
-# Revision B0 sets its own grid as BRUBRU_SPARE_GRID="COLUMNS ROWS".
-if {[info exists ::env(BRUBRU_SPARE_GRID)] && $::env(BRUBRU_SPARE_GRID) ne ""} {
-  lassign $::env(BRUBRU_SPARE_GRID) grid_columns grid_rows
-}
