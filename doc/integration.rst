@@ -28,27 +28,31 @@ release 1.0, which keeps the die, pads, pins, placement and clock tree.
 Release 1.2 is the compact die: release 1.1's function laid out again in a
 2125 um die. Release 1.3 is the compact die with a test-mode bypass of the
 SRAMs and stuck-at scan patterns, in a 2148 um die (section 2.7,
-``doc/spec.rst`` sections 8.5 and 15). The pins, supplies, clocks, resets
-and test modes of all of them are those of release 1.0, and the compact
-die's pad positions are those of section 2.7. The figures of this datasheet
-are those of release 1.0 (R11) unless the following table gives release
-1.1's (R12), 1.2's (R13), 1.3's (R14) or 1.4's (R15, revision A1, whose
-figures equal A0's but where the table says otherwise).
+``doc/spec.rst`` sections 8.5 and 15). Release 1.4 gives the compact die
+spare cells as revision A0 and changes its metal as revision A1, in a
+2155 um die (section 6.6). Release 1.5 is revision B0, A1's function on new
+base layers in a 2098 um die (section 6.7). The pins, supplies, clocks,
+resets and test modes of all of them are those of release 1.0. The pad
+positions of release 1.3 are those of section 2.7, and B0's ring is
+described in section 6.7. The figures of this datasheet are those of
+release 1.0 (R11) unless the following table gives release 1.1's (R12),
+1.2's (R13), 1.3's (R14), 1.4's (R15, revision A1, whose figures equal A0's
+but where the table says otherwise) or 1.5's (R16, revision B0).
 
-=============================== ================= ================= ================= ================= ================= ========================
-Figure                          Release 1.0 (R11) Release 1.1 (R12) Release 1.2 (R13) Release 1.3 (R14) Release 1.4 (R15) Source
-=============================== ================= ================= ================= ================= ================= ========================
-Die                             2348 um square    2348 um square    2125 um square    2148 um square    2155 um square    sign-off ``goals``
-Cells added by the ECO          none              391 (0 moved)     not an ECO        not an ECO        A1: 0 (26 spares) sign-off ``frozen``
-Flops                           8,897, all on     8,919; the 22 new 8,919, all on     9,239, all on     9,337 (98 spare)  sign-off ``size``
+=============================== ================= ================= ================= ================= ================= ================= ========================
+Figure                          Release 1.0 (R11) Release 1.1 (R12) Release 1.2 (R13) Release 1.3 (R14) Release 1.4 (R15) Release 1.5 (R16) Source
+=============================== ================= ================= ================= ================= ================= ================= ========================
+Die                             2348 um square    2348 um square    2125 um square    2148 um square    2155 um square    2098 um square    sign-off ``goals``
+Cells added by the ECO          none              391 (0 moved)     not an ECO        not an ECO        A1: 0 (26 spares) not an ECO        sign-off ``frozen``
+Flops                           8,897, all on     8,919; the 22 new 8,919, all on     9,239, all on     9,337 (98 spare)  R16: to be filled sign-off ``size``
                                 scan chains       ones on no chain  scan chains       scan chains       all on chains
-Worst setup slack, slow         +0.211 ns         +0.212 ns         +0.246 ns         +0.141 ns         +0.124 ns         sign-off ``slack``
-Worst hold slack, fast / slow   +0.055 / 0.122 ns +0.053 / 0.114 ns +0.055 / 0.187 ns +0.015 / 0.071 ns +0.070 / 0.262 ns sign-off ``slack``
-Idle / tracking cell power      2.590 / 18.639 mW 2.604 / 18.660 mW 2.427 / 19.031 mW 2.782 / 19.336 mW 2.512 / 19.772 mW ``make power-ratio``
-Virus power                     81.01 mW          81.05 mW          82.04 mW          82.49 mW          83.66 mW          sign-off ``power``
-Static IR drop, VDD / VSS       0.449% / 0.375%   0.449% / 0.375%   0.498% / 0.372%   0.513% / 0.364%   0.474% / 0.355%   sign-off ``ir``
-Stuck-at test coverage          none              none              none              96.28%            96.54% / 96.58%   ``make dft-atpg``
-=============================== ================= ================= ================= ================= ================= ========================
+Worst setup slack, slow         +0.211 ns         +0.212 ns         +0.246 ns         +0.141 ns         +0.124 ns         R16: to be filled sign-off ``slack``
+Worst hold slack, fast / slow   +0.055 / 0.122 ns +0.053 / 0.114 ns +0.055 / 0.187 ns +0.015 / 0.071 ns +0.070 / 0.262 ns R16: to be filled sign-off ``slack``
+Idle / tracking cell power      2.590 / 18.639 mW 2.604 / 18.660 mW 2.427 / 19.031 mW 2.782 / 19.336 mW 2.512 / 19.772 mW R16: to be filled ``make power-ratio``
+Virus power                     81.01 mW          81.05 mW          82.04 mW          82.49 mW          83.66 mW          R16: to be filled sign-off ``power``
+Static IR drop, VDD / VSS       0.449% / 0.375%   0.449% / 0.375%   0.498% / 0.372%   0.513% / 0.364%   0.474% / 0.355%   R16: to be filled sign-off ``ir``
+Stuck-at test coverage          none              none              none              96.28%            96.54% / 96.58%   R16: to be filled ``make dft-atpg``
+=============================== ================= ================= ================= ================= ================= ================= ========================
 
 2 Pads
 ======
@@ -215,6 +219,8 @@ order, so sections 2.2 to 2.6 hold for it but for the positions. Every bond
 pad centre again lies 105 um from its die edge and the centre of its I/O
 cell 230 um. The pitch is 105 um on the north, east and west edges and
 83 um on the south edge, where neighbouring pad cells stand 3 um apart.
+Revision B0 of release 1.5 keeps the ring in a smaller die, with the south
+pads closer together (section 6.7).
 
 For the package and the board, the compact die differs as follows:
 
@@ -729,6 +735,74 @@ A1       ``dft_checks_a1/stil/brubru_A1.stil``   2,587      242.0 ms    ``13e0fd
 The spare cells of A0 are listed with their places among the hand-off views
 (section 8), so that a later metal change can be planned on them.
 
+6.7 Revision B0 (release 1.5)
+-----------------------------
+
+Release 1.5 builds the compact die as revision B0. Its function is that of
+revision A1, synthesized and laid out again on new base layers with the
+cell area recovered at its causes, in a square die of 2098 um a side
+(4,401,604 um2) against 2155 um (4,644,025 um2) for A0 and A1
+(``doc/spec.rst`` section 17). Its base layers hold spare cell groups as
+A0's do, so that a metal-only change can later be made on B0 as A1 was made
+on A0.
+
+B0 has the pins, supplies, clocks, resets, test modes, pin budgets and
+registers of A1, and A1's board netlist serves it unchanged. A host tells
+the two apart by reading ``REVISION`` (0x00F), which returns 0x0000_00B0 in
+B0 and 0x0000_00A1 in A1 (``interface.rst`` 4.3). Bit 5 of ``IRQ_STATUS``
+and ``IRQ_ENABLE`` (memory test done) is present in both, so it does not
+tell them apart. For the package, B0 differs from A1 as follows:
+
+* The die is 57 um smaller a side, so the cavity and the bond pad frame
+  follow the 2098 um outline. The ring holds the same 60 pads with the same
+  cells, on the same edges and in the same order as sections 2.2 to 2.6
+  give.
+* On the south edge neighbouring pad cells stand one site (1 um) apart, so
+  the 18 bond pads there are 81 um apart, against 83 um in the final DEFs
+  of A0 and A1. This is the closest bond pad pitch of any of the project's
+  dies and sets the bond wire and capillary rules on that edge. The space
+  left in the south row goes to its two ends (``flow/b0/pads.tcl``), and
+  the other three edges keep the uniform spacing of ``flow/pads.tcl``.
+* The bond pad positions of B0 are R16: to be filled (``doc/pad_table.py``
+  on B0's routed DEF).
+
+A tester reads ``REVISION`` over the ring in functional mode before the scan
+program and loads B0's program on a die that reads 0x0000_00B0, as for A0
+and A1 (section 6.6). ``make dft-atpg-b0`` makes B0's stuck-at patterns on
+its routed netlist, and ``make dft-checks-b0`` checks them on that netlist
+and writes the STIL program. As ``doc/spec.rst`` section 15.4 gives for A0
+and A1, the program names revision B0 in its file name and title, and the
+program, ``patterns.txt`` and ``coverage.rpt`` name the SHA-256 of the
+routed netlist that the patterns were made on. Every pattern check fails on
+any other netlist, so B0's program cannot be taken for A1's or the reverse.
+The files are given in the following table, with paths relative to
+``build/b0``.
+
+=================================== ============================================== ===================
+File                                Contents                                       Target
+=================================== ============================================== ===================
+``dft_checks/stil/brubru_B0.stil``  STIL program of revision B0                    ``dft-checks-b0``
+``dft/patterns.txt``                the patterns with the chain order, loads,      ``dft-atpg-b0``
+                                    forced inputs and fault-free responses
+``dft/coverage.rpt``                coverage by class and by unit                  ``dft-atpg-b0``
+``dft/faults.txt``                  every fault with its class and detecting       ``dft-atpg-b0``
+                                    pattern
+=================================== ============================================== ===================
+
+B0's program is given in the following table (test time at 25 MHz).
+
+======== ======================================= ================= ================= ================= =================
+Revision STIL program                            Patterns          Test time         Test coverage     Netlist SHA-256
+======== ======================================= ================= ================= ================= =================
+B0       ``dft_checks/stil/brubru_B0.stil``      R16: to be filled R16: to be filled R16: to be filled R16: to be filled
+======== ======================================= ================= ================= ================= =================
+
+``make b0-views`` writes B0's hand-off views into ``build/views-b0``, as
+section 8 describes: the GDS, the LEF, the Liberty and SPEF views at the
+three corners, the netlist, the SDC of the four modes, and ``spares.csv``,
+which lists every spare cell and revision tie of B0 with its place for a
+later metal-only change.
+
 7 Power and IR drop
 ===================
 
@@ -793,10 +867,11 @@ made, so no timing was lost to one.
 ``make views`` writes the hand-off views of release 1.1 into
 ``build/views``, as in the following table; ``make views-1.0`` writes
 release 1.0's into ``build/views-1.0``, ``make compact-views`` those of the
-compact die's revision A0 into ``build/views-compact`` and ``make a1-views``
-revision A1's into ``build/views-a1``. The routed layout and the GDS come
-first, from ``make signoff`` on a clean checkout or from ``make eco`` or
-``make compact``, which build them without the sign-off. File sizes and
+compact die's revision A0 into ``build/views-compact``, ``make a1-views``
+revision A1's into ``build/views-a1`` and ``make b0-views`` revision B0's
+into ``build/views-b0``. The routed layout and the GDS come first, from
+``make signoff`` on a clean checkout or from ``make eco``, ``make compact``
+or ``make b0``, which build them without the sign-off. File sizes and
 checksums of a release are kept in its record in ``runs/``.
 
 ======= =========================== ========================================================
@@ -814,7 +889,7 @@ SPEF    ``brubru_<corner>.spef``    the sign-off command's extraction of the fin
 SDC     ``brubru_<mode>.sdc``       constraints of ``func``, ``bist``, ``shift`` and
                                     ``capture``, each the mode's constraint files of
                                     ``signoff/brubru_common.toml`` in order
-Spares  ``spares.csv``              A0 only: every spare cell and revision tie with its
+Spares  ``spares.csv``              A0 and B0: every spare cell and revision tie with its
                                     group, cell, place in um, orientation and, for a
                                     flop, its clock net
 Lists   ``SIZES``, ``SHA256SUMS``   size and SHA-256 checksum of every view
