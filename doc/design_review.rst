@@ -17,7 +17,10 @@ release 1.1 change, the BIST result as an ECO on the release 1.0 layout.
 R26 to R28 come from the plan of release 1.2, the compact die, R29 to R35
 from the plan of release 1.3, its stuck-at patterns, and R36 to R43 from
 the plan of release 1.4, the spare-cell base layers (revision A0) and the
-first metal-only change (revision A1), cases M1 to M5 among them.
+first metal-only change (revision A1), cases M1 to M5 among them. R44 to R49
+come from the plan of release 1.5, revision B0 of the compact die on new
+base layers in a smaller die, cases N1 to N5 among them. A cover marked
+open has no recorded run yet.
 
 ==== ======================================================== ======== ====================================================== ==========================================
 No.  Failing case                                             Severity Fix or reason                                          Covered by
@@ -159,5 +162,37 @@ R42  Release 1.3's bypass added 0.355 mW of idle power (14.4% medium   The power
 R43  With two revisions, a pattern set could be applied to    medium   Every pattern set and STIL file names the SHA-256 of   ``dft-checks``, ``dft-checks-a1``, ``dft-
      the other revision's netlist                                      its netlist and the revision; every check compares     bad-patterns`` (R15)
                                                                        them
+R44  The tag is cost-sensitive, and the 2,155 um die of A0    medium   Release 1.5, revision B0: A1's function synthesized    B0 sign-off (``signoff/brubru_b0.toml``)
+     and A1 spends area that the function does not need, a             and laid out again in a 2,098 um die (4,401,604 um2),  with the goal ``die_area_um2`` at most
+     tie cell for every tied pin and clock leaf cells mostly           with one tie for each cluster of at most 8 loads       4,410,000; ``tie-clusters`` and
+     of eight- and sixteen-fold drive. A0's area table puts            within 50 um, four-fold clock leaf inverters and the   ``tie-clusters-bad-input``;
+     ties at 1.36% and the clock tree at 3.83% of its cell             outline counted with them (``doc/spec.rst`` 17). Spare ``b0-scripts``; ``make signoff`` on all
+     area (R16)                                                        groups as in A0, ``REVISION`` 0xB0, its own flow files five dies (open)
+                                                                       (``flow/b0/``), build folder and sign-off
+                                                                       configuration
+R45  With A1's copy and the base letter alone changed, B0     high     B0's patch sets the base letter to B, the metal number B0 sign-off ``bench`` and ``gatesim``; the
+     reads 0xB1, which the model copy and the interrupt bench          to 0 and the model copy's revision value to 0xB0. The  interrupt bench on B0's RTL
+     do not expect, so the testbench fails (case N1)                   RTL proof holds the whole ``REVISION`` value equal,    (``b0-benches`` in ``b0-ci``) and routed
+                                                                       and the interrupt bench runs with B0's revision        netlist (``b0-irq-netlist`` in
+                                                                                                                              ``b0-scripts``) (open)
+R46  Removing constant registers by a synthesis setting       high     The register policy stays. A constant register goes    B0 sign-off ``rtl`` and ``equiv``; the
+     breaks the register policy, and the sign-off's ``rtl``            only in B0's RTL patch, as a listed area change with   equivalence checker's proof of B0's RTL
+     check fails (case N2)                                             its line of the area report, checked by a proof of     against A1's, which has no make target yet
+                                                                       B0's RTL against A1's                                  (open)
+R47  B0's changes to shared scripts and settings would move   high     Every B0 setting is B0's own (``flow/b0/``) or a       the DEF comparison in ``make signoff``
+     the final layouts of releases 1.0 and 1.1 and of                  ``BRUBRU_`` switch of the compact scripts, off by      (part ``released-defs``) (open)
+     revisions A0 and A1 (case N3)                                     default. ``make signoff`` compares the four earlier
+                                                                       final DEFs with release 1.4's checksums
+                                                                       (``signoff/released_defs.sha256``) and fails on a
+                                                                       difference
+R48  The area targets of the causes did not add up to the die medium   Outline trials are compared at global route            the outline trials in the run record; B0
+     target (case N4)                                                  (``b0-trial``), the smallest that passes is routed,    sign-off with the goal ``die_area_um2``
+                                                                       and the outline is frozen only when B0's sign-off      (open)
+                                                                       ``slack`` and ``routing`` are clean
+R49  The cell-area saving compared figures counted by         medium   A0 and B0 are counted on their final DEFs by one rule  ``b0-area`` in ``b0-scripts``, the area
+     different rules (case N5)                                         (``checks/area_report.py``, equal to the sign-off's    table of the run record on both final DEFs
+                                                                       ``cell_area_um2``), and B0's floorplan estimate is     (A0's in ``runs/r16_area_a0.rst``, R16);
+                                                                       never below its placed count                           B0's floorplan count against its placed
+                                                                                                                              area in the run record (open)
 
 ==== ======================================================== ======== ====================================================== ==========================================
