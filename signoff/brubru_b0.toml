@@ -76,8 +76,9 @@ macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 8.44
 # =============================================================================
 
 # B0's own outline: the compact floorplan rule at B0's utilization, with the
-# ties counted in clusters and the layout's growth (doc/spec.rst 17.3), a die
-# side of 2,100 um at most (4,411,800 um2, 5% below A0).
+# ties counted in clusters and the layout's growth (doc/spec.rst 17.3). The
+# goal is the release's: 5% below A0's 4,644,025 um2; B0's 2,098 um side
+# gives 4,401,604 um2.
 [[goal]]
 figure = "die_area_um2"
-max    = 4410000
+max    = 4411800
