@@ -16,6 +16,7 @@ KIT_DRC          := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 KIT_DRC_OPTIONS  := --mp=$(DRC_EXTRA_JOBS) --density_thr=$(DRC_EXTRA_JOBS)
 
 .PHONY: drc-extra drc-reference drc-classes-bad-input drc-reference-bad-input
+.PHONY: drc-extra-a1 drc-reference-a1 drc-classes-a1
 
 # $(call kit-drc,GDS,TOP,RUN_DIR): the kit's deck with its extra rules on
 # by default. The runner exits 1 on any violation, so its status is not the
@@ -61,6 +62,49 @@ drc-reference:
 	  --reference $(DRC_REFERENCE)/*.places
 	$(PYTHON_EXE) checks/drc_classes.py $(COMPACT_DIR)/$(DESIGN_TOP).gds $(DRC_SIGNOFF_BACK) \
 	  --reference $(DRC_REFERENCE)/*.places
+
+# =============================================================================
+# Revision A1
+# =============================================================================
+
+# A1 gets a folder of its own with its own references, so that A0's run is
+# left as it is. DRC_A1_BACK can name the back-end report of another A1
+# sign-off run.
+DRC_A1_DIR       ?= build/drc_extra_a1
+DRC_A1_GDS       := $(COMPACT_DIR)/$(DESIGN_TOP)_a1.gds
+DRC_A1_REPORT    := $(DRC_A1_DIR)/run/$(DESIGN_TOP)_a1_$(DESIGN_TOP)_full.lyrdb
+DRC_A1_BACK      ?= $(A1_OUT)/drc/back.lyrdb
+DRC_A1_REFERENCE := $(DRC_A1_DIR)/reference
+
+drc-extra-a1:
+	@test -f $(DRC_A1_GDS) || { echo "drc-extra-a1: $(DRC_A1_GDS) is missing (make a1)"; false; }
+	@mkdir -p $(DRC_A1_DIR)
+	$(call kit-drc,$(DRC_A1_GDS),$(DESIGN_TOP),$(DRC_A1_DIR)/run)
+	grep -E 'Elapsed|Maximum resident' $(DRC_A1_DIR)/run.time
+	$(MAKE) --no-print-directory drc-classes-a1
+
+# The cases of drc-reference, run into A1's folder
+drc-reference-a1:
+	rm -rf $(DRC_A1_REFERENCE)
+	$(PYTHON_EXE) checks/drc_reference.py $(DRC_A1_REFERENCE) $(DRC_CASES)
+	ls $(DRC_A1_REFERENCE)/*.gds > /dev/null
+	for gds in $(DRC_A1_REFERENCE)/*.gds; do \
+	  name=$$(basename $$gds .gds); \
+	  $(call kit-drc,$(DRC_A1_REFERENCE)/$${name}.gds,$${name},$(DRC_A1_REFERENCE)/$${name}) || exit 1; \
+	  $(PYTHON_EXE) checks/drc_classes.py $(DRC_A1_REFERENCE)/$$name.gds $(DRC_A1_REFERENCE)/$$name/$${name}_$${name}_full.lyrdb \
+	    --places $(DRC_A1_REFERENCE)/$$name.places > $(DRC_A1_REFERENCE)/$$name.classes || { cat $(DRC_A1_REFERENCE)/$$name.classes; exit 1; }; \
+	done
+
+# A1's extra-rule report and its sign-off's back-end report against the
+# references
+drc-classes-a1:
+	@test -s $(DRC_A1_REPORT) || { echo "drc-classes-a1: $(DRC_A1_REPORT) is missing (make drc-extra-a1)"; false; }
+	@test -s $(DRC_A1_BACK) || { echo "drc-classes-a1: $(DRC_A1_BACK) is missing"; false; }
+	@ls $(DRC_A1_REFERENCE)/*.places > /dev/null 2>&1 || { echo "drc-classes-a1: no references (make drc-reference-a1)"; false; }
+	$(PYTHON_EXE) checks/drc_classes.py $(DRC_A1_GDS) $(DRC_A1_REPORT) \
+	  --places $(DRC_A1_DIR)/extra.places --reference $(DRC_A1_REFERENCE)/*.places
+	$(PYTHON_EXE) checks/drc_classes.py $(DRC_A1_GDS) $(DRC_A1_BACK) \
+	  --places $(DRC_A1_DIR)/back.places --reference $(DRC_A1_REFERENCE)/*.places
 
 # =============================================================================
 # Bad inputs
