@@ -284,3 +284,21 @@ extra-rule report and on one with a report but no references::
   cells and the platform's bond pad break as drawn. Whether the package's
   bonding needs their distances is not decided, as in R14.
 * The peak memory of four jobs together was not measured.
+
+8 The release run again (R16c)
+==============================
+
+With nothing rebuilding ``build/compact`` (A0's final DEF at ``72f45b7e``,
+A1's at ``e990a037``), the release run was made again at 04:33 UTC:
+``signoff run signoff/brubru_compact_a1.toml --release -j 7 --out
+build/signoff/a1_release2``, pinned to cores 0 to 6. It ended ``SIGNOFF PASS
+brubru-compact-a1: 31 passed; not applicable: rebuilt, levels, faults`` in
+18 min 16 s (5,905 s user, 7.0 GB peak). ``frozen`` passed all 10 items and
+``goals`` all 9 (cells added, removed, moved and resized 0), and ``record``
+found all 20 recorded figures equal to R15's. Mutants at release: 27 of 30
+(90.0%) and 19 of 20 in control (95.0%), the survivors being 11 (a BIST
+compare bit, caught only by the stuck-bit bench, which ``--release`` does
+not count), 20 (the bypass read-data inversion), 33 (``drop_toggle`` never
+reset) and 107 (``ring_port`` accept, control). The verdict lines are in
+``runs/r16_a1_release.txt``. R16a's failure is thereby shown to be the
+rebuild's and not A1's; A1 is signed off at ``--release``.
