@@ -49,7 +49,7 @@ R15a release 1.4, revision A0, e7e05e1                    sign-off  +0.124      
 R15b release 1.4, revision A1 (metal only), e7e05e1       sign-off  +0.124         0        +0.070    rerouted only      0        971,588         71.0% r15_revisions.rst
 R16a A1 --release: FAIL, frozen read release 1.0's DEF    sign-off  +0.124         0        +0.070    as R15b            0        971,588         71.0% r16_a1_handoff.rst
 R16b kit DRC with extra rules on A1's GDS, 4,438 markers  DRC       as R15b        as R15b  as R15b   as R15b            as R15b  971,588         71.0% r16_a1_handoff.rst
-R16c A1 --release again, nothing rebuilt: PASS (31)         sign-off  +0.124         0        +0.070    as R15b            0        971,588         71.0% r16_a1_handoff.rst
+R16c A1 --release again, nothing rebuilt: PASS (31)       sign-off  +0.124         0        +0.070    as R15b            0        971,588         71.0% r16_a1_handoff.rst
 ==== ==================================================== ========= ============== ======== ========= ================== ======== =============== ===== =======================
 
 The areas of R06 to R08 are the sign-off reports' own figures. R03 and R04
