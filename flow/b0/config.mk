@@ -24,16 +24,6 @@ export POST_RESIZE_TCL       = $(B0_SCRIPTS)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(B0_SCRIPTS)/tie_clusters.tcl
 
 # =============================================================================
-# Clock tree
-# =============================================================================
-
-# A0's tree drove its clusters of eight register clock pins with 1,422 leaf
-# cells of 26,300 um2, most of them eight- and sixteen-fold inverters and
-# buffers. B0's leaves are four-fold inverters, ample for eight clock pins
-# and their wires.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.4 -sink_clustering_buffer sg13g2_inv_4
-
-# =============================================================================
 # Pads
 # =============================================================================
 
