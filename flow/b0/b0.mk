@@ -48,7 +48,7 @@ CTS_INPUTS   += flow/compact/cts.tcl
 endif
 
 .PHONY: b0-source b0 b0-trial b0-trial-stages b0-ci b0-ci-placed b0-scripts b0-ir-maps b0-area b0-benches \
-  b0-bypass-netlist b0-irq-netlist b0-picture b0-views dft-atpg-b0 dft-checks-b0
+  b0-bypass-netlist b0-irq-netlist b0-picture b0-views dft-atpg-b0 dft-checks-b0 pad-pitch pad-pitch-bad-input
 
 # =============================================================================
 # Sources: revision A1's copy with B0's revision
@@ -98,7 +98,8 @@ b0-do:
 
 b0-ci: b0-source
 	@$(call b0-make,ci-place check-floorplan-bad-input check-floorplan-wrong-target place b0-ci-placed early)
-	@$(MAKE) --no-print-directory tie-clusters-bad-input TIE_DEF=$(B0_DIR)/spares/placed.def
+	@$(MAKE) --no-print-directory tie-clusters-bad-input pad-pitch pad-pitch-bad-input TIE_DEF=$(B0_DIR)/spares/placed.def \
+	  PAD_DEF=$(B0_DIR)/spares/placed.def
 	@$(MAKE) --no-print-directory b0-benches
 
 # Run inside b0-make, where RESULTS is B0's
@@ -126,7 +127,7 @@ b0-scripts: b0
 	  mkdir -p $(B0_DIR)/checks && cp $(B0_DIR)/clock_report_slow.log $(B0_DIR)/clock_report_fast.log $(B0_DIR)/checks/ && \
 	  $(MAKE) --no-print-directory spare-distance spare-list $(B0_SPARE_VARS) && \
 	  $(MAKE) --no-print-directory tie-clusters TIE_DEF=$(B0_RESULTS)/6_final.def && \
-	  $(MAKE) --no-print-directory b0-area b0-ir-maps b0-bypass-netlist b0-irq-netlist
+	  $(MAKE) --no-print-directory b0-area b0-ir-maps b0-bypass-netlist b0-irq-netlist pad-pitch
 
 # Virus IR drop maps of both rails from the sign-off's pin voltages
 b0-ir-maps:
@@ -179,3 +180,27 @@ dft-atpg-b0:
 
 dft-checks-b0:
 	@$(MAKE) --no-print-directory dft-checks $(DFT_B0)
+
+# =============================================================================
+# Pad pitch of every edge against the pad cell's width
+# =============================================================================
+
+# The check must fail on B0's DEF with the south VDD pad moved onto its
+# neighbour and on one with a pad left out.
+PAD_DEF ?= $(B0_RESULTS)/6_final.def
+
+pad-pitch:
+	@python3 checks/pad_pitch.py $(PAD_DEF)
+
+pad-pitch-bad-input:
+	@mkdir -p $(B0_DIR)/pads_bad
+	@python3 tests/cases/pad_defs.py $(PAD_DEF) $(B0_DIR)/pads_bad
+	@status=0; \
+	for item in "abut:^FAIL south edge: .* and u_pad_vdd_south abut" "one_missing:^CHECK FAIL 59 pad cells"; do \
+	  case=$${item%%:*} pattern=$${item#*:}; \
+	  if python3 checks/pad_pitch.py $(B0_DIR)/pads_bad/$$case.def > $(B0_DIR)/pads_bad/$$case.log; then \
+	    echo "pad_pitch passed the $$case case"; status=1; \
+	  elif ! grep -Eq "$$pattern" $(B0_DIR)/pads_bad/$$case.log; then \
+	    echo "pad_pitch failed the $$case case for another reason:"; cat $(B0_DIR)/pads_bad/$$case.log; status=1; \
+	  else echo "$$case: $$(grep -E "$$pattern" $(B0_DIR)/pads_bad/$$case.log)"; fi; \
+	done; [ $$status -eq 0 ] && echo "pad_pitch failed on both bad inputs, as it must"; exit $$status
