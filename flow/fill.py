@@ -20,10 +20,16 @@ threads = int(os.environ.get("FILL_THREADS", "4"))
 # leaves its global GatPoly and Metal2 densities and the Metal2 coverage of
 # the lane windows just under their minimums. Its profile fills closer to the
 # rules, as the constants below say.
+#
+# Revision B0 (BRUBRU_FILL=b0) has a smaller core in a pad ring of the same
+# size, so the dense profile leaves its global GatPoly and Metal2 densities
+# at 14.74% and 34.94%. Its profile is the dense one with wider GatPoly bars
+# and a closer first Metal2 pass, as below.
 profile = os.environ.get("BRUBRU_FILL", "standard")
-if profile not in ("standard", "dense"):
+if profile not in ("standard", "dense", "b0"):
     sys.exit(f"fill: unknown profile BRUBRU_FILL={profile}")
-dense = profile == "dense"
+dense = profile in ("dense", "b0")
+b0 = profile == "b0"
 print(f"fill: profile {profile}")
 
 # =============================================================================
@@ -89,6 +95,10 @@ if dense:
 # take 84% to reach the 35% global minimum.
 FIRST_PASS = {"Metal2": (5.0, 5.0, 5.45, 5.45, 0.0, 0.0)}
 
+# B0 profile: the first Metal2 pass at the rules' 0.42 um space.
+if b0:
+    FIRST_PASS = {"Metal2": (5.0, 5.0, 5.42, 5.42, 0.0, 0.0)}
+
 # Front-end unit: one Activ filler square crossed by two GatPoly filler bars
 # with 0.2 um end caps, as the kit's filler rules allow. Offsets from the
 # unit's lower left corner, in um.
@@ -100,6 +110,12 @@ UNIT_POLY = [(0.0, 0.45, 4.8, 1.85), (0.0, 2.75, 4.8, 4.15)]
 # more GatPoly in each unit.
 if dense:
     UNIT_POLY = [(0.0, 0.30, 4.8, 1.875), (0.0, 2.725, 4.8, 4.30)]
+
+# B0 profile: bars of 1.9 um 0.8 um apart, flush with the Activ square's
+# upper and lower edges, 0.8 um from the next unit's bars (the rules' 0.8),
+# 20.6% more GatPoly in each unit than the dense profile.
+if b0:
+    UNIT_POLY = [(0.0, 0.0, 4.8, 1.9), (0.0, 2.7, 4.8, 4.6)]
 UNIT_SIZE = (4.8, 4.6)
 UNIT_SPACE = 1.0
 

@@ -38,7 +38,7 @@ b0-make = $(B0_SETTINGS) $(MAKE) --no-print-directory -f Makefile \
   FLOORPLAN_INPUTS="$(B0_FLOORPLAN_INPUTS)" RTL_FILES="$(B0_RTL)" \
   GDS_WORK=$(B0_DIR)/gds PICTURE=runs/$(DESIGN_TOP)_b0_layout.png \
   EQUIV_DIR=$(realpath $(dir $(B0_DIR)))/$(notdir $(B0_DIR))/equiv CHECKS_DIR=$(B0_DIR)/checks \
-  SIGNOFF_CONFIG=$(B0_CONFIG) SIGNOFF_OUT=$(B0_DIR)/signoff DESIGN_FILE=$(B0_DESIGN) SPARE_LIMIT=150 BRUBRU_FILL=dense $(1)
+  SIGNOFF_CONFIG=$(B0_CONFIG) SIGNOFF_OUT=$(B0_DIR)/signoff DESIGN_FILE=$(B0_DESIGN) SPARE_LIMIT=150 BRUBRU_FILL=b0 $(1)
 
 # B0's place and tree stages run the spare and tie hooks too, so their
 # stamps follow them.
