@@ -21,6 +21,7 @@ include dft/checks.mk
 include checks/drc_extra.mk
 include checks/area.mk
 include tests/memory_test_irq.mk
+include flow/b0/area.mk
 
 .PHONY: help ci bench mutants early signoff signoff-scripts views ir-maps fill-rules fill-rules-bad-input
 
