@@ -24,7 +24,7 @@ B0_CPUS     ?= 8-11
 # the floorplan, one tie cell for each cluster of loads, the growth of the
 # layout from the count, the loop engine's channel between the loop-state
 # pair, and the reach of the spare groups on the grid of A0.
-B0_SETTINGS := BRUBRU_UTILIZATION=0.77 BRUBRU_TIE_FANOUT=$(TIE_FANOUT) BRUBRU_LAYOUT_GROWTH=0.08 \
+B0_SETTINGS := BRUBRU_UTILIZATION=0.75 BRUBRU_TIE_FANOUT=$(TIE_FANOUT) BRUBRU_LAYOUT_GROWTH=0.085 \
   BRUBRU_ARRANGEMENT="loop_channel 130" BRUBRU_SPARE_REACH=150
 B0_DIE      := 2098
 
@@ -54,16 +54,19 @@ endif
 # Sources: revision A1's copy with B0's revision
 # =============================================================================
 
-# B0 sets the base letter to B and the metal number to 0, and the model
-# copy's revision value to 0xB0; nothing else of A1's RTL changes.
+# B0's copy is A1's with the area change (flow/b0/area_b0.patch, proved
+# equal to A1 by make b0-area-proof) and then the revision patch, which sets
+# the base letter to B and the metal number to 0, and the model copy's
+# revision value to 0xB0.
 b0-source: $(B0_STAMPS)/source
 $(B0_STAMPS)/source: $(A1_STAMPS)/source FORCE
 	@mkdir -p $(B0_STAMPS)
-	@inputs="$(B0_PATCH) $$(find $(A1_SOURCE) -type f | sort)"; \
+	@inputs="$(B0_AREA_PATCH) $(B0_PATCH) $$(find $(A1_SOURCE) -type f | sort)"; \
 	if $(call stale,$@,$$inputs,$(B0_SOURCE)/rtl/reg_file.sv); then \
 	  rm -f $@ && rm -rf $(B0_SOURCE) && cp -r $(A1_SOURCE) $(B0_SOURCE) && \
+	  patch -p1 -s -d $(B0_SOURCE) < $(B0_AREA_PATCH) && \
 	  patch -p1 -s -d $(B0_SOURCE) < $(B0_PATCH) && \
-	  $(call restamp,$@,$$inputs) && echo "b0-source: $(B0_PATCH) applied in $(B0_SOURCE)"; \
+	  $(call restamp,$@,$$inputs) && echo "b0-source: $(B0_AREA_PATCH) and $(B0_PATCH) applied in $(B0_SOURCE)"; \
 	else echo "b0-source: inputs unchanged"; fi
 
 # =============================================================================

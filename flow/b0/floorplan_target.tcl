@@ -9,7 +9,7 @@ source [file join [file dirname [info script]] .. compact floorplan_target.tcl]
 # Utilization of the core at the floorplan, as the check counts it: every
 # cell of the floorplan stage (a tie cell for every tied pin, before the
 # clusters) and the spare groups, with the macros, over the core.
-set target(utilization) 76.0
+set target(utilization) 74.0
 set target(tolerance)   1.0
 
 # The loop engine's channel between the facing loop-state pair
