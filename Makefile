@@ -76,7 +76,8 @@ signoff-verdict = tail -n 1 $(2); grep -q '^SIGNOFF PASS' <(tail -n 1 $(2)) || \
 #   scripts    (SCRIPT_CPUS): each die's own scripts once its sign-off ends;
 #   patterns   (PATTERN_CPUS): A0's, A1's and B0's patterns and their checks
 #              once the builds are done.
-# Each sign-off and each lane runs to its end whatever another's verdict,
+# B0's sign-off is its release run (--release: the release bars, nothing
+# open). Each sign-off and each lane runs to its end whatever another's verdict,
 # but the target fails unless all five verdicts are SIGNOFF PASS, the four
 # released final DEFs equal release 1.4's (signoff/released_defs.sha256),
 # every script passes and the patterns of the three revisions reach their
@@ -144,7 +145,7 @@ signoff:
 	$(call signoff-part,released-defs,sha256sum -c signoff/released_defs.sha256); \
 	$(call signoff-die,A0,revision A0,signoff run $(COMPACT_CONFIG),$(COMPACT_OUT)); \
 	$(call signoff-die,A1,revision A1,signoff run $(A1_CONFIG),$(A1_OUT)); \
-	$(call signoff-die,B0,revision B0,signoff run $(B0_CONFIG),$(B0_OUT)); \
+	$(call signoff-die,B0,revision B0,signoff run $(B0_CONFIG) --release,$(B0_OUT)); \
 	wait; \
 	failed=; \
 	for part in release-builds builds released-defs release-1.0 release-1.1 A0 A1 B0 \
