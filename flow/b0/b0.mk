@@ -118,8 +118,11 @@ b0-ci-placed:
 
 # As for A0, with B0's sign-off extraction for the clock report, the spare
 # checks on B0's folders at B0's reach of 150 um, the tie clusters against
-# the rule, the area against A0's by the same count, and the bypass and
-# interrupt benches on B0's routed netlist.
+# the rule, the area against A0's by the same count, the interrupt bench on
+# B0's routed netlist and the pad pitch. The bypass bench cannot run on the
+# routed netlist (b0-bypass-netlist below fails, a listed miss): it reads
+# bypass_clk, observed and rdata inside each sram_bypass instance, which
+# the flat netlist does not name.
 B0_SPARE_VARS := COMPACT_DIR=$(B0_DIR) SPARE_LIMIT=150
 
 b0-scripts: b0
@@ -130,7 +133,7 @@ b0-scripts: b0
 	  mkdir -p $(B0_DIR)/checks && cp $(B0_DIR)/clock_report_slow.log $(B0_DIR)/clock_report_fast.log $(B0_DIR)/checks/ && \
 	  $(MAKE) --no-print-directory spare-distance spare-list $(B0_SPARE_VARS) && \
 	  $(MAKE) --no-print-directory tie-clusters TIE_DEF=$(B0_RESULTS)/6_final.def && \
-	  $(MAKE) --no-print-directory b0-area b0-ir-maps b0-bypass-netlist b0-irq-netlist pad-pitch
+	  $(MAKE) --no-print-directory b0-area b0-ir-maps b0-irq-netlist pad-pitch
 
 # Virus IR drop maps of both rails from the sign-off's pin voltages
 b0-ir-maps:
@@ -150,7 +153,9 @@ b0-benches: b0-source
 	@$(call irq-run,$(B0_DIR)/memory_test_irq/rtl,$(B0_RTL),b0); \
 	  $(call sim-verdict,$(B0_DIR)/memory_test_irq/rtl/sim.log,BENCH)
 
-# ... and on B0's routed netlist
+# ... and on B0's routed netlist. The interrupt bench runs there; the bypass
+# bench stops at its first hierarchical reference into an sram_bypass
+# instance, which the flat netlist does not have, so this target fails.
 b0-bypass-netlist:
 	@$(call netlist-sim,$(B0_DIR)/bypass_sim_netlist,$(B0_RESULTS)/6_final.v,bypass_tb,tests/bypass_tb.sv,); \
 	  $(call sim-verdict,$(B0_DIR)/bypass_sim_netlist/sim.log,BYPASS)
