@@ -753,3 +753,244 @@ Each revision has stuck-at patterns of its own, made on its own routed
 netlist and named by its revision and the netlist's SHA-256 (section 15.4).
 Run R15 gave A0 a test coverage of 96.54% with 2,468 patterns (230.9 ms at
 25 MHz) and A1 96.58% with 2,587 patterns (242.0 ms).
+
+17 Release 1.5
+==============
+
+Release 1.5 is a cost-down base revision of the compact die, B0: revision
+A1's function, implemented again from synthesis with the area recovered at
+its causes, in a smaller die, with spare groups and the ``REVISION`` scheme
+of section 16. A1 stays the part that ships until B0 is signed off.
+Releases 1.0 and 1.1 and revisions A0 and A1 keep their final DEFs, which
+``make signoff`` compares with ``signoff/released_defs.sha256``.
+
+Every setting that B0 changes is its own (``flow/b0/``,
+``signoff/brubru_b0.toml``) or a switch of the compact scripts that is off
+unless B0's make file sets it (``BRUBRU_TIE_FANOUT``,
+``BRUBRU_LAYOUT_GROWTH``, ``BRUBRU_UTILIZATION`` and ``BRUBRU_SPARE_REACH``
+in ``flow/compact/floorplan.tcl`` and ``spares.tcl``). Synthesis, the
+scan-cell map and the outline rule's other terms are shared with the
+released dies and unchanged.
+
+17.1 Revision B0
+----------------
+
+B0's RTL is A1's patched copy with two patches. The area change
+(``flow/b0/area_b0.patch``, section 17.6) removes 350 registers of the loop
+engine and the dump arbiter and keeps A1's behaviour at every port and
+macro pin. The revision patch (``flow/b0/revision_b0.patch``) then sets the
+base letter of ``REVISION`` to B and the metal number to 0, and the model
+copy's revision value to 0xB0, so that ``REVISION`` reads 0xB0
+(``interface.rst`` 4.3). Its metal bits come from tie pairs as in A0.
+
+The equivalence checker proves A1's RTL equal to A1's RTL with the area
+change (``make b0-area-proof``, in ``make ci``): at the chip ports and at the
+six macros' pins, from reset, with the registers free (not paired one to
+one) and ``scan_en`` held low, the relation of the reshaped registers given
+as hints that the checker proves before it uses them. Both copies carry
+A1's revision, so the whole ``REVISION`` value is equal in the proof. The
+proof holds the reset for 10 ticks of every clock; the specified 400 ns of
+``rst_n`` give the core clock 53 ticks and the ring clock 4, and the change
+moves core-clock registers alone. The proof does not cover scan shift and
+capture, nor crossings and glitches (``control_rule`` off). It must fail on
+a copy whose engine input is inverted (``make b0-area-proof-bad-input``).
+The testbench (``signoff`` ``bench`` and ``gatesim`` on B0) and A1's
+interrupt bench with B0's revision pass on B0's RTL and routed netlist.
+
+17.2 Area of A0
+---------------
+
+A0's final DEF is broken down by class of cell and by unit in run R16
+(``runs/r16_area_a0.rst``, made by ``make area-report-a0`` with
+``checks/area_report.py``). The count takes every cell as placed, each flop
+at its placed master, spares in, and leaves fill, pads, pad fillers, bond
+pads and macros apart; it equals the sign-off's placement figure,
+971,587.6 um2 in 47,879 cells. Its main lines:
+
+======================================= ======= ============ =======
+Line                                    Cells   um2          Share
+======================================= ======= ============ =======
+Scan flops ``sdfrbpq_1`` and ``_2``     9,239   586,786      60.4%
+Logic from synthesis                    23,656  244,291      25.1%
+Buffers and inverters, timing repair    6,416   45,676       4.7%
+Buffers and inverters, clock tree       2,128   37,215       3.8%
+Spare groups                            1,225   17,337       1.8%
+Tie cells                               1,818   13,194       1.4%
+Buffers and inverters, synthesis        2,224   12,398       1.3%
+Buffers and inverters, hold             741     8,312        0.9%
+Clock gates                             117     3,609        0.4%
+======================================= ======= ============ =======
+
+Three readings of the plan's figures do not hold on the placed layout. The
+floorplan count gives one tie cell to every tied pin (8,075, 58,591 um2),
+but the placement repair already serves neighbouring loads from one tie:
+the final layout has 1,818 ties, 1,072 for 7,654 flop resets and 732 for
+as many SRAM inputs. Every working flop is already the kit's Q-only scan
+flop, ``sg13g2_sdfrbpq_1`` (63.50 um2), since synthesis maps to the Q-only
+master; the 98 two-output flops are the spares, whose Q_N stays for a
+metal change. The flops are 60% of the area and the kit has no smaller scan
+flop.
+
+17.3 Outline
+------------
+
+B0's outline follows the rule of section 8.5 with four changes, each set
+in ``flow/b0/b0.mk``:
+
+* the count takes the ties in clusters of eight cell loads and one tie for
+  each SRAM input (section 17.4), in place of one tie for each load;
+* the count adds the layout's growth from it, 8% of the counted cells,
+  measured on B0's trials (clock tree, repair, hold and antenna cells), so
+  that the count at the floorplan is never below the placed area;
+* the utilization is 77% of the core;
+* the loop engine's channel between the facing loop-state macros is 130 um
+  (90 um for cells between the keep-outs) in place of 160 um, because the
+  side column of the loop-state stack (1,237.2 um plus the channel) must
+  fit a core of 363 rows.
+
+The south edge's 18 pads need 2,080 um; on B0's die they leave 18 um along
+their row, which the pad script's uniform spacing rounds to no gap. B0's
+pad script (``flow/b0/pads.tcl``) spreads that edge with one site (1 um)
+between neighbours and the rest at its ends, so that no supply pad abuts
+its neighbour; the south bond pad pitch is 81 um against the pad cell's
+80 um. The other edges keep the release script.
+
+The outline trials of run R16 were compared at global route, as the
+following table gives (placed area at global route, spares in; setup at
+the slow corner after the global-route repair).
+
+====== =================================== ===== ============ ========== ===========
+Trial  Settings                            Die   Placed um2   Setup ns   Overflow
+====== =================================== ===== ============ ========== ===========
+t1     77% count, 73.5%, channel 160       --    --           --         core side
+                                                                         below the
+                                                                         stack's column
+t2     75.3%, channel 130, 7 x 8 spares    2,102 973,852      +0.419     7 edges
+t3     76.7%, 8 x 8 spares                 2,102 977,951      +0.133     8 edges
+t4     77%, 7 x 8 spares, reach 150        2,098 972,979      +0.377     1 edge
+t6     t4 with the tie clusters            2,098 973,573      +0.131     --
+t7     t6 with A0's 7 x 7 grid             2,098 969,886      +0.35      --
+====== =================================== ===== ============ ========== ===========
+
+The smallest trial, 2,098 um (363 rows), was routed; the sign-off's
+``slack`` and ``routing`` checks were clean on it, so it stands. The next
+smaller core, 362 rows, gives a 2,094 um die for 0.4% more utilization.
+
+17.4 Tie cells
+--------------
+
+One tie cell drives a cluster of at most 8 loads, and every load pin lies
+within 50 um of its tie (Manhattan, from the centre of the tie's output
+pin to the centre of the load pin, as placed; ``flow/b0/tie_rule.tcl``).
+The fanout is the slow corner's default_max_fanout of 8, which binds the
+tie outputs, since the tie cells carry no limits of their own, and which
+the sign-off's electrical check applies to every net. Eight loads (at most
+4.84 fF each on a flop's RESET_B) and a star of eight 50 um wires
+(0.173 fF/um in the platform's wire model) load a tie with at most 108 fF,
+about a third of the 0.3 pF default limit. A tie output has no timing arc,
+and the RC of 50 um of wire is about 11 ps against the 2.51 ns transition
+limit, so slew does not bind. The distance is set by routing and noise: a
+50 um path is 10 um2 of Metal2, against the 65 um2 that the antenna rule
+(cumulative ratio 200) allows on a RESET_B gate before the tie's diffusion
+joins it, and a short net limits coupling onto clear pins that a weak tie
+holds. Clusters are formed at 40 um so that legalization keeps them within
+50 um.
+
+``flow/b0/tie_clusters.tcl`` forms the clusters after the placement repair
+and again after detailed placement, and holds the ties in place. Each SRAM
+input keeps a tie of its own beside the pin: clustered, the setup repair
+gave each such pin a tie of its own again. The clear of a scan lockup latch
+is a load like a flop's. The spare groups' ties and the ``REVISION`` ties
+are never shared or merged. ``make tie-clusters`` checks every tie net of a
+DEF against the rule (``checks/tie_clusters.py``), and must fail on a load
+moved 80 um away and on a ninth load (``make tie-clusters-bad-input``).
+
+17.5 Spare cells
+----------------
+
+B0 keeps A0's spare group and its 7 by 7 grid of tiles, and adds a group at
+the farthest standard-cell site, sampled every 2.4 um along every other
+row, while that site lies more than 150 um from every group's centre, in a
+soft channel if need be. Two groups were added, in the corner channels
+between ``u_sched_bank1`` and ``u_sched_bank0`` (west) and between
+``u_meas_bank0`` and ``u_meas_bank1`` (east). Each spare flop takes the
+gated clock of the idle-closed root gate whose registers lie nearest its
+group, as in A0, and sits on the chains. The distance check runs on B0 with
+a limit of 150 um (``make b0-scripts``), the spare list is among B0's views
+(``make b0-views``).
+
+17.6 Area recovery
+------------------
+
+Each recovery was tried at its cause and measured on B0's layout at global
+route or on its final DEF, counted as in section 17.2.
+
+=============================================== =============== ==============================================
+Change                                          Gain            Kept
+=============================================== =============== ==============================================
+Placement repair: keep neither round of the     -800 um2 (more  no: the repair after placement buffered the
+timing-driven placement's buffering             area)           same nets again (5,662 buffers on 1,276 nets
+(``GPL_KEEP_OVERFLOW`` 0)                                       for the fanout limit of 8)
+Clock tree leaves as four-fold inverters        -1,300 um2      no: 2,300 leaves in place of 1,500
+Tie clusters (section 17.4)                     +725 um2        yes
+Spare grid 7 x 7 with the 150 um reach, in      +2,800 um2      yes
+place of 7 x 8                                                  
+RTL: 350 registers of the loop engine and the   +36,000 um2     yes (section 17.1)
+dump arbiter (``flow/b0/area_b0.patch``)        about
+Synthesis for area (``-goal area`` of the       +2,000 um2      no: 0.2 ns worse in the estimate, and a
+synthesis script, on A1's RTL)                  estimated       change to the script of every die
+Constant registers (synthesis without the       49 registers    no: the ``rtl`` check needs the register
+register keep policy, on A1's RTL)              (+3,100 um2)    policy (case N2); none found in the RTL
+=============================================== =============== ==============================================
+
+The area change takes, in the loop engine, the two product rows added in
+stage 5 (``s5_costas`` and ``s5_early_late`` keep 28 bits in place of 56
+and a carry) and the reload words completed in stage 7 (the four
+``s7_*_fast`` and ``s7_*_carry`` registers go), 96 flops; stage 4 keeping
+only product bits 44 to 17 and the carry into bit 17, 50 flops; and in the
+dump arbiter one stage-0 register, ``granted_dump``, in place of
+``lower_dump`` and ``upper_dump``, which held the same dump once for each
+half of the lanes, 204 flops. Three further candidates were dropped: the
+arbiter without any stage-0 dump register (404 flops), equal in simulation
+but not proved (the relation runs through each lane's capture clock gate);
+a grant time derived from the timebase (about 240 flops), not proved; and
+the output clock divider taken from the timebase (3 flops), proved but
+moving the forwarded clock's source onto a counter that fans out across
+the core.
+
+The placed layout's buffers are what the fanout limit of 8 needs (the
+timing-repair buffers sit on the nets of scan enable, resets, selects and
+wide enables), and the clock tree's leaves already drive about six
+registers each. The kit's smallest scan flop is the one in use, and the
+scan flops are 58% of B0's cell area.
+
+17.7 Figures of B0
+------------------
+
+B0's work build (run R16, ``runs/r16_b0.rst``) against A1 (run R16c):
+
+=========================================== ===================== =====================
+Figure                                      A1                    B0
+=========================================== ===================== =====================
+Cell area (placement figure)                971,588 um2           932,798 um2 (-3.99%)
+Die                                         2,155 um, 4,644,025   2,098 um, 4,401,604
+                                            um2                   um2 (-5.22%)
+Setup, slow, func                           +0.124 ns             +0.128 ns
+Hold, fast and slow                         +0.070, +0.262 ns     +0.081, +0.250 ns
+Virus power, leakage                        83.66 mW, 0.0131 mW   80.61 mW, 0.0126 mW
+Idle and tracking cell power (typical)      2.512, 19.772 mW      2.412, 19.778 mW
+                                            (12.7%)               (12.2%)
+Static IR drop, VDD and VSS                 0.474%, 0.355%        0.486%, 0.342%
+Insertion, slow and fast                    2.12, 0.88 ns         2.08, 0.87 ns
+Skew, slow and fast                         0.30, 0.09 ns         0.39, 0.13 ns
+Hold buffers                                0.90%                 0.91%
+GatPoly and Metal2 global density           15.40%, 35.33%        16.17%, 35.27%
+=========================================== ===================== =====================
+
+The bypass bench (``tests/bypass_tb.sv``) passes on B0's RTL but cannot
+run on its routed netlist: it reads ``bypass_clk``, ``observed`` and
+``rdata`` inside each ``sram_bypass`` instance, and the flat netlist names
+only the bypass flops (``make b0-bypass-netlist`` fails at elaboration, a
+listed miss). On the routed netlist the bypass registers are covered by
+the sign-off's ``equiv`` against B0's RTL and by the stuck-at patterns'
+checks, in which every bypass flop is on a chain.
