@@ -10,20 +10,45 @@ register ring. It is one flat chip in IHP SG13G2 at 133 MHz (slow corner,
 in release 1.0 (34,075 at the first synthesis), to which the release 1.1
 ECO adds 391, 35,664 in release 1.2, which synthesizes release 1.1's RTL
 anew for a smaller die, 37,959 in release 1.3, which adds a test-mode
-bypass of the SRAMs to it, and 37,955 in revision A0 of release 1.4, to
-which the layout adds 1,225 spare cells.
+bypass of the SRAMs to it, 37,955 in revision A0 of release 1.4, to
+which the layout adds 1,225 spare cells, and 35,831 in revision B0 of
+release 1.5, whose RTL drops 350 registers that hold no needed state.
 
 <img src="runs/brubru_compact_layout.png" width="360" alt="Routed compact die, revision A1">
 
-**Release 1.4 is commit `e7e05e1`. Status: signed off.** The project
-builds four dies from one checkout:
+**Release 1.5 (revision B0) is being released from commit `3c5465d`.
+Status: B0 signed off in the work build (SIGNOFF PASS, 29 checks, run R16);
+the release run from a clean checkout (`make signoff`, all five dies) was
+still running when this README was written, and its verdict is recorded in
+`runs/r16_b0.rst` section 7 when it ends. The cell-area target of release
+1.5 is missed (3.99% below A0 against 5%) and stands in `signoff/pending`.**
+Figures below are the work build's (R16) unless named otherwise. The project
+builds five dies from one checkout:
 
 | Die | Release | What it is for | Outline | Build |
 |---|---|---|---|---|
 | 2,348 um die | 1.0 (`b7a1b3a`, R11) | the first release, as frozen at RTL freeze (52% starting utilization) | 5,513,104 um2 | `make final gds` |
 | 2,348 um die with the BIST ECO | 1.1 (`785774b`, R12) | release 1.0 with the `BIST_RESULT` register, an ECO on its routed layout | 5,513,104 um2 | `make eco` |
 | Compact die, revision A0 | 1.4 (R15) | the base layers: release 1.3's compact die with 49 spare cell groups for metal-only changes and a `REVISION` register, implemented from synthesis, with stuck-at patterns | 4,644,025 um2 | `make compact`, `make dft-atpg` |
-| Compact die, revision A1 | 1.4 (R15) | the part that ships: A0 with bit 5 of `IRQ_STATUS` and `IRQ_ENABLE` (memory test done), made in metal only on A0's spares, with its own patterns | 4,644,025 um2 | `make a1`, `make dft-atpg-a1` |
+| Compact die, revision A1 | 1.4 (R15, R16c) | the part that ships until B0 is released: A0 with bit 5 of `IRQ_STATUS` and `IRQ_ENABLE` (memory test done), made in metal only on A0's spares, with its own patterns | 4,644,025 um2 | `make a1`, `make dft-atpg-a1` |
+| Compact die, revision B0 | 1.5 (R16) | the cost-down base revision: A1's function with 350 registers fewer, implemented again from synthesis in a 2,098 um die with tie clusters, 51 spare groups and `REVISION` 0xB0, with its own patterns | 4,401,604 um2 | `make b0`, `make dft-atpg-b0` |
+
+Revision B0 (`doc/spec.rst` section 17) is A1's function implemented
+again. A0's final DEF broken down by class and unit (`runs/r16_area_a0.rst`)
+showed where its area sat: 60% scan flops, already the kit's smallest scan
+master; 4.7% buffers that the fanout limit of 8 needs; 1,818 tie cells, the
+placement repair having already served neighbouring loads from one tie. B0
+takes 350 registers out of the loop engine and the dump arbiter in an RTL
+patch proved equal to A1's RTL by the equivalence checker
+(`flow/b0/area_b0.patch`, `make b0-area-proof`), drives at most 8 tied pins
+within 50 um from each tie cell (`flow/b0/tie_rule.tcl`, checked by `make
+tie-clusters`), keeps A0's spare grid with a group added wherever a site
+would lie over 150 um from one, and sets the outline rule of the compact
+die at 75% of a count that includes the layout's growth, with a 130 um loop
+channel and the south pads spread one site apart. Its cell area is 932,798
+um2, 3.99% below A0's 971,588 um2 (target 5%: open), and its die 2,098 um,
+4,401,604 um2, 5.22% below A0's (target met). A1's release run (R16c) and
+the kit's extra DRC rules on A1's GDS (R16b) are in `runs/r16_a1_handoff.rst`.
 
 Revision A0 is release 1.3's compact die (`5cd5b9d`, R14) with base layers
 built for metal-only changes: 49 spare groups of 25 kit cells (inverters,
@@ -66,53 +91,74 @@ coverage figure or pattern.
 
 ## Targets and results
 
-Each figure names the run that measured it: R15 is the release 1.4 run on
-revisions A0 and A1, R14 the release 1.3 run on the compact die.
+Each figure names the run that measured it: R16 is the release 1.5 work
+build of revision B0 (its release run's figures go into `runs/r16_b0.rst`),
+R16c the release run of A1, R15 the release 1.4 run on revisions A0 and A1.
 
-| Target | Limit | Revision A1 (R15) | Revision A0 (R15) | Release 1.3 (R14) | Check |
+| Target | Limit | Revision B0 (R16, work build) | Revision A1 (R15, R16c) | Revision A0 (R15) | Check |
 |---|---|---|---|---|---|
-| Setup, every mode, slow corner, 5% OCV, 225 ps | 133 MHz (7.518 ns) | +0.124 ns worst (func, bist), +0.322 ns capture, +0.724 ns shift | +0.124 ns, +0.322 ns, +0.724 ns | +0.141 ns, +0.209 ns, +0.612 ns | sign-off `slack` |
-| Hold, every mode, slow and fast | 50 ps uncertainty | +0.070 ns fast, +0.262 ns slow | +0.070 ns, +0.262 ns | +0.015 ns, +0.071 ns | sign-off `slack` |
+| Setup, every mode, slow corner, 5% OCV, 225 ps | 133 MHz (7.518 ns) | +0.128 ns worst (func, bist), +0.196 ns capture, +1.194 ns shift | +0.124 ns worst (func, bist), +0.322 ns capture, +0.724 ns shift | +0.124 ns, +0.322 ns, +0.724 ns | sign-off `slack` |
+| Hold, every mode, slow and fast | 50 ps uncertainty | +0.081 ns fast, +0.250 ns slow | +0.070 ns fast, +0.262 ns slow | +0.070 ns, +0.262 ns | sign-off `slack` |
 | Loop dumps per 1,000 cycles | 1000 | 1000 | 1000 | 1000 | bench `+test=workload` |
 | Dump to NCO reload | at most 11 cycles | 9 | 9 | 9 | bench `+test=workload` |
 | Dump wait for the grant | at most 5 cycles | 4 | 4 | 4 | bench `+test=workload` |
 | Samples lost | 0 | 0 | 0 | 0 | bench `+test=workload` |
-| Static IR drop at virus power | 1.6% per rail | 0.474% VDD, 0.355% VSS at 83.66 mW | 0.474%, 0.355% at 83.67 mW | 0.513%, 0.364% at 82.49 mW | sign-off `ir`, IR maps |
-| Idle cell power / full tracking | at most 15% | 12.7% (2.512 / 19.772 mW, typical corner) | 12.7% (2.510 / 19.780 mW) | 14.4% | `power-ratio` |
-| Insertion delay from the pad | at most 3.5 ns | 2.12 ns slow, 0.88 ns fast | 2.12 ns, 0.88 ns | 2.05 ns, 0.87 ns | `clock-report` |
-| Skew over every register and macro clock pin | at most 0.6 ns | 0.30 ns slow, 0.09 ns fast | 0.30 ns, 0.09 ns | 0.28 ns, 0.10 ns | `clock-report` |
-| Hold buffers | under 8% of cell area | 0.90% (765 cells) | 0.90% (765 cells) | 0.99% | `clock-report` |
-| Utilization of the core | 70% for the compact die (52% for releases 1.0 and 1.1) | as A0 | 69.97% at the floorplan, 71.01% routed | 69.84%, 70.91% | floorplan log, sign-off `size` |
-| Die area | at most 4,644,025 um2 for the compact die with its spares (the smallest outline at 70%; 5,513,104 um2 for releases 1.0 and 1.1) | 4,644,025 um2 (2,155 um square) | 4,644,025 um2 | 4,613,904 um2 (2,148 um) | sign-off `goals` |
-| Spare cells | about 2% of the cell area, every site within about 160 um of a group | as A0, 26 spares taken | 49 groups, 17,337 um2 (1.87%), at most 159.1 um | none | `spare-distance`, `spare-list` |
-| Metal-only change | base layers kept, no cell added, removed, moved or resized | frozen: 0, 0, 0, 0; 62 nets rerouted | not a change | not a change | sign-off `frozen`, `goals` |
-| Global-route overflow | none before detailed routing | rerouted nets only, 0 | 0 | 0 | flow logs |
-| DRC, LVS, antennas, density | clean | 0 markers, LVS clean; GatPoly 15.40%, Metal2 35.32% global | 0 markers, LVS clean; GatPoly 15.40%, Metal2 35.33% | 0 markers, LVS clean; GatPoly 15.51%, Metal2 35.43% | sign-off `drc`, `lvs`, `antenna`; `checks/density_report.py` |
-| Filler width and spacing (kit's extra rules) | clean | 14 of 14 rules clean | 14 of 14 | 14 of 14 | `fill-rules` |
-| Signal routing layers | Metal1 to Metal5 | none above Metal5 | 0 of 47,177 nets above Metal5 | 0 of 47,354 | `signal-layers` |
-| Scan shift, four chains at 25 MHz | every flop, every bit through | 2,335 + 2,334 x 3 (9,337 with the spares), 0 wrong | the same | 2,310 x 3 + 2,309 (9,239) | `scan-sim` |
-| Stuck-at test coverage | at least 95% | 96.58% (fault coverage 91.66%), 2,587 patterns, 242.0 ms at 25 MHz | 96.54% (fault coverage 91.59%), 2,468 patterns, 230.9 ms at 25 MHz | 96.28%, 2,381 patterns | `dft-atpg`, `dft-atpg-a1` |
-| Pattern checks on the routed netlist | every pattern's responses, 1,000 sampled faults, bad files, netlist checksum | 24,201,385 bits, 1,000 of 1,000 faults fail their pattern, bad files and files of another netlist fail | 23,088,140 bits, 1,000 of 1,000 faults fail their pattern, bad files and files of another netlist fail | 1,000 of 1,000 (no checksum) | `dft-checks`, `dft-checks-a1` |
+| Static IR drop at virus power | 1.6% per rail | 0.486% VDD, 0.342% VSS at 80.61 mW | 0.474% VDD, 0.355% VSS at 83.66 mW | 0.474%, 0.355% at 83.67 mW | sign-off `ir`, IR maps |
+| Idle cell power / full tracking | at most 15% | 12.2% (2.412 / 19.778 mW, typical corner) | 12.7% (2.512 / 19.772 mW) | 12.7% (2.510 / 19.780 mW) | `power-ratio` |
+| Power against A1 | B0 no higher than A1 | virus 80.61 mW, leakage 0.0126 mW, idle 2.412 mW, tracking 19.778 mW (0.03% above A1's) | 83.66 mW, 0.0131 mW, 2.512 mW, 19.772 mW | as A1 | sign-off `power`, `power-ratio` |
+| Insertion delay from the pad | at most 3.5 ns | 2.08 ns slow, 0.87 ns fast | 2.12 ns slow, 0.88 ns fast | 2.12 ns, 0.88 ns | `clock-report` |
+| Skew over every register and macro clock pin | at most 0.6 ns | 0.39 ns slow, 0.13 ns fast | 0.30 ns slow, 0.09 ns fast | 0.30 ns, 0.09 ns | `clock-report` |
+| Hold buffers | under 8% of cell area | 0.91% (766 cells) | 0.90% (765 cells) | 0.90% (765 cells) | `clock-report` |
+| Cell area, all dies counted by one rule | B0 at least 5% below A0 | 932,798 um2, 3.99% below A0: **missed, pending** | 971,588 um2 | 971,588 um2 | `checks/area_report.py`, sign-off `placement` |
+| Die area | B0 at least 5% below A0 (at most 4,411,800 um2); A0 at most 4,644,025 um2 | 4,401,604 um2 (2,098 um square), 5.22% below A0 | 4,644,025 um2 (2,155 um square) | 4,644,025 um2 | sign-off `goals` |
+| Utilization of the core | as high as routing and timing allow (B0); 70% (A0) | 73.84% at the floorplan, 74.94% routed | as A0 | 69.97% at the floorplan, 71.01% routed | floorplan check, sign-off `size` |
+| Pad pitch | at least a pad width, no supply pad abutting | 102 um north, east, west; 81 um south | 106 um, 83 um south | as A1 | `pad-pitch` |
+| Tie cells | at most 8 loads within 50 um (B0) | 1,660 ties (916 for flop resets, 732 for SRAM inputs), largest fanout 8, farthest load 45.7 um | one tie for about 4.4 loads, no rule | as A1 | `tie-clusters` |
+| Spare cells | about 2% of the cell area; every site within 160 um of a group, B0 within 150 um | 51 groups, 18,044 um2 (1.93%) | as A0, 26 spares taken | 49 groups, 17,337 um2 (1.87%), at most 159.1 um | `spare-distance`, `spare-list` |
+| Metal-only change | base layers kept, no cell added, removed, moved or resized | not a change | frozen: 0, 0, 0, 0; 62 nets rerouted | not a change | sign-off `frozen`, `goals` |
+| Global-route overflow | none before detailed routing | none short of tracks | rerouted nets only, 0 | 0 | flow logs |
+| DRC, LVS, antennas, density | clean | 0 markers, LVS clean; GatPoly 16.17%, Metal2 35.27% global | 0 markers, LVS clean; GatPoly 15.40%, Metal2 35.32% global | 0 markers, LVS clean; GatPoly 15.40%, Metal2 35.33% | sign-off `drc`, `lvs`, `antenna`; `checks/density_report.py` |
+| Kit's extra DRC rules | markers classed | running (R16-x) | 4,438 markers, all inside kit cells or where kit cells abut (R16b) | not run | `drc-extra-a1`, `drc-classes-a1` |
+| Filler width and spacing (kit's extra rules) | clean | 14 of 14 rules clean | 14 of 14 rules clean | 14 of 14 | `fill-rules` |
+| Signal routing layers | Metal1 to Metal5 | none above Metal5 | none above Metal5 | 0 of 47,177 nets above Metal5 | `signal-layers` |
+| Scan shift, four chains at 25 MHz | every flop, every bit through | 2,249 + 2,248 x 3 (8,993 with the 102 spare flops), 0 wrong | 2,335 + 2,334 x 3 (9,337 with the spares), 0 wrong | the same | `scan-sim` |
+| Stuck-at test coverage | at least 95% | from the release run (section 7 of R16) | 96.58% (fault coverage 91.66%), 2,587 patterns, 242.0 ms at 25 MHz | 96.54% (fault coverage 91.59%), 2,468 patterns, 230.9 ms at 25 MHz | `dft-atpg`, `dft-atpg-a1`, `dft-atpg-b0` |
+| Pattern checks on the routed netlist | every pattern's responses, 1,000 sampled faults, bad files, netlist checksum | from the release run | 24,201,385 bits, 1,000 of 1,000 faults fail their pattern, bad files and files of another netlist fail | 23,088,140 bits, 1,000 of 1,000 | `dft-checks`, `dft-checks-a1`, `dft-checks-b0` |
 | Memory BIST on the routed netlist | every read port tested and named | fault-free run and 12 stuck-bit runs pass | the same | the same | `bist-sim` |
-| Memory-test-done interrupt | set at the end of a test, survives the hold, cleared by `rst_n` | passes on the RTL and the routed netlist | fails on bit 5, as it must | not in release 1.3 | `irq-bench`, `irq-bench-netlist` |
+| Memory-test-done interrupt | set at the end of a test, survives the hold, cleared by `rst_n` | passes on the RTL and the routed netlist, `REVISION` 0xB0 | passes on the RTL and the routed netlist | fails on bit 5, as it must | `irq-bench`, `b0-irq-netlist` |
+| Memory bypass in test mode | each port's read data is its bypass register | passes on the RTL; **cannot run on the routed netlist** (listed miss) | RTL only | RTL only | `bypass-sim`, `b0-benches`, `b0-bypass-netlist` |
 | Control outputs after reset, four-state | no X | none | none | none | `xreset-sim` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide, over 50 um | no violation | no violation | no violation | `tm2-spacing` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 with the extra benches, 27 of 30 by the design bench; 19 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
-| Equivalence | proved | routed netlist against A1's synthesized RTL; the change on CI's placed spares against A1's RTL | placed and routed netlists against A0's RTL | equivalent | sign-off `equiv`, `make ci` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 by the design bench; 19 of 20 in control | 28 of 30 with the extra benches, 27 of 30 at `--release` (R16c); 19 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
+| Equivalence | proved | routed netlist against B0's RTL; B0's RTL area change against A1's RTL from reset | routed netlist against A1's synthesized RTL; the change on CI's placed spares against A1's RTL | placed and routed netlists against A0's RTL | sign-off `equiv`, `make b0-area-proof`, `make ci` |
 
 ## Closed and open
 
-Closed: every check of the sign-off command on all four dies; every target
-of the specification that the project's own scripts measure, on each
-layout; both revisions' stuck-at test coverage of at least 95% by the
-project's own fault simulation, with every pattern's responses checked on
-each revision's routed netlist, 1,000 sampled detected faults forced and
-failing their pattern, and the broken pattern files failing, a file made on
-another netlist among them. A1's `frozen` check passes with the base layers
-kept and no cell added, removed, moved or resized, A1's interrupt bench
-passes on its RTL and its routed netlist, and releases 1.0 and 1.1 keep
-their final DEFs. `signoff/pending` is empty, and the locked testbench,
-model and patch are unchanged.
+Closed in release 1.5 (work build R16; the clean-checkout run is recorded in
+`runs/r16_b0.rst` section 7): B0 passes every check of the sign-off command
+(SIGNOFF PASS, 29 checks, with its die-area goal of 4,411,800 um2) and every
+script that the project runs on it: clock report, scan shift, four-state
+reset, BIST, power ratio, TopMetal2 spacing, filler rules, signal layers,
+spare distance at 150 um, spare list, tie clusters, pad pitch, area
+report, the interrupt bench on the routed netlist and the IR maps. The
+area change of B0's RTL is proved equal to A1's RTL from reset. A1's
+release run passes (R16c), and the kit's extra DRC rules on A1's GDS found
+no marker of the design's own (R16b). `make ci` adds B0 through placement
+with its tie, spare and pad checks and their bad inputs, the proof of the
+area change, and B0's benches on its RTL.
+
+Open in release 1.5, each in `signoff/pending` or listed here:
+
+- Cell area: B0 is 3.99% below A0, not 5% (`b0-cell-area` in
+  `signoff/pending`; `doc/spec.rst` 17.6 lists what was tried at each
+  cause).
+- Tracking cell power: B0's 19.778 mW is 0.006 mW above A1's 19.772 mW
+  (`b0-tracking-power`); virus, idle and leakage power are below A1's.
+- The bypass bench cannot run on B0's routed netlist: it reads signals
+  inside each `sram_bypass` instance that the flat netlist does not name
+  (`make b0-bypass-netlist` fails, a listed miss). It passes on B0's RTL.
+- The kit's extra DRC rules on B0's GDS were still running when this was
+  written (R16-x).
 
 Where release 1.4 differs from release 1.3 (`runs/r15_revisions.rst`):
 
@@ -135,15 +181,16 @@ bench's references into the wrappers do not exist); `smp_fifo`'s
 and the ring port's `accept` inverted for `command_data`, as in release 1.1
 (`runs/r12_eco.rst`).
 
-Not run for this release: `signoff run signoff/brubru_compact_a1.toml
---release` (the release bars on A1) was not made after R15, for want of
-time, and the kit's extra DRC rules ran on release 1.3's layout only.
+Release 1.4's runs made since: `signoff run signoff/brubru_compact_a1.toml
+--release` passes (R16c; a first attempt, R16a, read A0's DEF while a
+rebuild held release 1.0's in its place, and failed `frozen`), and the
+kit's extra DRC rules ran on A1's GDS (R16b).
 
 Known weaknesses:
 
-- The distance check's margin is 0.9 um: the farthest site, 159.1 um from a
-  group, lies in a three-row strip between the two east keep-outs that no
-  group fits into.
+- A0's distance check's margin is 0.9 um: the farthest site, 159.1 um from
+  a group, lies in a three-row strip between the two east keep-outs that no
+  group fits into. B0's groups reach every sampled site within 142.3 um.
 - Two north-west spare groups sit 246 and 291 um from the nearest register
   of their root gate's domain, so a flop change there takes a long clock
   wire.
@@ -158,7 +205,11 @@ Known weaknesses:
   lack of transition patterns are as in release 1.3 (`runs/r14_patterns.rst`).
 - Density margins stay thin: global GatPoly 15.40% (minimum 15%) on A0.
 - The south edge of the compact die carries its pads at an 83 um bond pad
-  pitch; no package bonding rule is checked here.
+  pitch, B0's at 81 um; no package bonding rule is checked here.
+- B0's area change is proved with the reset held for 10 ticks of every
+  clock, more ring-clock ticks than the specified minimum reset gives; the
+  change moves core-clock registers alone. The proof does not cover scan
+  shift and capture or the crossings.
 - As in release 1.1: the late-fault BIST runs exercise one alignment of
   `bist_done` against `ring_clk`, in zero delay; the capture-mode run stops
   `core_clk` just after a `meas_clk` fall; SRAM power is an estimate from
@@ -190,10 +241,16 @@ quaigh 0.0.5 from crates.io (`make dft-generator`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage and mutants, the flow through global placement with its checks, equivalence of that netlist with the RTL and the early sign-off, for the 2,348 um die and the compact die (revision A0); lock, design and testbench of release 1.1's patched copy; the bad inputs of the floorplan and filler checks; the pattern flow on the compact die's placed netlist with the STIL, two serial patterns and the bad pattern files; the spare distance check and its bad inputs on that placement; A1's change mapped onto its spares and proved equal to A1's RTL; A1's interrupt bench on its RTL and on A0's as a bad input |
-| `make signoff` | releases 1.0 and 1.1 and revisions A0 and A1 from a clean checkout to GDS, four sign-offs and the project's own scripts on each layout (on A0 the spare distance and list, on A1 its interrupt bench on the routed netlist), then both revisions' patterns and their checks; fails unless all four are SIGNOFF PASS, every script passes and the patterns reach 95% and pass their checks |
+| `make ci` | the test command: testbench, coverage and mutants, the flow through global placement with its checks, equivalence of that netlist with the RTL and the early sign-off, for the 2,348 um die and the compact die (revision A0); lock, design and testbench of release 1.1's patched copy; the bad inputs of the floorplan and filler checks; the pattern flow on the compact die's placed netlist with the STIL, two serial patterns and the bad pattern files; the spare distance check and its bad inputs on that placement; A1's change mapped onto its spares and proved equal to A1's RTL; A1's interrupt bench on its RTL and on A0's as a bad input; B0 through placement with the floorplan check against its target, the tie clusters, the spare reach at 150 um and the pad pitch with their bad inputs, equivalence of its placed netlist and the early sign-off; the proof of B0's area change against A1's RTL and its bad input; the bypass and interrupt benches on B0's RTL |
+| `make signoff` | releases 1.0 and 1.1, revisions A0 and A1 and revision B0 from a clean checkout to GDS in four lanes side by side (sign-offs on cores 0-7, builds, scripts, patterns), five sign-offs (B0's with `--release`) and the project's own scripts on each layout, the patterns of A0, A1 and B0 with their checks; fails unless all five are SIGNOFF PASS, the four released final DEFs equal `signoff/released_defs.sha256`, every script passes and the patterns reach 95% and pass their checks |
 | `make compact` | revision A0: release 1.1's copy with the memory bypass and the revision patch (`make compact-source`), synthesized and laid out with the spare groups in the compact die, then streamed with the dense fill (`build/compact`) |
 | `make a1` | revision A1: the change of `flow/compact/a1_change.tcl` mapped onto A0's spares and routed on A0's database (`build/compact/.../a1`), with A1's RTL (`make a1-source`) synthesized for the proof (`make a1-synth`) |
+| `make b0` | revision B0: A1's copy with the area change and the revision patch (`make b0-source`), synthesized and laid out with B0's settings (`flow/b0/`) in `build/b0`, streamed with B0's fill profile |
+| `make b0-scripts`, `make b0-views`, `make dft-atpg-b0`, `make dft-checks-b0` | the project's scripts on B0 after its sign-off, its hand-off views with the spare list into `build/views-b0`, its stuck-at patterns and their checks |
+| `make b0-area-proof`, `make b0-area` | the proof of B0's area change against A1's RTL; B0's area by class and unit against A0's (`make area-report-a0` for A0's alone) |
+| `make tie-clusters`, `make pad-pitch` | every tie net of a DEF against the tie rule, and every edge's pad pitch, with `-bad-input` targets |
+| `make b0-trial TRIAL=name TRIAL_CPUS=8-11 TRIAL_SETTINGS="..."` | one B0 outline or setting to global routing in `build/trials/name` |
+| `make drc-extra-a1`, `make drc-classes-a1` | the kit's DRC deck with its extra rules on A1's GDS and its markers by class (over an hour; not in `make signoff`) |
 | `make dft-atpg`, `make dft-atpg-a1` | each revision's stuck-at patterns and coverage report into `build/compact/dft` and `build/compact/dft_a1`; fail below 95% test coverage |
 | `make dft-checks`, `make dft-checks-a1` | the STIL program, the serial, parallel-load and fault-injection runs on the revision's routed netlist, the netlist checksum and the bad pattern files |
 | `make spare-distance`, `make spare-list` | the distance from every standard-cell site to a spare group, and the spare list of the final DEF against the list at insertion |
@@ -212,7 +269,7 @@ quaigh 0.0.5 from crates.io (`make dft-generator`).
 
 | File | Contents |
 |---|---|
-| `doc/spec.rst` | the specification: data flow, clocks, resets, modes, pipeline, floorplan (the compact die's in 8.5), clock tree, power plan and the release 1.1 to 1.4 changes (the test protocol, fault model and coverage in 15, the spare cells and the metal-only change in 16) |
+| `doc/spec.rst` | the specification: data flow, clocks, resets, modes, pipeline, floorplan (the compact die's in 8.5), clock tree, power plan and the release 1.1 to 1.5 changes (the test protocol, fault model and coverage in 15, the spare cells and the metal-only change in 16, revision B0's area, outline, ties and spares in 17) |
 | `doc/interface.rst` | pins, register ring, register map, records and the outcome where requests meet |
 | `doc/units.rst` | unit boundaries and internal buses |
 | `doc/design_review.rst` | review findings and the test or run that covers each |
@@ -220,5 +277,6 @@ quaigh 0.0.5 from crates.io (`make dft-generator`).
 | `runs/` | run table, run records and report excerpts |
 | `eco/` | the release 1.1 patch, its design file, the patch derivation and the ECO layout script |
 | `flow/compact/` | the compact die's flow settings, outline, macro arrangement, floorplan target, spare groups, memory bypass and revision patches, design files, and A1's change and its mapping script |
+| `flow/b0/` | revision B0: its make file, flow settings, revision and area patches, design file, floorplan target, pad script, tie rule, tie cluster hook and checks |
 | `dft/` | the stuck-at pattern flow (test model, fault simulation, generator partitions), the STIL writer and the simulator checks of the patterns |
 | `tools/README.rst` | tool versions and which tool runs each step |
