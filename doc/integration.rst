@@ -44,13 +44,13 @@ Figure                          Release 1.0 (R11) Release 1.1 (R12) Release 1.2 
 =============================== ================= ================= ================= ================= ================= ================= ========================
 Die                             2348 um square    2348 um square    2125 um square    2148 um square    2155 um square    2098 um square    sign-off ``goals``
 Cells added by the ECO          none              391 (0 moved)     not an ECO        not an ECO        A1: 0 (26 spares) not an ECO        sign-off ``frozen``
-Flops                           8,897, all on     8,919; the 22 new 8,919, all on     9,239, all on     9,337 (98 spare)  R16: to be filled sign-off ``size``
+Flops                           8,897, all on     8,919; the 22 new 8,919, all on     9,239, all on     9,337 (98 spare)  8,993 (102 spare) sign-off ``size``
                                 scan chains       ones on no chain  scan chains       scan chains       all on chains
-Worst setup slack, slow         +0.211 ns         +0.212 ns         +0.246 ns         +0.141 ns         +0.124 ns         R16: to be filled sign-off ``slack``
-Worst hold slack, fast / slow   +0.055 / 0.122 ns +0.053 / 0.114 ns +0.055 / 0.187 ns +0.015 / 0.071 ns +0.070 / 0.262 ns R16: to be filled sign-off ``slack``
-Idle / tracking cell power      2.590 / 18.639 mW 2.604 / 18.660 mW 2.427 / 19.031 mW 2.782 / 19.336 mW 2.512 / 19.772 mW R16: to be filled ``make power-ratio``
-Virus power                     81.01 mW          81.05 mW          82.04 mW          82.49 mW          83.66 mW          R16: to be filled sign-off ``power``
-Static IR drop, VDD / VSS       0.449% / 0.375%   0.449% / 0.375%   0.498% / 0.372%   0.513% / 0.364%   0.474% / 0.355%   R16: to be filled sign-off ``ir``
+Worst setup slack, slow         +0.211 ns         +0.212 ns         +0.246 ns         +0.141 ns         +0.124 ns         +0.128 ns         sign-off ``slack``
+Worst hold slack, fast / slow   +0.055 / 0.122 ns +0.053 / 0.114 ns +0.055 / 0.187 ns +0.015 / 0.071 ns +0.070 / 0.262 ns +0.081 / 0.250 ns sign-off ``slack``
+Idle / tracking cell power      2.590 / 18.639 mW 2.604 / 18.660 mW 2.427 / 19.031 mW 2.782 / 19.336 mW 2.512 / 19.772 mW 2.412 / 19.778 mW ``make power-ratio``
+Virus power                     81.01 mW          81.05 mW          82.04 mW          82.49 mW          83.66 mW          80.61 mW          sign-off ``power``
+Static IR drop, VDD / VSS       0.449% / 0.375%   0.449% / 0.375%   0.498% / 0.372%   0.513% / 0.364%   0.474% / 0.355%   0.486% / 0.342%   sign-off ``ir``
 Stuck-at test coverage          none              none              none              96.28%            96.54% / 96.58%   R16: to be filled ``make dft-atpg``
 =============================== ================= ================= ================= ================= ================= ================= ========================
 
@@ -763,8 +763,9 @@ tell them apart. For the package, B0 differs from A1 as follows:
   dies and sets the bond wire and capillary rules on that edge. The space
   left in the south row goes to its two ends (``flow/b0/pads.tcl``), and
   the other three edges keep the uniform spacing of ``flow/pads.tcl``.
-* The bond pad positions of B0 are R16: to be filled (``doc/pad_table.py``
-  on B0's routed DEF).
+* B0's bond pad positions are not tabled here; ``python3 doc/pad_table.py``
+  on B0's routed DEF (``build/b0/orfs/results/ihp-sg13g2/brubru/base/6_final.def``)
+  writes them, as it wrote section 2.7's.
 
 A tester reads ``REVISION`` over the ring in functional mode before the scan
 program and loads B0's program on a die that reads 0x0000_00B0, as for A0
