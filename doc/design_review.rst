@@ -162,37 +162,38 @@ R42  Release 1.3's bypass added 0.355 mW of idle power (14.4% medium   The power
 R43  With two revisions, a pattern set could be applied to    medium   Every pattern set and STIL file names the SHA-256 of   ``dft-checks``, ``dft-checks-a1``, ``dft-
      the other revision's netlist                                      its netlist and the revision; every check compares     bad-patterns`` (R15)
                                                                        them
-R44  The tag is cost-sensitive, and the 2,155 um die of A0    medium   Release 1.5, revision B0: A1's function synthesized    B0 sign-off (``signoff/brubru_b0.toml``)
-     and A1 spends area that the function does not need, a             and laid out again in a 2,098 um die (4,401,604 um2),  with the goal ``die_area_um2`` at most
-     tie cell for every tied pin and clock leaf cells mostly           with one tie for each cluster of at most 8 loads       4,410,000; ``tie-clusters`` and
-     of eight- and sixteen-fold drive. A0's area table puts            within 50 um, four-fold clock leaf inverters and the   ``tie-clusters-bad-input``;
-     ties at 1.36% and the clock tree at 3.83% of its cell             outline counted with them (``doc/spec.rst`` 17). Spare ``b0-scripts``; ``make signoff`` on all
-     area (R16)                                                        groups as in A0, ``REVISION`` 0xB0, its own flow files five dies (open)
-                                                                       (``flow/b0/``), build folder and sign-off
+R44  The tag is cost-sensitive, and the 2,155 um die of A0    medium   Release 1.5, revision B0: A1's function with 350       B0 sign-off (signoff/brubru_b0.toml) with
+     and A1 spends area that the function does not need. A0's          registers fewer (a proved RTL patch), one tie for each the goal die_area_um2 at most 4,411,800:
+     area table (R16) puts 60% of the cells in scan flops,             cluster of at most 8 loads within 50 um, A0's spare    PASS in the work build (R16); tie-
+     already the kit's smallest scan master, 1.36% in ties             grid with a 150 um reach, the outline counted with     clusters, b0-scripts; cell area 3.99%
+     and 3.83% in the clock tree                                       them at 75% in a 2,098 um die (4,401,604 um2, 5.22%    below A0, short of 5% (open,
+                                                                       below A0; doc/spec.rst 17). REVISION 0xB0, its own     signoff/pending); make signoff on all five
+                                                                       flow files (flow/b0/), build folder and sign-off       dies (R16, section 7 of runs/r16_b0.rst)
                                                                        configuration
-R45  With A1's copy and the base letter alone changed, B0     high     B0's patch sets the base letter to B, the metal number B0 sign-off ``bench`` and ``gatesim``; the
-     reads 0xB1, which the model copy and the interrupt bench          to 0 and the model copy's revision value to 0xB0. The  interrupt bench on B0's RTL
-     do not expect, so the testbench fails (case N1)                   RTL proof holds the whole ``REVISION`` value equal,    (``b0-benches`` in ``b0-ci``) and routed
-                                                                       and the interrupt bench runs with B0's revision        netlist (``b0-irq-netlist`` in
-                                                                                                                              ``b0-scripts``) (open)
-R46  Removing constant registers by a synthesis setting       high     The register policy stays. A constant register goes    B0 sign-off ``rtl`` and ``equiv``; the
-     breaks the register policy, and the sign-off's ``rtl``            only in B0's RTL patch, as a listed area change with   equivalence checker's proof of B0's RTL
-     check fails (case N2)                                             its line of the area report, checked by a proof of     against A1's, which has no make target yet
-                                                                       B0's RTL against A1's                                  (open)
-R47  B0's changes to shared scripts and settings would move   high     Every B0 setting is B0's own (``flow/b0/``) or a       the DEF comparison in ``make signoff``
-     the final layouts of releases 1.0 and 1.1 and of                  ``BRUBRU_`` switch of the compact scripts, off by      (part ``released-defs``) (open)
-     revisions A0 and A1 (case N3)                                     default. ``make signoff`` compares the four earlier
-                                                                       final DEFs with release 1.4's checksums
-                                                                       (``signoff/released_defs.sha256``) and fails on a
-                                                                       difference
-R48  The area targets of the causes did not add up to the die medium   Outline trials are compared at global route            the outline trials in the run record; B0
-     target (case N4)                                                  (``b0-trial``), the smallest that passes is routed,    sign-off with the goal ``die_area_um2``
-                                                                       and the outline is frozen only when B0's sign-off      (open)
-                                                                       ``slack`` and ``routing`` are clean
-R49  The cell-area saving compared figures counted by         medium   A0 and B0 are counted on their final DEFs by one rule  ``b0-area`` in ``b0-scripts``, the area
-     different rules (case N5)                                         (``checks/area_report.py``, equal to the sign-off's    table of the run record on both final DEFs
-                                                                       ``cell_area_um2``), and B0's floorplan estimate is     (A0's in ``runs/r16_area_a0.rst``, R16);
-                                                                       never below its placed count                           B0's floorplan count against its placed
-                                                                                                                              area in the run record (open)
-
+R45  With A1's copy and the base letter alone changed, B0     high     B0's patch sets the base letter to B, the metal number B0 sign-off bench and gatesim (PASS, R16);
+     reads 0xB1, which the model copy and the interrupt bench          to 0 and the model copy's revision value to 0xB0. The  the interrupt bench on B0's RTL
+     do not expect, so the testbench fails (case N1)                   RTL proof holds the whole REVISION value equal, and    (b0-benches in b0-ci) and routed netlist
+                                                                       the interrupt bench runs with B0's revision            (b0-irq-netlist in b0-scripts): both pass,
+                                                                                                                              REVISION reads 0xB0 (R16)
+R46  Removing constant registers by a synthesis setting       high     The register policy stays. A register goes only in     B0 sign-off rtl and equiv (PASS, R16);
+     breaks the register policy, and the sign-off's rtl check          B0's RTL patch (flow/b0/area_b0.patch), as a listed    make b0-area-proof: A1's RTL equal to A1's
+     fails (case N2)                                                   area change with its line of the area report, checked  with the area change, from reset,
+                                                                       by a proof of B0's RTL against A1's; synthesis without registers free (EQUIVALENT, in make ci);
+                                                                       the policy found 49 constant registers, none taken     its bad input fails
+R47  B0's changes to shared scripts and settings would move   high     Every B0 setting is B0's own (flow/b0/) or an          A0 rebuilt with the switches in the work
+     the final layouts of releases 1.0 and 1.1 and of                  environment switch of the compact scripts that is off  build: final DEF 72f45b7e as released
+     revisions A0 and A1 (case N3)                                     unless B0's make file sets it. make signoff compares   (R16); the DEF comparison in make signoff
+                                                                       the four earlier final DEFs with release 1.4's         (part released-defs, R16 section 7)
+                                                                       checksums (signoff/released_defs.sha256) and fails on
+                                                                       a difference
+R48  The area targets of the causes did not add up to the die medium   Outline trials are compared at global route            the outline trials in runs/r16_b0.rst (a
+     target (case N4)                                                  (b0-trial), the smallest that passes is routed, and    2,095 um trial stops in the pad row; 2,098
+                                                                       the outline is frozen only when B0's sign-off slack    um routed); B0 sign-off slack and routing
+                                                                       and routing are clean                                  clean and the goal die_area_um2 met (R16)
+R49  The cell-area saving compared figures counted by         medium   A0 and B0 are counted on their final DEFs by one rule  b0-area in b0-scripts:
+     different rules (case N5)                                         (checks/area_report.py, equal to the sign-off's        runs/r16_area_a0.rst and
+                                                                       cell_area_um2), and B0's floorplan estimate is never   runs/r16_area_b0.rst, both equal to their
+                                                                       below its placed count                                 sign-off's figure; B0's count at the
+                                                                                                                              floorplan 936,727 um2 against 932,798 um2
+                                                                                                                              placed (R16)
 ==== ======================================================== ======== ====================================================== ==========================================
