@@ -50,6 +50,9 @@ R15b release 1.4, revision A1 (metal only), e7e05e1       sign-off  +0.124      
 R16a A1 --release: FAIL, frozen read release 1.0's DEF    sign-off  +0.124         0        +0.070    as R15b            0        971,588         71.0% r16_a1_handoff.rst
 R16b kit DRC with extra rules on A1's GDS, 4,438 markers  DRC       as R15b        as R15b  as R15b   as R15b            as R15b  971,588         71.0% r16_a1_handoff.rst
 R16c A1 --release again, nothing rebuilt: PASS (31)       sign-off  +0.124         0        +0.070    as R15b            0        971,588         71.0% r16_a1_handoff.rst
+T16a B0 outline trials t1 to t11, global route            global    +0.12..+0.42   0        not read  none short         -        932,770 (t11)   -     r16_b0.rst
+T16b B0 without the area change, first sign-off           sign-off  +0.230         0        +0.056    0                  density  967,884         76.8% r16_b0.rst
+R16w release 1.5, revision B0, work build, 5a2bcbc        sign-off  +0.128         0        +0.081    0                  0        932,798         74.9% r16_b0.rst
 ==== ==================================================== ========= ============== ======== ========= ================== ======== =============== ===== =======================
 
 The areas of R06 to R08 are the sign-off reports' own figures. R03 and R04
