@@ -14,7 +14,7 @@ bypass of the SRAMs to it, 37,955 in revision A0 of release 1.4, to
 which the layout adds 1,225 spare cells, and 35,831 in revision B0 of
 release 1.5, whose RTL drops 350 registers that hold no needed state.
 
-<img src="runs/brubru_compact_layout.png" width="360" alt="Routed compact die, revision A1">
+<img src="runs/brubru_b0_layout.png" width="360" alt="Routed compact die, revision B0">
 
 **Release 1.5 (revision B0) is being released from commit `3c5465d`.
 Status: B0 signed off in the work build (SIGNOFF PASS, 29 checks, run R16);
