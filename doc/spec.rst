@@ -915,7 +915,12 @@ soft channel if need be. Two groups were added, in the corner channels
 between ``u_sched_bank1`` and ``u_sched_bank0`` (west) and between
 ``u_meas_bank0`` and ``u_meas_bank1`` (east). Each spare flop takes the
 gated clock of the idle-closed root gate whose registers lie nearest its
-group, as in A0, and sits on the chains. The distance check runs on B0 with
+group, as in A0, and sits on the chains. This leaves the north-west groups
+far from their domain: groups 49 and 42 lie 380 and 333 um from the nearest
+register of an idle-closed domain, and groups 43, 35 and 36 between 150 and
+203 um, since the schedule banks and the logic there belong to domains that
+stay clocked at idle (A0: 246 and 291 um at most). A flop change there takes
+a long clock wire; this is open. The distance check runs on B0 with
 a limit of 150 um (``make b0-scripts``), the spare list is among B0's views
 (``make b0-views``).
 

@@ -135,3 +135,7 @@ with the engine's input inverted.
 * The area change's proof holds the reset for 10 ticks of every clock, more
   ring-clock ticks than the specified minimum reset gives; the change moves
   core-clock registers alone.
+* The north-west spare groups lie far from the registers of an idle-closed
+  domain: groups 49 and 42 at 380 and 333 um, groups 43, 35 and 36 at 150
+  to 203 um (B0's ``spare_clocks.rpt``), against A0's 246 and 291 um.
+  B0's grid and clock choice did not fix this.

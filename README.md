@@ -191,9 +191,13 @@ Known weaknesses:
 - A0's distance check's margin is 0.9 um: the farthest site, 159.1 um from
   a group, lies in a three-row strip between the two east keep-outs that no
   group fits into. B0's groups reach every sampled site within 142.3 um.
-- Two north-west spare groups sit 246 and 291 um from the nearest register
-  of their root gate's domain, so a flop change there takes a long clock
-  wire.
+- Two north-west spare groups of A0 sit 246 and 291 um from the nearest
+  register of their root gate's domain, so a flop change there takes a long
+  clock wire. B0 does not fix this: its groups 49 (added for the west corner
+  channel) and 42 sit 380 and 333 um from the nearest register of any
+  idle-closed domain, and groups 43, 35 and 36 between 150 and 203 um
+  (`spare_clocks.rpt` of B0's place stage); the north-west holds the
+  schedule banks and logic of domains that stay clocked at idle.
 - A1's change reaches groups up to 178 um from the gates' aim points, and
   the read-data decode alone takes 19 spares; a larger change in that area
   would run out of NOR2 spares near the register file first.
