@@ -139,3 +139,33 @@ drc-reference-bad-input:
 	  --place io:sg13g2_IOPadIn@0,0 --place io:sg13g2_IOPadNone@0,180 > $(DRC_EXTRA_DIR)/bad/missing.log 2>&1
 	grep 'DRC REFERENCE FAIL: no cell sg13g2_IOPadNone' $(DRC_EXTRA_DIR)/bad/missing.log
 	@echo "drc_reference failed on both bad inputs, as it must"
+
+# =============================================================================
+# Extra-rule run on revision B0's GDS
+# =============================================================================
+
+# As for A1, into a folder of its own, with the markers classed against the
+# reference layouts of kit cells that drc-reference-a1 made (DRC_B0_REFERENCE).
+DRC_B0_DIR       ?= build/drc_extra_b0
+DRC_B0_GDS       ?= $(B0_DIR)/$(DESIGN_TOP).gds
+DRC_B0_REPORT     = $(DRC_B0_DIR)/run/$(basename $(notdir $(DRC_B0_GDS)))_$(DESIGN_TOP)_full.lyrdb
+DRC_B0_BACK      ?= $(B0_OUT)/drc/back.lyrdb
+DRC_B0_REFERENCE ?= $(DRC_A1_REFERENCE)
+
+.PHONY: drc-extra-b0 drc-classes-b0
+
+drc-extra-b0:
+	@test -f $(DRC_B0_GDS) || { echo "drc-extra-b0: $(DRC_B0_GDS) is missing (make b0)"; false; }
+	@mkdir -p $(DRC_B0_DIR)
+	$(call kit-drc,$(DRC_B0_GDS),$(DESIGN_TOP),$(DRC_B0_DIR)/run)
+	grep -E 'Elapsed|Maximum resident' $(DRC_B0_DIR)/run.time
+	$(MAKE) --no-print-directory drc-classes-b0
+
+drc-classes-b0:
+	@test -s $(DRC_B0_REPORT) || { echo "drc-classes-b0: $(DRC_B0_REPORT) is missing (make drc-extra-b0)"; false; }
+	@test -s $(DRC_B0_BACK) || { echo "drc-classes-b0: $(DRC_B0_BACK) is missing"; false; }
+	@ls $(DRC_B0_REFERENCE)/*.places > /dev/null 2>&1 || { echo "drc-classes-b0: no references (make drc-reference-a1)"; false; }
+	$(PYTHON_EXE) checks/drc_classes.py $(DRC_B0_GDS) $(DRC_B0_REPORT) \
+	  --places $(DRC_B0_DIR)/extra.places --reference $(DRC_B0_REFERENCE)/*.places
+	$(PYTHON_EXE) checks/drc_classes.py $(DRC_B0_GDS) $(DRC_B0_BACK) \
+	  --places $(DRC_B0_DIR)/back.places --reference $(DRC_B0_REFERENCE)/*.places
