@@ -236,7 +236,8 @@ fill-rules-bad-input:
 	$(PYTHON_EXE) tests/cases/fill_close_shapes.py build/checks/fill/close.gds
 	! $(PYTHON_EXE) checks/fill_rules.py build/checks/fill/close.gds > build/checks/fill/close.log
 	grep -q '^FAIL GFil.b' build/checks/fill/close.log && grep -q '^FAIL M2Fil.b' build/checks/fill/close.log
-	grep -q 'FILL RULES FAIL: 2 of 14 rules' build/checks/fill/close.log
+	grep -q '^FAIL GFil.j' build/checks/fill/close.log
+	grep -q 'FILL RULES FAIL: 3 of 15 rules' build/checks/fill/close.log
 	@echo "fill_rules failed on the bad input, as it must"
 
 tm2-spacing-bad-input:

@@ -10,8 +10,10 @@
 # shapes (AFil.c, GFil.d, MxFil.c) and density. Filler width and filler
 # spacing are among the kit's extra rules, which a sign-off of this size
 # leaves out; this script checks those on the filler datatype (22) of each
-# layer, as the rules' own values below give them. It fails on a GDS without
-# filler on any of these layers.
+# layer, as the rules' own values below give them, and GFil.j, the end cap
+# of GatPoly filler over Activ filler, which the deck checks as Activ filler
+# enclosed by GatPoly filler. It fails on a GDS without filler on any of
+# these layers.
 
 import sys
 
@@ -24,6 +26,7 @@ RULES = [
     ("AFil.b Min. Activ:filler space = 0.42", 1, "space", 0.42),
     ("GFil.b Min. GatPoly:filler width = 0.70", 5, "width", 0.70),
     ("GFil.c Min. GatPoly:filler space = 0.80", 5, "space", 0.80),
+    ("GFil.j Min. GatPoly:filler extension over Activ:filler (end cap) = 0.18", 1, "enclosed", 0.18),
 ] + [
     rule
     for name, number in (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67))
@@ -51,6 +54,12 @@ def main(path, top_name=None):
         distance = int(round(value / dbu))
         if kind == "width":
             found = shapes.width_check(distance)
+        elif kind == "enclosed":
+            # Activ filler enclosed by GatPoly filler, as the deck's ext_enclosed
+            poly_index = layout.find_layer(5, FILLER)
+            poly = db.Region(top.begin_shapes_rec(poly_index)) if poly_index is not None else db.Region()
+            poly.merge()
+            found = shapes.enclosed_check(poly, distance)
         else:
             found = shapes.space_check(distance)
         count = found.count()

@@ -14,7 +14,8 @@ Revision B0 (``doc/spec.rst`` section 17) was built in the work build
 with ``signoff run signoff/brubru_b0.toml -j 8 --record --out
 build/signoff/b0`` on the files of commit ``5a2bcbc`` (the commit that
 recorded its figures in ``runs/signoff.csv`` is ``e5d22ea``). The release run from a clean checkout
-of ``e5d22ea`` (``make signoff``, all five dies) is section 7. The runs of
+of ``e5d22ea``, moved to ``3c5465d`` (``make signoff``, all five dies), is
+section 7. The runs of
 this record, in the order made:
 
 ========== ====================================================== =====================================
@@ -121,6 +122,110 @@ A1's RTL equal to A1's RTL with the change (EQUIVALENT, exit 0, about
 12 s), and ``make b0-area-proof-bad-input`` gives NOT-EQUIVALENT on a copy
 with the engine's input inverted.
 
+7 Release run
+=============
+
+A fresh clone of commit ``e5d22ea`` in ``/var/cache/rel15`` with an empty
+``build/`` ran ``make signoff`` from 07:08:57 UTC. At 07:42 the clone was
+moved to ``3c5465d``, which differs from ``e5d22ea`` in ``flow/b0/b0.mk``
+alone: B0's script list without the bypass bench on the routed netlist,
+which cannot run there (section 6). No stage reads ``b0.mk``'s script
+list, and the B0 scripts lane read the file only after 08:43, so every
+stage and script ran on the files of ``3c5465d``. The lanes ran as
+``make signoff`` sets them (sign-offs on cores 0 to 7, eight jobs; builds on
+7 to 14; scripts on 12 to 14; patterns on 8 to 11, four jobs).
+
+================== ============================================================= ==========
+Part               Result                                                        Ended
+================== ============================================================= ==========
+release-builds     releases 1.0 and 1.1 built to GDS                             07:15:15
+release-1.0        SIGNOFF PASS brubru: 29 passed; lock, frozen, rebuilt,        
+                   levels, faults not applicable
+scripts-1.0        passed                                                        07:34:36
+builds             A0, A1 and B0 built to GDS                                    07:36:38
+released-defs      the four released final DEFs equal                            07:49:36
+                   ``signoff/released_defs.sha256``
+release-1.1        SIGNOFF PASS brubru-eco: 30 passed
+scripts-1.1        passed                                                        07:52:00
+A0                 SIGNOFF PASS brubru-compact-a0: 29 passed
+patterns-A0        96.54%, 2,468 patterns, checks passed                         08:09:05
+scripts-A0         passed                                                        08:13:04
+A1                 SIGNOFF PASS brubru-compact-a1: 30 passed (``frozen`` in)
+scripts-A1         passed                                                        08:33:46
+patterns-A1        checks passed                                                 08:39:28
+B0 (--release)     SIGNOFF PASS brubru-compact-b0: 29 passed, ``record`` 22 of   08:43
+                   22 equal to the work build's figures
+scripts-B0         passed                                                        08:47:24
+patterns-B0        see below
+================== ============================================================= ==========
+
+The lock check is not applicable in a clone outside the project's own
+folder, where there is no lock to compare with; ``signoff lock`` passes in
+the project (LOCK PASS, 11 locked files).
+
+Final DEFs (SHA-256):
+
+=========== ========================================================================
+Die         ``6_final.def``
+=========== ========================================================================
+Release 1.0 ``2ae30d643ad0c3cde2be0f49ad760c9070745176c51bdc5bebf498763e4b2743``
+Release 1.1 ``303a37799dd5d36e339508448e5bd9aa859d2c4ac13e95ac761f614df2fcc549``
+A0          ``72f45b7ebf32a40f68744307554629fd0c9876c0ad734075d2e5f3e43bba1725``
+A1          ``e990a0374a8147f3cd66301098c838f739e5e94e87f88180305dbdb20bf60934``
+B0          ``d1d16baca752135c2595a4cffec5f949bb34a48434f49d889fc4acc8d6bc1826``
+=========== ========================================================================
+
+The first four are release 1.4's. B0's equals the work build's (R16w), and
+its routed netlist is ``04cf4e6b8c5a17d4...``. B0's GDS holds the same
+layout as the work build's GDS on which the extra rules ran
+(``checks/gds_same.py``); the files differ only in their stream time
+stamps.
+
+B0's scripts in the release run gave the work build's figures: clock
+report insertion 2.08/0.87 ns and skew 0.39/0.13 ns (slow/fast), hold
+buffers 0.91%; power ratio 12.2% (2.412/19.778 mW); scan shift 2,249 +
+2,248 x 3; BIST fault-free and 13 stuck-bit runs; spare distance 142.9 um at
+most (limit 150 um), spare list as inserted; tie clusters at most 8 loads
+within 45.7 um; pad pitch 81 um south and 102 um elsewhere; area 932,797.6
+um2; the interrupt bench on the routed netlist, ``REVISION`` 0xB0.
+
+8 Extra DRC rules on B0 (R16-x)
+===============================
+
+The kit's DRC runner with its extra rules ran on B0's GDS of the work build
+(``build/drc_extra_b0/brubru_b0.gds``, the same layout as the release run's
+by ``checks/gds_same.py``), with ``--mp=2 --density_thr=2`` on cores 13 and
+14, from 06:50 to 08:43 UTC (1:53:01 wall, 8.6 GB peak), beside the release
+run. The markers were classed by ``checks/drc_classes.py`` against the
+reference layouts of A1's run (``build/drc_extra_a1/reference``; ``make
+drc-classes-b0``): 39,950 markers in 56 rows.
+
+================== ======= ======= =========================================== ==================
+Rule               Markers Places  Where                                       Class
+================== ======= ======= =========================================== ==================
+GFil.j             35,464  35,464  the top cell: B0's GatPoly fill              the design's own
+Pad.fR_*, Pad.kR   1,341           bond pads and pad cells                      kit cells, as R14
+metal1_pin_Offgrid 3,084           SRAM and clamp cells                         kit cells, as R14
+M2.c1              4       2       an SRAM row decoder                          kit cell, as R14
+Pad.d1R            57      24      pad fillers of one site beside pad cells     kit cells abutting,
+                                   and bond pads, mostly on the south edge      no reference
+================== ======= ======= =========================================== ==================
+
+GFil.j (GatPoly filler's end cap over Activ filler at least 0.18 um) is
+broken by B0's own fill: the b0 profile of ``flow/fill.py`` draws each
+unit's two GatPoly bars flush with the Activ square's upper and lower
+edges, where the dense profile keeps them 0.30 um inside. The sign-off's
+main deck does not hold this rule, and ``checks/fill_rules.py`` checked
+widths and spaces only, so neither saw it. B0 as released at ``3c5465d``
+therefore breaks an extra rule 35,464 times; the fix is the bars inside the
+square, and the check is added to ``checks/fill_rules.py`` (section 9).
+
+Pad.d1R (recommended space of 11.2 um from a pad opening to Activ) fires
+where the one-site pad fillers (``sg13g2_Filler200``) stand between B0's
+south pads, at places that A1's references do not show (A1 had 12 markers
+at 3 places, all shown). They lie inside and between the kit's cells, from
+B0's 1 um pad gaps; no reference layout of that arrangement was made.
+
 6 Open
 ======
 
@@ -139,3 +244,6 @@ with the engine's input inverted.
   domain: groups 49 and 42 at 380 and 333 um, groups 43, 35 and 36 at 150
   to 203 um (B0's ``spare_clocks.rpt``), against A0's 246 and 291 um.
   B0's grid and clock choice did not fix this.
+* B0 breaks the extra rule GFil.j 35,464 times in its own GatPoly fill
+  (section 8), and has 57 Pad.d1R markers beside its one-site south pad
+  gaps that no reference layout shows.

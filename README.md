@@ -118,8 +118,8 @@ R16c the release run of A1, R15 the release 1.4 run on revisions A0 and A1.
 | Metal-only change | base layers kept, no cell added, removed, moved or resized | not a change | frozen: 0, 0, 0, 0; 62 nets rerouted | not a change | sign-off `frozen`, `goals` |
 | Global-route overflow | none before detailed routing | none short of tracks | rerouted nets only, 0 | 0 | flow logs |
 | DRC, LVS, antennas, density | clean | 0 markers, LVS clean; GatPoly 16.17%, Metal2 35.27% global | 0 markers, LVS clean; GatPoly 15.40%, Metal2 35.32% global | 0 markers, LVS clean; GatPoly 15.40%, Metal2 35.33% | sign-off `drc`, `lvs`, `antenna`; `checks/density_report.py` |
-| Kit's extra DRC rules | markers classed | running (R16-x) | 4,438 markers, all inside kit cells or where kit cells abut (R16b) | not run | `drc-extra-a1`, `drc-classes-a1` |
-| Filler width and spacing (kit's extra rules) | clean | 14 of 14 rules clean | 14 of 14 rules clean | 14 of 14 | `fill-rules` |
+| Kit's extra DRC rules | markers classed | **35,464 GFil.j markers in B0's own fill** (open); 57 Pad.d1R in the south pad fillers without a reference; the rest in kit cells as in R14 (R16-x) | 4,438 markers, all inside kit cells or where kit cells abut (R16b) | not run | `drc-extra-a1`, `drc-classes-a1` |
+| Filler width, spacing and GatPoly end cap (kit's extra rules) | clean | 14 of 14 width and space rules clean; GFil.j (added since) fails on the released GDS | 14 of 14 rules clean | 14 of 14 | `fill-rules` |
 | Signal routing layers | Metal1 to Metal5 | none above Metal5 | none above Metal5 | 0 of 47,177 nets above Metal5 | `signal-layers` |
 | Scan shift, four chains at 25 MHz | every flop, every bit through | 2,249 + 2,248 x 3 (8,993 with the 102 spare flops), 0 wrong | 2,335 + 2,334 x 3 (9,337 with the spares), 0 wrong | the same | `scan-sim` |
 | Stuck-at test coverage | at least 95% | from the release run (section 7 of R16) | 96.58% (fault coverage 91.66%), 2,587 patterns, 242.0 ms at 25 MHz | 96.54% (fault coverage 91.59%), 2,468 patterns, 230.9 ms at 25 MHz | `dft-atpg`, `dft-atpg-a1`, `dft-atpg-b0` |
@@ -157,8 +157,19 @@ Open in release 1.5, each in `signoff/pending` or listed here:
 - The bypass bench cannot run on B0's routed netlist: it reads signals
   inside each `sram_bypass` instance that the flat netlist does not name
   (`make b0-bypass-netlist` fails, a listed miss). It passes on B0's RTL.
-- The kit's extra DRC rules on B0's GDS were still running when this was
-  written (R16-x).
+- The kit's extra DRC rules on B0's GDS (R16-x, `runs/r16_b0.rst` section
+  8) found 35,464 GFil.j markers in B0's own GatPoly fill: the b0 fill
+  profile drew each unit's GatPoly bars flush with the Activ square's edges,
+  where the rule asks an end cap of 0.18 um. The sign-off's main deck does
+  not hold GFil.j, and `checks/fill_rules.py` did not check it then; it
+  does now (15 rules, with a bad input that breaks it), and fails on the
+  released B0 GDS. B0 as released at `3c5465d` is therefore not clean in
+  the extra rules. The profile is mended after the release run (bars 0.18
+  um inside the square); B0 needs its layout streamed again and signed off
+  before it can replace A1.
+- 57 Pad.d1R markers (recommended 11.2 um from a pad opening to Activ) lie
+  in the one-site pad fillers between B0's south pads, at places that no
+  reference layout shows.
 
 Where release 1.4 differs from release 1.3 (`runs/r15_revisions.rst`):
 
