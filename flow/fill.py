@@ -111,11 +111,12 @@ UNIT_POLY = [(0.0, 0.45, 4.8, 1.85), (0.0, 2.75, 4.8, 4.15)]
 if dense:
     UNIT_POLY = [(0.0, 0.30, 4.8, 1.875), (0.0, 2.725, 4.8, 4.30)]
 
-# B0 profile: bars of 1.9 um 0.8 um apart, flush with the Activ square's
-# upper and lower edges, 0.8 um from the next unit's bars (the rules' 0.8),
-# 20.6% more GatPoly in each unit than the dense profile.
+# B0 profile: bars of 1.72 um 0.8 um apart (the rules' 0.8), 0.18 um inside
+# the Activ square's upper and lower edges, 9.2% more GatPoly in each unit
+# than the dense profile. Bars flush with those edges break GFil.j (end cap
+# of 0.18 um), which the kit's extra rules and checks/fill_rules.py hold.
 if b0:
-    UNIT_POLY = [(0.0, 0.0, 4.8, 1.9), (0.0, 2.7, 4.8, 4.6)]
+    UNIT_POLY = [(0.0, 0.18, 4.8, 1.9), (0.0, 2.7, 4.8, 4.42)]
 UNIT_SIZE = (4.8, 4.6)
 UNIT_SPACE = 1.0
 
