@@ -164,9 +164,11 @@ Open in release 1.5, each in `signoff/pending` or listed here:
   not hold GFil.j, and `checks/fill_rules.py` did not check it then; it
   does now (15 rules, with a bad input that breaks it), and fails on the
   released B0 GDS. B0 as released at `3c5465d` is therefore not clean in
-  the extra rules. The profile is mended after the release run (bars 0.18
-  um inside the square); B0 needs its layout streamed again and signed off
-  before it can replace A1.
+  the extra rules. The profile is mended after the release run (commit
+  "Fill, B0 profile": bars 0.18 um inside the square; on B0's sealed GDS
+  all 15 filler rules pass, GatPoly 15.47% and Metal2 35.27% global); B0
+  needs its layout streamed again with it, signed off and run through the
+  extra rules before it can replace A1.
 - 57 Pad.d1R markers (recommended 11.2 um from a pad opening to Activ) lie
   in the one-site pad fillers between B0's south pads, at places that no
   reference layout shows.
