@@ -51,7 +51,7 @@ Worst hold slack, fast / slow   +0.055 / 0.122 ns +0.053 / 0.114 ns +0.055 / 0.1
 Idle / tracking cell power      2.590 / 18.639 mW 2.604 / 18.660 mW 2.427 / 19.031 mW 2.782 / 19.336 mW 2.512 / 19.772 mW 2.412 / 19.778 mW ``make power-ratio``
 Virus power                     81.01 mW          81.05 mW          82.04 mW          82.49 mW          83.66 mW          80.61 mW          sign-off ``power``
 Static IR drop, VDD / VSS       0.449% / 0.375%   0.449% / 0.375%   0.498% / 0.372%   0.513% / 0.364%   0.474% / 0.355%   0.486% / 0.342%   sign-off ``ir``
-Stuck-at test coverage          none              none              none              96.28%            96.54% / 96.58%   R16: to be filled ``make dft-atpg``
+Stuck-at test coverage          none              none              none              96.28%            96.54% / 96.58%   96.13%            ``make dft-atpg``
 =============================== ================= ================= ================= ================= ================= ================= ========================
 
 2 Pads
@@ -795,7 +795,7 @@ B0's program is given in the following table (test time at 25 MHz).
 ======== ======================================= ================= ================= ================= =================
 Revision STIL program                            Patterns          Test time         Test coverage     Netlist SHA-256
 ======== ======================================= ================= ================= ================= =================
-B0       ``dft_checks/stil/brubru_B0.stil``      R16: to be filled R16: to be filled R16: to be filled R16: to be filled
+B0       ``dft_checks/stil/brubru_B0.stil``      2,433             219.2 ms          96.13%            ``04cf4e6b...``
 ======== ======================================= ================= ================= ================= =================
 
 ``make b0-views`` writes B0's hand-off views into ``build/views-b0``, as

@@ -16,13 +16,16 @@ release 1.5, whose RTL drops 350 registers that hold no needed state.
 
 <img src="runs/brubru_b0_layout.png" width="360" alt="Routed compact die, revision B0">
 
-**Release 1.5 (revision B0) is being released from commit `3c5465d`.
-Status: B0 signed off in the work build (SIGNOFF PASS, 29 checks, run R16);
-the release run from a clean checkout (`make signoff`, all five dies) was
-still running when this README was written, and its verdict is recorded in
-`runs/r16_b0.rst` section 7 when it ends. The cell-area target of release
-1.5 is missed (3.99% below A0 against 5%) and stands in `signoff/pending`.**
-Figures below are the work build's (R16) unless named otherwise. The project
+**Release 1.5 (revision B0) is commit `3c5465d`. Status: the release run
+passed (R16, `make signoff` from a clean checkout: all five dies SIGNOFF
+PASS, B0's as its `--release` run, the four released DEFs unchanged, every
+script and pattern check passing, 119 minutes). Two release targets are
+missed and stand in `signoff/pending` (B0's cell area 3.99% below A0's
+against 5%; its tracking power 0.03% above A1's), and the kit's extra DRC
+rules found 35,464 GFil.j markers in B0's own GatPoly fill, mended in the
+fill profile after the run but not yet streamed and signed off: A1 stays
+the shipping part.** Figures below are the release run's, which equal the
+work build's (R16w) where both exist. The project
 builds five dies from one checkout:
 
 | Die | Release | What it is for | Outline | Build |
@@ -91,11 +94,11 @@ coverage figure or pattern.
 
 ## Targets and results
 
-Each figure names the run that measured it: R16 is the release 1.5 work
-build of revision B0 (its release run's figures go into `runs/r16_b0.rst`),
-R16c the release run of A1, R15 the release 1.4 run on revisions A0 and A1.
+Each figure names the run that measured it: R16 is release 1.5's run
+(`runs/r16_b0.rst`, `runs/r16_signoff.txt`), R16c the release run of A1,
+R15 the release 1.4 run on revisions A0 and A1.
 
-| Target | Limit | Revision B0 (R16, work build) | Revision A1 (R15, R16c) | Revision A0 (R15) | Check |
+| Target | Limit | Revision B0 (R16) | Revision A1 (R15, R16c) | Revision A0 (R15) | Check |
 |---|---|---|---|---|---|
 | Setup, every mode, slow corner, 5% OCV, 225 ps | 133 MHz (7.518 ns) | +0.128 ns worst (func, bist), +0.196 ns capture, +1.194 ns shift | +0.124 ns worst (func, bist), +0.322 ns capture, +0.724 ns shift | +0.124 ns, +0.322 ns, +0.724 ns | sign-off `slack` |
 | Hold, every mode, slow and fast | 50 ps uncertainty | +0.081 ns fast, +0.250 ns slow | +0.070 ns fast, +0.262 ns slow | +0.070 ns, +0.262 ns | sign-off `slack` |
@@ -122,8 +125,8 @@ R16c the release run of A1, R15 the release 1.4 run on revisions A0 and A1.
 | Filler width, spacing and GatPoly end cap (kit's extra rules) | clean | 14 of 14 width and space rules clean; GFil.j (added since) fails on the released GDS | 14 of 14 rules clean | 14 of 14 | `fill-rules` |
 | Signal routing layers | Metal1 to Metal5 | none above Metal5 | none above Metal5 | 0 of 47,177 nets above Metal5 | `signal-layers` |
 | Scan shift, four chains at 25 MHz | every flop, every bit through | 2,249 + 2,248 x 3 (8,993 with the 102 spare flops), 0 wrong | 2,335 + 2,334 x 3 (9,337 with the spares), 0 wrong | the same | `scan-sim` |
-| Stuck-at test coverage | at least 95% | from the release run (section 7 of R16) | 96.58% (fault coverage 91.66%), 2,587 patterns, 242.0 ms at 25 MHz | 96.54% (fault coverage 91.59%), 2,468 patterns, 230.9 ms at 25 MHz | `dft-atpg`, `dft-atpg-a1`, `dft-atpg-b0` |
-| Pattern checks on the routed netlist | every pattern's responses, 1,000 sampled faults, bad files, netlist checksum | from the release run | 24,201,385 bits, 1,000 of 1,000 faults fail their pattern, bad files and files of another netlist fail | 23,088,140 bits, 1,000 of 1,000 | `dft-checks`, `dft-checks-a1`, `dft-checks-b0` |
+| Stuck-at test coverage | at least 95% | 96.13% (fault coverage 91.09%), 2,433 patterns, 219.2 ms at 25 MHz | 96.58% (fault coverage 91.66%), 2,587 patterns, 242.0 ms at 25 MHz | 96.54% (fault coverage 91.59%), 2,468 patterns, 230.9 ms at 25 MHz | `dft-atpg`, `dft-atpg-a1`, `dft-atpg-b0` |
+| Pattern checks on the routed netlist | every pattern's responses, 1,000 sampled faults, bad files, netlist checksum | 21,923,763 bits, 1,000 of 1,000 faults fail their pattern, bad files and files of another netlist fail | 24,201,385 bits, 1,000 of 1,000 faults fail their pattern, bad files and files of another netlist fail | 23,088,140 bits, 1,000 of 1,000 | `dft-checks`, `dft-checks-a1`, `dft-checks-b0` |
 | Memory BIST on the routed netlist | every read port tested and named | fault-free run and 12 stuck-bit runs pass | the same | the same | `bist-sim` |
 | Memory-test-done interrupt | set at the end of a test, survives the hold, cleared by `rst_n` | passes on the RTL and the routed netlist, `REVISION` 0xB0 | passes on the RTL and the routed netlist | fails on bit 5, as it must | `irq-bench`, `b0-irq-netlist` |
 | Memory bypass in test mode | each port's read data is its bypass register | passes on the RTL; **cannot run on the routed netlist** (listed miss) | RTL only | RTL only | `bypass-sim`, `b0-benches`, `b0-bypass-netlist` |
@@ -134,9 +137,11 @@ R16c the release run of A1, R15 the release 1.4 run on revisions A0 and A1.
 
 ## Closed and open
 
-Closed in release 1.5 (work build R16; the clean-checkout run is recorded in
-`runs/r16_b0.rst` section 7): B0 passes every check of the sign-off command
-(SIGNOFF PASS, 29 checks, with its die-area goal of 4,411,800 um2) and every
+Closed in release 1.5 (R16, from a clean checkout; `runs/r16_b0.rst`
+section 7): B0 passes every check of the sign-off command
+at `--release` (SIGNOFF PASS, 29 checks, with its die-area goal of 4,411,800
+um2), its patterns reach 96.13% and pass their checks, releases 1.0, 1.1,
+A0 and A1 pass again with their final DEFs unchanged, and B0 passes every
 script that the project runs on it: clock report, scan shift, four-state
 reset, BIST, power ratio, TopMetal2 spacing, filler rules, signal layers,
 spare distance at 150 um, spare list, tie clusters, pad pitch, area
