@@ -226,6 +226,23 @@ south pads, at places that A1's references do not show (A1 had 12 markers
 at 3 places, all shown). They lie inside and between the kit's cells, from
 B0's 1 um pad gaps; no reference layout of that arrangement was made.
 
+9 B0 with the mended fill (R16m)
+================================
+
+After the release run, the b0 fill profile was mended (GatPoly bars
+0.18 um inside the Activ square) and ``checks/fill_rules.py`` given GFil.j.
+In the work build, ``make b0`` streamed B0 again from the same final DEF
+(``d1d16bac``; only the GDS stage ran) on the files of commit ``43dbf96`` (the profile's mend is ``8a4bfd5``), and
+``signoff run signoff/brubru_b0.toml --release -j 7 --out
+build/signoff/b0_mended`` (cores 8 to 14, 09:23 to 09:44 UTC) ended
+``SIGNOFF PASS brubru-compact-b0: 30 passed`` with ``drc`` and ``lvs``
+clean and ``record`` 22 of 22. ``checks/fill_rules.py`` passes all 15
+rules on that GDS, GFil.j among them (35,464 markers on the released GDS,
+none here). The same profile on B0's sealed GDS gave global GatPoly 15.47%
+and Metal2 35.27% (``checks/density_report.py``). The kit's extra rules
+were not run again on the mended GDS, and no clean-checkout run of it was
+made; both are left to B0's next release run.
+
 6 Open
 ======
 

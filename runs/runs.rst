@@ -54,6 +54,7 @@ T16a B0 outline trials t1 to t11, global route            global    +0.12..+0.42
 T16b B0 without the area change, first sign-off           sign-off  +0.230         0        +0.056    0                  density  967,884         76.8% r16_b0.rst
 R16w release 1.5, revision B0, work build, 5a2bcbc        sign-off  +0.128         0        +0.081    0                  0        932,798         74.9% r16_b0.rst
 R16  release 1.5, five dies, clean, 3c5465d               sign-off  +0.128 (B0)    0        +0.081    0                  0        932,798         74.9% r16_b0.rst
+R16m B0 streamed with the mended fill, work build         sign-off  +0.128         0        +0.081    0                  0        932,798         74.9% r16_b0.rst
 ==== ==================================================== ========= ============== ======== ========= ================== ======== =============== ===== =======================
 
 The areas of R06 to R08 are the sign-off reports' own figures. R03 and R04

@@ -22,9 +22,10 @@ PASS, B0's as its `--release` run, the four released DEFs unchanged, every
 script and pattern check passing, 119 minutes). Two release targets are
 missed and stand in `signoff/pending` (B0's cell area 3.99% below A0's
 against 5%; its tracking power 0.03% above A1's), and the kit's extra DRC
-rules found 35,464 GFil.j markers in B0's own GatPoly fill, mended in the
-fill profile after the run but not yet streamed and signed off: A1 stays
-the shipping part.** Figures below are the release run's, which equal the
+rules found 35,464 GFil.j markers in B0's own GatPoly fill; the fill
+profile was mended after the run and B0 streamed with it passes its
+`--release` sign-off in the work build (R16m), but neither the extra rules
+nor a clean release run were made on it: A1 stays the shipping part.** Figures below are the release run's, which equal the
 work build's (R16w) where both exist. The project
 builds five dies from one checkout:
 
@@ -169,11 +170,12 @@ Open in release 1.5, each in `signoff/pending` or listed here:
   not hold GFil.j, and `checks/fill_rules.py` did not check it then; it
   does now (15 rules, with a bad input that breaks it), and fails on the
   released B0 GDS. B0 as released at `3c5465d` is therefore not clean in
-  the extra rules. The profile is mended after the release run (commit
-  "Fill, B0 profile": bars 0.18 um inside the square; on B0's sealed GDS
-  all 15 filler rules pass, GatPoly 15.47% and Metal2 35.27% global); B0
-  needs its layout streamed again with it, signed off and run through the
-  extra rules before it can replace A1.
+  the extra rules. The profile is mended after the release run (`8a4bfd5`:
+  bars 0.18 um inside the square). Streamed again with it in the work
+  build, B0 passes its `--release` sign-off (R16m, 30 checks) and all 15
+  filler rules, GFil.j among them, with GatPoly 15.47% and Metal2 35.27%
+  global; the kit's extra rules were not run on that GDS, and no clean
+  release run of it was made, so B0 does not yet replace A1.
 - 57 Pad.d1R markers (recommended 11.2 um from a pad opening to Activ) lie
   in the one-site pad fillers between B0's south pads, at places that no
   reference layout shows.
