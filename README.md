@@ -151,7 +151,8 @@ area change of B0's RTL is proved equal to A1's RTL from reset. A1's
 release run passes (R16c), and the kit's extra DRC rules on A1's GDS found
 no marker of the design's own (R16b). `make ci` adds B0 through placement
 with its tie, spare and pad checks and their bad inputs, the proof of the
-area change, and B0's benches on its RTL.
+area change, and B0's benches on its RTL; `.ci/run` passed at `43dbf96` in
+a fresh clone with an empty HOME, in 11 min 20 s.
 
 Open in release 1.5, each in `signoff/pending` or listed here:
 
