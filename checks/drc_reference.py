@@ -51,6 +51,13 @@ CASES["pad_in_bondpad_fillers_south"] = ["io:sg13g2_Filler400@-3,0", "io:sg13g2_
 CASES["pad_in_bondpad_fillers_side"] = ["io:sg13g2_Filler4000@-25,0", "io:sg13g2_Filler1000@-5,0",
                                         "io:sg13g2_IOPadIn@0,0", "io:sg13g2_Filler4000@80,0",
                                         "io:sg13g2_Filler1000@100,0", "bondpad:bondpad_70x70@5,-70"]
+# Revision B0's south edge: pad cells one site apart, a 1 um filler between
+# each two, with the neighbours on both sides and their bond pads.
+for pad in ["In", "Out4mA", "Vdd", "Vss", "IOVdd", "IOVss"]:
+    CASES[f"pad_{pad.lower()}_b0_south"] = [
+        "io:sg13g2_IOPadIn@-81,0", "io:sg13g2_Filler200@-1,0", f"io:sg13g2_IOPad{pad}@0,0",
+        "io:sg13g2_Filler200@80,0", "io:sg13g2_IOPadOut4mA@81,0",
+        "bondpad:bondpad_70x70@-76,-70", "bondpad:bondpad_70x70@5,-70", "bondpad:bondpad_70x70@86,-70"]
 
 # SRAM macros, and the loop-state macro as the facing stack turns it
 for macro in ["1P_256x32", "1P_256x64", "2P_256x32"]:

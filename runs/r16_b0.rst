@@ -224,7 +224,16 @@ Pad.d1R (recommended space of 11.2 um from a pad opening to Activ) fires
 where the one-site pad fillers (``sg13g2_Filler200``) stand between B0's
 south pads, at places that A1's references do not show (A1 had 12 markers
 at 3 places, all shown). They lie inside and between the kit's cells, from
-B0's 1 um pad gaps; no reference layout of that arrangement was made.
+B0's 1 um pad gaps. Six reference layouts of that arrangement were made
+after the release run (``checks/drc_reference.py`` cases
+``pad_*_b0_south``: a pad cell of each south kind between an input and an
+output pad, 1 um fillers between them, with their bond pads; run with the
+kit's runner into ``build/drc_ref_b0``). Each shows Pad.d1R markers of its
+own (1 to 5 at the same cell combinations as B0's: bond pad, one-site
+filler and pad cell, and four cells together), so the rule fires on the
+kit's cells in this arrangement alone. ``checks/drc_classes.py`` did not
+match B0's markers to these references by place, so the 57 markers stay
+unclassed in its report.
 
 9 B0 with the mended fill (R16m)
 ================================
