@@ -178,8 +178,10 @@ Open in release 1.5, each in `signoff/pending` or listed here:
   global; the kit's extra rules were not run on that GDS, and no clean
   release run of it was made, so B0 does not yet replace A1.
 - 57 Pad.d1R markers (recommended 11.2 um from a pad opening to Activ) lie
-  in the one-site pad fillers between B0's south pads, at places that no
-  reference layout shows.
+  in the one-site pad fillers between B0's south pads. Reference layouts of
+  that arrangement of kit cells alone show the same rule at the same cell
+  combinations, but the classifier does not match B0's markers to them by
+  place, so they stay unclassed (`runs/r16_b0.rst` section 8).
 
 Where release 1.4 differs from release 1.3 (`runs/r15_revisions.rst`):
 
