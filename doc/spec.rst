@@ -992,6 +992,13 @@ Hold buffers                                0.90%                 0.91%
 GatPoly and Metal2 global density           15.40%, 35.33%        16.17%, 35.27%
 =========================================== ===================== =====================
 
+B0's tracking cell power is 0.006 mW (0.03%) above A1's, against the
+release's aim of no more than A1's: by the groups of the two tracking runs'
+power reports, the lanes draw 0.049 mW and the loop engine 0.008 mW less,
+while the clock tree (2,168 cells against 2,128) draws 0.027 mW and the
+cells that carry no unit's name (102 spare flops against 98 on the lanes'
+open gates, the repair and tie cells) 0.031 mW more. This stands open.
+
 The bypass bench (``tests/bypass_tb.sv``) passes on B0's RTL but cannot
 run on its routed netlist: it reads ``bypass_clk``, ``observed`` and
 ``rdata`` inside each ``sram_bypass`` instance, and the flat netlist names

@@ -160,7 +160,9 @@ Open in release 1.5, each in `signoff/pending` or listed here:
   `signoff/pending`; `doc/spec.rst` 17.6 lists what was tried at each
   cause).
 - Tracking cell power: B0's 19.778 mW is 0.006 mW above A1's 19.772 mW
-  (`b0-tracking-power`); virus, idle and leakage power are below A1's.
+  (`b0-tracking-power`): its clock tree (40 cells more) and its four more
+  spare flops on the lanes' open gates outweigh the lanes' and engine's
+  saving; virus, idle and leakage power are below A1's.
 - The bypass bench cannot run on B0's routed netlist: it reads signals
   inside each `sram_bypass` instance that the flat netlist does not name
   (`make b0-bypass-netlist` fails, a listed miss). It passes on B0's RTL.
