@@ -152,7 +152,7 @@ DRC_B0_REPORT     = $(DRC_B0_DIR)/run/$(basename $(notdir $(DRC_B0_GDS)))_$(DESI
 DRC_B0_BACK      ?= $(B0_OUT)/drc/back.lyrdb
 DRC_B0_REFERENCE ?= $(DRC_A1_REFERENCE)
 
-.PHONY: drc-extra-b0 drc-classes-b0
+.PHONY: drc-extra-b0 drc-classes-b0 drc-reference-b0-south drc-reference-b0-south-bad-input
 
 drc-extra-b0:
 	@test -f $(DRC_B0_GDS) || { echo "drc-extra-b0: $(DRC_B0_GDS) is missing (make b0)"; false; }
@@ -165,7 +165,34 @@ drc-classes-b0:
 	@test -s $(DRC_B0_REPORT) || { echo "drc-classes-b0: $(DRC_B0_REPORT) is missing (make drc-extra-b0)"; false; }
 	@test -s $(DRC_B0_BACK) || { echo "drc-classes-b0: $(DRC_B0_BACK) is missing"; false; }
 	@ls $(DRC_B0_REFERENCE)/*.places > /dev/null 2>&1 || { echo "drc-classes-b0: no references (make drc-reference-a1)"; false; }
+	@test -s $(DRC_B0_ROW).places || { echo "drc-classes-b0: $(DRC_B0_ROW).places is missing (make drc-reference-b0-south)"; false; }
 	$(PYTHON_EXE) checks/drc_classes.py $(DRC_B0_GDS) $(DRC_B0_REPORT) \
-	  --places $(DRC_B0_DIR)/extra.places --reference $(DRC_B0_REFERENCE)/*.places
+	  --places $(DRC_B0_DIR)/extra.places --reference $(DRC_B0_REFERENCE)/*.places $(DRC_B0_ROW).places
 	$(PYTHON_EXE) checks/drc_classes.py $(DRC_B0_GDS) $(DRC_B0_BACK) \
-	  --places $(DRC_B0_DIR)/back.places --reference $(DRC_B0_REFERENCE)/*.places
+	  --places $(DRC_B0_DIR)/back.places --reference $(DRC_B0_REFERENCE)/*.places $(DRC_B0_ROW).places
+
+# B0's south edge as a reference of its own: the kit's pad cells, pad
+# fillers and bond pads at the places that B0's GDS gives them below
+# y = 200 um, drawn from the kit's GDS, in the chip's frame, without the
+# chip's wiring, fill or core. A marker of B0 at a place that this layout
+# shows too comes from those kit cells alone.
+DRC_B0_ROW        = $(DRC_B0_DIR)/south_row/b0_south_row
+DRC_B0_ROW_WINDOW = 0,0,$(B0_DIE),200
+
+drc-reference-b0-south:
+	@test -f $(DRC_B0_GDS) || { echo "drc-reference-b0-south: $(DRC_B0_GDS) is missing (make b0)"; false; }
+	rm -rf $(dir $(DRC_B0_ROW)) && mkdir -p $(dir $(DRC_B0_ROW))
+	$(PYTHON_EXE) checks/drc_reference.py $(dir $(DRC_B0_ROW)) --name b0_south_row \
+	  --from-gds $(DRC_B0_GDS) --window $(DRC_B0_ROW_WINDOW) > $(DRC_B0_ROW).cells
+	$(call kit-drc,$(DRC_B0_ROW).gds,b0_south_row,$(DRC_B0_ROW))
+	$(PYTHON_EXE) checks/drc_classes.py $(DRC_B0_ROW).gds $(DRC_B0_ROW)/b0_south_row_b0_south_row_full.lyrdb \
+	  --places $(DRC_B0_ROW).places > $(DRC_B0_ROW).classes || { cat $(DRC_B0_ROW).classes; false; }
+	cat $(DRC_B0_ROW).classes
+
+# A window inside the core holds no pad ring cell and must fail.
+drc-reference-b0-south-bad-input:
+	@mkdir -p $(DRC_B0_DIR)/bad
+	! $(PYTHON_EXE) checks/drc_reference.py $(DRC_B0_DIR)/bad --name core_window --from-gds $(DRC_B0_GDS) \
+	  --window 1000,1000,1010,1010 > $(DRC_B0_DIR)/bad/core_window.log 2>&1
+	grep 'DRC REFERENCE FAIL: no pad ring cell' $(DRC_B0_DIR)/bad/core_window.log
+	@echo "drc_reference failed on a window without pad ring cells, as it must"

@@ -5,6 +5,7 @@
 
 # Usage: drc_reference.py OUTDIR [CASE...]
 #        drc_reference.py OUTDIR --name NAME --place LIBRARY:CELL@X,Y[,ANGLE[,mx]]...
+#        drc_reference.py OUTDIR --name NAME --from-gds GDS --window X0,Y0,X1,Y1
 #
 # Each case is one kit cell, or a few kit cells abutted as the chip places
 # them, read from the kit's GDS by name and written alone to OUTDIR/CASE.gds
@@ -13,8 +14,14 @@
 # The bond pad is the flow platform's bondpad_70x70, the cell that the
 # chip's stream merges; the kit itself draws bond pads only as a PCell.
 #
-# Exits 1 on an unknown case or library, a cell its library lacks, or a cell
-# that abuts none of the others.
+# --from-gds takes the places of the pad ring cells (the kit's pad cells and
+# pad fillers, and the bond pads) that a chip's top cell holds in the
+# window, in um, and draws those cells from the kit's GDS at the same
+# places, so that the reference is the chip's own arrangement of kit cells
+# in the chip's frame, without its wiring, fill or core.
+#
+# Exits 1 on an unknown case or library, a cell its library lacks, a cell
+# that abuts none of the others, or a window that holds no pad ring cell.
 
 import argparse
 import os
@@ -120,15 +127,53 @@ def build(name, places, out_dir, apart=False):
     print(f"{name}: {', '.join(f'{cell} {box}' for cell, box in boxes)} -> {path}")
 
 
+def ring_places(gds, window):
+    """The pad ring cells of a chip's top cell in a window, as --place entries."""
+    layout = db.Layout()
+    try:
+        layout.read(gds)
+    except Exception as error:
+        sys.exit(f"DRC REFERENCE FAIL: cannot read {gds}: {error}")
+    top = layout.top_cell()
+    x0, y0, x1, y1 = (float(value) for value in window.split(","))
+    io_cells = set()
+    io = db.Layout()
+    io.read(LIBRARIES["io"])
+    for cell in io.each_cell():
+        io_cells.add(cell.name)
+    places = []
+    for inst in top.each_touching_inst(db.DBox(x0, y0, x1, y1).to_itype(layout.dbu)):
+        name = inst.cell.name
+        if name in io_cells and name.startswith("sg13g2_"):
+            library = "io"
+        elif name == "bondpad_70x70":
+            library = "bondpad"
+        else:
+            continue
+        trans = inst.dcplx_trans
+        places.append(f"{library}:{name}@{trans.disp.x:.3f},{trans.disp.y:.3f},{trans.angle:g}"
+                      + (",mx" if trans.is_mirror() else ""))
+    if not places:
+        sys.exit(f"DRC REFERENCE FAIL: no pad ring cell of {gds} in the window {window}")
+    return places
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out_dir")
     parser.add_argument("cases", nargs="*")
     parser.add_argument("--name")
     parser.add_argument("--place", action="append", default=[])
+    parser.add_argument("--from-gds")
+    parser.add_argument("--window")
     args = parser.parse_args()
     os.makedirs(args.out_dir, exist_ok=True)
 
+    if args.from_gds:
+        if not args.window or not args.name:
+            sys.exit("DRC REFERENCE FAIL: --from-gds needs --window and --name")
+        build(args.name, ring_places(args.from_gds, args.window), args.out_dir)
+        return
     if args.place:
         build(args.name or "custom", args.place, args.out_dir)
         return
