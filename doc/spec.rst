@@ -942,6 +942,9 @@ Spare grid 7 x 7 with the 150 um reach, in      +2,800 um2      yes
 place of 7 x 8                                                  
 RTL: 350 registers of the loop engine and the   +36,000 um2     yes (section 17.1)
 dump arbiter (``flow/b0/area_b0.patch``)        about
+Clock tree leaves aiming at 0.15 ns at the     +12,873 um2     yes (below)
+registers in place of the libraries' 83.6 ps
+(``BRUBRU_CLOCK_SLEW``)
 Synthesis for area (``-goal area`` of the       +2,000 um2      no: 0.2 ns worse in the estimate, and a
 synthesis script, on A1's RTL)                  estimated       change to the script of every die
 Constant registers (synthesis without the       49 registers    no: the ``rtl`` check needs the register
@@ -965,39 +968,57 @@ the core.
 
 The placed layout's buffers are what the fanout limit of 8 needs (the
 timing-repair buffers sit on the nets of scan enable, resets, selects and
-wide enables), and the clock tree's leaves already drive about six
-registers each. The kit's smallest scan flop is the one in use, and the
-scan flops are 58% of B0's cell area.
+wide enables). The kit's smallest scan flop is the one in use, and the
+scan flops are 61% of B0's cell area.
+
+The clock tree was the cause of what remained. Traced by group in the
+tracking run of R16's B0, the tree drew 7.56 mW, 38% of the cell power, and
+its 2,168 cells took 37,114 um2, 4.0% of the cell area; the tree builder
+aimed its leaves at 83.6 ps at the registers, the pace of the libraries,
+where nothing in the design asks for edges that sharp. B0's tree aims at
+0.15 ns (``BRUBRU_CLOCK_SLEW`` in ``flow/b0/b0.mk``, the tree builder's
+option in ``tools/clock_tree.mk``): 2% of the period. By the kit's slow
+tables the registers' clock-to-output grows by about 0.03 ns between an 84
+and a 150 ps edge, and the sign-off's ``slack``, ``electrical`` and hold
+checks and the skew and insertion targets take the slower edges in. The
+tree fell to 1,854 cells and 22,455 um2 (-14,659 um2), its tracking power to
+5.85 mW, with 173 more hold buffers (+1,903 um2). A trial at 0.12 ns gave
+923,952 um2 (4.90% below A0) and 18.52 mW of tracking cell power; 0.15 ns
+was kept (run R17, ``runs/r17_release.rst``). The largest slew at a
+register is now about 0.155 ns, so the leaf guard of A0's metal-change
+script (``flow/compact/metal_eco.tcl``, 0.150 ns before detailed routing)
+would stop a new flop on such a leaf: a metal change of B0 needs a guard
+of its own, set from B0's tree (open).
 
 17.7 Figures of B0
 ------------------
 
-B0's work build (run R16, ``runs/r16_b0.rst``) against A1 (run R16c):
+B0's work build (run R17w, ``runs/r17_release.rst``) against A1 (run R16c):
 
 =========================================== ===================== =====================
 Figure                                      A1                    B0
 =========================================== ===================== =====================
-Cell area (placement figure)                971,588 um2           932,798 um2 (-3.99%)
+Cell area (placement figure)                971,588 um2           919,924 um2 (-5.32%)
 Die                                         2,155 um, 4,644,025   2,098 um, 4,401,604
                                             um2                   um2 (-5.22%)
-Setup, slow, func                           +0.124 ns             +0.128 ns
-Hold, fast and slow                         +0.070, +0.262 ns     +0.081, +0.250 ns
-Virus power, leakage                        83.66 mW, 0.0131 mW   80.61 mW, 0.0126 mW
-Idle and tracking cell power (typical)      2.512, 19.772 mW      2.412, 19.778 mW
-                                            (12.7%)               (12.2%)
-Static IR drop, VDD and VSS                 0.474%, 0.355%        0.486%, 0.342%
-Insertion, slow and fast                    2.12, 0.88 ns         2.08, 0.87 ns
-Skew, slow and fast                         0.30, 0.09 ns         0.39, 0.13 ns
-Hold buffers                                0.90%                 0.91%
-GatPoly and Metal2 global density           15.40%, 35.33%        16.17%, 35.27%
+Setup, slow, func                           +0.124 ns             +0.210 ns
+Hold, fast and slow                         +0.070, +0.262 ns     +0.056, +0.205 ns
+Virus power, leakage                        83.66 mW, 0.0131 mW   77.26 mW, 0.0121 mW
+Idle and tracking cell power (typical)      2.512, 19.772 mW      2.355, 18.089 mW
+                                            (12.7%)               (13.0%)
+Static IR drop, VDD and VSS                 0.474%, 0.355%        0.464%, 0.325%
+Insertion, slow and fast                    2.12, 0.88 ns         2.17, 0.92 ns
+Skew, slow and fast                         0.30, 0.09 ns         0.52, 0.20 ns
+Hold buffers                                0.90%                 1.14%
+GatPoly and Metal2 global density           15.40%, 35.33%        15.50%, 35.27%
 =========================================== ===================== =====================
 
-B0's tracking cell power is 0.006 mW (0.03%) above A1's, against the
-release's aim of no more than A1's: by the groups of the two tracking runs'
-power reports, the lanes draw 0.049 mW and the loop engine 0.008 mW less,
-while the clock tree (2,168 cells against 2,128) draws 0.027 mW and the
-cells that carry no unit's name (102 spare flops against 98 on the lanes'
-open gates, the repair and tie cells) 0.031 mW more. This stands open.
+The slower clock edges of section 17.6 cost skew (0.52 ns at the slow
+corner against the 0.6 ns limit, 0.39 ns before) and hold margin at the
+fast corner (+0.056 ns against +0.081 ns); the setup slack of the new
+layout is +0.210 ns against +0.128 ns (its worst path was not compared
+with R16's). The idle ratio rose to 13.0% because tracking power fell by
+more than idle power.
 
 The bypass bench (``tests/bypass_tb.sv``) passes on B0's RTL but cannot
 run on its routed netlist: it reads ``bypass_clk``, ``observed`` and

@@ -65,20 +65,20 @@ brubru-compact-b0,bench_reload_latency_cycles,9
 brubru-compact-b0,bench_samples_lost,0
 brubru-compact-b0,bench_virus_end_ns,243973
 brubru-compact-b0,bench_virus_start_ns,221173
-brubru-compact-b0,cell_area_um2,932798
+brubru-compact-b0,cell_area_um2,919924
 brubru-compact-b0,core_area_um2,1.88236e+06
 brubru-compact-b0,die_area_um2,4.4016e+06
-brubru-compact-b0,excepted_endpoints,8008
+brubru-compact-b0,excepted_endpoints,8006
 brubru-compact-b0,exceptions,42
-brubru-compact-b0,hold_slack_ns,0.080981
+brubru-compact-b0,hold_slack_ns,0.055721
 brubru-compact-b0,max_delays_ns,7.5
 brubru-compact-b0,multicycles,11
 brubru-compact-b0,period_ns,7.518
-brubru-compact-b0,power_mw,80.6091
-brubru-compact-b0,setup_slack_ns,0.128265
+brubru-compact-b0,power_mw,77.2619
+brubru-compact-b0,setup_slack_ns,0.209813
 brubru-compact-b0,synth_cells,35831
-brubru-compact-b0,timed_endpoints,79872
-brubru-compact-b0,wire_length_um,2.69841e+06
+brubru-compact-b0,timed_endpoints,79871
+brubru-compact-b0,wire_length_um,2.69249e+06
 brubru-eco,bench_dump_wait_cycles,4
 brubru-eco,bench_loop_dumps_per_kcycle,1000
 brubru-eco,bench_reload_latency_cycles,9

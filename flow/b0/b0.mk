@@ -23,9 +23,10 @@ B0_CPUS     ?= 8-11
 # B0's outline rule (doc/spec.rst 17.3): the utilization of the count at
 # the floorplan, one tie cell for each cluster of loads, the growth of the
 # layout from the count, the loop engine's channel between the loop-state
-# pair, and the reach of the spare groups on the grid of A0.
+# pair, and the reach of the spare groups on the grid of A0. The clock
+# tree's leaves aim at 0.15 ns at the registers (doc/spec.rst 17.6).
 B0_SETTINGS := BRUBRU_UTILIZATION=0.75 BRUBRU_TIE_FANOUT=$(TIE_FANOUT) BRUBRU_LAYOUT_GROWTH=0.085 \
-  BRUBRU_ARRANGEMENT="loop_channel 130" BRUBRU_SPARE_REACH=150
+  BRUBRU_ARRANGEMENT="loop_channel 130" BRUBRU_SPARE_REACH=150 BRUBRU_CLOCK_SLEW=0.15
 B0_DIE      := 2098
 
 B0_FLOORPLAN_INPUTS := $(COMPACT_FLOORPLAN_INPUTS) flow/b0/config.mk flow/b0/floorplan_target.tcl flow/b0/pads.tcl
@@ -44,7 +45,7 @@ b0-make = $(B0_SETTINGS) $(MAKE) --no-print-directory -f Makefile \
 # stamps follow them.
 ifeq ($(FLOW_CONFIG),flow/b0/config.mk)
 PLACE_INPUTS += flow/compact/spare_clocks.tcl flow/b0/place.tcl flow/b0/tie_clusters.tcl
-CTS_INPUTS   += flow/compact/cts.tcl
+CTS_INPUTS   += flow/compact/cts.tcl tools/clock_tree.mk
 endif
 
 .PHONY: b0-source b0 b0-trial b0-trial-stages b0-ci b0-ci-placed b0-scripts b0-ir-maps b0-area b0-benches \

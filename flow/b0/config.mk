@@ -29,3 +29,17 @@ export POST_DETAIL_PLACE_TCL = $(B0_SCRIPTS)/tie_clusters.tcl
 
 # The release pad ring, the south edge spread so that no supply pad abuts
 export FOOTPRINT_TCL = $(B0_SCRIPTS)/pads.tcl
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+# The tree's leaves aim at the slew that the libraries' pace gives (83.6 ps
+# at the registers) unless BRUBRU_CLOCK_SLEW sets another aim, in ns. B0's
+# make file sets 0.15: the tree was 38% of B0's tracking cell power and 4%
+# of its cell area, and the registers' clock-to-output at the slow corner
+# grows by about 0.03 ns from an 84 to a 150 ps edge (the kit's tables),
+# 0.4% of the period (doc/spec.rst 17.6).
+ifneq ($(BRUBRU_CLOCK_SLEW),)
+include $(PROJECT_DIR)/tools/clock_tree.mk
+endif
