@@ -202,3 +202,12 @@ clock-tree-power: power-run-idle
 	  $(CHECK_PINNED) openroad -exit -no_splash -threads 2 checks/clock_tree_power.tcl \
 	  > $(POWER_DIR)/idle/clock_tree.log 2>&1 || { tail -n 20 $(POWER_DIR)/idle/clock_tree.log; false; }
 	@grep -E '^(CLOCK TREE|BYPASS)' $(POWER_DIR)/idle/clock_tree.log
+
+# Power of every instance in the tracking run, and the clock tree and spare
+# flops by root gate (a report, for the tracking power of a revision)
+power-trace: power-run-track
+	@$(POWER_SETTINGS) POWER_VCD=$(POWER_DIR)/track/activity.vcd POWER_INSTANCES=$(POWER_DIR)/track/instances.txt \
+	  $(CHECK_PINNED) openroad -exit -no_splash -threads 2 checks/instance_power.tcl \
+	  > $(POWER_DIR)/track/instances.log 2>&1 || { tail -n 20 $(POWER_DIR)/track/instances.log; false; }
+	@python3 checks/tree_power.py $(CHECK_NETLIST) $(POWER_DIR)/track/instances.txt $(REPORTS)/spare_clocks.rpt \
+	  | tee $(POWER_DIR)/track/tree_power.txt
