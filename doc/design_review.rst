@@ -164,12 +164,12 @@ R43  With two revisions, a pattern set could be applied to    medium   Every pat
                                                                        them
 R44  The tag is cost-sensitive, and the 2,155 um die of A0    medium   Release 1.5, revision B0: A1's function with 350       B0 sign-off (signoff/brubru_b0.toml) with
      and A1 spends area that the function does not need. A0's          registers fewer (a proved RTL patch), one tie for each the goal die_area_um2 at most 4,411,800:
-     area table (R16) puts 60% of the cells in scan flops,             cluster of at most 8 loads within 50 um, A0's spare    PASS in the work build (R16); tie-
-     already the kit's smallest scan master, 1.36% in ties             grid with a 150 um reach, the outline counted with     clusters, b0-scripts; cell area 3.99%
-     and 3.83% in the clock tree                                       them at 75% in a 2,098 um die (4,401,604 um2, 5.22%    below A0, short of 5% (open,
-                                                                       below A0; doc/spec.rst 17). REVISION 0xB0, its own     signoff/pending); make signoff on all five
-                                                                       flow files (flow/b0/), build folder and sign-off       dies (R16, section 7 of runs/r16_b0.rst)
-                                                                       configuration
+     area table (R16) puts 60% of the cells in scan flops,             cluster of at most 8 loads within 50 um, A0's spare    PASS at --release in a clean checkout
+     already the kit's smallest scan master, 1.36% in ties             grid with a 150 um reach, the outline counted with     (R17); tie-clusters, b0-scripts; cell
+     and 3.83% in the clock tree                                       them at 75% in a 2,098 um die (4,401,604 um2, 5.22%    area 5.32% below A0 after the clock tree's
+                                                                       below A0; doc/spec.rst 17). REVISION 0xB0, its own     slew aim (R17; 3.99% in R16); make
+                                                                       flow files (flow/b0/), build folder and sign-off       signoff on all five dies (R17, section 6
+                                                                       configuration                                          of runs/r17_release.rst)
 R45  With A1's copy and the base letter alone changed, B0     high     B0's patch sets the base letter to B, the metal number B0 sign-off bench and gatesim (PASS, R16);
      reads 0xB1, which the model copy and the interrupt bench          to 0 and the model copy's revision value to 0xB0. The  the interrupt bench on B0's RTL
      do not expect, so the testbench fails (case N1)                   RTL proof holds the whole REVISION value equal, and    (b0-benches in b0-ci) and routed netlist
@@ -192,8 +192,8 @@ R48  The area targets of the causes did not add up to the die medium   Outline t
                                                                        and routing are clean                                  clean and the goal die_area_um2 met (R16)
 R49  The cell-area saving compared figures counted by         medium   A0 and B0 are counted on their final DEFs by one rule  b0-area in b0-scripts:
      different rules (case N5)                                         (checks/area_report.py, equal to the sign-off's        runs/r16_area_a0.rst and
-                                                                       cell_area_um2), and B0's floorplan estimate is never   runs/r16_area_b0.rst, both equal to their
+                                                                       cell_area_um2), and B0's floorplan estimate is never   runs/r17_area_b0.rst, both equal to their
                                                                        below its placed count                                 sign-off's figure; B0's count at the
-                                                                                                                              floorplan 936,727 um2 against 932,798 um2
-                                                                                                                              placed (R16)
+                                                                                                                              floorplan 936,727 um2 against 919,924 um2
+                                                                                                                              placed (R17)
 ==== ======================================================== ======== ====================================================== ==========================================

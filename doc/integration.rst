@@ -37,21 +37,21 @@ positions of release 1.3 are those of section 2.7, and B0's ring is
 described in section 6.7. The figures of this datasheet are those of
 release 1.0 (R11) unless the following table gives release 1.1's (R12),
 1.2's (R13), 1.3's (R14), 1.4's (R15, revision A1, whose figures equal A0's
-but where the table says otherwise) or 1.5's (R16, revision B0).
+but where the table says otherwise) or 1.5's (R17, revision B0).
 
 =============================== ================= ================= ================= ================= ================= ================= ========================
-Figure                          Release 1.0 (R11) Release 1.1 (R12) Release 1.2 (R13) Release 1.3 (R14) Release 1.4 (R15) Release 1.5 (R16) Source
+Figure                          Release 1.0 (R11) Release 1.1 (R12) Release 1.2 (R13) Release 1.3 (R14) Release 1.4 (R15) Release 1.5 (R17) Source
 =============================== ================= ================= ================= ================= ================= ================= ========================
 Die                             2348 um square    2348 um square    2125 um square    2148 um square    2155 um square    2098 um square    sign-off ``goals``
 Cells added by the ECO          none              391 (0 moved)     not an ECO        not an ECO        A1: 0 (26 spares) not an ECO        sign-off ``frozen``
 Flops                           8,897, all on     8,919; the 22 new 8,919, all on     9,239, all on     9,337 (98 spare)  8,993 (102 spare) sign-off ``size``
                                 scan chains       ones on no chain  scan chains       scan chains       all on chains
-Worst setup slack, slow         +0.211 ns         +0.212 ns         +0.246 ns         +0.141 ns         +0.124 ns         +0.128 ns         sign-off ``slack``
-Worst hold slack, fast / slow   +0.055 / 0.122 ns +0.053 / 0.114 ns +0.055 / 0.187 ns +0.015 / 0.071 ns +0.070 / 0.262 ns +0.081 / 0.250 ns sign-off ``slack``
-Idle / tracking cell power      2.590 / 18.639 mW 2.604 / 18.660 mW 2.427 / 19.031 mW 2.782 / 19.336 mW 2.512 / 19.772 mW 2.412 / 19.778 mW ``make power-ratio``
-Virus power                     81.01 mW          81.05 mW          82.04 mW          82.49 mW          83.66 mW          80.61 mW          sign-off ``power``
-Static IR drop, VDD / VSS       0.449% / 0.375%   0.449% / 0.375%   0.498% / 0.372%   0.513% / 0.364%   0.474% / 0.355%   0.486% / 0.342%   sign-off ``ir``
-Stuck-at test coverage          none              none              none              96.28%            96.54% / 96.58%   96.13%            ``make dft-atpg``
+Worst setup slack, slow         +0.211 ns         +0.212 ns         +0.246 ns         +0.141 ns         +0.124 ns         +0.210 ns         sign-off ``slack``
+Worst hold slack, fast / slow   +0.055 / 0.122 ns +0.053 / 0.114 ns +0.055 / 0.187 ns +0.015 / 0.071 ns +0.070 / 0.262 ns +0.056 / 0.205 ns sign-off ``slack``
+Idle / tracking cell power      2.590 / 18.639 mW 2.604 / 18.660 mW 2.427 / 19.031 mW 2.782 / 19.336 mW 2.512 / 19.772 mW 2.355 / 18.089 mW ``make power-ratio``
+Virus power                     81.01 mW          81.05 mW          82.04 mW          82.49 mW          83.66 mW          77.26 mW          sign-off ``power``
+Static IR drop, VDD / VSS       0.449% / 0.375%   0.449% / 0.375%   0.498% / 0.372%   0.513% / 0.364%   0.474% / 0.355%   0.464% / 0.325%   sign-off ``ir``
+Stuck-at test coverage          none              none              none              96.28%            96.54% / 96.58%   96.29%            ``make dft-atpg``
 =============================== ================= ================= ================= ================= ================= ================= ========================
 
 2 Pads
@@ -713,8 +713,8 @@ on any other netlist.
 
 Release 1.4 builds the compact die as revision A0, whose base layers hold 49
 spare cell groups for metal-only changes, and revision A1, which differs
-from A0 in metal and vias only (``doc/spec.rst`` section 16). A1 is the part
-that ships. Both have the pins, pads, chains and test protocol of the
+from A0 in metal and vias only (``doc/spec.rst`` section 16). A1 was the
+part that ships until release 1.5's B0 (section 6.7). Both have the pins, pads, chains and test protocol of the
 compact die. A host tells them apart by ``REVISION`` (0x00F), which reads
 0x0000_00A0 in A0 and 0x0000_00A1 in A1 and answers status 3 on earlier
 dies, and A1 alone keeps bit 5 of ``IRQ_ENABLE`` (memory test done,
@@ -790,12 +790,13 @@ File                                Contents                                    
                                     pattern
 =================================== ============================================== ===================
 
-B0's program is given in the following table (test time at 25 MHz).
+B0's program is given in the following table (test time at 25 MHz), from
+release 1.5's run R17 (``runs/r17_release.rst``).
 
 ======== ======================================= ================= ================= ================= =================
 Revision STIL program                            Patterns          Test time         Test coverage     Netlist SHA-256
 ======== ======================================= ================= ================= ================= =================
-B0       ``dft_checks/stil/brubru_B0.stil``      2,433             219.2 ms          96.13%            ``04cf4e6b...``
+B0       ``dft_checks/stil/brubru_B0.stil``      2,375             214.0 ms          96.29%            ``f1daeae9...``
 ======== ======================================= ================= ================= ================= =================
 
 ``make b0-views`` writes B0's hand-off views into ``build/views-b0``, as

@@ -760,7 +760,8 @@ Run R15 gave A0 a test coverage of 96.54% with 2,468 patterns (230.9 ms at
 Release 1.5 is a cost-down base revision of the compact die, B0: revision
 A1's function, implemented again from synthesis with the area recovered at
 its causes, in a smaller die, with spare groups and the ``REVISION`` scheme
-of section 16. A1 stays the part that ships until B0 is signed off.
+of section 16. B0, signed off in run R17 (``runs/r17_release.rst``), is the
+part that ships, and A1 the previous revision.
 Releases 1.0 and 1.1 and revisions A0 and A1 keep their final DEFs, which
 ``make signoff`` compares with ``signoff/released_defs.sha256``.
 
@@ -768,7 +769,9 @@ Every setting that B0 changes is its own (``flow/b0/``,
 ``signoff/brubru_b0.toml``) or a switch of the compact scripts that is off
 unless B0's make file sets it (``BRUBRU_TIE_FANOUT``,
 ``BRUBRU_LAYOUT_GROWTH``, ``BRUBRU_UTILIZATION`` and ``BRUBRU_SPARE_REACH``
-in ``flow/compact/floorplan.tcl`` and ``spares.tcl``). Synthesis, the
+in ``flow/compact/floorplan.tcl`` and ``spares.tcl``); the clock tree's
+slew aim (``BRUBRU_CLOCK_SLEW``) is read by ``flow/b0/config.mk`` alone.
+Synthesis, the
 scan-cell map and the outline rule's other terms are shared with the
 released dies and unchanged.
 
@@ -942,7 +945,7 @@ Spare grid 7 x 7 with the 150 um reach, in      +2,800 um2      yes
 place of 7 x 8                                                  
 RTL: 350 registers of the loop engine and the   +36,000 um2     yes (section 17.1)
 dump arbiter (``flow/b0/area_b0.patch``)        about
-Clock tree leaves aiming at 0.15 ns at the     +12,873 um2     yes (below)
+Clock tree leaves aiming at 0.15 ns at the      +12,873 um2     yes (below)
 registers in place of the libraries' 83.6 ps
 (``BRUBRU_CLOCK_SLEW``)
 Synthesis for area (``-goal area`` of the       +2,000 um2      no: 0.2 ns worse in the estimate, and a

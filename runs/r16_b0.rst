@@ -9,6 +9,10 @@ R16 Revision B0: area recovery and a smaller die
 1 Runs
 ======
 
+Release 1.5's final run is R17 (``runs/r17_release.rst``), made after a
+change of B0's clock tree; B0's figures in this record are those before
+that change.
+
 Revision B0 (``doc/spec.rst`` section 17) was built in the work build
 (``build/b0``) from synthesis to GDS on four threads, and signed off there
 with ``signoff run signoff/brubru_b0.toml -j 8 --record --out

@@ -55,6 +55,11 @@ T16b B0 without the area change, first sign-off           sign-off  +0.230      
 R16w release 1.5, revision B0, work build, 5a2bcbc        sign-off  +0.128         0        +0.081    0                  0        932,798         74.9% r16_b0.rst
 R16  release 1.5, five dies, clean, 3c5465d               sign-off  +0.128 (B0)    0        +0.081    0                  0        932,798         74.9% r16_b0.rst
 R16m B0 streamed with the mended fill, work build         sign-off  +0.128         0        +0.081    0                  0        932,798         74.9% r16_b0.rst
+T17a B0, tree aiming at 0.15 ns, to the power ratio       sign-off  +0.210         0        +0.056    0                  0        919,924         74.3% r17_release.rst
+T17b B0, tree aiming at 0.12 ns, to the power ratio       final     +0.18          0        not read  0                  0        923,952         -     r17_release.rst
+R17w B0 at 0.15 ns, work build, files of 4f1331e          sign-off  +0.210         0        +0.056    0                  0        919,924         74.3% r17_release.rst
+R17x kit DRC with extra rules on R17w's GDS               DRC       as R17w        as R17w  as R17w   as R17w            as R17w  919,924         74.3% r17_release.rst
+R17  release 1.5, five dies, clean, 4f1331e               sign-off  +0.210 (B0)    0        +0.056    0                  0        919,924         74.3% r17_release.rst
 ==== ==================================================== ========= ============== ======== ========= ================== ======== =============== ===== =======================
 
 The areas of R06 to R08 are the sign-off reports' own figures. R03 and R04

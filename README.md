@@ -16,26 +16,25 @@ release 1.5, whose RTL drops 350 registers that hold no needed state.
 
 <img src="runs/brubru_b0_layout.png" width="360" alt="Routed compact die, revision B0">
 
-**Release 1.5 (revision B0) is commit `3c5465d`. Status: the release run
-passed (R16, `make signoff` from a clean checkout: all five dies SIGNOFF
+**Release 1.5 (revision B0) is commit `4f1331e`. Status: the release run
+passed (R17, `make signoff` from a clean checkout: all five dies SIGNOFF
 PASS, B0's as its `--release` run, the four released DEFs unchanged, every
-script and pattern check passing, 119 minutes). Two release targets are
-missed and stand in `signoff/pending` (B0's cell area 3.99% below A0's
-against 5%; its tracking power 0.03% above A1's), and the kit's extra DRC
-rules found 35,464 GFil.j markers in B0's own GatPoly fill; the fill
-profile was mended after the run and B0 streamed with it passes its
-`--release` sign-off in the work build (R16m), but neither the extra rules
-nor a clean release run were made on it: A1 stays the shipping part.** Figures below are the release run's, which equal the
-work build's (R16w) where both exist. The project
-builds five dies from one checkout:
+script and pattern check passing, 134 minutes), and B0 meets every
+target of the release: its cell area is 5.32% below A0's and its die 5.22%
+below, and its tracking, idle and virus power are below A1's. The kit's
+extra DRC rules on B0's GDS find markers only in the kit's own cells and
+where they abut, each shown by a reference layout of kit cells alone (R17x). B0 is the part that ships; A1 is
+the previous revision.** Figures below are the release run's, which equal
+the work build's (R17w) where both exist. The project builds five dies from
+one checkout:
 
 | Die | Release | What it is for | Outline | Build |
 |---|---|---|---|---|
 | 2,348 um die | 1.0 (`b7a1b3a`, R11) | the first release, as frozen at RTL freeze (52% starting utilization) | 5,513,104 um2 | `make final gds` |
 | 2,348 um die with the BIST ECO | 1.1 (`785774b`, R12) | release 1.0 with the `BIST_RESULT` register, an ECO on its routed layout | 5,513,104 um2 | `make eco` |
 | Compact die, revision A0 | 1.4 (R15) | the base layers: release 1.3's compact die with 49 spare cell groups for metal-only changes and a `REVISION` register, implemented from synthesis, with stuck-at patterns | 4,644,025 um2 | `make compact`, `make dft-atpg` |
-| Compact die, revision A1 | 1.4 (R15, R16c) | the part that ships until B0 is released: A0 with bit 5 of `IRQ_STATUS` and `IRQ_ENABLE` (memory test done), made in metal only on A0's spares, with its own patterns | 4,644,025 um2 | `make a1`, `make dft-atpg-a1` |
-| Compact die, revision B0 | 1.5 (R16) | the cost-down base revision: A1's function with 350 registers fewer, implemented again from synthesis in a 2,098 um die with tie clusters, 51 spare groups and `REVISION` 0xB0, with its own patterns | 4,401,604 um2 | `make b0`, `make dft-atpg-b0` |
+| Compact die, revision A1 | 1.4 (R15, R16c) | the previous revision, shipped until B0's release: A0 with bit 5 of `IRQ_STATUS` and `IRQ_ENABLE` (memory test done), made in metal only on A0's spares, with its own patterns | 4,644,025 um2 | `make a1`, `make dft-atpg-a1` |
+| Compact die, revision B0 | 1.5 (R17) | the part that ships, a cost-down base revision: A1's function with 350 registers fewer, implemented again from synthesis in a 2,098 um die with tie clusters, 51 spare groups, a clock tree aiming at 0.15 ns and `REVISION` 0xB0, with its own patterns | 4,401,604 um2 | `make b0`, `make dft-atpg-b0` |
 
 Revision B0 (`doc/spec.rst` section 17) is A1's function implemented
 again. A0's final DEF broken down by class and unit (`runs/r16_area_a0.rst`)
@@ -49,10 +48,15 @@ within 50 um from each tie cell (`flow/b0/tie_rule.tcl`, checked by `make
 tie-clusters`), keeps A0's spare grid with a group added wherever a site
 would lie over 150 um from one, and sets the outline rule of the compact
 die at 75% of a count that includes the layout's growth, with a 130 um loop
-channel and the south pads spread one site apart. Its cell area is 932,798
-um2, 3.99% below A0's 971,588 um2 (target 5%: open), and its die 2,098 um,
-4,401,604 um2, 5.22% below A0's (target met). A1's release run (R16c) and
-the kit's extra DRC rules on A1's GDS (R16b) are in `runs/r16_a1_handoff.rst`.
+channel and the south pads spread one site apart. Those changes left B0
+at 3.99% below A0's cell area and 0.006 mW above A1's tracking power (R16).
+Traced by instance (`make power-trace`), the clock tree was 38% of the
+tracking cell power and its leaves aimed at 83.6 ps, the libraries' pace;
+B0's tree aims at 0.15 ns (`runs/r17_release.rst`), which took 314 tree
+cells and 1.7 mW of tracking power out. Its cell area is 919,924 um2, 5.32%
+below A0's 971,588 um2, and its die 2,098 um, 4,401,604 um2, 5.22% below
+A0's. A1's release run (R16c) and the kit's extra DRC rules on A1's GDS
+(R16b) are in `runs/r16_a1_handoff.rst`.
 
 Revision A0 is release 1.3's compact die (`5cd5b9d`, R14) with base layers
 built for metal-only changes: 49 spare groups of 25 kit cells (inverters,
@@ -95,95 +99,98 @@ coverage figure or pattern.
 
 ## Targets and results
 
-Each figure names the run that measured it: R16 is release 1.5's run
-(`runs/r16_b0.rst`, `runs/r16_signoff.txt`), R16c the release run of A1,
-R15 the release 1.4 run on revisions A0 and A1.
+Each figure names the run that measured it: R17 is release 1.5's run
+(`runs/r17_release.rst`, `runs/r17_signoff.txt`), R16c the release run of
+A1, R15 the release 1.4 run on revisions A0 and A1.
 
-| Target | Limit | Revision B0 (R16) | Revision A1 (R15, R16c) | Revision A0 (R15) | Check |
+| Target | Limit | Revision B0 (R17) | Revision A1 (R15, R16c) | Revision A0 (R15) | Check |
 |---|---|---|---|---|---|
-| Setup, every mode, slow corner, 5% OCV, 225 ps | 133 MHz (7.518 ns) | +0.128 ns worst (func, bist), +0.196 ns capture, +1.194 ns shift | +0.124 ns worst (func, bist), +0.322 ns capture, +0.724 ns shift | +0.124 ns, +0.322 ns, +0.724 ns | sign-off `slack` |
-| Hold, every mode, slow and fast | 50 ps uncertainty | +0.081 ns fast, +0.250 ns slow | +0.070 ns fast, +0.262 ns slow | +0.070 ns, +0.262 ns | sign-off `slack` |
+| Setup, every mode, slow corner, 5% OCV, 225 ps | 133 MHz (7.518 ns) | +0.210 ns worst (func, bist), +0.310 ns capture, +0.662 ns shift | +0.124 ns worst (func, bist), +0.322 ns capture, +0.724 ns shift | +0.124 ns, +0.322 ns, +0.724 ns | sign-off `slack` |
+| Hold, every mode, slow and fast | 50 ps uncertainty | +0.056 ns fast, +0.205 ns slow | +0.070 ns fast, +0.262 ns slow | +0.070 ns, +0.262 ns | sign-off `slack` |
 | Loop dumps per 1,000 cycles | 1000 | 1000 | 1000 | 1000 | bench `+test=workload` |
 | Dump to NCO reload | at most 11 cycles | 9 | 9 | 9 | bench `+test=workload` |
 | Dump wait for the grant | at most 5 cycles | 4 | 4 | 4 | bench `+test=workload` |
 | Samples lost | 0 | 0 | 0 | 0 | bench `+test=workload` |
-| Static IR drop at virus power | 1.6% per rail | 0.486% VDD, 0.342% VSS at 80.61 mW | 0.474% VDD, 0.355% VSS at 83.66 mW | 0.474%, 0.355% at 83.67 mW | sign-off `ir`, IR maps |
-| Idle cell power / full tracking | at most 15% | 12.2% (2.412 / 19.778 mW, typical corner) | 12.7% (2.512 / 19.772 mW) | 12.7% (2.510 / 19.780 mW) | `power-ratio` |
-| Power against A1 | B0 no higher than A1 | virus 80.61 mW, leakage 0.0126 mW, idle 2.412 mW, tracking 19.778 mW (0.03% above A1's) | 83.66 mW, 0.0131 mW, 2.512 mW, 19.772 mW | as A1 | sign-off `power`, `power-ratio` |
-| Insertion delay from the pad | at most 3.5 ns | 2.08 ns slow, 0.87 ns fast | 2.12 ns slow, 0.88 ns fast | 2.12 ns, 0.88 ns | `clock-report` |
-| Skew over every register and macro clock pin | at most 0.6 ns | 0.39 ns slow, 0.13 ns fast | 0.30 ns slow, 0.09 ns fast | 0.30 ns, 0.09 ns | `clock-report` |
-| Hold buffers | under 8% of cell area | 0.91% (766 cells) | 0.90% (765 cells) | 0.90% (765 cells) | `clock-report` |
-| Cell area, all dies counted by one rule | B0 at least 5% below A0 | 932,798 um2, 3.99% below A0: **missed, pending** | 971,588 um2 | 971,588 um2 | `checks/area_report.py`, sign-off `placement` |
+| Static IR drop at virus power | 1.6% per rail | 0.464% VDD, 0.325% VSS at 77.26 mW | 0.474% VDD, 0.355% VSS at 83.66 mW | 0.474%, 0.355% at 83.67 mW | sign-off `ir`, IR maps |
+| Idle cell power / full tracking | at most 15% | 13.0% (2.355 / 18.089 mW, typical corner) | 12.7% (2.512 / 19.772 mW) | 12.7% (2.510 / 19.780 mW) | `power-ratio` |
+| Power against A1 | B0 no higher than A1 | virus 77.26 mW, leakage 0.0121 mW, idle 2.355 mW, tracking 18.089 mW: all below A1's | 83.66 mW, 0.0131 mW, 2.512 mW, 19.772 mW | as A1 | sign-off `power`, `power-ratio` |
+| Insertion delay from the pad | at most 3.5 ns | 2.17 ns slow, 0.92 ns fast | 2.12 ns slow, 0.88 ns fast | 2.12 ns, 0.88 ns | `clock-report` |
+| Skew over every register and macro clock pin | at most 0.6 ns | 0.52 ns slow, 0.20 ns fast | 0.30 ns slow, 0.09 ns fast | 0.30 ns, 0.09 ns | `clock-report` |
+| Hold buffers | under 8% of cell area | 1.14% (944 cells) | 0.90% (765 cells) | 0.90% (765 cells) | `clock-report` |
+| Cell area, all dies counted by one rule | B0 at least 5% below A0 | 919,924 um2, 5.32% below A0 | 971,588 um2 | 971,588 um2 | `checks/area_report.py`, sign-off `placement` |
 | Die area | B0 at least 5% below A0 (at most 4,411,800 um2); A0 at most 4,644,025 um2 | 4,401,604 um2 (2,098 um square), 5.22% below A0 | 4,644,025 um2 (2,155 um square) | 4,644,025 um2 | sign-off `goals` |
-| Utilization of the core | as high as routing and timing allow (B0); 70% (A0) | 73.84% at the floorplan, 74.94% routed | as A0 | 69.97% at the floorplan, 71.01% routed | floorplan check, sign-off `size` |
+| Utilization of the core | as high as routing and timing allow (B0); 70% (A0) | 73.84% at the floorplan, 74.26% routed | as A0 | 69.97% at the floorplan, 71.01% routed | floorplan check, sign-off `size` |
 | Pad pitch | at least a pad width, no supply pad abutting | 102 um north, east, west; 81 um south | 106 um, 83 um south | as A1 | `pad-pitch` |
-| Tie cells | at most 8 loads within 50 um (B0) | 1,660 ties (916 for flop resets, 732 for SRAM inputs), largest fanout 8, farthest load 45.7 um | one tie for about 4.4 loads, no rule | as A1 | `tie-clusters` |
-| Spare cells | about 2% of the cell area; every site within 160 um of a group, B0 within 150 um | 51 groups, 18,044 um2 (1.93%) | as A0, 26 spares taken | 49 groups, 17,337 um2 (1.87%), at most 159.1 um | `spare-distance`, `spare-list` |
+| Tie cells | at most 8 loads within 50 um (B0) | 1,660 ties (916 for flop resets, 732 for SRAM inputs), largest fanout 8, farthest load 44.3 um | one tie for about 4.4 loads, no rule | as A1 | `tie-clusters` |
+| Spare cells | about 2% of the cell area; every site within 160 um of a group, B0 within 150 um | 51 groups, 18,044 um2 (1.96%) | as A0, 26 spares taken | 49 groups, 17,337 um2 (1.87%), at most 159.1 um | `spare-distance`, `spare-list` |
 | Metal-only change | base layers kept, no cell added, removed, moved or resized | not a change | frozen: 0, 0, 0, 0; 62 nets rerouted | not a change | sign-off `frozen`, `goals` |
 | Global-route overflow | none before detailed routing | none short of tracks | rerouted nets only, 0 | 0 | flow logs |
-| DRC, LVS, antennas, density | clean | 0 markers, LVS clean; GatPoly 16.17%, Metal2 35.27% global | 0 markers, LVS clean; GatPoly 15.40%, Metal2 35.32% global | 0 markers, LVS clean; GatPoly 15.40%, Metal2 35.33% | sign-off `drc`, `lvs`, `antenna`; `checks/density_report.py` |
-| Kit's extra DRC rules | markers classed | **35,464 GFil.j markers in B0's own fill** (open); 57 Pad.d1R in the south pad fillers without a reference; the rest in kit cells as in R14 (R16-x) | 4,438 markers, all inside kit cells or where kit cells abut (R16b) | not run | `drc-extra-a1`, `drc-classes-a1` |
-| Filler width, spacing and GatPoly end cap (kit's extra rules) | clean | 14 of 14 width and space rules clean; GFil.j (added since) fails on the released GDS | 14 of 14 rules clean | 14 of 14 | `fill-rules` |
+| DRC, LVS, antennas, density | clean | 0 markers, LVS clean; GatPoly 15.50%, Metal2 35.27% global | 0 markers, LVS clean; GatPoly 15.40%, Metal2 35.32% global | 0 markers, LVS clean; GatPoly 15.40%, Metal2 35.33% | sign-off `drc`, `lvs`, `antenna`; `checks/density_report.py` |
+| Kit's extra DRC rules | markers classed | 4,486 markers, all inside kit cells or where kit cells abut, each shown by a reference layout of kit cells alone, B0's south edge among them (R17x) | 4,438 markers, all inside kit cells or where kit cells abut (R16b) | not run | `drc-extra-a1`, `drc-classes-a1`, `drc-extra-b0`, `drc-reference-b0-south`, `drc-classes-b0` |
+| Filler width, spacing and GatPoly end cap (kit's extra rules) | clean | 15 of 15 rules clean, GFil.j among them | 14 of 14 rules clean | 14 of 14 | `fill-rules` |
 | Signal routing layers | Metal1 to Metal5 | none above Metal5 | none above Metal5 | 0 of 47,177 nets above Metal5 | `signal-layers` |
 | Scan shift, four chains at 25 MHz | every flop, every bit through | 2,249 + 2,248 x 3 (8,993 with the 102 spare flops), 0 wrong | 2,335 + 2,334 x 3 (9,337 with the spares), 0 wrong | the same | `scan-sim` |
-| Stuck-at test coverage | at least 95% | 96.13% (fault coverage 91.09%), 2,433 patterns, 219.2 ms at 25 MHz | 96.58% (fault coverage 91.66%), 2,587 patterns, 242.0 ms at 25 MHz | 96.54% (fault coverage 91.59%), 2,468 patterns, 230.9 ms at 25 MHz | `dft-atpg`, `dft-atpg-a1`, `dft-atpg-b0` |
-| Pattern checks on the routed netlist | every pattern's responses, 1,000 sampled faults, bad files, netlist checksum | 21,923,763 bits, 1,000 of 1,000 faults fail their pattern, bad files and files of another netlist fail | 24,201,385 bits, 1,000 of 1,000 faults fail their pattern, bad files and files of another netlist fail | 23,088,140 bits, 1,000 of 1,000 | `dft-checks`, `dft-checks-a1`, `dft-checks-b0` |
+| Stuck-at test coverage | at least 95% | 96.29% (fault coverage 91.22%), 2,375 patterns, 214.0 ms at 25 MHz | 96.58% (fault coverage 91.66%), 2,587 patterns, 242.0 ms at 25 MHz | 96.54% (fault coverage 91.59%), 2,468 patterns, 230.9 ms at 25 MHz | `dft-atpg`, `dft-atpg-a1`, `dft-atpg-b0` |
+| Pattern checks on the routed netlist | every pattern's responses, 1,000 sampled faults, bad files, netlist checksum | 21,401,125 bits, 1,000 of 1,000 faults fail their pattern, bad files and files of another netlist fail | 24,201,385 bits, 1,000 of 1,000 faults fail their pattern, bad files and files of another netlist fail | 23,088,140 bits, 1,000 of 1,000 | `dft-checks`, `dft-checks-a1`, `dft-checks-b0` |
 | Memory BIST on the routed netlist | every read port tested and named | fault-free run and 12 stuck-bit runs pass | the same | the same | `bist-sim` |
 | Memory-test-done interrupt | set at the end of a test, survives the hold, cleared by `rst_n` | passes on the RTL and the routed netlist, `REVISION` 0xB0 | passes on the RTL and the routed netlist | fails on bit 5, as it must | `irq-bench`, `b0-irq-netlist` |
 | Memory bypass in test mode | each port's read data is its bypass register | passes on the RTL; **cannot run on the routed netlist** (listed miss) | RTL only | RTL only | `bypass-sim`, `b0-benches`, `b0-bypass-netlist` |
 | Control outputs after reset, four-state | no X | none | none | none | `xreset-sim` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide, over 50 um | no violation | no violation | no violation | `tm2-spacing` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 by the design bench; 19 of 20 in control | 28 of 30 with the extra benches, 27 of 30 at `--release` (R16c); 19 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 by the design bench; 19 of 20 in control | 28 of 30 with the extra benches, 27 of 30 at `--release` (R16c); 19 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
 | Equivalence | proved | routed netlist against B0's RTL; B0's RTL area change against A1's RTL from reset | routed netlist against A1's synthesized RTL; the change on CI's placed spares against A1's RTL | placed and routed netlists against A0's RTL | sign-off `equiv`, `make b0-area-proof`, `make ci` |
 
 ## Closed and open
 
-Closed in release 1.5 (R16, from a clean checkout; `runs/r16_b0.rst`
-section 7): B0 passes every check of the sign-off command
-at `--release` (SIGNOFF PASS, 29 checks, with its die-area goal of 4,411,800
-um2), its patterns reach 96.13% and pass their checks, releases 1.0, 1.1,
-A0 and A1 pass again with their final DEFs unchanged, and B0 passes every
-script that the project runs on it: clock report, scan shift, four-state
-reset, BIST, power ratio, TopMetal2 spacing, filler rules, signal layers,
-spare distance at 150 um, spare list, tie clusters, pad pitch, area
-report, the interrupt bench on the routed netlist and the IR maps. The
-area change of B0's RTL is proved equal to A1's RTL from reset. A1's
-release run passes (R16c), and the kit's extra DRC rules on A1's GDS found
-no marker of the design's own (R16b). `make ci` adds B0 through placement
-with its tie, spare and pad checks and their bad inputs, the proof of the
-area change, and B0's benches on its RTL; `.ci/run` passed at `43dbf96` in
-a fresh clone with an empty HOME, in 11 min 20 s.
+Closed in release 1.5 (R17, from a clean checkout of `4f1331e`;
+`runs/r17_release.rst` section 6, `runs/r17_signoff.txt`): B0 passes every
+check of the sign-off command at `--release` (SIGNOFF PASS, 29 checks,
+`record` 22 of 22, with its die-area goal of 4,411,800 um2), its patterns
+reach 96.29% and pass their checks, releases 1.0, 1.1, A0 and A1 pass again
+with their final DEFs unchanged, and B0 passes every script that the
+project runs on it: clock report, scan shift, four-state reset, BIST, power
+ratio, TopMetal2 spacing, filler rules, signal layers, spare distance at
+150 um, spare list, tie clusters, pad pitch, area report, the interrupt
+bench on the routed netlist and the IR maps. Both area targets and the
+power targets against A1 are met, so `signoff/pending` is empty. The kit's
+extra DRC rules on B0's GDS (R17x) find 4,486 markers, every one inside a
+kit cell or where kit cells abut and each shown by a reference layout of
+kit cells alone; the 57 Pad.d1R markers beside the south pads are shown by
+B0's south edge drawn from the kit's cells at B0's places (`make
+drc-reference-b0-south`), and B0's own fill breaks no rule (15 of 15 filler
+rules, GFil.j among them). The area change of B0's RTL is proved equal to
+A1's RTL from reset. A1's release run passes (R16c), and the kit's extra
+DRC rules on A1's GDS found no marker of the design's own (R16b). `make ci`
+adds B0 through placement with its tie, spare and pad checks and their bad
+inputs, the proof of the area change, and B0's benches on its RTL; CI_LINE
 
-Open in release 1.5, each in `signoff/pending` or listed here:
+How release 1.5 got there: R16 (`runs/r16_b0.rst`) left B0 3.99% below A0
+in cell area and 0.006 mW above A1 in tracking power, and its GDS broke the
+extra rule GFil.j in its own fill. The fill profile was mended (`8a4bfd5`).
+`make power-trace` put 38% of B0's tracking cell power in the clock tree,
+whose leaves aimed at 83.6 ps; with the tree aiming at 0.15 ns (T17a; T17b at
+0.12 ns reached 4.90%) B0 lost 314 tree cells and 12,873 um2, and 1.69 mW of
+tracking power (`doc/spec.rst` 17.6).
 
-- Cell area: B0 is 3.99% below A0, not 5% (`b0-cell-area` in
-  `signoff/pending`; `doc/spec.rst` 17.6 lists what was tried at each
-  cause).
-- Tracking cell power: B0's 19.778 mW is 0.006 mW above A1's 19.772 mW
-  (`b0-tracking-power`): its clock tree (40 cells more) and its four more
-  spare flops on the lanes' open gates outweigh the lanes' and engine's
-  saving; virus, idle and leakage power are below A1's.
+Open in release 1.5, listed here (`signoff/pending` is empty):
+
+- Four mutants of B0's `--release` draw survive the design bench (26 of 30,
+  the bar), and one in control (19 of 20), the same as on B0's RTL before
+  the tree change: `spine_valid` of the sample broadcast never reset, bit 16
+  of the first schedule bank's BIST compare stuck at 0, lane 4's dump
+  request stuck at 1 in the arbiter's busy term, the bypass read-data bit
+  below, and the ring port's `accept` below. No better test was written for
+  them in this release.
+- B0's largest clock slew at a register is about 0.155 ns, so the 0.150 ns
+  leaf guard of A0's metal-change script would stop a new flop on such a
+  leaf; a metal change of B0 needs a guard set from B0's tree. B0's skew is
+  0.52 ns at the slow corner against the 0.6 ns limit, and its hold at the
+  fast corner +0.056 ns.
 - The bypass bench cannot run on B0's routed netlist: it reads signals
   inside each `sram_bypass` instance that the flat netlist does not name
   (`make b0-bypass-netlist` fails, a listed miss). It passes on B0's RTL.
-- The kit's extra DRC rules on B0's GDS (R16-x, `runs/r16_b0.rst` section
-  8) found 35,464 GFil.j markers in B0's own GatPoly fill: the b0 fill
-  profile drew each unit's GatPoly bars flush with the Activ square's edges,
-  where the rule asks an end cap of 0.18 um. The sign-off's main deck does
-  not hold GFil.j, and `checks/fill_rules.py` did not check it then; it
-  does now (15 rules, with a bad input that breaks it), and fails on the
-  released B0 GDS. B0 as released at `3c5465d` is therefore not clean in
-  the extra rules. The profile is mended after the release run (`8a4bfd5`:
-  bars 0.18 um inside the square). Streamed again with it in the work
-  build, B0 passes its `--release` sign-off (R16m, 30 checks) and all 15
-  filler rules, GFil.j among them, with GatPoly 15.47% and Metal2 35.27%
-  global; the kit's extra rules were not run on that GDS, and no clean
-  release run of it was made, so B0 does not yet replace A1.
-- 57 Pad.d1R markers (recommended 11.2 um from a pad opening to Activ) lie
-  in the one-site pad fillers between B0's south pads. Reference layouts of
-  that arrangement of kit cells alone show the same rule at the same cell
-  combinations, but the classifier does not match B0's markers to them by
-  place, so they stay unclassed (`runs/r16_b0.rst` section 8).
+- R16's B0 GDS (`3c5465d`) broke GFil.j 35,464 times; release 1.5 is now
+  `4f1331e`, whose GDS does not.
 
 Where release 1.4 differs from release 1.3 (`runs/r15_revisions.rst`):
 
@@ -232,7 +239,8 @@ Known weaknesses:
   check of the database, which holds the base layers and the grid.
 - The faults that the patterns leave, the chain-test assumptions and the
   lack of transition patterns are as in release 1.3 (`runs/r14_patterns.rst`).
-- Density margins stay thin: global GatPoly 15.40% (minimum 15%) on A0.
+- Density margins stay thin: global GatPoly 15.40% (minimum 15%) on A0,
+  15.50% on B0.
 - The south edge of the compact die carries its pads at an 83 um bond pad
   pitch, B0's at 81 um; no package bonding rule is checked here.
 - B0's area change is proved with the reset held for 10 ticks of every
@@ -280,6 +288,8 @@ quaigh 0.0.5 from crates.io (`make dft-generator`).
 | `make tie-clusters`, `make pad-pitch` | every tie net of a DEF against the tie rule, and every edge's pad pitch, with `-bad-input` targets |
 | `make b0-trial TRIAL=name TRIAL_CPUS=8-11 TRIAL_SETTINGS="..."` | one B0 outline or setting to global routing in `build/trials/name` |
 | `make drc-extra-a1`, `make drc-classes-a1` | the kit's DRC deck with its extra rules on A1's GDS and its markers by class (over an hour; not in `make signoff`) |
+| `make drc-extra-b0`, `make drc-reference-b0-south`, `make drc-classes-b0` | the same on B0's GDS (about two hours), B0's south edge drawn from the kit's cells at B0's places as a reference layout, and B0's markers by class against A1's references and that one |
+| `make power-trace` | every instance's power in the tracking run, and the clock tree and spare flops by root gate (`make b0-do B0_TARGETS=power-trace` for B0) |
 | `make dft-atpg`, `make dft-atpg-a1` | each revision's stuck-at patterns and coverage report into `build/compact/dft` and `build/compact/dft_a1`; fail below 95% test coverage |
 | `make dft-checks`, `make dft-checks-a1` | the STIL program, the serial, parallel-load and fault-injection runs on the revision's routed netlist, the netlist checksum and the bad pattern files |
 | `make spare-distance`, `make spare-list` | the distance from every standard-cell site to a spare group, and the spare list of the final DEF against the list at insertion |
