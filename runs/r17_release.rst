@@ -247,7 +247,9 @@ runs; TopMetal2 spacing; 15 filler rules; signal layers; spare distance
 142.9 um at most (limit 150 um), spare list as inserted; tie clusters at
 most 8 loads within 44.3 um; pad pitch 81 um south and 102 um elsewhere;
 area 919,924.4 um2 (``runs/r17_area_b0.rst``); the interrupt bench on the
-routed netlist, ``REVISION`` 0xB0; IR maps 0.464% VDD and 0.325% VSS.
+routed netlist, ``REVISION`` 0xB0; IR maps 0.464% VDD and 0.325% VSS
+(``runs/r17_ir_vdd.png``, ``runs/r17_ir_vss.png``, written by
+``checks/ir_map.py`` in the release run).
 
 B0's patterns (``make dft-atpg-b0``, ``make dft-checks-b0``) on netlist
 ``f1daeae9...``: test coverage 96.29% (fault coverage 91.22%), 2,375

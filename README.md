@@ -25,8 +25,10 @@ below, and its tracking, idle and virus power are below A1's. The kit's
 extra DRC rules on B0's GDS find markers only in the kit's own cells and
 where they abut, each shown by a reference layout of kit cells alone (R17x). B0 is the part that ships; A1 is
 the previous revision.** Figures below are the release run's, which equal
-the work build's (R17w) where both exist. The project builds five dies from
-one checkout:
+the work build's (R17w) where both exist. Commits after `4f1331e` add
+records and documents, and `11baadd`, the power trace report (`make
+power-trace`), which no stage or check of the release run reads. The
+project builds five dies from one checkout:
 
 | Die | Release | What it is for | Outline | Build |
 |---|---|---|---|---|
