@@ -258,6 +258,14 @@ through the pins, 21,401,125 bits by parallel load, none wrong; 1,000 of
 1,000 sampled faults fail their pattern; the bad pattern files and files of
 another netlist fail.
 
+``make b0-views`` in the work build (after the release run) wrote B0's
+hand-off views into ``build/views-b0`` from the sign-off's own extraction:
+GDS ``fdee800c...`` (R17w's, the layout on which the extra rules ran), LEF
+``75ef9b9a...``, netlist ``dd506cb3...``, Liberty and SPEF at the three
+corners, the SDC of the four modes and ``spares.csv`` (``b08486144...``,
+1,275 spare cells in 51 groups and 8 revision ties), with ``SIZES`` and
+``SHA256SUMS``.
+
 In B0's ``--release`` draw of mutants four survive of 30 (the bar is 26)
 and one of 20 in control, the same five as in R16m's run of B0's RTL,
 which this change does not touch: ``spine_valid`` of the sample broadcast
@@ -278,7 +286,8 @@ better test was written for them in this release (section 7).
   R16), and hold at the fast corner +0.056 ns.
 * Four mutants of B0's ``--release`` draw and one in control survive the
   design bench (section 6), at the bar of 26 of 30; no better test was
-  written for them. The bypass survivor is caught by ``make bypass-sim``,
+  written for them: the design bench is a locked file, so a better test
+  would be an extra bench. The bypass survivor is caught by ``make bypass-sim``,
   which the mutant runs cannot use; whether the faulty-memory runs of the
   sign-off's extra benches catch the BIST compare survivor was not checked;
   no bench was seen to show the other two.

@@ -164,7 +164,8 @@ rules, GFil.j among them). The area change of B0's RTL is proved equal to
 A1's RTL from reset. A1's release run passes (R16c), and the kit's extra
 DRC rules on A1's GDS found no marker of the design's own (R16b). `make ci`
 adds B0 through placement with its tie, spare and pad checks and their bad
-inputs, the proof of the area change, and B0's benches on its RTL; CI_LINE
+inputs, the proof of the area change, and B0's benches on its RTL; `.ci/run`
+passed at `11baadd` in a fresh clone with an empty HOME, in 10 min 10 s.
 
 How release 1.5 got there: R16 (`runs/r16_b0.rst`) left B0 3.99% below A0
 in cell area and 0.006 mW above A1 in tracking power, and its GDS broke the
@@ -181,8 +182,9 @@ Open in release 1.5, listed here (`signoff/pending` is empty):
   the tree change: `spine_valid` of the sample broadcast never reset, bit 16
   of the first schedule bank's BIST compare stuck at 0, lane 4's dump
   request stuck at 1 in the arbiter's busy term, the bypass read-data bit
-  below, and the ring port's `accept` below. No better test was written for
-  them in this release.
+  below, and the ring port's `accept` below. The design bench is a locked
+  file, so a better test would be an extra bench; none was written for them
+  in this release.
 - B0's largest clock slew at a register is about 0.155 ns, so the 0.150 ns
   leaf guard of A0's metal-change script would stop a new flop on such a
   leaf; a metal change of B0 needs a guard set from B0's tree. B0's skew is
