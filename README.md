@@ -226,7 +226,7 @@ Known weaknesses:
 
 - A0's distance check's margin is 0.9 um: the farthest site, 159.1 um from
   a group, lies in a three-row strip between the two east keep-outs that no
-  group fits into. B0's groups reach every sampled site within 142.3 um.
+  group fits into. B0's groups reach every site within 142.9 um (R17).
 - Two north-west spare groups of A0 sit 246 and 291 um from the nearest
   register of their root gate's domain, so a flop change there takes a long
   clock wire. B0 does not fix this: its groups 49 (added for the west corner
