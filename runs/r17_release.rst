@@ -283,7 +283,10 @@ better test was written for them in this release (section 7).
   stop a new flop on such a leaf. No metal change of B0 exists; its script
   needs a guard set from B0's tree.
 * Skew at the slow corner is 0.52 ns against the 0.6 ns limit (0.39 ns in
-  R16), and hold at the fast corner +0.056 ns.
+  R16), and hold at the fast corner +0.056 ns: met, but below release
+  1.4's +0.070 ns and R16's +0.081 ns, where the release asks that area
+  recovery keep release 1.4's margins. The slower clock edges cost it; no
+  hold repair was run after the tree change to win it back.
 * Four mutants of B0's ``--release`` draw and one in control survive the
   design bench (section 6), at the bar of 26 of 30; no better test was
   written for them: the design bench is a locked file, so a better test

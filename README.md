@@ -189,7 +189,9 @@ Open in release 1.5, listed here (`signoff/pending` is empty):
   leaf guard of A0's metal-change script would stop a new flop on such a
   leaf; a metal change of B0 needs a guard set from B0's tree. B0's skew is
   0.52 ns at the slow corner against the 0.6 ns limit, and its hold at the
-  fast corner +0.056 ns.
+  fast corner +0.056 ns, met but below release 1.4's +0.070 ns, which the
+  release asks area recovery to keep; no hold repair was run after the tree
+  change to win it back.
 - The bypass bench cannot run on B0's routed netlist: it reads signals
   inside each `sram_bypass` instance that the flat netlist does not name
   (`make b0-bypass-netlist` fails, a listed miss). It passes on B0's RTL.
