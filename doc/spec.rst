@@ -701,8 +701,20 @@ routes again only the nets whose pins changed. Cells, fillers and the base
 layers stay as A0 left them, and no sizing or buffering runs. A new flop
 takes the clock leaf of the register that it extends, found by the clock
 gates above it, and the script fails before detailed routing if that leaf's
-slew exceeds 150 ps or any sink on it misses hold. An antenna violation
-stops the run, to be mended by a spare diode or a layer jump.
+slew exceeds the revision's leaf guard or any sink on it misses hold. An
+antenna violation stops the run, to be mended by a spare diode or a layer
+jump.
+
+The leaf guard is a setting of each revision's make file
+(``ECO_LEAF_SLEW``, in ns), without which the script does not run. It is
+the clock tree's slew aim at the registers plus 66 ps, the headroom that
+A0's guard of 150 ps leaves above A0's aim of 83.6 ps, the libraries' own.
+A0 and A1 keep 0.150 ns (``flow/compact/a1.mk``), and B0, whose tree aims
+at 0.15 ns, has 0.216 ns (``flow/b0/b0.mk``). ``make b0-leaf-guard`` runs
+the guard alone on every clock leaf of B0's routed layout, with the
+script's own wire estimate. On R17's layout the worst leaf is at 0.151 ns
+against 0.087 ns on A0's, so A0's guard must stop B0's tree
+(``make b0-leaf-guard-bad-input``).
 
 The proof that the change is metal-only is the sign-off's ``frozen`` check
 of A1 against A0's final DEF, which keeps ports, pins, pin order, outline,
@@ -988,10 +1000,8 @@ tree fell to 1,854 cells and 22,455 um2 (-14,659 um2), its tracking power to
 5.85 mW, with 173 more hold buffers (+1,903 um2). A trial at 0.12 ns gave
 923,952 um2 (4.90% below A0) and 18.52 mW of tracking cell power; 0.15 ns
 was kept (run R17, ``runs/r17_release.rst``). The largest slew at a
-register is now about 0.155 ns, so the leaf guard of A0's metal-change
-script (``flow/compact/metal_eco.tcl``, 0.150 ns before detailed routing)
-would stop a new flop on such a leaf: a metal change of B0 needs a guard
-of its own, set from B0's tree (open).
+register is now about 0.155 ns, above the 0.150 ns leaf guard of A0's
+metal-change script, so B0's guard is set from its own tree (section 16.3).
 
 17.7 Figures of B0
 ------------------
@@ -1023,10 +1033,28 @@ layout is +0.210 ns against +0.128 ns (its worst path was not compared
 with R16's). The idle ratio rose to 13.0% because tracking power fell by
 more than idle power.
 
-The bypass bench (``tests/bypass_tb.sv``) passes on B0's RTL but cannot
-run on its routed netlist: it reads ``bypass_clk``, ``observed`` and
-``rdata`` inside each ``sram_bypass`` instance, and the flat netlist names
-only the bypass flops (``make b0-bypass-netlist`` fails at elaboration, a
-listed miss). On the routed netlist the bypass registers are covered by
-the sign-off's ``equiv`` against B0's RTL and by the stuck-at patterns'
-checks, in which every bypass flop is on a chain.
+The bypass bench (``tests/bypass_tb.sv``) reads ``bypass_clk``,
+``observed`` and ``rdata`` inside each ``sram_bypass`` instance, which the
+flat netlist does not have, so it runs on B0's RTL only. Its checks run on
+the routed netlist in ``tests/bypass_netlist_tb.sv`` (``make
+b0-bypass-netlist``), on the netlist's own names, as the following table
+shows.
+
+=============== ===================================================================
+RTL signal      Routed netlist
+=============== ===================================================================
+``bypass_clk``  ``GCLK`` pin of the port's clock gate (``u_gate.u_cell``)
+``observed``    ``D`` pin of each bit's flop (``bypass[i]$_DFF_P_``), taken at the
+                flop's own ``CLK`` pin
+``rdata``       net of each bit's flop (``bypass[i]``), which the readers take
+=============== ===================================================================
+
+The read-data mux is merged into the readers' gates, so ``rdata`` is the
+register's net and the selection by ``test_mode`` is not checked by this
+bench. From unknown registers the netlist's clock gates open on unknown
+enables and the bypass flops hold only unknowns, so the bench first shifts
+a pseudo-random load through the scan chains, and it fails a port whose
+read data never becomes known. It passes on R17's routed netlist
+(``f1daeae952a0b8cf...``), and it must fail on a copy with one read-data
+bit inverted and on one whose probed flop has another name (``make
+bypass-netlist-bad-input``).

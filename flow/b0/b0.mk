@@ -49,7 +49,8 @@ CTS_INPUTS   += flow/compact/cts.tcl tools/clock_tree.mk
 endif
 
 .PHONY: b0-source b0 b0-trial b0-trial-stages b0-ci b0-ci-placed b0-scripts b0-ir-maps b0-area b0-benches \
-  b0-bypass-netlist b0-irq-netlist b0-picture b0-views dft-atpg-b0 dft-checks-b0 pad-pitch pad-pitch-bad-input
+  b0-bypass-netlist b0-irq-netlist b0-picture b0-views dft-atpg-b0 dft-checks-b0 pad-pitch pad-pitch-bad-input \
+  b0-leaf-guard b0-leaf-guard-bad-input
 
 # =============================================================================
 # Sources: revision A1's copy with B0's revision
@@ -119,11 +120,9 @@ b0-ci-placed:
 
 # As for A0, with B0's sign-off extraction for the clock report, the spare
 # checks on B0's folders at B0's reach of 150 um, the tie clusters against
-# the rule, the area against A0's by the same count, the interrupt bench on
-# B0's routed netlist and the pad pitch. The bypass bench cannot run on the
-# routed netlist (b0-bypass-netlist below fails, a listed miss): it reads
-# bypass_clk, observed and rdata inside each sram_bypass instance, which
-# the flat netlist does not name.
+# the rule, the area against A0's by the same count, the interrupt and
+# bypass benches on B0's routed netlist, the pad pitch and the clock leaf
+# guard of a metal change.
 B0_SPARE_VARS := COMPACT_DIR=$(B0_DIR) SPARE_LIMIT=150
 
 b0-scripts: b0
@@ -134,7 +133,8 @@ b0-scripts: b0
 	  mkdir -p $(B0_DIR)/checks && cp $(B0_DIR)/clock_report_slow.log $(B0_DIR)/clock_report_fast.log $(B0_DIR)/checks/ && \
 	  $(MAKE) --no-print-directory spare-distance spare-list $(B0_SPARE_VARS) && \
 	  $(MAKE) --no-print-directory tie-clusters TIE_DEF=$(B0_RESULTS)/6_final.def && \
-	  $(MAKE) --no-print-directory b0-area b0-ir-maps b0-irq-netlist pad-pitch
+	  $(MAKE) --no-print-directory b0-area b0-ir-maps b0-irq-netlist b0-bypass-netlist pad-pitch && \
+	  $(MAKE) --no-print-directory b0-leaf-guard b0-leaf-guard-bad-input FLOW_CPUS=$(B0_CPUS)
 
 # Virus IR drop maps of both rails from the sign-off's pin voltages
 b0-ir-maps:
@@ -154,12 +154,13 @@ b0-benches: b0-source
 	@$(call irq-run,$(B0_DIR)/memory_test_irq/rtl,$(B0_RTL),b0); \
 	  $(call sim-verdict,$(B0_DIR)/memory_test_irq/rtl/sim.log,BENCH)
 
-# ... and on B0's routed netlist. The interrupt bench runs there; the bypass
-# bench stops at its first hierarchical reference into an sram_bypass
-# instance, which the flat netlist does not have, so this target fails.
+# ... and on B0's routed netlist. The bypass bench reads bypass_clk,
+# observed and rdata inside each sram_bypass instance, which the flat
+# netlist does not have, so its checks run there in tests/bypass_netlist_tb.sv
+# on the netlist's own names (tests/bypass_netlist.mk).
 b0-bypass-netlist:
-	@$(call netlist-sim,$(B0_DIR)/bypass_sim_netlist,$(B0_RESULTS)/6_final.v,bypass_tb,tests/bypass_tb.sv,); \
-	  $(call sim-verdict,$(B0_DIR)/bypass_sim_netlist/sim.log,BYPASS)
+	@$(MAKE) --no-print-directory bypass-netlist bypass-netlist-bad-input BYPASS_REVISION=b0 \
+	  BYPASS_NETLIST=$(B0_RESULTS)/6_final.v
 
 b0-irq-netlist:
 	@$(call irq-run,$(B0_DIR)/memory_test_irq/netlist,$(B0_RESULTS)/6_final.v,b0); \
@@ -189,6 +190,40 @@ dft-atpg-b0:
 
 dft-checks-b0:
 	@$(MAKE) --no-print-directory dft-checks $(DFT_B0)
+
+# =============================================================================
+# Clock leaf guard of a metal change on B0
+# =============================================================================
+
+# B0 has no metal change yet; one would pass ECO_LEAF_SLEW=$(B0_LEAF_SLEW) to
+# flow/compact/metal_eco.tcl. The guard is the tree's aim of 0.15 ns plus
+# A0's headroom of 0.066 ns (doc/spec.rst 16.3).
+B0_LEAF_SLEW   := 0.216
+LEAF_GUARD_DIR ?= $(B0_DIR)/leaf_guard
+
+b0-leaf-guard:
+	@mkdir -p $(LEAF_GUARD_DIR)
+	@$(call leaf-guard,$(B0_LEAF_SLEW),$(B0_RESULTS)/6_final.odb,$(B0_RESULTS)/6_final.sdc,$(LEAF_GUARD_DIR)/b0.log); \
+	  status=$$?; grep -A5 '^LEAF GUARD:' $(LEAF_GUARD_DIR)/b0.log; grep '^LEAF GUARD [PF]' $(LEAF_GUARD_DIR)/b0.log; exit $$status
+
+# A0's guard of 0.150 ns lies below B0's worst leaf, so it must stop there,
+# and a guard that is missing or not a number must stop before reading.
+b0-leaf-guard-bad-input:
+	@mkdir -p $(LEAF_GUARD_DIR)
+	@for guard in "" 0.15ns; do \
+	  if $(call leaf-guard,$$guard,$(B0_RESULTS)/6_final.odb,$(B0_RESULTS)/6_final.sdc,$(LEAF_GUARD_DIR)/b0_no_guard.log) \
+	      > /dev/null; then \
+	    echo "the leaf guard ran with ECO_LEAF_SLEW='$$guard'"; exit 1; \
+	  elif grep -Eq '^LEAF GUARD FAIL: ECO_LEAF_SLEW (is not set|is not a slew)' $(LEAF_GUARD_DIR)/b0_no_guard.log; then \
+	    grep '^LEAF GUARD' $(LEAF_GUARD_DIR)/b0_no_guard.log; \
+	  else tail -n 20 $(LEAF_GUARD_DIR)/b0_no_guard.log; echo "the leaf guard failed for another reason"; exit 1; fi; \
+	done
+	@if $(call leaf-guard,$(A1_LEAF_SLEW),$(B0_RESULTS)/6_final.odb,$(B0_RESULTS)/6_final.sdc,$(LEAF_GUARD_DIR)/b0_a0_guard.log) \
+	    > /dev/null; then \
+	  grep '^LEAF GUARD' $(LEAF_GUARD_DIR)/b0_a0_guard.log; echo "the leaf guard passed B0's tree at A0's guard"; false; \
+	elif grep -q '^LEAF GUARD FAIL: [0-9]* of [0-9]* leaves over 0.150 ns' $(LEAF_GUARD_DIR)/b0_a0_guard.log; then \
+	  grep '^LEAF GUARD' $(LEAF_GUARD_DIR)/b0_a0_guard.log; echo "the leaf guard stopped B0's tree at A0's guard, as it must"; \
+	else tail -n 20 $(LEAF_GUARD_DIR)/b0_a0_guard.log; echo "the leaf guard did not reach its verdict"; false; fi
 
 # =============================================================================
 # Pad pitch of every edge against the pad cell's width

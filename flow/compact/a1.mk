@@ -7,7 +7,7 @@ A1_RTL       = $(shell jq -r '.files[]' $(A1_DESIGN))
 A1_OUT      := $(SIGNOFF_OUT)/compact_a1
 A1_SIGNOFF  := signoff run $(A1_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 A1_CHANGE   := flow/compact/a1_change.tcl
-A1_INPUTS   := flow/compact/metal_eco.tcl $(A1_CHANGE)
+A1_INPUTS   := flow/compact/metal_eco.tcl flow/compact/leaf_guard.tcl $(A1_CHANGE)
 A1_DIR       = $(FLOW_DIR)/a1
 A1_RESULTS   = $(FLOW_DIR)/orfs/results/ihp-sg13g2/$(DESIGN_TOP)/a1
 A1_REPORTS   = $(FLOW_DIR)/orfs/reports/ihp-sg13g2/$(DESIGN_TOP)/a1
@@ -22,7 +22,10 @@ A1_CI_RESULTS = $(FLOW_DIR)/orfs/results/ihp-sg13g2/$(DESIGN_TOP)/a1_ci
 # =============================================================================
 
 # The start is A0's final database. Only the change's nets are routed
-# again; cells, fillers and the base layers stay as A0 left them.
+# again; cells, fillers and the base layers stay as A0 left them. The clock
+# leaf guard is A0's (doc/spec.rst 16.3).
+A1_LEAF_SLEW := 0.150
+
 a1-layout: $(STAMPS)/a1_layout
 $(STAMPS)/a1_layout: $(STAMPS)/final FORCE
 	@inputs="$(STAMPS)/final $(A1_INPUTS)"; \
@@ -31,7 +34,7 @@ $(STAMPS)/a1_layout: $(STAMPS)/final FORCE
 	  cp $(RESULTS)/6_final.odb $(A1_RESULTS)/6_0_start.odb && \
 	  cp $(RESULTS)/6_final.sdc $(A1_RESULTS)/6_0_start.sdc && \
 	  { $(A1_ORFS) RUN_SCRIPT=$(CURDIR)/flow/compact/metal_eco.tcl ECO_CHANGE=$(CURDIR)/$(A1_CHANGE) \
-	      RUN_LOG_NAME_STEM=6_eco run > $(A1_DIR)/eco.log 2>&1 || { grep '^ECO' $(A1_DIR)/eco.log; tail -30 $(A1_DIR)/eco.log; false; }; } && \
+	      ECO_LEAF_SLEW=$(A1_LEAF_SLEW) RUN_LOG_NAME_STEM=6_eco run > $(A1_DIR)/eco.log 2>&1 || { grep '^ECO' $(A1_DIR)/eco.log; tail -30 $(A1_DIR)/eco.log; false; }; } && \
 	  grep -E '^ECO' $(A1_DIR)/eco.log && \
 	  cp $(A1_RESULTS)/6_0_start.sdc $(A1_RESULTS)/6_1_fill.sdc && \
 	  { $(A1_ORFS) do-6_report > $(A1_DIR)/report.log 2>&1 || { tail -30 $(A1_DIR)/report.log; false; }; } && \
@@ -73,7 +76,7 @@ a1-ci-eco: $(STAMPS)/global_place
 	@cp $(RESULTS)/3_3_place_gp.odb $(A1_CI_RESULTS)/6_0_start.odb
 	@cp $(LAYOUT_SDC) $(A1_CI_RESULTS)/6_0_start.sdc
 	@$(ORFS) FLOW_VARIANT=a1_ci RUN_SCRIPT=$(CURDIR)/flow/compact/metal_eco.tcl ECO_CHANGE=$(CURDIR)/$(A1_CHANGE) ECO_STAGE=place \
-	  RUN_LOG_NAME_STEM=6_eco run > $(A1_DIR)_ci/eco.log 2>&1 || { grep '^ECO' $(A1_DIR)_ci/eco.log; tail -30 $(A1_DIR)_ci/eco.log; false; }
+	  ECO_LEAF_SLEW=$(A1_LEAF_SLEW) RUN_LOG_NAME_STEM=6_eco run > $(A1_DIR)_ci/eco.log 2>&1 || { grep '^ECO' $(A1_DIR)_ci/eco.log; tail -30 $(A1_DIR)_ci/eco.log; false; }
 	@grep -E '^ECO' $(A1_DIR)_ci/eco.log
 
 a1-ci-equiv:
@@ -115,3 +118,12 @@ a1-views: a1
 	@$(MAKE) --no-print-directory views VIEW_DIR=build/views-a1 \
 	  VIEW_RESULTS=$(COMPACT_DIR)/orfs/results/ihp-sg13g2/$(DESIGN_TOP)/a1 VIEW_GDS=$(COMPACT_DIR)/$(DESIGN_TOP)_a1.gds \
 	  VIEW_CONFIG=$(A1_CONFIG) VIEW_LAYOUT=a1
+
+# =============================================================================
+# Clock leaf guard alone on a routed database
+# =============================================================================
+
+# $(call leaf-guard,GUARD,DATABASE,SDC,LOG): the metal change's leaf guard
+# on every clock leaf of a layout, with the change's own wire estimate
+leaf-guard = ECO_LEAF_SLEW=$(1) LEAF_DB=$(2) LEAF_SDC=$(3) LEAF_LIBS="$(CLOCK_LIBS_slow)" PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(call run-layout-script,flow/compact/leaf_guard_check.tcl,$(4))

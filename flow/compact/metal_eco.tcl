@@ -4,6 +4,13 @@
 
 # ECO_CHANGE names the change (sources, gates, moves, drivers). ECO_STAGE is
 # "place" for a placed database (connections only, no routing) or "route".
+# ECO_LEAF_SLEW is the revision's clock leaf guard in ns.
+source [file join [file dirname [file normalize [info script]]] leaf_guard.tcl]
+if {[catch {leaf_guard_limit} leaf_limit]} {
+  puts "ECO FAIL: $leaf_limit"
+  exit 1
+}
+
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_start.odb 6_0_start.sdc
 source $::env(ECO_CHANGE)
@@ -410,16 +417,12 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_co
 estimate_parasitics -global_routing
 foreach leaf $change_leaves {
   set net [dict get $nets $leaf]
-  set worst_slew 0.0
+  set worst_slew [leaf_slew $net]
   set worst_hold 1e9
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
-    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    set pin [get_pins $pin_name]
-    set slew [get_property $pin slew_max]
-    set worst_slew [expr {max($worst_slew, $slew)}]
     set inst [$iterm getInst]
     set data [$inst findITerm D]
     if {$data ne "NULL"} {
@@ -431,8 +434,8 @@ foreach leaf $change_leaves {
   }
   puts [format "ECO leaf %s (%s): %d sinks, slew %.3f ns, worst hold %.3f ns" $leaf [$net getName] \
     [expr {[llength [$net getITerms]] - 1}] $worst_slew $worst_hold]
-  if {$worst_slew > 0.150} {
-    fail "leaf $leaf slew [format %.3f $worst_slew] ns is over 0.150 ns"
+  if {$worst_slew > $leaf_limit} {
+    fail "leaf $leaf slew [format %.3f $worst_slew] ns is over [format %.3f $leaf_limit] ns"
   }
   if {$worst_hold < 0.0} {
     fail "leaf $leaf has a sink with hold slack [format %.3f $worst_hold] ns"
