@@ -16,12 +16,14 @@ include eco/eco.mk
 include flow/compact/compact.mk
 include flow/b0/ties.mk
 include flow/b0/b0.mk
+include flow/c0/c0.mk
 include dft/dft.mk
 include dft/checks.mk
 include checks/drc_extra.mk
 include checks/area.mk
 include tests/memory_test_irq.mk
 include flow/b0/area.mk
+include tests/bypass_netlist.mk
 
 .PHONY: help ci bench mutants early signoff signoff-scripts views ir-maps fill-rules fill-rules-bad-input
 

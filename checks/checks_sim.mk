@@ -203,11 +203,18 @@ clock-tree-power: power-run-idle
 	  > $(POWER_DIR)/idle/clock_tree.log 2>&1 || { tail -n 20 $(POWER_DIR)/idle/clock_tree.log; false; }
 	@grep -E '^(CLOCK TREE|BYPASS)' $(POWER_DIR)/idle/clock_tree.log
 
-# Power of every instance in the tracking run, and the clock tree and spare
-# flops by root gate (a report, for the tracking power of a revision)
-power-trace: power-run-track
-	@$(POWER_SETTINGS) POWER_VCD=$(POWER_DIR)/track/activity.vcd POWER_INSTANCES=$(POWER_DIR)/track/instances.txt \
+# Power of every instance in a run, the clock tree and spare flops by root
+# gate, and the cells by unit and class (reports, for a revision's power)
+POWER_TRACE_RUNS := idle track
+
+power-trace: power-trace-track
+
+.PHONY: power-trace $(addprefix power-trace-,$(POWER_TRACE_RUNS))
+$(addprefix power-trace-,$(POWER_TRACE_RUNS)): power-trace-%: power-run-%
+	@$(POWER_SETTINGS) POWER_VCD=$(POWER_DIR)/$*/activity.vcd POWER_INSTANCES=$(POWER_DIR)/$*/instances.txt \
 	  $(CHECK_PINNED) openroad -exit -no_splash -threads 2 checks/instance_power.tcl \
-	  > $(POWER_DIR)/track/instances.log 2>&1 || { tail -n 20 $(POWER_DIR)/track/instances.log; false; }
-	@python3 checks/tree_power.py $(CHECK_NETLIST) $(POWER_DIR)/track/instances.txt $(REPORTS)/spare_clocks.rpt \
-	  | tee $(POWER_DIR)/track/tree_power.txt
+	  > $(POWER_DIR)/$*/instances.log 2>&1 || { tail -n 20 $(POWER_DIR)/$*/instances.log; false; }
+	@python3 checks/tree_power.py $(CHECK_NETLIST) $(POWER_DIR)/$*/instances.txt $(REPORTS)/spare_clocks.rpt \
+	  > $(POWER_DIR)/$*/tree_power.txt || { cat $(POWER_DIR)/$*/tree_power.txt; false; }
+	@python3 checks/power_breakdown.py $(CHECK_NETLIST) $(POWER_DIR)/$*/instances.txt \
+	  | tee $(POWER_DIR)/$*/breakdown.txt
