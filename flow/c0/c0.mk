@@ -41,6 +41,7 @@ c0-make = $(C0_SETTINGS) $(MAKE) --no-print-directory -f Makefile \
 ifeq ($(FLOW_CONFIG),flow/c0/config.mk)
 PLACE_INPUTS += flow/compact/spare_clocks.tcl flow/b0/place.tcl flow/b0/tie_clusters.tcl flow/c0/root_gates.tcl
 CTS_INPUTS   += flow/compact/cts.tcl tools/clock_tree.mk
+ROUTE_INPUTS += tools/routed_hold.mk tools/routed_hold.tcl
 endif
 
 .PHONY: c0-source c0 c0-trial c0-trial-stages c0-do c0-ci c0-ci-placed c0-scripts c0-ir-maps c0-area c0-benches \

@@ -13,15 +13,15 @@ C0_SCRIPTS := $(PROJECT_DIR)/flow/c0
 # Placement
 # =============================================================================
 
-# The core clock's root gates are gathered at the centre of its sinks after
-# the spare clocks are tied, so that the tree ahead of them spans less
-# (doc/spec.rst 18.3).
+# The spare clocks are tied as in B0. Only where BRUBRU_ROOT_GATES is centre
+# (a trial, doc/spec.rst 18.6) does the hook then gather the core clock's
+# root gates at the centre of its sinks.
 export POST_GLOBAL_PLACE_TCL = $(C0_SCRIPTS)/root_gates.tcl
 
 # =============================================================================
-# Repair
+# Routing
 # =============================================================================
 
-# B0 ended at +0.056 ns of hold at the fast corner after routing, against
-# release 1.4's +0.070 ns. The tree repair aims 30 ps higher.
-export HOLD_SLACK_MARGIN = 0.13
+# Hold is repaired again on the routed layout, in the functional mode
+# (doc/spec.rst 18.5)
+include $(PROJECT_DIR)/tools/routed_hold.mk
