@@ -35,7 +35,8 @@ c0-make = $(C0_SETTINGS) $(MAKE) --no-print-directory -f Makefile \
   FLOORPLAN_INPUTS="$(C0_FLOORPLAN_INPUTS)" RTL_FILES="$(C0_RTL)" \
   GDS_WORK=$(C0_DIR)/gds PICTURE=runs/$(DESIGN_TOP)_c0_layout.png \
   EQUIV_DIR=$(realpath $(dir $(C0_DIR)))/$(notdir $(C0_DIR))/equiv CHECKS_DIR=$(C0_DIR)/checks \
-  SIGNOFF_CONFIG=$(C0_CONFIG) SIGNOFF_OUT=$(C0_DIR)/signoff DESIGN_FILE=$(C0_DESIGN) SPARE_LIMIT=150 BRUBRU_FILL=b0 $(1)
+  SIGNOFF_CONFIG=$(C0_CONFIG) SIGNOFF_OUT=$(C0_DIR)/signoff DESIGN_FILE=$(C0_DESIGN) SPARE_LIMIT=150 BRUBRU_FILL=b0 \
+  LAYOUT_SDC_PARTS="$(LAYOUT_SDC_PARTS) constraints/inputs_layout_c0.sdc" $(1)
 
 # C0's place and tree stages run B0's hooks and the root gate move too
 ifeq ($(FLOW_CONFIG),flow/c0/config.mk)
