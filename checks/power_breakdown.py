@@ -160,7 +160,9 @@ def main():
         row[2] += switching
         row[3] += leakage
         row[4] += total
-        label = unit.get(name, "pads" if kind == "pad" else "unnamed")
+        label = unit.get(name, "unnamed")
+        if kind == "pad":
+            label = "pads"
         if kind == "clock tree":
             label = "clock tree"
         by_unit[label][kind] += total
