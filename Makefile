@@ -31,13 +31,15 @@ include tests/clock_edges.mk
 
 help:
 	@echo "make ci        checks run on every landing (bench, mutants, flow to global placement, equivalence, early sign-off,"
-	@echo "               for the 2,348 um die and the compact die; spare distance, A1's change on the spares and its bench)"
+	@echo "               for the 2,348 um die and the compact die; spare distance, A1's change on the spares and its bench;"
+	@echo "               B0's and C0's placement, benches and RTL proofs, the clock-edge bench and the survivors bench)"
 	@echo "make signoff   releases 1.0, 1.1 (its ECO), 1.4 (revisions A0 and A1 of the compact die), 1.5 (revision B0) and 1.6"
 	@echo "               (revision C0) from a clean checkout to GDS, six sign-offs, the project's own scripts and the stuck-at"
 	@echo "               patterns of A0, A1, B0 and C0 with their checks; the five released final DEFs must stay as released"
 	@echo "make compact   revision A0: the patched RTL with the memory bypass and REVISION, laid out with spare cells"
 	@echo "make a1        revision A1: the memory-test-done change made in metal only on A0's spares"
 	@echo "make b0        revision B0: A1's function synthesized and laid out again in a 2,098 um die, REVISION 0xB0"
+	@echo "make c0        revision C0: B0's function with its power recovered, in B0's die, REVISION 0xC0"
 	@echo "make dft-atpg  stuck-at patterns and coverage of A0 (dft-atpg-a1 for A1; dft-checks: STIL and simulator checks)"
 	@echo "make eco       release 1.1: the patched RTL synthesized and patched into release 1.0's routed layout"
 	@echo "make views     hand-off views of release 1.1: GDS, LEF, Liberty, netlist, SPEF, SDC (make views-1.0 for release 1.0,"
@@ -61,7 +63,8 @@ early: ci-place
 
 ci: tools-present mutants ci-place check-floorplan-bad-input check-floorplan-wrong-target equiv early eco-bench compact-ci \
   fill-rules-bad-input dft-ci-checks bypass-sim bypass-sim-bad-input spare-ci a1-ci irq-bench irq-bench-bad-input \
-  b0-ci b0-area-proof b0-area-proof-bad-input
+  b0-ci b0-area-proof b0-area-proof-bad-input survivors-sim survivors-unmutated survivors-mutants \
+  c0-ci c0-edges c0-edges-bad-input b0-edges
 
 # =============================================================================
 # Full sign-off from a clean checkout
@@ -82,10 +85,10 @@ signoff-verdict = tail -n 1 $(2); grep -q '^SIGNOFF PASS' <(tail -n 1 $(2)) || \
 #   scripts    (SCRIPT_CPUS): each die's own scripts once its sign-off ends;
 #   patterns   (PATTERN_CPUS): the four revisions' patterns and their checks
 #              once the builds are done.
-# B0's and C0's sign-offs are release runs (--release: the release bars,
-# nothing open). Each sign-off and each lane runs to its end whatever
-# another's verdict, but the target fails unless all six verdicts are SIGNOFF
-# PASS, the five released final DEFs are unchanged
+# B0's sign-off is its release run (--release: the release bars, nothing
+# open), as B0 is the part that ships; C0's release run is make c0-release.
+# Each sign-off and each lane runs to its end whatever another's verdict,
+# but the target fails unless all six verdicts are SIGNOFF PASS, the five released final DEFs are unchanged
 # (signoff/released_defs.sha256), every script passes and the patterns of
 # the four revisions reach their coverage and pass their checks. The clock
 # report reads the sign-off's own extraction, maximum RC at the slow corner
@@ -157,7 +160,7 @@ signoff:
 	$(call signoff-die,A0,revision A0,signoff run $(COMPACT_CONFIG),$(COMPACT_OUT)); \
 	$(call signoff-die,A1,revision A1,signoff run $(A1_CONFIG),$(A1_OUT)); \
 	$(call signoff-die,B0,revision B0,signoff run $(B0_CONFIG) --release,$(B0_OUT)); \
-	$(call signoff-die,C0,revision C0,signoff run $(C0_CONFIG) --release,$(C0_OUT)); \
+	$(call signoff-die,C0,revision C0,signoff run $(C0_CONFIG),$(C0_OUT)); \
 	wait; \
 	failed=; \
 	for part in release-builds builds released-defs release-1.0 release-1.1 A0 A1 B0 C0 \

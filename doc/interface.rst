@@ -177,7 +177,7 @@ Address  Name                      Type Reset        Contents
                                                      [23:16] index of the last slot of the frame
 0x009    ``IRQ_STATUS``            W1C  0            [0] record dropped, [1] overrun, [2] time pulse,
                                                      [3] bank swap done, [4] sample dropped,
-                                                     [5] memory test done (revisions A1 and B0,
+                                                     [5] memory test done (revisions A1, B0 and C0,
                                                      see 11)
 0x00A    ``IRQ_ENABLE``            RW   0            same bits as ``IRQ_STATUS``
 0x00B    ``BIST_CTRL``             WO   0            [0] write 1 to start memory BIST
@@ -186,8 +186,8 @@ Address  Name                      Type Reset        Contents
 0x00E    ``BIST_RESULT``           RO   0            memory test result by read port, see 10.1
                                                      (release 1.1 on; status 3 in release 1.0)
 0x00F    ``REVISION``              RO   see 4.3      [7:4] base letter, [3:0] metal number: 0xA0 in
-                                                     revision A0, 0xA1 in A1, 0xB0 in B0 (compact
-                                                     die of release 1.4 on; status 3 before)
+                                                     revision A0, 0xA1 in A1, 0xB0 in B0, 0xC0 in C0
+                                                     (compact die of release 1.4 on; status 3 before)
 0x010    ``DUMPS_ACCEPTED``        RC   0            dumps granted to the loop engine; a read also
                                                      copies ``TIMEBASE`` into ``SNAPSHOT_TIME``
 0x011    ``OVERRUNS``              RC   0            epochs discarded because the dump still waited
@@ -230,6 +230,7 @@ Revision Release Base letter Metal number Value        Layers
 A0       1.4     A           0            0x0000_00A0  base layers with spare cells
 A1       1.4     A           1            0x0000_00A1  A0's base layers, metal and vias changed
 B0       1.5     B           0            0x0000_00B0  new base layers with spare cells, A1's function
+C0       1.6     C           0            0x0000_00C0  new base layers with spare cells, B0's function
 ======== ======= =========== ============ ============ ==============================================
 
 The base letter is a constant of the RTL. Each bit of the metal number is
@@ -237,9 +238,11 @@ taken from a pair of tie cells, so that a metal-only change can set it
 without touching the base layers. Releases 1.0 to 1.3 have no ``REVISION``
 register and answer a read of 0x00F with status 3.
 
-Revision B0 has the pins and registers of A1. Its ports, register map,
-reset values and behaviour are those that this document gives for A1, and
-only the value of ``REVISION`` differs.
+Revisions B0 and C0 have the pins and registers of A1. Their ports,
+register map, reset values and behaviour are those that this document gives
+for A1, cycle for cycle, and only the value of ``REVISION`` differs. C0
+differs from B0 in its clock gating alone, which changes its power and not
+its function.
 
 5 Lanes
 =======
@@ -558,7 +561,7 @@ the ring.
 in ``IRQ_ENABLE``. It follows the core registers within 4 ``ring_clk``
 cycles, since it is driven from the ring domain.
 
-In revisions A1 and B0 of the compact die, bit 5 of ``IRQ_STATUS`` is set
+In revisions A1, B0 and C0 of the compact die, bit 5 of ``IRQ_STATUS`` is set
 at the first ``core_clk`` edge at which ``bist_done`` is high. The BIST hold
 keeps the register file in reset from the start of a test until ``rst_n``,
 so bit 5 of both registers and the flop behind ``irq`` are reset by

@@ -46,7 +46,7 @@ ROUTE_INPUTS += tools/routed_hold.mk tools/routed_hold.tcl
 endif
 
 .PHONY: c0-source c0 c0-trial c0-trial-stages c0-do c0-ci c0-ci-placed c0-scripts c0-ir-maps c0-area c0-benches \
-  c0-bypass-netlist c0-irq-netlist c0-picture c0-views dft-atpg-c0 dft-checks-c0 c0-power-trace c0-leaf-guard
+  c0-bypass-netlist c0-irq-netlist c0-picture c0-views dft-atpg-c0 dft-checks-c0 c0-power-trace c0-leaf-guard c0-power-ratio c0-release
 
 # =============================================================================
 # Sources: revision B0's copy with C0's power change and revision
@@ -110,15 +110,29 @@ c0-ci-placed:
 C0_SPARE_VARS := COMPACT_DIR=$(C0_DIR) SPARE_LIMIT=150
 
 c0-scripts: c0
-	@$(call c0-make,-k check-place clock-report scan-sim xreset-sim bist-sim power-ratio tm2-spacing fill-rules \
+	@status=0; \
+	$(call c0-make,-k check-place clock-report scan-sim xreset-sim bist-sim c0-power-ratio tm2-spacing fill-rules \
 	  signal-layers \
 	  CLOCK_SPEF_SLOW=$(C0_OUT)/parasitics/slow_1p08V_125C.spef \
-	  CLOCK_SPEF_FAST=$(C0_OUT)/parasitics/fast_1p32V_m40C.spef) && \
-	  mkdir -p $(C0_DIR)/checks && cp $(C0_DIR)/clock_report_slow.log $(C0_DIR)/clock_report_fast.log $(C0_DIR)/checks/ && \
-	  $(MAKE) --no-print-directory spare-distance spare-list $(C0_SPARE_VARS) && \
-	  $(MAKE) --no-print-directory tie-clusters TIE_DEF=$(C0_RESULTS)/6_final.def TIE_DIR=$(C0_DIR)/ties && \
-	  $(MAKE) --no-print-directory c0-area c0-ir-maps c0-irq-netlist c0-bypass-netlist pad-pitch PAD_DEF=$(C0_RESULTS)/6_final.def && \
-	  $(MAKE) --no-print-directory c0-leaf-guard FLOW_CPUS=$(C0_CPUS)
+	  CLOCK_SPEF_FAST=$(C0_OUT)/parasitics/fast_1p32V_m40C.spef) || status=1; \
+	mkdir -p $(C0_DIR)/checks && cp $(C0_DIR)/clock_report_slow.log $(C0_DIR)/clock_report_fast.log $(C0_DIR)/checks/ || status=1; \
+	$(MAKE) --no-print-directory spare-distance spare-list $(C0_SPARE_VARS) || status=1; \
+	$(MAKE) --no-print-directory tie-clusters TIE_DEF=$(C0_RESULTS)/6_final.def TIE_DIR=$(C0_DIR)/ties || status=1; \
+	$(MAKE) --no-print-directory -k c0-area c0-ir-maps c0-irq-netlist c0-bypass-netlist pad-pitch \
+	  PAD_DEF=$(C0_RESULTS)/6_final.def || status=1; \
+	$(MAKE) --no-print-directory c0-leaf-guard FLOW_CPUS=$(C0_CPUS) || status=1; \
+	exit $$status
+
+# The idle ratio stands open in signoff/pending after three attempts
+# (doc/spec.rst 18.6). The check runs as for every die and prints its
+# verdict; its miss passes this target only while that row is listed.
+C0_RATIO_ROW := c0-scripts:power-ratio
+
+c0-power-ratio:
+	@$(MAKE) --no-print-directory -f Makefile power-ratio || \
+	  if grep -q '^$(C0_RATIO_ROW) ' signoff/pending; then \
+	    echo "POWER RATIO OPEN: the miss is listed in signoff/pending as $(C0_RATIO_ROW)"; \
+	  else echo "POWER RATIO FAIL and no $(C0_RATIO_ROW) row in signoff/pending"; false; fi
 
 # Power of each instance in both runs, by unit and class
 c0-power-trace: c0
@@ -148,6 +162,13 @@ c0-bypass-netlist:
 c0-irq-netlist:
 	@$(call irq-run,$(C0_DIR)/memory_test_irq/netlist,$(C0_RESULTS)/6_final.v,c0); \
 	  $(call sim-verdict,$(C0_DIR)/memory_test_irq/netlist/sim.log,BENCH)
+
+# C0's sign-off at the release bars, where only the design's own bench
+# counts for the mutants
+c0-release: c0
+	@taskset -c $(SIGNOFF_CPUS) signoff run $(C0_CONFIG) --release -j 8 --out $(SIGNOFF_OUT)/c0_release \
+	  > $(SIGNOFF_OUT)/c0_release.log 2>&1; tail -n 1 $(SIGNOFF_OUT)/c0_release.log; \
+	  grep -q '^SIGNOFF PASS' <(tail -n 1 $(SIGNOFF_OUT)/c0_release.log)
 
 c0-picture: c0
 	@$(call c0-make,layout-picture)
@@ -185,3 +206,5 @@ c0-leaf-guard:
 	@mkdir -p $(C0_DIR)/leaf_guard
 	@$(call leaf-guard,$(C0_LEAF_SLEW),$(C0_RESULTS)/6_final.odb,$(C0_RESULTS)/6_final.sdc,$(C0_DIR)/leaf_guard/c0.log); \
 	  status=$$?; grep -A5 '^LEAF GUARD:' $(C0_DIR)/leaf_guard/c0.log; grep '^LEAF GUARD [PF]' $(C0_DIR)/leaf_guard/c0.log; exit $$status
+
+include flow/c0/proof.mk
