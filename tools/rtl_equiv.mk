@@ -15,6 +15,8 @@ RTL_EQUIV_CANDIDATE    ?=
 RTL_EQUIV_HINTS        ?=
 RTL_EQUIV_RESET_CYCLES ?=
 RTL_EQUIV_BUDGET       ?= 1800
+RTL_EQUIV_CONSTANTS    ?= scan_en: 0
+RTL_EQUIV_RACE         ?=
 RTL_EQUIV_PADS         := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
 RTL_EQUIV_LIBS         := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach cell,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist, \
@@ -24,10 +26,13 @@ RTL_EQUIV_LIBS         := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 # RTL_EQUIV_HINTS, then the proof. The job claims, from any two power-ups:
 # after every reset pin is held low for RTL_EQUIV_RESET_CYCLES ticks of each
 # clock, the ports and the macro pins agree in every later tick, whatever the
-# inputs, with scan_en low. Registers are free, not paired one to one; a
+# inputs, with the inputs of RTL_EQUIV_CONSTANTS held (scan_en low by
+# default). Registers are free, not paired one to one; a
 # register that no reset sets may power up alike or opposite to one of the
 # other design, and any other must never show. Only exit 0 of eqcheck is a
-# pass; 2 (no answer) fails like 1.
+# pass; 2 (no answer) fails like 1. RTL_EQUIV_RACE=hold lets a clear win
+# over a clock edge that it meets, which the reset removal checks of the
+# timing sign-off have to show.
 RTL_EQUIVALENCE = { test -n "$(RTL_EQUIV_GOLDEN)" -a -n "$(RTL_EQUIV_CANDIDATE)" -a -n "$(RTL_EQUIV_HINTS)" -a -n "$(RTL_EQUIV_RESET_CYCLES)" -a -n "$(RTL_EQUIV_DIR)" || \
     { echo "RTL_EQUIVALENCE: give RTL_EQUIV_DIR, RTL_EQUIV_GOLDEN, RTL_EQUIV_CANDIDATE, RTL_EQUIV_HINTS and RTL_EQUIV_RESET_CYCLES"; false; }; } && \
   rm -rf $(RTL_EQUIV_DIR) && mkdir -p $(RTL_EQUIV_DIR)/in/hints && \
@@ -55,7 +60,8 @@ RTL_EQUIVALENCE = { test -n "$(RTL_EQUIV_GOLDEN)" -a -n "$(RTL_EQUIV_CANDIDATE)"
     "reset: {rst_n: 0, smp_rst_n: 0, ring_rst_n: 0}" \
     "settle_on: each_clock" \
     "reset_cycles: $(RTL_EQUIV_RESET_CYCLES)" \
-    "constants: {scan_en: 0}" \
+    "constants: {$(RTL_EQUIV_CONSTANTS)}" \
+    $(if $(RTL_EQUIV_RACE),"race: $(RTL_EQUIV_RACE)") \
     "hints: ['in/hints']" \
     "threads: $(FLOW_THREADS)" \
     "budget_wall_s: $(RTL_EQUIV_BUDGET)" \
