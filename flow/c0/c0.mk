@@ -207,3 +207,4 @@ c0-leaf-guard:
 	@$(call leaf-guard,$(C0_LEAF_SLEW),$(C0_RESULTS)/6_final.odb,$(C0_RESULTS)/6_final.sdc,$(C0_DIR)/leaf_guard/c0.log); \
 	  status=$$?; grep -A5 '^LEAF GUARD:' $(C0_DIR)/leaf_guard/c0.log; grep '^LEAF GUARD [PF]' $(C0_DIR)/leaf_guard/c0.log; exit $$status
 
+include flow/c0/proof.mk
