@@ -31,28 +31,31 @@ SRAMs and stuck-at scan patterns, in a 2148 um die (section 2.7,
 ``doc/spec.rst`` sections 8.5 and 15). Release 1.4 gives the compact die
 spare cells as revision A0 and changes its metal as revision A1, in a
 2155 um die (section 6.6). Release 1.5 is revision B0, A1's function on new
-base layers in a 2098 um die (section 6.7). The pins, supplies, clocks,
+base layers in a 2098 um die (section 6.7), and release 1.6 revision C0,
+B0's function with its clock gating reworked for power, in B0's die and
+ring (section 6.8). B0 is the part that ships. The pins, supplies, clocks,
 resets and test modes of all of them are those of release 1.0. The pad
-positions of release 1.3 are those of section 2.7, and B0's ring is
-described in section 6.7. The figures of this datasheet are those of
-release 1.0 (R11) unless the following table gives release 1.1's (R12),
-1.2's (R13), 1.3's (R14), 1.4's (R15, revision A1, whose figures equal A0's
-but where the table says otherwise) or 1.5's (R17, revision B0).
+positions of release 1.3 are those of section 2.7, and B0's ring, which C0
+shares, is described in section 6.7. The figures of this datasheet are
+those of release 1.0 (R11) unless the following table gives release 1.1's
+(R12), 1.2's (R13), 1.3's (R14), 1.4's (R15, revision A1, whose figures
+equal A0's but where the table says otherwise), 1.5's (R17, revision B0)
+or 1.6's (R18, revision C0).
 
-=============================== ================= ================= ================= ================= ================= ================= ========================
-Figure                          Release 1.0 (R11) Release 1.1 (R12) Release 1.2 (R13) Release 1.3 (R14) Release 1.4 (R15) Release 1.5 (R17) Source
-=============================== ================= ================= ================= ================= ================= ================= ========================
-Die                             2348 um square    2348 um square    2125 um square    2148 um square    2155 um square    2098 um square    sign-off ``goals``
-Cells added by the ECO          none              391 (0 moved)     not an ECO        not an ECO        A1: 0 (26 spares) not an ECO        sign-off ``frozen``
-Flops                           8,897, all on     8,919; the 22 new 8,919, all on     9,239, all on     9,337 (98 spare)  8,993 (102 spare) sign-off ``size``
-                                scan chains       ones on no chain  scan chains       scan chains       all on chains
-Worst setup slack, slow         +0.211 ns         +0.212 ns         +0.246 ns         +0.141 ns         +0.124 ns         +0.210 ns         sign-off ``slack``
-Worst hold slack, fast / slow   +0.055 / 0.122 ns +0.053 / 0.114 ns +0.055 / 0.187 ns +0.015 / 0.071 ns +0.070 / 0.262 ns +0.056 / 0.205 ns sign-off ``slack``
-Idle / tracking cell power      2.590 / 18.639 mW 2.604 / 18.660 mW 2.427 / 19.031 mW 2.782 / 19.336 mW 2.512 / 19.772 mW 2.355 / 18.089 mW ``make power-ratio``
-Virus power                     81.01 mW          81.05 mW          82.04 mW          82.49 mW          83.66 mW          77.26 mW          sign-off ``power``
-Static IR drop, VDD / VSS       0.449% / 0.375%   0.449% / 0.375%   0.498% / 0.372%   0.513% / 0.364%   0.474% / 0.355%   0.464% / 0.325%   sign-off ``ir``
-Stuck-at test coverage          none              none              none              96.28%            96.54% / 96.58%   96.29%            ``make dft-atpg``
-=============================== ================= ================= ================= ================= ================= ================= ========================
+=============================== ================= ================= ================= ================= ================= ================= ================= ========================
+Figure                          Release 1.0 (R11) Release 1.1 (R12) Release 1.2 (R13) Release 1.3 (R14) Release 1.4 (R15) Release 1.5 (R17) Release 1.6 (R18) Source
+=============================== ================= ================= ================= ================= ================= ================= ================= ========================
+Die                             2348 um square    2348 um square    2125 um square    2148 um square    2155 um square    2098 um square    2098 um square    sign-off ``goals``
+Cells added by the ECO          none              391 (0 moved)     not an ECO        not an ECO        A1: 0 (26 spares) not an ECO        not an ECO        sign-off ``frozen``
+Flops                           8,897, all on     8,919; the 22 new 8,919, all on     9,239, all on     9,337 (98 spare)  8,993 (102 spare) 8,993 (102 spare) sign-off ``size``
+                                scan chains       ones on no chain  scan chains       scan chains       all on chains     all on chains     all on chains
+Worst setup slack, slow         +0.211 ns         +0.212 ns         +0.246 ns         +0.141 ns         +0.124 ns         +0.210 ns         +0.183 ns         sign-off ``slack``
+Worst hold slack, fast / slow   +0.055 / 0.122 ns +0.053 / 0.114 ns +0.055 / 0.187 ns +0.015 / 0.071 ns +0.070 / 0.262 ns +0.056 / 0.205 ns +0.090 / 0.303 ns sign-off ``slack``
+Idle / tracking cell power      2.590 / 18.639 mW 2.604 / 18.660 mW 2.427 / 19.031 mW 2.782 / 19.336 mW 2.512 / 19.772 mW 2.355 / 18.089 mW 2.089 / 11.596 mW ``make power-ratio``
+Virus power                     81.01 mW          81.05 mW          82.04 mW          82.49 mW          83.66 mW          77.26 mW          72.17 mW          sign-off ``power``
+Static IR drop, VDD / VSS       0.449% / 0.375%   0.449% / 0.375%   0.498% / 0.372%   0.513% / 0.364%   0.474% / 0.355%   0.464% / 0.325%   0.418% / 0.302%   sign-off ``ir``
+Stuck-at test coverage          none              none              none              96.28%            96.54% / 96.58%   96.29%            96.52%            ``make dft-atpg``
+=============================== ================= ================= ================= ================= ================= ================= ================= ========================
 
 2 Pads
 ======
@@ -804,6 +807,45 @@ section 8 describes: the GDS, the LEF, the Liberty and SPEF views at the
 three corners, the netlist, the SDC of the four modes, and ``spares.csv``,
 which lists every spare cell and revision tie of B0 with its place for a
 later metal-only change.
+
+6.8 Revision C0 (release 1.6)
+-----------------------------
+
+Release 1.6 builds the compact die as revision C0: B0's function at every
+port, cycle for cycle, in B0's die and pad ring (2098 um a side, the same
+60 pads in the same places), synthesized and laid out again with its clock
+gating reworked for power (``doc/spec.rst`` section 18). B0 stays the part
+that ships: C0 meets its tracking and idle power targets, but its idle cell
+power is above 15% of its own tracking power, a target that it misses
+(``doc/spec.rst`` 18.6).
+
+C0 has the pins, supplies, clocks, resets, test modes, pin budgets and
+registers of B0, and B0's board netlist, package and bond plan serve it
+unchanged. A host tells the two apart by reading ``REVISION`` (0x00F),
+which returns 0x0000_00C0 in C0 and 0x0000_00B0 in B0 (``interface.rst``
+4.3). No other register, pin or timing tells them apart.
+
+A tester reads ``REVISION`` before the scan program, as for B0, and loads
+C0's program on a die that reads 0x0000_00C0. ``make dft-atpg-c0`` makes
+C0's stuck-at patterns on its routed netlist and ``make dft-checks-c0``
+checks them and writes the STIL program; as for B0, the program and the
+pattern files name the SHA-256 of the netlist that they were made on and
+fail on any other. The files lie in ``build/c0`` under the names that
+section 6.7 gives for B0, with C0 in place of B0, and the program is given
+in the following table, from release 1.6's run R18
+(``runs/r18_release.rst``).
+
+======== ======================================= ================= ================= ================= =================
+Revision STIL program                            Patterns          Test time         Test coverage     Netlist SHA-256
+======== ======================================= ================= ================= ================= =================
+C0       ``dft_checks/stil/brubru_C0.stil``      2,433             219.2 ms          96.52%            ``93c0eeef...``
+======== ======================================= ================= ================= ================= =================
+
+``make c0-views`` writes C0's hand-off views into ``build/views-c0``, as
+section 8 describes, with ``spares.csv``, the list of C0's spare cells and
+revision ties with their places for a later metal-only change. A metal
+change of C0 passes its leaf guard, 0.216 ns as for B0, whose tree aim it
+shares (``doc/spec.rst`` 16.3).
 
 7 Power and IR drop
 ===================

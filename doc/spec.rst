@@ -1058,3 +1058,318 @@ read data never becomes known. It passes on R17's routed netlist
 (``f1daeae952a0b8cf...``), and it must fail on a copy with one read-data
 bit inverted and on one whose probed flop has another name (``make
 bypass-netlist-bad-input``).
+
+18 Release 1.6
+==============
+
+Release 1.6 is a base revision of the compact die for power, C0: B0's
+function at every port, cycle for cycle, in B0's die and pad ring,
+synthesized and laid out again with tracking and idle power recovered at
+their causes, with spare groups and the ``REVISION`` scheme of section 16
+(0xC0). C0 is signed off in run R18 (``runs/r18_release.rst``). It meets
+its tracking and idle targets, but its idle cell power is 18.0% of its own
+tracking power against the limit of 15% (section 18.6), so B0 stays the
+part that ships and C0 is released as a revision with that miss listed.
+Releases 1.0 and 1.1 and revisions A0, A1 and B0 keep their final DEFs,
+which ``make signoff`` compares with ``signoff/released_defs.sha256``.
+
+Every setting that C0 changes is its own (``flow/c0/``,
+``signoff/brubru_c0.toml``) or a switch that is off unless C0's make file
+sets it. C0 takes B0's outline, tie, spare and clock tree settings, the
+tree repair's hold margin of 0.10 ns, and a hold repair on the routed
+layout (section 18.5).
+
+18.1 Revision C0
+----------------
+
+C0's RTL is B0's patched copy with two patches. The power change
+(``flow/c0/power_c0.patch``, section 18.3) adds clock gates and moves
+existing gates behind others, and changes no register's function. The
+revision patch (``flow/c0/revision_c0.patch``) sets the base letter of
+``REVISION`` to C, and the model copy's revision value to 0xC0, so that
+``REVISION`` reads 0xC0 (``interface.rst`` 4.3). Its metal bits come from
+tie pairs as in A0 and B0.
+
+18.2 Power of B0
+----------------
+
+B0's tracking and idle runs were traced by instance at the typical corner
+on its routed netlist with extracted parasitics, each with the activity of
+its own simulation (``make power-trace-idle`` and ``power-trace-track``:
+``checks/instance_power.tcl`` and ``checks/power_breakdown.py``). The
+report sums the cells by class, by unit, the clock tree by the gate that
+feeds each tree cell and by level, and the flops by the gate that clocks
+them. A cell that synthesis left unnamed takes the unit of the cells that
+it drives. The classes are given in the following table, in mW, with C0's for
+comparison (both from run R18's netlists, leakage 0.012 mW in each run).
+
+================ ======== ============ ======== ======== ============ ========
+Class            B0 cells B0 tracking  B0 idle  C0 cells C0 tracking  C0 idle
+================ ======== ============ ======== ======== ============ ========
+Clock tree          1,854        5.847    0.851    2,002        3.676    0.705
+Clock gates           117        0.239    0.116      127        0.246    0.089
+Flops               8,996       10.224    1.230    8,996        5.792    1.121
+Logic              31,522        1.756    0.149   31,594        1.844    0.156
+Hold buffers          944        0.012    0.008    2,139        0.026    0.017
+Ties and SRAMs      1,768        0.011    0.001    1,767        0.011    0.001
+All cells                       18.089    2.355                11.596    2.089
+Pads (apart)           60        6.524    2.915       60        6.528    2.919
+================ ======== ============ ======== ======== ============ ========
+
+The report lines that called for a change were these:
+
+* Tracking: the lanes' flops on the lane clock, 1,216 in each lane, drew
+  6.32 mW, and the lane clock's tree 3.96 mW. Of those flops, 960 (the
+  three correlators' 144 accumulator bits and the 16-bit unblanked count
+  in each of the six lanes) add zero in every cycle in which the stage-1
+  flag ``integrated`` is clear.
+* Idle: the clock tree ahead of the root gates drew 0.78 mW of the core
+  clock's, for 112 sinks: 62 flops and about 50 root gates, each gate's
+  clock pin 2.3 uW more. The tree builder balances every branch against
+  the deepest registers (2.0 to 2.6 ns), so the shallow sinks get chains of
+  buffers that run in every cycle.
+* Idle: 218 flops took a clock in every cycle, 0.52 mW; among them the low
+  16 bits of the cycle count (94 uW), the sample FIFO's read pointer,
+  sample word and pointer copies (about 120 uW together), and the rest
+  synchronizers and single valid flags.
+
+18.3 Changes
+------------
+
+Each change cites the report line above and its gain measured from the
+traces of C0's routed layout against B0's, as the following table gives.
+
+=============================== ====================== ================================================
+Change                          Report line            Gain (trace of C0 against B0)
+=============================== ====================== ================================================
+Accumulator gate in each lane   lane clock flops and   tracking: correlators 4.95 to 1.11 mW, lane clock
+(``u_accumulate_gate``)         tree                   tree 3.96 to 1.67 mW; 18.09 to 11.40 mW with the
+                                                       middle bits alone (trial T18a); idle: none, the
+                                                       lanes are parked
+Middle bits of the cycle count  ungated flops          idle: timebase 0.213 to 0.173 mW
+(``u_middle_gate``), the upper
+half's gate behind it
+Pulse detector's 15 entry       root gates             idle: detector 0.309 to 0.289 mW
+gates behind its history gate
+Result and response gates       root gates             idle: register file 0.092 to 0.080 mW
+behind the command gate
+Track gate in front of the      root gates             idle: gate cells 0.116 to 0.089 mW and the core
+lanes', engine's and                                   clock's ungated tree 0.78 to 0.60 mW, with the
+measurement path's gates                               three rows above (T18a to T18c: idle 2.307 to
+(``u_track_gate``)                                     2.082 mW); tracking +0.21 mW for the extra level
+Sample FIFO's read and copy     ungated flops          idle: sample FIFO 0.375 to 0.338 mW
+registers gated (``u_read_gate``,
+``u_seen_gate``)
+=============================== ====================== ================================================
+
+The accumulator gate is enabled by ``integrated | clear | ~rst_n``: the
+stage-1 flag, not the broadcast strobe, because a strobe in cycle n loads
+``wiped_i`` at edge n+1 and the accumulators add it at edge n+2; a gate on
+the strobe would add the zero still held and drop every sample but the
+epoch's last. The reset term is the one that every gate of B0 carries, so
+the accumulators see B0's edges while a reset is asserted, also a host
+reset or ``bist_en`` in the cycle after a strobe, which clears
+``integrated`` while ``wiped_i`` still holds a sample. Each nested gate's
+enable holds its own under the parent's (the pulse detector's entry enables
+``power_valid & (oldest == k)`` under ``power_valid``, the register file's
+``EXECUTE`` and ``RESPOND`` under ``state != IDLE``, the timebase's carry
+under bits 3 to 0 all ones, the track gate under the OR of the lanes',
+engine's and measurement path's enables), so each register sees B0's
+edges. No gate stops a register in a cycle where it must load: an NCO
+word's reload, the dump handshake and grant and every reset still reach
+their flops. The new gates sit behind the ``clock_gate`` wrapper with
+``scan_en`` as test enable, and their enables come from registers of
+their own clock domain.
+
+The SRAMs' clocks and enables stay as B0's at every macro pin in every
+cycle. The sample capture, the FIFO and the pulse detector keep running
+while parked, since the sample and drop counts are readable then and the
+detector's history sets the blanking after a start.
+
+18.4 Proof and clock-edge bench
+-------------------------------
+
+The equivalence checker compares B0's RTL with B0's RTL carrying C0's
+power change (``flow/c0/power_c0.patch``) without the revision patch, so
+that the whole ``REVISION`` value reads 0xB0 in both designs (``make
+c0-power-proof``, ``flow/c0/proof.mk``). The claim is that of section
+17.1: at the chip ports and the six macros' pins, from reset, with the
+registers free and ``scan_en`` held low. The clock gates stay the kit's
+latch cells (``sg13g2_slgcp_1``), which the checker reads as a latch and an
+AND gate, as it does B0's own gates; a gate whose enable is set up before
+the rising edge then passes exactly the enabled edges, which is the load
+enable on the flops that it feeds. A copy with both new gates rewritten as
+load enables did no better and was not kept. The reset is held for 10
+ticks of every clock, and ``test_mode`` is held low. A clear is taken to
+win over a clock edge that it meets (``race: hold``): the synchronized core
+reset ends on a core clock edge, where the middle gate, held open by the
+reset, would otherwise step bits 15 to 4; the reset removal checks of the
+timing sign-off cover that edge. In test mode the reset pin reaches the
+lanes directly, and a reset pulse that ends between two core clock edges
+right after an integrated sample leaves C0's accumulators one sample short
+of B0's; the next start clears both before any dump reads them, which was
+argued and not proved.
+
+The proof does not pass. With the relation of ``tools/power_c0_hints.py``
+(a cleared stage-1 flag, with the core reset released and no BIST hold,
+implies a wiped sample of zero) it ends without an answer after 546 s of a
+600 s budget, and the target fails; only the accumulators' 864 bits stay
+open, the counter bits behind the middle gate and every nested gate being
+proved. The bad input (``make c0-power-proof-bad-input``), the accumulate
+gate opened by the lane's strobe in place of the stage-1 flag, also ends
+without an answer, so the check has not been seen to fail on a bad input.
+Both are listed misses and stay out of ``make ci``. C0's function rests
+on the top-level testbench on its RTL and on its routed netlist (the
+sign-off's ``bench`` and ``gatesim``), the interrupt and bypass benches,
+the clock-edge bench, and the sign-off's ``equiv`` of the routed netlist
+against C0's RTL.
+
+The clock-edge bench (``tests/clock_edges.sv``, ``make c0-edges``) runs
+the top-level testbench's tracking, idle and core-reset runs on C0's RTL
+and counts the edges of every new gated clock and of the loop engine's,
+each against a number found without its enable net, as the following
+table gives. It must fail on a copy with each new enable tied high and on
+B0's surviving mutant that holds lane 4's dump request in the arbiter's
+busy term (``make c0-edges-bad-input``), and it runs on B0's RTL with the
+new gates skipped (``make b0-edges``).
+
+=================== ===========================================================
+Clock               Expected edges
+=================== ===========================================================
+``accumulate_clk``  per lane, each sample that the model integrates or that
+                    ends its epoch, each start, and every edge of a reset
+``middle_clk``      one in sixteen core cycles after reset, and the resets
+``track_clk``       none in the idle run outside resets; in the tracking
+                    runs every edge from the first start, and the resets
+``read_clk``        each sample that the FIFO hands on, by a model of B0's
+                    FIFO fed from the pins, the cycles with the sample side
+                    in reset, and the resets
+``seen_clk``        each move of the synchronized write pointer and of the
+                    drop toggle, by the same model, and the resets
+``engine_clk``      none in the idle run outside resets; in the tracking
+                    runs each dump's busy cycles by a model of the arbiter
+=================== ===========================================================
+
+The runs do not fill the sample FIFO, so the seen gate's drop terms are
+not exercised, and no run parks a lane with a dump pending, so the track
+gate's busy terms are not either; each shows only as power.
+
+18.5 Hold
+---------
+
+B0 ended at +0.056 ns of hold at the fast corner. C0's clock tree is
+deeper (the track gate adds a level in front of the lanes, the engine and
+the measurement path, insertion 2.07 to 2.57 ns at the slow corner against
+B0's 2.17 ns at most), and under the constraints'
+5% derates a longer tree costs hold on short paths, most on the sample
+inputs, whose flops are reached through the core clock's tree by the test
+clock multiplexer. The tree repair's margin of 0.13 ns on C0 left
++0.033 ns at the fast corner (``smp_q[0]`` to the sample FIFO) and +0.050
+ns in the scan modes, and doubled the hold buffers. C0 keeps the margin of
+0.10 ns and repairs hold again on the routed layout, on extracted wires,
+in the functional mode and in the shift mode (``tools/routed_hold.mk``),
+aiming at 0.10 ns above the 0.05 ns uncertainty.
+
+With both, C0's worst hold at the fast corner is +0.090 ns in every mode
+(run R18), against B0's +0.056 ns, with 2,139 hold buffers (1.97% of the
+cell area). The repair in the functional mode alone, a trial, gave +0.089
+ns there but +0.047 ns in the scan modes; the shift mode's single test
+clock times the functional mode's short paths as well as the crossings
+that the layout's constraints leave without hold, so it covers both. A
+second repair, in the functional mode after the shift mode's or the
+reverse, stopped the router with an internal error in every order tried
+(``tools/logs/routed_hold_crash.log``). The sample inputs reach their
+flops through the test clock multiplexer, where the shift mode's
+constraints hold them false, so C0's layout aims their hold 0.15 ns early
+(``constraints/inputs_layout_c0.sdc``, for the layout only).
+
+18.6 Idle ratio
+---------------
+
+The accumulator gate cut tracking power by more than the plan's 3.9 mW:
+the accumulators add a sample only when it is integrated, and the pulsed
+windows leave most strobes blanked, so 960 flops per run rest in most
+cycles. Tracking fell to 11.40 mW, which asks for idle at or below 1.71 mW.
+Three different attempts were made at the idle power's causes, each
+traced, as the following table gives (trials on C0's RTL at global route,
+routed to the end and simulated as the power-ratio run does).
+
+============================================== ========= ========= ====== ========
+Attempt                                        Idle mW   Track mW  Ratio  Kept
+============================================== ========= ========= ====== ========
+B0 (R17)                                       2.355     18.089    13.0%  
+T18a: accumulator gate and middle bits         2.307     11.399    20.2%  yes
+T18b: T18a, root gates moved to the centre of  2.361     11.574    20.4%  no
+the core clock's sinks (``BRUBRU_ROOT_GATES``)
+T18c: T18a, root gates behind parents, the     2.082     11.608    17.9%  yes
+sample FIFO's registers gated
+T18d: T18c, the lane's gates beside its own    2.228     10.722    20.8%  no
+gate rather than behind it
+C0 (R18, with the routed hold repair)          2.089     11.596    18.0%  
+============================================== ========= ========= ====== ========
+
+T18b shortened the trunk's wire, but the tree builder balanced the
+gathered gates' branches against the deepest registers and the tree ahead
+of the gates grew from 96 to 139 cells. T18d took a gate level off the
+lanes' registers to shorten the insertion that the trunk is balanced to,
+but the insertion stayed at 2.05 to 2.61 ns and the idle tree grew; its
+tracking fell by 0.89 mW, which does not count towards the ratio. C0 keeps
+T18c's RTL.
+
+C0's idle cell power, 2.089 mW, is 11.3% below B0's (target at least 5%),
+and 18.0% of its own tracking power, 3.0 points over the 15% limit. The
+rest has two causes. The core clock's ungated tree (93 cells, 0.60 mW)
+reaches the six SRAMs' clock pins, which stay as B0's in every cycle (case
+P4), about twenty synchronizers at their pads and the sample path's flags,
+spread across the die, and the tree builder balances each of them to the
+lanes' 2.1 to 2.6 ns insertion. The sample capture, the FIFO, the pulse
+detector and the timebase run at the sample rate while parked (0.45 mW of
+flops), because the sample and drop counts are readable then and the
+detector's history sets the blanking after a start. The miss stands in
+``signoff/pending``, and B0 stays the part that ships.
+
+18.7 Figures of C0
+------------------
+
+C0's figures against B0's are given in the following table, from the work
+build's run R18w, whose final DEF the release run R18 reproduces
+(``runs/r18_release.rst``).
+
+================================= ==================== ==================== ====================
+Figure                            B0 (R17)             C0 (R18)             Target of C0
+================================= ==================== ==================== ====================
+Tracking cell power               18.089 mW            11.596 mW (-35.9%)   16.28 mW at most
+Idle cell power                   2.355 mW             2.089 mW (-11.3%)    2.237 mW at most
+Idle over tracking                13.0%                18.0%                15% at most (missed)
+Leakage (tracking run)            0.0122 mW            0.0123 mW            reported
+Virus power                       77.26 mW             72.17 mW             77.26 mW at most
+IR drop, VDD and VSS              0.464%, 0.325%       0.418%, 0.302%       1.6% at most
+Cell area                         919,924 um2          929,036 um2 (+0.99%) +1% at most
+Die                               4,401,604 um2        4,401,604 um2        B0's
+Setup, slow corner                +0.210 ns            +0.183 ns            0 or more
+Hold, fast corner, every mode     +0.056 ns            +0.090 ns            +0.070 ns or more
+Skew, slow and fast               0.524, 0.201 ns      0.509, 0.280 ns      0.6 ns at most
+Insertion, slow and fast          2.17, 0.92 ns        2.57, 1.10 ns        3.5 ns at most
+Hold buffers                      1.14% (944)          1.97% (2,139)        under 8%
+Clock tree cells                  1,854                2,002                
+Clock gates                       117                  127                  
+GatPoly and Metal2 density        15.50%, 35.27%       15.44%, 35.27%       the deck's
+Stuck-at test coverage            96.29%               96.52%               95% or more
+Patterns, test time at 25 MHz     2,375, 214.0 ms      2,433, 219.2 ms      
+Mutants, design bench alone       26 of 30, 19 of 20   25 of 30, 19 of 20   26 of 30 (missed)
+Farthest site from a spare group  142.9 um             142.9 um             150 um at most
+Tie clusters                      8 loads, 44.3 um     8 loads, 46.0 um     8 loads, 50 um
+================================= ==================== ==================== ====================
+
+At the release bars only the design's own bench counts for the mutants,
+and it catches 25 of the 30 drawn from C0's RTL against a bar of 26. The
+mutant that B0's sign-off found equivalent, the ring port's done
+synchronizer without its reset, is not decided on C0 within the sign-off's
+budget (nor by the same proof in 600 s of CPU), so it counts as a
+survivor; the faulty-memory runs catch one more at the standard bars,
+where the sign-off passes with 26 of 30. ``make c0-release`` runs C0's
+sign-off at the release bars and fails on this check, a listed miss. The
+north-west spare groups take their clocks from gates whose nearest
+registers lie 339 and 398 um away, as in B0, because no domain that closes
+while parked has registers in that corner: the pulse detector, the sample
+FIFO, the register file and the timebase there run while parked.

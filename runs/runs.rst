@@ -60,6 +60,15 @@ T17b B0, tree aiming at 0.12 ns, to the power ratio       final     +0.18       
 R17w B0 at 0.15 ns, work build, files of 4f1331e          sign-off  +0.210         0        +0.056    0                  0        919,924         74.3% r17_release.rst
 R17x kit DRC with extra rules on R17w's GDS               DRC       as R17w        as R17w  as R17w   as R17w            as R17w  919,924         74.3% r17_release.rst
 R17  release 1.5, five dies, clean, 4f1331e               sign-off  +0.210 (B0)    0        +0.056    0                  0        919,924         74.3% r17_release.rst
+T18a C0, accumulator gate and middle bits, power ratio    final     not read       0        not read  0                  0        -               -     r18_release.rst
+T18b T18a with the root gates at the sinks' centre        final     not read       0        not read  0                  0        -               -     r18_release.rst
+T18c T18a, nested root gates, FIFO registers gated        final     not read       0        not read  0                  0        -               -     r18_release.rst
+T18d T18c with the lane's gates beside its own            final     not read       0        not read  0                  0        -               -     r18_release.rst
+T18e C0, tree hold margin 0.13 ns, routed hold repair     route     -              -        -         -                  -        -               -     r18_release.rst
+T18f C0, routed hold repair, functional mode              sign-off  +0.153         0        +0.047    0                  0        928,301         -     r18_release.rst
+T18g C0, routed hold repair, shift mode, inputs aimed     sign-off  +0.183         0        +0.090    0                  0        929,040         -     r18_release.rst
+R18w C0, work build, sign-off with --record               sign-off  +0.183         0        +0.090    0                  0        929,036         74.7% r18_release.rst
+R18x kit DRC with extra rules on R18w's GDS               DRC       as R18w        as R18w  as R18w   as R18w            as R18w  929,036         74.7% r18_release.rst
 ==== ==================================================== ========= ============== ======== ========= ================== ======== =============== ===== =======================
 
 The areas of R06 to R08 are the sign-off reports' own figures. R03 and R04

@@ -11,8 +11,10 @@ in release 1.0 (34,075 at the first synthesis), to which the release 1.1
 ECO adds 391, 35,664 in release 1.2, which synthesizes release 1.1's RTL
 anew for a smaller die, 37,959 in release 1.3, which adds a test-mode
 bypass of the SRAMs to it, 37,955 in revision A0 of release 1.4, to
-which the layout adds 1,225 spare cells, and 35,831 in revision B0 of
-release 1.5, whose RTL drops 350 registers that hold no needed state.
+which the layout adds 1,225 spare cells, 35,831 in revision B0 of
+release 1.5, whose RTL drops 350 registers that hold no needed state, and
+35,883 in revision C0 of release 1.6, B0 with its clock gating reworked
+for power.
 
 <img src="runs/brubru_b0_layout.png" width="360" alt="Routed compact die, revision B0">
 
@@ -37,6 +39,7 @@ project builds five dies from one checkout:
 | Compact die, revision A0 | 1.4 (R15) | the base layers: release 1.3's compact die with 49 spare cell groups for metal-only changes and a `REVISION` register, implemented from synthesis, with stuck-at patterns | 4,644,025 um2 | `make compact`, `make dft-atpg` |
 | Compact die, revision A1 | 1.4 (R15, R16c) | the previous revision, shipped until B0's release: A0 with bit 5 of `IRQ_STATUS` and `IRQ_ENABLE` (memory test done), made in metal only on A0's spares, with its own patterns | 4,644,025 um2 | `make a1`, `make dft-atpg-a1` |
 | Compact die, revision B0 | 1.5 (R17) | the part that ships, a cost-down base revision: A1's function with 350 registers fewer, implemented again from synthesis in a 2,098 um die with tie clusters, 51 spare groups, a clock tree aiming at 0.15 ns and `REVISION` 0xB0, with its own patterns | 4,401,604 um2 | `make b0`, `make dft-atpg-b0` |
+| Compact die, revision C0 | 1.6 (R18) | a base revision for power, not shipped (its idle ratio is over the limit): B0's function with an accumulator gate in each lane, root gates behind parents and gated registers that loaded in every cycle, in B0's die, `REVISION` 0xC0, with its own patterns | 4,401,604 um2 | `make c0`, `make dft-atpg-c0` |
 
 Revision B0 (`doc/spec.rst` section 17) is A1's function implemented
 again. A0's final DEF broken down by class and unit (`runs/r16_area_a0.rst`)
