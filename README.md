@@ -16,21 +16,24 @@ release 1.5, whose RTL drops 350 registers that hold no needed state, and
 35,883 in revision C0 of release 1.6, B0 with its clock gating reworked
 for power.
 
-<img src="runs/brubru_b0_layout.png" width="360" alt="Routed compact die, revision B0">
+<img src="runs/brubru_c0_layout.png" width="360" alt="Routed compact die, revision C0">
 
-**Release 1.5 (revision B0) is commit `4f1331e`. Status: the release run
-passed (R17, `make signoff` from a clean checkout: all five dies SIGNOFF
-PASS, B0's as its `--release` run, the four released DEFs unchanged, every
-script and pattern check passing, 134 minutes), and B0 meets every
-target of the release: its cell area is 5.32% below A0's and its die 5.22%
-below, and its tracking, idle and virus power are below A1's. The kit's
-extra DRC rules on B0's GDS find markers only in the kit's own cells and
-where they abut, each shown by a reference layout of kit cells alone (R17x). B0 is the part that ships; A1 is
-the previous revision.** Figures below are the release run's, which equal
-the work build's (R17w) where both exist. Commits after `4f1331e` add
-records and documents, and `11baadd`, the power trace report (`make
-power-trace`), which no stage or check of the release run reads. The
-project builds five dies from one checkout:
+**Release 1.6 (revision C0) is commit `92abf1f`, and revision B0 (release
+1.5, commit `4f1331e`) stays the part that ships. C0 is B0's function with
+its clock gating reworked at the causes that B0's power breakdown named
+(`doc/spec.rst` section 18, `runs/r18_release.rst`): its tracking cell
+power is 11.596 mW, 35.9% below B0's, and its idle cell power 2.089 mW,
+11.3% below, with virus power, IR drop, hold at the fast corner (+0.090 ns
+in every mode, against B0's +0.056 ns), skew, insertion, density, coverage
+and the die within their targets. Three targets are missed and listed:
+the idle power is 18.0% of the tracking power against 15% after three
+attempts (`signoff/pending`); at the release bars the design's own bench
+catches 25 of 30 mutants against 26; and the RTL proof of C0's change
+against B0's ends with no answer. C0's sign-off passes at the standard
+bars (R18w).** The release run, `make signoff` from a clean checkout of
+`92abf1f` with all six dies, is R18 (`runs/r18_release.rst` section 9).
+Figures below are the work build's (R18w) where the release run has not
+given its own. The project builds six dies from one checkout:
 
 | Die | Release | What it is for | Outline | Build |
 |---|---|---|---|---|
@@ -104,48 +107,94 @@ coverage figure or pattern.
 
 ## Targets and results
 
-Each figure names the run that measured it: R17 is release 1.5's run
+Each figure names the run that measured it: R18w is release 1.6's work
+build of C0 (`runs/r18_release.rst`), R17 release 1.5's run
 (`runs/r17_release.rst`, `runs/r17_signoff.txt`), R16c the release run of
-A1, R15 the release 1.4 run on revisions A0 and A1.
+A1, R15 the release 1.4 run on revisions A0 and A1. C0's targets are set
+against B0 (`doc/spec.rst` 18.7).
 
-| Target | Limit | Revision B0 (R17) | Revision A1 (R15, R16c) | Revision A0 (R15) | Check |
-|---|---|---|---|---|---|
-| Setup, every mode, slow corner, 5% OCV, 225 ps | 133 MHz (7.518 ns) | +0.210 ns worst (func, bist), +0.310 ns capture, +0.662 ns shift | +0.124 ns worst (func, bist), +0.322 ns capture, +0.724 ns shift | +0.124 ns, +0.322 ns, +0.724 ns | sign-off `slack` |
-| Hold, every mode, slow and fast | 50 ps uncertainty | +0.056 ns fast, +0.205 ns slow | +0.070 ns fast, +0.262 ns slow | +0.070 ns, +0.262 ns | sign-off `slack` |
-| Loop dumps per 1,000 cycles | 1000 | 1000 | 1000 | 1000 | bench `+test=workload` |
-| Dump to NCO reload | at most 11 cycles | 9 | 9 | 9 | bench `+test=workload` |
-| Dump wait for the grant | at most 5 cycles | 4 | 4 | 4 | bench `+test=workload` |
-| Samples lost | 0 | 0 | 0 | 0 | bench `+test=workload` |
-| Static IR drop at virus power | 1.6% per rail | 0.464% VDD, 0.325% VSS at 77.26 mW | 0.474% VDD, 0.355% VSS at 83.66 mW | 0.474%, 0.355% at 83.67 mW | sign-off `ir`, IR maps |
-| Idle cell power / full tracking | at most 15% | 13.0% (2.355 / 18.089 mW, typical corner) | 12.7% (2.512 / 19.772 mW) | 12.7% (2.510 / 19.780 mW) | `power-ratio` |
-| Power against A1 | B0 no higher than A1 | virus 77.26 mW, leakage 0.0121 mW, idle 2.355 mW, tracking 18.089 mW: all below A1's | 83.66 mW, 0.0131 mW, 2.512 mW, 19.772 mW | as A1 | sign-off `power`, `power-ratio` |
-| Insertion delay from the pad | at most 3.5 ns | 2.17 ns slow, 0.92 ns fast | 2.12 ns slow, 0.88 ns fast | 2.12 ns, 0.88 ns | `clock-report` |
-| Skew over every register and macro clock pin | at most 0.6 ns | 0.52 ns slow, 0.20 ns fast | 0.30 ns slow, 0.09 ns fast | 0.30 ns, 0.09 ns | `clock-report` |
-| Hold buffers | under 8% of cell area | 1.14% (944 cells) | 0.90% (765 cells) | 0.90% (765 cells) | `clock-report` |
-| Cell area, all dies counted by one rule | B0 at least 5% below A0 | 919,924 um2, 5.32% below A0 | 971,588 um2 | 971,588 um2 | `checks/area_report.py`, sign-off `placement` |
-| Die area | B0 at least 5% below A0 (at most 4,411,800 um2); A0 at most 4,644,025 um2 | 4,401,604 um2 (2,098 um square), 5.22% below A0 | 4,644,025 um2 (2,155 um square) | 4,644,025 um2 | sign-off `goals` |
-| Utilization of the core | as high as routing and timing allow (B0); 70% (A0) | 73.84% at the floorplan, 74.26% routed | as A0 | 69.97% at the floorplan, 71.01% routed | floorplan check, sign-off `size` |
-| Pad pitch | at least a pad width, no supply pad abutting | 102 um north, east, west; 81 um south | 106 um, 83 um south | as A1 | `pad-pitch` |
-| Tie cells | at most 8 loads within 50 um (B0) | 1,660 ties (916 for flop resets, 732 for SRAM inputs), largest fanout 8, farthest load 44.3 um | one tie for about 4.4 loads, no rule | as A1 | `tie-clusters` |
-| Spare cells | about 2% of the cell area; every site within 160 um of a group, B0 within 150 um | 51 groups, 18,044 um2 (1.96%) | as A0, 26 spares taken | 49 groups, 17,337 um2 (1.87%), at most 159.1 um | `spare-distance`, `spare-list` |
-| Metal-only change | base layers kept, no cell added, removed, moved or resized | not a change | frozen: 0, 0, 0, 0; 62 nets rerouted | not a change | sign-off `frozen`, `goals` |
-| Global-route overflow | none before detailed routing | none short of tracks | rerouted nets only, 0 | 0 | flow logs |
-| DRC, LVS, antennas, density | clean | 0 markers, LVS clean; GatPoly 15.50%, Metal2 35.27% global | 0 markers, LVS clean; GatPoly 15.40%, Metal2 35.32% global | 0 markers, LVS clean; GatPoly 15.40%, Metal2 35.33% | sign-off `drc`, `lvs`, `antenna`; `checks/density_report.py` |
-| Kit's extra DRC rules | markers classed | 4,486 markers, all inside kit cells or where kit cells abut, each shown by a reference layout of kit cells alone, B0's south edge among them (R17x) | 4,438 markers, all inside kit cells or where kit cells abut (R16b) | not run | `drc-extra-a1`, `drc-classes-a1`, `drc-extra-b0`, `drc-reference-b0-south`, `drc-classes-b0` |
-| Filler width, spacing and GatPoly end cap (kit's extra rules) | clean | 15 of 15 rules clean, GFil.j among them | 14 of 14 rules clean | 14 of 14 | `fill-rules` |
-| Signal routing layers | Metal1 to Metal5 | none above Metal5 | none above Metal5 | 0 of 47,177 nets above Metal5 | `signal-layers` |
-| Scan shift, four chains at 25 MHz | every flop, every bit through | 2,249 + 2,248 x 3 (8,993 with the 102 spare flops), 0 wrong | 2,335 + 2,334 x 3 (9,337 with the spares), 0 wrong | the same | `scan-sim` |
-| Stuck-at test coverage | at least 95% | 96.29% (fault coverage 91.22%), 2,375 patterns, 214.0 ms at 25 MHz | 96.58% (fault coverage 91.66%), 2,587 patterns, 242.0 ms at 25 MHz | 96.54% (fault coverage 91.59%), 2,468 patterns, 230.9 ms at 25 MHz | `dft-atpg`, `dft-atpg-a1`, `dft-atpg-b0` |
-| Pattern checks on the routed netlist | every pattern's responses, 1,000 sampled faults, bad files, netlist checksum | 21,401,125 bits, 1,000 of 1,000 faults fail their pattern, bad files and files of another netlist fail | 24,201,385 bits, 1,000 of 1,000 faults fail their pattern, bad files and files of another netlist fail | 23,088,140 bits, 1,000 of 1,000 | `dft-checks`, `dft-checks-a1`, `dft-checks-b0` |
-| Memory BIST on the routed netlist | every read port tested and named | fault-free run and 12 stuck-bit runs pass | the same | the same | `bist-sim` |
-| Memory-test-done interrupt | set at the end of a test, survives the hold, cleared by `rst_n` | passes on the RTL and the routed netlist, `REVISION` 0xB0 | passes on the RTL and the routed netlist | fails on bit 5, as it must | `irq-bench`, `b0-irq-netlist` |
-| Memory bypass in test mode | each port's read data is its bypass register | passes on the RTL; **cannot run on the routed netlist** (listed miss) | RTL only | RTL only | `bypass-sim`, `b0-benches`, `b0-bypass-netlist` |
-| Control outputs after reset, four-state | no X | none | none | none | `xreset-sim` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide, over 50 um | no violation | no violation | no violation | `tm2-spacing` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 by the design bench; 19 of 20 in control | 28 of 30 with the extra benches, 27 of 30 at `--release` (R16c); 19 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
-| Equivalence | proved | routed netlist against B0's RTL; B0's RTL area change against A1's RTL from reset | routed netlist against A1's synthesized RTL; the change on CI's placed spares against A1's RTL | placed and routed netlists against A0's RTL | sign-off `equiv`, `make b0-area-proof`, `make ci` |
+| Target | Limit | Revision C0 (R18w) | Revision B0 (R17) | Revision A1 (R15, R16c) | Revision A0 (R15) | Check |
+|---|---|---|---|---|---|---|
+| Setup, every mode, slow corner, 5% OCV, 225 ps | 133 MHz (7.518 ns) | +0.183 ns worst (func, bist), +0.300 ns capture, +1.466 ns shift | +0.210 ns worst (func, bist), +0.310 ns capture, +0.662 ns shift | +0.124 ns worst (func, bist), +0.322 ns capture, +0.724 ns shift | +0.124 ns, +0.322 ns, +0.724 ns | sign-off `slack` |
+| Hold, every mode, slow and fast | 50 ps uncertainty | +0.090 ns fast in every mode, +0.303 ns slow | +0.056 ns fast, +0.205 ns slow | +0.070 ns fast, +0.262 ns slow | +0.070 ns, +0.262 ns | sign-off `slack` |
+| Loop dumps per 1,000 cycles | 1000 | 1000 | 1000 | 1000 | 1000 | bench `+test=workload` |
+| Dump to NCO reload | at most 11 cycles | 9 | 9 | 9 | 9 | bench `+test=workload` |
+| Dump wait for the grant | at most 5 cycles | 4 | 4 | 4 | 4 | bench `+test=workload` |
+| Samples lost | 0 | 0 | 0 | 0 | 0 | bench `+test=workload` |
+| Static IR drop at virus power | 1.6% per rail | 0.418% VDD, 0.302% VSS at 72.17 mW | 0.464% VDD, 0.325% VSS at 77.26 mW | 0.474% VDD, 0.355% VSS at 83.66 mW | 0.474%, 0.355% at 83.67 mW | sign-off `ir`, IR maps |
+| Idle cell power / full tracking | at most 15% | **18.0% (2.089 / 11.596 mW), missed, listed in `signoff/pending`** | 13.0% (2.355 / 18.089 mW, typical corner) | 12.7% (2.512 / 19.772 mW) | 12.7% (2.510 / 19.780 mW) | `power-ratio` |
+| Power against A1 | B0 no higher than A1 | C0 against B0: tracking at most 16.28 mW, idle at most 2.237 mW, virus at most 77.26 mW: 11.596, 2.089 and 72.17 mW, leakage 0.0123 mW | virus 77.26 mW, leakage 0.0121 mW, idle 2.355 mW, tracking 18.089 mW: all below A1's | 83.66 mW, 0.0131 mW, 2.512 mW, 19.772 mW | as A1 | sign-off `power`, `power-ratio` |
+| Insertion delay from the pad | at most 3.5 ns | 2.57 ns slow, 1.10 ns fast | 2.17 ns slow, 0.92 ns fast | 2.12 ns slow, 0.88 ns fast | 2.12 ns, 0.88 ns | `clock-report` |
+| Skew over every register and macro clock pin | at most 0.6 ns | 0.51 ns slow, 0.28 ns fast | 0.52 ns slow, 0.20 ns fast | 0.30 ns slow, 0.09 ns fast | 0.30 ns, 0.09 ns | `clock-report` |
+| Hold buffers | under 8% of cell area | 1.97% (2,139 cells) | 1.14% (944 cells) | 0.90% (765 cells) | 0.90% (765 cells) | `clock-report` |
+| Cell area, all dies counted by one rule | B0 at least 5% below A0 | 929,036 um2, 0.99% above B0 (limit 1%) | 919,924 um2, 5.32% below A0 | 971,588 um2 | 971,588 um2 | `checks/area_report.py`, sign-off `placement` |
+| Die area | B0 at least 5% below A0 (at most 4,411,800 um2); A0 at most 4,644,025 um2 | B0's: 4,401,604 um2 | 4,401,604 um2 (2,098 um square), 5.22% below A0 | 4,644,025 um2 (2,155 um square) | 4,644,025 um2 | sign-off `goals` |
+| Utilization of the core | as high as routing and timing allow (B0); 70% (A0) | 74.74% routed | 73.84% at the floorplan, 74.26% routed | as A0 | 69.97% at the floorplan, 71.01% routed | floorplan check, sign-off `size` |
+| Pad pitch | at least a pad width, no supply pad abutting | as B0 | 102 um north, east, west; 81 um south | 106 um, 83 um south | as A1 | `pad-pitch` |
+| Tie cells | at most 8 loads within 50 um (B0) | largest fanout 8, farthest load 46.0 um | 1,660 ties (916 for flop resets, 732 for SRAM inputs), largest fanout 8, farthest load 44.3 um | one tie for about 4.4 loads, no rule | as A1 | `tie-clusters` |
+| Spare cells | about 2% of the cell area; every site within 160 um of a group, B0 within 150 um | 51 groups as B0, farthest site 142.9 um | 51 groups, 18,044 um2 (1.96%) | as A0, 26 spares taken | 49 groups, 17,337 um2 (1.87%), at most 159.1 um | `spare-distance`, `spare-list` |
+| Metal-only change | base layers kept, no cell added, removed, moved or resized | not a change; leaf guard 0.216 ns, worst leaf 0.152 ns | not a change | frozen: 0, 0, 0, 0; 62 nets rerouted | not a change | sign-off `frozen`, `goals` |
+| Global-route overflow | none before detailed routing | none | none short of tracks | rerouted nets only, 0 | 0 | flow logs |
+| DRC, LVS, antennas, density | clean | 0 markers, LVS clean; GatPoly 15.44%, Metal2 35.27% global | 0 markers, LVS clean; GatPoly 15.50%, Metal2 35.27% global | 0 markers, LVS clean; GatPoly 15.40%, Metal2 35.32% global | 0 markers, LVS clean; GatPoly 15.40%, Metal2 35.33% | sign-off `drc`, `lvs`, `antenna`; `checks/density_report.py` |
+| Kit's extra DRC rules | markers classed | running (R18x) | 4,486 markers, all inside kit cells or where kit cells abut, each shown by a reference layout of kit cells alone, B0's south edge among them (R17x) | 4,438 markers, all inside kit cells or where kit cells abut (R16b) | not run | `drc-extra-a1`, `drc-classes-a1`, `drc-extra-b0`, `drc-reference-b0-south`, `drc-classes-b0` |
+| Filler width, spacing and GatPoly end cap (kit's extra rules) | clean | 15 of 15 rules clean | 15 of 15 rules clean, GFil.j among them | 14 of 14 rules clean | 14 of 14 | `fill-rules` |
+| Signal routing layers | Metal1 to Metal5 | none above Metal5 | none above Metal5 | none above Metal5 | 0 of 47,177 nets above Metal5 | `signal-layers` |
+| Scan shift, four chains at 25 MHz | every flop, every bit through | 8,993 flops, 0 wrong | 2,249 + 2,248 x 3 (8,993 with the 102 spare flops), 0 wrong | 2,335 + 2,334 x 3 (9,337 with the spares), 0 wrong | the same | `scan-sim` |
+| Stuck-at test coverage | at least 95% | 96.52% (fault coverage 91.53%), 2,433 patterns, 219.2 ms at 25 MHz | 96.29% (fault coverage 91.22%), 2,375 patterns, 214.0 ms at 25 MHz | 96.58% (fault coverage 91.66%), 2,587 patterns, 242.0 ms at 25 MHz | 96.54% (fault coverage 91.59%), 2,468 patterns, 230.9 ms at 25 MHz | `dft-atpg`, `dft-atpg-a1`, `dft-atpg-b0` |
+| Pattern checks on the routed netlist | every pattern's responses, 1,000 sampled faults, bad files, netlist checksum | 21,923,763 bits, 1,000 of 1,000 faults fail their pattern, bad files fail | 21,401,125 bits, 1,000 of 1,000 faults fail their pattern, bad files and files of another netlist fail | 24,201,385 bits, 1,000 of 1,000 faults fail their pattern, bad files and files of another netlist fail | 23,088,140 bits, 1,000 of 1,000 | `dft-checks`, `dft-checks-a1`, `dft-checks-b0` |
+| Memory BIST on the routed netlist | every read port tested and named | fault-free run and 13 stuck-bit runs pass | fault-free run and 12 stuck-bit runs pass | the same | the same | `bist-sim` |
+| Memory-test-done interrupt | set at the end of a test, survives the hold, cleared by `rst_n` | passes on the RTL and the routed netlist, `REVISION` 0xC0 | passes on the RTL and the routed netlist, `REVISION` 0xB0 | passes on the RTL and the routed netlist | fails on bit 5, as it must | `irq-bench`, `b0-irq-netlist` |
+| Memory bypass in test mode | each port's read data is its bypass register | passes on the RTL and, by the netlist's own names, on the routed netlist | passes on the RTL; **cannot run on the routed netlist** (listed miss) | RTL only | RTL only | `bypass-sim`, `b0-benches`, `b0-bypass-netlist` |
+| Control outputs after reset, four-state | no X | none | none | none | none | `xreset-sim` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide, over 50 um | no violation | no violation | no violation | no violation | `tm2-spacing` |
+| Mutants caught | 26 of 30, 14 of 20 in control | **25 of 30 by the design bench (bar 26, missed at `--release`)**, 26 of 30 with the faulty-memory runs; 19 of 20 in control | 26 of 30 by the design bench; 19 of 20 in control | 28 of 30 with the extra benches, 27 of 30 at `--release` (R16c); 19 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
+| Equivalence | proved | routed netlist against C0's RTL; **C0's RTL change against B0's RTL: no answer (listed miss)** | routed netlist against B0's RTL; B0's RTL area change against A1's RTL from reset | routed netlist against A1's synthesized RTL; the change on CI's placed spares against A1's RTL | placed and routed netlists against A0's RTL | sign-off `equiv`, `make b0-area-proof`, `make ci` |
 
 ## Closed and open
+
+Closed in release 1.6 (R18w, the work build of `92abf1f`'s files): C0's
+sign-off passes at the standard bars (SIGNOFF PASS, 29 checks, with its
+figures recorded in `runs/signoff.csv`); its tracking power is 35.9% and
+its idle power 11.3% below B0's, its virus power 72.17 mW against 77.26
+mW, its hold at the fast corner +0.090 ns in every mode, restoring release
+1.4's +0.070 ns margin; its patterns reach 96.52% and pass their checks;
+and every project script passes on it but the power ratio: clock report
+(skew 0.51 ns, insertion 2.57 ns), scan shift, four-state reset, BIST,
+TopMetal2 spacing, filler rules, signal layers, spare distance and list,
+tie clusters, pad pitch, area (+0.99% on B0), the interrupt and bypass
+benches on the routed netlist, the leaf guard and the IR maps. B0's open
+points of release 1.5 are closed: the metal-change script's leaf guard is
+each revision's setting (A0 and A1 0.150 ns, B0 and C0 0.216 ns, `make
+b0-leaf-guard` with its bad inputs); the bypass bench's checks run on the
+routed netlists by the netlist's own names (`tests/bypass_netlist_tb.sv`);
+three of B0's five surviving mutants now have a better test in the
+survivors bench (`tests/survivors_tb.sv`) or the faulty-memory runs, each
+shown on its mutant, and the clock-edge bench catches a fourth (B0 scores
+28 of 30 and 20 of 20 with the extra benches). `make ci` adds C0's
+placement and benches, the clock-edge bench with its bad inputs on C0's
+RTL and B0's, and the survivors bench with its mutant copies.
+
+Open in release 1.6, listed:
+
+- C0's idle cell power is 18.0% of its tracking power against 15%, after
+  three attempts (T18b root gates gathered, T18c kept, T18d gates beside
+  the lane's own; `doc/spec.rst` 18.6). It stands in `signoff/pending`,
+  and B0 stays the part that ships. The rest of the idle power is the core
+  clock's ungated tree, which reaches the SRAMs' clock pins and is balanced
+  to the lanes' insertion, and the sample path, which runs while parked.
+- At the release bars the design's own bench catches 25 of C0's 30 mutants
+  against 26 (`make c0-release` fails): the ring port's done synchronizer
+  without its reset, found equivalent on B0, is not decided on C0 within
+  the sign-off's budget. `spine_valid` without its reset survives B0's and
+  C0's draws; no test through the pins shows it under the specified reset.
+- The RTL proof of C0's change against B0's (`make c0-power-proof`) and
+  its bad input end with no answer and fail; kept out of `make ci`.
+- The routed hold repair runs in one mode: a second repair stopped the
+  router in every order tried (`tools/logs/routed_hold_crash.log`). C0's
+  cell area is 0.99% above B0's, within 1% by 83 um2.
+- The clock-edge bench does not exercise the seen gate's drop terms or the
+  track gate's busy terms; the bypass netlist bench does not check the
+  test-mode read-data mux itself.
 
 Closed in release 1.5 (R17, from a clean checkout of `4f1331e`;
 `runs/r17_release.rst` section 6, `runs/r17_signoff.txt`): B0 passes every
@@ -287,11 +336,15 @@ quaigh 0.0.5 from crates.io (`make dft-generator`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage and mutants, the flow through global placement with its checks, equivalence of that netlist with the RTL and the early sign-off, for the 2,348 um die and the compact die (revision A0); lock, design and testbench of release 1.1's patched copy; the bad inputs of the floorplan and filler checks; the pattern flow on the compact die's placed netlist with the STIL, two serial patterns and the bad pattern files; the spare distance check and its bad inputs on that placement; A1's change mapped onto its spares and proved equal to A1's RTL; A1's interrupt bench on its RTL and on A0's as a bad input; B0 through placement with the floorplan check against its target, the tie clusters, the spare reach at 150 um and the pad pitch with their bad inputs, equivalence of its placed netlist and the early sign-off; the proof of B0's area change against A1's RTL and its bad input; the bypass and interrupt benches on B0's RTL |
-| `make signoff` | releases 1.0 and 1.1, revisions A0 and A1 and revision B0 from a clean checkout to GDS in four lanes side by side (sign-offs on cores 0-7, builds, scripts, patterns), five sign-offs (B0's with `--release`) and the project's own scripts on each layout, the patterns of A0, A1 and B0 with their checks; fails unless all five are SIGNOFF PASS, the four released final DEFs equal `signoff/released_defs.sha256`, every script passes and the patterns reach 95% and pass their checks |
+| `make ci` | the test command: testbench, coverage and mutants, the flow through global placement with its checks, equivalence of that netlist with the RTL and the early sign-off, for the 2,348 um die and the compact die (revision A0); lock, design and testbench of release 1.1's patched copy; the bad inputs of the floorplan and filler checks; the pattern flow on the compact die's placed netlist with the STIL, two serial patterns and the bad pattern files; the spare distance check and its bad inputs on that placement; A1's change mapped onto its spares and proved equal to A1's RTL; A1's interrupt bench on its RTL and on A0's as a bad input; B0 through placement with the floorplan check against its target, the tie clusters, the spare reach at 150 um and the pad pitch with their bad inputs, equivalence of its placed netlist and the early sign-off; the proof of B0's area change against A1's RTL and its bad input; the bypass and interrupt benches on B0's RTL; B0's survivors bench and its mutant copies; C0 through placement with its tie, spare and pad checks, equivalence of its placed netlist, the early sign-off and its benches on the RTL; the clock-edge bench on C0's and B0's RTL with its bad inputs |
+| `make signoff` | releases 1.0 and 1.1, revisions A0 and A1 and revisions B0 and C0 from a clean checkout to GDS in four lanes side by side (sign-offs on cores 0-7, builds, scripts, patterns), six sign-offs (B0's with `--release`) and the project's own scripts on each layout, the patterns of A0, A1, B0 and C0 with their checks; fails unless all six are SIGNOFF PASS, the five released final DEFs equal `signoff/released_defs.sha256`, every script passes (C0's power ratio only while listed in `signoff/pending`) and the patterns reach 95% and pass their checks |
 | `make compact` | revision A0: release 1.1's copy with the memory bypass and the revision patch (`make compact-source`), synthesized and laid out with the spare groups in the compact die, then streamed with the dense fill (`build/compact`) |
 | `make a1` | revision A1: the change of `flow/compact/a1_change.tcl` mapped onto A0's spares and routed on A0's database (`build/compact/.../a1`), with A1's RTL (`make a1-source`) synthesized for the proof (`make a1-synth`) |
 | `make b0` | revision B0: A1's copy with the area change and the revision patch (`make b0-source`), synthesized and laid out with B0's settings (`flow/b0/`) in `build/b0`, streamed with B0's fill profile |
+| `make c0` | revision C0: B0's copy with the power change and the revision patch (`make c0-source`), synthesized and laid out with C0's settings (`flow/c0/`) in `build/c0` |
+| `make c0-scripts`, `make c0-power-trace`, `make c0-views`, `make dft-atpg-c0`, `make dft-checks-c0`, `make c0-release` | the project's scripts on C0 after its sign-off, both power runs by unit, class and clock gate, its hand-off views with the spare list into `build/views-c0`, its patterns and their checks, and its sign-off at the release bars |
+| `make c0-edges`, `make c0-edges-bad-input`, `make b0-edges` | the clock-edge bench on C0's RTL, its bad inputs, and on B0's RTL |
+| `make survivors`, `make c0-power-proof` | the survivors bench with its mutant copies; the RTL proof of C0's change (fails with no answer, listed) |
 | `make b0-scripts`, `make b0-views`, `make dft-atpg-b0`, `make dft-checks-b0` | the project's scripts on B0 after its sign-off, its hand-off views with the spare list into `build/views-b0`, its stuck-at patterns and their checks |
 | `make b0-area-proof`, `make b0-area` | the proof of B0's area change against A1's RTL; B0's area by class and unit against A0's (`make area-report-a0` for A0's alone) |
 | `make tie-clusters`, `make pad-pitch` | every tie net of a DEF against the tie rule, and every edge's pad pitch, with `-bad-input` targets |
@@ -317,14 +370,15 @@ quaigh 0.0.5 from crates.io (`make dft-generator`).
 
 | File | Contents |
 |---|---|
-| `doc/spec.rst` | the specification: data flow, clocks, resets, modes, pipeline, floorplan (the compact die's in 8.5), clock tree, power plan and the release 1.1 to 1.5 changes (the test protocol, fault model and coverage in 15, the spare cells and the metal-only change in 16, revision B0's area, outline, ties and spares in 17) |
+| `doc/spec.rst` | the specification: data flow, clocks, resets, modes, pipeline, floorplan (the compact die's in 8.5), clock tree, power plan and the release 1.1 to 1.6 changes (the test protocol, fault model and coverage in 15, the spare cells and the metal-only change in 16, revision B0's area, outline, ties and spares in 17, revision C0's power in 18) |
 | `doc/interface.rst` | pins, register ring, register map, records and the outcome where requests meet |
 | `doc/units.rst` | unit boundaries and internal buses |
 | `doc/design_review.rst` | review findings and the test or run that covers each |
-| `doc/integration.rst` | datasheet for package and board: pads (the compact die's in 2.7), clocks, resets, pin timing, test modes, the tester's program for the stuck-at patterns (6.5), how to tell A0 from A1 (6.6), power and views |
+| `doc/integration.rst` | datasheet for package and board: pads (the compact die's in 2.7), clocks, resets, pin timing, test modes, the tester's program for the stuck-at patterns (6.5), how to tell A0 from A1 (6.6), B0 (6.7) and C0 (6.8), power and views |
 | `runs/` | run table, run records and report excerpts |
 | `eco/` | the release 1.1 patch, its design file, the patch derivation and the ECO layout script |
 | `flow/compact/` | the compact die's flow settings, outline, macro arrangement, floorplan target, spare groups, memory bypass and revision patches, design files, and A1's change and its mapping script |
 | `flow/b0/` | revision B0: its make file, flow settings, revision and area patches, design file, floorplan target, pad script, tie rule, tie cluster hook and checks |
+| `flow/c0/` | revision C0: its make file, flow settings, power and revision patches, design file, proof targets and the root-gate trial hook |
 | `dft/` | the stuck-at pattern flow (test model, fault simulation, generator partitions), the STIL writer and the simulator checks of the patterns |
 | `tools/README.rst` | tool versions and which tool runs each step |
