@@ -127,12 +127,13 @@ c0-scripts: c0
 # (doc/spec.rst 18.6). The check runs as for every die and prints its
 # verdict; its miss passes this target only while that row is listed.
 C0_RATIO_ROW := c0-scripts:power-ratio
+C0_PENDING   ?= signoff/pending
 
 c0-power-ratio:
 	@$(MAKE) --no-print-directory -f Makefile power-ratio || \
-	  if grep -q '^$(C0_RATIO_ROW) ' signoff/pending; then \
-	    echo "POWER RATIO OPEN: the miss is listed in signoff/pending as $(C0_RATIO_ROW)"; \
-	  else echo "POWER RATIO FAIL and no $(C0_RATIO_ROW) row in signoff/pending"; false; fi
+	  if grep -q '^$(C0_RATIO_ROW) ' $(C0_PENDING); then \
+	    echo "POWER RATIO OPEN: the miss is listed in $(C0_PENDING) as $(C0_RATIO_ROW)"; \
+	  else echo "POWER RATIO FAIL and no $(C0_RATIO_ROW) row in $(C0_PENDING)"; false; fi
 
 # Power of each instance in both runs, by unit and class
 c0-power-trace: c0
