@@ -1213,7 +1213,8 @@ argued and not proved.
 The proof does not pass. With the relation of ``tools/power_c0_hints.py``
 (a cleared stage-1 flag, with the core reset released and no BIST hold,
 implies a wiped sample of zero) it ends without an answer after 546 s of a
-600 s budget, and the target fails; only the accumulators' 864 bits stay
+600 s budget, and the target fails (with a budget of 3,000 s it ended the
+same way after 2,397 s); only the accumulators' 864 bits stay
 open, the counter bits behind the middle gate and every nested gate being
 proved. The bad input (``make c0-power-proof-bad-input``), the accumulate
 gate opened by the lane's strobe in place of the stage-1 flag, also ends
