@@ -26,7 +26,8 @@ T18e-g     C0's hold repair after routing (section 5)                     ``buil
                                                                           ``c0_shifthold``
 R18w       C0, work build: ``make c0``, sign-off with ``--record``,       ``build/c0``, ``build/signoff/c0_rec``
            ``make c0-scripts``, ``c0-power-trace``, patterns
-R18r       R18w at the release bars (``make c0-release``)                 section 7
+R18r       C0 at the release bars (``make c0-release``) after R18, in     sections 7 and 9
+           its clone
 R18x       the kit's extra DRC rules on R18w's GDS                        ``build/drc_extra_c0`` (section 8)
 R18        ``make signoff`` from a clean checkout of ``92abf1f``          section 9, ``runs/r18_signoff.txt``
 ========== ============================================================== ==========================================
@@ -259,12 +260,109 @@ one (R18r).
 8 Extra DRC rules on C0 (R18x)
 ==============================
 
-@R18X@
+The kit's DRC runner with its extra rules ran on R18w's GDS
+(``build/c0/brubru.gds``) with ``--mp=2 --density_thr=2`` on cores 13 and
+14, from 16:28 to 18:29 UTC (1:56:19 wall for the runner, 7.7 GB peak),
+beside the release run (``make drc-reference-b0-south drc-extra-b0`` with
+``DRC_B0_GDS``, ``DRC_B0_DIR`` and ``DRC_B0_BACK`` set to C0's files). C0's
+south edge, drawn from the kit's cells at C0's places, is the reference
+layout of B0's (398 markers, all in kit cells).
+
+``drc_classes.py`` classed the markers against A1's references and that
+one: 4,486 markers in 55 rows, as for B0, every row shown by a reference
+layout of kit cells alone and none in the design's own wiring or fill. The
+main rows are metal1_pin_Offgrid (3,084, in the SRAM macros and the 30 mA
+pads' clamps), Pad.kR (576, the bond pads' own cell), Pad.fR on six metal
+layers (765, pad cells beside their bond pads), Pad.d1R (57, the south
+edge's bond pads, fillers and pad cells) and M2.c1 (4, a two-port SRAM's
+row decoder). GFil.j has no marker, and ``fill-rules`` passes its 15
+filler rules on the same GDS. The sign-off's back-end report holds the 765
+Pad.fR markers inside black boxes, classed the same way.
 
 9 Release run (R18)
 ===================
 
-@R18@
+A fresh clone of commit ``92abf1f`` in ``/var/cache/rel16`` with an empty
+``build/`` ran ``make signoff`` from 16:27:40 to 19:09:09 UTC (161 min 29 s,
+within the three and a half hours asked; ``runs/r18_signoff.txt``). The
+lanes ran as ``make signoff`` sets them (sign-offs on cores 0 to 7, eight
+jobs; builds on 7 to 14, C0 after B0 on four threads; scripts on 12 to 14;
+patterns on 8 to 11, four jobs). The kit's extra DRC run of R18x shared
+cores 13 and 14 until 18:29, and ``make ci`` in another clone ran beside
+the last hour (section 10). Every part passed:
+
+============== ============================================= ========
+Part           Result                                        Ended
+============== ============================================= ========
+release-builds releases 1.0 and 1.1 built to GDS             16:35:00
+release-1.0    SIGNOFF PASS brubru: 29 passed
+scripts-1.0    passed                                        17:00:19
+builds         A0, A1, B0 and C0 built to GDS                17:05:59
+release-1.1    SIGNOFF PASS brubru-eco: 30 passed
+released-defs  the five released final DEFs equal            17:14:12
+               ``signoff/released_defs.sha256``
+scripts-1.1    passed                                        17:16:55
+A0             SIGNOFF PASS brubru-compact-a0: 29 passed
+scripts-A0     passed                                        17:39:14
+patterns-A0    checks passed                                 17:41:53
+A1             SIGNOFF PASS brubru-compact-a1: 30 passed
+scripts-A1     passed                                        18:00:23
+B0 (--release) SIGNOFF PASS brubru-compact-b0: 29 passed,
+               ``record`` 22 of 22
+scripts-B0     passed, the bypass bench on the routed        18:14:39
+               netlist and the leaf guard among them
+patterns-A1    checks passed                                 18:15:03
+C0             SIGNOFF PASS brubru-compact-c0: 29 passed,
+               ``record`` 22 of 22
+scripts-C0     passed; the power ratio fails (18.0%) and is  18:35:53
+               open, listed in ``signoff/pending``
+patterns-B0    checks passed                                 18:40:27
+patterns-C0    96.52%, 2,433 patterns, checks passed         19:09:09
+============== ============================================= ========
+
+A1's metal change ran again, its script's leaf guard now a setting, and
+gave A1's released DEF. Final DEFs (SHA-256):
+
+=========== ====================================================================
+Die         ``6_final.def``
+=========== ====================================================================
+Release 1.0 ``2ae30d643ad0c3cde2be0f49ad760c9070745176c51bdc5bebf498763e4b2743``
+Release 1.1 ``303a37799dd5d36e339508448e5bd9aa859d2c4ac13e95ac761f614df2fcc549``
+A0          ``72f45b7ebf32a40f68744307554629fd0c9876c0ad734075d2e5f3e43bba1725``
+A1          ``e990a0374a8147f3cd66301098c838f739e5e94e87f88180305dbdb20bf60934``
+B0          ``9dc95e885e2adc3f64caf45099a6af830e72ba7fb1679c31d1020835f164d014``
+C0          ``73f1d7134311b3795b6622d259be403bf872c8841a08b3d1563b36badda250d7``
+=========== ====================================================================
+
+C0's final DEF and routed netlist (``93c0eeef...``) equal the work
+build's (R18w), and C0's scripts and patterns in the release run gave the
+figures of section 6: power ratio 18.0% (2.089/11.596 mW), listed open;
+clock report insertion 2.57/1.10 ns and skew 0.509/0.280 ns, hold buffers
+2,139 cells, 1.97%; scan shift, four-state reset, BIST with 13 stuck-bit
+runs; TopMetal2 spacing; 15 filler rules; signal layers; spare distance
+142.9 um at most and the spare list as inserted; tie clusters at most 8
+loads within 46.0 um; pad pitch; area 929,036.3 um2
+(``runs/r18_area_c0.rst``); the interrupt bench on the routed netlist with
+``REVISION`` 0xC0; the bypass bench on the routed netlist and its bad
+inputs; the leaf guard at 0.216 ns (worst leaf 0.152 ns); IR maps 0.418%
+VDD and 0.302% VSS (``runs/r18_ir_vdd.png``, ``runs/r18_ir_vss.png``,
+against B0's ``runs/r17_ir_*.png``). C0's patterns: test coverage 96.52%
+(fault coverage 91.53%), 2,433 patterns, 219.2 ms at 25 MHz, 21,923,763
+bits by parallel load, none wrong, 1,000 of 1,000 sampled faults fail
+their pattern, and the bad files fail. The power traces of both runs
+(``make c0-power-trace``) ran in the scripts lane. ``make c0-views`` in
+the work build wrote C0's hand-off views into ``build/views-c0`` with
+``spares.csv``.
+
+``make c0-release`` then ran C0's sign-off at the release bars in the same
+clone, from 19:14:44 to 19:27:48 UTC (R18r). It ends SIGNOFF FAIL on one
+check: the mutants, 25 of 30 caught by the design bench (83.3%, at least
+85% asked; two others proved equivalent), with the survivors ``spine_valid``
+never reset, bit 16 of the BIST compare, lane 4's dump request in the
+arbiter's busy term, the bank-1 bypass read-data bit and the ring port's
+done synchronizer without its reset, and 19 of 20 in control (the ring
+port's ``accept``). Its other 28 checks pass, ``record`` 22 of 22 among
+them (section 7).
 
 10 Not met, not run
 ===================
@@ -273,7 +371,9 @@ one (R18r).
   three attempts (section 4); listed in ``signoff/pending``. B0 stays the
   part that ships.
 * C0's sign-off at the release bars fails its mutant check, 25 of 30 by the
-  design bench against 26 (section 7).
+  design bench against 26 (R18r, section 9).
+* The RTL proof of C0's change against B0's and its bad input end with no
+  answer (section 7); ``make c0-power-proof`` fails and is not in ``make ci``.
 * C0's cell area is 0.99% above B0's, within 1% by 83 um2.
 * The routed hold repair runs in one mode; a second stopped the router
   (section 5).
@@ -284,3 +384,6 @@ one (R18r).
   registers lie 339 and 398 um away: no domain that closes while parked
   has registers in that corner.
 
+``make ci`` (``.ci/run`` with an empty HOME) passed in a fresh clone of
+``21d9899``, which adds records to ``92abf1f`` and the proof target that
+``make ci`` does not run, from 18:40:25 to 18:57:32 UTC (17 min 7 s).

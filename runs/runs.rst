@@ -69,6 +69,8 @@ T18f C0, routed hold repair, functional mode              sign-off  +0.153      
 T18g C0, routed hold repair, shift mode, inputs aimed     sign-off  +0.183         0        +0.090    0                  0        929,040         -     r18_release.rst
 R18w C0, work build, sign-off with --record               sign-off  +0.183         0        +0.090    0                  0        929,036         74.7% r18_release.rst
 R18x kit DRC with extra rules on R18w's GDS               DRC       as R18w        as R18w  as R18w   as R18w            as R18w  929,036         74.7% r18_release.rst
+R18  release 1.6, six dies, clean, 92abf1f                sign-off  +0.183 (C0)    0        +0.090    0                  0        929,036         74.7% r18_release.rst
+R18r C0 at the release bars, R18's clone                  sign-off  +0.183         0        +0.090    0                  0        929,036         74.7% r18_release.rst
 ==== ==================================================== ========= ============== ======== ========= ================== ======== =============== ===== =======================
 
 The areas of R06 to R08 are the sign-off reports' own figures. R03 and R04

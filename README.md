@@ -29,11 +29,19 @@ and the die within their targets. Three targets are missed and listed:
 the idle power is 18.0% of the tracking power against 15% after three
 attempts (`signoff/pending`); at the release bars the design's own bench
 catches 25 of 30 mutants against 26; and the RTL proof of C0's change
-against B0's ends with no answer. C0's sign-off passes at the standard
-bars (R18w).** The release run, `make signoff` from a clean checkout of
-`92abf1f` with all six dies, is R18 (`runs/r18_release.rst` section 9).
-Figures below are the work build's (R18w) where the release run has not
-given its own. The project builds six dies from one checkout:
+against B0's ends with no answer. The release run R18, `make signoff`
+from a clean checkout of `92abf1f`, passed in 161 minutes: all six dies
+SIGNOFF PASS (B0's as its `--release` run, C0's at the standard bars),
+the five released final DEFs unchanged, C0's final DEF equal to the work
+build's, every script and pattern check passing, C0's power ratio open
+as listed. C0's own `--release` run (R18r, `make c0-release`) fails its
+mutant check, 25 of 30 against 26.** Figures below are the release run's
+(`runs/r18_release.rst`, `runs/r18_signoff.txt`), which equal the work
+build's (R18w). Commits after `92abf1f` add records and documents, the
+RTL proof target that fails (`make c0-power-proof`, not in `make ci`) and a
+variable naming the power-ratio target's pending file; no stage or check
+of the release run reads them. `.ci/run` passed at `21d9899` in a fresh
+clone with an empty HOME, in 17 min 7 s. The project builds six dies from one checkout:
 
 | Die | Release | What it is for | Outline | Build |
 |---|---|---|---|---|
@@ -107,13 +115,14 @@ coverage figure or pattern.
 
 ## Targets and results
 
-Each figure names the run that measured it: R18w is release 1.6's work
-build of C0 (`runs/r18_release.rst`), R17 release 1.5's run
+Each figure names the run that measured it: R18 is release 1.6's run,
+whose C0 figures equal its work build's, R18w (`runs/r18_release.rst`),
+R17 release 1.5's run
 (`runs/r17_release.rst`, `runs/r17_signoff.txt`), R16c the release run of
 A1, R15 the release 1.4 run on revisions A0 and A1. C0's targets are set
 against B0 (`doc/spec.rst` 18.7).
 
-| Target | Limit | Revision C0 (R18w) | Revision B0 (R17) | Revision A1 (R15, R16c) | Revision A0 (R15) | Check |
+| Target | Limit | Revision C0 (R18) | Revision B0 (R17) | Revision A1 (R15, R16c) | Revision A0 (R15) | Check |
 |---|---|---|---|---|---|---|
 | Setup, every mode, slow corner, 5% OCV, 225 ps | 133 MHz (7.518 ns) | +0.183 ns worst (func, bist), +0.300 ns capture, +1.466 ns shift | +0.210 ns worst (func, bist), +0.310 ns capture, +0.662 ns shift | +0.124 ns worst (func, bist), +0.322 ns capture, +0.724 ns shift | +0.124 ns, +0.322 ns, +0.724 ns | sign-off `slack` |
 | Hold, every mode, slow and fast | 50 ps uncertainty | +0.090 ns fast in every mode, +0.303 ns slow | +0.056 ns fast, +0.205 ns slow | +0.070 ns fast, +0.262 ns slow | +0.070 ns, +0.262 ns | sign-off `slack` |
@@ -136,7 +145,7 @@ against B0 (`doc/spec.rst` 18.7).
 | Metal-only change | base layers kept, no cell added, removed, moved or resized | not a change; leaf guard 0.216 ns, worst leaf 0.152 ns | not a change | frozen: 0, 0, 0, 0; 62 nets rerouted | not a change | sign-off `frozen`, `goals` |
 | Global-route overflow | none before detailed routing | none | none short of tracks | rerouted nets only, 0 | 0 | flow logs |
 | DRC, LVS, antennas, density | clean | 0 markers, LVS clean; GatPoly 15.44%, Metal2 35.27% global | 0 markers, LVS clean; GatPoly 15.50%, Metal2 35.27% global | 0 markers, LVS clean; GatPoly 15.40%, Metal2 35.32% global | 0 markers, LVS clean; GatPoly 15.40%, Metal2 35.33% | sign-off `drc`, `lvs`, `antenna`; `checks/density_report.py` |
-| Kit's extra DRC rules | markers classed | running (R18x) | 4,486 markers, all inside kit cells or where kit cells abut, each shown by a reference layout of kit cells alone, B0's south edge among them (R17x) | 4,438 markers, all inside kit cells or where kit cells abut (R16b) | not run | `drc-extra-a1`, `drc-classes-a1`, `drc-extra-b0`, `drc-reference-b0-south`, `drc-classes-b0` |
+| Kit's extra DRC rules | markers classed | 4,486 markers, all inside kit cells or where they abut, each shown by a reference, C0's south edge among them (R18x) | 4,486 markers, all inside kit cells or where kit cells abut, each shown by a reference layout of kit cells alone, B0's south edge among them (R17x) | 4,438 markers, all inside kit cells or where kit cells abut (R16b) | not run | `drc-extra-a1`, `drc-classes-a1`, `drc-extra-b0`, `drc-reference-b0-south`, `drc-classes-b0` |
 | Filler width, spacing and GatPoly end cap (kit's extra rules) | clean | 15 of 15 rules clean | 15 of 15 rules clean, GFil.j among them | 14 of 14 rules clean | 14 of 14 | `fill-rules` |
 | Signal routing layers | Metal1 to Metal5 | none above Metal5 | none above Metal5 | none above Metal5 | 0 of 47,177 nets above Metal5 | `signal-layers` |
 | Scan shift, four chains at 25 MHz | every flop, every bit through | 8,993 flops, 0 wrong | 2,249 + 2,248 x 3 (8,993 with the 102 spare flops), 0 wrong | 2,335 + 2,334 x 3 (9,337 with the spares), 0 wrong | the same | `scan-sim` |
@@ -152,9 +161,10 @@ against B0 (`doc/spec.rst` 18.7).
 
 ## Closed and open
 
-Closed in release 1.6 (R18w, the work build of `92abf1f`'s files): C0's
-sign-off passes at the standard bars (SIGNOFF PASS, 29 checks, with its
-figures recorded in `runs/signoff.csv`); its tracking power is 35.9% and
+Closed in release 1.6 (R18, from a clean checkout of `92abf1f`): all six
+dies pass `make signoff` with the five released DEFs unchanged; C0's
+sign-off passes at the standard bars (SIGNOFF PASS, 29 checks, `record`
+22 of 22); its tracking power is 35.9% and
 its idle power 11.3% below B0's, its virus power 72.17 mW against 77.26
 mW, its hold at the fast corner +0.090 ns in every mode, restoring release
 1.4's +0.070 ns margin; its patterns reach 96.52% and pass their checks;
@@ -172,7 +182,10 @@ survivors bench (`tests/survivors_tb.sv`) or the faulty-memory runs, each
 shown on its mutant, and the clock-edge bench catches a fourth (B0 scores
 28 of 30 and 20 of 20 with the extra benches). `make ci` adds C0's
 placement and benches, the clock-edge bench with its bad inputs on C0's
-RTL and B0's, and the survivors bench with its mutant copies.
+RTL and B0's, and the survivors bench with its mutant copies. The kit's
+extra DRC rules on C0's GDS (R18x) find 4,486 markers, every one inside a
+kit cell or where kit cells abut, each shown by a reference layout of kit
+cells alone.
 
 Open in release 1.6, listed:
 
