@@ -70,6 +70,12 @@ module clock_edges;
   // valid flop, the detector's two and the broadcast's capture.
   localparam int STROBE_STAGES = 4;
 
+  // The core clock hold of +edges_hold_core starts on this edge after the
+  // first release, between the first two rises of meas_clk (edges 6 and
+  // 14). The testbench checks meas_clk's period only from a rise more than
+  // 100 ns after the release, so the stretched cycle is not judged.
+  localparam int HOLD_AFTER    = 12;
+
   // ==========================================================================
   // Records of the run
   // ==========================================================================
@@ -83,6 +89,8 @@ module clock_edges;
     int      lane;
     lane_run run;
     int      frame_edge;
+    realtime park_time;
+    int      park_edge;
   } start_t;
 
   typedef struct {
@@ -94,6 +102,13 @@ module clock_edges;
     int low;
     int high;
   } window_t;
+
+  // core edges from a lane's start window to its park, or to the period's end
+  typedef struct {
+    window_t window;
+    int      last;
+    int      reach;
+  } span_t;
 
   typedef enum byte {CAUSE_NONE, CAUSE_RESET, CAUSE_HELD, CAUSE_POP, CAUSE_WRITE, CAUSE_DROP} cause_t;
 
@@ -114,6 +129,7 @@ module clock_edges;
     int      known [$];
     window_t windows [$];
     window_t runs [$];
+    window_t allowed [$];
     int      counted [$];
     string   problems [$];
     string   blocked;
@@ -148,6 +164,9 @@ module clock_edges;
   bit           skip_track;
   bit           skip_read;
   bit           skip_seen;
+  realtime      hold_length;
+  realtime      hold_start = -1.0;
+  bit           holding_core;
 
   // ==========================================================================
   // Probes
@@ -206,6 +225,26 @@ module clock_edges;
   end
 
   // ==========================================================================
+  // Core clock hold
+  // ==========================================================================
+
+  // With the core clock held the sample side fills the FIFO and then drops
+  // samples, so the seen clock must follow the drop toggle once the clock
+  // runs again.
+  initial
+    if ($value$plusargs("edges_hold_core=%f", hold_length) && hold_length > 0.0) begin
+      wait (first_counted >= 0);
+      @(posedge brubru_tb.rst_n);
+      repeat (HOLD_AFTER) @(posedge brubru_tb.core_clk);
+      holding_core              = 1;
+      hold_start                = $realtime;
+      brubru_tb.core_clock_held = 1;
+      #(hold_length);
+      brubru_tb.core_clock_held = 0;
+      holding_core              = 0;
+    end
+
+  // ==========================================================================
   // Sample FIFO from the pins
   // ==========================================================================
 
@@ -223,6 +262,7 @@ module clock_edges;
   bit [3:0] write_gray;
   bit       drop_toggle;
   bit       sample_side_reset;
+  int       samples_dropped;
 
   // core side
   bit       sample_alive [2];
@@ -304,6 +344,7 @@ module clock_edges;
           write_gray = gray_next(write_gray);
         end else begin
           drop_toggle = !drop_toggle;
+          samples_dropped++;
         end
         read_seen      = read_synced[1];
         read_synced[1] = read_synced[0];
@@ -445,7 +486,7 @@ module clock_edges;
   endfunction
 
   always @(negedge brubru_tb.core_clk) begin
-    if (brubru_tb.test_mode !== 1'b0 || brubru_tb.bist_en !== 1'b0 || brubru_tb.core_clock_held)
+    if (brubru_tb.test_mode !== 1'b0 || brubru_tb.bist_en !== 1'b0 || (brubru_tb.core_clock_held && !holding_core))
       if (unsupported.size() == 0)
         unsupported.push_back($sformatf("test mode, a memory test or a held core clock at %0.3f ns", $realtime));
     if (current != null && brubru_tb.dut.u_core.sample.valid === 1'b1) begin
@@ -463,17 +504,68 @@ module clock_edges;
             start.lane       = lane;
             start.run        = seen_runs[lane];
             start.frame_edge = edge_after(brubru_tb.ring_frame_time);
+            start.park_edge  = -1;
             if (current == null)
               unsupported.push_back($sformatf("lane %0d started outside a reset period", lane));
             else
               current.starts.push_back(start);
           end
         end
+
+    // the scoreboard learns of a park once its command is framed
+    if (current != null)
+      foreach (current.starts[s])
+        if (current.starts[s].park_edge < 0 && current.starts[s].run.park_high != 64'h7FFF_FFFF_FFFF_FFFF) begin
+          current.starts[s].park_time = brubru_tb.ring_frame_time;
+          current.starts[s].park_edge = edge_after(brubru_tb.ring_frame_time);
+        end
+  end
+
+  // ==========================================================================
+  // Records at the pins
+  // ==========================================================================
+
+  // A record is on its way from the edge that takes its epoch's last strobe
+  // to the edge that takes its last byte, and meas_valid is high in the
+  // cycle before each edge of its bytes. The track clock must run over both.
+  window_t record_spans [$];
+  int      output_edges [$];
+  int      records_seen;
+  string   record_problems [$];
+  int      record_edges [$];
+
+  always @(negedge brubru_tb.core_clk) begin
+    if (current != null && brubru_tb.meas_valid === 1'b1)
+      output_edges.push_back(core_edges.size());
+    if (brubru_tb.records_received != records_seen) begin
+      record_t record;
+      records_seen = brubru_tb.records_received;
+      if (current != null && record_unpack(brubru_tb.record_bits, record)) begin
+        int found;
+        found = -1;
+        for (int n = current.strobes.size() - 1; n >= 0 && found < 0; n--)
+          if ((current.strobes[n].g & 64'hFF_FFFF) == longint'(record.sample_stamp & 32'hFF_FFFF))
+            found = n;
+        if (found >= 0)
+          record_spans.push_back('{current.strobes[found].edge_index, core_edges.size() - 1});
+        else if (record_problems.size() == 0)
+          record_problems.push_back($sformatf("the record of lane %0d at %0.3f ns names strobe %0d, which no lane saw",
+                                              record.lane, $realtime, record.sample_stamp));
+      end
+    end
   end
 
   // ==========================================================================
   // Model of each period: integrated samples, epoch ends and dumps
   // ==========================================================================
+
+  // The last edge on which a park can still find its lane running: the
+  // command has acted by the time its response is due.
+  function automatic int park_reach(start_t start);
+    if (start.park_edge < 0)
+      return -1;
+    return edge_after(start.park_time + RESPONSE_CYCLES * brubru_tb.RING_PERIOD);
+  endfunction
 
   // Unknowns that the records left open and that reach a strobe the lanes saw
   function automatic void open_unknowns(period_record p, longint last_g, ref unknown open [$]);
@@ -497,8 +589,9 @@ module clock_edges;
   // ends the epoch on edge k + 2, where its dump is also requested. Returns
   // the reason the period cannot be counted, or an empty string.
   function automatic string model_period(period_record p, scoreboard view, ref int lane_edges [MAX_CHANNELS][$],
-                                         ref dump_request_t dumps [$], ref window_t start_windows [MAX_CHANNELS][$],
-                                         ref int started [$]);
+                                         ref int lane_allowed [MAX_CHANNELS][$], ref dump_request_t dumps [$],
+                                         ref window_t start_windows [MAX_CHANNELS][$], ref int started [$],
+                                         ref span_t spans [$]);
     bit     flag_at [longint];
     longint first_g;
     longint last_g;
@@ -534,9 +627,9 @@ module clock_edges;
       lane_model lane  = new();
       longint    g0;
       int        from = -1;
+      int        reach = park_reach(start);
+      int        unsure [$];
       longint    ends [$];
-      if (run.park_high != 64'h7FFF_FFFF_FFFF_FFFF)
-        return $sformatf("lane %0d was parked, so its last strobe is not known", start.lane);
       if (run.mode != MODE_EXACT)
         return $sformatf("lane %0d does not run exact records, so the model does not follow it", start.lane);
       if (run.stamps.size() == 0)
@@ -551,29 +644,51 @@ module clock_edges;
         return $sformatf("strobe %0d, the first of lane %0d, did not reach the lanes", g0, start.lane);
       if (p.strobes[from].edge_index - 2 <= start.frame_edge)
         return $sformatf("lane %0d took strobe %0d before its start was framed", start.lane, g0);
+      if (start.park_edge >= 0 && p.strobes[from].edge_index > start.park_edge)
+        return $sformatf("lane %0d was parked before its first strobe", start.lane);
       start_windows[start.lane].push_back('{start.frame_edge, p.strobes[from].edge_index - 2});
       started.push_back(start.frame_edge);
+      spans.push_back('{'{start.frame_edge, p.strobes[from].edge_index - 2},
+                        start.park_edge >= 0 ? start.park_edge : p.last_edge, reach});
       lane.start(run.carrier, run.code, run.code_init);
 
+      // A parked lane surely takes the strobes up to its park's frame edge,
+      // and none after the park's response is due. A strobe between them is
+      // taken only if a later epoch end of the lane gave a record.
       for (int n = from; n < p.strobes.size(); n++) begin
         strobe_t strobe = p.strobes[n];
+        bit      sure   = start.park_edge < 0 || strobe.edge_index <= start.park_edge;
         int      i;
         int      q;
         bit      integrate;
         bit      ended;
-        if (strobe.g != g0 + (n - from))
+        if (!sure && strobe.edge_index > reach)
+          break;
+        if (strobe.g != g0 + (n - from)) begin
+          if (!sure)
+            break;
           return $sformatf("strobe %0d did not reach lane %0d", g0 + (n - from), start.lane);
+        end
         void'(view.sample_at(strobe.g, i, q));
         integrate = integrates(view.window_at(strobe.g, lane.pseudolite), flag_at[strobe.g], lane.near);
         ended     = lane.take(i, q, integrate, run.length_at(strobe.g));
+        if (ended && !sure && !(strobe.g inside {run.stamps}))
+          break;
         if (integrate || ended)
-          lane_edges[start.lane].push_back(strobe.edge_index);
+          unsure.push_back(strobe.edge_index);
+        if (sure || ended) begin
+          foreach (unsure[u])
+            lane_edges[start.lane].push_back(unsure[u]);
+          unsure.delete();
+        end
         if (ended) begin
           ends.push_back(strobe.g);
           dumps.push_back('{start.lane, strobe.edge_index});
           lane.clear_epoch();
         end
       end
+      foreach (unsure[u])
+        lane_allowed[start.lane].push_back(unsure[u]);
 
       foreach (run.stamps[r])
         if (!(run.stamps[r] inside {ends}))
@@ -650,6 +765,7 @@ module clock_edges;
 
   // Every known edge must be counted, each start window must hold exactly
   // one more, and each run window an unbroken run of edges to its end.
+  // Edges in an allowed window may be counted or not.
   function automatic void compare(clock_check check, int last_counted, output int expected, output int counted,
                                   output int most);
     int known [int];
@@ -661,6 +777,9 @@ module clock_edges;
     most     = expected;
     foreach (check.runs[w])
       most += check.runs[w].high - check.runs[w].low;
+    foreach (check.allowed[w])
+      if (check.allowed[w].high >= check.allowed[w].low)
+        most += check.allowed[w].high - check.allowed[w].low + 1;
     counted  = check.counted.size();
     foreach (check.counted[n])
       if (known.exists(check.counted[n])) known.delete(check.counted[n]);
@@ -680,16 +799,18 @@ module clock_edges;
       for (int n = inside_window.size() - 1; n >= 0; n--)
         extra.delete(inside_window[n]);
     end
+    // a run window is judged on every counted edge, since a record on its
+    // way out may already require some of them
     foreach (check.runs[w]) begin
-      int inside_run [$] = extra.find_index() with (item >= check.runs[w].low && item <= check.runs[w].high);
+      int inside_run [$] = check.counted.find() with (item >= check.runs[w].low && item <= check.runs[w].high);
       int size           = inside_run.size();
-      if (size == 0 || extra[inside_run[size - 1]] != check.runs[w].high ||
-          extra[inside_run[size - 1]] - extra[inside_run[0]] + 1 != size)
+      if (size == 0 || inside_run[size - 1] != check.runs[w].high || inside_run[size - 1] - inside_run[0] + 1 != size)
         check.problems.push_back($sformatf("%0d edges for the start between %0.3f and %0.3f ns, expected every edge from one on",
                                            size, core_edges[check.runs[w].low], core_edges[check.runs[w].high]));
-      for (int n = size - 1; n >= 0; n--)
-        extra.delete(inside_run[n]);
+      extra = extra.find() with (item < check.runs[w].low || item > check.runs[w].high);
     end
+    foreach (check.allowed[w])
+      extra = extra.find() with (item < check.allowed[w].low || item > check.allowed[w].high);
     if (extra.size() != 0)
       check.problems.push_back($sformatf("%0d edges that the model does not give, the first at %0.3f ns", extra.size(),
                                          core_edges[extra[0]]));
@@ -706,9 +827,11 @@ module clock_edges;
     longint        combinations = 1;
     longint        last_g;
     int            chosen_edges [MAX_CHANNELS][$];
+    int            chosen_allowed [MAX_CHANNELS][$];
     int            chosen_busy [$];
     window_t       chosen_windows [MAX_CHANNELS][$];
     int            chosen_started [$];
+    span_t         chosen_spans [$];
     string         problem = "";
     if (track_check != null && p.starts.size() != 0 && p.strobes.size() == 0 && track_check.blocked == "")
       track_check.blocked = $sformatf("a lane started in the period from %0.3f ns, which brought no strobe",
@@ -724,25 +847,30 @@ module clock_edges;
 
     for (longint combination = 0; combination < combinations && problem == ""; combination++) begin
       int            lane_edges [MAX_CHANNELS][$];
+      int            lane_allowed [MAX_CHANNELS][$];
       dump_request_t dumps [$];
       window_t       start_windows [MAX_CHANNELS][$];
       int            started [$];
+      span_t         spans [$];
       int            busy [$];
       longint        rest = combination;
       foreach (open[u]) begin
         open[u].value = open[u].values[rest % open[u].values.size()];
         rest /= open[u].values.size();
       end
-      problem = model_period(p, view, lane_edges, dumps, start_windows, started);
+      problem = model_period(p, view, lane_edges, lane_allowed, dumps, start_windows, started, spans);
       if (problem != "")
         break;
       engine_busy(dumps, p.last_edge, busy);
       if (combination == 0) begin
         chosen_edges   = lane_edges;
+        chosen_allowed = lane_allowed;
         chosen_busy    = busy;
         chosen_windows = start_windows;
         chosen_started = started;
-      end else if (!same_edges(lane_edges, chosen_edges) || busy != chosen_busy) begin
+        chosen_spans   = spans;
+      end else if (!same_edges(lane_edges, chosen_edges) || !same_edges(lane_allowed, chosen_allowed) ||
+                   busy != chosen_busy) begin
         problem = $sformatf("the %0d alignments left open in the period from %0.3f ns give different edges",
                             combinations, core_edges[p.first_edge]);
       end
@@ -761,27 +889,41 @@ module clock_edges;
         end
       for (int w = 0; w < chosen_windows[lane].size(); w++)
         lane_checks[l].windows.push_back('{chosen_windows[lane][w].low + 1, chosen_windows[lane][w].high});
+      for (int n = 0; n < chosen_allowed[lane].size(); n++)
+        lane_checks[l].allowed.push_back('{chosen_allowed[lane][n], chosen_allowed[lane][n]});
     end
 
-    // Track clock: every edge from the first start to the period's end,
-    // since a parked lane stops the model above. The start lands on an edge
-    // that is only known to lie in its window.
+    // Track clock: every edge from a start to the last park of the lanes
+    // started with it, or to the period's end. The start lands on an edge
+    // that is only known to lie in its window, and the clock may run on
+    // until the park's response is due.
     if (track_check != null) begin
-      window_t first = '{p.last_edge + 1, p.last_edge + 1};
-      foreach (chosen_windows[lane])
-        foreach (chosen_windows[lane][w])
-          if (chosen_windows[lane][w].low < first.low ||
-              (chosen_windows[lane][w].low == first.low && chosen_windows[lane][w].high < first.high))
-            first = chosen_windows[lane][w];
-      if (first.low > p.last_edge) begin
-        if (track_check.blocked == "")
-          track_check.blocked = $sformatf("no start window in the period from %0.3f ns", core_edges[p.first_edge]);
-      end else begin
-        track_check.runs.push_back('{first.low + 1, first.high});
-        for (int index = first.high + 1; index <= p.last_edge; index++) begin
+      int s = 0;
+      chosen_spans.sort() with (item.window.low);
+      if (chosen_spans.size() == 0 && track_check.blocked == "")
+        track_check.blocked = $sformatf("no start window in the period from %0.3f ns", core_edges[p.first_edge]);
+      while (s < chosen_spans.size()) begin
+        span_t stretch = chosen_spans[s];
+        for (s = s + 1; s < chosen_spans.size() && chosen_spans[s].window.low <= stretch.last; s++) begin
+          if (chosen_spans[s].window.low == stretch.window.low && chosen_spans[s].window.high < stretch.window.high)
+            stretch.window = chosen_spans[s].window;
+          if (chosen_spans[s].last > stretch.last || chosen_spans[s].reach < 0) begin
+            stretch.last  = chosen_spans[s].last;
+            stretch.reach = chosen_spans[s].reach < 0 || stretch.reach < 0 ? -1 :
+                            (chosen_spans[s].reach > stretch.reach ? chosen_spans[s].reach : stretch.reach);
+          end
+        end
+        if (s < chosen_spans.size() && stretch.reach >= 0 && chosen_spans[s].window.low <= stretch.reach + 1 &&
+            track_check.blocked == "")
+          track_check.blocked = $sformatf("a lane started at %0.3f ns, before the park ahead of it is known to have acted",
+                                          core_edges[chosen_spans[s].window.low]);
+        track_check.runs.push_back('{stretch.window.low + 1, stretch.window.high});
+        for (int index = stretch.window.high + 1; index <= stretch.last && index <= p.last_edge; index++) begin
           track_check.known.push_back(index);
           track_check.model_count++;
         end
+        if (stretch.reach >= 0)
+          track_check.allowed.push_back('{stretch.last + 1, stretch.reach + 1 < p.last_edge ? stretch.reach + 1 : p.last_edge});
       end
     end
 
@@ -866,6 +1008,9 @@ module clock_edges;
     foreach (track_check.runs[w])
       for (int index = track_check.runs[w].low; index <= track_check.runs[w].high; index++)
         allowed[index] = 1;
+    foreach (track_check.allowed[w])
+      for (int index = track_check.allowed[w].low; index <= track_check.allowed[w].high; index++)
+        allowed[index] = 1;
     foreach (lane_checks[l])
       inner.push_back(lane_checks[l]);
     inner.push_back(engine_check);
@@ -877,10 +1022,52 @@ module clock_edges;
       foreach (inner[c].windows[w])
         if (!allowed.exists(inner[c].windows[w].low) || !allowed.exists(inner[c].windows[w].high))
           missing.push_back(inner[c].windows[w].low);
+      foreach (inner[c].allowed[w])
+        if (inner[c].allowed[w].low <= last_counted && !allowed.exists(inner[c].allowed[w].low))
+          missing.push_back(inner[c].allowed[w].low);
       if (missing.size() != 0 && track_check.blocked == "")
         track_check.blocked = $sformatf("the model gives %s %0d edges outside the track clock's, the first at %0.3f ns",
                                         inner[c].name, missing.size(), core_edges[missing[0]]);
     end
+  endfunction
+
+  // Edges that the records at the pins require of the track clock, beyond
+  // those of the lanes' runs
+  function automatic void add_record_edges(int last_counted);
+    int known [int];
+    int wanted [int];
+    foreach (track_check.known[n])
+      known[track_check.known[n]] = 1;
+    foreach (record_spans[r])
+      for (int index = record_spans[r].low; index <= record_spans[r].high; index++)
+        wanted[index] = 1;
+    foreach (output_edges[n])
+      wanted[output_edges[n]] = 1;
+    foreach (wanted[index])
+      if (index >= first_counted && index <= last_counted) begin
+        record_edges.push_back(index);
+        track_check.known.push_back(index);
+        if (!known.exists(index))
+          track_check.other_count++;
+      end
+    if (record_problems.size() != 0)
+      track_check.problems.push_back(record_problems[0]);
+  endfunction
+
+  // The records' edges are judged once more on their own, since they come
+  // from the pins alone and so stand where the model cannot follow a lane.
+  function automatic int missed_record_edges(ref int first_missed);
+    int counted [int];
+    int missed = 0;
+    foreach (track_check.counted[n])
+      counted[track_check.counted[n]] = 1;
+    foreach (record_edges[n])
+      if (!counted.exists(record_edges[n])) begin
+        if (missed == 0)
+          first_missed = record_edges[n];
+        missed++;
+      end
+    return missed;
   endfunction
 
   function automatic string expected_text(clock_check check, int expected, int most);
@@ -895,8 +1082,9 @@ module clock_edges;
       return $sformatf("%s edges expected (%0d in resets, %0d one a pointer move, %0d from drops)", range,
                        check.reset_count, check.model_count, check.other_count);
     if (check == track_check)
-      return $sformatf("%s edges expected (%0d in resets, %0d while lanes run, %0d starts)", range,
-                       check.reset_count, check.model_count, check.runs.size());
+      return $sformatf("%s edges expected (%0d in resets, %0d while lanes run, %0d more while records leave, %0d starts, %0d parks)",
+                       range, check.reset_count, check.model_count, check.other_count, check.runs.size(),
+                       check.allowed.size());
     return $sformatf("%s edges expected (%0d in resets, %0d from the model, %0d starts)", range,
                      check.reset_count, check.model_count, check.windows.size());
   endfunction
@@ -954,6 +1142,8 @@ module clock_edges;
       if (problem != "" && model_problem == "")
         model_problem = problem;
     end
+    if (track_check != null)
+      add_record_edges(last_counted);
     if (track_check != null && model_problem == "")
       cover_lanes(last_counted);
 
@@ -1026,6 +1216,33 @@ module clock_edges;
           $display("[%0.3f ns] %s: %0d edges outside the resets with no lane started", $realtime, idle_checks[c].name,
                    after_reset);
         end
+    end
+
+    if (track_check != null && track_check.log != null) begin
+      int missed;
+      int first_missed;
+      missed = missed_record_edges(first_missed);
+      $display("[%0.3f ns] track_clk: %0d edges with a record on its way out, %0d of them missed", $realtime,
+               record_edges.size(), missed);
+      if (missed != 0) begin
+        failures++;
+        $display("EDGES FAIL: track_clk stopped with a record on its way out: %0d edges missed, the first at %0.3f ns",
+                 missed, core_edges[first_missed]);
+      end
+    end
+
+    // a hold that dropped nothing leaves the seen clock's drop edges untested
+    if (hold_length > 0.0) begin
+      int drop_edges;
+      drop_edges = 0;
+      for (int index = first_counted; index >= 0 && index <= last_counted; index++)
+        drop_edges += seen_causes[index] == CAUSE_DROP;
+      $display("[%0.3f ns] core_clk held for %0.0f ns from %0.3f ns: %0d samples dropped, %0d core edges see the drop toggle move",
+               $realtime, hold_length, hold_start, samples_dropped, drop_edges);
+      if (hold_start < 0.0 || drop_edges == 0) begin
+        failures++;
+        $display("EDGES FAIL: the core clock hold dropped no sample that the seen clock must follow");
+      end
     end
 
     if (failures == 0) begin
