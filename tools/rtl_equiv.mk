@@ -17,7 +17,6 @@ RTL_EQUIV_RESET_CYCLES ?=
 RTL_EQUIV_BUDGET       ?= 1800
 RTL_EQUIV_CONSTANTS    ?= scan_en: 0
 RTL_EQUIV_RACE         ?=
-RTL_EQUIV_CLOCK_GATES  ?=
 RTL_EQUIV_TOP          ?= $(DESIGN_TOP)
 RTL_EQUIV_CLOCKS       ?= core_clk, smp_clk, ring_clk
 RTL_EQUIV_RESETS       ?= rst_n: 0, smp_rst_n: 0, ring_rst_n: 0
@@ -38,9 +37,7 @@ RTL_EQUIV_LIBS         := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 # other design, and any other must never show. Only exit 0 of eqcheck is a
 # pass; 2 (no answer) fails like 1. RTL_EQUIV_RACE=hold lets a clear win
 # over a clock edge that it meets, which the reset removal checks of the
-# timing sign-off have to show. RTL_EQUIV_CLOCK_GATES=as_enables lets each
-# of the kit's clock gates stand for a load enable on the registers that it
-# clocks.
+# timing sign-off have to show.
 RTL_EQUIVALENCE = { test -n "$(RTL_EQUIV_GOLDEN)" -a -n "$(RTL_EQUIV_CANDIDATE)" -a -n "$(RTL_EQUIV_HINTS)" -a -n "$(RTL_EQUIV_RESET_CYCLES)" -a -n "$(RTL_EQUIV_DIR)" || \
     { echo "RTL_EQUIVALENCE: give RTL_EQUIV_DIR, RTL_EQUIV_GOLDEN, RTL_EQUIV_CANDIDATE, RTL_EQUIV_HINTS and RTL_EQUIV_RESET_CYCLES"; false; }; } && \
   rm -rf $(RTL_EQUIV_DIR) && mkdir -p $(RTL_EQUIV_DIR)/in/hints && \
@@ -71,7 +68,6 @@ RTL_EQUIVALENCE = { test -n "$(RTL_EQUIV_GOLDEN)" -a -n "$(RTL_EQUIV_CANDIDATE)"
     "reset_cycles: $(RTL_EQUIV_RESET_CYCLES)" \
     "constants: {$(RTL_EQUIV_CONSTANTS)}" \
     $(if $(RTL_EQUIV_RACE),"race: $(RTL_EQUIV_RACE)") \
-    $(if $(RTL_EQUIV_CLOCK_GATES),"clock_gates: $(RTL_EQUIV_CLOCK_GATES)") \
     "hints: ['in/hints']" \
     "threads: $(FLOW_THREADS)" \
     "budget_wall_s: $(RTL_EQUIV_BUDGET)" \
