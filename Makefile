@@ -64,7 +64,8 @@ early: ci-place
 ci: tools-present mutants ci-place check-floorplan-bad-input check-floorplan-wrong-target equiv early eco-bench compact-ci \
   fill-rules-bad-input dft-ci-checks bypass-sim bypass-sim-bad-input spare-ci a1-ci irq-bench irq-bench-bad-input \
   b0-ci b0-area-proof b0-area-proof-bad-input survivors-sim survivors-unmutated survivors-mutants \
-  c0-ci c0-edges c0-edges-bad-input b0-edges c0-mutant26-proof c0-mutant26-proof-bad-input
+  c0-ci c0-edges c0-edges-bad-input b0-edges c0-mutant26-proof c0-mutant26-proof-bad-input \
+  c0-power-proof c0-power-proof-bad-input
 
 # =============================================================================
 # Full sign-off from a clean checkout

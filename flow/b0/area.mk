@@ -60,7 +60,7 @@ b0-area-proof: b0-area-source
 	@$(RTL_EQUIVALENCE)
 
 # The same proof on the change with the engine input inverted must fail. Its
-# loop-state write data parts from A1's right after the reset, so eqcheck
+# loop-state write data parts from A1's right after the reset, so the checker
 # ends on a difference (exit 1); a pass or no answer fails the target.
 B0_AREA_BAD := $(B0_AREA_DIR)/src_bad
 

@@ -11,8 +11,6 @@ include tools/rtl_equiv.mk
 C0_PROOF_DIR    := build/c0_proof
 C0_PROOF_SOURCE := $(C0_PROOF_DIR)/src
 C0_PROOF_STAMPS := $(C0_PROOF_DIR)/stamps
-C0_PROOF_HINTS  := tools/power_c0_hints.py
-C0_PROOF_RTL     = $(subst $(B0_SOURCE)/,$(C0_PROOF_SOURCE)/,$(B0_RTL))
 
 .PHONY: c0-power-source c0-power-proof c0-power-proof-bad-input
 
@@ -34,42 +32,113 @@ $(C0_PROOF_STAMPS)/source: $(B0_STAMPS)/source FORCE
 # Proof: B0's RTL against B0's RTL with the power change
 # =============================================================================
 
-# The kit's clock gate cells stay in both designs, each a latch and an AND
-# gate. The reset is held for 10 ticks of every clock, as in B0's area
-# proof. test_mode is held low: after a reset pulse that ends between two
-# core clock edges in test mode, C0's accumulators miss the last wiped
-# sample that B0's add, and only the next start clears both. The clear wins
-# where the synchronized reset ends on a clock edge, since the counter bits
-# behind the middle gate would otherwise step on the release edge.
+# The proof is split by the files that the change touches. Every module
+# that the patch changes is proved against B0's module at its ports, each
+# lane for its own index, and C0's brubru_core.sv, whose only change is the
+# track gate, is proved at the core's ports with B0's units below it in
+# both designs. Each part claims, from a reset held 10 ticks of each of its
+# clocks, that the ports agree in every later tick whatever the inputs,
+# with scan_en (and the core's test_mode) held low. A module that stands
+# equal at its ports for every input can take the place of B0's in the
+# chip, so the parts together give C0's core equal to B0's; the chip top
+# and the pads are the same file in both. In both designs of every part the
+# kit's clock gates are first rewritten as load enables on the flip-flops
+# that they clock (checks/gates_as_enables.py), as the gate passes exactly
+# the edges at which its enable is high; read as latches, the gates gave
+# the checker no relation on the timebase and the sample FIFO. Assertions
+# are left out of the sources read.
 C0_PROOF_RESET_TICKS := 10
-C0_PROOF_BUDGET      := 1800
+C0_PROOF_BUDGET      := 900
+C0_PROOF_UNITS       := smp_fifo pulse_detector reg_file timebase
+C0_PROOF_LANES       := 0 1 2 3 4 5
+C0_PROOF_PARTS       := core $(addprefix lane,$(C0_PROOF_LANES)) $(C0_PROOF_UNITS)
+C0_PROOF_FILES        = $(filter-out %/brubru.sv,$(B0_RTL))
+C0_PROOF_ENABLES     := $(C0_PROOF_DIR)/enables
 
-c0-power-proof c0-power-proof-bad-input: RTL_EQUIV_RESET_CYCLES = $(C0_PROOF_RESET_TICKS)
-c0-power-proof c0-power-proof-bad-input: RTL_EQUIV_BUDGET = $(C0_PROOF_BUDGET)
-c0-power-proof c0-power-proof-bad-input: RTL_EQUIV_CONSTANTS = scan_en: 0, test_mode: 0
-c0-power-proof c0-power-proof-bad-input: RTL_EQUIV_RACE = hold
-c0-power-proof c0-power-proof-bad-input: RTL_EQUIV_GOLDEN = $(B0_RTL)
-c0-power-proof c0-power-proof-bad-input: RTL_EQUIV_HINTS = $(C0_PROOF_HINTS)
-c0-power-proof: RTL_EQUIV_DIR = $(realpath build)/c0_proof/proof
-c0-power-proof: RTL_EQUIV_CANDIDATE = $(C0_PROOF_RTL)
-c0-power-proof: c0-power-source
+# Clocks and resets of each part
+C0_PART_TOP        = $(if $(filter core,$(1)),brubru_core,$(if $(filter lane%,$(1)),lane,$(1)))
+C0_PART_CLOCKS     = $(or $(C0_CLOCKS_$(1)),clk)
+C0_PART_RESETS     = $(or $(C0_RESETS_$(1)),rst_n: 0)
+C0_CLOCKS_core     := core_clk, smp_clk, ring_clk
+C0_RESETS_core     := rst_n: 0, smp_rst_n: 0, ring_rst_n: 0
+C0_CLOCKS_smp_fifo := smp_clk, clk
+C0_RESETS_smp_fifo := smp_reset_n: 0, core_reset_n: 0
+C0_RESETS_reg_file := rst_n: 0, core_rst_n: 0
+
+# Sources of each part: B0's files with lane.sv set to the lane's index,
+# or with C0's brubru_core.sv in the candidate of the core part
+C0_PART_GOLDEN     = $(if $(filter lane%,$(1)),$(filter-out %/lane.sv,$(C0_PROOF_FILES)) $(C0_PROOF_DIR)/lanes/b0/$(1).sv,$(C0_PROOF_FILES))
+C0_PART_CANDIDATE  = $(if $(filter core,$(1)),$(subst $(B0_SOURCE)/rtl/brubru_core.sv,$(C0_PROOF_SOURCE)/rtl/brubru_core.sv,$(C0_PROOF_FILES)), \
+  $(if $(filter lane%,$(1)),$(filter-out %/lane.sv,$(subst $(B0_SOURCE)/,$(C0_PROOF_SOURCE)/,$(C0_PROOF_FILES))) $(C0_PROOF_DIR)/lanes/c0/$(1).sv, \
+  $(subst $(B0_SOURCE)/,$(C0_PROOF_SOURCE)/,$(C0_PROOF_FILES))))
+
+# $(call gates-as-enables,OUT,TOP,FILES): FILES read for TOP, flattened,
+# and written to OUT.v with each clock gate's flip-flops on load enables
+gates-as-enables = mkdir -p $(dir $(1)) && \
+  yosys -q -l $(1).read.log -p "$(foreach lib,$(RTL_EQUIV_LIBS),read_liberty -lib $(lib);) \
+    read_slang $(3) --top $(2) --ignore-assertions; hierarchy -top $(2); proc; flatten; opt_clean; write_json $(1).json" && \
+  python3 checks/gates_as_enables.py $(1).json $(1).enables.json $(1).txt && \
+  yosys -q -l $(1).write.log -p "read_json $(1).enables.json; write_verilog -noattr $(1).v"
+
+.PHONY: c0-power-lanes
+
+# Two parts at a time, four threads each
+c0-power-proof: c0-power-lanes
+	@$(MAKE) --no-print-directory -f Makefile -j 2 FLOW_THREADS=4 $(addprefix c0-power-proof-,$(C0_PROOF_PARTS))
+	@echo "c0-power-proof: every part equivalent: $(C0_PROOF_PARTS)"
+
+# Each lane's copies differ from lane.sv in the index's default only
+c0-power-lanes: c0-power-source
+	@rm -rf $(C0_PROOF_DIR)/lanes && mkdir -p $(C0_PROOF_DIR)/lanes/b0 $(C0_PROOF_DIR)/lanes/c0
+	@for lane in $(C0_PROOF_LANES); do \
+	  sed "s/^  parameter int INDEX = 0$$/  parameter int INDEX = $$lane/" $(B0_SOURCE)/rtl/lane.sv > $(C0_PROOF_DIR)/lanes/b0/lane$$lane.sv; \
+	  sed "s/^  parameter int INDEX = 0$$/  parameter int INDEX = $$lane/" $(C0_PROOF_SOURCE)/rtl/lane.sv > $(C0_PROOF_DIR)/lanes/c0/lane$$lane.sv; \
+	  for design in b0 c0; do grep -q "^  parameter int INDEX = $$lane$$" $(C0_PROOF_DIR)/lanes/$$design/lane$$lane.sv || \
+	    { echo "c0-power-lanes: index $$lane not set in $$design's copy"; exit 1; }; done; \
+	done
+
+c0-power-proof-%: RTL_EQUIV_TOP = $(call C0_PART_TOP,$*)
+c0-power-proof-%: RTL_EQUIV_CLOCKS = $(call C0_PART_CLOCKS,$*)
+c0-power-proof-%: RTL_EQUIV_RESETS = $(call C0_PART_RESETS,$*)
+c0-power-proof-%: RTL_EQUIV_CONSTANTS = scan_en: 0$(if $(filter core,$*),$(comma) test_mode: 0)
+c0-power-proof-%: RTL_EQUIV_RACE = $(if $(filter core timebase,$*),hold)
+c0-power-proof-%: RTL_EQUIV_PADS =
+c0-power-proof-%: RTL_EQUIV_HINTS = none
+c0-power-proof-%: RTL_EQUIV_RESET_CYCLES = $(C0_PROOF_RESET_TICKS)
+c0-power-proof-%: RTL_EQUIV_BUDGET = $(C0_PROOF_BUDGET)
+c0-power-proof-%: RTL_EQUIV_GOLDEN = $(C0_PROOF_ENABLES)/$*/b0.v
+c0-power-proof-%: RTL_EQUIV_CANDIDATE = $(C0_PROOF_ENABLES)/$*/c0.v
+c0-power-proof-%: RTL_EQUIV_DIR = $(realpath build)/c0_proof/parts/$*
+c0-power-proof-%: c0-power-lanes
+	@rm -rf $(C0_PROOF_ENABLES)/$*
+	@$(call gates-as-enables,$(C0_PROOF_ENABLES)/$*/b0,$(call C0_PART_TOP,$*),$(call C0_PART_GOLDEN,$*))
+	@$(call gates-as-enables,$(C0_PROOF_ENABLES)/$*/c0,$(call C0_PART_TOP,$*),$(call C0_PART_CANDIDATE,$*))
+	@echo "c0-power-proof-$*: B0 $$(head -n 1 $(C0_PROOF_ENABLES)/$*/b0.txt); C0 $$(head -n 1 $(C0_PROOF_ENABLES)/$*/c0.txt)"
 	@$(RTL_EQUIVALENCE)
 
-# The same proof with the accumulate gate opened by the broadcast strobe
-# (take) in place of the stage-1 flag must fail: the sample is then added
-# one edge after its strobe only where the next strobe follows at once.
-# eqcheck has to end on a difference (exit 1); a pass or no answer fails
-# the target. A lane integrates only after the ring port has started it,
-# so the difference lies far from reset.
-C0_PROOF_BAD := $(C0_PROOF_DIR)/src_bad
-
-c0-power-proof-bad-input: RTL_EQUIV_DIR = $(realpath build)/c0_proof/proof_bad
-c0-power-proof-bad-input: RTL_EQUIV_CANDIDATE = $(subst $(B0_SOURCE)/,$(C0_PROOF_BAD)/,$(B0_RTL))
-c0-power-proof-bad-input: c0-power-source
-	@rm -rf $(C0_PROOF_BAD) && cp -r $(C0_PROOF_SOURCE) $(C0_PROOF_BAD)
-	@sed -i 's/assign accumulating = integrated | clear;/assign accumulating = take | clear;/' $(C0_PROOF_BAD)/rtl/lane.sv
-	@grep -q 'assign accumulating = take | clear;' $(C0_PROOF_BAD)/rtl/lane.sv || \
+# Bad input: lane 0's accumulate gate opened by the broadcast strobe (take)
+# in place of the stage-1 flag. The sample is then added one edge after
+# its strobe only where the next strobe follows at once. The checker has to
+# end on a difference (exit 1); a pass or no answer fails the target.
+c0-power-proof-bad-input: RTL_EQUIV_TOP = lane
+c0-power-proof-bad-input: RTL_EQUIV_CLOCKS = clk
+c0-power-proof-bad-input: RTL_EQUIV_RESETS = rst_n: 0
+c0-power-proof-bad-input: RTL_EQUIV_CONSTANTS = scan_en: 0
+c0-power-proof-bad-input: RTL_EQUIV_PADS =
+c0-power-proof-bad-input: RTL_EQUIV_HINTS = none
+c0-power-proof-bad-input: RTL_EQUIV_RESET_CYCLES = $(C0_PROOF_RESET_TICKS)
+c0-power-proof-bad-input: RTL_EQUIV_BUDGET = $(C0_PROOF_BUDGET)
+c0-power-proof-bad-input: RTL_EQUIV_GOLDEN = $(C0_PROOF_ENABLES)/bad/b0.v
+c0-power-proof-bad-input: RTL_EQUIV_CANDIDATE = $(C0_PROOF_ENABLES)/bad/c0.v
+c0-power-proof-bad-input: RTL_EQUIV_DIR = $(realpath build)/c0_proof/parts/bad
+c0-power-proof-bad-input: c0-power-lanes
+	@rm -rf $(C0_PROOF_ENABLES)/bad && mkdir -p $(C0_PROOF_ENABLES)/bad
+	@sed 's/assign accumulating = integrated | clear;/assign accumulating = take | clear;/' \
+	  $(C0_PROOF_DIR)/lanes/c0/lane0.sv > $(C0_PROOF_ENABLES)/bad/lane0.sv
+	@grep -q 'assign accumulating = take | clear;' $(C0_PROOF_ENABLES)/bad/lane0.sv || \
 	  { echo "c0-power-proof-bad-input: the fault was not inserted"; false; }
+	@$(call gates-as-enables,$(C0_PROOF_ENABLES)/bad/b0,lane,$(call C0_PART_GOLDEN,lane0))
+	@$(call gates-as-enables,$(C0_PROOF_ENABLES)/bad/c0,lane,$(filter-out %/lane0.sv,$(call C0_PART_CANDIDATE,lane0)) $(C0_PROOF_ENABLES)/bad/lane0.sv)
 	@( $(RTL_EQUIVALENCE) ); status=$$?; \
 	  if [ $$status -eq 1 ]; then echo "c0-power-proof-bad-input: the strobe-opened accumulate gate was found (exit 1)"; \
 	  else echo "c0-power-proof-bad-input: expected exit 1 on the strobe-opened accumulate gate, got $$status"; false; fi
@@ -119,7 +188,7 @@ c0-mutant26-proof: c0-source
 
 # Bad input: the mutant together with a segment that powers up from reset
 # with its top bit set, which ring_sdo shows in the first tick after the
-# reset. eqcheck has to end on a difference (exit 1).
+# reset. The checker has to end on a difference (exit 1).
 c0-mutant26-proof-bad-input: RTL_EQUIV_DIR = $(realpath build)/c0_mutant26/proof_bad
 c0-mutant26-proof-bad-input: RTL_EQUIV_CANDIDATE = $(C0_M26_BAD)
 c0-mutant26-proof-bad-input: c0-source
