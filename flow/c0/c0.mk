@@ -121,6 +121,7 @@ c0-scripts: c0
 	$(MAKE) --no-print-directory -k c0-area c0-ir-maps c0-irq-netlist c0-bypass-netlist pad-pitch \
 	  PAD_DEF=$(C0_RESULTS)/6_final.def || status=1; \
 	$(MAKE) --no-print-directory c0-leaf-guard FLOW_CPUS=$(C0_CPUS) || status=1; \
+	$(MAKE) --no-print-directory -k c0-power-proof c0-mutant26-proof FLOW_CPUS=$(C0_CPUS) || status=1; \
 	exit $$status
 
 # The idle ratio stands open in signoff/pending after three attempts
