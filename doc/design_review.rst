@@ -196,28 +196,37 @@ R49  The cell-area saving compared figures counted by         medium   A0 and B0
                                                                        below its placed count                                 sign-off's figure; B0's count at the
                                                                                                                               floorplan 936,727 um2 against 919,924 um2
                                                                                                                               placed (R17)
-R50  The tag spends most of its life parked, draining its     medium   Release 1.6, revision C0: B0's function with its       C0 sign-off (signoff/brubru_c0.toml):
-     battery at B0's idle cell power (2.355 mW) and at its             clock gating reworked at the causes of B0's power      SIGNOFF PASS at the standard bars (R18);
-     tracking power (18.089 mW) the rest                               report (an accumulator gate in each lane, root gates   power-ratio on B0 and C0 from one commit:
-                                                                       behind parents, gated registers that loaded in every   tracking 11.596 mW (-35.9%), idle 2.089
-                                                                       cycle), in B0's die, REVISION 0xC0 (doc/spec.rst 18)   mW (-11.3%), ratio 18.0% against 15%, a
-                                                                                                                              listed miss (signoff/pending); at the
-                                                                                                                              release bars the design bench catches
-                                                                                                                              25 of 30 mutants (bar 26), a listed miss
-R51  The accumulator gate on the strobe drops every sample    high     The gate is enabled by the stage-1 flag, the clear     make c0-power-proof, C0's RTL against
-     but the last, and without the reset term the proof                and the unit reset (``integrated | clear | ~rst_n``)   B0's from reset: no answer, a listed miss
-     cannot relate the two sums (case P1)                                                                                     (R18); the top-level testbench on C0's RTL
-                                                                                                                              (bench) and routed netlist (gatesim), the
-                                                                                                                              clock-edge bench's core-reset run (R18)
+R50  The tag spends most of its life parked, draining its     medium   Release 1.6, revision C0: B0's function with its clock C0 sign-off (signoff/brubru_c0.toml):
+     battery at B0's idle cell power (2.355 mW) and at its             gating reworked at the causes of B0's power report (an SIGNOFF PASS at the standard bars (R18,
+     tracking power (18.089 mW) the rest                               accumulator gate in each lane, root gates behind       R19); power-ratio on B0 and C0 from one
+                                                                       parents, gated registers that loaded in every cycle),  commit: tracking 11.596 mW (-35.9%), idle
+                                                                       in B0's die, REVISION 0xC0 (doc/spec.rst 18)           2.089 mW (-11.3%), ratio 18.0% against
+                                                                                                                              15%, a listed miss (signoff/pending); at
+                                                                                                                              the release bars the design bench catches
+                                                                                                                              25 of 30 mutants (bar 26), as mutant 26 is
+                                                                                                                              left undecided by the sign-off and proved
+                                                                                                                              equivalent by make c0-mutant26-proof, a
+                                                                                                                              listed tool row
+R51  The accumulator gate on the strobe drops every sample    high     The gate is enabled by the stage-1 flag, the clear and make c0-power-proof in make ci and make
+     but the last, and without the reset term the proof                the unit reset (``integrated | clear | ~rst_n``)       signoff: C0's RTL equal to B0's from
+     cannot relate the two sums (case P1)                                                                                     reset, by parts, with the clock gates as
+                                                                                                                              load enables (R19); its bad input, the
+                                                                                                                              gate on the strobe, fails; the top-level
+                                                                                                                              testbench on C0's RTL (bench) and routed
+                                                                                                                              netlist (gatesim)
 R52  An edge count against a gate's own enable cannot fail    high     Each new gated clock and the engine's are counted      make c0-edges and c0-edges-bad-input in
      (case P2)                                                         against numbers from the reference model and the pins  make ci: fail on each new enable tied
-                                                                       (tests/clock_edges.sv), never the enable nets          high and on B0's arbiter survivor (R18)
+                                                                       (tests/clock_edges.sv), never the enable nets          high, on B0's arbiter survivor, on the
+                                                                                                                              track gate without its FIFO or output term
+                                                                                                                              and on the seen gate without its drop
+                                                                                                                              terms (R19); the arbiter and engine terms
+                                                                                                                              have no failing copy (spec 18.4)
 R53  The power targets did not hold together with the idle    high     Each change is sized from B0's power report by unit    power-trace-idle and -track on B0 and
      ratio (case P3)                                                   and class; three different idle attempts were traced;  C0 (runs/r18_release.rst section 2); the
                                                                        no power is bought back; the ratio's miss stands in    ratio 18.0% listed open after attempts
                                                                        signoff/pending and B0 stays the part that ships       T18b, T18c and T18d (R18)
-R54  SRAM clock and enable changes fail the proof and save    medium   SRAM clocks and enables stay as B0's at every macro    SRAM pins as B0's in C0's RTL; the proof
-     almost nothing (case P4)                                          pin in every cycle                                     with the macros as boxes ends with no
-                                                                                                                              answer (R18); bist-sim on C0's routed
-                                                                                                                              netlist passes (R18)
+R54  SRAM clock and enable changes fail the proof and save    medium   SRAM clocks and enables stay as B0's at every macro    SRAM pins as B0's in C0's RTL; make
+     almost nothing (case P4)                                          pin in every cycle                                     c0-power-proof compares the macro pins in
+                                                                                                                              every tick and passes (R19); bist-sim on
+                                                                                                                              C0's routed netlist passes (R18, R19)
 ==== ======================================================== ======== ====================================================== ==========================================

@@ -1158,7 +1158,8 @@ lanes', engine's and                                   clock's ungated tree 0.78
 measurement path's gates                               three rows above (T18a to T18c: idle 2.307 to
 (``u_track_gate``)                                     2.082 mW); tracking +0.21 mW for the extra level
 Sample FIFO's read and copy     ungated flops          idle: sample FIFO 0.375 to 0.338 mW
-registers gated (``u_read_gate``,
+registers gated
+(``u_read_gate``,
 ``u_seen_gate``)
 =============================== ====================== ================================================
 
@@ -1192,47 +1193,75 @@ detector's history sets the blanking after a start.
 The equivalence checker compares B0's RTL with B0's RTL carrying C0's
 power change (``flow/c0/power_c0.patch``) without the revision patch, so
 that the whole ``REVISION`` value reads 0xB0 in both designs (``make
-c0-power-proof``, ``flow/c0/proof.mk``). The claim is that of section
-17.1: at the chip ports and the six macros' pins, from reset, with the
-registers free and ``scan_en`` held low. The clock gates stay the kit's
-latch cells (``sg13g2_slgcp_1``), which the checker reads as a latch and an
-AND gate, as it does B0's own gates; a gate whose enable is set up before
-the rising edge then passes exactly the enabled edges, which is the load
-enable on the flops that it feeds. A copy with both new gates rewritten as
-load enables did no better and was not kept. The reset is held for 10
-ticks of every clock, and ``test_mode`` is held low. A clear is taken to
-win over a clock edge that it meets (``race: hold``): the synchronized core
-reset ends on a core clock edge, where the middle gate, held open by the
-reset, would otherwise step bits 15 to 4; the reset removal checks of the
-timing sign-off cover that edge. In test mode the reset pin reaches the
-lanes directly, and a reset pulse that ends between two core clock edges
-right after an integrated sample leaves C0's accumulators one sample short
-of B0's; the next start clears both before any dump reads them, which was
-argued and not proved.
+c0-power-proof``, ``flow/c0/proof.mk``, in ``make ci`` and in C0's scripts
+of ``make signoff``). The proof is split by the files that the patch
+touches. Each unit that the patch changes is proved against B0's unit at
+the unit's ports, each lane with its index set in copies of both lane
+files, and C0's ``brubru_core.sv``, whose only change is the track gate, is
+proved at the core's ports with B0's units below it in both designs. Each
+part claims that, from any two power-ups, once its resets have been held
+low for 10 ticks of each of its clocks, its ports and the macro pins agree
+in every later tick whatever the inputs, with ``scan_en`` held low and, in
+the core part, ``test_mode`` as well. A unit that is equal at its ports for
+every input can take the place of B0's unit in the core, so the parts
+together give C0's core equal to B0's. The chip top and its pads are the
+same file in both revisions.
 
-The proof does not pass. With the relation of ``tools/power_c0_hints.py``
-(a cleared stage-1 flag, with the core reset released and no BIST hold,
-implies a wiped sample of zero) it ends without an answer after 546 s of a
-600 s budget, and the target fails (with a budget of 3,000 s it ended the
-same way after 2,397 s); only the accumulators' 864 bits stay
-open, the counter bits behind the middle gate and every nested gate being
-proved. The bad input (``make c0-power-proof-bad-input``), the accumulate
-gate opened by the lane's strobe in place of the stage-1 flag, also ends
-without an answer, so the check has not been seen to fail on a bad input.
-Both are listed misses and stay out of ``make ci``. C0's function rests
-on the top-level testbench on its RTL and on its routed netlist (the
-sign-off's ``bench`` and ``gatesim``), the interrupt and bypass benches,
-the clock-edge bench, and the sign-off's ``equiv`` of the routed netlist
-against C0's RTL.
+In both designs of each part, every flip-flop clocked through a kit clock
+gate (``sg13g2_slgcp_1``) is first moved to the gate's root clock with a
+load enable of ``GATE | SCE``, ANDed along nested gates and with the flop's
+own enable (``checks/gates_as_enables.py`` on the flat design). This is the
+gate's function, since its latch holds the enable through the clock's high
+phase and the gate passes exactly the rising edges before which the enable
+was high. No gate is left after the rewrite, because no gated clock reaches
+an SRAM clock pin or a port. Read as latches, the gates left the checker
+with no relation: the whole chip ended with no answer after 2,389 s of a
+3,000 s budget, and the timebase and the sample FIFO alone within a minute,
+because the state of a gate's latch cannot be related to the registers of
+the other design. The gate cells themselves are timed by the clock-gating
+checks of the timing sign-off and are not covered by the proof.
+
+A clear is taken to win over a clock edge that it meets (``race: hold``) in
+the core and timebase parts. The synchronized core reset ends on a core
+clock edge, where the middle gate, held open by the reset, would otherwise
+step bits 15 to 4, and the reset removal checks of the timing sign-off
+cover that edge. In test mode the reset pin reaches the lanes directly, and
+a reset pulse that ends between two core clock edges right after an
+integrated sample leaves C0's accumulators one sample short of B0's. The
+next start clears both before any dump reads them, which was argued and not
+proved, as the core part holds ``test_mode`` low. Assertions are left out
+of the sources read, and scan shift and capture, crossings and glitches are
+not covered.
+
+The parts are given in the following table, with their times in the
+release run R19 (``runs/r19_release.rst``).
+
+================== =============== ============================ ============
+Part               Ports of        Clocks and resets            Result
+================== =============== ============================ ============
+core               ``brubru_core`` core, sample and ring clocks equivalent
+                                   and their three resets
+lane 0 to lane 5   ``lane``        ``clk``, ``rst_n``           equivalent
+``smp_fifo``       the sample FIFO ``smp_clk``, ``clk``, both   equivalent
+                                   resets
+``pulse_detector`` the detector    ``clk``, ``rst_n``           equivalent
+``reg_file``       the registers   ``clk``, ``rst_n``,          equivalent
+                                   ``core_rst_n``
+``timebase``       the timebase    ``clk``, ``rst_n``           equivalent
+================== =============== ============================ ============
+
+The bad input (``make c0-power-proof-bad-input``, in ``make ci``) opens lane
+0's accumulate gate by the broadcast strobe in place of the stage-1 flag,
+and the lane part then ends on a difference, as it must.
 
 The clock-edge bench (``tests/clock_edges.sv``, ``make c0-edges``) runs
-the top-level testbench's tracking, idle and core-reset runs on C0's RTL
-and counts the edges of every new gated clock and of the loop engine's,
-each against a number found without its enable net, as the following
-table gives. It must fail on a copy with each new enable tied high and on
-B0's surviving mutant that holds lane 4's dump request in the arbiter's
-busy term (``make c0-edges-bad-input``), and it runs on B0's RTL with the
-new gates skipped (``make b0-edges``).
+the top-level testbench's tracking, idle, core-reset and park runs on C0's
+RTL, and the idle run once more with ``core_clk`` stopped for 1 us just
+after the release (the held run), so that the sample FIFO overruns and
+drops 36 samples. The held run lies outside the interface, which keeps
+the core clock running. The bench counts the edges of every new gated
+clock and of the loop engine's, each against a number found without its
+enable net, as the following table gives.
 
 =================== ===========================================================
 Clock               Expected edges
@@ -1240,8 +1269,12 @@ Clock               Expected edges
 ``accumulate_clk``  per lane, each sample that the model integrates or that
                     ends its epoch, each start, and every edge of a reset
 ``middle_clk``      one in sixteen core cycles after reset, and the resets
-``track_clk``       none in the idle run outside resets; in the tracking
-                    runs every edge from the first start, and the resets
+``track_clk``       none in the idle run outside resets; every edge while a
+                    lane runs, from each start to its park, and every edge
+                    from a record's epoch-end strobe until its last byte has
+                    left the pins; in the park run a lane's edges after its
+                    park frame, up to the frame's response, are allowed and
+                    not required
 ``read_clk``        each sample that the FIFO hands on, by a model of B0's
                     FIFO fed from the pins, the cycles with the sample side
                     in reset, and the resets
@@ -1251,9 +1284,19 @@ Clock               Expected edges
                     runs each dump's busy cycles by a model of the arbiter
 =================== ===========================================================
 
-The runs do not fill the sample FIFO, so the seen gate's drop terms are
-not exercised, and no run parks a lane with a dump pending, so the track
-gate's busy terms are not either; each shows only as power.
+The bench must fail on copies of C0's RTL with one line changed (``make
+c0-edges-bad-input``): each new enable tied high, lane 4's dump request
+held in the arbiter's busy term (B0's surviving mutant), the track gate
+without its FIFO term or without its output term (a record then stops on
+its way out in the park run), and the seen gate without its two drop terms
+(the held run's drops are then missed). It runs on B0's RTL with the new
+gates skipped (``make b0-edges``). The track gate's arbiter and engine
+terms have no failing copy, because no run can tell them from the lane
+term. A lane holds its dump request until the grant and counts the dump as
+outstanding until its reload lands, so the arbiter and every engine stage
+are busy only while some lane is active. This was seen in every run of the
+bench and argued from the RTL, not proved. The FIFO-term copy is caught by
+one record, the one taken while the output was idle in the park run.
 
 18.5 Hold
 ---------
@@ -1363,14 +1406,30 @@ Tie clusters                      8 loads, 44.3 um     8 loads, 46.0 um     8 lo
 ================================= ==================== ==================== ====================
 
 At the release bars only the design's own bench counts for the mutants,
-and it catches 25 of the 30 drawn from C0's RTL against a bar of 26. The
-mutant that B0's sign-off found equivalent, the ring port's done
-synchronizer without its reset, is not decided on C0 within the sign-off's
-budget (nor by the same proof in 600 s of CPU), so it counts as a
-survivor; the faulty-memory runs catch one more at the standard bars,
-where the sign-off passes with 26 of 30. ``make c0-release`` runs C0's
-sign-off at the release bars and fails on this check, a listed miss. The
-north-west spare groups take their clocks from gates whose nearest
+and it catches 25 of the 30 drawn from C0's RTL against a bar of 26.
+Mutant 26, the ring port's done synchronizer with its first stage never
+reset, is equivalent. The two designs differ only in the first edges after
+a ring reset met with ``bist_done`` high, when ``done_seen`` rises one edge
+early, and ``done_seen`` shows only in a ``BIST_RESULT`` answer, whose frame
+needs the address shifted into a segment that the reset cleared, 33 edges
+or more later. The sign-off proves this mutant equivalent on B0, but on C0
+its own proof stops at its frame limit and counts it a survivor. ``make
+c0-mutant26-proof`` proves the ring port with the mutant equal to C0's at
+the ring port's ports from a reset of one tick, whatever the inputs, and
+its bad input, a segment that leaves reset with its top bit set, must fail
+(``make c0-mutant26-proof-bad-input``). The miss stands in
+``signoff/pending`` as a fault of the sign-off tool, and ``make c0-release``
+fails on it. The other four survivors cannot be reached by the design
+bench, which stays as it is, has at most 12 runs and may not reach inside
+the design. ``spine_valid`` never reset shows at no pin under the specified
+reset. Bit 16 of the first schedule bank's BIST compare needs a faulty
+memory, which the faulty-memory runs give at the standard bars. Lane 4's
+dump request held in the arbiter's busy term changes power alone, and the
+clock-edge bench catches it. The inverted read data bit of
+``u_meas_bank1``'s bypass register shows in test mode alone, where the
+survivors bench reads it.
+
+The north-west spare groups take their clocks from gates whose nearest
 registers lie 339 and 398 um away, as in B0, because no domain that closes
 while parked has registers in that corner: the pulse detector, the sample
 FIFO, the register file and the timebase there run while parked.
