@@ -1233,7 +1233,7 @@ proved, as the core part holds ``test_mode`` low. Assertions are left out
 of the sources read, and scan shift and capture, crossings and glitches are
 not covered.
 
-The parts are given in the following table, with their times in the
+The parts are given in the following table, with their results in the
 release run R19 (``runs/r19_release.rst``).
 
 ================== =============== ============================ ============

@@ -18,30 +18,35 @@ for power.
 
 <img src="runs/brubru_c0_layout.png" width="360" alt="Routed compact die, revision C0">
 
-**Release 1.6 (revision C0) is commit `92abf1f`, and revision B0 (release
-1.5, commit `4f1331e`) stays the part that ships. C0 is B0's function with
-its clock gating reworked at the causes that B0's power breakdown named
-(`doc/spec.rst` section 18, `runs/r18_release.rst`): its tracking cell
-power is 11.596 mW, 35.9% below B0's, and its idle cell power 2.089 mW,
-11.3% below, with virus power, IR drop, hold at the fast corner (+0.090 ns
-in every mode, against B0's +0.056 ns), skew, insertion, density, coverage
-and the die within their targets. Three targets are missed and listed:
-the idle power is 18.0% of the tracking power against 15% after three
-attempts (`signoff/pending`); at the release bars the design's own bench
-catches 25 of 30 mutants against 26; and the RTL proof of C0's change
-against B0's ends with no answer. The release run R18, `make signoff`
+**Release 1.6 (revision C0) is commit `92abf1f`, recorded in run R18,
+and revision B0 (release 1.5, commit `4f1331e`) stays the part that ships.
+C0 is B0's function with its clock gating reworked at the causes that B0's
+power breakdown named (`doc/spec.rst` section 18, `runs/r18_release.rst`):
+its tracking cell power is 11.596 mW, 35.9% below B0's, and its idle cell
+power 2.089 mW, 11.3% below, with virus power, IR drop, hold at the fast
+corner (+0.090 ns in every mode, against B0's +0.056 ns), skew, insertion,
+density, coverage and the die within their targets. Its RTL is proved equal
+to B0's from reset (`make c0-power-proof`, by parts with the clock gates
+rewritten as load enables, `runs/r19_release.rst`). Two targets are
+missed and listed in `signoff/pending`: the idle power is 18.0% of the
+tracking power against 15% after three attempts, and at the release bars
+the design's own bench catches 25 of 30 mutants against 26, because the
+sign-off leaves mutant 26 (the ring port's done synchronizer without its
+first-stage reset) undecided, which the project's own proof shows
+equivalent (`make c0-mutant26-proof`, a `tool:` row). R18, `make signoff`
 from a clean checkout of `92abf1f`, passed in 161 minutes: all six dies
 SIGNOFF PASS (B0's as its `--release` run, C0's at the standard bars),
-the five released final DEFs unchanged, C0's final DEF equal to the work
-build's, every script and pattern check passing, C0's power ratio open
-as listed. C0's own `--release` run (R18r, `make c0-release`) fails its
-mutant check, 25 of 30 against 26.** Figures below are the release run's
-(`runs/r18_release.rst`, `runs/r18_signoff.txt`), which equal the work
-build's (R18w). Commits after `92abf1f` add records and documents, the
-RTL proof target that fails (`make c0-power-proof`, not in `make ci`) and a
-variable naming the power-ratio target's pending file; no stage or check
-of the release run reads them. `.ci/run` passed at `21d9899` in a fresh
-clone with an empty HOME, in 17 min 7 s. The project builds six dies from one checkout:
+the five released final DEFs unchanged, every script and pattern check
+passing, C0's power ratio open as listed; C0's `--release` run (R18r)
+fails its mutant check only. R19, `make signoff` from a clean checkout of
+`6cc8455`, which adds the proofs to C0's scripts, gave every final DEF of
+R18 and passed every part but B0's `--release` sign-off, whose mutant
+check left the same mutant 26 undecided (25 of 30), as it did in two
+reruns; R17 and R18 decided it with the same inputs, so B0's release
+mutant check is listed as a `tool:` row too.** Figures below are R18's,
+which R19 repeats (`runs/r18_release.rst`, `runs/r18_signoff.txt`,
+`runs/r19_signoff.txt`). `.ci/run` passed at `824a0ac` in a fresh clone
+with an empty HOME, in 22 min 15 s, on seven cores beside a sign-off (aim 20 min). The project builds six dies from one checkout:
 
 | Die | Release | What it is for | Outline | Build |
 |---|---|---|---|---|
@@ -156,8 +161,8 @@ against B0 (`doc/spec.rst` 18.7).
 | Memory bypass in test mode | each port's read data is its bypass register | passes on the RTL and, by the netlist's own names, on the routed netlist | passes on the RTL; **cannot run on the routed netlist** (listed miss) | RTL only | RTL only | `bypass-sim`, `b0-benches`, `b0-bypass-netlist` |
 | Control outputs after reset, four-state | no X | none | none | none | none | `xreset-sim` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide, over 50 um | no violation | no violation | no violation | no violation | `tm2-spacing` |
-| Mutants caught | 26 of 30, 14 of 20 in control | **25 of 30 by the design bench (bar 26, missed at `--release`)**, 26 of 30 with the faulty-memory runs; 19 of 20 in control | 26 of 30 by the design bench; 19 of 20 in control | 28 of 30 with the extra benches, 27 of 30 at `--release` (R16c); 19 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
-| Equivalence | proved | routed netlist against C0's RTL; **C0's RTL change against B0's RTL: no answer (listed miss)** | routed netlist against B0's RTL; B0's RTL area change against A1's RTL from reset | routed netlist against A1's synthesized RTL; the change on CI's placed spares against A1's RTL | placed and routed netlists against A0's RTL | sign-off `equiv`, `make b0-area-proof`, `make ci` |
+| Mutants caught | 26 of 30, 14 of 20 in control | **25 of 30 by the design bench (bar 26, missed at `--release`; mutant 26 undecided by the sign-off, proved equivalent by `make c0-mutant26-proof`, a `tool:` row)**, 26 of 30 with the faulty-memory runs; 19 of 20 in control | 26 of 30 by the design bench (R17, R18; **25 of 30 in R19 with mutant 26 undecided, a `tool:` row**); 19 of 20 in control | 28 of 30 with the extra benches, 27 of 30 at `--release` (R16c); 19 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
+| Equivalence | proved | routed netlist against C0's RTL; C0's RTL against B0's RTL from reset, by parts with the clock gates as load enables (R19) | routed netlist against B0's RTL; B0's RTL area change against A1's RTL from reset | routed netlist against A1's synthesized RTL; the change on CI's placed spares against A1's RTL | placed and routed netlists against A0's RTL | sign-off `equiv`, `make b0-area-proof`, `make ci` |
 
 ## Closed and open
 
@@ -187,6 +192,13 @@ extra DRC rules on C0's GDS (R18x) find 4,486 markers, every one inside a
 kit cell or where kit cells abut, each shown by a reference layout of kit
 cells alone.
 
+Closed after R18 (R19, `runs/r19_release.rst`): C0's RTL is proved equal
+to B0's from reset, by parts, each with its clock gates rewritten as load
+enables (`make c0-power-proof`, with its bad input, in `make ci` and in
+C0's scripts of `make signoff`); the clock-edge bench now fails on the track
+gate without its FIFO or output term and on the seen gate without its drop
+terms; mutant 26 is proved equivalent on the ring port that B0 and C0 share.
+
 Open in release 1.6, listed:
 
 - C0's idle cell power is 18.0% of its tracking power against 15%, after
@@ -196,18 +208,24 @@ Open in release 1.6, listed:
   clock's ungated tree, which reaches the SRAMs' clock pins and is balanced
   to the lanes' insertion, and the sample path, which runs while parked.
 - At the release bars the design's own bench catches 25 of C0's 30 mutants
-  against 26 (`make c0-release` fails): the ring port's done synchronizer
-  without its reset, found equivalent on B0, is not decided on C0 within
-  the sign-off's budget. `spine_valid` without its reset survives B0's and
-  C0's draws; no test through the pins shows it under the specified reset.
-- The RTL proof of C0's change against B0's (`make c0-power-proof`) and
-  its bad input end with no answer and fail; kept out of `make ci`.
+  against 26 (`make c0-release` fails, R18r). The sign-off leaves mutant 26
+  undecided on C0, and on B0 it decided the same mutant in R17 and R18 but
+  not in R19 or two reruns, so R19's `make signoff` failed on B0. Both stand
+  in `signoff/pending` as `tool:` rows, with `make c0-mutant26-proof`
+  standing in. The design bench stays as it is: it may hold at most 12 runs
+  and not reach inside the design, so the faulty-memory, survivors and
+  clock-edge runs that catch three of the other four survivors cannot join
+  it. `spine_valid` without its reset shows at no pin under the specified
+  reset.
 - The routed hold repair runs in one mode: a second repair stopped the
   router in every order tried (`tools/logs/routed_hold_crash.log`). C0's
   cell area is 0.99% above B0's, within 1% by 83 um2.
-- The clock-edge bench does not exercise the seen gate's drop terms or the
-  track gate's busy terms; the bypass netlist bench does not check the
-  test-mode read-data mux itself.
+- The clock-edge bench has no failing copy for the track gate's arbiter and
+  engine terms, which are busy only while a lane is active (argued, not
+  proved), and its held run stops the core clock, outside the interface.
+  The RTL proof holds `test_mode` low and covers neither scan nor glitches.
+  The bypass netlist bench does not check the test-mode read-data mux
+  itself.
 
 Closed in release 1.5 (R17, from a clean checkout of `4f1331e`;
 `runs/r17_release.rst` section 6, `runs/r17_signoff.txt`): B0 passes every
@@ -357,7 +375,7 @@ quaigh 0.0.5 from crates.io (`make dft-generator`).
 | `make c0` | revision C0: B0's copy with the power change and the revision patch (`make c0-source`), synthesized and laid out with C0's settings (`flow/c0/`) in `build/c0` |
 | `make c0-scripts`, `make c0-power-trace`, `make c0-views`, `make dft-atpg-c0`, `make dft-checks-c0`, `make c0-release` | the project's scripts on C0 after its sign-off, both power runs by unit, class and clock gate, its hand-off views with the spare list into `build/views-c0`, its patterns and their checks, and its sign-off at the release bars |
 | `make c0-edges`, `make c0-edges-bad-input`, `make b0-edges` | the clock-edge bench on C0's RTL, its bad inputs, and on B0's RTL |
-| `make survivors`, `make c0-power-proof` | the survivors bench with its mutant copies; the RTL proof of C0's change (fails with no answer, listed) |
+| `make survivors`, `make c0-power-proof`, `make c0-mutant26-proof` | the survivors bench with its mutant copies; the RTL proof of C0's change against B0, by parts; the proof that mutant 26 of C0's draw is equivalent |
 | `make b0-scripts`, `make b0-views`, `make dft-atpg-b0`, `make dft-checks-b0` | the project's scripts on B0 after its sign-off, its hand-off views with the spare list into `build/views-b0`, its stuck-at patterns and their checks |
 | `make b0-area-proof`, `make b0-area` | the proof of B0's area change against A1's RTL; B0's area by class and unit against A0's (`make area-report-a0` for A0's alone) |
 | `make tie-clusters`, `make pad-pitch` | every tie net of a DEF against the tie rule, and every edge's pad pitch, with `-bad-input` targets |
