@@ -24,6 +24,7 @@ R19        ``make signoff`` from a clean checkout of ``6cc8455``          sectio
 R19m       B0's mutant check alone in R19's clone, with and without the   section 5
            C0 release row in ``signoff/pending``
 R19b       B0's ``--release`` sign-off in R19's clone at ``824a0ac``      section 5
+R19r       C0's ``--release`` sign-off in R19's clone at ``9119931``      section 5
 ========== ============================================================== ==========================================
 
 2 RTL proof of C0 against B0
@@ -167,8 +168,10 @@ the mutant in some runs and not in others. B0's release mutant check is
 therefore listed in ``signoff/pending`` as a fault of the sign-off tool,
 with ``make c0-mutant26-proof`` standing in: B0 and C0 share the ring port
 and the synchronizer cell, so the proof covers B0's mutant too. C0's
-``--release`` run was not made again, as nothing that it reads changed
-since R18r, which failed on the same mutant.
+``--release`` run at ``9119931`` in the same clone (R19r, ``make
+c0-release``) failed on its mutant check alone as R18r did, 25 of 30 with
+mutant 26 undecided, the check marked open with the ``tool:`` row (28
+checks passed).
 
 6 Closed and open
 =================

@@ -73,6 +73,7 @@ R18  release 1.6, six dies, clean, 92abf1f                sign-off  +0.183 (C0) 
 R18r C0 at the release bars, R18's clone                  sign-off  +0.183         0        +0.090    0                  0        929,036         74.7% r18_release.rst
 R19  release 1.6, six dies, clean, 6cc8455, B0 failed     sign-off  +0.183 (C0)    0        +0.090    0                  0        929,036         74.7% r19_release.rst
 R19b B0 at the release bars, R19's clone, 824a0ac         sign-off  +0.210         0        +0.056    0                  0        919,924         74.3% r19_release.rst
+R19r C0 at the release bars, R19's clone, 9119931         sign-off  +0.183         0        +0.090    0                  0        929,036         74.7% r19_release.rst
 ==== ==================================================== ========= ============== ======== ========= ================== ======== =============== ===== =======================
 
 The areas of R06 to R08 are the sign-off reports' own figures. R03 and R04
