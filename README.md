@@ -46,8 +46,9 @@ reruns; R17 and R18 decided it with the same inputs, so B0's release
 mutant check is listed as a `tool:` row too. C0's `--release` run at
 `9119931` (R19r) fails on its mutant check alone, as R18r did.** Figures below are R18's,
 which R19 repeats (`runs/r18_release.rst`, `runs/r18_signoff.txt`,
-`runs/r19_signoff.txt`). `.ci/run` passed at `824a0ac` in a fresh clone
-with an empty HOME, in 22 min 15 s, on seven cores beside a sign-off (aim 20 min). The project builds six dies from one checkout:
+`runs/r19_signoff.txt`). `.ci/run` passed at `eacd8b2` in a fresh clone
+with an empty HOME, in 19 min 20 s (and at `824a0ac` in 22 min 15 s on
+seven cores beside a sign-off). The project builds six dies from one checkout:
 
 | Die | Release | What it is for | Outline | Build |
 |---|---|---|---|---|
