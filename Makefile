@@ -16,6 +16,7 @@ include eco/eco.mk
 include flow/compact/compact.mk
 include flow/b0/ties.mk
 include flow/b0/b0.mk
+include flow/b1/b1.mk
 include flow/c0/c0.mk
 include dft/dft.mk
 include dft/checks.mk
@@ -26,6 +27,7 @@ include flow/b0/area.mk
 include tests/bypass_netlist.mk
 include tests/survivors.mk
 include tests/clock_edges.mk
+include tests/reset_overtake.mk
 
 .PHONY: help ci bench mutants early signoff signoff-scripts views ir-maps fill-rules fill-rules-bad-input
 
@@ -63,8 +65,9 @@ early: ci-place
 
 ci: tools-present mutants ci-place check-floorplan-bad-input check-floorplan-wrong-target equiv early eco-bench compact-ci \
   fill-rules-bad-input dft-ci-checks bypass-sim bypass-sim-bad-input spare-ci a1-ci irq-bench irq-bench-bad-input \
-  b0-ci b0-area-proof b0-area-proof-bad-input survivors-sim survivors-unmutated survivors-mutants \
-  c0-ci c0-edges c0-edges-bad-input b0-edges c0-mutant26-proof c0-mutant26-proof-bad-input \
+  b0-ci b1-ci b1-benches reset-overtake reset-overtake-bad-input reset-overtake-landed-bad-input \
+  b0-area-proof b0-area-proof-bad-input survivors-sim survivors-unmutated survivors-mutants \
+  c0-ci reset-overtake-c0 c0-edges c0-edges-bad-input b0-edges c0-mutant26-proof c0-mutant26-proof-bad-input \
   c0-power-proof c0-power-proof-bad-input
 
 # =============================================================================

@@ -49,15 +49,16 @@ endif
   c0-bypass-netlist c0-irq-netlist c0-picture c0-views dft-atpg-c0 dft-checks-c0 c0-power-trace c0-leaf-guard c0-power-ratio c0-release
 
 # =============================================================================
-# Sources: revision B0's copy with C0's power change and revision
+# Sources: revision B0's copy with the response hold of B1, C0's power
+# change and C0's revision
 # =============================================================================
 
 c0-source: $(C0_STAMPS)/source
-$(C0_STAMPS)/source: $(B0_STAMPS)/source FORCE
+$(C0_STAMPS)/source: $(B1_STAMPS)/base FORCE
 	@mkdir -p $(C0_STAMPS)
-	@inputs="$(C0_POWER) $(C0_PATCH) $$(find $(B0_SOURCE) -type f | sort)"; \
+	@inputs="$(C0_POWER) $(C0_PATCH) $$(find $(B1_BASE) -type f | sort)"; \
 	if $(call stale,$@,$$inputs,$(C0_SOURCE)/rtl/reg_file.sv); then \
-	  rm -f $@ && rm -rf $(C0_SOURCE) && cp -r $(B0_SOURCE) $(C0_SOURCE) && \
+	  rm -f $@ && rm -rf $(C0_SOURCE) && cp -r $(B1_BASE) $(C0_SOURCE) && \
 	  patch -p1 -s -d $(C0_SOURCE) < $(C0_POWER) && \
 	  patch -p1 -s -d $(C0_SOURCE) < $(C0_PATCH) && \
 	  $(call restamp,$@,$$inputs) && echo "c0-source: $(C0_POWER) and $(C0_PATCH) applied in $(C0_SOURCE)"; \
