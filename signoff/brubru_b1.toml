@@ -58,6 +58,21 @@ timescale = "1ns/1ps"
 plusargs  = ["+revision=b1"]
 
 # =============================================================================
+# Ring accesses overtaken by a reset
+# =============================================================================
+
+# tests/reset_overtake_tb.sv: reads and refused schedule writes overtaken by
+# rst_n or a bist_en rise, swept in 25 ns steps, each answered status 1 or
+# with its own result, and frames sent during a ring reset loading nothing.
+# In a flattened netlist the probe of the ring port's held command words has
+# no ring port to bind to, which +flat_netlist lets pass with a note.
+[[extra_bench]]
+top       = "reset_overtake_tb"
+files     = ["tests/reset_overtake_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+flat_netlist"]
+
+# =============================================================================
 # Power: the workload run is the power virus
 # =============================================================================
 

@@ -162,13 +162,13 @@ reason = "FIFO words are read only after the synchronized write pointer shows th
 [[crossing]]
 scheme = "qualified"
 from   = ["u_core.u_ring_port.command_write", "u_core.u_ring_port.command_addr", "u_core.u_ring_port.command_data"]
-reason = "the command words are held while the request toggles and are taken once the synchronized request is seen"
+reason = "the command words are held while the request toggles and are taken once the synchronized request is seen; the request toggles only out of a ring reset, after an accepted frame has loaded them"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_core.u_reg_file.response_data", "u_core.u_reg_file.response_status"]
 to     = ["u_core.u_ring_port.segment"]
-reason = "the response is held while the acknowledge toggles and is loaded once the synchronized acknowledge is seen"
+reason = "the response is loaded in the execute and respond cycles of an access and held while the acknowledge toggles, and the ring loads it once the synchronized acknowledge is seen; in releases 1.0 and 1.1 and revisions A0, A1 and B0 a core reset or BIST hold also reloads it in every core cycle, so an access that such a reset overtakes after the acknowledge is answered from reset values (doc/spec.rst 19.1), which revisions B1 and C0 mend"
 
 [[crossing]]
 scheme = "other"

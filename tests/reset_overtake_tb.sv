@@ -1,5 +1,5 @@
 // ============================================================================
-// reset_overtake_tb.sv : ring responses overtaken by a core reset or BIST
+// reset_overtake_tb.sv : ring accesses across core, BIST and ring resets
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -62,6 +62,7 @@ module reset_overtake_tb;
   localparam real SMP_PERIOD      = 24.437;
   localparam real RING_PERIOD     = 100.0;
   localparam real CORE_RESET_NS   = 400.0;
+  localparam int  RING_SYNC_EDGES = 2;
   localparam int  RESPONSE_CYCLES = 8;
   localparam real TEST_NS_MAX     = 60_000.0;
   localparam real WATCHDOG_NS     = 10_000_000.0;
@@ -81,6 +82,9 @@ module reset_overtake_tb;
   localparam int unsigned ONE_SLOT_FRAME   = 32'h0000_FFFF;
   localparam int unsigned SCHED_RUN        = 32'h0000_0001;
   localparam int unsigned SCHED_RUN_ARMED  = 32'h0000_0005;
+  localparam int unsigned CARRIER_AFTER    = 32'h0C4E_9A27;
+  localparam int unsigned IN_RESET_DATA    = 32'h6E6E_0000;
+  localparam int          IN_RESET_WRITES  = 4;
 
   // status codes
   localparam int STATUS_DONE     = 0;
@@ -96,10 +100,13 @@ module reset_overtake_tb;
   // Results
   // ==========================================================================
 
-  int    errors            = 0;
-  int    case_errors [0:3] = '{default: 0};
-  string case_delays [0:3] = '{default: ""};
-  int    current_case      = 0;
+  localparam int CASES = 4;
+
+  int    errors                = 0;
+  int    case_errors [0:CASES] = '{default: 0};
+  string case_delays [0:CASES] = '{default: ""};
+  string case_loads  [0:CASES] = '{default: ""};
+  int    current_case          = 0;
 
   function automatic void info(string text);
     $display("[%0.3f ns] %s", $realtime, text);
@@ -116,6 +123,21 @@ module reset_overtake_tb;
   function automatic void fail_overtaken(real delay, string text);
     case_delays[current_case] = {case_delays[current_case], $sformatf(" %0.0f", delay)};
     fail($sformatf("overtaken at %0.0f ns: %s", delay, text));
+  endfunction
+
+  // The word probe in the ring port reports the first load of the held
+  // command words while the port's reset is low.
+  int    word_probes = 0;
+  string word_probe_path;
+
+  function automatic void attach_word_probe(string path);
+    word_probes++;
+    word_probe_path = path;
+  endfunction
+
+  function automatic void words_loaded_in_reset(string text);
+    case_loads[current_case] = {case_loads[current_case], $sformatf(" %0.0f", $realtime)};
+    fail($sformatf("held command words loaded in ring reset at %0.0f ns: %s", $realtime, text));
   endfunction
 
   function automatic string reg_name(int unsigned address);
@@ -201,6 +223,9 @@ module reset_overtake_tb;
     end
   endtask
 
+  // segment shifted out ahead of the last command
+  logic [47:0] previous_segment;
+
   // One command from shift to response, with nothing else in the segment,
   // and an optional edge of rst_n or bist_en after its frame edge. The
   // response is shifted out with zeros after the 8-cycle wait.
@@ -209,6 +234,7 @@ module reset_overtake_tb;
     logic [47:0] command = {write, 3'b000, address[11:0], data};
     logic [47:0] shifted;
     ring_shift(command, shifted);
+    previous_segment = shifted;
     @(negedge ring_clk);
     ring_frame = 1;
     if (over != OVER_NONE)
@@ -359,33 +385,148 @@ module reset_overtake_tb;
     end
   endtask
 
+  // Case 4: writes framed while ring_rst_n is held, to CARRIER_FREQ 0 and
+  // schedule word 8 in turn. The first is shifted in before the reset and
+  // framed on its first edge, and the last is framed on its last edge. The
+  // frame then stays high for the two edges on which the port's
+  // synchronizer still holds the reset. The host keeps to the ring's wait
+  // after every frame, so that each write would land whole if the port
+  // took it.
+  function automatic int unsigned in_reset_address(int index);
+    return index % 2 == 0 ? REG_CARRIER_FREQ : REG_SCHED_WORD;
+  endfunction
+
+  function automatic logic [47:0] in_reset_command(int index);
+    int unsigned address = in_reset_address(index);
+    int unsigned data    = IN_RESET_DATA + index;
+    return {1'b1, 3'b000, address[11:0], data};
+  endfunction
+
+  task automatic frames_in_ring_reset();
+    logic [47:0] command;
+    logic [47:0] shifted;
+    int          sdo_high = 0;
+    real         reset_start;
+    ring_shift(in_reset_command(0), shifted);
+    @(negedge ring_clk);
+    ring_rst_n  = 0;
+    ring_frame  = 1;
+    reset_start = $realtime;
+
+    for (int index = 1; index < IN_RESET_WRITES; index++) begin
+      command = in_reset_command(index);
+      @(negedge ring_clk);
+      ring_frame = 0;
+      repeat (RESPONSE_CYCLES) @(posedge ring_clk);
+      for (int b = 47; b >= 0; b--) begin
+        @(negedge ring_clk);
+        sdo_high += ring_sdo !== 1'b0;
+        ring_sdi  = command[b];
+      end
+      @(negedge ring_clk);
+      sdo_high  += ring_sdo !== 1'b0;
+      ring_frame = 1;
+    end
+
+    @(negedge ring_clk);
+    sdo_high  += ring_sdo !== 1'b0;
+    ring_rst_n = 1;
+    info($sformatf("case 4, ring_rst_n held %0.0f ns: %0d writes framed, then %0d frames in the port's synchronizer",
+                   $realtime - reset_start, IN_RESET_WRITES, RING_SYNC_EDGES));
+    repeat (RING_SYNC_EDGES) @(negedge ring_clk);
+    ring_frame = 0;
+    ring_sdi   = 0;
+    repeat (RESPONSE_CYCLES) @(posedge ring_clk);
+    if (sdo_high != 0)
+      fail($sformatf("ring_sdo was not low at %0d falling edges of ring_clk in ring_rst_n", sdo_high));
+  endtask
+
+  task automatic read_after_ring_reset(int unsigned address, int unsigned expected);
+    int          status;
+    int unsigned value;
+    bit          allowed;
+    bit          landed = 0;
+    ring_access(0, address, 0, OVER_NONE, 0.0, status, value);
+    allowed = status == STATUS_DONE && value == expected;
+    for (int index = 0; index < IN_RESET_WRITES; index++)
+      landed |= in_reset_address(index) == address && value == IN_RESET_DATA + index;
+    info($sformatf("case 4, after ring_rst_n: %s reads status %0d data %08h %s", reg_name(address), status, value,
+                   allowed ? "ok" : "wrong"));
+    if (!allowed)
+      fail($sformatf("after ring_rst_n, %s reads status %0d data %08h, expected status 0 data %08h%s",
+                     reg_name(address), status, value, expected,
+                     landed ? " (a write framed in the reset landed)" : ""));
+  endtask
+
+  string verdict_note = "";
+
+  task automatic ring_reset_writes();
+    current_case = 4;
+    if (word_probes == 1)
+      info($sformatf("held command words watched by %s", word_probe_path));
+    else if (word_probes == 0 && $test$plusargs("flat_netlist")) begin
+      info("case 4: held command words not watched, since the netlist is flattened");
+      verdict_note = " (held command words not watched in a flattened netlist)";
+    end
+    else
+      fail($sformatf("the word probe is bound to %0d ring ports, expected 1", word_probes));
+
+    // The last access before the reset is a write, so that every field of
+    // the held words differs from the cleared segment.
+    reg_write(REG_CARRIER_FREQ, CARRIER_VALUE, STATUS_DONE);
+    reg_write(REG_SCHED_WORD, SCHED_OLD, STATUS_DONE);
+    reg_read(REG_CARRIER_FREQ, STATUS_DONE, CARRIER_VALUE);
+    reg_read(REG_SCHED_WORD, STATUS_DONE, SCHED_OLD);
+    reg_write(REG_SCHED_WORD, SCHED_OLD, STATUS_DONE);
+
+    frames_in_ring_reset();
+
+    // read-back of the old values
+    read_after_ring_reset(REG_CARRIER_FREQ, CARRIER_VALUE);
+    if (previous_segment !== 48'h0)
+      fail($sformatf("segment %012h shifted out first after ring_rst_n, expected zeros", previous_segment));
+    read_after_ring_reset(REG_SCHED_WORD, SCHED_OLD);
+
+    // accesses after the release
+    reg_write(REG_CARRIER_FREQ, CARRIER_AFTER, STATUS_DONE);
+    reg_read(REG_CARRIER_FREQ, STATUS_DONE, CARRIER_AFTER);
+    reg_write(REG_SCHED_WORD, SCHED_NEW, STATUS_DONE);
+    reg_read(REG_SCHED_WORD, STATUS_DONE, SCHED_NEW);
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
 
   function automatic string case_verdict(int number);
-    string name = number == 0 ? "start-up" : $sformatf("case %0d", number);
-    if (case_delays[number] == "")
-      return $sformatf("%s (%0d errors)", name, case_errors[number]);
-    return $sformatf("%s (%0d errors, overtaken at%s ns)", name, case_errors[number], case_delays[number]);
+    string name    = number == 0 ? "start-up" : $sformatf("case %0d", number);
+    string details = "";
+    if (case_delays[number] != "")
+      details = {details, ", overtaken at", case_delays[number], " ns"};
+    if (case_loads[number] != "")
+      details = {details, ", words loaded in ring reset at", case_loads[number], " ns"};
+    return $sformatf("%s (%0d errors%s)", name, case_errors[number], details);
   endfunction
 
   task automatic finish_run();
     string failed = "";
-    for (int number = 0; number <= 3; number++)
+    for (int number = 0; number <= CASES; number++)
       if (case_errors[number] != 0)
         failed = {failed, failed == "" ? "" : ", ", case_verdict(number)};
-    if (errors == 0)
-      $display("RESET_OVERTAKE PASS");
-    else begin
+    // The sign-off takes an extra bench's verdict from its last line
+    if (errors == 0) begin
+      $display("RESET_OVERTAKE PASS%s", verdict_note);
+      $display("BENCH PASS");
+    end else begin
       $display("RESET_OVERTAKE FAIL: %s", failed);
+      $display("BENCH FAIL");
       $error("%0d checks failed", errors);
     end
     $finish;
   endtask
 
   initial begin
-    info("ring responses overtaken by rst_n and bist_en");
+    info("ring responses overtaken by rst_n and bist_en, and frames in ring_rst_n");
     fork
       begin
         #(WATCHDOG_NS);
@@ -398,7 +539,59 @@ module reset_overtake_tb;
     read_overtaken(1, OVER_RESET);
     read_overtaken(2, OVER_BIST);
     refused_write_overtaken();
+    ring_reset_writes();
     finish_run();
   end
 
 endmodule
+
+// ============================================================================
+// Held command words in the ring port
+// ============================================================================
+
+// A load is judged by the reset as the edge of ring_clk saw it, so that a
+// load on the edge that releases the port's reset still counts as one in
+// reset.
+module ring_word_probe (
+  input logic        ring_clk,
+  input logic        ring_rst_n,
+  input logic        command_write,
+  input logic [11:0] command_addr,
+  input logic [31:0] command_data
+);
+
+  logic [44:0] held;
+  logic        reset_at_edge;
+  bit          reported = 0;
+  bit          primed   = 0;
+
+  function automatic string words(logic [44:0] value);
+    return $sformatf("write %b address %03h data %08h", value[44], value[43:32], value[31:0]);
+  endfunction
+
+  initial reset_overtake_tb.attach_word_probe($sformatf("%m"));
+
+  always @(posedge ring_clk)
+    reset_at_edge = ring_rst_n;
+
+  always @(command_write, command_addr, command_data) begin
+    // The first evaluation only takes the power-up value
+    if (primed && !reported && {command_write, command_addr, command_data} !== held &&
+        (ring_rst_n !== 1'b1 || reset_at_edge !== 1'b1)) begin
+      reported = 1;
+      reset_overtake_tb.words_loaded_in_reset($sformatf("%s became %s", words(held),
+                                                        words({command_write, command_addr, command_data})));
+    end
+    held   = {command_write, command_addr, command_data};
+    primed = 1;
+  end
+
+endmodule
+
+bind ring_port ring_word_probe u_word_probe (
+  .ring_clk      (ring_clk),
+  .ring_rst_n    (ring_rst_n),
+  .command_write (command_write),
+  .command_addr  (command_addr),
+  .command_data  (command_data)
+);

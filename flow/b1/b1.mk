@@ -2,14 +2,14 @@
 # b1.mk: revision B1, a metal-only change on revision B0
 # =============================================================================
 
-# B0's function with the response of a register access held through a core
-# reset or BIST hold (doc/spec.rst 19), made in metal on B0's routed
-# database. The RTL change is flow/b1/response_hold.patch, which C0's copy
+# B0's function with the registers that the ring crossing samples held
+# through a reset of their own domain (doc/spec.rst 19), made in metal on
+# B0's routed database. The RTL change is flow/b1/crossing_hold.patch, which C0's copy
 # carries too.
 
 B1_DIR      := build/b1
 B1_STAMPS   := build/b1/stamps
-B1_MEND     := flow/b1/response_hold.patch
+B1_MEND     := flow/b1/crossing_hold.patch
 B1_PATCH    := flow/b1/revision_b1.patch
 B1_BASE     := build/b1/base
 B1_SOURCE   := build/b1/src
@@ -176,11 +176,13 @@ b1-scripts: b1
 	  $(B1_SCRIPT_VARS)) || status=1; \
 	mkdir -p $(B1_CHECKS) && cp $(B0_DIR)/clock_report_slow.log $(B0_DIR)/clock_report_fast.log $(B1_CHECKS)/ || status=1; \
 	$(SPARE_CHECK) --limit 150 $(B1_RESULTS)/6_final.def $(SPARE_LEFS) || status=1; \
+	mkdir -p $(B0_DIR)/spares && $(call spare-def,$(B0_RESULTS)/2_floorplan.odb,$(B0_DIR)/spares/floorplan.def) || status=1; \
 	python3 checks/spare_list.py $(B1_RESULTS)/6_final.def $(B1_CHECKS)/spares.csv \
 	  --against $(B0_DIR)/spares/floorplan.def || status=1; \
 	$(MAKE) --no-print-directory tie-clusters TIE_DEF=$(B1_RESULTS)/6_final.def TIE_DIR=$(B0_DIR)/ties_b1 || status=1; \
 	$(MAKE) --no-print-directory -k pad-pitch b1-ir-maps b1-irq-netlist b1-bypass-netlist PAD_DEF=$(B1_RESULTS)/6_final.def || status=1; \
-	$(MAKE) --no-print-directory reset-overtake-netlist RESET_OVERTAKE_NETLIST=$(B1_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory reset-overtake-netlist RESET_OVERTAKE_NETLIST=$(B1_RESULTS)/6_final.v \
+	  OVERTAKE_NETLIST_DIR=$(B1_DIR)/reset_overtake || status=1; \
 	exit $$status
 
 b1-ir-maps:

@@ -21,8 +21,9 @@ C0_OUT      := $(SIGNOFF_OUT)/c0
 C0_STAMPS   := build/c0/stamps
 C0_CPUS     ?= 4-7
 
-# B0's outline, tie, spare and clock tree switches
-C0_SETTINGS := $(B0_SETTINGS)
+# B0's outline, tie, spare and clock tree switches, and B0's core side, so
+# that C0 lies in B0's die whatever its own cell count gives
+C0_SETTINGS := $(B0_SETTINGS) BRUBRU_COMPACT_CORE_SIDE=1372.14
 C0_DIE      := 2098
 
 C0_FLOORPLAN_INPUTS := $(B0_FLOORPLAN_INPUTS) flow/c0/config.mk
@@ -123,6 +124,8 @@ c0-scripts: c0
 	  PAD_DEF=$(C0_RESULTS)/6_final.def || status=1; \
 	$(MAKE) --no-print-directory c0-leaf-guard FLOW_CPUS=$(C0_CPUS) || status=1; \
 	$(MAKE) --no-print-directory -k c0-power-proof c0-mutant26-proof FLOW_CPUS=$(C0_CPUS) || status=1; \
+	$(MAKE) --no-print-directory reset-overtake-netlist RESET_OVERTAKE_NETLIST=$(C0_RESULTS)/6_final.v \
+	  OVERTAKE_NETLIST_DIR=$(C0_DIR)/reset_overtake || status=1; \
 	exit $$status
 
 # The idle ratio stands open in signoff/pending after three attempts

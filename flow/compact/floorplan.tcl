@@ -91,6 +91,13 @@ set utilization [b0_setting BRUBRU_UTILIZATION 0.70]
 set row_height  3.78
 set core_side [expr {round(sqrt(($cell_area + $macro_area) / $utilization) / $row_height) * $row_height}]
 
+# A revision laid out in the die of another takes its core side
+set given_side [b0_setting BRUBRU_COMPACT_CORE_SIDE 0]
+if {$given_side > 0} {
+  puts [format "floorplan: core side %.2f um given, %.2f um by the rule" $given_side $core_side]
+  set core_side $given_side
+}
+
 # The arrangement must fit: the north row of a schedule and a measurement
 # bank with room for the ring port between them, and the side column of the
 # loop-state stack: on the east edge under the measurement pair, at least a
