@@ -90,8 +90,9 @@ signoff-verdict = tail -n 1 $(2); grep -q '^SIGNOFF PASS' <(tail -n 1 $(2)) || \
 #   builds     (BUILD_CPUS): A0 and A1 on eight threads, then B0, B1 and C0
 #              on four;
 #   scripts    (SCRIPT_CPUS): each die's own scripts once its sign-off ends;
-#   patterns   (PATTERN_CPUS): the five revisions' patterns and their checks
-#              once the builds are done.
+#   patterns   (PATTERN_CPUS): A0's, B0's and C0's patterns and their checks
+#              once the builds are done, and A1's and B1's beside them on the
+#              script cores, each with four jobs.
 # The sign-offs of B0 and B1 are release runs (--release: the release bars,
 # nothing open); B1 is the part that ships. C0's release run is make
 # c0-release. Each sign-off and each lane runs to its end whatever another's
@@ -137,6 +138,7 @@ SCRIPTS_B0 = $(MAKE) --no-print-directory -k b0-scripts B0_CPUS=$(SCRIPT_CPUS)
 SCRIPTS_B1 = $(MAKE) --no-print-directory -k b1-scripts B0_CPUS=$(SCRIPT_CPUS)
 SCRIPTS_C0 = $(MAKE) --no-print-directory -k c0-scripts c0-power-trace C0_CPUS=$(SCRIPT_CPUS)
 PATTERN_VARS = DFT_CPUS=$(PATTERN_CPUS) DFT_JOBS=4 DFT_CHECK_CPUS="8 9 10 11"
+PATTERN2_VARS = DFT_CPUS=$(SCRIPT_CPUS) DFT_JOBS=4 DFT_CHECK_CPUS="12 13 14 12"
 
 signoff:
 	@rm -rf $(SIGNOFF_PARTS) && mkdir -p $(SIGNOFF_PARTS)
@@ -144,7 +146,7 @@ signoff:
 	@$(MAKE) --no-print-directory eco-source compact-source a1-source b0-source b1-source c0-source
 	@( $(call signoff-part,builds,$(MAKE) --no-print-directory compact a1 FLOW_CPUS=$(BUILD_CPUS) && \
 	     $(MAKE) --no-print-directory b0 B0_CPUS=$(B0_BUILD_CPUS) && \
-	     $(MAKE) --no-print-directory b1 B0_CPUS=$(B0_BUILD_CPUS) && \
+	     $(MAKE) --no-print-directory b1 B0_CPUS=$(B0_BUILD_CPUS) FLOW_CPUS=$(B0_BUILD_CPUS) FLOW_THREADS=4 && \
 	     $(MAKE) --no-print-directory c0 C0_CPUS=$(B0_BUILD_CPUS)); touch $(SIGNOFF_PARTS)/builds.done ) & \
 	( for die in release-1.0 release-1.1 A0 A1 B0 B1 C0; do \
 	    $(call signoff-wait,$$die); \
@@ -160,10 +162,11 @@ signoff:
 	  done ) & \
 	( $(call signoff-wait,builds); \
 	  $(call signoff-part,patterns-A0,$(MAKE) --no-print-directory dft-atpg dft-checks $(PATTERN_VARS)); \
-	  $(call signoff-part,patterns-A1,$(MAKE) --no-print-directory dft-atpg-a1 dft-checks-a1 $(PATTERN_VARS)); \
 	  $(call signoff-part,patterns-B0,$(MAKE) --no-print-directory dft-atpg-b0 dft-checks-b0 $(PATTERN_VARS)); \
-	  $(call signoff-part,patterns-B1,$(MAKE) --no-print-directory dft-atpg-b1 dft-checks-b1 $(PATTERN_VARS)); \
 	  $(call signoff-part,patterns-C0,$(MAKE) --no-print-directory dft-atpg-c0 dft-checks-c0 $(PATTERN_VARS)) ) & \
+	( $(call signoff-wait,builds); \
+	  $(call signoff-part,patterns-A1,$(MAKE) --no-print-directory dft-atpg-a1 dft-checks-a1 $(PATTERN2_VARS)); \
+	  $(call signoff-part,patterns-B1,$(MAKE) --no-print-directory dft-atpg-b1 dft-checks-b1 $(PATTERN2_VARS)) ) & \
 	$(call signoff-part,release-builds,$(MAKE) --no-print-directory final gds eco FLOW_CPUS=$(SIGNOFF_CPUS)); \
 	$(call signoff-die,release-1.0,release 1.0,signoff run $(SIGNOFF_CONFIG),$(SIGNOFF_OUT)/brubru); \
 	$(call signoff-die,release-1.1,release 1.1,signoff run $(ECO_CONFIG),$(SIGNOFF_OUT)/eco); \
