@@ -168,7 +168,7 @@ B1_SCRIPT_VARS  = RESULTS=$(B1_RESULTS) GDS_FILE=$(B1_GDS) CHECKS_DIR=$(B1_CHECK
   CLOCK_SPEF_SLOW=$(B1_OUT)/parasitics/slow_1p08V_125C.spef \
   CLOCK_SPEF_FAST=$(B1_OUT)/parasitics/fast_1p32V_m40C.spef
 
-.PHONY: b1-scripts b1-ir-maps b1-irq-netlist b1-bypass-netlist b1-views dft-atpg-b1 dft-checks-b1
+.PHONY: b1-scripts b1-spare-list b1-spare-list-bad-input b1-ir-maps b1-irq-netlist b1-bypass-netlist b1-views dft-atpg-b1 dft-checks-b1
 
 b1-scripts: b1
 	@status=0; \
@@ -177,13 +177,41 @@ b1-scripts: b1
 	mkdir -p $(B1_CHECKS) && cp $(B0_DIR)/clock_report_slow.log $(B0_DIR)/clock_report_fast.log $(B1_CHECKS)/ || status=1; \
 	$(SPARE_CHECK) --limit 150 $(B1_RESULTS)/6_final.def $(SPARE_LEFS) || status=1; \
 	mkdir -p $(B0_DIR)/spares && $(call spare-def,$(B0_RESULTS)/2_floorplan.odb,$(B0_DIR)/spares/floorplan.def) || status=1; \
-	python3 checks/spare_list.py $(B1_RESULTS)/6_final.def $(B1_CHECKS)/spares.csv \
-	  --against $(B0_DIR)/spares/floorplan.def || status=1; \
+	$(MAKE) --no-print-directory b1-spare-list b1-spare-list-bad-input || status=1; \
 	$(MAKE) --no-print-directory tie-clusters TIE_DEF=$(B1_RESULTS)/6_final.def TIE_DIR=$(B0_DIR)/ties_b1 || status=1; \
 	$(MAKE) --no-print-directory -k pad-pitch b1-ir-maps b1-irq-netlist b1-bypass-netlist PAD_DEF=$(B1_RESULTS)/6_final.def || status=1; \
 	$(MAKE) --no-print-directory reset-overtake-netlist RESET_OVERTAKE_NETLIST=$(B1_RESULTS)/6_final.v \
 	  OVERTAKE_NETLIST_DIR=$(B1_DIR)/reset_overtake || status=1; \
 	exit $$status
+
+# B1's spare list against B0's list at insertion must differ in the spares
+# that the change took (the ECO's map), their groups' tie nets and the
+# revision tie pair alone, and in each of those spares.
+b1-spare-list:
+	@mkdir -p $(B1_CHECKS)
+	@python3 checks/spare_list.py $(B1_RESULTS)/6_final.def $(B1_CHECKS)/spares.csv \
+	  --against $(B0_DIR)/spares/floorplan.def > $(B1_CHECKS)/spare_list.log; \
+	taken=$$(awk '/^ECO map/ { print $$5 }' $(B0_DIR)/b1/eco.log); \
+	test -n "$$taken" || { echo "SPARE LIST FAIL: no spare in $(B0_DIR)/b1/eco.log"; exit 1; }; \
+	allowed='u_core\.u_reg_file\.g_metal[^ ]*0[^ ]*\.u_option\.u_tie(hi|lo) '; \
+	for spare in $$taken; do \
+	  group=$${spare#spare_g}; group=$${group%%_*}; allowed="$$allowed|$$spare |spare_g$${group}_(low|high) "; \
+	  grep -q "^FAIL $$spare " $(B1_CHECKS)/spare_list.log || { echo "SPARE LIST FAIL: $$spare taken but not changed"; exit 1; }; \
+	done; \
+	if grep '^FAIL ' $(B1_CHECKS)/spare_list.log | grep -Ev "^FAIL ($$allowed)"; then \
+	  echo "SPARE LIST FAIL: B1 differs from B0's insertion beyond its change"; exit 1; fi; \
+	grep -q '^CHECK FAIL [0-9]* differences' $(B1_CHECKS)/spare_list.log || \
+	  { tail -n 5 $(B1_CHECKS)/spare_list.log; echo "SPARE LIST FAIL: no comparison with B0's insertion"; exit 1; }; \
+	echo "SPARE LIST PASS: $$(grep -c '^FAIL ' $(B1_CHECKS)/spare_list.log) differences from B0's insertion, all in the change ($$(echo $$taken) and the revision tie pair)"
+
+# Bad input: B0's own final DEF, in which the taken spares are unchanged
+b1-spare-list-bad-input:
+	@if $(MAKE) --no-print-directory b1-spare-list B1_RESULTS=$(B0_RESULTS) B1_CHECKS=$(B0_DIR)/checks_b1_bad \
+	    > $(B0_DIR)/b1_spare_list_bad.log 2>&1; then \
+	  cat $(B0_DIR)/b1_spare_list_bad.log; echo "b1-spare-list passed on B0's DEF"; false; \
+	elif grep -q '^SPARE LIST FAIL: spare_g[0-9]*_.* taken but not changed' $(B0_DIR)/b1_spare_list_bad.log; then \
+	  grep '^SPARE LIST FAIL' $(B0_DIR)/b1_spare_list_bad.log; echo "b1-spare-list failed on B0's DEF, as it must"; \
+	else cat $(B0_DIR)/b1_spare_list_bad.log; echo "b1-spare-list failed on B0's DEF for another reason"; false; fi
 
 b1-ir-maps:
 	mkdir -p $(B1_CHECKS)/ir
