@@ -19,8 +19,11 @@ from the plan of release 1.3, its stuck-at patterns, and R36 to R43 from
 the plan of release 1.4, the spare-cell base layers (revision A0) and the
 first metal-only change (revision A1), cases M1 to M5 among them. R44 to R49
 come from the plan of release 1.5, revision B0 of the compact die on new
-base layers in a smaller die, cases N1 to N5 among them. A cover marked
-open has no recorded run yet.
+base layers in a smaller die, cases N1 to N5 among them. R50 to R54 come
+from the plan of release 1.6, revision C0's power, cases P1 to P4 among
+them, and R55 and R56 from the review of release 1.7, the register ring's
+crossings held through a reset of either domain (revision B1 and C0), cases
+X1 and X2. A cover marked open has no recorded run yet.
 
 ==== ======================================================== ======== ====================================================== ==========================================
 No.  Failing case                                             Severity Fix or reason                                          Covered by
@@ -229,4 +232,15 @@ R54  SRAM clock and enable changes fail the proof and save    medium   SRAM cloc
      almost nothing (case P4)                                          pin in every cycle                                     c0-power-proof compares the macro pins in
                                                                                                                               every tick and passes (R19); bist-sim on
                                                                                                                               C0's routed netlist passes (R18, R19)
+R55  A core reset or BIST start after the acknowledge reloads high     The response gates open in the execute and respond     make reset-overtake and reset-overtake-c0
+     the unreset response from reset values, so an executed            cycles only (flow/b1/crossing_hold.patch), in B1 by    in make ci, and on B1's and C0's routed
+     read answers status 0 and data 0, and a refused schedule          metal on B0's spares and in C0's RTL; releases 1.0 to  netlists in make signoff; the bench fails
+     write status 0 (case X1)                                          B0 keep the fault, stated in interface.rst 4.3         on B0's RTL (reset-overtake-bad-input) and
+                                                                                                                              on a copy that lets the refused write land
+                                                                                                                              (R20)
+R56  A frame sent during a ring reset is accepted and loads   low      The command words load only outside a ring reset, in   case 4 of tests/reset_overtake_tb.sv
+     the command words that the core samples (case X2)                 the same patch and the same metal change; every        watches the held words in the ring reset
+                                                                       register that the other domain samples without a       on the RTL and fails on B0's; the sign-
+                                                                       synchronizer was checked (doc/spec.rst 19.2)           off's equiv proves B1's routed netlist
+                                                                                                                              equal to its RTL (R20)
 ==== ======================================================== ======== ====================================================== ==========================================

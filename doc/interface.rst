@@ -48,7 +48,8 @@ Pin                 Dir   Edge    Function
 =================== ===== ======= ==================================================
 
 In functional use ``test_mode``, ``scan_en`` and ``bist_en`` are low and
-``scan_in`` is ignored. ``scan_out`` is low outside test mode.
+``scan_in`` is ignored. ``scan_out`` is low outside test mode. ``tp_in``
+stays high and low for at least two ``core_clk`` periods (15.1 ns).
 
 2 Clocks and resets
 ===================
@@ -96,13 +97,25 @@ and 2 to 5 cycles apart when a pointer synchronizer resolves late. A sample
 that finds the 8-entry FIFO full is discarded and counted in
 ``SAMPLES_DROPPED``. This cannot happen while the core is running, because
 the core takes a sample whenever the FIFO is not empty. The core never takes
-samples in two cycles running. The write side opens two ``smp_clk`` edges
-after both resets are released. Samples already written when ``smp_rst_n``
+samples in two cycles running. The write side opens at the second
+``smp_clk`` edge after both resets have left their synchronizers, that is,
+at the later of the fourth ``smp_clk`` edge after ``smp_rst_n`` is released
+and the second ``smp_clk`` edge after the core leaves reset (two
+``core_clk`` edges after ``rst_n`` is released). The sample presented at
+that edge is the first counted. Samples already written when ``smp_rst_n``
 is asserted can still be delivered for up to 3 core cycles.
 
 ``SAMPLE_COUNT`` counts strobes since the core left reset. The sample stamp
 of a record is bits 23:0 of the count of the last sample of its epoch, the
 first strobe after reset being sample 0.
+
+The latency of a sample is seen in the record of an epoch that it ends.
+With ``core_clk`` at 133 MHz and ``smp_clk`` at 40.92 MHz, the epoch-end
+stamp (word 0) is 12 or 13 more than ``TIMEBASE`` in the core cycle in
+which the ``smp_clk`` edge that presented the sample falls, by the phase of
+the two clocks, and 1 more again where a synchronizer resolves late. The
+figures are from a simulation of the RTL of revision B1 (328 records at
+four phases of the clocks).
 
 4 Register ring
 ===============
@@ -119,11 +132,11 @@ with ``ring_sdo`` to the next ``ring_sdi``.
 
 A rising edge of ``ring_clk`` with ``ring_frame`` high latches the segment as
 a command and does not shift. The command is carried to the core, executed
-there, and its response is loaded into the segment. The segment does not
-shift while the command is in flight. The response is in place at most
-``RESPONSE_CYCLES`` = 8 ``ring_clk`` cycles after the frame edge, so the host
-must wait 8 cycles before it shifts the next segment. Bits shifted in during
-that wait are lost.
+there, and its response is loaded into the segment. The segment holds for
+exactly ``RESPONSE_CYCLES`` = 8 ``ring_clk`` edges after the frame edge,
+whether the response came sooner or not, and the response is in place by
+the eighth, so the host must wait 8 cycles before it shifts the next
+segment. Bits shifted in during that wait are lost.
 
 The command and response formats are given in the following table.
 
@@ -154,7 +167,14 @@ The status codes are: 0 done, 1 core in reset (also during memory BIST,
 except a read of ``BIST_RESULT``, see 10.1), 2 busy (schedule memory access
 while a bank swap is armed), 3 no register at the address. A write with
 status other than 0 changes nothing. The first response after
-``ring_rst_n`` is released is all zeros.
+``ring_rst_n`` is released is all zeros, and a frame sent while
+``ring_rst_n`` is asserted starts no command.
+
+A command that ``rst_n`` or the start of a memory test overtakes is
+answered with status 1 if the core had not executed it, and otherwise with
+its own result: status 0 and the data read, or status 2 for a refused
+schedule access. This holds in revisions B1 and C0; section 4.3 gives the
+answer of the earlier dies.
 
 4.2 Register map
 ----------------
@@ -177,8 +197,8 @@ Address  Name                      Type Reset        Contents
                                                      [23:16] index of the last slot of the frame
 0x009    ``IRQ_STATUS``            W1C  0            [0] record dropped, [1] overrun, [2] time pulse,
                                                      [3] bank swap done, [4] sample dropped,
-                                                     [5] memory test done (revisions A1, B0 and C0,
-                                                     see 11)
+                                                     [5] memory test done (revisions A1, B0, B1 and
+                                                     C0, see 11)
 0x00A    ``IRQ_ENABLE``            RW   0            same bits as ``IRQ_STATUS``
 0x00B    ``BIST_CTRL``             WO   0            [0] write 1 to start memory BIST
 0x00C    ``TIMEBASE``              RO   0            core cycles since the core left reset
@@ -207,8 +227,9 @@ Address  Name                      Type Reset        Contents
 
 RC counters count up, wrap at 2^32, and are cleared by a write of any value.
 A counter and ``SNAPSHOT_TIME`` refer to the cycle in which the access
-executes. An interrupt event in the cycle of its own W1C clear leaves the
-bit set.
+executes. A read of ``TIMEBASE`` or ``SAMPLE_COUNT`` returns the value two
+cycles after the access executes. An interrupt event in the cycle of its own
+W1C clear leaves the bit set.
 A lane's configuration registers are read only at its start, so they can
 be written while it runs for its next start. ``EPOCH_LEN`` is the exception:
 it is used as it stands at every sample. Lane registers of a lane number
@@ -230,7 +251,8 @@ Revision Release Base letter Metal number Value        Layers
 A0       1.4     A           0            0x0000_00A0  base layers with spare cells
 A1       1.4     A           1            0x0000_00A1  A0's base layers, metal and vias changed
 B0       1.5     B           0            0x0000_00B0  new base layers with spare cells, A1's function
-C0       1.6     C           0            0x0000_00C0  new base layers with spare cells, B0's function
+B1       1.7     B           1            0x0000_00B1  B0's base layers, metal and vias changed
+C0       1.7     C           0            0x0000_00C0  new base layers with spare cells, B1's function
 ======== ======= =========== ============ ============ ==============================================
 
 The base letter is a constant of the RTL. Each bit of the metal number is
@@ -238,11 +260,15 @@ taken from a pair of tie cells, so that a metal-only change can set it
 without touching the base layers. Releases 1.0 to 1.3 have no ``REVISION``
 register and answer a read of 0x00F with status 3.
 
-Revisions B0 and C0 have the pins and registers of A1. Their ports,
-register map, reset values and behaviour are those that this document gives
-for A1, cycle for cycle, and only the value of ``REVISION`` differs. C0
-differs from B0 in its clock gating alone, which changes its power and not
-its function.
+Revisions B0, B1 and C0 have the pins and registers of A1. Their ports,
+register map and reset values are those that this document gives for A1,
+and only the value of ``REVISION`` differs. B0 behaves as A1 cycle for
+cycle. B1 and C0 answer a command that ``rst_n`` or a memory test start
+overtakes after the core has executed it with the command's own result,
+as section 4.1 gives; in B0, A1, A0 and releases 1.0 to 1.3 such a command
+is answered with status 0 and data 0, and a refused schedule write among
+them with status 0, though it changed nothing. C0 differs from B1 in its
+clock gating alone, which changes its power and not its function.
 
 5 Lanes
 =======
@@ -278,7 +304,8 @@ carrier word, modulo 2^32, while the word is unchanged. A reload changes a
 word in the cycle in which it arrives, with no regard to strobes.
 
 A carry out of the code NCO is one half-chip tick. The half-chip position
-h counts ticks modulo 2046. The code generator is two 10-stage linear
+h counts ticks modulo 2046. A start position of 2046 or 2047 counts on as
+(h + 1) modulo 2046, to 1 or 2. The code generator is two 10-stage linear
 feedback shift registers, G1 with polynomial 1 + x^3 + x^10 and G2 with
 1 + x^2 + x^3 + x^6 + x^8 + x^9 + x^10 (in Fibonacci form, output of stage
 10, G1 starting at all ones and G2 at the seed), and the Gold chip is the
@@ -354,20 +381,22 @@ the history as it is.
 The sequencer counts sample strobes into slots of ``SCHED_TIMING`` [15:0]
 samples and slots into frames of last slot index + 1 slots. The schedule
 word of slot s is word s of the active bank, and bit p of it is the window
-of pseudolite p for every sample of slot s. Setting ``SCHED_CTRL`` [0]
-starts a frame at slot 0 with the next strobe. With ``SCHED_CTRL`` [1] set,
-a rising edge on ``tp_in`` restarts the frame at slot 0 with the first
-strobe at least 2 cycles after the synchronized edge. ``tp_in`` high when
-``rst_n`` is released counts as a rising edge.
+of pseudolite p for every sample of slot s. A change of ``SCHED_CTRL`` [0]
+from 0 to 1 starts a frame at slot 0 with the next strobe, and a write of
+1 while it is 1 does not. With ``SCHED_CTRL`` [1] set, a rising edge on
+``tp_in`` restarts the frame at slot 0 with the first strobe at least 2
+cycles after the synchronized edge. ``tp_in`` high when ``rst_n`` is
+released counts as a rising edge. ``SCHED_TIMING`` is written only while
+the sequencer is disabled.
 
 The host loads the inactive bank at 0x200 to 0x2FF and arms a swap by
 writing 1 to ``SCHED_CTRL`` [2]. At the next frame boundary the banks swap,
-``SCHED_CTRL`` [2] clears, [3] toggles and ``IRQ_STATUS`` [3] is set. With the
-sequencer disabled the swap takes effect at once. While a swap is armed,
-every schedule memory access is refused with status 2 and changes nothing,
-so the schedule handed over runs intact. The word of a slot is fetched one slot
-ahead, so a swap armed after the last slot of a frame has begun takes effect
-at the boundary after the next one.
+``SCHED_CTRL`` [2] clears, [3] toggles and ``IRQ_STATUS`` [3] is set. A
+restart by ``tp_in`` is a frame boundary, so an armed swap takes effect with
+it. With the sequencer disabled the swap takes effect at once. While a swap
+is armed, every schedule memory access is refused with status 2 and changes
+nothing, so the schedule handed over runs intact. A swap armed within one
+sample period of the frame boundary may take effect at the boundary after.
 
 8 Loop engine
 =============
@@ -484,12 +513,20 @@ were stored, which is the order in which their NCO loads completed.
 -----------------
 
 ``meas_clk`` is ``core_clk`` divided by 8 with a duty cycle of one half.
-It is low while ``rst_n`` is asserted.
+It is low while ``rst_n`` is asserted. From the start of a memory test
+until ``rst_n``, ``meas_clk`` and ``meas_valid`` are low, as while ``rst_n``
+is asserted (section 10). The start edge forces both low at once, so a byte
+in flight is lost and a ``meas_clk`` high phase is cut short, down to a
+runt pulse where the start edge is the one that raises ``meas_clk``.
+
 ``meas_data`` and ``meas_valid`` change only at the falling edge of
 ``meas_clk`` and are taken by the receiver at the rising edge. One byte is
 sent in each ``meas_clk`` cycle that ``meas_valid`` is high. A record's 48
 bytes are sent back to back, and the stream is idle (``meas_valid`` low) only
-when the FIFO is empty.
+when the FIFO is empty. A record that finds the writer and the FIFO empty
+sends its first byte at the ``meas_clk`` rising edge 13 to 20 core cycles
+after the start of the cycle of its NCO load stamp (word 1), by the phase of
+``meas_clk``. The figures are from the simulation of section 3.
 
 10 Memory BIST
 ==============
@@ -497,14 +534,39 @@ when the FIFO is empty.
 A rising edge of ``bist_en`` or a write of 1 to ``BIST_CTRL`` [0] starts a
 March C- test of all six SRAMs, both ports of the two-port macros, at the
 core clock: pass 0 runs through port A of all six macros, pass 1 through
-port B of the two two-port macros, about 5,120 cycles in all. The test runs
-once per ``rst_n``, and a second start is ignored. While it runs, and until
-the next ``rst_n``, every other core
-unit is held in reset, ring commands are answered with status 1 (except a
-read of ``BIST_RESULT`` from release 1.1, see 10.1) and the output is idle. ``bist_done`` rises when the test ends, and ``bist_fail``
-is high from the first mismatch. Both hold until ``rst_n``. The test
-overwrites every SRAM. From release 1.1 the register ``BIST_RESULT`` also
-says which read port failed (10.1).
+port B of the two two-port macros, 2,560 cycles each. The test runs once
+per ``rst_n``, and a second start is ignored. While it runs, and until the
+next ``rst_n``, every other core unit is held in reset, ring commands are
+answered with status 1 (except a read of ``BIST_RESULT`` from release 1.1,
+see 10.1) and the output is idle. ``bist_done`` rises when the test ends,
+and ``bist_fail`` is high from the first mismatch. Both hold until
+``rst_n``. The test overwrites every SRAM. From release 1.1 the register
+``BIST_RESULT`` also says which read port failed (10.1).
+
+The test starts at the third rising edge of ``core_clk`` after the rising
+edge of ``bist_en`` (the fourth where its synchronizer resolves late), or at
+the fourth after the start of the cycle in which the ``BIST_CTRL`` write
+executes (section 4.2), and ``bist_done`` rises at the 5,122nd edge after
+the start. The edge at which ``bist_done`` rises is given in the following
+table for each kind of start, counted in rising edges of ``core_clk``.
+
+=================== ===================================================================
+Start               Rise of ``bist_done``
+=================== ===================================================================
+``bist_en``         5,125th edge after the rising edge of ``bist_en`` (38.53 us at
+                    133 MHz), or the 5,126th where the synchronizer behind the pin
+                    resolves late, for an edge of ``bist_en`` close to a ``core_clk``
+                    edge
+``BIST_CTRL`` write 5,126th edge after the start of the cycle in which the write
+                    executes. From the pins, the 5,142nd or 5,143rd edge after the
+                    ``ring_clk`` edge that latches the frame of the write, by the phase
+                    of the two clocks at 133 MHz and 10 MHz, or the 5,144th where the
+                    request synchronizer resolves late
+=================== ===================================================================
+
+The counts are from the simulation of section 3, with 32 starts by
+``bist_en`` at eight points of the ``core_clk`` period and 32 by
+``BIST_CTRL``.
 
 The edge of ``bist_en`` is taken behind its synchronizer, which ``rst_n``
 clears, so a pin still high when ``rst_n`` is released starts the test
@@ -561,7 +623,7 @@ the ring.
 in ``IRQ_ENABLE``. It follows the core registers within 4 ``ring_clk``
 cycles, since it is driven from the ring domain.
 
-In revisions A1, B0 and C0 of the compact die, bit 5 of ``IRQ_STATUS`` is set
+In revisions A1, B0, B1 and C0 of the compact die, bit 5 of ``IRQ_STATUS`` is set
 at the first ``core_clk`` edge at which ``bist_done`` is high. The BIST hold
 keeps the register file in reset from the start of a test until ``rst_n``,
 so bit 5 of both registers and the flop behind ``irq`` are reset by
@@ -607,6 +669,7 @@ BIST started while lanes run                                        every unit b
                                                                     until ``rst_n``; SRAM contents lost
 ``BIST_RESULT`` read as the test ends                               ``DONE``, ``FAIL`` and the port bits appear in the
                                                                     same read; port bits are final once ``DONE`` reads 1
-``DUMPS_ACCEPTED`` read in the cycle of a grant                     the read returns the count including that grant
+``DUMPS_ACCEPTED`` read in the cycle of a grant                     the read returns the count without that grant,
+                                                                    which is counted from the next cycle
 Counter clear written in the cycle of an event                      the clear wins and the event is lost
 =================================================================== ===================================================

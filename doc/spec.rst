@@ -772,8 +772,9 @@ Run R15 gave A0 a test coverage of 96.54% with 2,468 patterns (230.9 ms at
 Release 1.5 is a cost-down base revision of the compact die, B0: revision
 A1's function, implemented again from synthesis with the area recovered at
 its causes, in a smaller die, with spare groups and the ``REVISION`` scheme
-of section 16. B0, signed off in run R17 (``runs/r17_release.rst``), is the
-part that ships, and A1 the previous revision.
+of section 16. B0, signed off in run R17 (``runs/r17_release.rst``), was
+the part that ships until release 1.7 changed its metal (revision B1,
+section 19).
 Releases 1.0 and 1.1 and revisions A0 and A1 keep their final DEFs, which
 ``make signoff`` compares with ``signoff/released_defs.sha256``.
 
@@ -1068,8 +1069,9 @@ synthesized and laid out again with tracking and idle power recovered at
 their causes, with spare groups and the ``REVISION`` scheme of section 16
 (0xC0). C0 is signed off in run R18 (``runs/r18_release.rst``). It meets
 its tracking and idle targets, but its idle cell power is 18.0% of its own
-tracking power against the limit of 15% (section 18.6), so B0 stays the
-part that ships and C0 is released as a revision with that miss listed.
+tracking power against the limit of 15% (section 18.6), so C0 is not the
+part that ships and is released as a revision with that miss listed.
+Release 1.7 builds C0 again with the crossing change of section 19.
 Releases 1.0 and 1.1 and revisions A0, A1 and B0 keep their final DEFs,
 which ``make signoff`` compares with ``signoff/released_defs.sha256``.
 
@@ -1082,7 +1084,9 @@ layout (section 18.5).
 18.1 Revision C0
 ----------------
 
-C0's RTL is B0's patched copy with two patches. The power change
+C0's RTL is B0's patched copy with three patches: from release 1.7 the
+crossing change of section 19.2 (``flow/b1/crossing_hold.patch``), then
+the power change and the revision patch. The power change
 (``flow/c0/power_c0.patch``, section 18.3) adds clock gates and moves
 existing gates behind others, and changes no register's function. The
 revision patch (``flow/c0/revision_c0.patch``) sets the base letter of
@@ -1190,22 +1194,24 @@ detector's history sets the blanking after a start.
 18.4 Proof and clock-edge bench
 -------------------------------
 
-The equivalence checker compares B0's RTL with B0's RTL carrying C0's
-power change (``flow/c0/power_c0.patch``) without the revision patch, so
-that the whole ``REVISION`` value reads 0xB0 in both designs (``make
+The equivalence checker compares the base of B1's RTL (B0's RTL with the
+crossing change of section 19.2) with that RTL carrying C0's power change
+(``flow/c0/power_c0.patch``), both without a revision patch, so that the
+whole ``REVISION`` value reads 0xB0 in both designs (``make
 c0-power-proof``, ``flow/c0/proof.mk``, in ``make ci`` and in C0's scripts
-of ``make signoff``). The proof is split by the files that the patch
-touches. Each unit that the patch changes is proved against B0's unit at
-the unit's ports, each lane with its index set in copies of both lane
-files, and C0's ``brubru_core.sv``, whose only change is the track gate, is
-proved at the core's ports with B0's units below it in both designs. Each
+of ``make signoff``). Release 1.6 ran the same proof against B0's RTL. The
+proof is split by the files that the patch touches. Each unit that the
+patch changes is proved against that base's unit at the unit's ports, each
+lane with its index set in copies of both lane files, and C0's
+``brubru_core.sv``, whose only change is the track gate, is proved at the
+core's ports with the base's units below it in both designs. Each
 part claims that, from any two power-ups, once its resets have been held
 low for 10 ticks of each of its clocks, its ports and the macro pins agree
 in every later tick whatever the inputs, with ``scan_en`` held low and, in
 the core part, ``test_mode`` as well. A unit that is equal at its ports for
-every input can take the place of B0's unit in the core, so the parts
-together give C0's core equal to B0's. The chip top and its pads are the
-same file in both revisions.
+every input can take the place of the base's unit in the core, so the
+parts together give C0's core equal to B1's but for ``REVISION``. The chip
+top and its pads are the same file in both revisions.
 
 In both designs of each part, every flip-flop clocked through a kit clock
 gate (``sg13g2_slgcp_1``) is first moved to the gate's root clock with a
@@ -1370,7 +1376,7 @@ lanes' 2.1 to 2.6 ns insertion. The sample capture, the FIFO, the pulse
 detector and the timebase run at the sample rate while parked (0.45 mW of
 flops), because the sample and drop counts are readable then and the
 detector's history sets the blanking after a start. The miss stands in
-``signoff/pending``, and B0 stays the part that ships.
+``signoff/pending``, and C0 is not the part that ships.
 
 18.7 Figures of C0
 ------------------
@@ -1433,3 +1439,110 @@ The north-west spare groups take their clocks from gates whose nearest
 registers lie 339 and 398 um away, as in B0, because no domain that closes
 while parked has registers in that corner: the pulse detector, the sample
 FIFO, the register file and the timebase there run while parked.
+
+19 Release 1.7
+==============
+
+Release 1.7 mends a fault of the register ring in the part that ships,
+revision B0, by a metal-only change on its routed layout (revision B1,
+``REVISION`` 0xB1), and carries the same RTL change into C0. B1 is the
+part that ships. Releases 1.0 and 1.1 and revisions A0, A1 and B0 keep
+their final DEFs, and they keep the fault.
+
+19.1 The fault
+--------------
+
+The register file loads ``response_status`` and ``response_data`` through
+two clock gates and the ring port samples them once it sees the
+acknowledge, so neither register has a reset. In B0 and every earlier die
+the gates' enables were ``(state == EXECUTE) | ~rst_n`` and
+``(state == RESPOND) | ~rst_n``. A core reset or BIST hold that came after
+the core had executed a command, and after the acknowledge had toggled in
+its commit state, therefore loaded both registers again in every core cycle
+from the reset state: the status from the decode of the reset registers
+(``schedule_armed`` clears, so a refused schedule access decodes as status
+0) and the data from reset values. The ring then answered the command with
+status 0 and data 0. With the frame edge at t = 0 on ``ring_clk`` at
+10 MHz, a read overtaken by ``rst_n`` between 150 and 375 ns, or by a
+``bist_en`` rise between 150 and 350 ns, answered status 0 and data 0, and
+a schedule write refused while a swap was armed answered status 0 though it
+changed nothing (``tests/reset_overtake_tb.sv`` on B0's RTL). The same
+reload let 34 segment flops of a running ring domain sample core flops that
+change one core edge after an asynchronous reset.
+
+19.2 Change
+-----------
+
+The RTL change (``flow/b1/crossing_hold.patch``) makes true the rule that
+no register that another domain samples without a synchronizer is loaded
+while its own domain is in reset. Every such register was checked, as in
+the following table.
+
+====================================== ======== ====================================================
+Registers                              Domain   Loads, in B1 and C0
+====================================== ======== ====================================================
+``response_status``, ``response_data`` core     in the execute and respond cycles of an access only;
+                                                the ``~rst_n`` terms of their gates are removed
+``command_write``, ``command_addr``,   ring     at an accepted frame outside a ring reset only, so
+``command_data``                                a frame during a ring reset loads nothing
+sample FIFO entries                    sample   on a write, which needs the core's synchronized
+                                                reset high and is closed by the sample reset
+FIFO pointers, drop toggle, BIST       each     asynchronous reset, so they hold their reset values
+levels and results, ``core_ready``,
+``irq_level``
+====================================== ======== ====================================================
+
+The request and acknowledge toggles pass two-stage synchronizers and are
+outside the rule. The request is cleared one ring cycle into a ring reset,
+which is its reset, and the acknowledge follows the request while the ring
+is in reset, in or out of a core reset, so that the two are equal when both
+domains run again and no stale command starts.
+
+19.3 Revision B1
+----------------
+
+B1 is B0's routed database with the change made in metal
+(``flow/b1/b1_change.tcl``, mapped by ``flow/compact/metal_eco.tcl`` as in
+section 16.3) and ``REVISION`` at 0xB1. B0's netlist formed each response
+gate's enable in an OR gate whose second input is the inverted core
+reset, so the gate's enable pin moves to the OR gate's decode input and
+the OR gate is left driving nothing. B0 formed the inverted ``accept`` of
+the command words in one OR gate and ``accept`` in one inverter, whose
+loads move to two spare cells, a NAND of ``accept`` and the ring reset and
+an inverter of it. The one gate input below them whose logic reaches the
+ring port's state moves back to B0's ``accept``. The net of ``REVISION``
+bit 0 takes the tie-high, as in A1. The change script finds every one of
+these cells from the registers and clock gates that it serves, and takes
+the ring reset from the branch of its buffer tree nearest the OR gate that
+has a load to spare under the fanout limit of 8. Its RTL is B0's copy with the change and the revision patch
+(``flow/b1/revision_b1.patch``), and ``make b1-synth`` synthesizes it as
+the reference of the sign-off's ``equiv``.
+
+The sign-off of B1 (``signoff/brubru_b1.toml``) holds B0's final DEF in its
+``frozen`` table with goals of zero cells added, removed, moved and
+resized, and runs the faulty-memory runs, the interrupt bench and the ring
+reset bench as extra benches. ``make b1-ci`` maps the change onto the placed
+B0 of every CI run and proves the result equal to B1's RTL, and B0's
+placed netlist without it must differ.
+
+19.4 Revision C0
+----------------
+
+C0's copy starts from B0's copy with the same change, so C0 carries it
+too; its power change and revision patch follow as in section 18.1, and its
+RTL proof compares it with that copy. C0 keeps B0's die by taking B0's core
+side (``BRUBRU_CORE_SIDE``), because with the change its own cell count
+gives one more row by the outline rule.
+
+19.5 Ring reset bench
+---------------------
+
+``tests/reset_overtake_tb.sv`` sweeps ``rst_n``, and separately a rise of
+``bist_en``, from the frame edge to past the response in 25 ns steps over a
+read of a register holding a non-zero value and over a schedule write
+refused while a swap is armed, and reads the schedule word back after the
+reset. Each response must be status 1 or the access's own result. It
+passes on B1's and C0's RTL and on B1's and C0's routed netlists, and fails
+on B0's RTL (``make reset-overtake-bad-input``). A copy of B1 whose
+schedule memory takes the refused write fails on the read-back alone
+(``make reset-overtake-landed-bad-input``).

@@ -331,7 +331,13 @@ BIST hold is masked, because its flop is on a chain.
 The ring port and the register file exchange the signals in the following
 table. Apart from ``core_ready``, none of them has an asynchronous reset, so
 that no reset of one domain changes a register that the other domain
-samples.
+samples. The command words and the response, which the other end takes
+without a synchronizer, load only while their own domain runs: the command
+words at a frame accepted outside a ring reset, and the response in
+the execute and respond cycles of an access, whose clock gates stay shut in
+a core reset or BIST hold. Releases 1.0 and 1.1 and revisions A0, A1 and B0
+do not follow this: their response gates open in reset and their ring
+accepts a frame in reset (``doc/spec.rst`` 19.1).
 
 ====================== ======== =========================================================
 Signal                 From     Meaning
