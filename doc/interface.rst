@@ -114,8 +114,8 @@ With ``core_clk`` at 133 MHz and ``smp_clk`` at 40.92 MHz, the epoch-end
 stamp (word 0) is 12 or 13 more than ``TIMEBASE`` in the core cycle in
 which the ``smp_clk`` edge that presented the sample falls, by the phase of
 the two clocks, and 1 more again where a synchronizer resolves late. The
-figures are from a simulation of the RTL of revision B1 (328 records at
-four phases of the clocks).
+figures are from run R20f, a simulation of the RTL of revision B1 at four
+phases of the clocks (``make interface-figures``).
 
 4 Register ring
 ===============
