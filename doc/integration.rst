@@ -33,29 +33,32 @@ spare cells as revision A0 and changes its metal as revision A1, in a
 2155 um die (section 6.6). Release 1.5 is revision B0, A1's function on new
 base layers in a 2098 um die (section 6.7), and release 1.6 revision C0,
 B0's function with its clock gating reworked for power, in B0's die and
-ring (section 6.8). B0 is the part that ships. The pins, supplies, clocks,
+ring (section 6.8). Release 1.7 is revision B1, B0 with the register
+ring's crossings held through a reset in a metal-only change, and C0 laid
+out again with the same change (sections 6.8 and 6.9). B1 is the part that
+ships. The pins, supplies, clocks,
 resets and test modes of all of them are those of release 1.0. The pad
 positions of release 1.3 are those of section 2.7, and B0's ring, which C0
 shares, is described in section 6.7. The figures of this datasheet are
 those of release 1.0 (R11) unless the following table gives release 1.1's
 (R12), 1.2's (R13), 1.3's (R14), 1.4's (R15, revision A1, whose figures
-equal A0's but where the table says otherwise), 1.5's (R17, revision B0)
-or 1.6's (R18, revision C0).
+equal A0's but where the table says otherwise), 1.5's (R17, revision B0),
+1.6's (R18, revision C0) or 1.7's (R20, revision B1).
 
-=============================== ================= ================= ================= ================= ================= ================= ================= ========================
-Figure                          Release 1.0 (R11) Release 1.1 (R12) Release 1.2 (R13) Release 1.3 (R14) Release 1.4 (R15) Release 1.5 (R17) Release 1.6 (R18) Source
-=============================== ================= ================= ================= ================= ================= ================= ================= ========================
-Die                             2348 um square    2348 um square    2125 um square    2148 um square    2155 um square    2098 um square    2098 um square    sign-off ``goals``
-Cells added by the ECO          none              391 (0 moved)     not an ECO        not an ECO        A1: 0 (26 spares) not an ECO        not an ECO        sign-off ``frozen``
-Flops                           8,897, all on     8,919; the 22 new 8,919, all on     9,239, all on     9,337 (98 spare)  8,993 (102 spare) 8,993 (102 spare) sign-off ``size``
-                                scan chains       ones on no chain  scan chains       scan chains       all on chains     all on chains     all on chains
-Worst setup slack, slow         +0.211 ns         +0.212 ns         +0.246 ns         +0.141 ns         +0.124 ns         +0.210 ns         +0.183 ns         sign-off ``slack``
-Worst hold slack, fast / slow   +0.055 / 0.122 ns +0.053 / 0.114 ns +0.055 / 0.187 ns +0.015 / 0.071 ns +0.070 / 0.262 ns +0.056 / 0.205 ns +0.090 / 0.303 ns sign-off ``slack``
-Idle / tracking cell power      2.590 / 18.639 mW 2.604 / 18.660 mW 2.427 / 19.031 mW 2.782 / 19.336 mW 2.512 / 19.772 mW 2.355 / 18.089 mW 2.089 / 11.596 mW ``make power-ratio``
-Virus power                     81.01 mW          81.05 mW          82.04 mW          82.49 mW          83.66 mW          77.26 mW          72.17 mW          sign-off ``power``
-Static IR drop, VDD / VSS       0.449% / 0.375%   0.449% / 0.375%   0.498% / 0.372%   0.513% / 0.364%   0.474% / 0.355%   0.464% / 0.325%   0.418% / 0.302%   sign-off ``ir``
-Stuck-at test coverage          none              none              none              96.28%            96.54% / 96.58%   96.29%            96.52%            ``make dft-atpg``
-=============================== ================= ================= ================= ================= ================= ================= ================= ========================
+=============================== ================= ================= ================= ================= ================= ================= ================= ================= ========================
+Figure                          Release 1.0 (R11) Release 1.1 (R12) Release 1.2 (R13) Release 1.3 (R14) Release 1.4 (R15) Release 1.5 (R17) Release 1.6 (R18) Release 1.7 (R20) Source
+=============================== ================= ================= ================= ================= ================= ================= ================= ================= ========================
+Die                             2348 um square    2348 um square    2125 um square    2148 um square    2155 um square    2098 um square    2098 um square    2098 um square    sign-off ``goals``
+Cells added by the ECO          none              391 (0 moved)     not an ECO        not an ECO        A1: 0 (26 spares) not an ECO        not an ECO        B1: 0 (2 spares)  sign-off ``frozen``
+Flops                           8,897, all on     8,919; the 22 new 8,919, all on     9,239, all on     9,337 (98 spare)  8,993 (102 spare) 8,993 (102 spare) 8,993 (102 spare) sign-off ``size``
+                                scan chains       ones on no chain  scan chains       scan chains       all on chains     all on chains     all on chains     all on chains     
+Worst setup slack, slow         +0.211 ns         +0.212 ns         +0.246 ns         +0.141 ns         +0.124 ns         +0.210 ns         +0.183 ns         +0.210 ns         sign-off ``slack``
+Worst hold slack, fast / slow   +0.055 / 0.122 ns +0.053 / 0.114 ns +0.055 / 0.187 ns +0.015 / 0.071 ns +0.070 / 0.262 ns +0.056 / 0.205 ns +0.090 / 0.303 ns +0.056 / 0.205 ns sign-off ``slack``
+Idle / tracking cell power      2.590 / 18.639 mW 2.604 / 18.660 mW 2.427 / 19.031 mW 2.782 / 19.336 mW 2.512 / 19.772 mW 2.355 / 18.089 mW 2.089 / 11.596 mW 2.355 / 18.089 mW ``make power-ratio``
+Virus power                     81.01 mW          81.05 mW          82.04 mW          82.49 mW          83.66 mW          77.26 mW          72.17 mW          77.26 mW          sign-off ``power``
+Static IR drop, VDD / VSS       0.449% / 0.375%   0.449% / 0.375%   0.498% / 0.372%   0.513% / 0.364%   0.474% / 0.355%   0.464% / 0.325%   0.418% / 0.302%   0.464% / 0.325%   sign-off ``ir``
+Stuck-at test coverage          none              none              none              96.28%            96.54% / 96.58%   96.29%            96.52%            96.30%            ``make dft-atpg``
+=============================== ================= ================= ================= ================= ================= ================= ================= ================= ========================
 
 2 Pads
 ======
@@ -332,11 +335,38 @@ Clock        Pad          Source           Period    Frequency Drives
 ============ ============ ================ ========= ========= =====================================
 
 ``core_clk``, ``smp_clk`` and ``ring_clk`` are mutually asynchronous, so the
-board needs no phase relation between them. Each is constrained with the
-default waveform (a duty cycle of one half) and with a clock uncertainty of
-225 ps for setup and 50 ps for hold (``constraints/clocks_func.sdc``). The
-specification gives no jitter or
-duty-cycle tolerance for the input clocks.
+board needs no phase relation between them. Each input clock is rated at a
+duty cycle of 50% and over the frequencies of the following table.
+
+============ ========= ==========================================================
+Clock        Highest   Lowest
+============ ========= ==========================================================
+``core_clk`` 133.0 MHz above twice the ``smp_clk`` frequency, so above 81.84 MHz
+                       with ``smp_clk`` at 40.92 MHz
+``smp_clk``  40.92 MHz not rated
+``ring_clk`` 10 MHz    not rated
+============ ========= ==========================================================
+
+The highest frequencies are those at which every functional and BIST path
+is timed (``constraints/clocks_func.sdc``). The core takes no samples in two
+cycles running (``doc/interface.rst`` section 3), so it drains the sample
+FIFO only while ``core_clk`` runs faster than twice ``smp_clk``. The
+specification sets no lower limit for ``smp_clk`` or ``ring_clk``, and none
+is rated. The figures of ``doc/interface.rst`` that relate two clocks, such
+as the strobe spacing and the latencies in core cycles, are those at the
+highest frequencies. The minimum reset lengths of section 4.1 cover three
+cycles of every clock that sees the reset, plus the synchronizers, at the
+highest frequencies, so a slower clock needs a longer reset by the same
+rule.
+
+The duty cycle of 50% is the default waveform with which every mode is
+timed, and no other duty cycle was analysed. Every register, clock gate and
+SRAM that the functional and BIST modes use takes the rising clock edge, so
+the clock uncertainty of 225 ps for setup and 50 ps for hold
+(``constraints/clocks_func.sdc``) acts on the rising edges alone and is no
+allowance for the duty cycle, which enters the timing only through the
+minimum pulse widths of the cells and SRAMs. No jitter tolerance is
+specified beyond that uncertainty.
 
 3.2 Forwarded meas_clk
 ----------------------
@@ -438,9 +468,12 @@ After the release, the first access follows these rules
   answered with status 1.
 * The response is in place at most 8 ``ring_clk`` cycles after the frame
   edge, so the host must wait 8 cycles before it shifts the next segment.
-* The sample FIFO opens its write side two ``smp_clk`` edges after both
-  ``rst_n`` and ``smp_rst_n`` are released. Samples sent before that are
-  discarded and not counted.
+* The sample FIFO opens its write side at the second ``smp_clk`` edge after
+  both resets have left their synchronizers, that is, at the later of the
+  fourth ``smp_clk`` edge after ``smp_rst_n`` is released and the second
+  ``smp_clk`` edge after the core leaves reset (two ``core_clk`` edges after
+  ``rst_n`` is released). The sample presented at that edge is the first
+  counted, and samples presented before it are discarded and not counted.
 
 A read of ``ID`` at address 0x000 is a suitable first access. Once the core
 has left reset it returns 0xB2B2_0006 with status 0.
@@ -489,6 +522,10 @@ BIST status  ``bist_done``, ``bist_fail``         out   none, bounded from the l
 static       ``test_mode``, ``scan_en``,          in    held by case analysis          none    none
              ``bist_en``
 ============ ==================================== ===== ============================== ======= =======
+
+``tp_in`` must stay high and low for at least two ``core_clk`` periods
+(15.1 ns), because a shorter pulse can fall between the edges of its
+synchronizer and be lost.
 
 The chip is left 13.4 ns of the sample period for the sample inputs, 36.1 ns
 of the ``meas_clk`` period for the measurement outputs, and 55 ns of the ring
@@ -597,8 +634,11 @@ branches of the tree.
 The BIST runs a March C- test of all six SRAMs at the core clock, both ports
 of the two-port macros included (``doc/interface.rst`` section 10). Pass 0
 runs through port A of all six macros and pass 1 through port B of the two
-two-port macros, about 5,120 cycles in all (about 38.5 us at 7.518 ns). The
-sequence is:
+two-port macros, 2,560 cycles each. ``bist_done`` rises at the 5,125th
+rising edge of ``core_clk`` after the rising edge of ``bist_en`` (38.53 us
+at 7.518 ns), or at the 5,126th where the synchronizer behind the pin
+resolves late, and ``doc/interface.rst`` section 10 gives the count for a
+start by ``BIST_CTRL``. The sequence is:
 
 1. With the chip out of reset as in section 4.2 and ``core_clk`` running,
    raise ``bist_en`` and keep it high, or write 1 to ``BIST_CTRL`` [0].
@@ -808,22 +848,23 @@ three corners, the netlist, the SDC of the four modes, and ``spares.csv``,
 which lists every spare cell and revision tie of B0 with its place for a
 later metal-only change.
 
-6.8 Revision C0 (release 1.6)
------------------------------
+6.8 Revision C0 (releases 1.6 and 1.7)
+--------------------------------------
 
-Release 1.6 builds the compact die as revision C0: B0's function at every
-port, cycle for cycle, in B0's die and pad ring (2098 um a side, the same
-60 pads in the same places), synthesized and laid out again with its clock
-gating reworked for power (``doc/spec.rst`` section 18). B0 stays the part
-that ships: C0 meets its tracking and idle power targets, but its idle cell
-power is above 15% of its own tracking power, a target that it misses
-(``doc/spec.rst`` 18.6).
+Revision C0 is the compact die laid out again with its clock gating
+reworked for power, in B0's die and pad ring (2098 um a side, the same 60
+pads in the same places, ``doc/spec.rst`` section 18). Release 1.6 built it
+with B0's function. Release 1.7 builds it again with B1's function, the
+register ring's crossings held through a reset (section 6.9), and C0 is
+not the part that ships: it meets its tracking and idle power targets, but
+its idle cell power is above 15% of its own tracking power, a target that
+it misses (``doc/spec.rst`` 18.6).
 
 C0 has the pins, supplies, clocks, resets, test modes, pin budgets and
 registers of B0, and B0's board netlist, package and bond plan serve it
-unchanged. A host tells the two apart by reading ``REVISION`` (0x00F),
-which returns 0x0000_00C0 in C0 and 0x0000_00B0 in B0 (``interface.rst``
-4.3). No other register, pin or timing tells them apart.
+unchanged. A host tells it apart by reading ``REVISION`` (0x00F), which
+returns 0x0000_00C0 in C0, 0x0000_00B1 in B1 and 0x0000_00B0 in B0
+(``interface.rst`` 4.3).
 
 A tester reads ``REVISION`` before the scan program, as for B0, and loads
 C0's program on a die that reads 0x0000_00C0. ``make dft-atpg-c0`` makes
@@ -832,13 +873,13 @@ checks them and writes the STIL program; as for B0, the program and the
 pattern files name the SHA-256 of the netlist that they were made on and
 fail on any other. The files lie in ``build/c0`` under the names that
 section 6.7 gives for B0, with C0 in place of B0, and the program is given
-in the following table, from release 1.6's run R18
-(``runs/r18_release.rst``).
+in the following table, from release 1.7's run R20
+(``runs/r20_release.rst``).
 
 ======== ======================================= ================= ================= ================= =================
 Revision STIL program                            Patterns          Test time         Test coverage     Netlist SHA-256
 ======== ======================================= ================= ================= ================= =================
-C0       ``dft_checks/stil/brubru_C0.stil``      2,433             219.2 ms          96.52%            ``93c0eeef...``
+C0       ``dft_checks/stil/brubru_C0.stil``      2,586             233.0 ms          96.41%            ``ad93d06b...``
 ======== ======================================= ================= ================= ================= =================
 
 ``make c0-views`` writes C0's hand-off views into ``build/views-c0``, as
@@ -846,6 +887,48 @@ section 8 describes, with ``spares.csv``, the list of C0's spare cells and
 revision ties with their places for a later metal-only change. A metal
 change of C0 passes its leaf guard, 0.216 ns as for B0, whose tree aim it
 shares (``doc/spec.rst`` 16.3).
+
+6.9 Revision B1 (release 1.7)
+-----------------------------
+
+Revision B1 is the part that ships. It is B0's base layers with a
+metal-only change (``doc/spec.rst`` section 19) that holds the register
+ring's crossings through a reset of either domain: a command that ``rst_n``
+or the start of a memory test overtakes after the core has executed it is
+answered with its own result, and a frame sent while ``ring_rst_n`` is
+asserted loads nothing into the command that the core takes
+(``interface.rst`` 4.1). Revisions B1 and C0 carry this change. Releases
+1.0 and 1.1 and revisions A0, A1 and B0 do not: on those dies such a command
+is answered with status 0 and data 0, or status 0 for a refused schedule
+write, so a host that asserts ``rst_n`` or starts a memory test with a
+command in flight must ignore that command's response and send the
+command again.
+
+B1 has B0's die, pad ring, pins, supplies, clocks, resets, test modes, pin
+budgets and registers, and B0's board netlist, package and bond plan serve
+it unchanged. A host tells it apart by reading ``REVISION`` (0x00F), which
+returns 0x0000_00B1 in B1 and 0x0000_00B0 in B0.
+
+A tester reads ``REVISION`` before the scan program and loads B1's program
+on a die that reads 0x0000_00B1. ``make dft-atpg-b1`` makes B1's stuck-at
+patterns on its routed netlist and ``make dft-checks-b1`` checks them and
+writes the STIL program, which names revision B1 and the SHA-256 of B1's
+routed netlist and fails on any other netlist, B0's among them. The files
+lie in ``build/b0`` under ``dft_b1`` and ``dft_checks_b1``, and the program
+is given in the following table, from release 1.7's run R20
+(``runs/r20_release.rst``).
+
+======== ========================================== ================= ================= ================= =================
+Revision STIL program                               Patterns          Test time         Test coverage     Netlist SHA-256
+======== ========================================== ================= ================= ================= =================
+B1       ``dft_checks_b1/stil/brubru_B1.stil``      2,341             211.0 ms          96.30%            ``3b4b8336...``
+======== ========================================== ================= ================= ================= =================
+
+``make b1-views`` writes B1's hand-off views into ``build/views-b1``, as
+section 8 describes. B1 takes two of B0's spare cells (groups 35 and 28),
+so a later metal-only change on B0's base layers starts from B1's final
+database and finds the remaining spares as ``make b0-views`` lists them,
+less those two.
 
 7 Power and IR drop
 ===================

@@ -1381,35 +1381,38 @@ detector's history sets the blanking after a start. The miss stands in
 18.7 Figures of C0
 ------------------
 
-C0's figures against B0's are given in the following table, from the work
-build's run R18w, whose final DEF the release run R18 reproduces
-(``runs/r18_release.rst``).
+C0's figures against B0's are given in the following table: release
+1.6's from the work build's run R18w, whose final DEF the release run R18
+reproduces (``runs/r18_release.rst``), and release 1.7's, with the
+crossing change of section 19, from the work runs R20d on the final DEF
+that R20 builds, and the power breakdown from R20's scripts
+(``runs/r20_release.rst``).
 
-================================= ==================== ==================== ====================
-Figure                            B0 (R17)             C0 (R18)             Target of C0
-================================= ==================== ==================== ====================
-Tracking cell power               18.089 mW            11.596 mW (-35.9%)   16.28 mW at most
-Idle cell power                   2.355 mW             2.089 mW (-11.3%)    2.237 mW at most
-Idle over tracking                13.0%                18.0%                15% at most (missed)
-Leakage (tracking run)            0.0122 mW            0.0123 mW            reported
-Virus power                       77.26 mW             72.17 mW             77.26 mW at most
-IR drop, VDD and VSS              0.464%, 0.325%       0.418%, 0.302%       1.6% at most
-Cell area                         919,924 um2          929,036 um2 (+0.99%) +1% at most
-Die                               4,401,604 um2        4,401,604 um2        B0's
-Setup, slow corner                +0.210 ns            +0.183 ns            0 or more
-Hold, fast corner, every mode     +0.056 ns            +0.090 ns            +0.070 ns or more
-Skew, slow and fast               0.524, 0.201 ns      0.509, 0.280 ns      0.6 ns at most
-Insertion, slow and fast          2.17, 0.92 ns        2.57, 1.10 ns        3.5 ns at most
-Hold buffers                      1.14% (944)          1.97% (2,139)        under 8%
-Clock tree cells                  1,854                2,002                
-Clock gates                       117                  127                  
-GatPoly and Metal2 density        15.50%, 35.27%       15.44%, 35.27%       the deck's
-Stuck-at test coverage            96.29%               96.52%               95% or more
-Patterns, test time at 25 MHz     2,375, 214.0 ms      2,433, 219.2 ms      
-Mutants, design bench alone       26 of 30, 19 of 20   25 of 30, 19 of 20   26 of 30 (missed)
-Farthest site from a spare group  142.9 um             142.9 um             150 um at most
-Tie clusters                      8 loads, 44.3 um     8 loads, 46.0 um     8 loads, 50 um
-================================= ==================== ==================== ====================
+================================= ==================== ==================== ==================== ====================
+Figure                            B0 (R17)             C0 (R18)             C0 (R20d)            Target of C0
+================================= ==================== ==================== ==================== ====================
+Tracking cell power               18.089 mW            11.596 mW (-35.9%)   11.415 mW (-36.9%)   16.28 mW at most
+Idle cell power                   2.355 mW             2.089 mW (-11.3%)    2.110 mW (-10.4%)    2.237 mW at most
+Idle over tracking                13.0%                18.0%                18.5%                15% at most (missed)
+Leakage (tracking run)            0.0122 mW            0.0123 mW            0.0123 mW            reported
+Virus power                       77.26 mW             72.17 mW             71.94 mW             77.26 mW at most
+IR drop, VDD and VSS              0.464%, 0.325%       0.418%, 0.302%       0.423%, 0.304%       1.6% at most
+Cell area                         919,924 um2          929,036 um2 (+0.99%) 928,976 um2 (+0.98%) +1% at most
+Die                               4,401,604 um2        4,401,604 um2        4,401,604 um2        B0's
+Setup, slow corner                +0.210 ns            +0.183 ns            +0.244 ns            0 or more
+Hold, fast corner, every mode     +0.056 ns            +0.090 ns            +0.086 ns            +0.070 ns or more
+Skew, slow and fast               0.524, 0.201 ns      0.509, 0.280 ns      0.399, 0.246 ns      0.6 ns at most
+Insertion, slow and fast          2.17, 0.92 ns        2.57, 1.10 ns        2.44, 1.07 ns        3.5 ns at most
+Hold buffers                      1.14% (944)          1.97% (2,139)        1.79% (1,957)        under 8%
+Clock tree cells                  1,854                2,002                1,914                
+Clock gates                       117                  127                  127                  
+GatPoly and Metal2 density        15.50%, 35.27%       15.44%, 35.27%       15.44%, 35.16%       the deck's
+Stuck-at test coverage            96.29%               96.52%               96.41%               95% or more
+Patterns, test time at 25 MHz     2,375, 214.0 ms      2,433, 219.2 ms      2,586, 233.0 ms      
+Mutants, design bench alone       26 of 30, 19 of 20   25 of 30, 19 of 20   25 of 30, 20 of 20   26 of 30 (missed)
+Farthest site from a spare group  142.9 um             142.9 um             142.9 um             150 um at most
+Tie clusters                      8 loads, 44.3 um     8 loads, 46.0 um     8 loads, 45.1 um     8 loads, 50 um
+================================= ==================== ==================== ==================== ====================
 
 At the release bars only the design's own bench counts for the mutants,
 and it catches 25 of the 30 drawn from C0's RTL against a bar of 26.
@@ -1546,3 +1549,34 @@ passes on B1's and C0's RTL and on B1's and C0's routed netlists, and fails
 on B0's RTL (``make reset-overtake-bad-input``). A copy of B1 whose
 schedule memory takes the refused write fails on the read-back alone
 (``make reset-overtake-landed-bad-input``).
+
+19.6 Figures of B1
+------------------
+
+B1's figures against B0's are given in the following table, from the work
+runs R20d on the final DEFs that release 1.7's run R20 builds
+(``runs/r20_release.rst``).
+
+================================= ==================== ==================== ====================
+Figure                            B0 (R17)             B1 (R20d)            Target
+================================= ==================== ==================== ====================
+Cells added, removed, moved,      not a change         0, 0, 0, 0           0
+resized against B0
+Nets routed again                 not a change         15                   the change's
+Setup slack, slow (func, bist)    +0.210 ns            +0.210 ns            0 or more
+Setup slack, capture and shift    +0.310, +0.662 ns    +0.310, +0.652 ns    0 or more
+Hold slack, fast and slow         +0.056, +0.205 ns    +0.056, +0.205 ns    0 or more
+Virus power, IR drop VDD          77.26 mW, 0.464%     77.26 mW, 0.464%     1.6% per rail
+Idle / tracking cell power        2.355 / 18.089 mW    2.355 / 18.089 mW    ratio 15% at most
+Skew, insertion (slow)            0.52 ns, 2.17 ns     0.52 ns, 2.17 ns     0.6 ns, 3.5 ns
+Stuck-at test coverage            96.29%               96.30%               95% or more
+Patterns, test time at 25 MHz     2,375, 214.0 ms      2,341, 211.0 ms
+Mutants, with the extra benches   28 of 30, 20 of 20   26 of 30, 20 of 20   26 of 30, 14 of 20
+================================= ==================== ==================== ====================
+
+At the release bars only the design's own bench counts for the mutants,
+and B1's work sign-off left mutant 26 undecided, as section 18.7 gives for
+C0, so B1's release mutant check stands in ``signoff/pending`` as a fault
+of the sign-off tool with ``make c0-mutant26-proof`` in its place: B1 and
+C0 have the same ring port.
+

@@ -74,6 +74,14 @@ R18r C0 at the release bars, R18's clone                  sign-off  +0.183      
 R19  release 1.6, six dies, clean, 6cc8455, B0 failed     sign-off  +0.183 (C0)    0        +0.090    0                  0        929,036         74.7% r19_release.rst
 R19b B0 at the release bars, R19's clone, 824a0ac         sign-off  +0.210         0        +0.056    0                  0        919,924         74.3% r19_release.rst
 R19r C0 at the release bars, R19's clone, 9119931         sign-off  +0.183         0        +0.090    0                  0        929,036         74.7% r19_release.rst
+R20b ring reset bench on B0's RTL: overtaken answers      RTL sim   -              -        -         -                  -        -               -     r20_release.rst
+R20w B1, first metal forms: fanout 9, mutant 26 open      sign-off  +0.210         0        +0.056    0 (ECO nets)       0        919,924         74.3% r20_release.rst
+R20w C0, first RTL form, 2,102 um die by the rule         floorplan -              -        -         -                  -        -               -     r20_release.rst
+R20w C0 in B0's die, first form: bench lines, record      sign-off  +0.155         0        +0.102    0                  0        929,010         74.7% r20_release.rst
+R20d B1, final change, sign-off with --record             sign-off  +0.210         0        +0.056    0 (ECO nets)       0        919,924         74.3% r20_release.rst
+R20d C0, final RTL, sign-off with --record                sign-off  +0.244         0        +0.086    0                  0        928,976         74.7% r20_release.rst
+R20f interface figures on B1's RTL                        RTL sim   -              -        -         -                  -        -               -     r20_release.rst
+R20  release 1.7, seven dies, clean, f09048f, B0 B1 fail  sign-off  +0.210 (B1)    0        +0.056    0 (ECO nets)       0        919,924         74.3% r20_release.rst
 ==== ==================================================== ========= ============== ======== ========= ================== ======== =============== ===== =======================
 
 The areas of R06 to R08 are the sign-off reports' own figures. R03 and R04

@@ -14,41 +14,29 @@ bypass of the SRAMs to it, 37,955 in revision A0 of release 1.4, to
 which the layout adds 1,225 spare cells, 35,831 in revision B0 of
 release 1.5, whose RTL drops 350 registers that hold no needed state, and
 35,883 in revision C0 of release 1.6, B0 with its clock gating reworked
-for power.
+for power. Release 1.7 changes B0 in metal alone as revision B1, which takes
+two of its spare cells to hold the register ring's crossings through a
+reset, and lays C0 out again with the same change.
 
-<img src="runs/brubru_c0_layout.png" width="360" alt="Routed compact die, revision C0">
+<img src="runs/brubru_b0_layout.png" width="360" alt="Routed compact die, revision B0, whose base layers revision B1 keeps">
 
-**Release 1.6 (revision C0) is commit `92abf1f`, recorded in run R18,
-and revision B0 (release 1.5, commit `4f1331e`) stays the part that ships.
-C0 is B0's function with its clock gating reworked at the causes that B0's
-power breakdown named (`doc/spec.rst` section 18, `runs/r18_release.rst`):
-its tracking cell power is 11.596 mW, 35.9% below B0's, and its idle cell
-power 2.089 mW, 11.3% below, with virus power, IR drop, hold at the fast
-corner (+0.090 ns in every mode, against B0's +0.056 ns), skew, insertion,
-density, coverage and the die within their targets. Its RTL is proved equal
-to B0's from reset (`make c0-power-proof`, by parts with the clock gates
-rewritten as load enables, `runs/r19_release.rst`). Two targets are
-missed and listed in `signoff/pending`: the idle power is 18.0% of the
-tracking power against 15% after three attempts, and at the release bars
-the design's own bench catches 25 of 30 mutants against 26, because the
-sign-off leaves mutant 26 (the ring port's done synchronizer without its
-first-stage reset) undecided, which the project's own proof shows
-equivalent (`make c0-mutant26-proof`, a `tool:` row). R18, `make signoff`
-from a clean checkout of `92abf1f`, passed in 161 minutes: all six dies
-SIGNOFF PASS (B0's as its `--release` run, C0's at the standard bars),
-the five released final DEFs unchanged, every script and pattern check
-passing, C0's power ratio open as listed; C0's `--release` run (R18r)
-fails its mutant check only. R19, `make signoff` from a clean checkout of
-`6cc8455`, which adds the proofs to C0's scripts, gave every final DEF of
-R18 and passed every part but B0's `--release` sign-off, whose mutant
-check left the same mutant 26 undecided (25 of 30), as it did in two
-reruns; R17 and R18 decided it with the same inputs, so B0's release
-mutant check is listed as a `tool:` row too. C0's `--release` run at
-`9119931` (R19r) fails on its mutant check alone, as R18r did.** Figures below are R18's,
-which R19 repeats (`runs/r18_release.rst`, `runs/r18_signoff.txt`,
-`runs/r19_signoff.txt`). `.ci/run` passed at `eacd8b2` in a fresh clone
-with an empty HOME, in 19 min 20 s (and at `824a0ac` in 22 min 15 s on
-seven cores beside a sign-off). The project builds six dies from one checkout:
+**Release 1.7 is commit `f09048f`, recorded in run R20, and revision B1 is
+the part that ships. It is not signed off at the release bars:** in R20's
+`make signoff` B0's and B1's `--release` sign-offs fail on their mutant
+check alone (`tool:` rows, below), and every other part passes. Every die up to B0 answers a register access
+that `rst_n` or a memory test start overtakes after the core has executed
+it from reset values (status 0 and data 0, or status 0 for a refused
+schedule write), because the register file's response gates were open in
+reset, and its ring port takes the command words of a frame sent during a
+ring reset (`doc/spec.rst` 19.1, found by `tests/reset_overtake_tb.sv`).
+B1 mends both in metal on B0's routed layout: two clock gate enable pins
+move, two spare cells gate the command words' load with the ring reset and
+`REVISION` reads 0xB1, with no cell added, removed, moved or resized
+(`doc/spec.rst` 19.3). C0 is laid out again with the same RTL change in
+B0's die. Releases 1.0 and 1.1 and revisions A0, A1 and B0 keep their final
+DEFs and the fault, which `doc/integration.rst` 6.9 tells a host how to
+meet. R20, `make signoff` from a clean checkout of `549e758` moved to `f09048f` before any script ran (`runs/r20_release.rst`, `runs/r20_signoff.txt`), gave releases 1.0 and 1.1 and A0, A1 and C0 SIGNOFF PASS, the five released final DEFs unchanged, B1's and C0's final DEFs equal to the work runs' R20d (`1d7863a9`, `81653180`), and B0's and B1's release sign-offs SIGNOFF FAIL on one item, the mutant check, where the sign-off left mutant 26 undecided (25 of 30 by the design bench against 26), which `make c0-mutant26-proof` proves equivalent on the ring port that B1 and C0 share. Every die's scripts and the five revisions' patterns passed, C0's idle ratio open as listed, and the run took 190 min 45 s. Figures below are R20's unless a column names another
+run. `.ci/run` passed at `34b61f3` in a fresh clone with an empty HOME, in 28 min 48 s on six cores beside two sign-offs; the later commits change `make signoff`'s lanes, B1's scripts and documents, which CI does not run. The project builds seven dies from one checkout:
 
 | Die | Release | What it is for | Outline | Build |
 |---|---|---|---|---|
@@ -56,8 +44,9 @@ seven cores beside a sign-off). The project builds six dies from one checkout:
 | 2,348 um die with the BIST ECO | 1.1 (`785774b`, R12) | release 1.0 with the `BIST_RESULT` register, an ECO on its routed layout | 5,513,104 um2 | `make eco` |
 | Compact die, revision A0 | 1.4 (R15) | the base layers: release 1.3's compact die with 49 spare cell groups for metal-only changes and a `REVISION` register, implemented from synthesis, with stuck-at patterns | 4,644,025 um2 | `make compact`, `make dft-atpg` |
 | Compact die, revision A1 | 1.4 (R15, R16c) | the previous revision, shipped until B0's release: A0 with bit 5 of `IRQ_STATUS` and `IRQ_ENABLE` (memory test done), made in metal only on A0's spares, with its own patterns | 4,644,025 um2 | `make a1`, `make dft-atpg-a1` |
-| Compact die, revision B0 | 1.5 (R17) | the part that ships, a cost-down base revision: A1's function with 350 registers fewer, implemented again from synthesis in a 2,098 um die with tie clusters, 51 spare groups, a clock tree aiming at 0.15 ns and `REVISION` 0xB0, with its own patterns | 4,401,604 um2 | `make b0`, `make dft-atpg-b0` |
-| Compact die, revision C0 | 1.6 (R18) | a base revision for power, not shipped (its idle ratio is over the limit): B0's function with an accumulator gate in each lane, root gates behind parents and gated registers that loaded in every cycle, in B0's die, `REVISION` 0xC0, with its own patterns | 4,401,604 um2 | `make c0`, `make dft-atpg-c0` |
+| Compact die, revision B0 | 1.5 (R17) | the base layers of the part that ships, shipped until B1's release: a cost-down base revision, A1's function with 350 registers fewer, implemented again from synthesis in a 2,098 um die with tie clusters, 51 spare groups, a clock tree aiming at 0.15 ns and `REVISION` 0xB0, with its own patterns | 4,401,604 um2 | `make b0`, `make dft-atpg-b0` |
+| Compact die, revision B1 | 1.7 (R20) | the part that ships: B0 with the register ring's crossings held through a reset, made in metal only on B0's spares, `REVISION` 0xB1, with its own patterns | 4,401,604 um2 | `make b1`, `make dft-atpg-b1` |
+| Compact die, revision C0 | 1.6 (R18), 1.7 (R20) | a base revision for power, not shipped (its idle ratio is over the limit): B0's function, from release 1.7 B1's, with an accumulator gate in each lane, root gates behind parents and gated registers that loaded in every cycle, in B0's die, `REVISION` 0xC0, with its own patterns | 4,401,604 um2 | `make c0`, `make dft-atpg-c0` |
 
 Revision B0 (`doc/spec.rst` section 17) is A1's function implemented
 again. A0's final DEF broken down by class and unit (`runs/r16_area_a0.rst`)
@@ -122,51 +111,99 @@ coverage figure or pattern.
 
 ## Targets and results
 
-Each figure names the run that measured it: R18 is release 1.6's run,
-whose C0 figures equal its work build's, R18w (`runs/r18_release.rst`),
-R17 release 1.5's run
+Each figure names the run that measured it: R20 is release 1.7's run,
+whose B1 and C0 figures equal those of its work runs R20d on the same
+final DEFs (`runs/r20_release.rst`), R17 release 1.5's run
 (`runs/r17_release.rst`, `runs/r17_signoff.txt`), R16c the release run of
-A1, R15 the release 1.4 run on revisions A0 and A1. C0's targets are set
-against B0 (`doc/spec.rst` 18.7).
+A1, R15 the release 1.4 run on revisions A0 and A1, whose A0 figures are
+A1's but where `runs/r15_revisions.rst` says otherwise. C0's targets are
+set against B0 (`doc/spec.rst` 18.7).
 
-| Target | Limit | Revision C0 (R18) | Revision B0 (R17) | Revision A1 (R15, R16c) | Revision A0 (R15) | Check |
+| Target | Limit | Revision B1 (R20) | Revision C0 (R20) | Revision B0 (R17) | Revision A1 (R15, R16c) | Check |
 |---|---|---|---|---|---|---|
-| Setup, every mode, slow corner, 5% OCV, 225 ps | 133 MHz (7.518 ns) | +0.183 ns worst (func, bist), +0.300 ns capture, +1.466 ns shift | +0.210 ns worst (func, bist), +0.310 ns capture, +0.662 ns shift | +0.124 ns worst (func, bist), +0.322 ns capture, +0.724 ns shift | +0.124 ns, +0.322 ns, +0.724 ns | sign-off `slack` |
-| Hold, every mode, slow and fast | 50 ps uncertainty | +0.090 ns fast in every mode, +0.303 ns slow | +0.056 ns fast, +0.205 ns slow | +0.070 ns fast, +0.262 ns slow | +0.070 ns, +0.262 ns | sign-off `slack` |
+| Setup, every mode, slow corner, 5% OCV, 225 ps | 133 MHz (7.518 ns) | +0.210 ns worst (func, bist), +0.310 ns capture, +0.652 ns shift | +0.244 ns worst (func, bist), +0.362 ns capture, +1.049 ns shift | +0.210 ns worst (func, bist), +0.310 ns capture, +0.662 ns shift | +0.124 ns worst (func, bist), +0.322 ns capture, +0.724 ns shift | sign-off `slack` |
+| Hold, every mode, slow and fast | 50 ps uncertainty | +0.056 ns fast, +0.205 ns slow | +0.086 ns fast in every mode, +0.302 ns slow | +0.056 ns fast, +0.205 ns slow | +0.070 ns fast, +0.262 ns slow | sign-off `slack` |
 | Loop dumps per 1,000 cycles | 1000 | 1000 | 1000 | 1000 | 1000 | bench `+test=workload` |
 | Dump to NCO reload | at most 11 cycles | 9 | 9 | 9 | 9 | bench `+test=workload` |
 | Dump wait for the grant | at most 5 cycles | 4 | 4 | 4 | 4 | bench `+test=workload` |
 | Samples lost | 0 | 0 | 0 | 0 | 0 | bench `+test=workload` |
-| Static IR drop at virus power | 1.6% per rail | 0.418% VDD, 0.302% VSS at 72.17 mW | 0.464% VDD, 0.325% VSS at 77.26 mW | 0.474% VDD, 0.355% VSS at 83.66 mW | 0.474%, 0.355% at 83.67 mW | sign-off `ir`, IR maps |
-| Idle cell power / full tracking | at most 15% | **18.0% (2.089 / 11.596 mW), missed, listed in `signoff/pending`** | 13.0% (2.355 / 18.089 mW, typical corner) | 12.7% (2.512 / 19.772 mW) | 12.7% (2.510 / 19.780 mW) | `power-ratio` |
-| Power against A1 | B0 no higher than A1 | C0 against B0: tracking at most 16.28 mW, idle at most 2.237 mW, virus at most 77.26 mW: 11.596, 2.089 and 72.17 mW, leakage 0.0123 mW | virus 77.26 mW, leakage 0.0121 mW, idle 2.355 mW, tracking 18.089 mW: all below A1's | 83.66 mW, 0.0131 mW, 2.512 mW, 19.772 mW | as A1 | sign-off `power`, `power-ratio` |
-| Insertion delay from the pad | at most 3.5 ns | 2.57 ns slow, 1.10 ns fast | 2.17 ns slow, 0.92 ns fast | 2.12 ns slow, 0.88 ns fast | 2.12 ns, 0.88 ns | `clock-report` |
-| Skew over every register and macro clock pin | at most 0.6 ns | 0.51 ns slow, 0.28 ns fast | 0.52 ns slow, 0.20 ns fast | 0.30 ns slow, 0.09 ns fast | 0.30 ns, 0.09 ns | `clock-report` |
-| Hold buffers | under 8% of cell area | 1.97% (2,139 cells) | 1.14% (944 cells) | 0.90% (765 cells) | 0.90% (765 cells) | `clock-report` |
-| Cell area, all dies counted by one rule | B0 at least 5% below A0 | 929,036 um2, 0.99% above B0 (limit 1%) | 919,924 um2, 5.32% below A0 | 971,588 um2 | 971,588 um2 | `checks/area_report.py`, sign-off `placement` |
-| Die area | B0 at least 5% below A0 (at most 4,411,800 um2); A0 at most 4,644,025 um2 | B0's: 4,401,604 um2 | 4,401,604 um2 (2,098 um square), 5.22% below A0 | 4,644,025 um2 (2,155 um square) | 4,644,025 um2 | sign-off `goals` |
-| Utilization of the core | as high as routing and timing allow (B0); 70% (A0) | 74.74% routed | 73.84% at the floorplan, 74.26% routed | as A0 | 69.97% at the floorplan, 71.01% routed | floorplan check, sign-off `size` |
-| Pad pitch | at least a pad width, no supply pad abutting | as B0 | 102 um north, east, west; 81 um south | 106 um, 83 um south | as A1 | `pad-pitch` |
-| Tie cells | at most 8 loads within 50 um (B0) | largest fanout 8, farthest load 46.0 um | 1,660 ties (916 for flop resets, 732 for SRAM inputs), largest fanout 8, farthest load 44.3 um | one tie for about 4.4 loads, no rule | as A1 | `tie-clusters` |
-| Spare cells | about 2% of the cell area; every site within 160 um of a group, B0 within 150 um | 51 groups as B0, farthest site 142.9 um | 51 groups, 18,044 um2 (1.96%) | as A0, 26 spares taken | 49 groups, 17,337 um2 (1.87%), at most 159.1 um | `spare-distance`, `spare-list` |
-| Metal-only change | base layers kept, no cell added, removed, moved or resized | not a change; leaf guard 0.216 ns, worst leaf 0.152 ns | not a change | frozen: 0, 0, 0, 0; 62 nets rerouted | not a change | sign-off `frozen`, `goals` |
-| Global-route overflow | none before detailed routing | none | none short of tracks | rerouted nets only, 0 | 0 | flow logs |
-| DRC, LVS, antennas, density | clean | 0 markers, LVS clean; GatPoly 15.44%, Metal2 35.27% global | 0 markers, LVS clean; GatPoly 15.50%, Metal2 35.27% global | 0 markers, LVS clean; GatPoly 15.40%, Metal2 35.32% global | 0 markers, LVS clean; GatPoly 15.40%, Metal2 35.33% | sign-off `drc`, `lvs`, `antenna`; `checks/density_report.py` |
-| Kit's extra DRC rules | markers classed | 4,486 markers, all inside kit cells or where they abut, each shown by a reference, C0's south edge among them (R18x) | 4,486 markers, all inside kit cells or where kit cells abut, each shown by a reference layout of kit cells alone, B0's south edge among them (R17x) | 4,438 markers, all inside kit cells or where kit cells abut (R16b) | not run | `drc-extra-a1`, `drc-classes-a1`, `drc-extra-b0`, `drc-reference-b0-south`, `drc-classes-b0` |
-| Filler width, spacing and GatPoly end cap (kit's extra rules) | clean | 15 of 15 rules clean | 15 of 15 rules clean, GFil.j among them | 14 of 14 rules clean | 14 of 14 | `fill-rules` |
-| Signal routing layers | Metal1 to Metal5 | none above Metal5 | none above Metal5 | none above Metal5 | 0 of 47,177 nets above Metal5 | `signal-layers` |
-| Scan shift, four chains at 25 MHz | every flop, every bit through | 8,993 flops, 0 wrong | 2,249 + 2,248 x 3 (8,993 with the 102 spare flops), 0 wrong | 2,335 + 2,334 x 3 (9,337 with the spares), 0 wrong | the same | `scan-sim` |
-| Stuck-at test coverage | at least 95% | 96.52% (fault coverage 91.53%), 2,433 patterns, 219.2 ms at 25 MHz | 96.29% (fault coverage 91.22%), 2,375 patterns, 214.0 ms at 25 MHz | 96.58% (fault coverage 91.66%), 2,587 patterns, 242.0 ms at 25 MHz | 96.54% (fault coverage 91.59%), 2,468 patterns, 230.9 ms at 25 MHz | `dft-atpg`, `dft-atpg-a1`, `dft-atpg-b0` |
-| Pattern checks on the routed netlist | every pattern's responses, 1,000 sampled faults, bad files, netlist checksum | 21,923,763 bits, 1,000 of 1,000 faults fail their pattern, bad files fail | 21,401,125 bits, 1,000 of 1,000 faults fail their pattern, bad files and files of another netlist fail | 24,201,385 bits, 1,000 of 1,000 faults fail their pattern, bad files and files of another netlist fail | 23,088,140 bits, 1,000 of 1,000 | `dft-checks`, `dft-checks-a1`, `dft-checks-b0` |
-| Memory BIST on the routed netlist | every read port tested and named | fault-free run and 13 stuck-bit runs pass | fault-free run and 12 stuck-bit runs pass | the same | the same | `bist-sim` |
-| Memory-test-done interrupt | set at the end of a test, survives the hold, cleared by `rst_n` | passes on the RTL and the routed netlist, `REVISION` 0xC0 | passes on the RTL and the routed netlist, `REVISION` 0xB0 | passes on the RTL and the routed netlist | fails on bit 5, as it must | `irq-bench`, `b0-irq-netlist` |
-| Memory bypass in test mode | each port's read data is its bypass register | passes on the RTL and, by the netlist's own names, on the routed netlist | passes on the RTL; **cannot run on the routed netlist** (listed miss) | RTL only | RTL only | `bypass-sim`, `b0-benches`, `b0-bypass-netlist` |
+| Static IR drop at virus power | 1.6% per rail | 0.464% VDD, 0.325% VSS at 77.26 mW | 0.423% VDD, 0.304% VSS at 71.94 mW | 0.464% VDD, 0.325% VSS at 77.26 mW | 0.474% VDD, 0.355% VSS at 83.66 mW | sign-off `ir`, IR maps |
+| Idle cell power / full tracking | at most 15% | 13.0% (2.355 / 18.089 mW) | **18.5% (2.110 / 11.415 mW), missed, listed in `signoff/pending`** | 13.0% (2.355 / 18.089 mW, typical corner) | 12.7% (2.512 / 19.772 mW) | `power-ratio` |
+| Power against A1 | B0 no higher than A1 | as B0: virus 77.26 mW, leakage 0.0121 mW, idle 2.355 mW, tracking 18.089 mW | C0 against B0: tracking at most 16.28 mW, idle at most 2.237 mW, virus at most 77.26 mW: 11.415, 2.110 and 71.94 mW, leakage 0.0123 mW | virus 77.26 mW, leakage 0.0121 mW, idle 2.355 mW, tracking 18.089 mW: all below A1's | 83.66 mW, 0.0131 mW, 2.512 mW, 19.772 mW | sign-off `power`, `power-ratio` |
+| Insertion delay from the pad | at most 3.5 ns | 2.17 ns slow, 0.92 ns fast | 2.44 ns slow, 1.07 ns fast | 2.17 ns slow, 0.92 ns fast | 2.12 ns slow, 0.88 ns fast | `clock-report` |
+| Skew over every register and macro clock pin | at most 0.6 ns | 0.52 ns slow, 0.20 ns fast | 0.40 ns slow, 0.25 ns fast | 0.52 ns slow, 0.20 ns fast | 0.30 ns slow, 0.09 ns fast | `clock-report` |
+| Hold buffers | under 8% of cell area | 1.14% (944 cells) | 1.79% (1,957 cells) | 1.14% (944 cells) | 0.90% (765 cells) | `clock-report` |
+| Cell area, all dies counted by one rule | B0 at least 5% below A0 | B0's: 919,924 um2 (two spares taken) | 928,976 um2, 0.98% above B0 (limit 1%) | 919,924 um2, 5.32% below A0 | 971,588 um2 | `checks/area_report.py`, sign-off `placement` |
+| Die area | B0 at least 5% below A0 (at most 4,411,800 um2); A0 at most 4,644,025 um2 | B0's: 4,401,604 um2 | B0's: 4,401,604 um2, by B0's core side | 4,401,604 um2 (2,098 um square), 5.22% below A0 | 4,644,025 um2 (2,155 um square) | sign-off `goals` |
+| Utilization of the core | as high as routing and timing allow (B0); 70% (A0) | B0's: 74.26% routed | 74.74% routed | 73.84% at the floorplan, 74.26% routed | as A0 | floorplan check, sign-off `size` |
+| Pad pitch | at least a pad width, no supply pad abutting | as B0 | as B0 | 102 um north, east, west; 81 um south | 106 um, 83 um south | `pad-pitch` |
+| Tie cells | at most 8 loads within 50 um (B0) | largest fanout 8, farthest load within 50 um, as B0 | largest fanout 8, farthest load 45.1 um | 1,660 ties (916 for flop resets, 732 for SRAM inputs), largest fanout 8, farthest load 44.3 um | one tie for about 4.4 loads, no rule | `tie-clusters` |
+| Spare cells | about 2% of the cell area; every site within 160 um of a group, B0 within 150 um | B0's 51 groups less two spares, farthest site 142.9 um; differs from B0's insertion in the change alone | 51 groups as B0, farthest site 142.9 um | 51 groups, 18,044 um2 (1.96%) | as A0, 26 spares taken | `spare-distance`, `spare-list` |
+| Metal-only change | base layers kept, no cell added, removed, moved or resized | frozen: 0, 0, 0, 0; 15 nets rerouted; 2 spares taken, 12 pins moved, one tie net | not a change; leaf guard 0.216 ns, worst leaf 0.152 ns | not a change | frozen: 0, 0, 0, 0; 62 nets rerouted | sign-off `frozen`, `goals` |
+| Global-route overflow | none before detailed routing | rerouted nets only, 0 | none | none short of tracks | rerouted nets only, 0 | flow logs |
+| DRC, LVS, antennas, density | clean | 0 markers, LVS clean, no antenna violation; GatPoly 15.50%, Metal2 35.27% global | 0 markers, LVS clean; GatPoly 15.44%, Metal2 35.16% global | 0 markers, LVS clean; GatPoly 15.50%, Metal2 35.27% global | 0 markers, LVS clean; GatPoly 15.40%, Metal2 35.32% global | sign-off `drc`, `lvs`, `antenna`; `checks/density_report.py` |
+| Kit's extra DRC rules | markers classed | not run | not run on this layout (R18x on release 1.6's) | 4,486 markers, all inside kit cells or where kit cells abut, each shown by a reference layout of kit cells alone, B0's south edge among them (R17x) | 4,438 markers, all inside kit cells or where kit cells abut (R16b) | `drc-extra-a1`, `drc-classes-a1`, `drc-extra-b0`, `drc-reference-b0-south`, `drc-classes-b0` |
+| Filler width, spacing and GatPoly end cap (kit's extra rules) | clean | 15 of 15 rules clean | 15 of 15 rules clean | 15 of 15 rules clean, GFil.j among them | 14 of 14 rules clean | `fill-rules` |
+| Signal routing layers | Metal1 to Metal5 | none above Metal5 | none above Metal5 | none above Metal5 | none above Metal5 | `signal-layers` |
+| Scan shift, four chains at 25 MHz | every flop, every bit through | 8,993 flops, 0 wrong | 8,993 flops, 0 wrong | 2,249 + 2,248 x 3 (8,993 with the 102 spare flops), 0 wrong | 2,335 + 2,334 x 3 (9,337 with the spares), 0 wrong | `scan-sim` |
+| Stuck-at test coverage | at least 95% | 96.30% (fault coverage 91.22%), 2,341 patterns, 211.0 ms at 25 MHz | 96.41% (fault coverage 91.42%), 2,586 patterns, 233.0 ms at 25 MHz | 96.29% (fault coverage 91.22%), 2,375 patterns, 214.0 ms at 25 MHz | 96.58% (fault coverage 91.66%), 2,587 patterns, 242.0 ms at 25 MHz | `dft-atpg`, `dft-atpg-a1`, `dft-atpg-b0` |
+| Pattern checks on the routed netlist | every pattern's responses, 1,000 sampled faults, bad files, netlist checksum | 21,094,751 bits, 1,000 of 1,000 faults fail their pattern, bad files and files of another netlist fail | 23,302,446 bits, 1,000 of 1,000 faults fail their pattern, bad files fail | 21,401,125 bits, 1,000 of 1,000 faults fail their pattern, bad files and files of another netlist fail | 24,201,385 bits, 1,000 of 1,000 faults fail their pattern, bad files and files of another netlist fail | `dft-checks`, `dft-checks-a1`, `dft-checks-b0` |
+| Memory BIST on the routed netlist | every read port tested and named | fault-free run and 13 stuck-bit runs pass | fault-free run and 14 stuck-bit runs pass | fault-free run and 12 stuck-bit runs pass | the same | `bist-sim` |
+| Memory-test-done interrupt | set at the end of a test, survives the hold, cleared by `rst_n` | passes on the RTL and the routed netlist, `REVISION` 0xB1 | passes on the RTL and the routed netlist, `REVISION` 0xC0 | passes on the RTL and the routed netlist, `REVISION` 0xB0 | passes on the RTL and the routed netlist | `irq-bench`, `b0-irq-netlist` |
+| Memory bypass in test mode | each port's read data is its bypass register | passes on the RTL and, by the netlist's own names, on the routed netlist | passes on the RTL and, by the netlist's own names, on the routed netlist | passes on the RTL; **cannot run on the routed netlist** (listed miss) | RTL only | `bypass-sim`, `b0-benches`, `b0-bypass-netlist` |
 | Control outputs after reset, four-state | no X | none | none | none | none | `xreset-sim` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide, over 50 um | no violation | no violation | no violation | no violation | `tm2-spacing` |
-| Mutants caught | 26 of 30, 14 of 20 in control | **25 of 30 by the design bench (bar 26, missed at `--release`; mutant 26 undecided by the sign-off, proved equivalent by `make c0-mutant26-proof`, a `tool:` row)**, 26 of 30 with the faulty-memory runs; 19 of 20 in control | 26 of 30 by the design bench (R17, R18; **25 of 30 in R19 with mutant 26 undecided, a `tool:` row**); 19 of 20 in control | 28 of 30 with the extra benches, 27 of 30 at `--release` (R16c); 19 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
-| Equivalence | proved | routed netlist against C0's RTL; C0's RTL against B0's RTL from reset, by parts with the clock gates as load enables (R19) | routed netlist against B0's RTL; B0's RTL area change against A1's RTL from reset | routed netlist against A1's synthesized RTL; the change on CI's placed spares against A1's RTL | placed and routed netlists against A0's RTL | sign-off `equiv`, `make b0-area-proof`, `make ci` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 with the extra benches, **25 of 30 by the design bench (bar 26, mutant 26 undecided, a `tool:` row)**; 20 of 20 in control | 26 of 30 with the extra benches, 25 of 30 by the design bench (bar 26, missed at `--release`, a `tool:` row); 20 of 20 in control | 26 of 30 by the design bench (R17, R18; **25 of 30 in R19 with mutant 26 undecided, a `tool:` row**); 19 of 20 in control | 28 of 30 with the extra benches, 27 of 30 at `--release` (R16c); 19 of 20 | sign-off `mutants` |
+| Equivalence | proved | routed netlist against B1's RTL; B1's change on CI's placed B0 against B1's RTL (`make b1-ci`) | routed netlist against C0's RTL; C0's RTL against B1's base from reset, by parts with the clock gates as load enables | routed netlist against B0's RTL; B0's RTL area change against A1's RTL from reset | routed netlist against A1's synthesized RTL; the change on CI's placed spares against A1's RTL | sign-off `equiv`, `make b0-area-proof`, `make ci` |
 
 ## Closed and open
+
+Closed in release 1.7 (R20, from a clean checkout): B1, B0 with the register ring's
+crossings held through a reset in a metal-only change, passes its sign-off
+with B0's final DEF in its `frozen` table (0 cells added, removed, moved or
+resized; 15 nets rerouted), the sign-off's `equiv` of its routed netlist
+against B1's RTL and the project's own equivalence of the change on CI's
+placed B0 (`make b1-ci`, with B0 without the change as its bad input); its
+timing, power and IR drop are B0's within the last digit (setup +0.210 ns,
+hold +0.056 ns fast, 77.26 mW virus, 0.464% VDD IR drop). The ring reset
+bench (`tests/reset_overtake_tb.sv`) passes on B1's and C0's RTL and routed
+netlists and fails on B0's RTL in all four of its cases; a copy of B1 that
+lets the refused write land fails on the read-back. C0 carries the same
+change, in B0's die by B0's core side, and its RTL is proved equal to B1's
+base by parts (`make c0-power-proof`). The interface's corrections and
+gaps (`doc/interface.rst` sections 1 to 12, `doc/integration.rst` 3.1, 4.3,
+5.2 and 6.4) are in place, with the latencies, the FIFO's opening and the
+memory test length measured on B1's RTL (`make interface-figures`, R20f).
+
+Open in release 1.7, listed:
+
+- At the release bars the design's own bench catches 25 of 30 mutants of
+  B0, B1 and C0 whenever the sign-off leaves mutant 26 (the ring port's
+  done synchronizer without its first-stage reset) undecided, which its
+  proof does under a CPU-time limit on a loaded machine; `make
+  c0-mutant26-proof` proves it equivalent on the ring port that B1 and C0
+  share. B1's work sign-off (R20d) left it undecided, so B1's row joins
+  B0's and C0's as `tool:` rows in `signoff/pending`. In R20 B0's and B1's release sign-offs failed on it alone, so `make signoff` failed on those two rows.
+- C0's idle cell power is 18.0% of its tracking power against 15% (R18,
+  three attempts), listed in `signoff/pending`; C0 is not the part that
+  ships.
+- At the start of a memory test `meas_clk` rises on the edge that starts
+  the hold and falls at once, a pulse of no width in the zero-delay
+  simulation and a runt at the pin, which `doc/interface.rst` 9.3 now
+  names; its width at the pin was not simulated, and no die changes it.
+- The word probe of the ring reset bench binds to the ring port, which a
+  flattened netlist does not have, so on the routed netlists case 4 is
+  checked at the pins alone; its pin checks were seen to fail only on a
+  throw-away copy whose ring port took the sample reset, not on a standing
+  bad input.
+- Releases 1.0 and 1.1 and revisions A0, A1 and B0 keep the fault, which
+  `doc/integration.rst` 6.9 tells a host to meet by sending again a
+  command that it overtook with `rst_n` or a memory test start.
+- As in release 1.6: the routed hold repair runs in one mode; the
+  clock-edge bench's held run stops the core clock, outside the
+  interface, and its arbiter and engine terms have no failing copy; the RTL
+  proof holds `test_mode` low and covers neither scan nor glitches; the
+  bypass netlist bench does not check the test-mode mux itself.
 
 Closed in release 1.6 (R18, from a clean checkout of `92abf1f`): all six
 dies pass `make signoff` with the five released DEFs unchanged; C0's
@@ -369,12 +406,16 @@ quaigh 0.0.5 from crates.io (`make dft-generator`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage and mutants, the flow through global placement with its checks, equivalence of that netlist with the RTL and the early sign-off, for the 2,348 um die and the compact die (revision A0); lock, design and testbench of release 1.1's patched copy; the bad inputs of the floorplan and filler checks; the pattern flow on the compact die's placed netlist with the STIL, two serial patterns and the bad pattern files; the spare distance check and its bad inputs on that placement; A1's change mapped onto its spares and proved equal to A1's RTL; A1's interrupt bench on its RTL and on A0's as a bad input; B0 through placement with the floorplan check against its target, the tie clusters, the spare reach at 150 um and the pad pitch with their bad inputs, equivalence of its placed netlist and the early sign-off; the proof of B0's area change against A1's RTL and its bad input; the bypass and interrupt benches on B0's RTL; B0's survivors bench and its mutant copies; C0 through placement with its tie, spare and pad checks, equivalence of its placed netlist, the early sign-off and its benches on the RTL; the clock-edge bench on C0's and B0's RTL with its bad inputs |
-| `make signoff` | releases 1.0 and 1.1, revisions A0 and A1 and revisions B0 and C0 from a clean checkout to GDS in four lanes side by side (sign-offs on cores 0-7, builds, scripts, patterns), six sign-offs (B0's with `--release`) and the project's own scripts on each layout, the patterns of A0, A1, B0 and C0 with their checks; fails unless all six are SIGNOFF PASS, the five released final DEFs equal `signoff/released_defs.sha256`, every script passes (C0's power ratio only while listed in `signoff/pending`) and the patterns reach 95% and pass their checks |
+| `make ci` | the test command: testbench, coverage and mutants, the flow through global placement with its checks, equivalence of that netlist with the RTL and the early sign-off, for the 2,348 um die and the compact die (revision A0); lock, design and testbench of release 1.1's patched copy; the bad inputs of the floorplan and filler checks; the pattern flow on the compact die's placed netlist with the STIL, two serial patterns and the bad pattern files; the spare distance check and its bad inputs on that placement; A1's change mapped onto its spares and proved equal to A1's RTL; A1's interrupt bench on its RTL and on A0's as a bad input; B0 through placement with the floorplan check against its target, the tie clusters, the spare reach at 150 um and the pad pitch with their bad inputs, equivalence of its placed netlist and the early sign-off; the proof of B0's area change against A1's RTL and its bad input; the bypass and interrupt benches on B0's RTL; B0's survivors bench and its mutant copies; B1's change on that placed B0 proved equal to B1's RTL, with B0's placed netlist as its bad input, and B1's benches on its RTL; the ring reset bench on B1's and C0's RTL with its two bad inputs; C0 through placement with its tie, spare and pad checks, equivalence of its placed netlist, the early sign-off and its benches on the RTL; the interface figures on B1's RTL with their bad input; the clock-edge bench on C0's and B0's RTL with its bad inputs |
+| `make signoff` | releases 1.0 and 1.1, revisions A0 and A1, B0, B1 and C0 from a clean checkout to GDS in lanes side by side (sign-offs on cores 0-7, builds, scripts, two of patterns), seven sign-offs (B0's and B1's with `--release`) and the project's own scripts on each layout, the patterns of A0, A1, B0, B1 and C0 with their checks; fails unless all seven are SIGNOFF PASS, the five released final DEFs equal `signoff/released_defs.sha256`, every script passes (C0's power ratio only while listed in `signoff/pending`) and the patterns reach 95% and pass their checks |
 | `make compact` | revision A0: release 1.1's copy with the memory bypass and the revision patch (`make compact-source`), synthesized and laid out with the spare groups in the compact die, then streamed with the dense fill (`build/compact`) |
 | `make a1` | revision A1: the change of `flow/compact/a1_change.tcl` mapped onto A0's spares and routed on A0's database (`build/compact/.../a1`), with A1's RTL (`make a1-source`) synthesized for the proof (`make a1-synth`) |
 | `make b0` | revision B0: A1's copy with the area change and the revision patch (`make b0-source`), synthesized and laid out with B0's settings (`flow/b0/`) in `build/b0`, streamed with B0's fill profile |
-| `make c0` | revision C0: B0's copy with the power change and the revision patch (`make c0-source`), synthesized and laid out with C0's settings (`flow/c0/`) in `build/c0` |
+| `make b1`, `make b1-scripts`, `make b1-views`, `make dft-atpg-b1`, `make dft-checks-b1` | revision B1: B0's source with the crossing change and B1's revision (`make b1-source`), synthesized as the reference (`make b1-synth`), the change of `flow/b1/b1_change.tcl` mapped onto B0's spares and routed on B0's database, streamed; the project's scripts on it after its sign-off, its hand-off views into `build/views-b1`, its patterns and their checks |
+| `make b1-ci` | B1's change mapped onto CI's placed B0 and proved equal to B1's RTL, and B0's placed netlist without it proved different |
+| `make reset-overtake`, `make reset-overtake-c0`, `make reset-overtake-bad-input`, `make reset-overtake-landed-bad-input`, `make reset-overtake-netlist` | the ring reset bench on B1's and C0's RTL, on B0's RTL and on a copy of B1 that lets a refused write land (both must fail), and on a routed netlist |
+| `make interface-figures`, `make interface-figures-bad-input` | the interface's latencies, the FIFO's opening and the memory test length measured on B1's RTL, and the hold check on a copy whose `meas_clk` runs through the hold |
+| `make c0` | revision C0: B0's copy with the crossing change, the power change and the revision patch (`make c0-source`), synthesized and laid out with C0's settings (`flow/c0/`) in `build/c0` |
 | `make c0-scripts`, `make c0-power-trace`, `make c0-views`, `make dft-atpg-c0`, `make dft-checks-c0`, `make c0-release` | the project's scripts on C0 after its sign-off, both power runs by unit, class and clock gate, its hand-off views with the spare list into `build/views-c0`, its patterns and their checks, and its sign-off at the release bars |
 | `make c0-edges`, `make c0-edges-bad-input`, `make b0-edges` | the clock-edge bench on C0's RTL, its bad inputs, and on B0's RTL |
 | `make survivors`, `make c0-power-proof`, `make c0-mutant26-proof` | the survivors bench with its mutant copies; the RTL proof of C0's change against B0, by parts; the proof that mutant 26 of C0's draw is equivalent |
@@ -412,6 +453,7 @@ quaigh 0.0.5 from crates.io (`make dft-generator`).
 | `eco/` | the release 1.1 patch, its design file, the patch derivation and the ECO layout script |
 | `flow/compact/` | the compact die's flow settings, outline, macro arrangement, floorplan target, spare groups, memory bypass and revision patches, design files, and A1's change and its mapping script |
 | `flow/b0/` | revision B0: its make file, flow settings, revision and area patches, design file, floorplan target, pad script, tie rule, tie cluster hook and checks |
+| `flow/b1/` | revision B1: its make file, the crossing change and revision patches, design file and the metal change |
 | `flow/c0/` | revision C0: its make file, flow settings, power and revision patches, design file, proof targets and the root-gate trial hook |
 | `dft/` | the stuck-at pattern flow (test model, fault simulation, generator partitions), the STIL writer and the simulator checks of the patterns |
 | `tools/README.rst` | tool versions and which tool runs each step |
