@@ -158,10 +158,12 @@ set against B0 (`doc/spec.rst` 18.7).
 
 ## Closed and open
 
-Closed in release 1.7 (R20, from a clean checkout): B1, B0 with the register ring's
-crossings held through a reset in a metal-only change, passes its sign-off
-with B0's final DEF in its `frozen` table (0 cells added, removed, moved or
-resized; 15 nets rerouted), the sign-off's `equiv` of its routed netlist
+Closed in release 1.7 (R20, from a clean checkout of `f09048f`): B1, B0
+with the register ring's crossings held through a reset in a metal-only
+change, passes every check of its sign-off but the release mutant check
+(SIGNOFF PASS at the standard bars in R20d, 30 checks), with B0's final DEF
+in its `frozen` table (0 cells added, removed, moved or resized; 15 nets
+rerouted), its `record`, the sign-off's `equiv` of its routed netlist
 against B1's RTL and the project's own equivalence of the change on CI's
 placed B0 (`make b1-ci`, with B0 without the change as its bad input); its
 timing, power and IR drop are B0's within the last digit (setup +0.210 ns,
@@ -169,8 +171,11 @@ hold +0.056 ns fast, 77.26 mW virus, 0.464% VDD IR drop). The ring reset
 bench (`tests/reset_overtake_tb.sv`) passes on B1's and C0's RTL and routed
 netlists and fails on B0's RTL in all four of its cases; a copy of B1 that
 lets the refused write land fails on the read-back. C0 carries the same
-change, in B0's die by B0's core side, and its RTL is proved equal to B1's
-base by parts (`make c0-power-proof`). The interface's corrections and
+change, in B0's die by B0's core side, passes its sign-off (SIGNOFF PASS,
+29 checks) and every script but the listed power ratio, and its RTL is
+proved equal to B1's base by parts (`make c0-power-proof`). B1's and C0's
+scripts pass, B1's spare list differing from B0's insertion in the change
+alone, and their patterns reach 96.30% and 96.41% and pass their checks. The interface's corrections and
 gaps (`doc/interface.rst` sections 1 to 12, `doc/integration.rst` 3.1, 4.3,
 5.2 and 6.4) are in place, with the latencies, the FIFO's opening and the
 memory test length measured on B1's RTL (`make interface-figures`, R20f).
