@@ -17,6 +17,7 @@ include flow/compact/compact.mk
 include flow/b0/ties.mk
 include flow/b0/b0.mk
 include flow/b1/b1.mk
+include flow/b2/b2.mk
 include flow/c0/c0.mk
 include dft/dft.mk
 include dft/checks.mk
@@ -28,6 +29,7 @@ include tests/bypass_netlist.mk
 include tests/survivors.mk
 include tests/clock_edges.mk
 include tests/reset_overtake.mk
+include tests/write_overtake.mk
 include tests/interface_figures.mk
 
 .PHONY: help ci bench mutants early signoff signoff-scripts views ir-maps fill-rules fill-rules-bad-input
@@ -35,16 +37,18 @@ include tests/interface_figures.mk
 help:
 	@echo "make ci        checks run on every landing (bench, mutants, flow to global placement, equivalence, early sign-off,"
 	@echo "               for the 2,348 um die and the compact die; spare distance, A1's change on the spares and its bench;"
-	@echo "               B0's and C0's placement, benches and RTL proofs, B1's change on the placed B0, the ring reset bench,"
-	@echo "               the clock-edge bench and the survivors bench)"
-	@echo "make signoff   releases 1.0, 1.1 (its ECO), 1.4 (revisions A0 and A1 of the compact die), 1.5 (revision B0) and 1.7"
-	@echo "               (revisions B1 and C0) from a clean checkout to GDS, seven sign-offs, the project's own scripts and the"
-	@echo "               stuck-at patterns of A0, A1, B0, B1 and C0 with their checks; the five released final DEFs must stay"
+	@echo "               B0's and C0's placement, benches and RTL proofs, B1's and B2's changes on the placed B0, the ring"
+	@echo "               reset and write benches, the clock-edge bench and the survivors bench)"
+	@echo "make signoff   releases 1.0, 1.1 (its ECO), 1.4 (revisions A0 and A1 of the compact die), 1.5 (revision B0), 1.7"
+	@echo "               (revision B1) and 1.8 (revisions B2 and C0) from a clean checkout to GDS, eight sign-offs, the"
+	@echo "               project's own scripts and the stuck-at patterns of A0, A1, B0, B1, B2 and C0 with their checks;"
+	@echo "               the six released final DEFs must stay"
 	@echo "make compact   revision A0: the patched RTL with the memory bypass and REVISION, laid out with spare cells"
 	@echo "make a1        revision A1: the memory-test-done change made in metal only on A0's spares"
 	@echo "make b0        revision B0: A1's function synthesized and laid out again in a 2,098 um die, REVISION 0xB0"
 	@echo "make b1        revision B1: B0 with the ring crossings held in reset, in metal only on B0, REVISION 0xB1"
-	@echo "make c0        revision C0: B1's function with its power recovered, in B0's die, REVISION 0xC0"
+	@echo "make b2        revision B2: B1 with every write in the commit cycle, in metal only on B1, REVISION 0xB2"
+	@echo "make c0        revision C0: B2's function with its power recovered, in B0's die, REVISION 0xC0"
 	@echo "make dft-atpg  stuck-at patterns and coverage of A0 (dft-atpg-a1 for A1; dft-checks: STIL and simulator checks)"
 	@echo "make eco       release 1.1: the patched RTL synthesized and patched into release 1.0's routed layout"
 	@echo "make views     hand-off views of release 1.1: GDS, LEF, Liberty, netlist, SPEF, SDC (make views-1.0 for release 1.0,"
@@ -68,7 +72,8 @@ early: ci-place
 
 ci: tools-present mutants ci-place check-floorplan-bad-input check-floorplan-wrong-target equiv early eco-bench compact-ci \
   fill-rules-bad-input dft-ci-checks bypass-sim bypass-sim-bad-input spare-ci a1-ci irq-bench irq-bench-bad-input \
-  b0-ci b1-ci b1-benches reset-overtake reset-overtake-bad-input reset-overtake-landed-bad-input \
+  b0-ci b1-ci b1-benches b2-ci b2-benches reset-overtake reset-overtake-bad-input reset-overtake-landed-bad-input \
+  write-overtake write-overtake-c0 write-overtake-bad-input \
   b0-area-proof b0-area-proof-bad-input survivors-sim survivors-unmutated survivors-mutants \
  c0-ci reset-overtake-c0 interface-figures interface-figures-bad-input c0-edges c0-edges-bad-input b0-edges c0-mutant26-proof c0-mutant26-proof-bad-input \
   c0-power-proof c0-power-proof-bad-input
@@ -82,24 +87,25 @@ signoff-verdict = tail -n 1 $(2); grep -q '^SIGNOFF PASS' <(tail -n 1 $(2)) || \
   { echo "$(1): the verdict is not SIGNOFF PASS"; false; }
 
 # Release 1.0, its ECO (release 1.1), revisions A0 and A1 of the compact die
-# (release 1.4), revision B0 (release 1.5), revision C0 and revision B1, a
-# metal-only change on B0 (release 1.7), with the stuck-at patterns of A0,
-# A1, B0, B1 and C0. Four lanes run side by side, each on cores of its own:
+# (release 1.4), revision B0 (release 1.5), revision B1, a metal-only change
+# on B0 (release 1.7), revision B2, a metal-only change on B1, and revision
+# C0 (release 1.8), with the stuck-at patterns of A0, A1, B0, B1, B2 and C0.
+# Four lanes run side by side, each on cores of its own:
 #   sign-offs  (SIGNOFF_CPUS, 8 jobs): release 1.0 built, then release 1.1,
-#              then the seven sign-offs one after the other;
-#   builds     (BUILD_CPUS): A0 and A1 on eight threads, then B0, B1 and C0
-#              on four;
+#              then the eight sign-offs one after the other;
+#   builds     (BUILD_CPUS): A0 and A1 on eight threads, then B0, B1, B2
+#              and C0 on four;
 #   scripts    (SCRIPT_CPUS): each die's own scripts once its sign-off ends;
 #   patterns   (PATTERN_CPUS): A0's, B0's and C0's patterns and their checks
-#              once the builds are done, and A1's and B1's beside them on the
-#              script cores, each with four jobs.
-# The sign-offs of B0 and B1 are release runs (--release: the release bars,
-# nothing open); B1 is the part that ships. C0's release run is make
+#              once the builds are done, and A1's, B1's and B2's beside them
+#              on the script cores, each with four jobs.
+# The sign-offs of B0, B1 and B2 are release runs (--release: the release
+# bars, nothing open); B2 is the part that ships. C0's release run is make
 # c0-release. Each sign-off and each lane runs to its end whatever another's
-# verdict, but the target fails unless all seven verdicts are SIGNOFF PASS,
-# the five released final DEFs are unchanged
+# verdict, but the target fails unless all eight verdicts are SIGNOFF PASS,
+# the six released final DEFs are unchanged
 # (signoff/released_defs.sha256), every script passes and the patterns of
-# the five revisions reach their coverage and pass their checks. The clock
+# the six revisions reach their coverage and pass their checks. The clock
 # report reads the sign-off's own extraction, maximum RC at the slow corner
 # and minimum RC at the fast one.
 SIGNOFF_CPUS ?= 0-7
@@ -136,6 +142,7 @@ SCRIPTS_A0 = $(MAKE) --no-print-directory -k compact-scripts spare-distance spar
 SCRIPTS_A1 = $(MAKE) --no-print-directory -k a1-scripts irq-bench-netlist FLOW_CPUS=$(SCRIPT_CPUS)
 SCRIPTS_B0 = $(MAKE) --no-print-directory -k b0-scripts B0_CPUS=$(SCRIPT_CPUS)
 SCRIPTS_B1 = $(MAKE) --no-print-directory -k b1-scripts B0_CPUS=$(SCRIPT_CPUS)
+SCRIPTS_B2 = $(MAKE) --no-print-directory -k b2-scripts B0_CPUS=$(SCRIPT_CPUS)
 SCRIPTS_C0 = $(MAKE) --no-print-directory -k c0-scripts c0-power-trace C0_CPUS=$(SCRIPT_CPUS)
 PATTERN_VARS = DFT_CPUS=$(PATTERN_CPUS) DFT_JOBS=4 DFT_CHECK_CPUS="8 9 10 11"
 PATTERN2_VARS = DFT_CPUS=$(SCRIPT_CPUS) DFT_JOBS=4 DFT_CHECK_CPUS="12 13 14 12"
@@ -143,12 +150,13 @@ PATTERN2_VARS = DFT_CPUS=$(SCRIPT_CPUS) DFT_JOBS=4 DFT_CHECK_CPUS="12 13 14 12"
 signoff:
 	@rm -rf $(SIGNOFF_PARTS) && mkdir -p $(SIGNOFF_PARTS)
 	@echo "make signoff: started at $$(date -u +%H:%M:%S)"
-	@$(MAKE) --no-print-directory eco-source compact-source a1-source b0-source b1-source c0-source
+	@$(MAKE) --no-print-directory eco-source compact-source a1-source b0-source b1-source b2-source c0-source
 	@( $(call signoff-part,builds,$(MAKE) --no-print-directory compact a1 FLOW_CPUS=$(BUILD_CPUS) && \
 	     $(MAKE) --no-print-directory b0 B0_CPUS=$(B0_BUILD_CPUS) && \
 	     $(MAKE) --no-print-directory b1 B0_CPUS=$(B0_BUILD_CPUS) FLOW_CPUS=$(B0_BUILD_CPUS) FLOW_THREADS=4 && \
+	     $(MAKE) --no-print-directory b2 B0_CPUS=$(B0_BUILD_CPUS) FLOW_CPUS=$(B0_BUILD_CPUS) FLOW_THREADS=4 && \
 	     $(MAKE) --no-print-directory c0 C0_CPUS=$(B0_BUILD_CPUS)); touch $(SIGNOFF_PARTS)/builds.done ) & \
-	( for die in release-1.0 release-1.1 A0 A1 B0 B1 C0; do \
+	( for die in release-1.0 release-1.1 A0 A1 B0 B1 B2 C0; do \
 	    $(call signoff-wait,$$die); \
 	    case $$die in \
 	      release-1.0) $(call signoff-part,scripts-$$die,$(SCRIPTS_10)) ;; \
@@ -157,6 +165,7 @@ signoff:
 	      A1) $(call signoff-part,scripts-$$die,$(SCRIPTS_A1)) ;; \
 	      B0) $(call signoff-part,scripts-$$die,$(SCRIPTS_B0)) ;; \
 	      B1) $(call signoff-part,scripts-$$die,$(SCRIPTS_B1)) ;; \
+	      B2) $(call signoff-part,scripts-$$die,$(SCRIPTS_B2)) ;; \
 	      C0) $(call signoff-part,scripts-$$die,$(SCRIPTS_C0)) ;; \
 	    esac; \
 	  done ) & \
@@ -166,7 +175,8 @@ signoff:
 	  $(call signoff-part,patterns-C0,$(MAKE) --no-print-directory dft-atpg-c0 dft-checks-c0 $(PATTERN_VARS)) ) & \
 	( $(call signoff-wait,builds); \
 	  $(call signoff-part,patterns-A1,$(MAKE) --no-print-directory dft-atpg-a1 dft-checks-a1 $(PATTERN2_VARS)); \
-	  $(call signoff-part,patterns-B1,$(MAKE) --no-print-directory dft-atpg-b1 dft-checks-b1 $(PATTERN2_VARS)) ) & \
+	  $(call signoff-part,patterns-B1,$(MAKE) --no-print-directory dft-atpg-b1 dft-checks-b1 $(PATTERN2_VARS)); \
+	  $(call signoff-part,patterns-B2,$(MAKE) --no-print-directory dft-atpg-b2 dft-checks-b2 $(PATTERN2_VARS)) ) & \
 	$(call signoff-part,release-builds,$(MAKE) --no-print-directory final gds eco FLOW_CPUS=$(SIGNOFF_CPUS)); \
 	$(call signoff-die,release-1.0,release 1.0,signoff run $(SIGNOFF_CONFIG),$(SIGNOFF_OUT)/brubru); \
 	$(call signoff-die,release-1.1,release 1.1,signoff run $(ECO_CONFIG),$(SIGNOFF_OUT)/eco); \
@@ -176,17 +186,18 @@ signoff:
 	$(call signoff-die,A1,revision A1,signoff run $(A1_CONFIG),$(A1_OUT)); \
 	$(call signoff-die,B0,revision B0,signoff run $(B0_CONFIG) --release,$(B0_OUT)); \
 	$(call signoff-die,B1,revision B1,signoff run $(B1_CONFIG) --release,$(B1_OUT)); \
+	$(call signoff-die,B2,revision B2,signoff run $(B2_CONFIG) --release,$(B2_OUT)); \
 	$(call signoff-die,C0,revision C0,signoff run $(C0_CONFIG),$(C0_OUT)); \
 	wait; \
 	failed=; \
-	for part in release-builds builds released-defs release-1.0 release-1.1 A0 A1 B0 B1 C0 \
-	    scripts-release-1.0 scripts-release-1.1 scripts-A0 scripts-A1 scripts-B0 scripts-B1 scripts-C0 \
-	    patterns-A0 patterns-A1 patterns-B0 patterns-B1 patterns-C0; do \
+	for part in release-builds builds released-defs release-1.0 release-1.1 A0 A1 B0 B1 B2 C0 \
+	    scripts-release-1.0 scripts-release-1.1 scripts-A0 scripts-A1 scripts-B0 scripts-B1 scripts-B2 scripts-C0 \
+	    patterns-A0 patterns-A1 patterns-B0 patterns-B1 patterns-B2 patterns-C0; do \
 	  test -f $(SIGNOFF_PARTS)/$$part.ok || failed="$$failed $$part"; \
 	done; \
 	echo "make signoff: ended at $$(date -u +%H:%M:%S)"; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed (logs in $(SIGNOFF_PARTS))"; false; \
-	else echo "make signoff: all seven dies SIGNOFF PASS, the released DEFs unchanged, every script and the pattern checks pass"; fi
+	else echo "make signoff: all eight dies SIGNOFF PASS, the released DEFs unchanged, every script and the pattern checks pass"; fi
 
 # Virus IR drop maps of both rails from the sign-off's pin voltages
 IR_MAP_DIR := build/checks/ir
