@@ -71,6 +71,20 @@ timescale = "1ns/1ps"
 plusargs  = ["+flat_netlist"]
 
 # =============================================================================
+# Writes overtaken by a reset
+# =============================================================================
+
+# tests/write_overtake_tb.sv: schedule writes overtaken by rst_n and
+# IRQ_ENABLE bit 5 writes of 1 and of 0 overtaken by a bist_en rise, swept in
+# 2.5 ns steps, each answered status 0 with its effect in place or status 1
+# without it.
+[[extra_bench]]
+top       = "write_overtake_tb"
+files     = ["tests/write_overtake_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+flat_netlist"]
+
+# =============================================================================
 # Power: the workload run is the power virus
 # =============================================================================
 

@@ -50,16 +50,16 @@ endif
   c0-bypass-netlist c0-irq-netlist c0-picture c0-views dft-atpg-c0 dft-checks-c0 c0-power-trace c0-leaf-guard c0-power-ratio c0-release
 
 # =============================================================================
-# Sources: revision B0's copy with the response hold of B1, C0's power
-# change and C0's revision
+# Sources: revision B0's copy with B1's response hold and B2's commit-cycle
+# writes, C0's power change and C0's revision
 # =============================================================================
 
 c0-source: $(C0_STAMPS)/source
-$(C0_STAMPS)/source: $(B1_STAMPS)/base FORCE
+$(C0_STAMPS)/source: $(B2_STAMPS)/base FORCE
 	@mkdir -p $(C0_STAMPS)
-	@inputs="$(C0_POWER) $(C0_PATCH) $$(find $(B1_BASE) -type f | sort)"; \
+	@inputs="$(C0_POWER) $(C0_PATCH) $$(find $(B2_BASE) -type f | sort)"; \
 	if $(call stale,$@,$$inputs,$(C0_SOURCE)/rtl/reg_file.sv); then \
-	  rm -f $@ && rm -rf $(C0_SOURCE) && cp -r $(B1_BASE) $(C0_SOURCE) && \
+	  rm -f $@ && rm -rf $(C0_SOURCE) && cp -r $(B2_BASE) $(C0_SOURCE) && \
 	  patch -p1 -s -d $(C0_SOURCE) < $(C0_POWER) && \
 	  patch -p1 -s -d $(C0_SOURCE) < $(C0_PATCH) && \
 	  $(call restamp,$@,$$inputs) && echo "c0-source: $(C0_POWER) and $(C0_PATCH) applied in $(C0_SOURCE)"; \
@@ -126,6 +126,8 @@ c0-scripts: c0
 	$(MAKE) --no-print-directory -k c0-power-proof c0-mutant26-proof FLOW_CPUS=$(C0_CPUS) || status=1; \
 	$(MAKE) --no-print-directory reset-overtake-netlist RESET_OVERTAKE_NETLIST=$(C0_RESULTS)/6_final.v \
 	  OVERTAKE_NETLIST_DIR=$(C0_DIR)/reset_overtake || status=1; \
+	$(MAKE) --no-print-directory write-overtake-netlist WRITE_OVERTAKE_NETLIST=$(C0_RESULTS)/6_final.v \
+	  WRITE_OVERTAKE_NETLIST_DIR=$(C0_DIR)/write_overtake || status=1; \
 	exit $$status
 
 # The idle ratio stands open in signoff/pending after three attempts

@@ -1,11 +1,11 @@
 # =============================================================================
-# proof.mk: C0's power change proved against B1's RTL
+# proof.mk: C0's power change proved against B2's RTL
 # =============================================================================
 
-# The proof compares B1's base copy (B0's copy with the response hold) with
-# that copy plus the power change alone. C0's copy is the latter with the
-# revision patch on top, so leaving the revision patches out holds the
-# whole REVISION value equal (0xB0 in both).
+# The proof compares B2's base copy (B0's copy with the response hold and
+# the commit-cycle writes) with that copy plus the power change alone. C0's
+# copy is the latter with the revision patch on top, so leaving the revision
+# patches out holds the whole REVISION value equal (0xB0 in both).
 
 include tools/rtl_equiv.mk
 
@@ -16,32 +16,32 @@ C0_PROOF_STAMPS := $(C0_PROOF_DIR)/stamps
 .PHONY: c0-power-source c0-power-proof c0-power-proof-bad-input
 
 # =============================================================================
-# Sources: B1's base copy with the power change
+# Sources: B2's base copy with the power change
 # =============================================================================
 
 c0-power-source: $(C0_PROOF_STAMPS)/source
-$(C0_PROOF_STAMPS)/source: $(B1_STAMPS)/base FORCE
+$(C0_PROOF_STAMPS)/source: $(B2_STAMPS)/base FORCE
 	@mkdir -p $(C0_PROOF_STAMPS)
-	@inputs="$(C0_POWER) $$(find $(B1_BASE) -type f | sort)"; \
+	@inputs="$(C0_POWER) $$(find $(B2_BASE) -type f | sort)"; \
 	if $(call stale,$@,$$inputs,$(C0_PROOF_SOURCE)/rtl/timebase.sv); then \
-	  rm -f $@ && rm -rf $(C0_PROOF_SOURCE) && cp -r $(B1_BASE) $(C0_PROOF_SOURCE) && \
+	  rm -f $@ && rm -rf $(C0_PROOF_SOURCE) && cp -r $(B2_BASE) $(C0_PROOF_SOURCE) && \
 	  patch -p1 -s -d $(C0_PROOF_SOURCE) < $(C0_POWER) && \
 	  $(call restamp,$@,$$inputs) && echo "c0-power-source: $(C0_POWER) applied in $(C0_PROOF_SOURCE)"; \
 	else echo "c0-power-source: inputs unchanged"; fi
 
 # =============================================================================
-# Proof: B1's base RTL against it with the power change
+# Proof: B2's base RTL against it with the power change
 # =============================================================================
 
 # The proof is split by the files that the change touches. Every module
-# that the patch changes is proved against B1's module at its ports, each
+# that the patch changes is proved against B2's module at its ports, each
 # lane for its own index, and C0's brubru_core.sv, whose only change is the
-# track gate, is proved at the core's ports with B1's units below it in
+# track gate, is proved at the core's ports with B2's units below it in
 # both designs. Each part claims, from a reset held 10 ticks of each of its
 # clocks, that the ports agree in every later tick whatever the inputs,
 # with scan_en (and the core's test_mode) held low. A module that stands
-# equal at its ports for every input can take the place of B1's in the
-# chip, so the parts together give C0's core equal to B1's; the chip top
+# equal at its ports for every input can take the place of B2's in the
+# chip, so the parts together give C0's core equal to B2's; the chip top
 # and the pads are the same file in both. In both designs of every part the
 # kit's clock gates are first rewritten as load enables on the flip-flops
 # that they clock (checks/gates_as_enables.py), as the gate passes exactly
@@ -53,7 +53,7 @@ C0_PROOF_BUDGET      := 900
 C0_PROOF_UNITS       := smp_fifo pulse_detector reg_file timebase
 C0_PROOF_LANES       := 0 1 2 3 4 5
 C0_PROOF_PARTS       := core $(addprefix lane,$(C0_PROOF_LANES)) $(C0_PROOF_UNITS)
-C0_PROOF_FILES        = $(filter-out %/brubru.sv,$(subst $(B0_SOURCE)/,$(B1_BASE)/,$(B0_RTL)))
+C0_PROOF_FILES        = $(filter-out %/brubru.sv,$(subst $(B0_SOURCE)/,$(B2_BASE)/,$(B0_RTL)))
 C0_PROOF_ENABLES     := $(C0_PROOF_DIR)/enables
 
 # Clocks and resets of each part
@@ -66,12 +66,12 @@ C0_CLOCKS_smp_fifo := smp_clk, clk
 C0_RESETS_smp_fifo := smp_reset_n: 0, core_reset_n: 0
 C0_RESETS_reg_file := rst_n: 0, core_rst_n: 0
 
-# Sources of each part: B1's base files with lane.sv set to the lane's index,
+# Sources of each part: B2's base files with lane.sv set to the lane's index,
 # or with C0's brubru_core.sv in the candidate of the core part
 C0_PART_GOLDEN     = $(if $(filter lane%,$(1)),$(filter-out %/lane.sv,$(C0_PROOF_FILES)) $(C0_PROOF_DIR)/lanes/b0/$(1).sv,$(C0_PROOF_FILES))
-C0_PART_CANDIDATE  = $(if $(filter core,$(1)),$(subst $(B1_BASE)/rtl/brubru_core.sv,$(C0_PROOF_SOURCE)/rtl/brubru_core.sv,$(C0_PROOF_FILES)), \
-  $(if $(filter lane%,$(1)),$(filter-out %/lane.sv,$(subst $(B1_BASE)/,$(C0_PROOF_SOURCE)/,$(C0_PROOF_FILES))) $(C0_PROOF_DIR)/lanes/c0/$(1).sv, \
-  $(subst $(B1_BASE)/,$(C0_PROOF_SOURCE)/,$(C0_PROOF_FILES))))
+C0_PART_CANDIDATE  = $(if $(filter core,$(1)),$(subst $(B2_BASE)/rtl/brubru_core.sv,$(C0_PROOF_SOURCE)/rtl/brubru_core.sv,$(C0_PROOF_FILES)), \
+  $(if $(filter lane%,$(1)),$(filter-out %/lane.sv,$(subst $(B2_BASE)/,$(C0_PROOF_SOURCE)/,$(C0_PROOF_FILES))) $(C0_PROOF_DIR)/lanes/c0/$(1).sv, \
+  $(subst $(B2_BASE)/,$(C0_PROOF_SOURCE)/,$(C0_PROOF_FILES))))
 
 # $(call gates-as-enables,OUT,TOP,FILES): FILES read for TOP, flattened,
 # and written to OUT.v with each clock gate's flip-flops on load enables
@@ -92,7 +92,7 @@ c0-power-proof: c0-power-lanes
 c0-power-lanes: c0-power-source
 	@rm -rf $(C0_PROOF_DIR)/lanes && mkdir -p $(C0_PROOF_DIR)/lanes/b0 $(C0_PROOF_DIR)/lanes/c0
 	@for lane in $(C0_PROOF_LANES); do \
-	  sed "s/^  parameter int INDEX = 0$$/  parameter int INDEX = $$lane/" $(B1_BASE)/rtl/lane.sv > $(C0_PROOF_DIR)/lanes/b0/lane$$lane.sv; \
+	  sed "s/^  parameter int INDEX = 0$$/  parameter int INDEX = $$lane/" $(B2_BASE)/rtl/lane.sv > $(C0_PROOF_DIR)/lanes/b0/lane$$lane.sv; \
 	  sed "s/^  parameter int INDEX = 0$$/  parameter int INDEX = $$lane/" $(C0_PROOF_SOURCE)/rtl/lane.sv > $(C0_PROOF_DIR)/lanes/c0/lane$$lane.sv; \
 	  for design in b0 c0; do grep -q "^  parameter int INDEX = $$lane$$" $(C0_PROOF_DIR)/lanes/$$design/lane$$lane.sv || \
 	    { echo "c0-power-lanes: index $$lane not set in $$design's copy"; exit 1; }; done; \
@@ -114,7 +114,7 @@ c0-power-proof-%: c0-power-lanes
 	@rm -rf $(C0_PROOF_ENABLES)/$*
 	@$(call gates-as-enables,$(C0_PROOF_ENABLES)/$*/b0,$(call C0_PART_TOP,$*),$(call C0_PART_GOLDEN,$*))
 	@$(call gates-as-enables,$(C0_PROOF_ENABLES)/$*/c0,$(call C0_PART_TOP,$*),$(call C0_PART_CANDIDATE,$*))
-	@echo "c0-power-proof-$*: B1 base $$(head -n 1 $(C0_PROOF_ENABLES)/$*/b0.txt); C0 $$(head -n 1 $(C0_PROOF_ENABLES)/$*/c0.txt)"
+	@echo "c0-power-proof-$*: B2 base $$(head -n 1 $(C0_PROOF_ENABLES)/$*/b0.txt); C0 $$(head -n 1 $(C0_PROOF_ENABLES)/$*/c0.txt)"
 	@$(RTL_EQUIVALENCE)
 
 # Bad input: lane 0's accumulate gate opened by the broadcast strobe (take)
