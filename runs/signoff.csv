@@ -99,6 +99,26 @@ brubru-compact-b1,setup_slack_ns,0.209813
 brubru-compact-b1,synth_cells,35918
 brubru-compact-b1,timed_endpoints,79875
 brubru-compact-b1,wire_length_um,2.69288e+06
+brubru-compact-b2,bench_dump_wait_cycles,4
+brubru-compact-b2,bench_loop_dumps_per_kcycle,1000
+brubru-compact-b2,bench_reload_latency_cycles,9
+brubru-compact-b2,bench_samples_lost,0
+brubru-compact-b2,bench_virus_end_ns,243973
+brubru-compact-b2,bench_virus_start_ns,221173
+brubru-compact-b2,cell_area_um2,919924
+brubru-compact-b2,core_area_um2,1.88236e+06
+brubru-compact-b2,die_area_um2,4.4016e+06
+brubru-compact-b2,excepted_endpoints,8186
+brubru-compact-b2,exceptions,42
+brubru-compact-b2,hold_slack_ns,0.056221
+brubru-compact-b2,max_delays_ns,7.5
+brubru-compact-b2,multicycles,11
+brubru-compact-b2,period_ns,7.518
+brubru-compact-b2,power_mw,77.4999
+brubru-compact-b2,setup_slack_ns,0.209813
+brubru-compact-b2,synth_cells,35944
+brubru-compact-b2,timed_endpoints,79875
+brubru-compact-b2,wire_length_um,2.69362e+06
 brubru-compact-c0,bench_dump_wait_cycles,4
 brubru-compact-c0,bench_loop_dumps_per_kcycle,1000
 brubru-compact-c0,bench_reload_latency_cycles,9
@@ -108,17 +128,17 @@ brubru-compact-c0,bench_virus_start_ns,221173
 brubru-compact-c0,cell_area_um2,928976
 brubru-compact-c0,core_area_um2,1.88236e+06
 brubru-compact-c0,die_area_um2,4.4016e+06
-brubru-compact-c0,excepted_endpoints,8200
+brubru-compact-c0,excepted_endpoints,8214
 brubru-compact-c0,exceptions,42
-brubru-compact-c0,hold_slack_ns,0.085869
+brubru-compact-c0,hold_slack_ns,0.105195
 brubru-compact-c0,max_delays_ns,7.5
 brubru-compact-c0,multicycles,11
 brubru-compact-c0,period_ns,7.518
-brubru-compact-c0,power_mw,71.9374
-brubru-compact-c0,setup_slack_ns,0.244263
-brubru-compact-c0,synth_cells,36066
-brubru-compact-c0,timed_endpoints,79894
-brubru-compact-c0,wire_length_um,2.74851e+06
+brubru-compact-c0,power_mw,72.3884
+brubru-compact-c0,setup_slack_ns,0.259421
+brubru-compact-c0,synth_cells,35933
+brubru-compact-c0,timed_endpoints,79931
+brubru-compact-c0,wire_length_um,2.72929e+06
 brubru-eco,bench_dump_wait_cycles,4
 brubru-eco,bench_loop_dumps_per_kcycle,1000
 brubru-eco,bench_reload_latency_cycles,9
