@@ -23,7 +23,9 @@ base layers in a smaller die, cases N1 to N5 among them. R50 to R54 come
 from the plan of release 1.6, revision C0's power, cases P1 to P4 among
 them, and R55 and R56 from the review of release 1.7, the register ring's
 crossings held through a reset of either domain (revision B1 and C0), cases
-X1 and X2. A cover marked open has no recorded run yet.
+X1 and X2. R57 comes from the change of release 1.8, every write taking
+effect with its answer (revisions B2 and C0), case W1. A cover marked open
+has no recorded run yet.
 
 ==== ======================================================== ======== ====================================================== ==========================================
 No.  Failing case                                             Severity Fix or reason                                          Covered by
@@ -243,4 +245,9 @@ R56  A frame sent during a ring reset is accepted and loads   low      The comma
                                                                        register that the other domain samples without a       on the RTL and fails on B0's; the sign-
                                                                        synchronizer was checked (doc/spec.rst 19.2)           off's equiv proves B1's routed netlist
                                                                                                                               equal to its RTL (R20)
+R57  A write that rst_n or a memory test start overtakes     high     Every write takes effect in the commit cycle, with the make write-overtake and write-overtake-c0
+     between its execute and commit cycles is answered                 acknowledge, and a schedule write only after status 0  in make ci, and on B2's and C0's routed
+     status 1 though it took effect, which a schedule word             (flow/b2/commit_write.patch), in B2 by metal on B1's   netlists in make signoff; the bench fails
+     keeps over rst_n and IRQ_ENABLE bit 5 over the test               spares and in C0's RTL; releases 1.0 to B1 keep the    on B1's RTL (write-overtake-bad-input)
+     (case W1)                                                         fault, stated in interface.rst 4.3                     (R21)
 ==== ======================================================== ======== ====================================================== ==========================================

@@ -114,7 +114,7 @@ With ``core_clk`` at 133 MHz and ``smp_clk`` at 40.92 MHz, the epoch-end
 stamp (word 0) is 12 or 13 more than ``TIMEBASE`` in the core cycle in
 which the ``smp_clk`` edge that presented the sample falls, by the phase of
 the two clocks, and 1 more again where a synchronizer resolves late. The
-figures are from run R20f, a simulation of the RTL of revision B1 at four
+figures are from run R21f, a simulation of the RTL of revision B2 at four
 phases of the clocks (``make interface-figures``).
 
 4 Register ring
@@ -173,8 +173,11 @@ status other than 0 changes nothing. The first response after
 A command that ``rst_n`` or the start of a memory test overtakes is
 answered with status 1 if the core had not executed it, and otherwise with
 its own result: status 0 and the data read, or status 2 for a refused
-schedule access. This holds in revisions B1 and C0; section 4.3 gives the
-answer of the earlier dies.
+schedule access. A write takes effect in the core cycle in which its
+answer is committed, so a write answered with status 1 changed nothing,
+and one answered with status 0 took effect even where the reset or the
+test followed at once. This holds in revisions B2 and C0; section 4.3
+gives the answer of the earlier dies.
 
 4.2 Register map
 ----------------
@@ -197,8 +200,8 @@ Address  Name                      Type Reset        Contents
                                                      [23:16] index of the last slot of the frame
 0x009    ``IRQ_STATUS``            W1C  0            [0] record dropped, [1] overrun, [2] time pulse,
                                                      [3] bank swap done, [4] sample dropped,
-                                                     [5] memory test done (revisions A1, B0, B1 and
-                                                     C0, see 11)
+                                                     [5] memory test done (revisions A1, B0, B1,
+                                                     B2 and C0, see 11)
 0x00A    ``IRQ_ENABLE``            RW   0            same bits as ``IRQ_STATUS``
 0x00B    ``BIST_CTRL``             WO   0            [0] write 1 to start memory BIST
 0x00C    ``TIMEBASE``              RO   0            core cycles since the core left reset
@@ -226,8 +229,11 @@ Address  Name                      Type Reset        Contents
 ======== ========================= ==== ============ ====================================================
 
 RC counters count up, wrap at 2^32, and are cleared by a write of any value.
-A counter and ``SNAPSHOT_TIME`` refer to the cycle in which the access
-executes. A read of ``TIMEBASE`` or ``SAMPLE_COUNT`` returns the value two
+An access executes in one core cycle and is committed three cycles later. A
+read takes its data when it executes and a write takes effect when it is
+committed (in revisions B2 and C0; earlier dies write when the access
+executes). A read of a counter and ``SNAPSHOT_TIME`` refer to the cycle in
+which the access executes. A read of ``TIMEBASE`` or ``SAMPLE_COUNT`` returns the value two
 cycles after the access executes. An interrupt event in the cycle of its own
 W1C clear leaves the bit set.
 A lane's configuration registers are read only at its start, so they can
@@ -252,7 +258,8 @@ A0       1.4     A           0            0x0000_00A0  base layers with spare ce
 A1       1.4     A           1            0x0000_00A1  A0's base layers, metal and vias changed
 B0       1.5     B           0            0x0000_00B0  new base layers with spare cells, A1's function
 B1       1.7     B           1            0x0000_00B1  B0's base layers, metal and vias changed
-C0       1.7     C           0            0x0000_00C0  new base layers with spare cells, B1's function
+B2       1.8     B           2            0x0000_00B2  B1's base layers, metal and vias changed
+C0       1.8     C           0            0x0000_00C0  new base layers with spare cells, B2's function
 ======== ======= =========== ============ ============ ==============================================
 
 The base letter is a constant of the RTL. Each bit of the metal number is
@@ -260,15 +267,23 @@ taken from a pair of tie cells, so that a metal-only change can set it
 without touching the base layers. Releases 1.0 to 1.3 have no ``REVISION``
 register and answer a read of 0x00F with status 3.
 
-Revisions B0, B1 and C0 have the pins and registers of A1. Their ports,
-register map and reset values are those that this document gives for A1,
-and only the value of ``REVISION`` differs. B0 behaves as A1 cycle for
-cycle. B1 and C0 answer a command that ``rst_n`` or a memory test start
-overtakes after the core has executed it with the command's own result,
-as section 4.1 gives; in B0, A1, A0 and releases 1.0 to 1.3 such a command
-is answered with status 0 and data 0, and a refused schedule write among
-them with status 0, though it changed nothing. C0 differs from B1 in its
-clock gating alone, which changes its power and not its function.
+Revisions B0, B1, B2 and C0 have the pins and registers of A1. Their
+ports, register map and reset values are those that this document gives
+for A1, and only the value of ``REVISION`` differs. B0 behaves as A1 cycle
+for cycle. B1, B2 and C0 answer a command that ``rst_n`` or a memory test
+start overtakes after the core has executed it with the command's own
+result, as section 4.1 gives. In B0, A1, A0 and releases 1.0 to 1.3 such a
+command is answered with status 0 and data 0, and a refused schedule write
+among them with status 0, though it changed nothing.
+
+B2 and C0 let a write take effect when it is committed, together with its
+answer. B1 and every earlier die write when the access executes, three core
+cycles before the commit, so a write that ``rst_n`` or a memory test start
+overtakes between the two is answered with status 1 though it took effect.
+Most registers are cleared by the same reset, so only two effects remain:
+a schedule word, which ``rst_n`` keeps, and ``IRQ_ENABLE`` bit 5, which a
+memory test keeps. C0 differs from B2 in its clock gating alone, which
+changes its power and not its function.
 
 5 Lanes
 =======
@@ -623,7 +638,7 @@ the ring.
 in ``IRQ_ENABLE``. It follows the core registers within 4 ``ring_clk``
 cycles, since it is driven from the ring domain.
 
-In revisions A1, B0, B1 and C0 of the compact die, bit 5 of ``IRQ_STATUS`` is set
+In revisions A1, B0, B1, B2 and C0 of the compact die, bit 5 of ``IRQ_STATUS`` is set
 at the first ``core_clk`` edge at which ``bist_done`` is high. The BIST hold
 keeps the register file in reset from the start of a test until ``rst_n``,
 so bit 5 of both registers and the flop behind ``irq`` are reset by
@@ -672,4 +687,6 @@ BIST started while lanes run                                        every unit b
 ``DUMPS_ACCEPTED`` read in the cycle of a grant                     the read returns the count without that grant,
                                                                     which is counted from the next cycle
 Counter clear written in the cycle of an event                      the clear wins and the event is lost
+Write overtaken by ``rst_n`` or a memory test start                 status 0 and the write took effect, or status 1
+                                                                    and nothing changed (revisions B2 and C0, 4.1)
 =================================================================== ===================================================

@@ -403,12 +403,18 @@ in which the synchronized request starts it.
 Cycle State       Work
 ===== =========== ================================================================
 0     IDLE        command words taken from the ring
-1     EXECUTE     register written, counter cleared, schedule access issued,
-                  ``SNAPSHOT_TIME`` loaded, status decided
+1     EXECUTE     schedule read issued, ``SNAPSHOT_TIME`` loaded, status decided
 2     WAIT        counter events of cycle 1 applied
 3     RESPOND     read data loaded, from the registers or the inactive bank
-4     COMMIT      acknowledge toggles, BIST start pulse
+4     COMMIT      acknowledge toggles; register written, counter or interrupt
+                  cleared, swap armed, schedule write issued after status 0,
+                  BIST start pulse
 ===== =========== ================================================================
+
+The table is that of revisions B2 and C0. B1 and every earlier die write,
+clear, arm and issue a schedule write in cycle 1, so a reset between
+cycles 1 and 4 leaves a write done under a status 1 answer
+(``doc/spec.rst`` 20.1).
 
 Counter events and clears are registered and applied one cycle later, so
 a read in cycle 3 holds exactly the events up to cycle 1, the cycle whose
