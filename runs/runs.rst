@@ -82,6 +82,13 @@ R20d B1, final change, sign-off with --record             sign-off  +0.210      
 R20d C0, final RTL, sign-off with --record                sign-off  +0.244         0        +0.086    0                  0        928,976         74.7% r20_release.rst
 R20f interface figures on B1's RTL                        RTL sim   -              -        -         -                  -        -               -     r20_release.rst
 R20  release 1.7, seven dies, clean, f09048f, B0 B1 fail  sign-off  +0.210 (B1)    0        +0.056    0 (ECO nets)       0        919,924         74.3% r20_release.rst
+R21b write bench on B1's RTL and routed netlist           RTL sim   -              -        -         -                  -        -               -     r21_release.rst
+R21w B2, COMMIT as the top state bit, proof undecided     ECO       +0.359 (GR)    0        +0.101    0 (ECO nets)       -        -               -     r21_release.rst
+R21w C0 from B2's base, work sign-off, record fails       sign-off  +0.259         0        +0.105    0                  0        931,234         74.9% r21_release.rst
+R21d B2, final change, sign-off with --record             sign-off  +0.210         0        +0.056    0 (ECO nets)       0        919,924         74.3% r21_release.rst
+R21d C0, timing, power, bench, size, routing, --record    sign-off  +0.259         0        +0.105    -                  -        -               -     r21_release.rst
+R21f interface figures on B2's RTL                        RTL sim   -              -        -         -                  -        -               -     r21_release.rst
+R21  release 1.8, eight dies, clean, 784e5d9, B2 fails    sign-off  +0.210 (B2)    0        +0.056    0 (ECO nets)       0        919,924         74.3% r21_release.rst
 ==== ==================================================== ========= ============== ======== ========= ================== ======== =============== ===== =======================
 
 The areas of R06 to R08 are the sign-off reports' own figures. R03 and R04
