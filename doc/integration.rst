@@ -34,31 +34,34 @@ spare cells as revision A0 and changes its metal as revision A1, in a
 base layers in a 2098 um die (section 6.7), and release 1.6 revision C0,
 B0's function with its clock gating reworked for power, in B0's die and
 ring (section 6.8). Release 1.7 is revision B1, B0 with the register
-ring's crossings held through a reset in a metal-only change, and C0 laid
-out again with the same change (sections 6.8 and 6.9). B1 is the part that
-ships. The pins, supplies, clocks,
-resets and test modes of all of them are those of release 1.0. The pad
+ring's crossings held through a reset in a metal-only change (section
+6.9). Release 1.8 is revision B2, B1 with every register write taking
+effect together with its answer in a second metal-only change, and C0 laid
+out again with B2's function (sections 6.8 and 6.10). B2 is the part that
+ships. The pins, supplies, clocks, resets and test modes of all of them
+are those of release 1.0. The pad
 positions of release 1.3 are those of section 2.7, and B0's ring, which C0
 shares, is described in section 6.7. The figures of this datasheet are
 those of release 1.0 (R11) unless the following table gives release 1.1's
 (R12), 1.2's (R13), 1.3's (R14), 1.4's (R15, revision A1, whose figures
 equal A0's but where the table says otherwise), 1.5's (R17, revision B0),
-1.6's (R18, revision C0) or 1.7's (R20, revision B1).
+1.6's (R18, revision C0), 1.7's (R20, revision B1) or 1.8's (R21, revision
+B2).
 
-=============================== ================= ================= ================= ================= ================= ================= ================= ================= ========================
-Figure                          Release 1.0 (R11) Release 1.1 (R12) Release 1.2 (R13) Release 1.3 (R14) Release 1.4 (R15) Release 1.5 (R17) Release 1.6 (R18) Release 1.7 (R20) Source
-=============================== ================= ================= ================= ================= ================= ================= ================= ================= ========================
-Die                             2348 um square    2348 um square    2125 um square    2148 um square    2155 um square    2098 um square    2098 um square    2098 um square    sign-off ``goals``
-Cells added by the ECO          none              391 (0 moved)     not an ECO        not an ECO        A1: 0 (26 spares) not an ECO        not an ECO        B1: 0 (2 spares)  sign-off ``frozen``
-Flops                           8,897, all on     8,919; the 22 new 8,919, all on     9,239, all on     9,337 (98 spare)  8,993 (102 spare) 8,993 (102 spare) 8,993 (102 spare) sign-off ``size``
-                                scan chains       ones on no chain  scan chains       scan chains       all on chains     all on chains     all on chains     all on chains     
-Worst setup slack, slow         +0.211 ns         +0.212 ns         +0.246 ns         +0.141 ns         +0.124 ns         +0.210 ns         +0.183 ns         +0.210 ns         sign-off ``slack``
-Worst hold slack, fast / slow   +0.055 / 0.122 ns +0.053 / 0.114 ns +0.055 / 0.187 ns +0.015 / 0.071 ns +0.070 / 0.262 ns +0.056 / 0.205 ns +0.090 / 0.303 ns +0.056 / 0.205 ns sign-off ``slack``
-Idle / tracking cell power      2.590 / 18.639 mW 2.604 / 18.660 mW 2.427 / 19.031 mW 2.782 / 19.336 mW 2.512 / 19.772 mW 2.355 / 18.089 mW 2.089 / 11.596 mW 2.355 / 18.089 mW ``make power-ratio``
-Virus power                     81.01 mW          81.05 mW          82.04 mW          82.49 mW          83.66 mW          77.26 mW          72.17 mW          77.26 mW          sign-off ``power``
-Static IR drop, VDD / VSS       0.449% / 0.375%   0.449% / 0.375%   0.498% / 0.372%   0.513% / 0.364%   0.474% / 0.355%   0.464% / 0.325%   0.418% / 0.302%   0.464% / 0.325%   sign-off ``ir``
-Stuck-at test coverage          none              none              none              96.28%            96.54% / 96.58%   96.29%            96.52%            96.30%            ``make dft-atpg``
-=============================== ================= ================= ================= ================= ================= ================= ================= ================= ========================
+=============================== ================= ================= ================= ================= ================= ================= ================= ================= ================= ========================
+Figure                          Release 1.0 (R11) Release 1.1 (R12) Release 1.2 (R13) Release 1.3 (R14) Release 1.4 (R15) Release 1.5 (R17) Release 1.6 (R18) Release 1.7 (R20) Release 1.8 (R21) Source
+=============================== ================= ================= ================= ================= ================= ================= ================= ================= ================= ========================
+Die                             2348 um square    2348 um square    2125 um square    2148 um square    2155 um square    2098 um square    2098 um square    2098 um square    2098 um square    sign-off ``goals``
+Cells added by the ECO          none              391 (0 moved)     not an ECO        not an ECO        A1: 0 (26 spares) not an ECO        not an ECO        B1: 0 (2 spares)  B2: 0 (7 spares)  sign-off ``frozen``
+Flops                           8,897, all on     8,919; the 22 new 8,919, all on     9,239, all on     9,337 (98 spare)  8,993 (102 spare) 8,993 (102 spare) 8,993 (102 spare) 8,993 (102 spare) sign-off ``size``
+                                scan chains       ones on no chain  scan chains       scan chains       all on chains     all on chains     all on chains     all on chains     all on chains
+Worst setup slack, slow         +0.211 ns         +0.212 ns         +0.246 ns         +0.141 ns         +0.124 ns         +0.210 ns         +0.183 ns         +0.210 ns         +0.210 ns         sign-off ``slack``
+Worst hold slack, fast / slow   +0.055 / 0.122 ns +0.053 / 0.114 ns +0.055 / 0.187 ns +0.015 / 0.071 ns +0.070 / 0.262 ns +0.056 / 0.205 ns +0.090 / 0.303 ns +0.056 / 0.205 ns +0.056 / 0.205 ns sign-off ``slack``
+Idle / tracking cell power      2.590 / 18.639 mW 2.604 / 18.660 mW 2.427 / 19.031 mW 2.782 / 19.336 mW 2.512 / 19.772 mW 2.355 / 18.089 mW 2.089 / 11.596 mW 2.355 / 18.089 mW 2.355 / 18.002 mW ``make power-ratio``
+Virus power                     81.01 mW          81.05 mW          82.04 mW          82.49 mW          83.66 mW          77.26 mW          72.17 mW          77.26 mW          77.50 mW          sign-off ``power``
+Static IR drop, VDD / VSS       0.449% / 0.375%   0.449% / 0.375%   0.498% / 0.372%   0.513% / 0.364%   0.474% / 0.355%   0.464% / 0.325%   0.418% / 0.302%   0.464% / 0.325%   0.464% / 0.325%   sign-off ``ir``
+Stuck-at test coverage          none              none              none              96.28%            96.54% / 96.58%   96.29%            96.52%            96.30%            96.30%            ``make dft-atpg``
+=============================== ================= ================= ================= ================= ================= ================= ================= ================= ================= ========================
 
 2 Pads
 ======
@@ -848,23 +851,25 @@ three corners, the netlist, the SDC of the four modes, and ``spares.csv``,
 which lists every spare cell and revision tie of B0 with its place for a
 later metal-only change.
 
-6.8 Revision C0 (releases 1.6 and 1.7)
---------------------------------------
+6.8 Revision C0 (releases 1.6 to 1.8)
+-------------------------------------
 
 Revision C0 is the compact die laid out again with its clock gating
 reworked for power, in B0's die and pad ring (2098 um a side, the same 60
 pads in the same places, ``doc/spec.rst`` section 18). Release 1.6 built it
-with B0's function. Release 1.7 builds it again with B1's function, the
-register ring's crossings held through a reset (section 6.9), and C0 is
-not the part that ships: it meets its tracking and idle power targets, but
+with B0's function and release 1.7 with B1's. Release 1.8 builds it again
+with B2's function, the register ring's crossings held through a reset and
+every write taking effect with its answer (sections 6.9 and 6.10), and C0
+is not the part that ships: it meets its tracking and idle power targets, but
 its idle cell power is above 15% of its own tracking power, a target that
-it misses (``doc/spec.rst`` 18.6).
+it misses (``doc/spec.rst`` 18.6), and on release 1.8's layout its cell
+area is 1.23% above B0's, over its limit of 1% (``doc/spec.rst`` 18.7).
 
 C0 has the pins, supplies, clocks, resets, test modes, pin budgets and
 registers of B0, and B0's board netlist, package and bond plan serve it
 unchanged. A host tells it apart by reading ``REVISION`` (0x00F), which
-returns 0x0000_00C0 in C0, 0x0000_00B1 in B1 and 0x0000_00B0 in B0
-(``interface.rst`` 4.3).
+returns 0x0000_00C0 in C0, 0x0000_00B2 in B2, 0x0000_00B1 in B1 and
+0x0000_00B0 in B0 (``interface.rst`` 4.3).
 
 A tester reads ``REVISION`` before the scan program, as for B0, and loads
 C0's program on a die that reads 0x0000_00C0. ``make dft-atpg-c0`` makes
@@ -873,13 +878,13 @@ checks them and writes the STIL program; as for B0, the program and the
 pattern files name the SHA-256 of the netlist that they were made on and
 fail on any other. The files lie in ``build/c0`` under the names that
 section 6.7 gives for B0, with C0 in place of B0, and the program is given
-in the following table, from release 1.7's run R20
-(``runs/r20_release.rst``).
+in the following table, from release 1.8's run R21
+(``runs/r21_release.rst``).
 
 ======== ======================================= ================= ================= ================= =================
 Revision STIL program                            Patterns          Test time         Test coverage     Netlist SHA-256
 ======== ======================================= ================= ================= ================= =================
-C0       ``dft_checks/stil/brubru_C0.stil``      2,586             233.0 ms          96.41%            ``ad93d06b...``
+C0       ``dft_checks/stil/brubru_C0.stil``      2,600             234.3 ms          96.55%            ``13bb90db...``
 ======== ======================================= ================= ================= ================= =================
 
 ``make c0-views`` writes C0's hand-off views into ``build/views-c0``, as
@@ -891,13 +896,13 @@ shares (``doc/spec.rst`` 16.3).
 6.9 Revision B1 (release 1.7)
 -----------------------------
 
-Revision B1 is the part that ships. It is B0's base layers with a
+Revision B1 shipped in release 1.7. It is B0's base layers with a
 metal-only change (``doc/spec.rst`` section 19) that holds the register
 ring's crossings through a reset of either domain: a command that ``rst_n``
 or the start of a memory test overtakes after the core has executed it is
 answered with its own result, and a frame sent while ``ring_rst_n`` is
 asserted loads nothing into the command that the core takes
-(``interface.rst`` 4.1). Revisions B1 and C0 carry this change. Releases
+(``interface.rst`` 4.1). Revisions B1, B2 and C0 carry this change. Releases
 1.0 and 1.1 and revisions A0, A1 and B0 do not: on those dies such a command
 is answered with status 0 and data 0, or status 0 for a refused schedule
 write, so a host that asserts ``rst_n`` or starts a memory test with a
@@ -929,6 +934,50 @@ section 8 describes. B1 takes two of B0's spare cells (groups 35 and 28),
 so a later metal-only change on B0's base layers starts from B1's final
 database and finds the remaining spares as ``make b0-views`` lists them,
 less those two.
+
+6.10 Revision B2 (release 1.8)
+------------------------------
+
+Revision B2 is the part that ships. It is B1's base layers, which are B0's,
+with a second metal-only change (``doc/spec.rst`` section 20) that lets
+every register write take effect in the core cycle in which its answer is
+committed. A write that ``rst_n`` or the start of a memory test overtakes
+is then answered with status 0 and has taken effect, or with status 1 and
+changed nothing (``interface.rst`` 4.1). Revisions B2 and C0 carry this
+change. Releases 1.0 and 1.1 and revisions A0, A1, B0 and B1 do not: on
+those dies a write overtaken in the three core cycles before its commit is
+answered with status 1 though it took effect. Only two such effects outlive
+the reset, a schedule word over ``rst_n`` and ``IRQ_ENABLE`` bit 5 over a
+memory test. A host of those dies must therefore write again, after the
+reset, every schedule word whose write was answered with status 1, and
+must wait for the answer of an ``IRQ_ENABLE`` write before it raises
+``bist_en``.
+
+B2 has B0's die, pad ring, pins, supplies, clocks, resets, test modes, pin
+budgets and registers, and B0's board netlist, package and bond plan serve
+it unchanged. A host tells it apart by reading ``REVISION`` (0x00F), which
+returns 0x0000_00B2 in B2.
+
+A tester reads ``REVISION`` before the scan program and loads B2's program
+on a die that reads 0x0000_00B2. ``make dft-atpg-b2`` makes B2's stuck-at
+patterns on its routed netlist and ``make dft-checks-b2`` checks them and
+writes the STIL program, which names revision B2 and the SHA-256 of B2's
+routed netlist and fails on any other netlist. The files lie in
+``build/b0`` under ``dft_b2`` and ``dft_checks_b2``, and the program is
+given in the following table, from release 1.8's run R21
+(``runs/r21_release.rst``).
+
+======== ========================================== ================= ================= ================= =================
+Revision STIL program                               Patterns          Test time         Test coverage     Netlist SHA-256
+======== ========================================== ================= ================= ================= =================
+B2       ``dft_checks_b2/stil/brubru_B2.stil``      2,331             210.1 ms          96.30%            ``51978449...``
+======== ========================================== ================= ================= ================= =================
+
+``make b2-views`` writes B2's hand-off views into ``build/views-b2``, as
+section 8 describes. B2 takes seven more of B0's spare cells, all in group
+36, so a later metal-only change on these base layers starts from B2's
+final database and finds the remaining spares as ``make b0-views`` lists
+them, less B1's two and B2's seven.
 
 7 Power and IR drop
 ===================

@@ -1386,33 +1386,34 @@ C0's figures against B0's are given in the following table: release
 reproduces (``runs/r18_release.rst``), and release 1.7's, with the
 crossing change of section 19, from the work runs R20d on the final DEF
 that R20 builds, and the power breakdown from R20's scripts
-(``runs/r20_release.rst``).
+(``runs/r20_release.rst``), and release 1.8's, with the commit-cycle writes
+of section 20, from release 1.8's run R21 (``runs/r21_release.rst``).
 
-================================= ==================== ==================== ==================== ====================
-Figure                            B0 (R17)             C0 (R18)             C0 (R20d)            Target of C0
-================================= ==================== ==================== ==================== ====================
-Tracking cell power               18.089 mW            11.596 mW (-35.9%)   11.415 mW (-36.9%)   16.28 mW at most
-Idle cell power                   2.355 mW             2.089 mW (-11.3%)    2.110 mW (-10.4%)    2.237 mW at most
-Idle over tracking                13.0%                18.0%                18.5%                15% at most (missed)
-Leakage (tracking run)            0.0122 mW            0.0123 mW            0.0123 mW            reported
-Virus power                       77.26 mW             72.17 mW             71.94 mW             77.26 mW at most
-IR drop, VDD and VSS              0.464%, 0.325%       0.418%, 0.302%       0.423%, 0.304%       1.6% at most
-Cell area                         919,924 um2          929,036 um2 (+0.99%) 928,976 um2 (+0.98%) +1% at most
-Die                               4,401,604 um2        4,401,604 um2        4,401,604 um2        B0's
-Setup, slow corner                +0.210 ns            +0.183 ns            +0.244 ns            0 or more
-Hold, fast corner, every mode     +0.056 ns            +0.090 ns            +0.086 ns            +0.070 ns or more
-Skew, slow and fast               0.524, 0.201 ns      0.509, 0.280 ns      0.399, 0.246 ns      0.6 ns at most
-Insertion, slow and fast          2.17, 0.92 ns        2.57, 1.10 ns        2.44, 1.07 ns        3.5 ns at most
-Hold buffers                      1.14% (944)          1.97% (2,139)        1.79% (1,957)        under 8%
-Clock tree cells                  1,854                2,002                1,914                
-Clock gates                       117                  127                  127                  
-GatPoly and Metal2 density        15.50%, 35.27%       15.44%, 35.27%       15.44%, 35.16%       the deck's
-Stuck-at test coverage            96.29%               96.52%               96.41%               95% or more
-Patterns, test time at 25 MHz     2,375, 214.0 ms      2,433, 219.2 ms      2,586, 233.0 ms      
-Mutants, design bench alone       26 of 30, 19 of 20   25 of 30, 19 of 20   25 of 30, 20 of 20   26 of 30 (missed)
-Farthest site from a spare group  142.9 um             142.9 um             142.9 um             150 um at most
-Tie clusters                      8 loads, 44.3 um     8 loads, 46.0 um     8 loads, 45.1 um     8 loads, 50 um
-================================= ==================== ==================== ==================== ====================
+================================= ==================== ==================== ==================== ==================== ====================
+Figure                            B0 (R17)             C0 (R18)             C0 (R20d)            C0 (R21)             Target of C0
+================================= ==================== ==================== ==================== ==================== ====================
+Tracking cell power               18.089 mW            11.596 mW (-35.9%)   11.415 mW (-36.9%)   11.554 mW (-36.1%)   16.28 mW at most
+Idle cell power                   2.355 mW             2.089 mW (-11.3%)    2.110 mW (-10.4%)    2.105 mW (-10.6%)    2.237 mW at most
+Idle over tracking                13.0%                18.0%                18.5%                18.2%                15% at most (missed)
+Leakage (tracking run)            0.0122 mW            0.0123 mW            0.0123 mW            0.0123 mW            reported
+Virus power                       77.26 mW             72.17 mW             71.94 mW             72.39 mW             77.26 mW at most
+IR drop, VDD and VSS              0.464%, 0.325%       0.418%, 0.302%       0.423%, 0.304%       0.421%, 0.300%       1.6% at most
+Cell area                         919,924 um2          929,036 um2 (+0.99%) 928,976 um2 (+0.98%) 931,234 um2 (+1.23%) +1% at most (missed in R21)
+Die                               4,401,604 um2        4,401,604 um2        4,401,604 um2        4,401,604 um2        B0's
+Setup, slow corner                +0.210 ns            +0.183 ns            +0.244 ns            +0.259 ns            0 or more
+Hold, fast corner, every mode     +0.056 ns            +0.090 ns            +0.086 ns            +0.105 ns            +0.070 ns or more
+Skew, slow and fast               0.524, 0.201 ns      0.509, 0.280 ns      0.399, 0.246 ns      0.450, 0.202 ns      0.6 ns at most
+Insertion, slow and fast          2.17, 0.92 ns        2.57, 1.10 ns        2.44, 1.07 ns        2.67, 1.10 ns        3.5 ns at most
+Hold buffers                      1.14% (944)          1.97% (2,139)        1.79% (1,957)        1.96% (2,124)        under 8%
+Clock tree cells                  1,854                2,002                1,914                1,954                
+Clock gates                       117                  127                  127                  127                  
+GatPoly and Metal2 density        15.50%, 35.27%       15.44%, 35.27%       15.44%, 35.16%       15.43%, 35.19%       the deck's
+Stuck-at test coverage            96.29%               96.52%               96.41%               96.55%               95% or more
+Patterns, test time at 25 MHz     2,375, 214.0 ms      2,433, 219.2 ms      2,586, 233.0 ms      2,600, 234.3 ms      
+Mutants, design bench alone       26 of 30, 19 of 20   25 of 30, 19 of 20   25 of 30, 20 of 20   25 of 30, 20 of 20   26 of 30 (missed)
+Farthest site from a spare group  142.9 um             142.9 um             142.9 um             142.9 um             150 um at most
+Tie clusters                      8 loads, 44.3 um     8 loads, 46.0 um     8 loads, 45.1 um     8 loads, 43.1 um     8 loads, 50 um
+================================= ==================== ==================== ==================== ==================== ====================
 
 At the release bars only the design's own bench counts for the mutants,
 and it catches 25 of the 30 drawn from C0's RTL against a bar of 26.
@@ -1436,7 +1437,12 @@ memory, which the faulty-memory runs give at the standard bars. Lane 4's
 dump request held in the arbiter's busy term changes power alone, and the
 clock-edge bench catches it. The inverted read data bit of
 ``u_meas_bank1``'s bypass register shows in test mode alone, where the
-survivors bench reads it.
+survivors bench reads it. On release 1.8's layout (R21) the sign-off
+proved mutant 26 equivalent, and C0's draw took mutant 2 of section 20.6,
+which the design bench misses, so the count stays at 25 of 30. C0's cell
+area on that layout is 1.23% above B0's, over its limit of 1%; about 1,650
+um2 of the 2,257 um2 that it gained over release 1.7's C0 are hold buffers
+from the flow's hold repair, and the miss stands in ``signoff/pending``.
 
 The north-west spare groups take their clocks from gates whose nearest
 registers lie 339 and 398 um away, as in B0, because no domain that closes
@@ -1448,9 +1454,9 @@ FIFO, the register file and the timebase there run while parked.
 
 Release 1.7 mends a fault of the register ring in the part that ships,
 revision B0, by a metal-only change on its routed layout (revision B1,
-``REVISION`` 0xB1), and carries the same RTL change into C0. B1 is the
-part that ships. Releases 1.0 and 1.1 and revisions A0, A1 and B0 keep
-their final DEFs, and they keep the fault.
+``REVISION`` 0xB1), and carries the same RTL change into C0. B1 was the
+part that ships until release 1.8 (section 20). Releases 1.0 and 1.1 and
+revisions A0, A1 and B0 keep their final DEFs, and they keep the fault.
 
 19.1 The fault
 --------------
@@ -1534,7 +1540,7 @@ placed netlist without it must differ.
 C0's copy starts from B0's copy with the same change, so C0 carries it
 too; its power change and revision patch follow as in section 18.1, and its
 RTL proof compares it with that copy. C0 keeps B0's die by taking B0's core
-side (``BRUBRU_CORE_SIDE``), because with the change its own cell count
+side (``BRUBRU_COMPACT_CORE_SIDE``), because with the change its own cell count
 gives one more row by the outline rule.
 
 19.5 Ring reset bench
@@ -1580,3 +1586,137 @@ C0, so B1's release mutant check stands in ``signoff/pending`` as a fault
 of the sign-off tool with ``make c0-mutant26-proof`` in its place: B1 and
 C0 have the same ring port.
 
+
+20 Release 1.8
+==============
+
+Release 1.8 mends a second fault of the register ring in the part that
+ships, revision B1, by a metal-only change on its routed layout (revision
+B2, ``REVISION`` 0xB2), and carries the same RTL change into C0. B2 is the
+part that ships. Releases 1.0 and 1.1 and revisions A0, A1, B0 and B1 keep
+their final DEFs, and they keep the fault.
+
+20.1 The fault
+--------------
+
+A ring command passes the register file's states IDLE, EXECUTE, WAIT,
+RESPOND and COMMIT, and the acknowledge toggles in COMMIT. In B1 and every
+earlier die a write took effect in EXECUTE: the register gates opened on
+``do_write = (state == EXECUTE) & write_q``, and the schedule bank's host
+port on ``(state == EXECUTE) & schedule_space & ~schedule_armed``. A core
+reset or BIST hold in the three cycles between returned the state machine
+to IDLE before COMMIT, so the acknowledge never toggled and the ring port
+answered status 1. For the registers that the same reset clears this was
+true, but two effects outlive it: a schedule word, which ``rst_n`` keeps,
+and ``done_enable_q`` (``IRQ_ENABLE`` bit 5), which the core reset alone
+clears and a memory test keeps. With the frame edge at t = 0 on
+``ring_clk`` at 10 MHz, ``tests/write_overtake_tb.sv`` found B1's RTL
+answering status 1 over a schedule write that landed for ``rst_n`` at 130
+to 145 ns, and over an ``IRQ_ENABLE`` write of 0x20 or of 0 that landed for
+a ``bist_en`` rise at 102.5 to 127.5 ns.
+
+20.2 Change
+-----------
+
+The RTL change (``flow/b2/commit_write.patch``) moves every write into the
+commit cycle, in which the acknowledge toggles: ``do_write`` decodes
+COMMIT, and the schedule bank is taken by a read in EXECUTE and by a write
+in COMMIT only where the write was answered status 0. The status is loaded
+in EXECUTE, and a swap that ends between a refusal and COMMIT must not let
+the refused write through. A reset before COMMIT now leaves the write
+undone and the answer status 1, and a reset after it leaves the write done
+and the answer status 0. The memory test start already landed in COMMIT.
+Reads, the response registers and the ring port are unchanged.
+
+20.3 Revision B2
+----------------
+
+B2 is B1's routed database with the change made in metal
+(``flow/b2/b2_change.tcl``, mapped by ``flow/compact/metal_eco.tcl`` as in
+section 16.3) and ``REVISION`` at 0xB2. Seven spare cells of one group
+form the new terms: a NOR2, a NAND2 and an inverter decode COMMIT from the
+three state bits, and a NOR2, a NAND2 and an inverter give COMMIT with
+status 0. B1's netlist forms the write decode in one NAND of the execute
+state and ``write_q``, which every register write, counter clear,
+interrupt clear and swap arm reads, so its execute input moves to the
+COMMIT decode. The schedule bank enable is a NAND3 of the execute state,
+the schedule space and no swap armed, and its execute input moves to a
+spare MUX2 that selects the execute state for a read and COMMIT with
+status 0 for a write. COMMIT is decoded in full although the states above
+it never occur, so that the change equals the RTL in every state, as the
+equivalence checker compares them with no reset named. The nets of ``REVISION`` bits 0 and 1 trade their tie
+cells, so that the metal number reads 2. The change script finds the two
+gates from the result gate's enable and the ``write_q`` register, and
+fails if either is missing or doubled. Its RTL is B1's base copy with the change and the revision patch
+(``flow/b2/revision_b2.patch``), and ``make b2-synth`` synthesizes it as
+the reference of the sign-off's ``equiv``.
+
+The sign-off of B2 (``signoff/brubru_b2.toml``) holds B1's final DEF in its
+``frozen`` table with goals of zero cells added, removed, moved and
+resized, and runs the faulty-memory runs, the interrupt bench and both ring
+benches as extra benches. ``make b2-ci`` maps B1's change and then B2's
+onto the placed B0 of every CI run and proves the result equal to B2's RTL,
+and B1's change alone must differ.
+
+20.4 Revision C0
+----------------
+
+C0's copy starts from B2's base copy, so C0 carries the change too. Its
+power change (``flow/c0/power_c0.patch``, whose one hunk in
+``reg_file.sv`` moved by six lines) and revision patch follow as in section
+18.1, its RTL proof compares it with B2's base copy, and it keeps B0's die
+by taking B0's core side (``BRUBRU_COMPACT_CORE_SIDE``).
+
+20.5 Write bench
+----------------
+
+``tests/write_overtake_tb.sv`` sweeps the overtaking edge from 90 to
+190 ns after the frame edge in 2.5 ns steps over three cases: a schedule
+write overtaken by ``rst_n`` and read back after the reset, and
+``IRQ_ENABLE`` writes of 0x20 over 0 and of 0 over 0x20 overtaken by a
+``bist_en`` rise, with ``irq`` watched after the test. Each answer must be
+status 0 with the effect in place or status 1 without it, and every case
+must see both answers, or the sweep missed the window. It passes on B2's
+and C0's RTL and on their routed netlists, and fails on B1's RTL
+(``make write-overtake-bad-input``) and on B1's routed netlist with the
+same windows.
+
+20.6 Figures of B2
+------------------
+
+B2's figures against B1's are given in the following table, from the work
+runs R21d on the final DEF that release 1.8's run R21 builds, and the
+scripts and patterns of R21 (``runs/r21_release.rst``).
+
+================================= ==================== ==================== ====================
+Figure                            B1 (R20)             B2 (R21d, R21)       Target
+================================= ==================== ==================== ====================
+Cells added, removed, moved,      0, 0, 0, 0 (on B0)   0, 0, 0, 0 (on B1)   0
+resized
+Spares taken, nets routed again   2, 15                7, 19                the change's
+Setup slack, slow (func, bist)    +0.210 ns            +0.210 ns            0 or more
+Setup slack, capture and shift    +0.310, +0.652 ns    +0.310, +0.652 ns    0 or more
+Hold slack, fast and slow         +0.056, +0.205 ns    +0.056, +0.205 ns    0 or more
+Virus power, IR drop VDD          77.26 mW, 0.464%     77.50 mW, 0.464%     1.6% per rail
+Idle / tracking cell power        2.355 / 18.089 mW    2.355 / 18.002 mW    ratio 15% at most
+Skew, insertion (slow)            0.52 ns, 2.17 ns     0.52 ns, 2.17 ns     0.6 ns, 3.5 ns
+Stuck-at test coverage            96.30%               96.30%               95% or more
+Patterns, test time at 25 MHz     2,341, 211.0 ms      2,331, 210.1 ms
+Mutants, with the extra benches   26 of 30, 20 of 20   27 of 30, 20 of 20   26 of 30, 14 of 20
+Mutants, design bench alone       25 of 30             25 of 30             26 of 30 (missed)
+================================= ==================== ==================== ====================
+
+The virus power rises by 0.24 mW, by the sign-off's breakdown in the SRAM
+macros (+0.17 mW) and the pads (+0.10 mW), while the standard cells' part
+moves by less than 0.03 mW and the IR drop is unchanged to the third
+digit. Every write now lands three core cycles later, which moves the
+workload's accesses against the fixed virus window; this was not traced
+further. At the release bars only the design's own bench counts for
+the mutants, and it catches 25 of B2's 30. Mutant 2 inverts the commit
+term of the schedule bank enable, so that a schedule write lands in every
+cycle of its access but the commit. Its only effects are a write that
+lands before a reset that overtakes it and a refused write that lands once
+a swap ends, and the design bench, which may not change, never does
+either, while the ring reset bench catches it at the standard bars. Mutant
+26 was proved equivalent in R21d, and mutant 10 is caught by the
+faulty-memory runs alone, as in B1. The miss stands in ``signoff/pending``.

@@ -16,27 +16,31 @@ release 1.5, whose RTL drops 350 registers that hold no needed state, and
 35,883 in revision C0 of release 1.6, B0 with its clock gating reworked
 for power. Release 1.7 changes B0 in metal alone as revision B1, which takes
 two of its spare cells to hold the register ring's crossings through a
-reset, and lays C0 out again with the same change.
+reset. Release 1.8 changes B1 in metal again as revision B2, which takes
+seven more spare cells so that every register write takes effect together
+with its answer, and lays C0 out again with B2's function.
 
-<img src="runs/brubru_b0_layout.png" width="360" alt="Routed compact die, revision B0, whose base layers revision B1 keeps">
+<img src="runs/brubru_b0_layout.png" width="360" alt="Routed compact die, revision B0, whose base layers revisions B1 and B2 keep">
 
-**Release 1.7 is commit `f09048f`, recorded in run R20, and revision B1 is
-the part that ships. It is not signed off at the release bars:** in R20's
-`make signoff` B0's and B1's `--release` sign-offs fail on their mutant
-check alone (`tool:` rows, below), and every other part passes. Every die up to B0 answers a register access
-that `rst_n` or a memory test start overtakes after the core has executed
-it from reset values (status 0 and data 0, or status 0 for a refused
-schedule write), because the register file's response gates were open in
-reset, and its ring port takes the command words of a frame sent during a
-ring reset (`doc/spec.rst` 19.1, found by `tests/reset_overtake_tb.sv`).
-B1 mends both in metal on B0's routed layout: two clock gate enable pins
-move, two spare cells gate the command words' load with the ring reset and
-`REVISION` reads 0xB1, with no cell added, removed, moved or resized
-(`doc/spec.rst` 19.3). C0 is laid out again with the same RTL change in
-B0's die. Releases 1.0 and 1.1 and revisions A0, A1 and B0 keep their final
-DEFs and the fault, which `doc/integration.rst` 6.9 tells a host how to
-meet. R20, `make signoff` from a clean checkout of `549e758` moved to `f09048f` before any script ran (`runs/r20_release.rst`, `runs/r20_signoff.txt`), gave releases 1.0 and 1.1 and A0, A1 and C0 SIGNOFF PASS, the five released final DEFs unchanged, B1's and C0's final DEFs equal to the work runs' R20d (`1d7863a9`, `81653180`), and B0's and B1's release sign-offs SIGNOFF FAIL on one item, the mutant check, where the sign-off left mutant 26 undecided (25 of 30 by the design bench against 26), which `make c0-mutant26-proof` proves equivalent on the ring port that B1 and C0 share. Every die's scripts and the five revisions' patterns passed, C0's idle ratio open as listed, and the run took 190 min 45 s. Figures below are R20's unless a column names another
-run. `.ci/run` passed at `34b61f3` in a fresh clone with an empty HOME, in 28 min 48 s on six cores beside two sign-offs; the later commits change `make signoff`'s lanes, B1's scripts and documents, which CI does not run. The project builds seven dies from one checkout:
+**Release 1.8 is commit `784e5d9`, recorded in run R21, and revision B2 is
+the part that ships. It is not signed off at the release bars:** in R21's
+`make signoff` B2's `--release` sign-off fails on its mutant check alone,
+where the locked design bench catches 25 of 30 mutants against 26 (below),
+and every other part passes.
+
+Every die up to B1 lets a register write take effect when the core
+executes it, three core cycles before the acknowledge that commits its
+answer, so a write that `rst_n` or a memory test start overtakes in
+between is answered status 1 though it took effect. Two such effects
+outlive the reset: a schedule word over `rst_n`, and `IRQ_ENABLE` bit 5
+over the memory test (`doc/spec.rst` 20.1, found by
+`tests/write_overtake_tb.sv`). B2 mends it in metal on B1's routed layout:
+seven spare cells of one group decode the commit state, two gate input
+pins move to it, and `REVISION` reads 0xB2, with no cell added, removed,
+moved or resized (`doc/spec.rst` 20.3). C0 is laid out again with the same
+RTL change in B0's die. Releases 1.0 and 1.1 and revisions A0, A1, B0 and
+B1 keep their final DEFs and the fault, which `doc/integration.rst` 6.10
+tells a host how to meet. R21, `make signoff` from a clean checkout of `784e5d9` (`runs/r21_release.rst`, `runs/r21_signoff.txt`), gave releases 1.0 and 1.1 and A0, A1, B0, B1 and C0 SIGNOFF PASS (B0 and B1 at `--release`), the six released final DEFs unchanged, B2's and C0's final DEFs equal to the work builds' (`7581d881`, `079899b5`), and B2's release sign-off SIGNOFF FAIL on one item, the mutant check. Every die's scripts and the six revisions' patterns passed, with C0's idle ratio open as listed (C0's cell area, over its limit, is listed too), and the run took 174 min 57 s. Figures below are R21's unless a column names another run. `.ci/run` passed at `83b7738` in a fresh clone with an empty HOME, in 32 min 25 s on six cores beside R21; the later commits change records, documents and `signoff/pending` rows. The project builds eight dies from one checkout:
 
 | Die | Release | What it is for | Outline | Build |
 |---|---|---|---|---|
@@ -45,8 +49,9 @@ run. `.ci/run` passed at `34b61f3` in a fresh clone with an empty HOME, in 28 mi
 | Compact die, revision A0 | 1.4 (R15) | the base layers: release 1.3's compact die with 49 spare cell groups for metal-only changes and a `REVISION` register, implemented from synthesis, with stuck-at patterns | 4,644,025 um2 | `make compact`, `make dft-atpg` |
 | Compact die, revision A1 | 1.4 (R15, R16c) | the previous revision, shipped until B0's release: A0 with bit 5 of `IRQ_STATUS` and `IRQ_ENABLE` (memory test done), made in metal only on A0's spares, with its own patterns | 4,644,025 um2 | `make a1`, `make dft-atpg-a1` |
 | Compact die, revision B0 | 1.5 (R17) | the base layers of the part that ships, shipped until B1's release: a cost-down base revision, A1's function with 350 registers fewer, implemented again from synthesis in a 2,098 um die with tie clusters, 51 spare groups, a clock tree aiming at 0.15 ns and `REVISION` 0xB0, with its own patterns | 4,401,604 um2 | `make b0`, `make dft-atpg-b0` |
-| Compact die, revision B1 | 1.7 (R20) | the part that ships: B0 with the register ring's crossings held through a reset, made in metal only on B0's spares, `REVISION` 0xB1, with its own patterns | 4,401,604 um2 | `make b1`, `make dft-atpg-b1` |
-| Compact die, revision C0 | 1.6 (R18), 1.7 (R20) | a base revision for power, not shipped (its idle ratio is over the limit): B0's function, from release 1.7 B1's, with an accumulator gate in each lane, root gates behind parents and gated registers that loaded in every cycle, in B0's die, `REVISION` 0xC0, with its own patterns | 4,401,604 um2 | `make c0`, `make dft-atpg-c0` |
+| Compact die, revision B1 | 1.7 (R20) | the previous revision, shipped until B2's release: B0 with the register ring's crossings held through a reset, made in metal only on B0's spares, `REVISION` 0xB1, with its own patterns | 4,401,604 um2 | `make b1`, `make dft-atpg-b1` |
+| Compact die, revision B2 | 1.8 (R21) | the part that ships: B1 with every register write taking effect together with its answer, made in metal only on B1's layout and B0's spares, `REVISION` 0xB2, with its own patterns | 4,401,604 um2 | `make b2`, `make dft-atpg-b2` |
+| Compact die, revision C0 | 1.6 (R18), 1.7 (R20), 1.8 (R21) | a base revision for power, not shipped (its idle ratio is over the limit): B0's function, from release 1.7 B1's and from release 1.8 B2's, with an accumulator gate in each lane, root gates behind parents and gated registers that loaded in every cycle, in B0's die, `REVISION` 0xC0, with its own patterns | 4,401,604 um2 | `make c0`, `make dft-atpg-c0` |
 
 Revision B0 (`doc/spec.rst` section 17) is A1's function implemented
 again. A0's final DEF broken down by class and unit (`runs/r16_area_a0.rst`)
@@ -111,52 +116,125 @@ coverage figure or pattern.
 
 ## Targets and results
 
-Each figure names the run that measured it: R20 is release 1.7's run,
-whose B1 and C0 figures equal those of its work runs R20d on the same
-final DEFs (`runs/r20_release.rst`), R17 release 1.5's run
+Each figure names the run that measured it: R21 is release 1.8's run,
+whose B2 and C0 sign-off figures equal those of its work runs R21d on the
+same final DEFs (`runs/r21_release.rst`), R20 release 1.7's run, whose B1
+figures are in `doc/spec.rst` 19.6, R17 release 1.5's run
 (`runs/r17_release.rst`, `runs/r17_signoff.txt`), R16c the release run of
 A1, R15 the release 1.4 run on revisions A0 and A1, whose A0 figures are
 A1's but where `runs/r15_revisions.rst` says otherwise. C0's targets are
 set against B0 (`doc/spec.rst` 18.7).
 
-| Target | Limit | Revision B1 (R20) | Revision C0 (R20) | Revision B0 (R17) | Revision A1 (R15, R16c) | Check |
+| Target | Limit | Revision B2 (R21) | Revision C0 (R21) | Revision B0 (R17) | Revision A1 (R15, R16c) | Check |
 |---|---|---|---|---|---|---|
-| Setup, every mode, slow corner, 5% OCV, 225 ps | 133 MHz (7.518 ns) | +0.210 ns worst (func, bist), +0.310 ns capture, +0.652 ns shift | +0.244 ns worst (func, bist), +0.362 ns capture, +1.049 ns shift | +0.210 ns worst (func, bist), +0.310 ns capture, +0.662 ns shift | +0.124 ns worst (func, bist), +0.322 ns capture, +0.724 ns shift | sign-off `slack` |
-| Hold, every mode, slow and fast | 50 ps uncertainty | +0.056 ns fast, +0.205 ns slow | +0.086 ns fast in every mode, +0.302 ns slow | +0.056 ns fast, +0.205 ns slow | +0.070 ns fast, +0.262 ns slow | sign-off `slack` |
+| Setup, every mode, slow corner, 5% OCV, 225 ps | 133 MHz (7.518 ns) | +0.210 ns worst (func, bist), +0.310 ns capture, +0.652 ns shift | +0.259 ns worst (func, bist), +0.397 ns capture, +1.508 ns shift | +0.210 ns worst (func, bist), +0.310 ns capture, +0.662 ns shift | +0.124 ns worst (func, bist), +0.322 ns capture, +0.724 ns shift | sign-off `slack` |
+| Hold, every mode, slow and fast | 50 ps uncertainty | +0.056 ns fast, +0.205 ns slow | +0.105 ns fast in every mode, +0.276 ns slow | +0.056 ns fast, +0.205 ns slow | +0.070 ns fast, +0.262 ns slow | sign-off `slack` |
 | Loop dumps per 1,000 cycles | 1000 | 1000 | 1000 | 1000 | 1000 | bench `+test=workload` |
 | Dump to NCO reload | at most 11 cycles | 9 | 9 | 9 | 9 | bench `+test=workload` |
 | Dump wait for the grant | at most 5 cycles | 4 | 4 | 4 | 4 | bench `+test=workload` |
 | Samples lost | 0 | 0 | 0 | 0 | 0 | bench `+test=workload` |
-| Static IR drop at virus power | 1.6% per rail | 0.464% VDD, 0.325% VSS at 77.26 mW | 0.423% VDD, 0.304% VSS at 71.94 mW | 0.464% VDD, 0.325% VSS at 77.26 mW | 0.474% VDD, 0.355% VSS at 83.66 mW | sign-off `ir`, IR maps |
-| Idle cell power / full tracking | at most 15% | 13.0% (2.355 / 18.089 mW) | **18.5% (2.110 / 11.415 mW), missed, listed in `signoff/pending`** | 13.0% (2.355 / 18.089 mW, typical corner) | 12.7% (2.512 / 19.772 mW) | `power-ratio` |
-| Power against A1 | B0 no higher than A1 | as B0: virus 77.26 mW, leakage 0.0121 mW, idle 2.355 mW, tracking 18.089 mW | C0 against B0: tracking at most 16.28 mW, idle at most 2.237 mW, virus at most 77.26 mW: 11.415, 2.110 and 71.94 mW, leakage 0.0123 mW | virus 77.26 mW, leakage 0.0121 mW, idle 2.355 mW, tracking 18.089 mW: all below A1's | 83.66 mW, 0.0131 mW, 2.512 mW, 19.772 mW | sign-off `power`, `power-ratio` |
-| Insertion delay from the pad | at most 3.5 ns | 2.17 ns slow, 0.92 ns fast | 2.44 ns slow, 1.07 ns fast | 2.17 ns slow, 0.92 ns fast | 2.12 ns slow, 0.88 ns fast | `clock-report` |
-| Skew over every register and macro clock pin | at most 0.6 ns | 0.52 ns slow, 0.20 ns fast | 0.40 ns slow, 0.25 ns fast | 0.52 ns slow, 0.20 ns fast | 0.30 ns slow, 0.09 ns fast | `clock-report` |
-| Hold buffers | under 8% of cell area | 1.14% (944 cells) | 1.79% (1,957 cells) | 1.14% (944 cells) | 0.90% (765 cells) | `clock-report` |
-| Cell area, all dies counted by one rule | B0 at least 5% below A0 | B0's: 919,924 um2 (two spares taken) | 928,976 um2, 0.98% above B0 (limit 1%) | 919,924 um2, 5.32% below A0 | 971,588 um2 | `checks/area_report.py`, sign-off `placement` |
+| Static IR drop at virus power | 1.6% per rail | 0.464% VDD, 0.325% VSS at 77.50 mW | 0.421% VDD, 0.300% VSS at 72.39 mW | 0.464% VDD, 0.325% VSS at 77.26 mW | 0.474% VDD, 0.355% VSS at 83.66 mW | sign-off `ir`, IR maps |
+| Idle cell power / full tracking | at most 15% | 13.1% (2.355 / 18.002 mW) | **18.2% (2.105 / 11.554 mW), missed, listed in `signoff/pending`** | 13.0% (2.355 / 18.089 mW, typical corner) | 12.7% (2.512 / 19.772 mW) | `power-ratio` |
+| Power against A1 | B0 no higher than A1 | virus 77.50 mW, leakage 0.0121 mW, idle 2.355 mW, tracking 18.002 mW: all below A1's | C0 against B0: tracking at most 16.28 mW, idle at most 2.237 mW, virus at most 77.26 mW: 11.554, 2.105 and 72.39 mW, leakage 0.0123 mW | virus 77.26 mW, leakage 0.0121 mW, idle 2.355 mW, tracking 18.089 mW: all below A1's | 83.66 mW, 0.0131 mW, 2.512 mW, 19.772 mW | sign-off `power`, `power-ratio` |
+| Insertion delay from the pad | at most 3.5 ns | 2.17 ns slow, 0.92 ns fast | 2.67 ns slow, 1.10 ns fast | 2.17 ns slow, 0.92 ns fast | 2.12 ns slow, 0.88 ns fast | `clock-report` |
+| Skew over every register and macro clock pin | at most 0.6 ns | 0.52 ns slow, 0.20 ns fast | 0.45 ns slow, 0.20 ns fast | 0.52 ns slow, 0.20 ns fast | 0.30 ns slow, 0.09 ns fast | `clock-report` |
+| Hold buffers | under 8% of cell area | 1.14% (944 cells) | 1.96% (2,124 cells) | 1.14% (944 cells) | 0.90% (765 cells) | `clock-report` |
+| Cell area, all dies counted by one rule | B0 at least 5% below A0 | B0's: 919,924 um2 (nine spares taken) | **931,234 um2, 1.23% above B0 (limit 1%), missed, listed in `signoff/pending`** | 919,924 um2, 5.32% below A0 | 971,588 um2 | `checks/area_report.py`, sign-off `placement` |
 | Die area | B0 at least 5% below A0 (at most 4,411,800 um2); A0 at most 4,644,025 um2 | B0's: 4,401,604 um2 | B0's: 4,401,604 um2, by B0's core side | 4,401,604 um2 (2,098 um square), 5.22% below A0 | 4,644,025 um2 (2,155 um square) | sign-off `goals` |
-| Utilization of the core | as high as routing and timing allow (B0); 70% (A0) | B0's: 74.26% routed | 74.74% routed | 73.84% at the floorplan, 74.26% routed | as A0 | floorplan check, sign-off `size` |
+| Utilization of the core | as high as routing and timing allow (B0); 70% (A0) | B0's: 74.26% routed | 74.86% routed | 73.84% at the floorplan, 74.26% routed | as A0 | floorplan check, sign-off `size` |
 | Pad pitch | at least a pad width, no supply pad abutting | as B0 | as B0 | 102 um north, east, west; 81 um south | 106 um, 83 um south | `pad-pitch` |
-| Tie cells | at most 8 loads within 50 um (B0) | largest fanout 8, farthest load within 50 um, as B0 | largest fanout 8, farthest load 45.1 um | 1,660 ties (916 for flop resets, 732 for SRAM inputs), largest fanout 8, farthest load 44.3 um | one tie for about 4.4 loads, no rule | `tie-clusters` |
-| Spare cells | about 2% of the cell area; every site within 160 um of a group, B0 within 150 um | B0's 51 groups less two spares, farthest site 142.9 um; differs from B0's insertion in the change alone | 51 groups as B0, farthest site 142.9 um | 51 groups, 18,044 um2 (1.96%) | as A0, 26 spares taken | `spare-distance`, `spare-list` |
-| Metal-only change | base layers kept, no cell added, removed, moved or resized | frozen: 0, 0, 0, 0; 15 nets rerouted; 2 spares taken, 12 pins moved, one tie net | not a change; leaf guard 0.216 ns, worst leaf 0.152 ns | not a change | frozen: 0, 0, 0, 0; 62 nets rerouted | sign-off `frozen`, `goals` |
+| Tie cells | at most 8 loads within 50 um (B0) | as B0 | largest fanout 8, farthest load 43.1 um | 1,660 ties (916 for flop resets, 732 for SRAM inputs), largest fanout 8, farthest load 44.3 um | one tie for about 4.4 loads, no rule | `tie-clusters` |
+| Spare cells | about 2% of the cell area; every site within 160 um of a group, B0 within 150 um | B0's 51 groups less nine spares, farthest site 142.9 um; differs from B0's insertion in B1's and B2's changes alone | 51 groups as B0, farthest site 142.9 um | 51 groups, 18,044 um2 (1.96%) | as A0, 26 spares taken | `spare-distance`, `spare-list` |
+| Metal-only change | base layers kept, no cell added, removed, moved or resized | frozen on B1: 0, 0, 0, 0; 19 nets rerouted; 7 spares taken, 2 pins moved, two tie nets | not a change; leaf guard 0.216 ns, worst leaf 0.147 ns | not a change | frozen: 0, 0, 0, 0; 62 nets rerouted | sign-off `frozen`, `goals` |
 | Global-route overflow | none before detailed routing | rerouted nets only, 0 | none | none short of tracks | rerouted nets only, 0 | flow logs |
-| DRC, LVS, antennas, density | clean | 0 markers, LVS clean, no antenna violation; GatPoly 15.50%, Metal2 35.27% global | 0 markers, LVS clean; GatPoly 15.44%, Metal2 35.16% global | 0 markers, LVS clean; GatPoly 15.50%, Metal2 35.27% global | 0 markers, LVS clean; GatPoly 15.40%, Metal2 35.32% global | sign-off `drc`, `lvs`, `antenna`; `checks/density_report.py` |
+| DRC, LVS, antennas, density | clean | 0 markers, LVS clean, no antenna violation; GatPoly 15.50%, Metal2 35.27% global | 0 markers, LVS clean; GatPoly 15.43%, Metal2 35.19% global | 0 markers, LVS clean; GatPoly 15.50%, Metal2 35.27% global | 0 markers, LVS clean; GatPoly 15.40%, Metal2 35.32% global | sign-off `drc`, `lvs`, `antenna`; `checks/density_report.py` |
 | Kit's extra DRC rules | markers classed | not run | not run on this layout (R18x on release 1.6's) | 4,486 markers, all inside kit cells or where kit cells abut, each shown by a reference layout of kit cells alone, B0's south edge among them (R17x) | 4,438 markers, all inside kit cells or where kit cells abut (R16b) | `drc-extra-a1`, `drc-classes-a1`, `drc-extra-b0`, `drc-reference-b0-south`, `drc-classes-b0` |
 | Filler width, spacing and GatPoly end cap (kit's extra rules) | clean | 15 of 15 rules clean | 15 of 15 rules clean | 15 of 15 rules clean, GFil.j among them | 14 of 14 rules clean | `fill-rules` |
 | Signal routing layers | Metal1 to Metal5 | none above Metal5 | none above Metal5 | none above Metal5 | none above Metal5 | `signal-layers` |
 | Scan shift, four chains at 25 MHz | every flop, every bit through | 8,993 flops, 0 wrong | 8,993 flops, 0 wrong | 2,249 + 2,248 x 3 (8,993 with the 102 spare flops), 0 wrong | 2,335 + 2,334 x 3 (9,337 with the spares), 0 wrong | `scan-sim` |
-| Stuck-at test coverage | at least 95% | 96.30% (fault coverage 91.22%), 2,341 patterns, 211.0 ms at 25 MHz | 96.41% (fault coverage 91.42%), 2,586 patterns, 233.0 ms at 25 MHz | 96.29% (fault coverage 91.22%), 2,375 patterns, 214.0 ms at 25 MHz | 96.58% (fault coverage 91.66%), 2,587 patterns, 242.0 ms at 25 MHz | `dft-atpg`, `dft-atpg-a1`, `dft-atpg-b0` |
-| Pattern checks on the routed netlist | every pattern's responses, 1,000 sampled faults, bad files, netlist checksum | 21,094,751 bits, 1,000 of 1,000 faults fail their pattern, bad files and files of another netlist fail | 23,302,446 bits, 1,000 of 1,000 faults fail their pattern, bad files fail | 21,401,125 bits, 1,000 of 1,000 faults fail their pattern, bad files and files of another netlist fail | 24,201,385 bits, 1,000 of 1,000 faults fail their pattern, bad files and files of another netlist fail | `dft-checks`, `dft-checks-a1`, `dft-checks-b0` |
-| Memory BIST on the routed netlist | every read port tested and named | fault-free run and 13 stuck-bit runs pass | fault-free run and 14 stuck-bit runs pass | fault-free run and 12 stuck-bit runs pass | the same | `bist-sim` |
-| Memory-test-done interrupt | set at the end of a test, survives the hold, cleared by `rst_n` | passes on the RTL and the routed netlist, `REVISION` 0xB1 | passes on the RTL and the routed netlist, `REVISION` 0xC0 | passes on the RTL and the routed netlist, `REVISION` 0xB0 | passes on the RTL and the routed netlist | `irq-bench`, `b0-irq-netlist` |
+| Stuck-at test coverage | at least 95% | 96.30% (fault coverage 91.23%), 2,331 patterns, 210.1 ms at 25 MHz | 96.55% (fault coverage 91.48%), 2,600 patterns, 234.3 ms at 25 MHz | 96.29% (fault coverage 91.22%), 2,375 patterns, 214.0 ms at 25 MHz | 96.58% (fault coverage 91.66%), 2,587 patterns, 242.0 ms at 25 MHz | `dft-atpg`, `dft-atpg-a1`, `dft-atpg-b0` |
+| Pattern checks on the routed netlist | every pattern's responses, 1,000 sampled faults, bad files, netlist checksum | 21,004,641 bits, 1,000 of 1,000 faults fail their pattern, bad files and files of another netlist fail | 23,428,600 bits, 1,000 of 1,000 faults fail their pattern, bad files fail | 21,401,125 bits, 1,000 of 1,000 faults fail their pattern, bad files and files of another netlist fail | 24,201,385 bits, 1,000 of 1,000 faults fail their pattern, bad files and files of another netlist fail | `dft-checks`, `dft-checks-a1`, `dft-checks-b0` |
+| Memory BIST on the routed netlist | every read port tested and named | fault-free run and 13 stuck-bit runs pass | fault-free run and 15 stuck-bit runs pass | fault-free run and 12 stuck-bit runs pass | the same | `bist-sim` |
+| Memory-test-done interrupt | set at the end of a test, survives the hold, cleared by `rst_n` | passes on the RTL and the routed netlist, `REVISION` 0xB2 | passes on the RTL and the routed netlist, `REVISION` 0xC0 | passes on the RTL and the routed netlist, `REVISION` 0xB0 | passes on the RTL and the routed netlist | `irq-bench`, `b0-irq-netlist` |
 | Memory bypass in test mode | each port's read data is its bypass register | passes on the RTL and, by the netlist's own names, on the routed netlist | passes on the RTL and, by the netlist's own names, on the routed netlist | passes on the RTL; **cannot run on the routed netlist** (listed miss) | RTL only | `bypass-sim`, `b0-benches`, `b0-bypass-netlist` |
 | Control outputs after reset, four-state | no X | none | none | none | none | `xreset-sim` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide, over 50 um | no violation | no violation | no violation | no violation | `tm2-spacing` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 with the extra benches, **25 of 30 by the design bench (bar 26, mutant 26 undecided, a `tool:` row)**; 20 of 20 in control | 26 of 30 with the extra benches, 25 of 30 by the design bench (bar 26, missed at `--release`, a `tool:` row); 20 of 20 in control | 26 of 30 by the design bench (R17, R18; **25 of 30 in R19 with mutant 26 undecided, a `tool:` row**); 19 of 20 in control | 28 of 30 with the extra benches, 27 of 30 at `--release` (R16c); 19 of 20 | sign-off `mutants` |
-| Equivalence | proved | routed netlist against B1's RTL; B1's change on CI's placed B0 against B1's RTL (`make b1-ci`) | routed netlist against C0's RTL; C0's RTL against B1's base from reset, by parts with the clock gates as load enables | routed netlist against B0's RTL; B0's RTL area change against A1's RTL from reset | routed netlist against A1's synthesized RTL; the change on CI's placed spares against A1's RTL | sign-off `equiv`, `make b0-area-proof`, `make ci` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 with the extra benches (R21d), **25 of 30 by the design bench (bar 26, mutant 2 reached only by an extra bench, listed)**; 20 of 20 in control | 27 of 30 with the extra benches, 25 of 30 by the design bench (bar 26, mutant 2 as in B2, listed); 20 of 20 in control | 26 of 30 by the design bench (R17, R18; **25 of 30 in R19 with mutant 26 undecided, a `tool:` row**); 19 of 20 in control | 28 of 30 with the extra benches, 27 of 30 at `--release` (R16c); 19 of 20 | sign-off `mutants` |
+| Equivalence | proved | routed netlist against B2's RTL; B1's and B2's changes on CI's placed B0 against B2's RTL (`make b2-ci`) | routed netlist against C0's RTL; C0's RTL against B2's base from reset, by parts with the clock gates as load enables | routed netlist against B0's RTL; B0's RTL area change against A1's RTL from reset | routed netlist against A1's synthesized RTL; the change on CI's placed spares against A1's RTL | sign-off `equiv`, `make b0-area-proof`, `make ci` |
 
 ## Closed and open
+
+Closed in release 1.8 (R21, from a clean checkout of `784e5d9`): B2, B1
+with every register write taking effect together with its answer in a
+metal-only change, passes every check of its sign-off but the release
+mutant check (SIGNOFF PASS at the standard bars in R21d, 30 checks; 29 of
+30 at `--release` in R21), with B1's final DEF in its `frozen` table (0
+cells added, removed, moved or resized; 7 spares taken, 19 nets rerouted),
+its `record`, the sign-off's `equiv` of its routed netlist against B2's RTL
+and the project's own equivalence of B1's and B2's changes on CI's placed
+B0 (`make b2-ci`, with B1's change alone as its bad input). Its timing and
+IR drop are B1's (setup +0.210 ns, hold +0.056 ns fast, 0.464% VDD), its
+virus power 77.50 mW and its idle ratio 13.1%. The write bench
+(`tests/write_overtake_tb.sv`) passes on B2's and C0's RTL and routed
+netlists and fails on B1's RTL in all three of its cases, and the ring
+reset bench passes on both. C0 carries the same change in B0's die, passes
+its sign-off (SIGNOFF PASS, 29 checks) and every script but the listed
+power ratio, and its RTL is proved equal to B2's base by parts. B2's and
+C0's patterns reach 96.30% and 96.55% and pass their checks. B0 and B1
+passed their `--release` sign-offs in R21, where the sign-off proved mutant
+26 equivalent.
+
+Open in release 1.8, listed:
+
+- At the release bars the design's own bench catches 25 of B2's 30
+  mutants against 26, so B2's `--release` sign-off fails on its mutant
+  check. Mutant 2 inverts the commit-cycle term of the schedule bank
+  enable, so that a schedule write lands in every cycle of its access but
+  the commit. Only the ring reset bench, an extra bench, catches it, since
+  the design bench is locked and never overtakes a write with a reset nor
+  reads back a word whose write was refused before a swap. It stands in
+  `signoff/pending` (not a `tool:` row). With the extra benches B2 catches
+  27 of 30 (R21d).
+- Mutant 26 (the ring port's done synchronizer without its first-stage
+  reset) was proved equivalent in every sign-off of R21, but the
+  sign-off's proof, which runs under a CPU-time limit, left it undecided on
+  B0 and B1 in R19 and R20, so their `tool:` rows stay listed, with `make
+  c0-mutant26-proof` standing in. C0's design bench catches 25 of 30 at
+  the release bars for B2's reason, mutant 2, and its `--release` run
+  (`make c0-release`) was not made.
+- C0's idle cell power is 18.2% of its tracking power against 15% (2.105
+  of 11.554 mW, R21; three attempts in release 1.6), listed in
+  `signoff/pending`; C0 is not the part that ships.
+- C0's cell area is 931,234 um2, 1.23% above B0's against its limit of 1%
+  (R21), where release 1.7's layout stood at +0.98%. About 1,650 um2 of
+  the 2,257 um2 that it gained are hold buffers placed by the flow's hold
+  repair; the cause was not traced further and no attempt was made in this
+  release. It is listed in `signoff/pending`, and `make c0-area` reports
+  the figure without judging it against the limit.
+- At the start of a memory test `meas_clk` rises on the edge that starts
+  the hold and falls at once, a pulse of no width in the zero-delay
+  simulation and a runt at the pin, which `doc/interface.rst` 9.3 names;
+  its width at the pin was not simulated, and no die changes it.
+- The word probe of the ring reset bench binds to the ring port, which a
+  flattened netlist does not have, so on the routed netlists its case 4 is
+  checked at the pins alone.
+- Releases 1.0 and 1.1 and revisions A0, A1, B0 and B1 keep the write
+  fault, which `doc/integration.rst` 6.10 tells a host to meet by writing a
+  schedule word again after a reset that overtook its write and by waiting
+  for the answer of an `IRQ_ENABLE` write before raising `bist_en`; A0 to
+  B0 and releases 1.0 and 1.1 keep the response fault of release 1.7 as
+  well (`doc/integration.rst` 6.9).
+- The write bench reads `irq` at one ring-clock sample after the end of a
+  memory test and 400 ns later; an `irq` that rose more than about eight
+  ring cycles late would not be seen. The window in which B2 answers
+  status 0 was found by a 2.5 ns sweep at one phase of the clocks per
+  point, not at every phase.
+- As in release 1.7: the routed hold repair runs in one mode; the
+  clock-edge bench's held run stops the core clock, outside the
+  interface, and its arbiter and engine terms have no failing copy; the RTL
+  proof holds `test_mode` low and covers neither scan nor glitches; the
+  bypass netlist bench does not check the test-mode mux itself; the kit's
+  extra DRC rules were not run on B1, B2 or C0.
 
 Closed in release 1.7 (R20, from a clean checkout of `f09048f`): B1, B0
 with the register ring's crossings held through a reset in a metal-only
@@ -411,16 +489,19 @@ quaigh 0.0.5 from crates.io (`make dft-generator`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage and mutants, the flow through global placement with its checks, equivalence of that netlist with the RTL and the early sign-off, for the 2,348 um die and the compact die (revision A0); lock, design and testbench of release 1.1's patched copy; the bad inputs of the floorplan and filler checks; the pattern flow on the compact die's placed netlist with the STIL, two serial patterns and the bad pattern files; the spare distance check and its bad inputs on that placement; A1's change mapped onto its spares and proved equal to A1's RTL; A1's interrupt bench on its RTL and on A0's as a bad input; B0 through placement with the floorplan check against its target, the tie clusters, the spare reach at 150 um and the pad pitch with their bad inputs, equivalence of its placed netlist and the early sign-off; the proof of B0's area change against A1's RTL and its bad input; the bypass and interrupt benches on B0's RTL; B0's survivors bench and its mutant copies; B1's change on that placed B0 proved equal to B1's RTL, with B0's placed netlist as its bad input, and B1's benches on its RTL; the ring reset bench on B1's and C0's RTL with its two bad inputs; C0 through placement with its tie, spare and pad checks, equivalence of its placed netlist, the early sign-off and its benches on the RTL; the interface figures on B1's RTL with their bad input; the clock-edge bench on C0's and B0's RTL with its bad inputs |
-| `make signoff` | releases 1.0 and 1.1, revisions A0 and A1, B0, B1 and C0 from a clean checkout to GDS in lanes side by side (sign-offs on cores 0-7, builds, scripts, two of patterns), seven sign-offs (B0's and B1's with `--release`) and the project's own scripts on each layout, the patterns of A0, A1, B0, B1 and C0 with their checks; fails unless all seven are SIGNOFF PASS, the five released final DEFs equal `signoff/released_defs.sha256`, every script passes (C0's power ratio only while listed in `signoff/pending`) and the patterns reach 95% and pass their checks |
+| `make ci` | the test command: testbench, coverage and mutants, the flow through global placement with its checks, equivalence of that netlist with the RTL and the early sign-off, for the 2,348 um die and the compact die (revision A0); lock, design and testbench of release 1.1's patched copy; the bad inputs of the floorplan and filler checks; the pattern flow on the compact die's placed netlist with the STIL, two serial patterns and the bad pattern files; the spare distance check and its bad inputs on that placement; A1's change mapped onto its spares and proved equal to A1's RTL; A1's interrupt bench on its RTL and on A0's as a bad input; B0 through placement with the floorplan check against its target, the tie clusters, the spare reach at 150 um and the pad pitch with their bad inputs, equivalence of its placed netlist and the early sign-off; the proof of B0's area change against A1's RTL and its bad input; the bypass and interrupt benches on B0's RTL; B0's survivors bench and its mutant copies; B1's change on that placed B0 proved equal to B1's RTL, with B0's placed netlist as its bad input, and B1's benches on its RTL; B1's and B2's changes on that placed B0 proved equal to B2's RTL, with B1's change alone as its bad input, and B2's benches on its RTL; the ring reset bench on B1's and C0's RTL with its two bad inputs; the write bench on B2's and C0's RTL with B1's RTL as its bad input; C0 through placement with its tie, spare and pad checks, equivalence of its placed netlist, the early sign-off and its benches on the RTL; the interface figures on B2's RTL with their bad input; the clock-edge bench on C0's and B0's RTL with its bad inputs; C0's RTL proof against B2's base by parts with its bad input |
+| `make signoff` | releases 1.0 and 1.1, revisions A0 and A1, B0, B1, B2 and C0 from a clean checkout to GDS in lanes side by side (sign-offs on cores 0-7, builds, scripts, two of patterns), eight sign-offs (B0's, B1's and B2's with `--release`) and the project's own scripts on each layout, the patterns of A0, A1, B0, B1, B2 and C0 with their checks; fails unless all eight are SIGNOFF PASS, the six released final DEFs equal `signoff/released_defs.sha256`, every script passes (C0's power ratio only while listed in `signoff/pending`) and the patterns reach 95% and pass their checks |
 | `make compact` | revision A0: release 1.1's copy with the memory bypass and the revision patch (`make compact-source`), synthesized and laid out with the spare groups in the compact die, then streamed with the dense fill (`build/compact`) |
 | `make a1` | revision A1: the change of `flow/compact/a1_change.tcl` mapped onto A0's spares and routed on A0's database (`build/compact/.../a1`), with A1's RTL (`make a1-source`) synthesized for the proof (`make a1-synth`) |
 | `make b0` | revision B0: A1's copy with the area change and the revision patch (`make b0-source`), synthesized and laid out with B0's settings (`flow/b0/`) in `build/b0`, streamed with B0's fill profile |
 | `make b1`, `make b1-scripts`, `make b1-views`, `make dft-atpg-b1`, `make dft-checks-b1` | revision B1: B0's source with the crossing change and B1's revision (`make b1-source`), synthesized as the reference (`make b1-synth`), the change of `flow/b1/b1_change.tcl` mapped onto B0's spares and routed on B0's database, streamed; the project's scripts on it after its sign-off, its hand-off views into `build/views-b1`, its patterns and their checks |
 | `make b1-ci` | B1's change mapped onto CI's placed B0 and proved equal to B1's RTL, and B0's placed netlist without it proved different |
+| `make b2`, `make b2-scripts`, `make b2-views`, `make dft-atpg-b2`, `make dft-checks-b2`, `make b2-benches` | revision B2: B1's base copy with the commit-cycle writes and B2's revision (`make b2-source`), synthesized as the reference (`make b2-synth`), the change of `flow/b2/b2_change.tcl` mapped onto B0's spares on B1's routed database and routed (`build/b0/.../b2`), then streamed; its scripts after its sign-off, its views, its patterns and its benches on the RTL |
+| `make b2-ci` | B1's and B2's changes mapped onto CI's placed B0 and proved equal to B2's RTL, and B1's change alone proved different |
+| `make write-overtake`, `make write-overtake-c0`, `make write-overtake-bad-input`, `make write-overtake-netlist` | the write bench on B2's and C0's RTL, on B1's RTL, which must fail on writes that landed under status 1, and on a routed netlist (`WRITE_OVERTAKE_NETLIST`, B2's by default) |
 | `make reset-overtake`, `make reset-overtake-c0`, `make reset-overtake-bad-input`, `make reset-overtake-landed-bad-input`, `make reset-overtake-netlist` | the ring reset bench on B1's and C0's RTL, on B0's RTL and on a copy of B1 that lets a refused write land (both must fail), and on a routed netlist |
-| `make interface-figures`, `make interface-figures-bad-input` | the interface's latencies, the FIFO's opening and the memory test length measured on B1's RTL, and the hold check on a copy whose `meas_clk` runs through the hold |
-| `make c0` | revision C0: B0's copy with the crossing change, the power change and the revision patch (`make c0-source`), synthesized and laid out with C0's settings (`flow/c0/`) in `build/c0` |
+| `make interface-figures`, `make interface-figures-bad-input` | the interface's latencies, the FIFO's opening and the memory test length measured on B2's RTL, and the hold check on a copy whose `meas_clk` runs through the hold |
+| `make c0` | revision C0: B0's copy with the crossing change, the commit-cycle writes, the power change and the revision patch (`make c0-source`), synthesized and laid out with C0's settings (`flow/c0/`) in `build/c0` |
 | `make c0-scripts`, `make c0-power-trace`, `make c0-views`, `make dft-atpg-c0`, `make dft-checks-c0`, `make c0-release` | the project's scripts on C0 after its sign-off, both power runs by unit, class and clock gate, its hand-off views with the spare list into `build/views-c0`, its patterns and their checks, and its sign-off at the release bars |
 | `make c0-edges`, `make c0-edges-bad-input`, `make b0-edges` | the clock-edge bench on C0's RTL, its bad inputs, and on B0's RTL |
 | `make survivors`, `make c0-power-proof`, `make c0-mutant26-proof` | the survivors bench with its mutant copies; the RTL proof of C0's change against B0, by parts; the proof that mutant 26 of C0's draw is equivalent |
