@@ -179,9 +179,17 @@ um2, 1.23% above B0's against C0's limit of 1%: release 1.7's C0 stood at
 928,976 um2 (+0.98%), and about 1,650 um2 of the difference are hold
 buffers (2,124 against 1,957) placed by the flow's hold repair on the new
 layout. The cause was not traced further and no attempt was made, so the
-miss stands in ``signoff/pending``; ``make c0-area`` prints the figure
-without judging it against the limit, so ``make signoff`` does not fail on
-it. Density from ``checks/density_report.py``: GatPoly 15.43% and Metal2
+miss stands in ``signoff/pending``. ``make c0-area`` printed the figure
+without judging it against the limit, so ``make signoff`` did not fail on
+it; after R21 it judges it (``checks/area_limit.py``) and passes only while
+the row is listed, and its bad inputs (a report without its comparison row,
+and the row unlisted) fail. That version ran on R21's layout outside
+``make signoff``:
+
+.. code-block:: text
+
+   AREA LIMIT FAIL: cell area 931,233.54 um2, +1.23% on 919,924.39 um2 (limit +1.00%)
+   AREA LIMIT OPEN: the miss is listed in signoff/pending as c0-scripts:area Density from ``checks/density_report.py``: GatPoly 15.43% and Metal2
 35.19% global on C0, 15.50% and 35.27% on B2.
 
 ``.ci/run`` passed at ``83b7738`` in a fresh clone with an empty HOME, in

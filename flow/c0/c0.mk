@@ -47,7 +47,7 @@ ROUTE_INPUTS += tools/routed_hold.mk tools/routed_hold.tcl
 endif
 
 .PHONY: c0-source c0 c0-trial c0-trial-stages c0-do c0-ci c0-ci-placed c0-scripts c0-ir-maps c0-area c0-benches \
-  c0-bypass-netlist c0-irq-netlist c0-picture c0-views dft-atpg-c0 dft-checks-c0 c0-power-trace c0-leaf-guard c0-power-ratio c0-release
+  c0-bypass-netlist c0-irq-netlist c0-picture c0-views dft-atpg-c0 dft-checks-c0 c0-power-trace c0-leaf-guard c0-power-ratio c0-release c0-area-bad-input
 
 # =============================================================================
 # Sources: revision B0's copy with B1's response hold and B2's commit-cycle
@@ -120,7 +120,7 @@ c0-scripts: c0
 	mkdir -p $(C0_DIR)/checks && cp $(C0_DIR)/clock_report_slow.log $(C0_DIR)/clock_report_fast.log $(C0_DIR)/checks/ || status=1; \
 	$(MAKE) --no-print-directory spare-distance spare-list $(C0_SPARE_VARS) || status=1; \
 	$(MAKE) --no-print-directory tie-clusters TIE_DEF=$(C0_RESULTS)/6_final.def TIE_DIR=$(C0_DIR)/ties || status=1; \
-	$(MAKE) --no-print-directory -k c0-area c0-ir-maps c0-irq-netlist c0-bypass-netlist pad-pitch \
+	$(MAKE) --no-print-directory -k c0-area c0-area-bad-input c0-ir-maps c0-irq-netlist c0-bypass-netlist pad-pitch \
 	  PAD_DEF=$(C0_RESULTS)/6_final.def || status=1; \
 	$(MAKE) --no-print-directory c0-leaf-guard FLOW_CPUS=$(C0_CPUS) || status=1; \
 	$(MAKE) --no-print-directory -k c0-power-proof c0-mutant26-proof FLOW_CPUS=$(C0_CPUS) || status=1; \
@@ -152,9 +152,36 @@ c0-ir-maps:
 	python3 checks/ir_map.py $(C0_OUT)/ir/VSS.voltage.csv 1.2 1 $(C0_DIE) $(C0_DIR)/checks/ir/ir_vss.png
 
 # C0's cell area against B0's, both counted on their final DEFs by one rule
+# C0's cell area may lie at most 1% above B0's. On release 1.8's layout it
+# misses, so the check passes this target only while that row is listed.
+C0_AREA_ROW   := c0-scripts:area
+C0_AREA_LIMIT := 1.0
+C0_AREA_CSV    = $(AREA_DIR)/c0_b0.csv
+
 c0-area:
 	@$(MAKE) --no-print-directory area-report AREA_DEF=$(C0_RESULTS)/6_final.def AREA_NAME=c0 \
 	  AREA_AGAINST=$(B0_RESULTS)/6_final.def AREA_AGAINST_NAME=B0
+	@python3 checks/area_limit.py $(C0_AREA_CSV) $(C0_AREA_LIMIT) || \
+	  if grep -q '^$(C0_AREA_ROW) ' $(C0_PENDING); then \
+	    echo "AREA LIMIT OPEN: the miss is listed in $(C0_PENDING) as $(C0_AREA_ROW)"; \
+	  else echo "AREA LIMIT FAIL and no $(C0_AREA_ROW) row in $(C0_PENDING)"; false; fi
+
+# Bad inputs: the report without its comparison row, and C0's report with
+# a pending list that lacks the row, must each fail.
+C0_AREA_BAD  = $(AREA_DIR)/bad_c0_limit
+
+c0-area-bad-input:
+	@mkdir -p $(C0_AREA_BAD)
+	@grep -v '^against,cell area,' $(C0_AREA_CSV) > $(C0_AREA_BAD)/no_row.csv
+	@if python3 checks/area_limit.py $(C0_AREA_BAD)/no_row.csv $(C0_AREA_LIMIT); then \
+	  echo "c0-area-bad-input: passed on a report without its comparison row"; false; \
+	else echo "c0-area-bad-input: a report without its comparison row fails, as it must"; fi
+	@grep -v '^$(C0_AREA_ROW) ' $(C0_PENDING) > $(C0_AREA_BAD)/pending
+	@if $(MAKE) --no-print-directory c0-area C0_PENDING=$(C0_AREA_BAD)/pending > $(C0_AREA_BAD)/unlisted.log 2>&1; then \
+	  tail -n 3 $(C0_AREA_BAD)/unlisted.log; echo "c0-area-bad-input: C0's area passed with its row unlisted"; false; \
+	elif grep -q '^AREA LIMIT FAIL and no $(C0_AREA_ROW) row' $(C0_AREA_BAD)/unlisted.log; then \
+	  echo "c0-area-bad-input: C0's area fails with its row unlisted, as it must"; \
+	else tail -n 3 $(C0_AREA_BAD)/unlisted.log; echo "c0-area-bad-input: C0's area failed for another reason"; false; fi
 
 # The bypass bench and the interrupt bench (with C0's revision) on C0's RTL
 c0-benches: c0-source

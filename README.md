@@ -209,8 +209,11 @@ Open in release 1.8, listed:
   (R21), where release 1.7's layout stood at +0.98%. About 1,650 um2 of
   the 2,257 um2 that it gained are hold buffers placed by the flow's hold
   repair; the cause was not traced further and no attempt was made in this
-  release. It is listed in `signoff/pending`, and `make c0-area` reports
-  the figure without judging it against the limit.
+  release. It is listed in `signoff/pending`. `make c0-area` reported the
+  figure in R21 without judging it; since R21 it judges it against the
+  limit (`checks/area_limit.py`, with `make c0-area-bad-input`) and passes
+  only while the row is listed, which was run on R21's layout outside a
+  `make signoff`.
 - At the start of a memory test `meas_clk` rises on the edge that starts
   the hold and falls at once, a pulse of no width in the zero-delay
   simulation and a runt at the pin, which `doc/interface.rst` 9.3 names;
