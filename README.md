@@ -40,7 +40,7 @@ pins move to it, and `REVISION` reads 0xB2, with no cell added, removed,
 moved or resized (`doc/spec.rst` 20.3). C0 is laid out again with the same
 RTL change in B0's die. Releases 1.0 and 1.1 and revisions A0, A1, B0 and
 B1 keep their final DEFs and the fault, which `doc/integration.rst` 6.10
-tells a host how to meet. R21, `make signoff` from a clean checkout of `784e5d9` (`runs/r21_release.rst`, `runs/r21_signoff.txt`), gave releases 1.0 and 1.1 and A0, A1, B0, B1 and C0 SIGNOFF PASS (B0 and B1 at `--release`), the six released final DEFs unchanged, B2's and C0's final DEFs equal to the work builds' (`7581d881`, `079899b5`), and B2's release sign-off SIGNOFF FAIL on one item, the mutant check. Every die's scripts and the six revisions' patterns passed, with C0's idle ratio open as listed (C0's cell area, over its limit, is listed too), and the run took 174 min 57 s. Figures below are R21's unless a column names another run. `.ci/run` passed at `83b7738` in a fresh clone with an empty HOME, in 32 min 25 s on six cores beside R21; the later commits change records, documents and `signoff/pending` rows. The project builds eight dies from one checkout:
+tells a host how to meet. R21, `make signoff` from a clean checkout of `784e5d9` (`runs/r21_release.rst`, `runs/r21_signoff.txt`), gave releases 1.0 and 1.1 and A0, A1, B0, B1 and C0 SIGNOFF PASS (B0 and B1 at `--release`), the six released final DEFs unchanged, B2's and C0's final DEFs equal to the work builds' (`7581d881`, `079899b5`), and B2's release sign-off SIGNOFF FAIL on one item, the mutant check. Every die's scripts and the six revisions' patterns passed, with C0's idle ratio open as listed (C0's cell area, over its limit, is listed too), and the run took 174 min 57 s. Figures below are R21's unless a column names another run. `.ci/run` passed at `83b7738` in a fresh clone with an empty HOME, in 32 min 25 s on six cores beside R21; the later commits change records, documents, `signoff/pending` rows and the area check of C0's scripts (`fc3b4ea`), which CI does not run. The project builds eight dies from one checkout:
 
 | Die | Release | What it is for | Outline | Build |
 |---|---|---|---|---|
@@ -159,7 +159,7 @@ set against B0 (`doc/spec.rst` 18.7).
 | Memory bypass in test mode | each port's read data is its bypass register | passes on the RTL and, by the netlist's own names, on the routed netlist | passes on the RTL and, by the netlist's own names, on the routed netlist | passes on the RTL; **cannot run on the routed netlist** (listed miss) | RTL only | `bypass-sim`, `b0-benches`, `b0-bypass-netlist` |
 | Control outputs after reset, four-state | no X | none | none | none | none | `xreset-sim` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide, over 50 um | no violation | no violation | no violation | no violation | `tm2-spacing` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 with the extra benches (R21d), **25 of 30 by the design bench (bar 26, mutant 2 reached only by an extra bench, listed)**; 20 of 20 in control | 27 of 30 with the extra benches, 25 of 30 by the design bench (bar 26, mutant 2 as in B2, listed); 20 of 20 in control | 26 of 30 by the design bench (R17, R18; **25 of 30 in R19 with mutant 26 undecided, a `tool:` row**); 19 of 20 in control | 28 of 30 with the extra benches, 27 of 30 at `--release` (R16c); 19 of 20 | sign-off `mutants` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 with the extra benches (R21d), **25 of 30 by the design bench (bar 26, mutant 2 reached only by an extra bench, listed)**; 20 of 20 in control | 27 of 30 with the extra benches, 25 of 30 by the design bench (bar 26, mutant 2 as in B2, listed); 20 of 20 in control | 26 of 30 by the design bench (R17, R18, R21 at `--release`; **25 of 30 in R19 and R20 with mutant 26 undecided, a `tool:` row**); 19 of 20 in control | 28 of 30 with the extra benches, 27 of 30 at `--release` (R16c); 19 of 20 | sign-off `mutants` |
 | Equivalence | proved | routed netlist against B2's RTL; B1's and B2's changes on CI's placed B0 against B2's RTL (`make b2-ci`) | routed netlist against C0's RTL; C0's RTL against B2's base from reset, by parts with the clock gates as load enables | routed netlist against B0's RTL; B0's RTL area change against A1's RTL from reset | routed netlist against A1's synthesized RTL; the change on CI's placed spares against A1's RTL | sign-off `equiv`, `make b0-area-proof`, `make ci` |
 
 ## Closed and open
@@ -179,7 +179,8 @@ virus power 77.50 mW and its idle ratio 13.1%. The write bench
 netlists and fails on B1's RTL in all three of its cases, and the ring
 reset bench passes on both. C0 carries the same change in B0's die, passes
 its sign-off (SIGNOFF PASS, 29 checks) and every script but the listed
-power ratio, and its RTL is proved equal to B2's base by parts. B2's and
+power ratio, its cell area is over its limit (listed), and its RTL is
+proved equal to B2's base by parts. B2's and
 C0's patterns reach 96.30% and 96.55% and pass their checks. B0 and B1
 passed their `--release` sign-offs in R21, where the sign-off proved mutant
 26 equivalent.
