@@ -40,7 +40,7 @@ pins move to it, and `REVISION` reads 0xB2, with no cell added, removed,
 moved or resized (`doc/spec.rst` 20.3). C0 is laid out again with the same
 RTL change in B0's die. Releases 1.0 and 1.1 and revisions A0, A1, B0 and
 B1 keep their final DEFs and the fault, which `doc/integration.rst` 6.10
-tells a host how to meet. R21, `make signoff` from a clean checkout of `784e5d9` (`runs/r21_release.rst`, `runs/r21_signoff.txt`), gave releases 1.0 and 1.1 and A0, A1, B0, B1 and C0 SIGNOFF PASS (B0 and B1 at `--release`), the six released final DEFs unchanged, B2's and C0's final DEFs equal to the work builds' (`7581d881`, `079899b5`), and B2's release sign-off SIGNOFF FAIL on one item, the mutant check. Every die's scripts and the six revisions' patterns passed, with C0's idle ratio open as listed (C0's cell area, over its limit, is listed too), and the run took 174 min 57 s. Figures below are R21's unless a column names another run. `.ci/run` passed at `83b7738` in a fresh clone with an empty HOME, in 32 min 25 s on six cores beside R21; the later commits change records, documents, `signoff/pending` rows and the area check of C0's scripts (`fc3b4ea`), which CI does not run. The project builds eight dies from one checkout:
+tells a host how to meet. R21, `make signoff` from a clean checkout of `784e5d9` (`runs/r21_release.rst`, `runs/r21_signoff.txt`), gave releases 1.0 and 1.1 and A0, A1, B0, B1 and C0 SIGNOFF PASS (B0 and B1 at `--release`), the six released final DEFs unchanged, B2's and C0's final DEFs equal to the work builds' (`7581d881`, `079899b5`), and B2's release sign-off SIGNOFF FAIL on one item, the mutant check. Every die's scripts and the six revisions' patterns passed, with C0's idle ratio open as listed (C0's cell area, over its limit, is listed too), and the run took 174 min 57 s. Figures below are R21's unless a column names another run. `.ci/run` passed in a fresh clone with an empty HOME at `83b7738`, in 32 min 25 s on six cores beside R21, and again at `f545b59`, after the records, documents, `signoff/pending` rows and the area check of C0's scripts (`fc3b4ea`), in 16 min 39 s; later commits change the README alone. The project builds eight dies from one checkout:
 
 | Die | Release | What it is for | Outline | Build |
 |---|---|---|---|---|
