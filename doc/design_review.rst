@@ -235,7 +235,7 @@ R54  SRAM clock and enable changes fail the proof and save    medium   SRAM cloc
                                                                                                                               every tick and passes (R19); bist-sim on
                                                                                                                               C0's routed netlist passes (R18, R19)
 R55  A core reset or BIST start after the acknowledge reloads high     The response gates open in the execute and respond     make reset-overtake and reset-overtake-c0
-     the unreset response from reset values, so an executed            cycles only (flow/b1/crossing_hold.patch), in B1 by    in make ci, and on B1's and C0's routed
+     the unreset response from reset values, so a committed            cycles only (flow/b1/crossing_hold.patch), in B1 by    in make ci, and on B1's and C0's routed
      read answers status 0 and data 0, and a refused schedule          metal on B0's spares and in C0's RTL; releases 1.0 to  netlists in make signoff; the bench fails
      write status 0 (case X1)                                          B0 keep the fault, stated in interface.rst 4.3         on B0's RTL (reset-overtake-bad-input) and
                                                                                                                               on a copy that lets the refused write land

@@ -899,7 +899,7 @@ shares (``doc/spec.rst`` 16.3).
 Revision B1 shipped in release 1.7. It is B0's base layers with a
 metal-only change (``doc/spec.rst`` section 19) that holds the register
 ring's crossings through a reset of either domain: a command that ``rst_n``
-or the start of a memory test overtakes after the core has executed it is
+or the start of a memory test overtakes after the core has committed it is
 answered with its own result, and a frame sent while ``ring_rst_n`` is
 asserted loads nothing into the command that the core takes
 (``interface.rst`` 4.1). Revisions B1, B2 and C0 carry this change. Releases

@@ -171,7 +171,7 @@ status other than 0 changes nothing. The first response after
 ``ring_rst_n`` is asserted starts no command.
 
 A command that ``rst_n`` or the start of a memory test overtakes is
-answered with status 1 if the core had not executed it, and otherwise with
+answered with status 1 if the core had not committed it, and otherwise with
 its own result: status 0 and the data read, or status 2 for a refused
 schedule access. A write takes effect in the core cycle in which its
 answer is committed, so a write answered with status 1 changed nothing,
@@ -271,7 +271,7 @@ Revisions B0, B1, B2 and C0 have the pins and registers of A1. Their
 ports, register map and reset values are those that this document gives
 for A1, and only the value of ``REVISION`` differs. B0 behaves as A1 cycle
 for cycle. B1, B2 and C0 answer a command that ``rst_n`` or a memory test
-start overtakes after the core has executed it with the command's own
+start overtakes after the core has committed it with the command's own
 result, as section 4.1 gives. In B0, A1, A0 and releases 1.0 to 1.3 such a
 command is answered with status 0 and data 0, and a refused schedule write
 among them with status 0, though it changed nothing.

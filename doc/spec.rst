@@ -1466,8 +1466,8 @@ two clock gates and the ring port samples them once it sees the
 acknowledge, so neither register has a reset. In B0 and every earlier die
 the gates' enables were ``(state == EXECUTE) | ~rst_n`` and
 ``(state == RESPOND) | ~rst_n``. A core reset or BIST hold that came after
-the core had executed a command, and after the acknowledge had toggled in
-its commit state, therefore loaded both registers again in every core cycle
+the core had committed a command, the acknowledge having toggled in its
+commit state, therefore loaded both registers again in every core cycle
 from the reset state: the status from the decode of the reset registers
 (``schedule_armed`` clears, so a refused schedule access decodes as status
 0) and the data from reset values. The ring then answered the command with
