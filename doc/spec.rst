@@ -1422,8 +1422,10 @@ reset, is equivalent. The two designs differ only in the first edges after
 a ring reset met with ``bist_done`` high, when ``done_seen`` rises one edge
 early, and ``done_seen`` shows only in a ``BIST_RESULT`` answer, whose frame
 needs the address shifted into a segment that the reset cleared, 33 edges
-or more later. The sign-off proves this mutant equivalent on B0, but on C0
-its own proof stops at its frame limit and counts it a survivor. ``make
+or more later. The sign-off's own proof of it runs under a CPU-time limit
+and has ended undecided on each of B0, B1, B2 and C0 in some runs and
+proved it on each in others, on B0 with the same files, counting it a
+survivor where it ends undecided. ``make
 c0-mutant26-proof`` proves the ring port with the mutant equal to C0's at
 the ring port's ports from a reset of one tick, whatever the inputs, and
 its bad input, a segment that leaves reset with its top bit set, must fail
@@ -1439,7 +1441,11 @@ clock-edge bench catches it. The inverted read data bit of
 ``u_meas_bank1``'s bypass register shows in test mode alone, where the
 survivors bench reads it. On release 1.8's layout (R21) the sign-off
 proved mutant 26 equivalent, and C0's draw took mutant 2 of section 20.6,
-which the design bench misses, so the count stays at 25 of 30. C0's cell
+which the design bench then missed. With the design bench's refused-write
+step run ``ring`` catches mutant 2, and on the same layout (R22) the
+sign-off left mutant 26 undecided at the release bars (R22r, 25 of 30) and
+in one of two standard runs, where it set it aside in the other, so C0's
+release count stays at 25 of 30 on mutant 26 alone. C0's cell
 area on that layout is 1.23% above B0's, over its limit of 1%; about 1,650
 um2 of the 2,257 um2 that it gained over release 1.7's C0 are hold buffers
 from the flow's hold repair, and the miss stands in ``signoff/pending``.
@@ -1686,7 +1692,9 @@ same windows.
 
 B2's figures against B1's are given in the following table, from the work
 runs R21d on the final DEF that release 1.8's run R21 builds, and the
-scripts and patterns of R21 (``runs/r21_release.rst``).
+scripts and patterns of R21 (``runs/r21_release.rst``). Run R22 signed the
+same final DEF off again with the design bench's refused-write step and
+gave the same figures but the mutant count (``runs/r22_release.rst``).
 
 ================================= ==================== ==================== ====================
 Figure                            B1 (R20)             B2 (R21d, R21)       Target
@@ -1703,7 +1711,7 @@ Skew, insertion (slow)            0.52 ns, 2.17 ns     0.52 ns, 2.17 ns     0.6 
 Stuck-at test coverage            96.30%               96.30%               95% or more
 Patterns, test time at 25 MHz     2,341, 211.0 ms      2,331, 210.1 ms
 Mutants, with the extra benches   26 of 30, 20 of 20   27 of 30, 20 of 20   26 of 30, 14 of 20
-Mutants, design bench alone       25 of 30             25 of 30             26 of 30 (missed)
+Mutants, design bench alone       25 of 30             25 of 30 (R22)       26 of 30 (missed)
 ================================= ==================== ==================== ====================
 
 The virus power rises by 0.24 mW, by the sign-off's breakdown in the SRAM
@@ -1712,11 +1720,19 @@ moves by less than 0.03 mW and the IR drop is unchanged to the third
 digit. Every write now lands three core cycles later, which moves the
 workload's accesses against the fixed virus window; this was not traced
 further. At the release bars only the design's own bench counts for
-the mutants, and it catches 25 of B2's 30. Mutant 2 inverts the commit
-term of the schedule bank enable, so that a schedule write lands in every
-cycle of its access but the commit. Its only effects are a write that
-lands before a reset that overtakes it and a refused write that lands once
-a swap ends, and the design bench, which may not change, never does
-either, while the ring reset bench catches it at the standard bars. Mutant
-26 was proved equivalent in R21d, and mutant 10 is caught by the
-faulty-memory runs alone, as in B1. The miss stands in ``signoff/pending``.
+the mutants, and it catches 25 of B2's 30 (R22). Mutant 2 inverts the
+commit term of the schedule bank enable, so that a schedule write lands in
+every cycle of its access but the commit. Its only effects are a write
+that lands before a reset that overtakes it and a refused write that lands
+once a swap ends. The design bench's run ``ring`` now refuses a schedule
+write while a swap is armed early in a restarted frame, sends nothing until
+the frame boundary has passed, and reads the word back from the bank that
+the swap made inactive, so it catches mutant 2. The one survivor that B1
+does not share is then mutant 26, the ring port's done synchronizer with
+its first stage never reset, which section 18.7 shows to be equivalent: the
+sign-off proved it on B2's RTL in R21 and left it undecided in R22 and in a
+second release run (R22b), its proof stopped by its CPU-time limit.
+``make c0-mutant26-proof`` stands in on the ring port, which B1, B2 and C0
+share, and the miss stands in ``signoff/pending`` as a fault of the
+sign-off tool. Mutant 10 is caught by the faulty-memory runs alone, as in
+B1.

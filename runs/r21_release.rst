@@ -189,7 +189,9 @@ and the row unlisted) fail. That version ran on R21's layout outside
 .. code-block:: text
 
    AREA LIMIT FAIL: cell area 931,233.54 um2, +1.23% on 919,924.39 um2 (limit +1.00%)
-   AREA LIMIT OPEN: the miss is listed in signoff/pending as c0-scripts:area Density from ``checks/density_report.py``: GatPoly 15.43% and Metal2
+   AREA LIMIT OPEN: the miss is listed in signoff/pending as c0-scripts:area
+
+Density from ``checks/density_report.py``: GatPoly 15.43% and Metal2
 35.19% global on C0, 15.50% and 35.27% on B2.
 
 ``.ci/run`` passed at ``83b7738`` in a fresh clone with an empty HOME, in

@@ -89,6 +89,10 @@ R21d B2, final change, sign-off with --record             sign-off  +0.210      
 R21d C0, timing, power, bench, size, routing, --record    sign-off  +0.259         0        +0.105    -                  -        -               -     r21_release.rst
 R21f interface figures on B2's RTL                        RTL sim   -              -        -         -                  -        -               -     r21_release.rst
 R21  release 1.8, eight dies, clean, 784e5d9, B2 fails    sign-off  +0.210 (B2)    0        +0.056    0 (ECO nets)       0        919,924         74.3% r21_release.rst
+R22  release 1.8 again, eight dies, 1b07dd0, B2 C0 fail   sign-off  +0.210 (B2)    0        +0.056    0 (ECO nets)       0        919,924         74.3% r22_release.rst
+R22r C0 at the release bars, R22's clone, 1b07dd0         sign-off  +0.259         0        +0.105    0                  0        931,234         74.9% r22_release.rst
+R22c C0 at the standard bars, tool: row, 0e78152          sign-off  +0.259         0        +0.105    0                  0        931,234         74.9% r22_release.rst
+R22b B2 at the release bars again, 0e78152                sign-off  +0.210         0        +0.056    0 (ECO nets)       0        919,924         74.3% r22_release.rst
 ==== ==================================================== ========= ============== ======== ========= ================== ======== =============== ===== =======================
 
 The areas of R06 to R08 are the sign-off reports' own figures. R03 and R04

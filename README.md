@@ -22,11 +22,13 @@ with its answer, and lays C0 out again with B2's function.
 
 <img src="runs/brubru_b0_layout.png" width="360" alt="Routed compact die, revision B0, whose base layers revisions B1 and B2 keep">
 
-**Release 1.8 is commit `784e5d9`, recorded in run R21, and revision B2 is
-the part that ships. It is not signed off at the release bars:** in R21's
-`make signoff` B2's `--release` sign-off fails on its mutant check alone,
-where the locked design bench catches 25 of 30 mutants against 26 (below),
-and every other part passes.
+**Release 1.8 is commit `784e5d9`, recorded in run R21 and signed off
+again at `1b07dd0` in run R22 with a design bench that reaches mutant 2,
+and revision B2 is the part that ships. It is not signed off at the
+release bars:** in R22's `make signoff` B2's `--release` sign-off fails on
+its mutant check alone, 25 of 30 against 26, because the sign-off left
+mutant 26 undecided, which it proved on the same RTL in R21 (a `tool:` row,
+below); C0 misses the release bars in the same way.
 
 Every die up to B1 lets a register write take effect when the core
 executes it, three core cycles before the acknowledge that commits its
@@ -40,7 +42,7 @@ pins move to it, and `REVISION` reads 0xB2, with no cell added, removed,
 moved or resized (`doc/spec.rst` 20.3). C0 is laid out again with the same
 RTL change in B0's die. Releases 1.0 and 1.1 and revisions A0, A1, B0 and
 B1 keep their final DEFs and the fault, which `doc/integration.rst` 6.10
-tells a host how to meet. R21, `make signoff` from a clean checkout of `784e5d9` (`runs/r21_release.rst`, `runs/r21_signoff.txt`), gave releases 1.0 and 1.1 and A0, A1, B0, B1 and C0 SIGNOFF PASS (B0 and B1 at `--release`), the six released final DEFs unchanged, B2's and C0's final DEFs equal to the work builds' (`7581d881`, `079899b5`), and B2's release sign-off SIGNOFF FAIL on one item, the mutant check. Every die's scripts and the six revisions' patterns passed, with C0's idle ratio open as listed (C0's cell area, over its limit, is listed too), and the run took 174 min 57 s. Figures below are R21's unless a column names another run. `.ci/run` passed in a fresh clone with an empty HOME at `83b7738`, in 32 min 25 s on six cores beside R21, and again at `f545b59`, after the records, documents, `signoff/pending` rows and the area check of C0's scripts (`fc3b4ea`), in 16 min 39 s; later commits change the README alone. The project builds eight dies from one checkout:
+tells a host how to meet. R21, `make signoff` from a clean checkout of `784e5d9` (`runs/r21_release.rst`, `runs/r21_signoff.txt`), gave releases 1.0 and 1.1 and A0, A1, B0, B1 and C0 SIGNOFF PASS (B0 and B1 at `--release`), the six released final DEFs unchanged, B2's and C0's final DEFs equal to the work builds' (`7581d881`, `079899b5`), and B2's release sign-off SIGNOFF FAIL on one item, the mutant check, where the design bench missed mutant 2. The design bench's run `ring` now refuses a schedule write while a swap is armed and reads the word back after the swap, which catches mutant 2. R22, `make signoff` from a clean checkout of `1b07dd0` (174 min 18 s, `runs/r22_release.rst`, `runs/r22_signoff.txt`), gave releases 1.0 and 1.1, A0, A1, B0 and B1 SIGNOFF PASS (B0 and B1 at `--release`), the six released final DEFs unchanged, B2's and C0's final DEFs as R21's, every script and the six revisions' patterns passing with R21's figures (C0's idle ratio and cell area open as listed), and B2 (`--release`) and C0 SIGNOFF FAIL on their mutant checks alone: B2 at 25 of 30 with mutant 26 undecided, C0 because nothing failed any longer under its old row. With B2's and C0's rows made `tool:` rows (`0e78152`), C0's sign-off gave SIGNOFF PASS in R22's clone (R22c), and B2's release sign-off and C0's (`make c0-release`) failed again on mutant 26 alone (R22b, R22r). Figures below are R21's, which R22 repeats, unless a column names another run. `.ci/run` passed in a fresh clone with an empty HOME at `1b07dd0`, in 23 min 40 s on six cores beside R22; later commits change records, documents and `signoff/pending` rows alone. The project builds eight dies from one checkout:
 
 | Die | Release | What it is for | Outline | Build |
 |---|---|---|---|---|
@@ -118,7 +120,8 @@ coverage figure or pattern.
 
 Each figure names the run that measured it: R21 is release 1.8's run,
 whose B2 and C0 sign-off figures equal those of its work runs R21d on the
-same final DEFs (`runs/r21_release.rst`), R20 release 1.7's run, whose B1
+same final DEFs (`runs/r21_release.rst`) and of R22, which signed them off
+again (`runs/r22_release.rst`), R20 release 1.7's run, whose B1
 figures are in `doc/spec.rst` 19.6, R17 release 1.5's run
 (`runs/r17_release.rst`, `runs/r17_signoff.txt`), R16c the release run of
 A1, R15 the release 1.4 run on revisions A0 and A1, whose A0 figures are
@@ -159,7 +162,7 @@ set against B0 (`doc/spec.rst` 18.7).
 | Memory bypass in test mode | each port's read data is its bypass register | passes on the RTL and, by the netlist's own names, on the routed netlist | passes on the RTL and, by the netlist's own names, on the routed netlist | passes on the RTL; **cannot run on the routed netlist** (listed miss) | RTL only | `bypass-sim`, `b0-benches`, `b0-bypass-netlist` |
 | Control outputs after reset, four-state | no X | none | none | none | none | `xreset-sim` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide, over 50 um | no violation | no violation | no violation | no violation | `tm2-spacing` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 with the extra benches (R21d), **25 of 30 by the design bench (bar 26, mutant 2 reached only by an extra bench, listed)**; 20 of 20 in control | 27 of 30 with the extra benches, 25 of 30 by the design bench (bar 26, mutant 2 as in B2, listed); 20 of 20 in control | 26 of 30 by the design bench (R17, R18, R21 at `--release`; **25 of 30 in R19 and R20 with mutant 26 undecided, a `tool:` row**); 19 of 20 in control | 28 of 30 with the extra benches, 27 of 30 at `--release` (R16c); 19 of 20 | sign-off `mutants` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 with the extra benches (R21d); **25 of 30 by the design bench at `--release` (R22, R22b; bar 26): mutant 2 caught, mutant 26 left undecided by the sign-off, a `tool:` row**; 20 of 20 in control | 27 of 30 with the extra benches (R22), 26 of 30 where the sign-off leaves mutant 26 undecided (R22c); **25 of 30 by the design bench at `--release` (R22r), mutant 26 undecided, a `tool:` row**; 20 of 20 in control | 26 of 30 by the design bench (R17, R18, R21, R22 at `--release`; **25 of 30 in R19 and R20 with mutant 26 undecided, a `tool:` row**); 19 of 20 in control | 28 of 30 with the extra benches, 27 of 30 at `--release` (R16c); 19 of 20 | sign-off `mutants` |
 | Equivalence | proved | routed netlist against B2's RTL; B1's and B2's changes on CI's placed B0 against B2's RTL (`make b2-ci`) | routed netlist against C0's RTL; C0's RTL against B2's base from reset, by parts with the clock gates as load enables | routed netlist against B0's RTL; B0's RTL area change against A1's RTL from reset | routed netlist against A1's synthesized RTL; the change on CI's placed spares against A1's RTL | sign-off `equiv`, `make b0-area-proof`, `make ci` |
 
 ## Closed and open
@@ -182,27 +185,28 @@ its sign-off (SIGNOFF PASS, 29 checks) and every script but the listed
 power ratio, its cell area is over its limit (listed), and its RTL is
 proved equal to B2's base by parts. B2's and
 C0's patterns reach 96.30% and 96.55% and pass their checks. B0 and B1
-passed their `--release` sign-offs in R21, where the sign-off proved mutant
-26 equivalent.
+passed their `--release` sign-offs in R21 and R22, where the sign-off
+proved mutant 26 equivalent. R22 signed every die off again from a clean
+checkout of `1b07dd0` with the design bench's refused-write step, which
+catches mutant 2 in B2 and C0, and repeated R21's figures; C0 gave SIGNOFF
+PASS at the standard bars with its `tool:` row (R22c).
 
 Open in release 1.8, listed:
 
 - At the release bars the design's own bench catches 25 of B2's 30
-  mutants against 26, so B2's `--release` sign-off fails on its mutant
-  check. Mutant 2 inverts the commit-cycle term of the schedule bank
-  enable, so that a schedule write lands in every cycle of its access but
-  the commit. Only the ring reset bench, an extra bench, catches it, since
-  the design bench is locked and never overtakes a write with a reset nor
-  reads back a word whose write was refused before a swap. It stands in
-  `signoff/pending` (not a `tool:` row). With the extra benches B2 catches
-  27 of 30 (R21d).
-- Mutant 26 (the ring port's done synchronizer without its first-stage
-  reset) was proved equivalent in every sign-off of R21, but the
-  sign-off's proof, which runs under a CPU-time limit, left it undecided on
-  B0 and B1 in R19 and R20, so their `tool:` rows stay listed, with `make
-  c0-mutant26-proof` standing in. C0's design bench catches 25 of 30 at
-  the release bars for B2's reason, mutant 2, and its `--release` run
-  (`make c0-release`) was not made.
+  mutants against 26 (R22, and again in R22b), so B2's `--release`
+  sign-off fails on its mutant check; C0's `make c0-release` fails alike
+  (R22r, 25 of 30). The design bench now catches mutant 2 in run `ring`,
+  and the one survivor beyond B1's is mutant 26, the ring port's done
+  synchronizer without its first-stage reset, which the sign-off proved
+  equivalent on B2's RTL in R21 and left undecided in R22, R22b and R22r,
+  its proof stopped by its 17 s CPU-time limit. It is equivalent
+  (`doc/spec.rst` 18.7), and `make c0-mutant26-proof`, in C0's scripts,
+  proves it on the ring port that B1, B2 and C0 share, with a bad input
+  that fails. B2's and C0's rows are `tool:` rows, as B0's and B1's have
+  been since R19 and R20, where the same proof left the mutant undecided
+  on B0 and B1 (proved in R21 and R22). So release 1.8 is not signed off
+  at the release bars.
 - C0's idle cell power is 18.2% of its tracking power against 15% (2.105
   of 11.554 mW, R21; three attempts in release 1.6), listed in
   `signoff/pending`; C0 is not the part that ships.
