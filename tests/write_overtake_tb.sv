@@ -406,7 +406,7 @@ module write_overtake_tb;
     end
   endtask
 
-  // Every case must see both answers, or the sweep missed the execution
+  // Every case must see both answers, or the sweep missed the commit
   // of the write and proves nothing.
   task automatic check_window(int number);
     current_case = number;
