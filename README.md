@@ -42,7 +42,7 @@ pins move to it, and `REVISION` reads 0xB2, with no cell added, removed,
 moved or resized (`doc/spec.rst` 20.3). C0 is laid out again with the same
 RTL change in B0's die. Releases 1.0 and 1.1 and revisions A0, A1, B0 and
 B1 keep their final DEFs and the fault, which `doc/integration.rst` 6.10
-tells a host how to meet. R21, `make signoff` from a clean checkout of `784e5d9` (`runs/r21_release.rst`, `runs/r21_signoff.txt`), gave releases 1.0 and 1.1 and A0, A1, B0, B1 and C0 SIGNOFF PASS (B0 and B1 at `--release`), the six released final DEFs unchanged, B2's and C0's final DEFs equal to the work builds' (`7581d881`, `079899b5`), and B2's release sign-off SIGNOFF FAIL on one item, the mutant check, where the design bench missed mutant 2. The design bench's run `ring` now refuses a schedule write while a swap is armed and reads the word back after the swap, which catches mutant 2. R22, `make signoff` from a clean checkout of `1b07dd0` (174 min 18 s, `runs/r22_release.rst`, `runs/r22_signoff.txt`), gave releases 1.0 and 1.1, A0, A1, B0 and B1 SIGNOFF PASS (B0 and B1 at `--release`), the six released final DEFs unchanged, B2's and C0's final DEFs as R21's, every script and the six revisions' patterns passing with R21's figures (C0's idle ratio and cell area open as listed), and B2 (`--release`) and C0 SIGNOFF FAIL on their mutant checks alone: B2 at 25 of 30 with mutant 26 undecided, C0 because nothing failed any longer under its old row. With B2's and C0's rows made `tool:` rows (`0e78152`), C0's sign-off gave SIGNOFF PASS in R22's clone (R22c), and B2's release sign-off and C0's (`make c0-release`) failed again on mutant 26 alone (R22b, R22r). Figures below are R21's, which R22 repeats, unless a column names another run. `.ci/run` passed in a fresh clone with an empty HOME at `1b07dd0`, in 23 min 40 s on six cores beside R22; later commits change records, documents and `signoff/pending` rows alone. The project builds eight dies from one checkout:
+tells a host how to meet. R21, `make signoff` from a clean checkout of `784e5d9` (`runs/r21_release.rst`, `runs/r21_signoff.txt`), gave releases 1.0 and 1.1 and A0, A1, B0, B1 and C0 SIGNOFF PASS (B0 and B1 at `--release`), the six released final DEFs unchanged, B2's and C0's final DEFs equal to the work builds' (`7581d881`, `079899b5`), and B2's release sign-off SIGNOFF FAIL on one item, the mutant check, where the design bench missed mutant 2. The design bench's run `ring` now refuses a schedule write while a swap is armed and reads the word back after the swap, which catches mutant 2. R22, `make signoff` from a clean checkout of `1b07dd0` (174 min 18 s, `runs/r22_release.rst`, `runs/r22_signoff.txt`), gave releases 1.0 and 1.1, A0, A1, B0 and B1 SIGNOFF PASS (B0 and B1 at `--release`), the six released final DEFs unchanged, B2's and C0's final DEFs as R21's, every script and the six revisions' patterns passing with R21's figures (C0's idle ratio and cell area open as listed), and B2 (`--release`) and C0 SIGNOFF FAIL on their mutant checks alone: B2 at 25 of 30 with mutant 26 undecided, C0 because nothing failed any longer under its old row. With B2's and C0's rows made `tool:` rows (`0e78152`), C0's sign-off gave SIGNOFF PASS in R22's clone (R22c), and B2's release sign-off and C0's (`make c0-release`) failed again on mutant 26 alone (R22b, R22r). Figures below are R21's, which R22 repeats, unless a column names another run. `.ci/run` passed in a fresh clone with an empty HOME at `1b07dd0`, in 23 min 40 s on six cores beside R22, and again at `711ab1b`, after the `signoff/pending` rows, records and documents, in 17 min 14 s; later commits change a comment of the write bench and the README alone. The project builds eight dies from one checkout:
 
 | Die | Release | What it is for | Outline | Build |
 |---|---|---|---|---|
